@@ -1,0 +1,2 @@
+rtl/awsb_conflict.sv
+tests/unit/conflict_tb.sv
