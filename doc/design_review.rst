@@ -1,0 +1,131 @@
+=======================
+Ersatz-AWSB plan review
+=======================
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets, and reported only faults that they could show with a failing
+case (DR-1 to DR-11). The plan was then fixed, and the fixed plan was reviewed again in the same way (R2-1 to R2-6).
+Each row names the testbench run or the protocol model that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 7 33 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A hit looked up in R2 stalls behind rd_rsp_ready (or a miss waiting for AR). Its write is hidden, its lines
+       are given to a new write, and the hit returns the new data under the old address.
+     - high
+     - R1 to R5 never stall. A response buffer holds every read in flight, requests are taken only with room for
+       all of them, misses have their own queue, and lines are freed four cycles after the hide.
+     - reads, random, awsb_lookup
+   * - DR-2
+     - Status returned at the CRC match, before the redo record was durable. A reset in between loses an
+       acknowledged write.
+     - high
+     - The commit point, for visibility and status, is the B of the log record. Commits stay in arrival order.
+     - replay, awsb_protocol
+   * - DR-3
+     - Sequence numbers restart at zero after a reset, so an old completion matches a new torn write. Enable
+       during replay, or a changed K, mixes old and new data or reads the wrong slots.
+     - high
+     - Replay after every core reset before the ports open, 48-bit q resumed above the largest found, K in every
+       header with a stop on mismatch, completion as a watermark.
+     - replay, regs, awsb_protocol
+   * - DR-4
+     - With 2N + 2 beats a write the drain peaks at 16/34 = 0.47 line per cycle, and the plan had lowered the
+       nominal half line per cycle without saying so.
+     - high
+     - Completion rides in later headers (2N + 1 beats, 16/33 = 0.485). The goal is 0.47, derived in the
+       specification and reported against the nominal 0.5.
+     - workload
+   * - DR-5
+     - The budget left out the B round trips that a write holds its slot for. At CT_DEPTH 24 ingress stalls once
+       the host latency passes about 107 cycles.
+     - high
+     - Host model answers after 100 cycles, slot held about 57 + 2L cycles, budget stated for CT_DEPTH 24 to 40.
+     - workload
+   * - DR-6
+     - An overlapping write's commit waited for the older write's completion, about three round trips, and held
+       every later commit. The drain fell to about 0.22 line per cycle with a rewrite every eighth write.
+     - medium
+     - The newer write waits only until the older one is hidden, and newer log records keep going meanwhile.
+     - overlap
+   * - DR-7
+     - Home lines of older writes strictly ahead of newer log records let one write per round trip onto W (0.12
+       line per cycle at 100 cycles).
+     - low
+     - Restated as a priority among bursts ready to issue.
+     - workload, overlap
+   * - DR-8
+     - A core reset clears the read data hold register after the cfg side has seen ack, so a wrong value is
+       acknowledged. A cfg reset clears address and data while the core still sees req, so the core performs a
+       write that software never issued.
+     - medium
+     - The crossing's hold registers have no reset and load only while their own side is idle.
+     - resets, regs
+   * - DR-9
+     - A re-check failure inside a home burst lets the rest of the burst write known-bad data home with every
+       strobe on.
+     - medium
+     - m_axi_wstrb zero from the failing beat to the end of the burst, sticky fatal status, repair by replay. A
+       failure in a log record NAKs the write.
+     - faults
+   * - DR-10
+     - A write past the top of the 34-bit line address wraps on AXI, and its conflict entry covers the wrong
+       lines, so one write is seen half applied.
+     - low
+     - Such a write is NAKed at I2.
+     - naks
+   * - DR-11
+     - At CT_DEPTH 40 two banks can be full while the other two are busy with reads, and ingress stalls for a
+       whole drain burst.
+     - low
+     - The allocator picks the emptiest eligible bank, and ALLOC_STALLS counts the stall cycles.
+     - workload
+   * - R2-1
+     - Record q was torn (its B never came) but record q+1 reached the log. Replay skipped q and applied q+1, so
+       memory shows a later write without an earlier one that it may depend on.
+     - high
+     - Replay stops at the first missing or bad record, and that and every later record count as complete.
+     - replay, awsb_protocol
+   * - R2-2
+     - A stream of read hits to one write keeps its bank busy in every cycle, and the drain never gets the bank.
+     - medium
+     - After 16 cycles of drain waiting, rd_req_ready falls until the drain has been served.
+     - reads
+   * - R2-3
+     - Replay at the end of a core reset used the reset values of LOG_BASE and LOG_K, before software could set
+       them, and read or repaired the wrong ring.
+     - high
+     - Replay starts at the first enable after the reset, and LOG_BASE and LOG_K are locked while replay runs or
+       enable is set.
+     - replay, regs
+   * - R2-4
+     - With st_ready held low and slots freed at the hide, more writes than slots wait for their status, and the
+       status queue overflows.
+     - medium
+     - A write keeps its slot until its status has been taken, NAKed writes included.
+     - naks, random
+   * - R2-5
+     - After a failed home burst the write was hidden and counted complete. Reads passed through to home lines
+       that hold stale or partial data, and the watermark passed the record, so replay would not repair it.
+     - high
+     - The write stays visible, its reads return err, and it never counts as complete.
+     - faults, replay
+   * - R2-6
+     - A log record NAKed at read-out left a valid header in its slot. After a restart replay stopped at its bad
+       data and counted every later committed record as complete, losing them.
+     - high
+     - After that burst's B the drain rewrites the header as a count-zero header with the same q, and the NAK
+       follows its B.
+     - faults, replay, awsb_protocol
+
+The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
+the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its
+five macros take two columns below the keep-out, and the tree has 26 macro clock pins. Both are in the
+specification.

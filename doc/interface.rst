@@ -1,0 +1,600 @@
+=====================
+Ersatz-AWSB interface
+=====================
+
+The block takes atomic writes of 1 to 16 lines on its ingress port, returns one status for each, serves line reads,
+and writes a redo log and the home lines to host memory over an AXI4 manager port. Software sets it up through a
+request and acknowledge register port on cfg_clk. Every other port is synchronous to the rising edge of clk_core.
+A line is 64 bytes, and byte i of a 512-bit data bus is bits 8i+7 to 8i. Line addresses are 34 bits on the NIC side
+and byte addresses 40 bits on AXI, where a line's byte address is its line address shifted left by six.
+
+On the ingress, status, read and AXI interfaces a transfer takes place at a rising clk_core edge at which valid
+and ready are both high. Every valid that the block drives stays high with its payload stable until the transfer,
+unless a core reset drops it, and in_ready and rd_req_ready come from registers and never depend on a valid in the same cycle. The block needs no
+such rule of its inputs.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - clk_core
+     - in
+     - 1
+     - core clock, 909 ps in func and 10 ns in shift
+   * - cfg_clk
+     - in
+     - 1
+     - register port clock, 10 ns, asynchronous to clk_core
+   * - rst_core_n
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously, shared with the host's AXI fabric
+   * - rst_cfg_n
+     - in
+     - 1
+     - register port reset, active low, asserted asynchronously
+
+Ingress
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - in_valid
+     - in
+     - 1
+     - beat valid
+   * - in_ready
+     - out
+     - 1
+     - beat can be taken
+   * - in_first
+     - in
+     - 1
+     - first beat of a write, which carries the header fields
+   * - in_last
+     - in
+     - 1
+     - last beat of a write
+   * - in_data
+     - in
+     - 512
+     - one line
+   * - in_addr
+     - in
+     - 34
+     - home line address of the write's first line
+   * - in_count
+     - in
+     - 4
+     - lines minus one (0 is one line, 15 is sixteen)
+   * - in_tag
+     - in
+     - 8
+     - returned on st_tag
+   * - in_crc
+     - in
+     - 32
+     - CRC-32C of the write's payload
+
+A write is in_count + 1 beats. Beat k carries line k, whose home line address is in_addr + k. in_first is high on
+beat 0 and in_last on beat in_count. in_addr, in_count, in_tag and in_crc are sampled with in_first only and ignored
+on other beats. The framing is not checked, because the source is trusted, and a beat that has been taken is never
+dropped.
+
+in_crc is the CRC-32C (Castagnoli, polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, final XOR
+0xFFFFFFFF) of the write's bytes in order, from line 0 byte 0 to the last line's byte 63. The CRC-32C of the ASCII
+string "123456789" is 0xE3069283.
+
+While the buffer has room the block takes one beat per cycle with no bubble between writes. in_ready is low while
+the block is closed (in reset, not enabled, replay running or failed, fatal set). It also falls at a header beat
+when all CT_DEPTH slots are busy, and at any beat when no bank that is free in that cycle has a free line. Those
+last cycles are counted in ALLOC_STALLS. in_ready can therefore fall in the middle of a write.
+
+A write is NAKed, with no effect on memory or on reads, when:
+
+- the CRC-32C of its payload differs from in_crc,
+- in_addr + in_count is greater than 2^34 - 1,
+- a line of its log record fails the block's own re-check on read-out.
+
+A good write commits when its log record is durable, at the B of that burst. Commit makes all its lines visible to
+reads in one cycle, and its status (st_nak = 0) follows.
+
+Status
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - st_valid
+     - out
+     - 1
+     - status of one write
+   * - st_ready
+     - in
+     - 1
+     - status can be taken
+   * - st_tag
+     - out
+     - 8
+     - in_tag of the write
+   * - st_nak
+     - out
+     - 1
+     - 1 when the write was not applied
+
+- Every write taken gets exactly one status, unless a core reset comes first.
+- Statuses come in the arrival order of the writes' first beats, NAKs included.
+- st_valid stays high until st_ready.
+- Replay produces no statuses.
+
+Reads
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - rd_req_valid
+     - in
+     - 1
+     - request valid
+   * - rd_req_ready
+     - out
+     - 1
+     - request can be taken
+   * - rd_req_addr
+     - in
+     - 34
+     - line address
+   * - rd_req_tag
+     - in
+     - 8
+     - returned on rd_rsp_tag
+   * - rd_rsp_valid
+     - out
+     - 1
+     - response valid
+   * - rd_rsp_ready
+     - in
+     - 1
+     - response can be taken
+   * - rd_rsp_data
+     - out
+     - 512
+     - the line
+   * - rd_rsp_tag
+     - out
+     - 8
+     - rd_req_tag of the request
+   * - rd_rsp_err
+     - out
+     - 1
+     - the line could not be read correctly
+
+- A read that hits a visible write returns the line from the staging banks. Counting the edge at which the request
+  is taken as edge 0, rd_rsp_valid is high in the cycle after edge 6, and never later than the cycle after edge 7,
+  while rd_rsp_ready is high and no other response is queued.
+- A read that hits no visible write is passed through as a single-beat AXI read (araddr = line address << 6,
+  arlen = 0), and its R beat returns as the response.
+- Responses may return in any order. The tag tells them apart, and the block does not check that tags are unique.
+- rd_rsp_err is 1 when the R beat had rresp other than OKAY, or when the read hit a write whose home burst has
+  failed. rd_rsp_data is not defined when rd_rsp_err is 1.
+- rd_req_ready is low while the block is closed (in reset, not enabled, replay running or failed), while the
+  response buffer lacks room for every read in flight, while the miss queue is full, and from the 16th cycle that
+  the drain has waited for a bank or the pointer table until the drain has been served.
+
+The data that a read returns obeys this rule. If a write's status was taken on st\_ before the rd_req handshake,
+the read returns that write's data or the data of a newer write to the line. A read never returns data that no write
+(or the initial memory) produced, never a mix of two writes in one line, and never the data of a NAKed write. A read
+may return a newer write's data once that write has committed, even before its status.
+
+AXI4 manager port
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - m_axi_awvalid
+     - out
+     - 1
+     -
+   * - m_axi_awready
+     - in
+     - 1
+     -
+   * - m_axi_awaddr
+     - out
+     - 40
+     - byte address
+   * - m_axi_awlen
+     - out
+     - 8
+     - beats minus one
+   * - m_axi_wvalid
+     - out
+     - 1
+     -
+   * - m_axi_wready
+     - in
+     - 1
+     -
+   * - m_axi_wdata
+     - out
+     - 512
+     -
+   * - m_axi_wstrb
+     - out
+     - 64
+     - one strobe for each byte
+   * - m_axi_wlast
+     - out
+     - 1
+     -
+   * - m_axi_bvalid
+     - in
+     - 1
+     -
+   * - m_axi_bready
+     - out
+     - 1
+     -
+   * - m_axi_bresp
+     - in
+     - 2
+     -
+   * - m_axi_arvalid
+     - out
+     - 1
+     -
+   * - m_axi_arready
+     - in
+     - 1
+     -
+   * - m_axi_araddr
+     - out
+     - 40
+     - byte address
+   * - m_axi_arlen
+     - out
+     - 8
+     - beats minus one
+   * - m_axi_rvalid
+     - in
+     - 1
+     -
+   * - m_axi_rready
+     - out
+     - 1
+     -
+   * - m_axi_rdata
+     - in
+     - 512
+     -
+   * - m_axi_rresp
+     - in
+     - 2
+     -
+   * - m_axi_rlast
+     - in
+     - 1
+     -
+
+Every AXI4 signal that the port leaves off takes its default. Every beat is 64 bytes (AxSIZE 6), every burst is
+INCR, and one ID is used, so B and R return in order.
+
+The block issues these write bursts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Burst
+     - awaddr
+     - awlen
+     - Data
+   * - Log record
+     - LOG_BASE + (q mod K) x 2048
+     - N
+     - header beat, then the N lines
+   * - Count-zero header
+     - LOG_BASE + (q mod K) x 2048
+     - 0
+     - header beat
+   * - Home burst
+     - home line address << 6
+     - lines minus one
+     - the lines
+
+The log ring, the header beat layout, the watermark and replay are given in the design specification, section "Log
+format and replay".
+
+- No burst crosses a 4 KB boundary. A write's home lines are split where they would cross one, that is at a
+  multiple of 64 lines, into two bursts.
+- W beats follow the order of the AWs, with no interleaving, and m_axi_wlast marks the last beat of each burst. W
+  beats may lead or follow their AW, as AXI4 allows. The block can send a W beat in every cycle.
+- Among the bursts ready to issue, the home burst of an older committed write goes ahead of the log record of a
+  newer write, and newer log records keep going while older writes wait for their B. Home bursts of writes that
+  overlap go out in arrival order.
+- m_axi_wstrb is all ones on every beat, with one exception. When a line fails its re-check, the strobes are zero
+  from that beat to the end of a home burst, and may be zero or all ones to the end of a log burst.
+- A B with bresp other than OKAY sets the fatal status.
+- Reads are single-beat pass-through reads and, during replay, reads of the log ring, each inside one slot.
+- m_axi_bready and m_axi_rready may be low. m_axi_rready is low while the response buffer has no room.
+
+Register port
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - reg_req
+     - in
+     - 1
+     - access request, cfg_clk
+   * - reg_write
+     - in
+     - 1
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 8
+     - byte address of a 32-bit register
+   * - reg_wdata
+     - in
+     - 32
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - access done, from a cfg_clk register
+   * - reg_rdata
+     - out
+     - 32
+     - read data, valid while reg_ack is 1
+
+An access is a four-phase handshake on cfg_clk. Software raises reg_req with reg_write, reg_addr and reg_wdata
+stable, waits for reg_ack = 1, drops reg_req and waits for reg_ack = 0 before the next access. reg_write, reg_addr
+and reg_wdata must stay stable while reg_req is high. The access is performed in clk_core in a single cycle, which
+is when a write takes effect and a read samples its register. With the core out of reset, reg_ack rises within 8
+cfg_clk cycles of reg_req rising and falls within 8 cfg_clk cycles of reg_req falling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CTRL
+     - RW
+     - 0
+     - [0] enable
+   * - 0x04
+     - STATUS
+     - RO
+     - 0
+     - [0] open, [1] replay_running, [2] replay_done, [3] replay_err, [4] fatal
+   * - 0x08
+     - LOG_BASE_LO
+     - RW
+     - 0
+     - [31:12] log ring byte address bits 31 to 12, [11:0] read 0
+   * - 0x0C
+     - LOG_BASE_HI
+     - RW
+     - 0
+     - [7:0] log ring byte address bits 39 to 32
+   * - 0x10
+     - LOG_K
+     - RW
+     - 7
+     - [4:0] log2 of the number of slots K
+   * - 0x14
+     - SEQ_LO
+     - RO
+     - 0
+     - next sequence number, bits 31 to 0
+   * - 0x18
+     - SEQ_HI
+     - RO
+     - 0
+     - [15:0] next sequence number, bits 47 to 32
+   * - 0x1C
+     - WMARK_LO
+     - RO
+     - 0
+     - watermark, bits 31 to 0
+   * - 0x20
+     - WMARK_HI
+     - RO
+     - 0
+     - [15:0] watermark, bits 47 to 32
+   * - 0x24
+     - COMMITS
+     - RO
+     - 0
+     - writes committed since the core reset, wrapping
+   * - 0x28
+     - NAKS
+     - RO
+     - 0
+     - writes NAKed since the core reset, wrapping
+   * - 0x2C
+     - ALLOC_STALLS
+     - RO
+     - 0
+     - clk_core cycles in which ingress waited for a free line, wrapping
+
+- Any other address reads 0 and ignores writes, as do the bits that the table does not name and writes to RO
+  registers.
+- Writes to LOG_BASE_LO, LOG_BASE_HI and LOG_K are ignored while replay runs or enable is set. A LOG_K write
+  outside 6 to 20 is ignored.
+- The first write that sets enable after a core reset starts replay. The ingress and read ports open when replay
+  has finished without error. Clearing enable closes in_ready and rd_req_ready, and everything already taken
+  completes. Setting it again reopens them without replay.
+- STATUS.open is 1 while enable is set and replay has finished without error. It does not fall for back-pressure
+  or for fatal, which closes ingress alone. replay_running is 1 from the start of replay to its end.
+  replay_done, replay_err and fatal are sticky until a core reset.
+- A write is counted in COMMITS (st_nak = 0) or NAKS (st_nak = 1) once, no later than its status handshake.
+  Replayed records are not counted.
+- None of the registers has a side effect on read.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - scan_en
+     - in
+     - 1
+     - shift enable, 0 in func
+   * - scan_mode
+     - in
+     - 1
+     - test mode, bypasses the reset synchronizers, 0 in func
+   * - scan_in
+     - in
+     - 12
+     - chain inputs
+   * - scan_out
+     - out
+     - 12
+     - chain outputs, low in the RTL
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through a synchronizer in their own domain. They may overlap
+in any way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum low time
+     - Effect alone
+   * - rst_core_n
+     - 4 clk_core cycles
+     - Clears every core unit, the register file included. From the first clk_core edge with the reset low,
+       in_ready, rd_req_ready, st_valid, rd_rsp_valid and all AXI valids and readies are low. They stay low until
+       the reset ends, and the ingress and read ports stay closed until enable is set and replay has finished.
+       Writes and reads in flight are lost, and the AXI fabric is reset with the block. Staging SRAM contents are
+       kept.
+   * - rst_cfg_n
+     - 4 cfg_clk cycles
+     - Drops the handshake on the cfg side, so reg_ack is low and no access starts while the reset is low. The core
+       side completes any access that it had started. The core is not affected.
+
+No port accepts a transfer while the logic behind it is in reset. In the first cycle after either reset ends the
+register port takes a request as usual, and the ingress and read ports stay closed until enable and replay.
+
+Where requests meet
+===================
+
+Read against commit
+  A commit in one cycle is seen by every read whose lookup ends in the next cycle or later. Those reads return the
+  committed write's data, and earlier ones pass through and return what host memory holds. Which of the two a read
+  that overlaps the commit gets is free, within the read rule above. All lines of a write become visible in the same
+  cycle.
+
+Read against hiding
+  A read that looked up the write before its hide returns the line from the banks, whose lines are freed only after
+  every such read has read them. A later read passes through and returns the same data from host memory, which
+  holds it since the B. The outcome is the same either way.
+
+Read against a NAKed or failed write
+  A NAKed write is never visible. A write whose home burst failed stays visible until the next core reset, and every
+  read that hits it returns rd_rsp_err = 1.
+
+Write against overlapping write
+  The newer write commits only after the older one is hidden, so its home lines reach host memory after the older
+  write's. Once both statuses have been taken, every line in both ranges reads as the newer write's data where the
+  two overlap and as its own writer's elsewhere. Non-overlapping writes do not wait for each other beyond the
+  arrival order of commits.
+
+Ingress, drain and read hits on a bank
+  A bank does one access a cycle. A read hit wins, the drain comes second, and ingress writes into one of the banks
+  left over. Read hits are never held. Ingress waits (in_ready low) only when no bank left over has a free line.
+  The drain's wait is bounded by the next rule.
+
+Drain against polling reads
+  When the drain has waited 16 cycles for a bank or the pointer table, rd_req_ready falls and stays low until the
+  drain has been served. Requests are held, never dropped, and the reads already taken complete.
+
+Status backlog
+  A write keeps its slot until its status has been taken, NAKed writes included. With st_ready held low, at most
+  CT_DEPTH writes wait between header and status, and in_ready then stays low at the next header. Commits, and so
+  reads of committed writes, go on while the statuses wait.
+
+Register access against a core reset
+  A request made while the core is in reset is acknowledged only after the core leaves reset, and it is performed on
+  the reset register file. A request that the core had performed before the reset and not yet acknowledged is
+  performed again after it. Since no register changes on read and a repeated write writes the same value, no access
+  is performed that software did not request. A read acknowledges the value that its register held at one of those
+  accesses.
+
+Register access against a cfg reset
+  The core completes an access that it had started, so a write may have taken effect although reg_ack never rose.
+  The cfg hold registers keep their values through the core's access, so no other address or data is used. A
+  request still high when rst_cfg_n rises is taken as a new access.
+
+Enable written during replay
+  Setting enable again during replay has no effect. Clearing it does not stop replay, and the ports then open at
+  the next setting of enable after replay has finished, without a second replay. LOG_BASE and LOG_K writes are
+  ignored throughout. After REPLAY_ERR the block stays closed until a core reset.
+
+Reads of two-word registers
+  SEQ and WMARK are read as two accesses with no snapshot, so the halves may come from different cycles. Software
+  reads the high half, the low half and the high half again, and repeats if the high half changed.
+
+Responses among reads
+  Read responses, and pass-through reads against write bursts on AXI, may go in any order. A read is passed
+  through only when no visible write covered its line at its lookup.
+
+Fatal status against traffic
+  After fatal is set, the drain finishes the bursts whose AW was sent and stops. Ingress closes, and reads go on.
+  A write whose log burst had been sent commits at its B as usual, unless that B is an error, an older write cannot
+  commit, or it overlaps the failed write. Every other write gets no status, and the next core reset discards it. Replay after
+  that reset repairs the home lines from the log.

@@ -1,0 +1,788 @@
+=================================
+Ersatz-AWSB design specification
+=================================
+
+Design
+======
+
+Ersatz-AWSB is the atomic multi-line write staging buffer of a persistent-memory RDMA NIC, with one instance for
+each of the two 200GbE ports. The receive pipeline delivers atomic writes of 1 to 16 lines of 64 bytes at one line
+per cycle. We place every line in a free shadow line of four single-port SRAM banks and check each line and the
+whole write against CRC-32C. A checked write is sent as a redo record to the host's log ring over a 512-bit AXI4
+manager port, and the B of that burst commits it. Commit makes all its lines visible to reads in one cycle and
+returns its status. The home lines follow, and their B hides the write again. Reads that hit a visible write are
+served from the banks, and all other reads pass through to host memory. After a restart, replay reads the log
+back and completes every committed write whose home lines may be missing.
+
+The block is one flat level, ``awsb``, on ASAP7, with clk_core at 1.1 GHz (909 ps) and a register port on a
+100 MHz cfg_clk that is asynchronous to it. The ports and registers, with every rule that a testbench checks at
+them, are given in the interface specification.
+
+Units
+=====
+
+Every unit is a module in its own file under ``rtl/``. Cell counts are first estimates at 32 conflict-table entries
+and will be replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 50 10
+
+   * - Unit
+     - Module
+     - Work
+     - Cells
+   * - Ingress
+     - awsb_ingress
+     - port register, skid buffer, header capture, beat count, address check
+     - 2,500
+   * - Line CRC
+     - awsb_crc_line
+     - raw CRC-32C of one 512-bit line over two stages, one instance in ingress and one in the drain
+     - 2 x 5,000
+   * - Running CRC
+     - awsb_crc_run
+     - CRC of the whole write from the line CRCs, one-cycle feedback
+     - 600
+   * - Allocator
+     - awsb_alloc
+     - free map of 1,024 lines, free count and next free line for each bank
+     - 3,500
+   * - Bank steering
+     - awsb_banks
+     - 16 data SRAMs and 4 CRC SRAMs, bank arbitration, write fan-out, two 4:1 read muxes per channel
+     - 5,000
+   * - Pointer table
+     - awsb_ptr_table
+     - line pointers of every slot in two 64x64 register files
+     - 600
+   * - Conflict table
+     - awsb_conflict
+     - CT_DEPTH range entries, a write lookup and a read lookup, dependence vectors
+     - 11,000
+   * - Commit
+     - awsb_commit
+     - in-order commit at the log record's B, NAKs, status queue, slot retire
+     - 800
+   * - Log staging
+     - awsb_log_stage
+     - headers of checked writes waiting for their log burst, in the 128x64 register file
+     - 500
+   * - Drain
+     - awsb_drain
+     - AXI AW, W and B, log and home bursts, watermark, re-check of every line
+     - 4,000
+   * - Read
+     - awsb_read
+     - read lookup, hit path, miss queue on AR and R, response buffer
+     - 3,500
+   * - Replay
+     - awsb_replay
+     - log scan and re-application after a core reset
+     - 1,500
+   * - Registers
+     - awsb_regs, awsb_reg_cdc
+     - register file in clk_core, request and acknowledge crossing from cfg_clk
+     - 1,500
+   * - Wrappers
+     - awsb_sram_256x128, awsb_sram_256x32, awsb_rf_64x64, awsb_rf_128x64, awsb_clock_gate, awsb_sync,
+       awsb_reset_sync
+     - macros, clock gates, synchronizers
+     - none
+
+The clock tree, repair buffers and scan add about 4,000 cells, for about 50,000 placed. The sizing parameter is
+CT_DEPTH, the number of conflict-table entries and so of writes in flight. It may be set from 24 to 40 and is 32
+by default. One entry costs about 340 cells, so eight entries move the total by about 2,700 cells. Every table and
+counter is sized for 40 entries, so that CT_DEPTH changes only the conflict table.
+
+Memories
+========
+
+All 23 macros are the kit's and sit behind wrappers. Each has an access time of 218 ps and 50 ps of setup and
+hold, and only a typical timing view. Sign-off derates them by 10%, and every figure that rests on them is an
+estimate. Read data is valid in the cycle after the access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 56
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Staging banks
+     - fakeram_256x128
+     - 16
+     - bank b (0 to 3) by slice s (0 to 3). Slice s holds bits 128s+127 to 128s of the bank's 256 lines. A line
+       pointer is {bank[1:0], index[7:0]}.
+   * - Line CRC
+     - fakeram7_256x32
+     - 4
+     - one for each bank. Entry i holds the raw CRC of that bank's line i and is accessed in the same cycle as
+       the bank.
+   * - Pointer table
+     - fakeregfile_64x64
+     - 2
+     - one table of 128 words. Slot w uses words 3w to 3w+2, with six 10-bit pointers in each word (lines 0 to 5,
+       6 to 11 and 12 to 15). It holds 40 slots.
+   * - Log staging
+     - fakeregfile_128x64
+     - 1
+     - ring of 64 headers, two words each, in arrival order.
+
+The register-file wrappers tie the write mask high and drive both clock pins from clk_core. A pointer word is
+written whole, so ingress gathers six pointers before it writes a word, and writes the last word of a write at
+its last line.
+
+Each bank does one read or one write in a cycle. The read-hit path has first claim on a bank and the drain the
+second. The allocator then writes the incoming line into the bank with the most free lines among those that no
+read uses in that cycle. At most two banks are read in a cycle, so ingress always has two banks to choose from,
+and picking the emptiest keeps the banks within a few lines of each other. With at most 40 x 16 = 640 lines in
+flight, ingress waits only in a cycle in which both eligible banks are full. Those cycles are counted in the
+register ALLOC_STALLS.
+
+Pipelines
+=========
+
+Ingress
+-------
+
+Ingress takes one line per cycle with no bubble between writes. A beat moves from one stage to the next at every
+clock edge while the pipeline runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - I0
+     - Port register. in_ready comes from a register, and a skid buffer takes the beats that arrive
+       after it falls.
+   * - I1
+     - Write lookup stage 1 on a header beat, line CRC stage 1 on every beat.
+   * - I2
+     - Write lookup stage 2 and slot assigned on a header beat, with the address check (a write whose last line
+       passes 2^34 - 1 is marked for a NAK). Line CRC stage 2 on every beat.
+   * - I3
+     - Line allocated in the chosen bank. Bank slices, CRC SRAM and (every sixth line and the last) the pointer
+       table are written, and the macros sample them at the edge that ends I3. Running CRC updated.
+   * - I4
+     - After the last line, the running CRC is compared with in_crc. A match queues the header in log staging. A
+       mismatch or an address NAK queues a NAK for the commit unit and frees the lines.
+
+in_ready falls at a header when no slot is free, and at any beat when no eligible bank has a free line. A write
+NAKed at I2 still takes a slot until its status has been accepted, so that statuses never outnumber slots.
+
+Conflict lookup
+---------------
+
+Both lookups take two cycles, stage 1 in I1 or R1 and stage 2 in I2 or R2. Stage 1 fans the request out to every
+entry and compares its range, which never changes while the entry is live. Stage 2 reduces the match vector and
+applies the entry states as they stand in that cycle. A state change (commit, hide, kill, fail) issued in cycle c
+is therefore seen by every lookup whose stage 2 falls in cycle c+1 or later. This is how the next request's second
+cycle sees a commit.
+
+The entry that a header allocates in stage 2 did not exist when the following header ran its stage 1. A bypass
+comparator checks that header against the new entry, so back-to-back one-line writes still see each other.
+
+At allocation each entry records a dependence vector, which holds the older live entries whose ranges overlap its
+own. A hide or a kill clears that entry's bit in every vector. The commit unit commits a write only when its
+vector is empty.
+
+Read
+----
+
+A hit returns six cycles after the request is taken, and seven at most when the response buffer is busy. R1 to R5
+never stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - R0
+     - rd_req registered at the handshake edge.
+   * - R1
+     - Read lookup stage 1.
+   * - R2
+     - Read lookup stage 2. A hit gives the slot and the line offset (address minus base). A miss goes to the
+       miss queue for AR.
+   * - R3
+     - Pointer table read.
+   * - R4
+     - Pointer field selected, bank granted. Address and chip enable reach the macro, which samples them at the
+       edge that ends R4.
+   * - R5
+     - Macro read data, 4:1 bank mux in the slice's channel, channel register.
+   * - R6
+     - Response buffer at the west edge, merged with pass-through data from R.
+
+The response buffer holds every read in flight. rd_req is taken only while the buffer has room for every read in
+R0 to R5, so back-pressure on rd_rsp or a full miss queue holds back new requests and never a hit already looked up.
+Hiding frees a write's lines at least four cycles after the hide, which covers R2 to R5 (finding DR-1 of the plan
+review).
+
+Drain
+-----
+
+The drain sends one W beat per cycle. It takes headers from log staging in arrival order and, for each write,
+issues a log burst and, after commit, one or two home bursts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - D0
+     - Next burst chosen by the issue rule below, AW registered at the east edge.
+   * - D1
+     - Header words read from log staging, or a pointer word read from the pointer table (one read serves six
+       lines). The drain waits here while R3 holds the pointer table's read port.
+   * - D2
+     - Pointer selected, bank requested. The beat waits here while a read hit holds the bank.
+   * - D3
+     - Bank and CRC SRAM read, drain 4:1 mux in the channel, channel register.
+   * - D4
+     - Re-check stage 1 in the east logic.
+   * - D5
+     - Re-check stage 2, recomputed raw CRC compared with the stored one, strobe decided.
+   * - D6
+     - W buffer at the east edge, from which W goes out.
+
+The header beat skips D2 to D5 and is formed from the log staging words, the sequence number, the watermark and
+LOG_K, with its own CRC. The drain starts a bank read only with a W buffer entry free for it, so the bank read,
+which cannot be held, always has a place to land. When the drain has waited 16 cycles or more at D1 or D2, rd_req_ready
+falls until it has been served, which bounds its wait behind a stream of read hits.
+
+Among the bursts ready to issue, the home burst of an older committed write goes ahead of the log record of a newer
+write. Newer log records keep going while older writes wait for a B. AW and W stay in one order with no
+interleaving, and one AXI ID keeps B in that order.
+
+Ordering rules
+==============
+
+- A write owns conflict-table slot w from its header until it has been hidden (or NAKed) and its status has been
+  accepted. Its lines are freed at its hide (after the four-cycle delay) or at once on a NAK.
+- The commit point is the B of the log record, so an acknowledged write is always in the log. The requirements tie
+  the commit to the CRC match, and we read that as a condition. A write whose CRC matches commits at its log
+  record's B, and one whose CRC differs never commits.
+- Commits and statuses follow arrival order, NAKs included.
+- A write commits only after every older write whose range overlaps its own has been hidden or NAKed. At most one
+  visible write then covers a line, and home lines of overlapping writes reach the host in arrival order.
+- A write is visible from its commit to the B of its last home burst, when the host holds its data.
+- A home burst that fails its re-check or gets an error B sets the fatal status. That write stays visible, its
+  reads return an error, and it never counts as complete. The drain finishes the bursts already issued and stops,
+  and ingress closes.
+- A log record that fails its re-check has not committed. After its B the drain rewrites the slot's header as a
+  count-zero header with the same sequence number, and at that B the write is NAKed.
+
+The ordering and replay rules are model-checked before the RTL, with one model of the messages between ingress, the
+drain, host memory and a restart (``awsb_protocol``) and one of the lookup pipeline cycle by cycle with its tables
+(``awsb_lookup``). ``make model`` runs both.
+
+Log format and replay
+=====================
+
+Log ring
+--------
+
+The ring is K = 2^LOG_K slots of 2 KB at LOG_BASE, which is 4 KB aligned. LOG_K runs from 6 to 20 and is 7 after
+reset. Record q (a 48-bit sequence number) uses slot q mod K at LOG_BASE + (q mod K) x 2048. A record is one burst
+of a header beat and the write's N data lines (awlen = N), at most 17 beats or 1,088 bytes, so it never crosses
+4 KB.
+
+A log record q is issued only while q <= Wp + K, where Wp is the largest watermark carried by a header whose B has
+returned, that is the watermark that replay would find. A rule on the block's own W is not enough. With K = 2, if
+record 1 is complete, record 2 committed but not yet home, and record 3 is written over slot 1 and torn by a power
+loss, the headers left in the log carry W = 0. Replay then stops at slot 1 and never repairs record 2, which was
+acknowledged. With at most 40 writes in flight and K at least 64, the rule does not bind in normal operation.
+
+Header beat
+-----------
+
+The 512-bit beat is read as eight 64-bit words, w0 in bits 63 to 0 and byte i in bits 8i+7 to 8i. Every bit that the
+table does not name is zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Word
+     - Bits
+     - Field
+   * - w0
+     - 47:0
+     - sequence number q
+   * - w0
+     - 63:48
+     - magic, 0xA75B
+   * - w1
+     - 33:0
+     - home line address of the first line
+   * - w1
+     - 40:36
+     - N, the number of data lines (0 to 16)
+   * - w1
+     - 55:48
+     - tag (in_tag)
+   * - w1
+     - 60:56
+     - LOG_K in force when the record was written
+   * - w2
+     - 47:0
+     - watermark W as it stands when the header beat is sent
+   * - w3
+     - 31:0
+     - write CRC as received on in_crc, zero when N = 0
+   * - w7
+     - 31:0
+     - header CRC, the CRC-32C of bytes 0 to 55 (w0 to w6)
+
+A header is valid when its magic and header CRC match. In a count-zero header the home address, tag and write CRC
+are zero.
+
+Watermark
+---------
+
+The watermark W is the highest q such that every record from 1 to q is complete. A record is complete at the B of
+its last home burst, and a count-zero record at its own B. A record NAKed at read-out (rewritten as count-zero) is
+complete at the B of the rewrite. Each header carries W as it stands when it is sent, the rewrite included.
+
+The drain writes a count-zero header with the next q to carry W in two cases:
+
+- it has sent no header for 256 cycles and W has moved past the last watermark sent,
+- a log record waits for slot reuse and W is ahead of every watermark sent or in flight, at once.
+
+A count-zero header is issued only while its q <= W + K. It counts as having sent its own q, since its own B moves W
+onto it, and otherwise every idle header would call for another one.
+
+Replay
+------
+
+After a core reset the block is closed. Software writes LOG_BASE and LOG_K and then sets CTRL.enable. The first
+enable after the reset starts replay, and ingress and reads open only when replay has finished without error.
+
+1. Pass 1 reads every slot's header with single-beat reads, several outstanding. A valid header whose LOG_K differs
+   from the register stops replay with REPLAY_ERR. W* is the largest watermark and Q* the largest q among valid
+   headers, both zero when none is valid.
+2. Pass 2 takes q = W*+1 up to Q* in order and reads slot q mod K. If the header is not valid, its q differs, or the
+   CRC-32C of its data lines differs from its write CRC, replay stops there, and this and every later record
+   count as complete. A later write is never applied when an earlier one is lost. Otherwise the record is checked
+   whole and then its N lines are written home.
+3. When every re-applied record's home B has returned, the drain writes a count-zero header with q = Q*+1 carrying
+   W = Q*. Its B ends replay (STATUS.replay_done) and makes W = Q*+1, and new records continue at q = Q*+2.
+
+An R error during replay stops it with REPLAY_ERR, and a B error sets the fatal status as in normal operation.
+Replay produces no statuses. Re-applying in q order is safe because a redo record is idempotent and the newest
+writer of a line comes last.
+
+Throughput budget
+=================
+
+Ingress takes one line per cycle (70.4 GB/s). The goal is at least 0.99 line per cycle over a burst of 16 writes of
+16 lines into an empty buffer. That burst needs 16 slots and 256 lines, within any CT_DEPTH from 24 and the 1,024
+lines, so it never waits for a slot at any host latency.
+
+The requirements give half a line per cycle of committed payload out (35.2 GB/s), and that figure stands as the
+nominal one. Every payload line crosses W twice, once in its log record and once home, so half a line per cycle is
+also the ceiling of any redo log on one W channel, and the header beat costs a little more. A write of N lines takes 2N + 1 beats, since its completion rides
+in a later header as the watermark, so 16-line writes give 16/33 = 0.485 line per cycle, or 34.1 GB/s at 1.1 GHz
+against the port's 25 GB/s. The goal for the drain is 0.47 line per cycle over a sustained run of 16-line writes,
+which leaves 3% for bank conflicts and header bubbles. The README reports the measured figure against the nominal
+0.5.
+
+The testbench's host model answers B and R L = 100 cycles after the last beat or the address. A 16-line write holds
+its slot from its header to its hide for about 57 + 2L cycles: 20 cycles to pass I4, 17 log beats, 16 home beats
+and about four cycles of drain pipeline, plus two round trips. At L = 100 that is 257 cycles. Meeting 0.47 means one
+16-line write every 34 cycles, so about 257/34 = 7.6, or 8 slots are busy. CT_DEPTH slots sustain the goal while
+57 + 2L <= 34 x CT_DEPTH.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CT_DEPTH
+     - Longest host latency at 0.47 line per cycle
+   * - 24
+     - 379 cycles
+   * - 32
+     - 515 cycles
+   * - 40
+     - 651 cycles
+
+Every CT_DEPTH from 24 to 40 thus meets both figures up to a latency of about 380 cycles. A second sustained run
+rewrites the previous write's lines with every eighth write. Each such overlap holds later commits for one home
+round trip, and that run's throughput is measured and reported without a goal. Both figures are printed as FIGURE
+lines by the testbench's workload run.
+
+Timing budget
+=============
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV, 27 ps setup and 8 ps hold uncertainty, and hold also at FF.
+For a register-to-register stage between neighbouring registers we count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 909
+   * - Setup uncertainty
+     - -27
+   * - Clock-to-Q, LVT flop at SS with 5% derate
+     - -80
+   * - Setup, LVT flop at SS
+     - -25
+   * - Local skew and OCV on the unshared clock path
+     - -35
+   * - Left for logic and wire
+     - about 740
+
+Between registers far apart in the tree the full 80 ps skew applies and about 700 ps are left. We budget 1 ps per
+um of buffered wire at SS, which is pessimistic, until the first placement measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Stage
+     - Longest path
+     - Estimate (ps)
+   * - R5 bank read
+     - 218 ps access + 10% derate (240), about 50 um from rd_out to the band (50), 4:1 mux (60), setup (25), full
+       skew (80)
+     - 455
+   * - R6 read return
+     - channel register of slice 3 to the west edge, 250 um (250), merge mux (40), clock-to-Q, setup, skew
+     - 475
+   * - I3 line write
+     - allocator choice (150) and 280 um of wire to the CRC SRAMs (280), macro setup with derate (55),
+       clock-to-Q, skew
+     - 645
+   * - D4 re-check stage 1
+     - channel register of slice 0 to the east logic, 200 um (200), five XOR levels (180), clock-to-Q, setup, skew
+     - 565
+   * - Running CRC
+     - 32 x 32 XOR matrix of six levels, XOR with the line CRC and the first-line mux
+     - 300
+   * - Lookup stage 1
+     - address fan-out to 40 entries and a 34-bit range compare
+     - 450
+   * - Input ports
+     - 410 ps input delay, up to 60 um to the port register (60), setup, uncertainty
+     - 520
+   * - AXI outputs
+     - clock-to-Q of the edge register, 500 ps output delay, uncertainty
+     - 610
+
+Port budgets count from the mean clock arrival at the port registers, so insertion delay does not enter them. Every
+input lands in a register within about 60 um of its pin, and every output leaves a register at its edge.
+
+Floorplan
+=========
+
+Die size
+--------
+
+The macro areas come from the kit's LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 16
+     - 22,471.7
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - 4
+     - 1,404.5
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 2
+     - 468.2
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 1
+     - 280.9
+   * - Total
+     -
+     - 23
+     - 24,625.2
+
+With about 50,000 cells at about 0.15 um2 each, the cells take about 7,500 um2. At 48% utilization with the macros
+counted, the core is (24,625 + 7,500) / 0.48 = 66,930 um2, and at 1.4:1 it is 306 x 219 um. The die equals the
+core. Outside the macros the cells fill only about 18% of the area, which absorbs the padding (two sites, 0.029 um2,
+on each of about 25,000 cells). The die is derived again from the first synthesis's cell area.
+
+Placement
+---------
+
+Coordinates are in um from the southwest corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - West logic
+     - 0 to 60
+     - 0 to 219
+     - ingress I0 to I4, ingress line CRC, running CRC, response buffer (R6), register crossing, reset
+       synchronizers
+   * - North row
+     - 60 to 266
+     - 135 to 219
+     - banks 0 and 1, flush with the north edge
+   * - Band
+     - 60 to 266
+     - 84 to 135
+     - allocator, conflict table, pointer table register files, commit, read lookup, bank control
+   * - South row
+     - 60 to 266
+     - 0 to 84
+     - banks 2 and 3, flush with the south edge
+   * - East macros
+     - 266 to 288
+     - 0 to 189
+     - four CRC SRAMs in one column, log staging register file in a second
+   * - East logic
+     - 288 to 306
+     - 0 to 189
+     - drain, re-check, W buffer, AXI port registers
+   * - Keep-out
+     - 276 to 306
+     - 189 to 219
+     - nothing
+
+Each row holds four groups, one for each slice s from west to east. A group is the even bank's slice s, an 18 um
+pin channel and the odd bank's slice s, 51.44 um wide, so the four groups take 205.8 um. The macros keep all their
+pins on one vertical edge (rd_out low, wd_in in the middle, address and control at the top in R0), so the pair
+faces the channel.
+
+- North row: MY west of the channel and R0 east of it, so rd_out sits at the band side.
+- South row: R180 west of the channel and MX east of it, the mirror image, so rd_out also sits at the band side.
+
+Channel s serves slice s of all four banks, so its two 4:1 muxes (read hit and drain) are local and only 128 bits
+of each bus enter or leave it. Facing wd_in pins share one net across the channel. At the band edge a channel half
+carries 256 read wires, 128 write wires and 24 control and clock wires, about 410 in all. M5 and three quarters of
+M7 give 32 vertical tracks per um, and at 60% use plus some M3 that needs about 18 um. The channels also leave room
+for the hold buffers that the macros' 50 ps hold needs at every corner.
+
+The CRC SRAMs (4 x 42 = 168 um) and the log staging file (33.6 um) do not fit one column in the 189 um below the
+keep-out, so they take two columns, in MY so that their pins face the drain logic. The pointer table files stand in
+the band beside the conflict table with their pins toward it.
+
+The 512-bit buses run west to east in the band on M4 and M6 and over the macro rows on M6, where the macros block
+only M1 to M4. The busiest cut is just east of the west logic, with 512 write wires, 512 read-return wires and about
+130 others, against about 2,600 free M6 tracks over the rows and band and about 1,000 M4 tracks in the band.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West
+     - in\_ (594), st\_ (11), rd_req\_ (44), rd_rsp\_ (523)
+     - 1,172
+     - M4, M6
+   * - East, below the keep-out
+     - m_axi\_ AW (50), W (579), B (4), AR (50), R (517)
+     - 1,200
+     - M4, M6
+   * - South
+     - reg\_ (75), scan\_ (26), cfg_clk, rst_core_n, rst_cfg_n, clk_core
+     - 105
+     - M5, M7
+   * - North
+     - none
+     - 0
+     -
+
+The west edge gives 0.19 um a pin over 219 um and the east edge 0.16 um a pin over 189 um, against M4 and M6
+pitches of 48 and 64 nm, so a sixth to a fifth of the free tracks carry pins. No pin sits on a reserved track or in the
+keep-out. The south pins sit under the west logic (x below 60), apart from clk_core, which sits at the middle of
+the south edge on M7 so that the clock root is central.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Source
+   * - clk_core
+     - 909 ps
+     - 10 ns
+     - port clk_core
+   * - cfg_clk
+     - 10 ns
+     - 10 ns
+     - port cfg_clk, asynchronous to clk_core
+
+- The clk_core tree has an insertion delay of at most 350 ps and a skew of at most 80 ps, measured by our own script
+  over every register and macro clock pin. The 26 macro clock pins are 16 data SRAMs, 4 CRC SRAMs, and the write and
+  read clocks of the three register files. The macros hang on the register tree, not on a tree of their own, so
+  that they are clocked with the logic around them.
+- The trunk rises from clk_core on M7 to the middle of the band and branches on M6 and M7 only.
+- cfg_clk clocks only the cfg side of the register crossing, a few dozen flops in the west logic.
+- Clock gates (awsb_clock_gate) gate the wide data registers and take scan_en on their test enable.
+- The register crossing is a four-phase handshake with two-flop synchronizers. Address and write data are held in
+  cfg_clk registers and read data in clk_core registers while the handshake holds them. These hold registers have
+  no reset and load only while their own side is idle, so a reset on the other side never changes a value being
+  sampled (finding DR-8). Crossing paths are bounded by set_max_delay -ignore_clock_latency of one clk_core period,
+  with set_false_path -hold.
+- There is no multicycle or false path inside one clock.
+
+Resets
+======
+
+rst_core_n and rst_cfg_n are asserted asynchronously and released through a two-flop reset synchronizer
+(awsb_reset_sync) in their own domain. Only those synchronizer flops have an asynchronous reset, since ASAP7 has no
+scan flop with one. All other flops have a synchronous reset from the synchronizer output or none. scan_mode
+bypasses the synchronizers.
+
+- A core reset alone clears every core unit, drops every core output valid and ready at the first clk_core edge
+  and keeps them low until the block is released and enabled. The staging SRAMs keep their contents, and the free
+  map is cleared. A register access that meets it is completed after it, on the reset register file.
+- A cfg reset alone drops the handshake on the cfg side. The core side completes any access that it had started.
+- Both together leave the block closed with the register port idle.
+
+rst_core_n must be low for at least 4 clk_core cycles. The synchronizer asserts at once, so every core flop is
+cleared at the first edge, and four cycles leave margin for a pulse that starts just after an edge and give the
+host fabric that shares rst_core_n the same edges. rst_cfg_n must be low for at least 4 cfg_clk cycles (40 ns).
+Within that time the core sees the request fall within three clk_core cycles and drops its acknowledge, so the core
+side is idle before the cfg side leaves reset. The resets may overlap in any way.
+
+Modes and scan
+==============
+
+The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, scan_mode = 1, both clocks at
+10 ns). Each has its own constraint file, arranged by clock and interface.
+
+- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. Their length is to be measured at the first
+  synthesis.
+- Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement.
+  scan_out is tied low in the RTL.
+- The cfg_clk flops form the first segment of one chain, followed by a lockup latch and then clk_core flops.
+- No chain ends on a synchronizer's first stage, which would otherwise drive scan_out from a flop that may be
+  metastable in func mode.
+- The reset synchronizer flops stay off the chains, since the kit has no scan flop with an asynchronous reset.
+- scan_en is buffered as a tree of its own.
+
+Power and IR
+============
+
+The macros are taken at 8 mW for each fakeram_256x128 and 3 mW for each other macro, so 16 x 8 + 7 x 3 = 149 mW.
+We size the grid for the whole block at about 4 W/mm2, or 270 mW on 0.067 mm2. The logic's share is to be measured
+from the workload run's activity.
+
+Supplies use the M1 and M2 rails and M8 (horizontal) and M9 (vertical) straps, joined by via stacks that keep off
+the reserved tracks, with stacks to the macros' M4 supply pins. The drop is held to 3% per rail, which is 19 mV at
+0.63 V, from feed points every 50 um along each M9 strap. At 0.43 A over the die the current density is
+6.4 uA/um2. An M9 strap at 0.4 ohm per square that covers a tenth of its pitch for one rail, fed at both ends of a
+50 um segment, drops J x 0.4 x 10 x 50^2 / 8 = 8 mV (1.3%) at the middle, which leaves 1.7% for M8, the via stacks
+and the rails.
+
+Product rules in the flow
+=========================
+
+The flow applies the product rules to the stock kit and only removes resources, so the stock decks still apply.
+
+- Clock trunks, from the root to the last buffer level, route on M6 and M7 only, apart from via stacks to cell
+  pins.
+- One site of padding on each side of every flop, clock gate and cell with five or more pins, applied before every
+  legalization. We count a cell's pins as its Liberty does, without the supply pins.
+- Every fourth M6 and M7 track, counted from index 0 of the stock track pattern at the die origin, is blocked for
+  every block wire, supply vias included. On M6 these are the horizontal tracks at y = 0.016 + 0.256k um, and on
+  M7 the vertical tracks at x = 0.016 + 0.256k um.
+- The 30 x 30 um keep-out at the northeast corner is a hard placement blockage, a pin blockage and a routing
+  blockage on M1 to M7. The M8 and M9 straps cross it.
+- Signals use M1 to M7, and M8 and M9 carry only the supplies.
+
+Our rule script reads the routed database and counts wires on reserved tracks and clock trunk wire below M6 outside
+pin via stacks. Both counts must be zero.
+
+Vt mix
+======
+
+LVT is the base flavour, for the flops and the clock tree too. SLVT goes only to paths that need it (the CRC XOR
+trees, the lookup compares and the R5 mux are the likely ones), and our own count holds it to at most 25% of cells.
+RVT may be used for hold buffers.
+
+Decisions
+=========
+
+These settle the places that the plan left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Topic
+     - Decision
+   * - CT_DEPTH
+     - 32 by default, 24 to 40 allowed, every table sized for 40. The testbench never overrides it.
+   * - CRC-32C
+     - Castagnoli, reflected, init and final XOR 0xFFFFFFFF, over the write's bytes in order. The CRC SRAMs hold
+       the raw line CRC (init 0, no final XOR), and the running CRC combines the raw line CRCs with a constant
+       matrix that advances the register over 512 zero bits.
+   * - Commit
+     - at the B of the log record, never at the CRC match (finding DR-2).
+   * - Slot lifetime
+     - until the write is hidden or NAKed and its status has been accepted. Writes NAKed at I2 take a slot too.
+   * - Drain starvation
+     - after 16 cycles of waiting for a bank or the pointer table's read port, rd_req_ready falls until the drain
+       has been served.
+   * - Replay start
+     - at the first enable after a core reset, once software has written LOG_BASE and LOG_K. Those registers are
+       locked while replay runs or enable is set.
+   * - Replay stop
+     - at the first missing or bad record, and every later record counts as complete.
+   * - Failed home burst
+     - strobes zero from the failing beat to the end of the burst, sticky fatal, the write stays visible with err
+       on its reads and never counts as complete.
+   * - Failed log record
+     - header rewritten as a count-zero header with the same q, then NAK.
+   * - Header layout
+     - as in the header beat table, magic 0xA75B, every unnamed bit zero, count-zero headers with zero address,
+       tag and write CRC.
+   * - Log ring
+     - slots of 2 KB, LOG_K 6 to 20 with 7 after reset, LOG_BASE 4 KB aligned.
+   * - Slot reuse
+     - record q waits for q <= Wp + K, with Wp the largest watermark in a durable header, and a count-zero header
+       is sent at once when a record waits for it. The idle header counts its own q as sent. These three follow
+       the protocol model, and the log ring section shows why a rule on the block's own W is not enough.
+   * - AXI
+     - AxSIZE 6, INCR, one ID, so the left-off signals take their AXI4 defaults. Pass-through reads are single
+       beats.
+   * - Reset lengths
+     - 4 cycles of its own clock for each reset.
+   * - Macro models
+     - our own simulation models of the four macros, with true overwrite and read data in the cycle after the
+       access.
+   * - South row orientation
+     - R180 and MX, the mirror of the north row, so that rd_out of every data macro faces the band.
+   * - Die
+     - equal to the core, 306 x 219 um at the estimated cell area.
+   * - Feed pitch
+     - 50 um along each M9 strap.
