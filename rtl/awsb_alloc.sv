@@ -1,0 +1,257 @@
+// Line allocator with the free map of the staging banks and the release of retired lines.
+module awsb_alloc #(
+  parameter int CT_DEPTH = 32
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            rh_valid,
+  input  logic [1:0]      rh_bank,
+  input  logic            dr_valid,
+  input  logic [1:0]      dr_bank,
+  input  logic            need,
+  output logic            ok,
+  output logic [3:0]      bank_sel,
+  output logic [3:0][7:0] cand,
+  output logic [9:0]      ptr,
+  output logic            stall,
+  input  logic            hdr_valid,
+  input  logic [5:0]      hdr_slot,
+  input  logic [4:0]      hdr_lines,
+  input  logic            rel_nak_valid,
+  input  logic [5:0]      rel_nak_slot,
+  input  logic            rel_log_valid,
+  input  logic [5:0]      rel_log_slot,
+  input  logic            rel_hide_valid,
+  input  logic [5:0]      rel_hide_slot,
+  output logic            released_valid,
+  output logic [5:0]      released_slot,
+  output logic            fr_ren,
+  output logic [6:0]      fr_raddr,
+  input  logic            fr_grant,
+  input  logic [63:0]     pt_rdata,
+  output logic            starve
+);
+
+  // HELPERS
+  function automatic logic [255:0] lowest_one(logic [255:0] bits);
+    logic [255:0] below;
+    below = bits;
+    for (int span = 1; span < 256; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~(below << 1);
+  endfunction
+
+  function automatic logic [7:0] encode256(logic [255:0] onehot);
+    logic [7:0] index;
+    index = '0;
+    for (int i = 0; i < 256; i++) begin
+      index = index | ({8{onehot[i]}} & 8'(i));
+    end
+    return index;
+  endfunction
+
+  // FREE MAP
+  logic [3:0][255:0] free_map;
+  logic [3:0][8:0]   free_count;
+  logic [3:0]        cand_valid;
+  logic [3:0][3:0]   beats;          // beats[b][a]: bank b is preferred over bank a
+  logic              line_free_valid;
+  logic [9:0]        line_free_ptr;
+
+  // BANK CHOICE
+  // The bank with the most free lines among those that no read uses this
+  // cycle. The ranking is one cycle old, which only blurs near-ties.
+  logic [3:0] eligible;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      eligible[b] = cand_valid[b] && !(rh_valid && rh_bank == 2'(b)) && !(dr_valid && dr_bank == 2'(b));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_sel[b] = need && eligible[b];
+      for (int a = 0; a < 4; a++) begin
+        if (a != b) begin
+          bank_sel[b] = bank_sel[b] && (!eligible[a] || beats[b][a]);
+        end
+      end
+    end
+  end
+
+  assign ok    = |bank_sel;
+  assign stall = need && !ok;
+  assign ptr   = bank_sel[1] ? {2'd1, cand[1]} : bank_sel[2] ? {2'd2, cand[2]} : bank_sel[3] ? {2'd3, cand[3]} : {2'd0, cand[0]};
+
+  // MAP UPDATE
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!rst_n) begin
+        free_map[b]   <= '1;
+        free_count[b] <= 9'd256;
+        cand_valid[b] <= 1'b1;
+        cand[b]       <= 8'd0;
+      end else begin
+        logic [255:0] taken;
+        logic [255:0] given;
+        logic [255:0] pick;
+        taken = '0;
+        given = '0;
+        if (bank_sel[b]) begin
+          taken[cand[b]] = 1'b1;
+        end
+        if (line_free_valid && line_free_ptr[9:8] == 2'(b)) begin
+          given[line_free_ptr[7:0]] = 1'b1;
+        end
+        free_map[b]   <= (free_map[b] & ~taken) | given;
+        free_count[b] <= free_count[b] - 9'(bank_sel[b]) + 9'(|given);
+        pick = lowest_one(free_map[b] & ~taken);
+        cand_valid[b] <= |pick;
+        cand[b]       <= encode256(pick);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int a = 0; a < 4; a++) begin
+        beats[b][a] <= (b < a) ? (free_count[b] >= free_count[a]) : (free_count[b] > free_count[a]);
+      end
+    end
+  end
+
+  // RELEASE REQUESTS
+  // Hidden slots wait four cycles, so that a read hit looked up just before
+  // the hide has read its line before the line can be written again.
+  logic [CT_DEPTH-1:0]      pending;
+  logic [CT_DEPTH-1:0][4:0] slot_lines;
+  logic [3:0]               hide_delay_valid;
+  logic [3:0][5:0]          hide_delay_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hide_delay_valid <= '0;
+    end else begin
+      hide_delay_valid <= {hide_delay_valid[2:0], rel_hide_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hide_delay_slot <= {hide_delay_slot[2:0], rel_hide_slot};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      if (hdr_valid && hdr_slot == 6'(s)) begin
+        slot_lines[s] <= hdr_lines;
+      end
+    end
+  end
+
+  // RELEASE ENGINE
+  typedef enum logic [1:0] {
+    REL_IDLE,
+    REL_READ,
+    REL_WAIT,
+    REL_FREE
+  } rel_state_t;
+
+  rel_state_t          rel_state;
+  logic [5:0]          rel_slot;
+  logic [4:0]          rel_left;
+  logic [1:0]          rel_word;
+  logic [2:0]          rel_field;
+  logic [59:0]         rel_buffer;
+  logic [CT_DEPTH-1:0] pick_slot;
+  logic [CT_DEPTH-1:0] pick_below;
+  logic [5:0]          pick_index;
+  logic [4:0]          wait_count;
+
+  always_comb begin
+    pick_below = pending;
+    for (int span = 1; span < CT_DEPTH; span = span * 2) begin
+      pick_below = pick_below | (pick_below << span);
+    end
+    pick_slot  = pending & ~(pick_below << 1);
+    pick_index = '0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      pick_index = pick_index | ({6{pick_slot[s]}} & 6'(s));
+    end
+  end
+
+  assign fr_ren          = rel_state == REL_READ;
+  assign fr_raddr        = 7'(rel_slot) + 7'({rel_slot, 1'b0}) + 7'(rel_word);
+  assign line_free_valid = rel_state == REL_FREE;
+  assign line_free_ptr   = rel_buffer[10*rel_field +: 10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_state      <= REL_IDLE;
+      pending        <= '0;
+      released_valid <= 1'b0;
+      wait_count     <= '0;
+      starve         <= 1'b0;
+    end else begin
+      logic [CT_DEPTH-1:0] arrive;
+      arrive = '0;
+      for (int s = 0; s < CT_DEPTH; s++) begin
+        arrive[s] = (rel_nak_valid && rel_nak_slot == 6'(s))
+                    || (rel_log_valid && rel_log_slot == 6'(s))
+                    || (hide_delay_valid[3] && hide_delay_slot[3] == 6'(s));
+      end
+      released_valid <= 1'b0;
+      case (rel_state)
+        REL_IDLE: begin
+          if (|pending) begin
+            rel_slot <= pick_index;
+            rel_left <= slot_lines[pick_index];
+            rel_word <= 2'd0;
+            if (slot_lines[pick_index] == 5'd0) begin
+              released_valid <= 1'b1;
+              released_slot  <= pick_index;
+            end else begin
+              rel_state <= REL_READ;
+            end
+          end
+        end
+        REL_READ: begin
+          if (fr_grant) begin
+            rel_state <= REL_WAIT;
+          end
+        end
+        REL_WAIT: begin
+          rel_state  <= REL_FREE;
+          rel_field  <= 3'd0;
+          rel_buffer <= pt_rdata[59:0];
+        end
+        default: begin
+          rel_left  <= rel_left - 5'd1;
+          rel_field <= rel_field + 3'd1;
+          if (rel_left == 5'd1) begin
+            rel_state      <= REL_IDLE;
+            released_valid <= 1'b1;
+            released_slot  <= rel_slot;
+          end else if (rel_field == 3'd5) begin
+            rel_state <= REL_READ;
+            rel_word  <= rel_word + 2'd1;
+          end
+        end
+      endcase
+      pending <= (pending & ~((rel_state == REL_IDLE) ? pick_slot : '0)) | arrive;
+      if (fr_ren && !fr_grant) begin
+        wait_count <= (wait_count == 5'd16) ? wait_count : wait_count + 5'd1;
+      end else begin
+        wait_count <= '0;
+      end
+      starve <= fr_ren && !fr_grant && wait_count >= 5'd15;
+    end
+  end
+
+  // RULES
+  a_one_bank: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_sel));
+  a_free_is_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    line_free_valid |-> !free_map[line_free_ptr[9:8]][line_free_ptr[7:0]]);
+
+endmodule

@@ -1,0 +1,280 @@
+// Commit: writes resolved in arrival order, the status port and the return of slots.
+module awsb_commit #(
+  parameter int CT_DEPTH = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                hdr_valid,
+  input  logic [5:0]          hdr_slot,
+  input  logic [7:0]          hdr_tag,
+  input  logic                hdr_replayed,
+  input  logic                chk_valid,
+  input  logic [5:0]          chk_slot,
+  input  logic                chk_nak,
+  input  logic                durable_valid,
+  input  logic [5:0]          durable_slot,
+  input  logic                lognak_valid,
+  input  logic [5:0]          lognak_slot,
+  input  logic                hide_valid,
+  input  logic [5:0]          hide_slot,
+  input  logic                drained_valid,
+  input  logic [5:0]          drained_slot,
+  input  logic                released_valid,
+  input  logic [5:0]          released_slot,
+  input  logic [CT_DEPTH-1:0] deps_clear,
+  output logic                st_valid,
+  input  logic                st_ready,
+  output logic [7:0]          st_tag,
+  output logic                st_nak,
+  output logic                commit_valid,
+  output logic [5:0]          commit_slot,
+  output logic                kill_valid,
+  output logic [5:0]          kill_slot,
+  output logic                free_valid,
+  output logic [5:0]          free_slot,
+  output logic [CT_DEPTH-1:0] slot_checked,
+  output logic [CT_DEPTH-1:0] slot_nak,
+  output logic [CT_DEPTH-1:0] slot_dead,
+  output logic [CT_DEPTH-1:0] slot_committed,
+  output logic [CT_DEPTH-1:0] slot_replayed,
+  output logic                idle,
+  output logic                count_commit,
+  output logic                count_nak
+);
+
+  // Flag of one slot, by a compare per slot so that any CT_DEPTH takes a six-bit slot number.
+  function automatic logic slot_flag(logic [CT_DEPTH-1:0] flags, logic [5:0] slot);
+    logic flag;
+    flag = 1'b0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      flag = flag | (flags[s] && slot == 6'(s));
+    end
+    return flag;
+  endfunction
+
+  // SLOT STATE
+  logic [CT_DEPTH-1:0]      busy;
+  logic [CT_DEPTH-1:0]      durable;
+  logic [CT_DEPTH-1:0]      lognak;
+  logic [CT_DEPTH-1:0]      status_done;
+  logic [CT_DEPTH-1:0]      retired;
+  logic [CT_DEPTH-1:0]      released;
+  logic [CT_DEPTH-1:0]      drained;
+  logic [CT_DEPTH-1:0][7:0] slot_tag;
+
+  assign slot_dead = slot_nak | lognak;
+  assign idle      = ~|busy;
+
+  // ARRIVAL ORDER
+  // Entries never exceed the slots in use, so six-bit pointers cannot wrap onto each other.
+  logic [63:0][5:0] order;
+  logic [5:0]       head;
+  logic [5:0]       tail;
+  logic [5:0]       head_slot;
+  logic             head_valid;
+
+  assign head_valid = head != tail;
+  assign head_slot  = order[head];
+
+  always_ff @(posedge clk) begin
+    if (hdr_valid) begin
+      order[tail] <= hdr_slot;
+    end
+  end
+
+  // HEAD RESOLUTION
+  // The status register ahead of st_ takes one status, so the head waits on a
+  // register and never on st_ready.
+  logic pend_valid;
+  logic pend_nak;
+  logic [7:0] pend_tag;
+  logic [5:0] pend_slot;
+  logic [5:0] st_slot;
+  logic head_checked;
+  logic head_replayed;
+  logic head_nak;
+  logic head_ready;
+  logic head_commit;
+  logic head_kill;
+  logic head_status;
+  logic advance;
+
+  assign head_checked  = slot_flag(slot_checked, head_slot);
+  assign head_replayed = slot_flag(slot_replayed, head_slot);
+  assign head_nak      = slot_flag(slot_dead, head_slot);
+  assign head_ready    = slot_flag(durable, head_slot) && slot_flag(deps_clear, head_slot);
+
+  always_comb begin
+    head_commit = 1'b0;
+    head_kill   = 1'b0;
+    head_status = 1'b0;
+    if (head_valid && head_checked) begin
+      if (head_replayed) begin
+        head_kill   = head_nak;
+        head_commit = !head_nak && slot_flag(deps_clear, head_slot);
+      end else if (!pend_valid) begin
+        head_kill   = head_nak;
+        head_commit = !head_nak && head_ready;
+        head_status = head_kill || head_commit;
+      end
+    end
+  end
+
+  assign advance      = head_commit || head_kill;
+  assign commit_valid = head_commit;
+  assign commit_slot  = head_slot;
+  assign kill_valid   = head_kill;
+  assign kill_slot    = head_slot;
+  assign count_commit = head_commit && !head_replayed;
+  assign count_nak    = head_kill && !head_replayed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (hdr_valid) begin
+        tail <= tail + 6'd1;
+      end
+      if (advance) begin
+        head <= head + 6'd1;
+      end
+    end
+  end
+
+  // STATUS PORT
+  logic st_accept;
+  logic st_load;
+
+  assign st_accept = st_valid && st_ready;
+  assign st_load   = pend_valid && (!st_valid || st_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      st_valid   <= 1'b0;
+    end else begin
+      if (head_status) begin
+        pend_valid <= 1'b1;
+      end else if (st_load) begin
+        pend_valid <= 1'b0;
+      end
+      if (st_load) begin
+        st_valid <= 1'b1;
+      end else if (st_ready) begin
+        st_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_status) begin
+      pend_nak  <= head_kill;
+      pend_tag  <= slot_tag[head_slot];
+      pend_slot <= head_slot;
+    end
+    if (st_load) begin
+      st_nak  <= pend_nak;
+      st_tag  <= pend_tag;
+      st_slot <= pend_slot;
+    end
+  end
+
+  // SLOT RETURN
+  // A slot goes back once its status is accepted, it is hidden or killed,
+  // its lines are released and the drain has passed its log entry.
+  logic [CT_DEPTH-1:0] can_free;
+  logic [CT_DEPTH-1:0] free_below;
+  logic [CT_DEPTH-1:0] free_pick;
+
+  assign can_free = busy & status_done & retired & released & drained;
+
+  always_comb begin
+    free_below = can_free;
+    for (int span = 1; span < CT_DEPTH; span = span * 2) begin
+      free_below = free_below | (free_below << span);
+    end
+    free_pick = can_free & ~(free_below << 1);
+    free_slot = '0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      free_slot = free_slot | ({6{free_pick[s]}} & 6'(s));
+    end
+  end
+
+  assign free_valid = |can_free;
+
+  // SLOT FLAGS
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      if (!rst_n) begin
+        busy[s]           <= 1'b0;
+        slot_checked[s]   <= 1'b0;
+        slot_nak[s]       <= 1'b0;
+        slot_replayed[s]  <= 1'b0;
+        durable[s]        <= 1'b0;
+        lognak[s]         <= 1'b0;
+        slot_committed[s] <= 1'b0;
+        status_done[s]    <= 1'b0;
+        retired[s]        <= 1'b0;
+        released[s]       <= 1'b0;
+        drained[s]        <= 1'b0;
+      end else if (hdr_valid && hdr_slot == 6'(s)) begin
+        busy[s]           <= 1'b1;
+        slot_checked[s]   <= 1'b0;
+        slot_nak[s]       <= 1'b0;
+        slot_replayed[s]  <= hdr_replayed;
+        durable[s]        <= 1'b0;
+        lognak[s]         <= 1'b0;
+        slot_committed[s] <= 1'b0;
+        status_done[s]    <= 1'b0;
+        retired[s]        <= 1'b0;
+        released[s]       <= 1'b0;
+        drained[s]        <= 1'b0;
+      end else begin
+        if (free_pick[s]) begin
+          busy[s] <= 1'b0;
+        end
+        if (chk_valid && chk_slot == 6'(s)) begin
+          slot_checked[s] <= 1'b1;
+          slot_nak[s]     <= chk_nak;
+          durable[s]      <= slot_replayed[s];
+        end
+        if (durable_valid && durable_slot == 6'(s)) begin
+          durable[s] <= 1'b1;
+        end
+        if (lognak_valid && lognak_slot == 6'(s)) begin
+          lognak[s] <= 1'b1;
+        end
+        if (advance && head_slot == 6'(s)) begin
+          slot_committed[s] <= head_commit;
+          retired[s]        <= retired[s] || head_kill;
+          status_done[s]    <= head_replayed;
+        end
+        if (st_accept && st_slot == 6'(s)) begin
+          status_done[s] <= 1'b1;
+        end
+        if (hide_valid && hide_slot == 6'(s)) begin
+          retired[s] <= 1'b1;
+        end
+        if (released_valid && released_slot == 6'(s)) begin
+          released[s] <= 1'b1;
+        end
+        if (drained_valid && drained_slot == 6'(s)) begin
+          drained[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      if (hdr_valid && hdr_slot == 6'(s)) begin
+        slot_tag[s] <= hdr_tag;
+      end
+    end
+  end
+
+  // RULES
+  a_order_room: assert property (@(posedge clk) disable iff (!rst_n) hdr_valid |-> !slot_flag(busy, hdr_slot));
+
+endmodule

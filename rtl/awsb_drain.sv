@@ -1,0 +1,1014 @@
+// Drain: log records, home bursts and watermark headers on the AXI write channels.
+module awsb_drain #(
+  parameter int CT_DEPTH = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic [39:12]        log_base,
+  input  logic [4:0]          log_k,
+  input  logic [5:0]          ls_tail,
+  output logic                ls_rd_en,
+  output logic [6:0]          ls_rd_addr,
+  input  logic [63:0]         ls_rd_data,
+  input  logic [CT_DEPTH-1:0] slot_checked,
+  input  logic [CT_DEPTH-1:0] slot_nak,
+  input  logic [CT_DEPTH-1:0] slot_dead,
+  input  logic [CT_DEPTH-1:0] slot_committed,
+  input  logic [CT_DEPTH-1:0] slot_replayed,
+  output logic                pt_ren,
+  output logic [6:0]          pt_raddr,
+  input  logic                pt_grant,
+  input  logic [63:0]         pt_rdata,
+  output logic                bk_valid,
+  output logic [1:0]          bk_bank,
+  output logic [7:0]          bk_index,
+  input  logic                bk_grant,
+  input  logic [511:0]        bk_data,
+  input  logic [31:0]         bk_crc,
+  output logic                m_axi_awvalid,
+  input  logic                m_axi_awready,
+  output logic [39:0]         m_axi_awaddr,
+  output logic [7:0]          m_axi_awlen,
+  output logic                m_axi_wvalid,
+  input  logic                m_axi_wready,
+  output logic [511:0]        m_axi_wdata,
+  output logic [63:0]         m_axi_wstrb,
+  output logic                m_axi_wlast,
+  input  logic                m_axi_bvalid,
+  output logic                m_axi_bready,
+  input  logic [1:0]          m_axi_bresp,
+  output logic                durable_valid,
+  output logic [5:0]          durable_slot,
+  output logic                lognak_valid,
+  output logic [5:0]          lognak_slot,
+  output logic                hide_valid,
+  output logic [5:0]          hide_slot,
+  output logic                fail_valid,
+  output logic [5:0]          fail_slot,
+  output logic                drained_valid,
+  output logic [5:0]          drained_slot,
+  output logic                fatal,
+  output logic                starve,
+  output logic [47:0]         seq_next,
+  output logic [47:0]         watermark,
+  input  logic                end_req,
+  input  logic [47:0]         end_q,
+  output logic                end_done
+);
+
+  // CONSTANTS
+  localparam logic [15:0] MAGIC      = 16'hA75B;
+  localparam logic [31:0] POLY       = 32'h82F63B78;
+  localparam int          FIFO_DEPTH = 8;
+  localparam int          BQ_DEPTH   = 32;
+
+  typedef enum logic [2:0] {
+    KIND_LOG,
+    KIND_HOME,
+    KIND_ZERO,
+    KIND_REWRITE,
+    KIND_END
+  } kind_t;
+
+  // HEADER CRC
+  // Column k is the remainder of the 448 header bits with only bit k set, and
+  // START is the remainder of all zeros from the standard initial value.
+  function automatic logic [447:0][31:0] header_columns();
+    logic [447:0][31:0] columns;
+    logic [31:0]        state;
+    state = POLY;
+    for (int k = 447; k >= 0; k--) begin
+      columns[k] = state;
+      state = state[0] ? ((state >> 1) ^ POLY) : (state >> 1);
+    end
+    return columns;
+  endfunction
+
+  function automatic logic [31:0] header_start();
+    logic [31:0] state;
+    state = 32'hFFFFFFFF;
+    for (int k = 0; k < 448; k++) begin
+      state = state[0] ? ((state >> 1) ^ POLY) : (state >> 1);
+    end
+    return state;
+  endfunction
+
+  localparam logic [447:0][31:0] COLUMNS = header_columns();
+  localparam logic [31:0]        START   = header_start();
+
+  function automatic logic [31:0] header_crc(logic [447:0] bytes);
+    logic [31:0] remainder;
+    remainder = START;
+    for (int k = 0; k < 448; k++) begin
+      remainder = remainder ^ ({32{bytes[k]}} & COLUMNS[k]);
+    end
+    return ~remainder;
+  endfunction
+
+  // Flag of one slot, by a compare per slot so that any CT_DEPTH takes a six-bit slot number.
+  function automatic logic slot_flag(logic [CT_DEPTH-1:0] flags, logic [5:0] slot);
+    logic flag;
+    flag = 1'b0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      flag = flag | (flags[s] && slot == 6'(s));
+    end
+    return flag;
+  endfunction
+
+  // LOG STAGING CANDIDATES
+  // The entry at log_ptr is the next log record, the entry at home_ptr the
+  // next home burst. One register file read a cycle fills them.
+  logic [5:0]  log_ptr;
+  logic [5:0]  home_ptr;
+  logic        lc_have0;
+  logic        lc_have1;
+  logic [51:0] lc_w0;
+  logic [31:0] lc_w1;
+  logic        hc_valid;
+  logic [33:0] hc_base;
+  logic [3:0]  hc_count;
+  logic [5:0]  hc_slot;
+  logic        fetch_valid;
+  logic [1:0]  fetch_target;   // 0 log word 0, 1 log word 1, 2 home word 0
+  logic        fetch_issue;
+  logic [1:0]  fetch_pick;
+  logic        lc_valid;
+  logic        lc_consume;
+  logic        hc_consume;
+
+  assign lc_valid = lc_have0 && lc_have1;
+
+  always_comb begin
+    fetch_issue = 1'b0;
+    fetch_pick  = 2'd0;
+    if (log_ptr != ls_tail && !lc_have0 && !(fetch_valid && fetch_target == 2'd0)) begin
+      fetch_issue = 1'b1;
+      fetch_pick  = 2'd0;
+    end else if (log_ptr != ls_tail && !lc_have1 && !(fetch_valid && fetch_target == 2'd1)) begin
+      fetch_issue = 1'b1;
+      fetch_pick  = 2'd1;
+    end else if (home_ptr != log_ptr && !hc_valid && !(fetch_valid && fetch_target == 2'd2)) begin
+      fetch_issue = 1'b1;
+      fetch_pick  = 2'd2;
+    end
+  end
+
+  assign ls_rd_en   = fetch_issue;
+  assign ls_rd_addr = (fetch_pick == 2'd2) ? {home_ptr, 1'b0} : {log_ptr, fetch_pick[0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      lc_have0    <= 1'b0;
+      lc_have1    <= 1'b0;
+      hc_valid    <= 1'b0;
+      log_ptr     <= '0;
+      home_ptr    <= '0;
+    end else begin
+      fetch_valid <= fetch_issue;
+      if (lc_consume) begin
+        lc_have0 <= 1'b0;
+        lc_have1 <= 1'b0;
+        log_ptr  <= log_ptr + 6'd1;
+      end else if (fetch_valid && fetch_target == 2'd0) begin
+        lc_have0 <= 1'b1;
+      end else if (fetch_valid && fetch_target == 2'd1) begin
+        lc_have1 <= 1'b1;
+      end
+      if (hc_consume) begin
+        hc_valid <= 1'b0;
+        home_ptr <= home_ptr + 6'd1;
+      end else if (fetch_valid && fetch_target == 2'd2) begin
+        hc_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      fetch_target <= fetch_pick;
+    end
+    if (fetch_valid && fetch_target == 2'd0) begin
+      lc_w0 <= ls_rd_data[51:0];
+    end
+    if (fetch_valid && fetch_target == 2'd1) begin
+      lc_w1 <= ls_rd_data[31:0];
+    end
+    if (fetch_valid && fetch_target == 2'd2) begin
+      hc_base  <= ls_rd_data[33:0];
+      hc_count <= ls_rd_data[37:34];
+      hc_slot  <= ls_rd_data[51:46];
+    end
+  end
+
+  // Entry word 0: base 33:0, count 37:34, tag 45:38, slot 51:46. Word 1: write CRC.
+  logic [5:0] lc_slot;
+
+  assign lc_slot = lc_w0[51:46];
+
+  // WATERMARK
+  // Records between W + 1 and W + 64 are tracked in a window indexed by q
+  // mod 64. No record is issued beyond it, which also keeps q <= W + K.
+  logic [63:0] complete;
+  logic        complete_set;
+  logic [5:0]  complete_low;
+  logic [5:0]  next_low;
+  logic        window_ok;
+  logic [47:0] window_span;
+  logic        end_plan;
+
+  assign next_low    = 6'(watermark) + 6'd1;
+  assign window_span = seq_next - watermark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete  <= '0;
+      watermark <= '0;
+      window_ok <= 1'b0;
+    end else begin
+      logic [63:0] set_bit;
+      logic [63:0] clear_bit;
+      set_bit   = '0;
+      clear_bit = '0;
+      if (complete_set) begin
+        set_bit[complete_low] = 1'b1;
+      end
+      if (end_plan) begin
+        watermark <= end_q;
+      end else if (complete[next_low]) begin
+        watermark <= watermark + 48'd1;
+        clear_bit[next_low] = 1'b1;
+      end
+      complete  <= (complete & ~clear_bit) | set_bit;
+      window_ok <= window_span < 48'd64;
+    end
+  end
+
+  // PER-SLOT SEQUENCE
+  logic [CT_DEPTH-1:0][5:0] slot_qlow;
+  logic [CT_DEPTH-1:0]      rewrite_pending;
+  logic                     rewrite_set;
+  logic [5:0]               rewrite_set_slot;
+
+  // PLANNER
+  typedef enum logic [1:0] {
+    PL_IDLE,
+    PL_FETCH,
+    PL_READY
+  } plan_state_t;
+
+  plan_state_t      pl_state;
+  kind_t            nx_kind;
+  logic [5:0]       nx_slot;
+  logic [47:0]      nx_q;
+  logic [4:0]       nx_first;
+  logic [4:0]       nx_stop;
+  logic             nx_header;
+  logic             nx_last_part;
+  logic [39:0]      nx_awaddr;
+  logic [7:0]       nx_awlen;
+  logic [33:0]      nx_base;
+  logic [4:0]       nx_lines;
+  logic [7:0]       nx_tag;
+  logic [31:0]      nx_crc;
+  logic             nx_split;      // a second home part follows
+  logic [15:0][9:0] pl_ptrs;
+  logic [1:0]       pf_next;       // next pointer word to request
+  logic [1:0]       pf_words;      // words needed
+  logic [1:0]       pf_got;
+  logic             pf_wait;       // a granted read returns this cycle
+  logic [1:0]       pf_wait_word;
+  logic             transfer;
+  logic             fatal_stop;
+  logic [8:0]       idle_count;
+  logic [47:0]      sent_watermark;
+  logic             end_issued;
+
+  logic [CT_DEPTH-1:0] rewrite_below;
+  logic [CT_DEPTH-1:0] rewrite_pick;
+  logic [5:0]          rewrite_slot;
+
+  always_comb begin
+    rewrite_below = rewrite_pending;
+    for (int span = 1; span < CT_DEPTH; span = span * 2) begin
+      rewrite_below = rewrite_below | (rewrite_below << span);
+    end
+    rewrite_pick = rewrite_pending & ~(rewrite_below << 1);
+    rewrite_slot = '0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      rewrite_slot = rewrite_slot | ({6{rewrite_pick[s]}} & 6'(s));
+    end
+  end
+
+  // Log slot byte address of record q.
+  function automatic logic [39:0] slot_address(logic [47:0] q, logic [4:0] k, logic [39:12] base);
+    logic [19:0] index;
+    for (int i = 0; i < 20; i++) begin
+      index[i] = q[i] && (5'(i) < k);
+    end
+    return {base, 12'd0} + {9'd0, index, 11'd0};
+  endfunction
+
+  // The full q of an unfinished record from its low bits: it lies in W+1 .. W+64.
+  function automatic logic [47:0] full_q(logic [5:0] low, logic [47:0] mark);
+    logic [5:0] distance;
+    distance = low - 6'(mark) - 6'd1;
+    return mark + 48'd1 + 48'(distance);
+  endfunction
+
+  logic        lc_checked;
+  logic        lc_skip;
+  logic        hc_dead;
+  logic        hc_committed;
+  logic [4:0]  lc_lines;
+  logic [4:0]  hc_lines;
+  logic [6:0]  hc_room;
+  logic [4:0]  hc_part;
+  logic [47:0] rewrite_q;
+  logic        plan_free;
+
+  assign lc_checked   = slot_flag(slot_checked, lc_slot);
+  assign lc_skip      = slot_flag(slot_nak, lc_slot) || slot_flag(slot_replayed, lc_slot);
+  assign hc_dead      = slot_flag(slot_dead, hc_slot);
+  assign hc_committed = slot_flag(slot_committed, hc_slot);
+  assign lc_lines     = 5'(lc_w0[37:34]) + 5'd1;
+  assign hc_lines     = 5'(hc_count) + 5'd1;
+  assign hc_room      = 7'd64 - 7'(hc_base[5:0]);
+  assign hc_part      = (7'(hc_lines) <= hc_room) ? hc_lines : 5'(hc_room);
+  assign rewrite_q    = full_q(slot_qlow[rewrite_slot], watermark);
+  assign plan_free    = pl_state == PL_IDLE && !fatal_stop;
+
+  assign lc_consume = plan_free && !(|rewrite_pending) && !(hc_valid && (hc_dead || hc_committed))
+                      && lc_valid && lc_checked && (lc_skip || window_ok);
+  assign hc_consume = (plan_free && !(|rewrite_pending) && hc_valid && hc_dead)
+                      || (transfer && nx_kind == KIND_HOME && nx_last_part);
+  assign end_plan   = plan_free && end_req && !end_issued && !(|rewrite_pending) && !hc_valid && !lc_valid;
+
+  assign pt_ren   = pl_state == PL_FETCH && pf_next != pf_words;
+  assign pt_raddr = 7'(nx_slot) + 7'({nx_slot, 1'b0}) + 7'(pf_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pl_state        <= PL_IDLE;
+      rewrite_pending <= '0;
+      end_issued      <= 1'b0;
+      pf_wait         <= 1'b0;
+    end else begin
+      pf_wait <= pt_ren && pt_grant;
+      case (pl_state)
+        PL_IDLE: begin
+          if (plan_free) begin
+            if (|rewrite_pending) begin
+              pl_state <= PL_READY;
+            end else if (hc_valid && hc_committed) begin
+              pl_state <= PL_FETCH;
+            end else if (lc_consume && !lc_skip) begin
+              pl_state <= PL_FETCH;
+            end else if (end_plan) begin
+              pl_state   <= PL_READY;
+              end_issued <= 1'b1;
+            end else if (!(hc_valid && hc_dead) && !lc_consume && idle_count[8] && watermark != sent_watermark && window_ok) begin
+              pl_state <= PL_READY;
+            end
+          end
+        end
+        PL_FETCH: begin
+          if (pf_wait && pf_got + 2'd1 == pf_words) begin
+            pl_state <= PL_READY;
+          end
+        end
+        default: begin
+          if (transfer) begin
+            pl_state <= nx_split ? PL_READY : PL_IDLE;
+          end
+        end
+      endcase
+      for (int s = 0; s < CT_DEPTH; s++) begin
+        if (rewrite_set && rewrite_set_slot == 6'(s)) begin
+          rewrite_pending[s] <= 1'b1;
+        end else if (pl_state == PL_IDLE && plan_free && rewrite_pick[s]) begin
+          rewrite_pending[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Descriptor of the next burst.
+  always_ff @(posedge clk) begin
+    if (pl_state == PL_IDLE && plan_free) begin
+      nx_split     <= 1'b0;
+      nx_last_part <= 1'b1;
+      nx_first     <= 5'd0;
+      pf_next      <= 2'd0;
+      pf_got       <= 2'd0;
+      if (|rewrite_pending) begin
+        nx_kind   <= KIND_REWRITE;
+        nx_slot   <= rewrite_slot;
+        nx_q      <= rewrite_q;
+        nx_header <= 1'b1;
+        nx_stop   <= 5'd0;
+        nx_awaddr <= slot_address(rewrite_q, log_k, log_base);
+        nx_awlen  <= 8'd0;
+        nx_base   <= '0;
+        nx_lines  <= 5'd0;
+        nx_tag    <= 8'd0;
+        nx_crc    <= 32'd0;
+      end else if (hc_valid && hc_committed) begin
+        nx_kind      <= KIND_HOME;
+        nx_slot      <= hc_slot;
+        nx_header    <= 1'b0;
+        nx_stop      <= hc_part;
+        nx_awaddr    <= {hc_base, 6'd0};
+        nx_awlen     <= 8'(hc_part) - 8'd1;
+        nx_lines     <= hc_lines;
+        nx_base      <= hc_base;
+        nx_split     <= hc_part != hc_lines;
+        nx_last_part <= hc_part == hc_lines;
+        pf_words     <= 2'((hc_lines + 5'd5) / 5'd6);
+      end else if (lc_consume && !lc_skip) begin
+        nx_kind   <= KIND_LOG;
+        nx_slot   <= lc_slot;
+        nx_q      <= seq_next;
+        nx_header <= 1'b1;
+        nx_stop   <= lc_lines;
+        nx_awaddr <= slot_address(seq_next, log_k, log_base);
+        nx_awlen  <= 8'(lc_lines);
+        nx_base   <= lc_w0[33:0];
+        nx_lines  <= lc_lines;
+        nx_tag    <= lc_w0[45:38];
+        nx_crc    <= lc_w1;
+        pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
+      end else begin
+        nx_kind   <= end_plan ? KIND_END : KIND_ZERO;
+        nx_q      <= end_plan ? end_q + 48'd1 : seq_next;
+        nx_header <= 1'b1;
+        nx_stop   <= 5'd0;
+        nx_awaddr <= slot_address(end_plan ? end_q + 48'd1 : seq_next, log_k, log_base);
+        nx_awlen  <= 8'd0;
+        nx_base   <= '0;
+        nx_lines  <= 5'd0;
+        nx_tag    <= 8'd0;
+        nx_crc    <= 32'd0;
+      end
+    end else if (pl_state == PL_FETCH) begin
+      if (pt_ren && pt_grant) begin
+        pf_next <= pf_next + 2'd1;
+      end
+      if (pf_wait) begin
+        pf_got <= pf_got + 2'd1;
+      end
+    end else if (pl_state == PL_READY && transfer && nx_split) begin
+      nx_split     <= 1'b0;
+      nx_last_part <= 1'b1;
+      nx_first     <= nx_stop;
+      nx_stop      <= nx_lines;
+      nx_awaddr    <= {nx_base + 34'(nx_stop), 6'd0};
+      nx_awlen     <= 8'(nx_lines - nx_stop) - 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pt_ren && pt_grant) begin
+      pf_wait_word <= pf_next;
+    end
+    if (pf_wait) begin
+      for (int f = 0; f < 6; f++) begin
+        if (6 * int'(pf_wait_word) + f < 16) begin
+          pl_ptrs[6 * int'(pf_wait_word) + f] <= pt_rdata[10*f +: 10];
+        end
+      end
+    end
+  end
+
+  // BURST QUEUE
+  // One entry per burst with its AW sent, in order, until its B returns.
+  logic [BQ_DEPTH-1:0][2:0] bq_kind;
+  logic [BQ_DEPTH-1:0][5:0] bq_slot;
+  logic [BQ_DEPTH-1:0][5:0] bq_qlow;
+  logic [BQ_DEPTH-1:0]      bq_counts;
+  logic [BQ_DEPTH-1:0]      bq_last;
+  logic [BQ_DEPTH-1:0]      bq_failed;
+  logic [4:0]               bq_wp;
+  logic [4:0]               bq_rp;
+  logic [5:0]               bq_count;
+
+  // AW CHANNEL
+  logic        aw_skid_valid;
+  logic [39:0] aw_skid_addr;
+  logic [7:0]  aw_skid_len;
+  logic        aw_free;
+
+  assign aw_free = !m_axi_awvalid || m_axi_awready;
+
+  // CURRENT BURST
+  logic             cur_header;     // header beat still to be loaded
+  logic [4:0]       cur_line;
+  logic [4:0]       cur_stop;
+  logic [4:0]       cur_bid;
+  logic             cur_home;
+  logic [15:0][9:0] cur_ptrs;
+  logic [47:0]      cur_q;
+  logic [33:0]      cur_base;
+  logic [4:0]       cur_lines;
+  logic [7:0]       cur_tag;
+  logic [31:0]      cur_crc;
+  logic             cur_left;
+  logic             cur_last_beat;
+  logic             beat_load;
+
+  assign cur_left      = cur_header || cur_line != cur_stop;
+  assign cur_last_beat = cur_header ? (cur_line == cur_stop) : (cur_line + 5'd1 == cur_stop);
+  assign fatal_stop    = fatal;
+
+  assign transfer = pl_state == PL_READY && !fatal_stop && !aw_skid_valid && bq_count != 6'(BQ_DEPTH)
+                    && (!cur_left || (beat_load && cur_last_beat));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_awvalid <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else begin
+      if (aw_free) begin
+        m_axi_awvalid <= aw_skid_valid || transfer;
+        aw_skid_valid <= 1'b0;
+      end else if (transfer) begin
+        aw_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_free && aw_skid_valid) begin
+      m_axi_awaddr <= aw_skid_addr;
+      m_axi_awlen  <= aw_skid_len;
+    end else if (aw_free && transfer) begin
+      m_axi_awaddr <= nx_awaddr;
+      m_axi_awlen  <= nx_awlen;
+    end
+    if (!aw_free && transfer) begin
+      aw_skid_addr <= nx_awaddr;
+      aw_skid_len  <= nx_awlen;
+    end
+  end
+
+  // Sequence numbers and the current burst.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_next   <= 48'd1;
+      cur_header <= 1'b0;
+      cur_line   <= '0;
+      cur_stop   <= '0;
+    end else begin
+      if (transfer) begin
+        cur_header <= nx_header;
+        cur_line   <= nx_first;
+        cur_stop   <= nx_stop;
+        if (nx_kind == KIND_LOG || nx_kind == KIND_ZERO) begin
+          seq_next <= seq_next + 48'd1;
+        end else if (nx_kind == KIND_END) begin
+          seq_next <= nx_q + 48'd1;
+        end
+      end else if (beat_load) begin
+        if (cur_header) begin
+          cur_header <= 1'b0;
+        end else begin
+          cur_line <= cur_line + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      cur_bid   <= bq_wp;
+      cur_home  <= nx_kind == KIND_HOME;
+      cur_ptrs  <= pl_ptrs;
+      cur_q     <= nx_q;
+      cur_base  <= nx_base;
+      cur_lines <= (nx_kind == KIND_LOG) ? nx_lines : 5'd0;
+      cur_tag   <= nx_tag;
+      cur_crc   <= nx_crc;
+    end
+    if (transfer && nx_kind == KIND_LOG) begin
+      slot_qlow[nx_slot] <= nx_q[5:0];
+    end
+  end
+
+  // BEAT REQUESTS
+  // A beat is loaded only with room for it in the W FIFO, counting every
+  // beat between the request and the W register.
+  logic       rq_valid;
+  logic       rq_header;
+  logic       rq_last;
+  logic       rq_home;
+  logic [4:0] rq_bid;
+  logic       rq_go;
+  logic [3:0] reserved;
+  logic       header_busy;
+  logic       w_pop;
+  logic [9:0] beat_ptr;
+  logic       a_valid;
+  logic       a_header;
+
+  assign rq_go       = rq_valid && (rq_header || bk_grant);
+  assign header_busy = (rq_valid && rq_header) || (a_valid && a_header);
+  assign beat_ptr    = cur_ptrs[cur_line[3:0]];
+  assign beat_load   = (!rq_valid || rq_go) && cur_left && reserved != 4'(FIFO_DEPTH) && !(cur_header && header_busy);
+  assign bk_valid    = rq_valid && !rq_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid <= 1'b0;
+      reserved <= '0;
+    end else begin
+      if (beat_load) begin
+        rq_valid <= 1'b1;
+      end else if (rq_go) begin
+        rq_valid <= 1'b0;
+      end
+      reserved <= reserved + 4'(beat_load) - 4'(w_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      rq_header <= cur_header;
+      rq_last   <= cur_last_beat;
+      rq_home   <= cur_home;
+      rq_bid    <= cur_bid;
+      bk_bank   <= beat_ptr[9:8];
+      bk_index  <= beat_ptr[7:0];
+    end
+  end
+
+  // HEADER BEAT
+  // Fields are taken when the header beat is loaded, with the watermark as it
+  // stands then, and the beat is formed two cycles later.
+  logic [47:0] hd_q;
+  logic [47:0] hd_mark;
+  logic [33:0] hd_base;
+  logic [4:0]  hd_lines;
+  logic [7:0]  hd_tag;
+  logic [31:0] hd_crc;
+  logic [31:0] hd_check;
+  logic [447:0] hd_bytes;
+  logic [511:0] hd_beat;
+
+  assign hd_bytes = {192'd0, 32'd0, hd_crc, 16'd0, hd_mark, 3'd0, log_k, hd_tag, 7'd0, hd_lines, 2'd0, hd_base, MAGIC, hd_q};
+  assign hd_beat  = {32'd0, hd_check, hd_bytes};
+
+  always_ff @(posedge clk) begin
+    if (beat_load && cur_header) begin
+      hd_q     <= cur_q;
+      hd_mark  <= watermark;
+      hd_base  <= cur_base;
+      hd_lines <= cur_lines;
+      hd_tag   <= cur_tag;
+      hd_crc   <= cur_crc;
+    end
+    hd_check <= header_crc(hd_bytes);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_count     <= '0;
+      sent_watermark <= '0;
+    end else if (beat_load && cur_header) begin
+      idle_count     <= '0;
+      sent_watermark <= watermark;
+    end else if (!idle_count[8]) begin
+      idle_count <= idle_count + 9'd1;
+    end
+  end
+
+  // SRAM ACCESS AND CHANNEL REGISTER
+  logic       a_last;
+  logic       a_home;
+  logic [4:0] a_bid;
+  logic       b_valid;
+  logic       b_header;
+  logic       b_last;
+  logic       b_home;
+  logic [4:0] b_bid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      a_valid <= rq_go;
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_header <= rq_header;
+    a_last   <= rq_last;
+    a_home   <= rq_home;
+    a_bid    <= rq_bid;
+    b_header <= a_header;
+    b_last   <= a_last;
+    b_home   <= a_home;
+    b_bid    <= a_bid;
+  end
+
+  // W FIFO
+  // Beats enter in order and are checked two cycles later. The head leaves
+  // for the W register once checked.
+  logic [FIFO_DEPTH-1:0][511:0] fifo_data;
+  logic [FIFO_DEPTH-1:0]        fifo_full;
+  logic [FIFO_DEPTH-1:0]        fifo_checked;
+  logic [FIFO_DEPTH-1:0]        fifo_failed;
+  logic [FIFO_DEPTH-1:0]        fifo_last;
+  logic [2:0]                   fifo_wp;
+  logic [2:0]                   fifo_rp;
+  logic [FIFO_DEPTH-1:0]        fifo_clock;
+  logic                         check_set;
+  logic [2:0]                   check_index;
+  logic                         check_fail;
+
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (b_valid && fifo_wp == 3'(e)),
+      .test_enable (scan_en),
+      .gclk        (fifo_clock[e])
+    );
+
+    logic [511:0] entry;
+
+    always_ff @(posedge fifo_clock[e]) begin
+      entry <= b_header ? hd_beat : bk_data;
+    end
+
+    assign fifo_data[e] = entry;
+  end
+
+  assign w_pop = fifo_full[fifo_rp] && fifo_checked[fifo_rp] && (!m_axi_wvalid || m_axi_wready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_full    <= '0;
+      fifo_checked <= '0;
+      fifo_wp      <= '0;
+      fifo_rp      <= '0;
+    end else begin
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        if (b_valid && fifo_wp == 3'(e)) begin
+          fifo_full[e]    <= 1'b1;
+          fifo_checked[e] <= b_header;
+          fifo_failed[e]  <= 1'b0;
+          fifo_last[e]    <= b_last;
+        end else begin
+          if (w_pop && fifo_rp == 3'(e)) begin
+            fifo_full[e] <= 1'b0;
+          end
+          if (check_set && check_index == 3'(e)) begin
+            fifo_checked[e] <= 1'b1;
+            fifo_failed[e]  <= check_fail;
+          end
+        end
+      end
+      if (b_valid) begin
+        fifo_wp <= fifo_wp + 3'd1;
+      end
+      if (w_pop) begin
+        fifo_rp <= fifo_rp + 3'd1;
+      end
+    end
+  end
+
+  // CRC RE-CHECK
+  // Data beats run through the second line CRC, and the remainder is
+  // compared with the one stored when the line was written.
+  logic        recheck_valid;
+  logic [31:0] recheck_crc;
+  logic        c_valid;
+  logic        c_last;
+  logic        c_home;
+  logic [4:0]  c_bid;
+  logic [2:0]  c_index;
+  logic [31:0] c_stored;
+  logic        d_valid;
+  logic        d_last;
+  logic        d_home;
+  logic [4:0]  d_bid;
+  logic [2:0]  d_index;
+  logic [31:0] d_stored;
+  logic        zero_rest;
+
+  awsb_crc_line u_recheck (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .advance   (1'b1),
+    .in_valid  (b_valid && !b_header),
+    .in_data   (bk_data),
+    .out_valid (recheck_valid),
+    .out_crc   (recheck_crc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid && !b_header;
+      d_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_last   <= b_last;
+    c_home   <= b_home;
+    c_bid    <= b_bid;
+    c_index  <= fifo_wp;
+    c_stored <= bk_crc;
+    d_last   <= c_last;
+    d_home   <= c_home;
+    d_bid    <= c_bid;
+    d_index  <= c_index;
+    d_stored <= c_stored;
+  end
+
+  // Strobes stay zero from a failed beat to the end of its burst.
+  assign check_set   = d_valid;
+  assign check_index = d_index;
+  assign check_fail  = zero_rest || recheck_crc != d_stored;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_rest <= 1'b0;
+    end else if (d_valid) begin
+      zero_rest <= check_fail && !d_last;
+    end
+  end
+
+  // W CHANNEL
+  logic w_clock;
+
+  awsb_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (w_pop),
+    .test_enable (scan_en),
+    .gclk        (w_clock)
+  );
+
+  always_ff @(posedge w_clock) begin
+    m_axi_wdata <= fifo_data[fifo_rp];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wvalid <= 1'b0;
+    end else if (w_pop) begin
+      m_axi_wvalid <= 1'b1;
+    end else if (m_axi_wready) begin
+      m_axi_wvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_pop) begin
+      m_axi_wstrb <= fifo_failed[fifo_rp] ? 64'd0 : {64{1'b1}};
+      m_axi_wlast <= fifo_last[fifo_rp];
+    end
+  end
+
+  // B CHANNEL
+  logic       b_seen;
+  logic [1:0] b_resp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+      b_seen       <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      b_seen       <= m_axi_bvalid && m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_bvalid && m_axi_bready) begin
+      b_resp <= m_axi_bresp;
+    end
+  end
+
+  // Burst queue writes at AW, the re-check marks failures, B retires.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bq_wp     <= '0;
+      bq_rp     <= '0;
+      bq_count  <= '0;
+      bq_failed <= '0;
+    end else begin
+      if (transfer) begin
+        bq_wp <= bq_wp + 5'd1;
+      end
+      if (b_seen) begin
+        bq_rp <= bq_rp + 5'd1;
+      end
+      bq_count <= bq_count + 6'(transfer) - 6'(b_seen);
+      for (int e = 0; e < BQ_DEPTH; e++) begin
+        if (transfer && bq_wp == 5'(e)) begin
+          bq_failed[e] <= 1'b0;
+        end else if (check_set && check_fail && d_bid == 5'(e)) begin
+          bq_failed[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      bq_kind[bq_wp]   <= nx_kind;
+      bq_slot[bq_wp]   <= nx_slot;
+      bq_qlow[bq_wp]   <= (nx_kind == KIND_HOME) ? slot_qlow[nx_slot] : nx_q[5:0];
+      bq_counts[bq_wp] <= !(nx_kind == KIND_HOME && slot_flag(slot_replayed, nx_slot));
+      bq_last[bq_wp]   <= nx_last_part;
+    end
+  end
+
+  // B RETIREMENT
+  kind_t      r_kind;
+  logic [5:0] r_slot;
+  logic       r_error;
+  logic       r_bad;
+  logic       home_bad;
+
+  assign r_kind  = kind_t'(bq_kind[bq_rp]);
+  assign r_slot  = bq_slot[bq_rp];
+  assign r_error = b_resp != 2'b00;
+  assign r_bad   = r_error || bq_failed[bq_rp];
+
+  assign rewrite_set      = b_seen && r_kind == KIND_LOG && !r_error && bq_failed[bq_rp];
+  assign rewrite_set_slot = r_slot;
+  assign durable_valid    = b_seen && r_kind == KIND_LOG && !r_bad;
+  assign durable_slot     = r_slot;
+  assign lognak_valid     = b_seen && r_kind == KIND_REWRITE && !r_error;
+  assign lognak_slot      = r_slot;
+  assign hide_valid       = b_seen && r_kind == KIND_HOME && bq_last[bq_rp] && !r_bad && !home_bad;
+  assign hide_slot        = r_slot;
+  assign fail_valid       = b_seen && r_kind == KIND_HOME && bq_last[bq_rp] && (r_bad || home_bad);
+  assign fail_slot        = r_slot;
+  assign end_done         = b_seen && r_kind == KIND_END && !r_error;
+  assign drained_valid    = hc_consume;
+  assign drained_slot     = hc_slot;
+
+  always_comb begin
+    complete_set = 1'b0;
+    complete_low = bq_qlow[bq_rp];
+    if (b_seen && !r_error) begin
+      case (r_kind)
+        KIND_HOME: complete_set = bq_last[bq_rp] && !bq_failed[bq_rp] && !home_bad && bq_counts[bq_rp];
+        KIND_ZERO: complete_set = 1'b1;
+        KIND_REWRITE: complete_set = 1'b1;
+        KIND_END: complete_set = 1'b1;
+        default: complete_set = 1'b0;
+      endcase
+    end
+  end
+
+  // FATAL
+  // A failed home beat stops new bursts at once. Any B error stops them too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fatal    <= 1'b0;
+      home_bad <= 1'b0;
+    end else begin
+      if ((check_set && check_fail && d_home) || (b_seen && r_error)) begin
+        fatal <= 1'b1;
+      end
+      if (b_seen && r_kind == KIND_HOME) begin
+        home_bad <= !bq_last[bq_rp] && (home_bad || r_bad);
+      end
+    end
+  end
+
+  // STARVATION
+  logic [4:0] wait_count;
+  logic       waiting;
+
+  assign waiting = (bk_valid && !bk_grant) || (pt_ren && !pt_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      starve     <= 1'b0;
+    end else begin
+      if (waiting) begin
+        wait_count <= (wait_count == 5'd16) ? wait_count : wait_count + 5'd1;
+      end else begin
+        wait_count <= '0;
+      end
+      starve <= waiting && wait_count >= 5'd15;
+    end
+  end
+
+  // RULES
+  a_fifo_room: assert property (@(posedge clk) disable iff (!rst_n) b_valid |-> !fifo_full[fifo_wp]);
+  a_check_order: assert property (@(posedge clk) disable iff (!rst_n) d_valid |-> recheck_valid);
+  a_b_expected: assert property (@(posedge clk) disable iff (!rst_n) b_seen |-> bq_count != 6'd0);
+
+endmodule

@@ -1,0 +1,406 @@
+// Ingress pipeline from the port register to the write check.
+module awsb_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         open,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [511:0] in_data,
+  input  logic [33:0]  in_addr,
+  input  logic [3:0]   in_count,
+  input  logic [7:0]   in_tag,
+  input  logic [31:0]  in_crc,
+  input  logic         replay_mode,
+  input  logic         rp_valid,
+  input  logic         rp_first,
+  input  logic         rp_last,
+  input  logic         rp_probe,
+  input  logic [511:0] rp_data,
+  input  logic [33:0]  rp_addr,
+  input  logic [3:0]   rp_count,
+  input  logic [31:0]  rp_crc,
+  output logic         rp_take,
+  input  logic         slot_avail,
+  output logic         wl_valid,
+  output logic [33:0]  wl_base,
+  output logic [3:0]   wl_count,
+  input  logic         wl_done,
+  input  logic [5:0]   wl_slot,
+  output logic         alloc_need,
+  input  logic         alloc_ok,
+  input  logic [9:0]   alloc_ptr,
+  output logic [511:0] wr_data,
+  output logic [31:0]  wr_crc,
+  output logic         pt_wen,
+  output logic [6:0]   pt_waddr,
+  output logic [63:0]  pt_wdata,
+  output logic         hdr_valid,
+  output logic [5:0]   hdr_slot,
+  output logic [7:0]   hdr_tag,
+  output logic         hdr_replayed,
+  output logic [4:0]   hdr_lines,
+  output logic [63:0]  hdr_w0,
+  output logic [63:0]  hdr_w1,
+  output logic         chk_valid,
+  output logic [5:0]   chk_slot,
+  output logic         chk_nak,
+  output logic         chk_replayed,
+  output logic         probe_valid,
+  output logic [31:0]  probe_crc
+);
+
+  // I0 PORT REGISTER AND SKID
+  logic         port_valid;
+  logic         port_first;
+  logic         port_last;
+  logic [511:0] port_data;
+  logic [33:0]  port_addr;
+  logic [3:0]   port_count;
+  logic [7:0]   port_tag;
+  logic [31:0]  port_crc;
+  logic         skid_valid;
+  logic         skid_first;
+  logic         skid_last;
+  logic [511:0] skid_data;
+  logic [33:0]  skid_addr;
+  logic [3:0]   skid_count;
+  logic [7:0]   skid_tag;
+  logic [31:0]  skid_crc;
+  logic         accept;
+  logic         port_take;
+  logic         port_free;
+  logic         skid_valid_next;
+
+  assign accept    = in_valid && in_ready;
+  assign port_free = !port_valid || port_take;
+
+  always_comb begin
+    if (port_free) begin
+      skid_valid_next = 1'b0;
+    end else begin
+      skid_valid_next = skid_valid || accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      if (port_free) begin
+        port_valid <= skid_valid || accept;
+      end
+      skid_valid <= skid_valid_next;
+      in_ready   <= open && !skid_valid_next;
+    end
+  end
+
+  // The skid only fills while the port register is held, and in_ready is
+  // low while it is full, so an accepted beat never meets a full skid.
+  always_ff @(posedge clk) begin
+    if (port_free && skid_valid) begin
+      port_first <= skid_first;
+      port_last  <= skid_last;
+      port_data  <= skid_data;
+      port_addr  <= skid_addr;
+      port_count <= skid_count;
+      port_tag   <= skid_tag;
+      port_crc   <= skid_crc;
+    end else if (port_free && accept) begin
+      port_first <= in_first;
+      port_last  <= in_last;
+      port_data  <= in_data;
+      port_addr  <= in_addr;
+      port_count <= in_count;
+      port_tag   <= in_tag;
+      port_crc   <= in_crc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_free && accept) begin
+      skid_first <= in_first;
+      skid_last  <= in_last;
+      skid_data  <= in_data;
+      skid_addr  <= in_addr;
+      skid_count <= in_count;
+      skid_tag   <= in_tag;
+      skid_crc   <= in_crc;
+    end
+  end
+
+  // I1 HEADER STAGE
+  logic         i1_valid;
+  logic         i1_first;
+  logic         i1_last;
+  logic         i1_probe;
+  logic         i1_replayed;
+  logic [511:0] i1_data;
+  logic [33:0]  i1_addr;
+  logic [3:0]   i1_count;
+  logic [7:0]   i1_tag;
+  logic [31:0]  i1_crc;
+  logic         i1_block;
+  logic         i1_move;
+  logic         i1_free;
+  logic         i1_overflow;
+  logic         hold;
+  logic         i2_valid;
+  logic         i2_first;
+
+  // A header waits for a free slot. It also keeps one cycle behind the
+  // header ahead of it, because log staging writes two words per header.
+  assign i1_block    = i1_first && (!slot_avail || (i2_valid && i2_first));
+  assign i1_move     = i1_valid && !hold && !i1_block;
+  assign i1_free     = !i1_valid || i1_move;
+  assign port_take   = !replay_mode && port_valid && i1_free;
+  assign rp_take     = replay_mode && rp_valid && i1_free;
+  assign i1_overflow = i1_addr > ~34'(i1_count);
+
+  assign wl_valid = i1_move && i1_first;
+  assign wl_base  = i1_addr;
+  assign wl_count = i1_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i1_valid <= 1'b0;
+    end else if (i1_free) begin
+      i1_valid <= port_take || rp_take;
+    end
+  end
+
+  // A probe carries a header beat of the log for its CRC alone. Bits 511:480
+  // are zeroed so that a valid header gives one fixed line remainder.
+  always_ff @(posedge clk) begin
+    if (port_take) begin
+      i1_first    <= port_first;
+      i1_last     <= port_last;
+      i1_probe    <= 1'b0;
+      i1_replayed <= 1'b0;
+      i1_data     <= port_data;
+      i1_addr     <= port_addr;
+      i1_count    <= port_count;
+      i1_tag      <= port_tag;
+      i1_crc      <= port_crc;
+    end else if (rp_take) begin
+      i1_first    <= rp_first && !rp_probe;
+      i1_last     <= rp_last && !rp_probe;
+      i1_probe    <= rp_probe;
+      i1_replayed <= 1'b1;
+      i1_data     <= rp_probe ? {32'd0, rp_data[479:0]} : rp_data;
+      i1_addr     <= rp_addr;
+      i1_count    <= rp_count;
+      i1_tag      <= 8'd0;
+      i1_crc      <= rp_crc;
+    end
+  end
+
+  // LINE CRC
+  logic        line_crc_valid;
+  logic [31:0] line_crc;
+
+  awsb_crc_line u_crc_line (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .advance   (!hold),
+    .in_valid  (i1_move),
+    .in_data   (i1_data),
+    .out_valid (line_crc_valid),
+    .out_crc   (line_crc)
+  );
+
+  // I2 SLOT STAGE
+  logic         i2_last;
+  logic         i2_probe;
+  logic         i2_replayed;
+  logic         i2_overflow;
+  logic [511:0] i2_data;
+  logic [33:0]  i2_addr;
+  logic [3:0]   i2_count;
+  logic [7:0]   i2_tag;
+  logic [31:0]  i2_crc;
+  logic [5:0]   i2_slot_held;
+  logic [5:0]   i2_slot;
+  logic         i2_move;
+
+  assign i2_move = i2_valid && !hold;
+  assign i2_slot = wl_done ? wl_slot : i2_slot_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i2_valid <= 1'b0;
+    end else if (!hold) begin
+      i2_valid <= i1_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold && i1_move) begin
+      i2_first    <= i1_first;
+      i2_last     <= i1_last;
+      i2_probe    <= i1_probe;
+      i2_replayed <= i1_replayed;
+      i2_overflow <= i1_overflow;
+      i2_data     <= i1_data;
+      i2_addr     <= i1_addr;
+      i2_count    <= i1_count;
+      i2_tag      <= i1_tag;
+      i2_crc      <= i1_crc;
+    end
+  end
+
+  // The slot arrives in the header's first cycle in I2, which a hold may stretch.
+  always_ff @(posedge clk) begin
+    if (wl_done) begin
+      i2_slot_held <= wl_slot;
+    end
+  end
+
+  // HEADER EVENT
+  logic i2_header;
+
+  assign i2_header    = i2_move && i2_first;
+  assign hdr_valid    = i2_header;
+  assign hdr_slot     = i2_slot;
+  assign hdr_tag      = i2_tag;
+  assign hdr_replayed = i2_replayed;
+  assign hdr_lines    = i2_overflow ? 5'd0 : 5'(i2_count) + 5'd1;
+  assign hdr_w0       = {11'd0, i2_replayed, i2_slot, i2_tag, i2_count, i2_addr};
+  assign hdr_w1       = {32'd0, i2_crc};
+
+  // I3 ALLOCATION STAGE
+  logic         i3_valid;
+  logic         i3_first;
+  logic         i3_last;
+  logic         i3_probe;
+  logic [511:0] i3_data;
+  logic [5:0]   write_slot;
+  logic [6:0]   write_word0;     // 3 x slot
+  logic         write_nak;
+  logic         write_replayed;
+  logic [31:0]  write_crc;
+  logic [2:0]   field_index;
+  logic [1:0]   word_index;
+  logic [59:0]  pointer_word;
+  logic [59:0]  pointer_word_next;
+  logic         i3_move;
+
+  assign alloc_need = i3_valid && !i3_probe && !write_nak;
+  assign hold       = alloc_need && !alloc_ok;
+  assign i3_move    = i3_valid && !hold;
+  assign wr_data    = i3_data;
+  assign wr_crc     = line_crc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i3_valid <= 1'b0;
+    end else if (!hold) begin
+      i3_valid <= i2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (i2_move) begin
+      i3_first <= i2_first;
+      i3_last  <= i2_last;
+      i3_probe <= i2_probe;
+      i3_data  <= i2_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (i2_header) begin
+      write_slot     <= i2_slot;
+      write_word0    <= 7'(i2_slot) + 7'({i2_slot, 1'b0});
+      write_nak      <= i2_overflow;
+      write_replayed <= i2_replayed;
+      write_crc      <= i2_crc;
+    end
+  end
+
+  // POINTER WORDS
+  // Six pointers are gathered per word and the word is written whole.
+  always_comb begin
+    pointer_word_next = pointer_word;
+    for (int f = 0; f < 6; f++) begin
+      if (field_index == 3'(f)) begin
+        pointer_word_next[10*f +: 10] = alloc_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pt_wen      <= 1'b0;
+      field_index <= 3'd0;
+      word_index  <= 2'd0;
+    end else begin
+      pt_wen <= i3_move && alloc_need && (i3_last || field_index == 3'd5);
+      if (i2_header) begin
+        field_index <= 3'd0;
+        word_index  <= 2'd0;
+      end else if (i3_move && alloc_need) begin
+        if (field_index == 3'd5) begin
+          field_index <= 3'd0;
+          word_index  <= word_index + 2'd1;
+        end else begin
+          field_index <= field_index + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (i3_move && alloc_need) begin
+      pointer_word <= (field_index == 3'd5 || i3_last) ? '0 : pointer_word_next;
+      pt_waddr     <= write_word0 + 7'(word_index);
+      pt_wdata     <= {4'd0, pointer_word_next};
+    end
+  end
+
+  // RUNNING CRC
+  logic [31:0] write_crc_now;
+
+  awsb_crc_run u_crc_run (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .line_valid (i3_move && !i3_probe),
+    .line_first (i3_first),
+    .line_crc   (line_crc),
+    .crc        (write_crc_now)
+  );
+
+  // PROBE RESULT
+  assign probe_valid = i3_valid && i3_probe;
+  assign probe_crc   = line_crc;
+
+  // I4 CHECK
+  logic        i4_overflow;
+  logic [31:0] i4_crc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chk_valid <= 1'b0;
+    end else begin
+      chk_valid <= i3_move && !i3_probe && i3_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (i3_move && !i3_probe && i3_last) begin
+      chk_slot     <= write_slot;
+      chk_replayed <= write_replayed;
+      i4_overflow  <= write_nak;
+      i4_crc       <= write_crc;
+    end
+  end
+
+  assign chk_nak = i4_overflow || (write_crc_now != i4_crc);
+
+  // RULES
+  a_crc_aligned: assert property (@(posedge clk) disable iff (!rst_n) i3_valid |-> line_crc_valid);
+
+endmodule

@@ -1,0 +1,390 @@
+// Read port: lookup, hit path through the banks, pass-through on AR and R, response buffer.
+module awsb_read (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         open,
+  input  logic         starve,
+  input  logic         replay_mode,
+  input  logic         rd_req_valid,
+  output logic         rd_req_ready,
+  input  logic [33:0]  rd_req_addr,
+  input  logic [7:0]   rd_req_tag,
+  output logic         rd_rsp_valid,
+  input  logic         rd_rsp_ready,
+  output logic [511:0] rd_rsp_data,
+  output logic [7:0]   rd_rsp_tag,
+  output logic         rd_rsp_err,
+  output logic         rl_valid,
+  output logic [33:0]  rl_addr,
+  input  logic         rl_hit_valid,
+  input  logic         rl_hit,
+  input  logic [5:0]   rl_slot,
+  input  logic [3:0]   rl_offset,
+  input  logic         rl_err,
+  output logic         pt_ren,
+  output logic [6:0]   pt_raddr,
+  input  logic [63:0]  pt_rdata,
+  output logic         rh_valid,
+  output logic [1:0]   rh_bank,
+  output logic [7:0]   rh_index,
+  input  logic [511:0] rh_data,
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+  output logic [39:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready,
+  input  logic [511:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rlast,
+  input  logic         rp_ar_valid,
+  input  logic [39:0]  rp_ar_addr,
+  input  logic [7:0]   rp_ar_len,
+  output logic         rp_ar_take,
+  output logic         rp_r_valid,
+  output logic [511:0] rp_r_data,
+  output logic [1:0]   rp_r_resp,
+  input  logic         rp_r_take
+);
+
+  // SIZES
+  localparam int BUFFER_DEPTH = 4;                 // response FIFO entries
+  localparam int CAPACITY     = BUFFER_DEPTH + 1;  // with the output register
+  localparam int MISS_DEPTH   = 4;
+  localparam int TAG_DEPTH    = 8;
+
+  // R0 REQUEST REGISTER
+  logic        accept;
+  logic        r0_valid;
+  logic [33:0] r0_addr;
+  logic [7:0]  r0_tag;
+
+  assign accept   = rd_req_valid && rd_req_ready;
+  assign rl_valid = r0_valid;
+  assign rl_addr  = r0_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r0_valid <= 1'b0;
+    end else begin
+      r0_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      r0_addr <= rd_req_addr;
+      r0_tag  <= rd_req_tag;
+    end
+  end
+
+  // R1 LOOKUP
+  logic        r1_valid;
+  logic [33:0] r1_addr;
+  logic [7:0]  r1_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r1_valid <= 1'b0;
+    end else begin
+      r1_valid <= r0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r1_addr <= r0_addr;
+    r1_tag  <= r0_tag;
+  end
+
+  // R2 HIT OR MISS
+  // A hit reads its pointer word in the lookup's second cycle.
+  logic       hit;
+  logic       miss;
+  logic [1:0] hit_word;
+  logic [2:0] hit_field;
+  logic       r2_valid;
+  logic       r2_err;
+  logic [2:0] r2_field;
+  logic [7:0] r2_tag;
+
+  assign hit       = rl_hit_valid && rl_hit;
+  assign miss      = rl_hit_valid && !rl_hit;
+  assign hit_word  = (rl_offset < 4'd6) ? 2'd0 : ((rl_offset < 4'd12) ? 2'd1 : 2'd2);
+  assign hit_field = 3'(rl_offset - 4'(6 * hit_word));
+  assign pt_ren    = hit;
+  assign pt_raddr  = 7'(rl_slot) + 7'({rl_slot, 1'b0}) + 7'(hit_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r2_valid <= 1'b0;
+    end else begin
+      r2_valid <= hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r2_err   <= rl_err;
+    r2_field <= hit_field;
+    r2_tag   <= r1_tag;
+  end
+
+  // R3 POINTER FIELD
+  logic       r3_err;
+  logic [7:0] r3_tag;
+  logic [9:0] field_ptr;
+
+  assign field_ptr = pt_rdata[10*r2_field +: 10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rh_valid <= 1'b0;
+    end else begin
+      rh_valid <= r2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rh_bank  <= field_ptr[9:8];
+    rh_index <= field_ptr[7:0];
+    r3_err   <= r2_err;
+    r3_tag   <= r2_tag;
+  end
+
+  // R4 AND R5 BANK READ
+  logic       r4_valid;
+  logic       r4_err;
+  logic [7:0] r4_tag;
+  logic       r5_valid;
+  logic       r5_err;
+  logic [7:0] r5_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r4_valid <= 1'b0;
+      r5_valid <= 1'b0;
+    end else begin
+      r4_valid <= rh_valid;
+      r5_valid <= r4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r4_err <= r3_err;
+    r4_tag <= r3_tag;
+    r5_err <= r4_err;
+    r5_tag <= r4_tag;
+  end
+
+  // MISS QUEUE AND AR
+  logic [MISS_DEPTH-1:0][33:0] mq_addr;
+  logic [MISS_DEPTH-1:0][7:0]  mq_tag;
+  logic [1:0]                  mq_wp;
+  logic [1:0]                  mq_rp;
+  logic [2:0]                  mq_count;
+  logic [TAG_DEPTH-1:0][7:0]   tq_tag;
+  logic [2:0]                  tq_wp;
+  logic [2:0]                  tq_rp;
+  logic [3:0]                  tq_count;
+  logic                        ar_free;
+  logic                        ar_from_miss;
+  logic                        ar_load;
+  logic                        ar_miss;
+  logic                        r_miss_take;
+
+  // The source is chosen without arready, which only enables the load.
+  assign ar_free      = !m_axi_arvalid || m_axi_arready;
+  assign ar_from_miss = !replay_mode && mq_count != 3'd0 && tq_count != 4'(TAG_DEPTH);
+  assign ar_load      = ar_free && (ar_from_miss || (replay_mode && rp_ar_valid));
+  assign ar_miss      = ar_load && ar_from_miss;
+  assign rp_ar_take   = ar_load && replay_mode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_arvalid <= 1'b0;
+      mq_wp         <= '0;
+      mq_rp         <= '0;
+      mq_count      <= '0;
+      tq_wp         <= '0;
+      tq_rp         <= '0;
+      tq_count      <= '0;
+    end else begin
+      if (ar_free) begin
+        m_axi_arvalid <= ar_load;
+      end
+      if (miss) begin
+        mq_wp <= mq_wp + 2'd1;
+      end
+      if (ar_miss) begin
+        mq_rp <= mq_rp + 2'd1;
+        tq_wp <= tq_wp + 3'd1;
+      end
+      if (r_miss_take) begin
+        tq_rp <= tq_rp + 3'd1;
+      end
+      mq_count <= mq_count + 3'(miss) - 3'(ar_miss);
+      tq_count <= tq_count + 4'(ar_miss) - 4'(r_miss_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss) begin
+      mq_addr[mq_wp] <= r1_addr;
+      mq_tag[mq_wp]  <= r1_tag;
+    end
+    if (ar_miss) begin
+      tq_tag[tq_wp] <= mq_tag[mq_rp];
+    end
+    if (ar_load) begin
+      m_axi_araddr <= ar_from_miss ? {mq_addr[mq_rp], 6'd0} : rp_ar_addr;
+      m_axi_arlen  <= ar_from_miss ? 8'd0 : rp_ar_len;
+    end
+  end
+
+  // R HOLD REGISTER
+  logic         r_valid;
+  logic [511:0] r_data;
+  logic [1:0]   r_resp;
+  logic         r_take;
+  logic         r_valid_next;
+
+  assign r_take       = replay_mode ? rp_r_take : r_miss_take;
+  assign r_valid_next = (r_valid && !r_take) || (m_axi_rvalid && m_axi_rready);
+  assign rp_r_valid   = replay_mode && r_valid;
+  assign rp_r_data    = r_data;
+  assign rp_r_resp    = r_resp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid      <= 1'b0;
+      m_axi_rready <= 1'b0;
+    end else begin
+      r_valid      <= r_valid_next;
+      m_axi_rready <= !r_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_rvalid && m_axi_rready) begin
+      r_data <= m_axi_rdata;
+      r_resp <= m_axi_rresp;
+    end
+  end
+
+  // RESPONSE BUFFER
+  // Room is kept for every read between R0 and R5, so a hit never waits.
+  // A returning miss takes a place only when one is left over.
+  logic [BUFFER_DEPTH-1:0][511:0] buffer_data;
+  logic [BUFFER_DEPTH-1:0][7:0]   buffer_tag;
+  logic [BUFFER_DEPTH-1:0]        buffer_err;
+  logic [BUFFER_DEPTH-1:0]        buffer_clock;
+  logic [1:0]                     buffer_wp;
+  logic [1:0]                     buffer_rp;
+  logic [2:0]                     buffer_count;
+  logic [3:0]                     in_flight;
+  logic [3:0]                     held;
+  logic                           hit_write;
+  logic                           put;
+  logic [511:0]                   put_data;
+  logic [7:0]                     put_tag;
+  logic                           put_err;
+  logic                           out_load;
+  logic                           out_bypass;
+  logic                           buffer_write;
+
+  assign in_flight    = 4'(r0_valid) + 4'(r1_valid) + 4'(r2_valid) + 4'(rh_valid) + 4'(r4_valid) + 4'(r5_valid);
+  assign held         = 4'(buffer_count) + 4'(rd_rsp_valid);
+  assign hit_write    = r5_valid;
+  assign r_miss_take  = !replay_mode && r_valid && !hit_write
+                        && (held + in_flight + 4'(rd_req_ready) < 4'(CAPACITY));
+  assign put          = hit_write || r_miss_take;
+  assign put_data     = hit_write ? rh_data : r_data;
+  assign put_tag      = hit_write ? r5_tag : tq_tag[tq_rp];
+  assign put_err      = hit_write ? r5_err : (r_resp != 2'b00);
+  assign out_load     = !rd_rsp_valid || rd_rsp_ready;
+  assign out_bypass   = out_load && buffer_count == 3'd0;
+  assign buffer_write = put && !out_bypass;
+
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_write && buffer_wp == 2'(e)),
+      .test_enable (scan_en),
+      .gclk        (buffer_clock[e])
+    );
+
+    logic [511:0] entry_data;
+    logic [7:0]   entry_tag;
+    logic         entry_err;
+
+    always_ff @(posedge buffer_clock[e]) begin
+      entry_data <= put_data;
+      entry_tag  <= put_tag;
+      entry_err  <= put_err;
+    end
+
+    assign buffer_data[e] = entry_data;
+    assign buffer_tag[e]  = entry_tag;
+    assign buffer_err[e]  = entry_err;
+  end
+
+  logic out_from_buffer;
+  logic out_clock;
+
+  assign out_from_buffer = out_load && buffer_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_wp    <= '0;
+      buffer_rp    <= '0;
+      buffer_count <= '0;
+      rd_rsp_valid <= 1'b0;
+    end else begin
+      if (buffer_write) begin
+        buffer_wp <= buffer_wp + 2'd1;
+      end
+      if (out_from_buffer) begin
+        buffer_rp <= buffer_rp + 2'd1;
+      end
+      buffer_count <= buffer_count + 3'(buffer_write) - 3'(out_from_buffer);
+      if (out_load) begin
+        rd_rsp_valid <= out_from_buffer || put;
+      end
+    end
+  end
+
+  awsb_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_from_buffer || (out_bypass && put)),
+    .test_enable (scan_en),
+    .gclk        (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    rd_rsp_data <= out_from_buffer ? buffer_data[buffer_rp] : put_data;
+    rd_rsp_tag  <= out_from_buffer ? buffer_tag[buffer_rp] : put_tag;
+    rd_rsp_err  <= out_from_buffer ? buffer_err[buffer_rp] : put_err;
+  end
+
+  // REQUEST READY
+  // Counted as if a request were taken in this cycle, because the port's
+  // valid may not steer this register.
+  logic [3:0] hold_next;
+  logic [3:0] miss_next;
+
+  assign hold_next = held + in_flight + 4'(rd_req_ready) + 4'(r_miss_take);
+  assign miss_next = 4'(mq_count) + 4'(r0_valid) + 4'(r1_valid) + 4'(rd_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req_ready <= 1'b0;
+    end else begin
+      rd_req_ready <= open && !replay_mode && !starve && hold_next < 4'(CAPACITY) && miss_next < 4'(MISS_DEPTH);
+    end
+  end
+
+  // RULES
+  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n) buffer_write |-> buffer_count != 3'(BUFFER_DEPTH));
+  a_miss_room: assert property (@(posedge clk) disable iff (!rst_n) miss |-> mq_count != 3'(MISS_DEPTH));
+
+endmodule

@@ -1,0 +1,276 @@
+// Replay: scan of the log ring after a core reset and re-application of the records not yet complete.
+module awsb_replay (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+  input  logic [39:12] log_base,
+  input  logic [4:0]   log_k,
+  output logic         running,
+  output logic         done,
+  output logic         error,
+  output logic         ar_valid,
+  output logic [39:0]  ar_addr,
+  output logic [7:0]   ar_len,
+  input  logic         ar_take,
+  input  logic         r_valid,
+  input  logic [511:0] r_data,
+  input  logic [1:0]   r_resp,
+  output logic         feed_valid,
+  output logic         feed_first,
+  output logic         feed_last,
+  output logic         feed_probe,
+  output logic [33:0]  feed_addr,
+  output logic [3:0]   feed_count,
+  output logic [31:0]  feed_crc,
+  input  logic         feed_take,
+  input  logic         probe_valid,
+  input  logic [31:0]  probe_crc,
+  input  logic         chk_valid,
+  input  logic         chk_nak,
+  input  logic         idle,
+  output logic         end_req,
+  output logic [47:0]  end_q,
+  input  logic         end_done
+);
+
+  // CONSTANTS
+  localparam logic [15:0] MAGIC = 16'hA75B;
+  localparam logic [31:0] POLY  = 32'h82F63B78;
+  localparam int          AR_OUTSTANDING = 4;
+
+  // A valid header beat, with bits 511:480 zeroed, has one fixed raw line
+  // remainder: the header CRC cancels the remainder of the 56 bytes before
+  // it. RESIDUE is that remainder, taken from the all-zero header.
+  function automatic logic [31:0] header_residue();
+    logic [31:0] state;
+    logic [31:0] header_crc;
+    state = 32'hFFFFFFFF;
+    for (int k = 0; k < 448; k++) begin
+      state = state[0] ? ((state >> 1) ^ POLY) : (state >> 1);
+    end
+    header_crc = ~state;
+    state = '0;
+    for (int k = 0; k < 512; k++) begin
+      logic in_bit;
+      in_bit = (k >= 448 && k < 480) ? header_crc[k - 448] : 1'b0;
+      state = (state[0] ^ in_bit) ? ((state >> 1) ^ POLY) : (state >> 1);
+    end
+    return state;
+  endfunction
+
+  localparam logic [31:0] RESIDUE = header_residue();
+
+  // STATE
+  typedef enum logic [3:0] {
+    WAIT_ENABLE,
+    SCAN,
+    SCAN_PROBE,
+    NEXT,
+    HEADER,
+    HEADER_PROBE,
+    LINES_AR,
+    LINES,
+    CHECK,
+    FINISH,
+    CLOSE,
+    DONE,
+    FAILED
+  } state_t;
+
+  state_t      state;
+  logic [20:0] scan_issued;
+  logic [20:0] scan_seen;
+  logic [2:0]  outstanding;
+  logic [47:0] best_mark;
+  logic [47:0] best_q;
+  logic [47:0] want_q;
+  logic        h_magic;
+  logic [47:0] h_q;
+  logic [47:0] h_mark;
+  logic [33:0] h_home;
+  logic [4:0]  h_lines;
+  logic [4:0]  h_log_k;
+  logic [31:0] h_crc;
+  logic [4:0]  line_index;
+  logic [20:0] ring_size;
+  logic        r_error;
+  logic        header_ok;
+
+  assign ring_size = 21'd1 << log_k;
+  assign r_error   = r_resp != 2'b00;
+  assign header_ok = h_magic && probe_crc == RESIDUE;
+  assign running   = state != WAIT_ENABLE && state != DONE && state != FAILED;
+  assign done      = state == DONE;
+  assign error     = state == FAILED;
+  assign end_req   = state == CLOSE;
+  assign end_q     = best_q;
+
+  // Log slot byte address of record q.
+  function automatic logic [39:0] slot_address(logic [47:0] q, logic [4:0] k, logic [39:12] base);
+    logic [19:0] index;
+    for (int i = 0; i < 20; i++) begin
+      index[i] = q[i] && (5'(i) < k);
+    end
+    return {base, 12'd0} + {9'd0, index, 11'd0};
+  endfunction
+
+  // READ REQUESTS
+  logic [39:0] header_addr;
+
+  assign header_addr = slot_address((state == SCAN || state == SCAN_PROBE) ? 48'(scan_issued) : want_q, log_k, log_base);
+
+  always_comb begin
+    ar_valid = 1'b0;
+    ar_len   = 8'd0;
+    ar_addr  = header_addr;
+    if ((state == SCAN || state == SCAN_PROBE) && scan_issued != ring_size && outstanding != 3'(AR_OUTSTANDING)) begin
+      ar_valid = 1'b1;
+    end else if (state == NEXT && want_q <= best_q) begin
+      ar_valid = 1'b1;
+    end else if (state == LINES_AR) begin
+      ar_valid = 1'b1;
+      ar_addr  = header_addr + 40'd64;
+      ar_len   = 8'(h_lines) - 8'd1;
+    end
+  end
+
+  // INGRESS FEED
+  // Header beats go in as probes for their CRC. Data lines go in as one
+  // replayed write with the header's home address, count and CRC.
+  assign feed_valid = r_valid && (state == SCAN || state == HEADER || state == LINES);
+  assign feed_probe = state != LINES;
+  assign feed_first = line_index == 5'd0;
+  assign feed_last  = line_index + 5'd1 == h_lines;
+  assign feed_addr  = h_home;
+  assign feed_count = 4'(h_lines - 5'd1);
+  assign feed_crc   = h_crc;
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= WAIT_ENABLE;
+      scan_issued <= '0;
+      scan_seen   <= '0;
+      outstanding <= '0;
+      best_mark   <= '0;
+      best_q      <= '0;
+    end else begin
+      if (ar_take && (state == SCAN || state == SCAN_PROBE)) begin
+        scan_issued <= scan_issued + 21'd1;
+      end
+      outstanding <= outstanding + 3'(ar_take && (state == SCAN || state == SCAN_PROBE))
+                     - 3'(feed_take && state == SCAN);
+      case (state)
+        WAIT_ENABLE: begin
+          if (enable) begin
+            state <= SCAN;
+          end
+        end
+        SCAN: begin
+          if (r_valid && r_error) begin
+            state <= FAILED;
+          end else if (feed_take) begin
+            state <= SCAN_PROBE;
+          end
+        end
+        SCAN_PROBE: begin
+          if (probe_valid) begin
+            scan_seen <= scan_seen + 21'd1;
+            if (header_ok && h_log_k != log_k) begin
+              state <= FAILED;
+            end else begin
+              if (header_ok && h_mark > best_mark) begin
+                best_mark <= h_mark;
+              end
+              if (header_ok && h_q > best_q) begin
+                best_q <= h_q;
+              end
+              state <= (scan_seen + 21'd1 == ring_size) ? NEXT : SCAN;
+            end
+          end
+        end
+        NEXT: begin
+          if (want_q > best_q) begin
+            state <= FINISH;
+          end else if (ar_take) begin
+            state <= HEADER;
+          end
+        end
+        HEADER: begin
+          if (r_valid && r_error) begin
+            state <= FAILED;
+          end else if (feed_take) begin
+            state <= HEADER_PROBE;
+          end
+        end
+        HEADER_PROBE: begin
+          if (probe_valid) begin
+            if (!header_ok || h_q != want_q || h_lines > 5'd16) begin
+              state <= FINISH;
+            end else if (h_lines == 5'd0) begin
+              state <= NEXT;
+            end else begin
+              state <= LINES_AR;
+            end
+          end
+        end
+        LINES_AR: begin
+          if (ar_take) begin
+            state <= LINES;
+          end
+        end
+        LINES: begin
+          if (r_valid && r_error) begin
+            state <= FAILED;
+          end else if (feed_take && feed_last) begin
+            state <= CHECK;
+          end
+        end
+        CHECK: begin
+          if (chk_valid) begin
+            state <= chk_nak ? FINISH : NEXT;
+          end
+        end
+        FINISH: begin
+          if (idle) begin
+            state <= CLOSE;
+          end
+        end
+        CLOSE: begin
+          if (end_done) begin
+            state <= DONE;
+          end
+        end
+        default: begin
+          state <= state;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_take && feed_probe) begin
+      h_magic <= r_data[63:48] == MAGIC && r_data[511:480] == 32'd0;
+      h_q     <= r_data[47:0];
+      h_home  <= r_data[97:64];
+      h_lines <= r_data[104:100];
+      h_log_k <= r_data[124:120];
+      h_mark  <= r_data[175:128];
+      h_crc   <= r_data[223:192];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SCAN_PROBE && probe_valid && scan_seen + 21'd1 == ring_size) begin
+      want_q <= ((header_ok && h_mark > best_mark) ? h_mark : best_mark) + 48'd1;
+    end else if ((state == HEADER_PROBE && probe_valid && h_lines == 5'd0) || (state == CHECK && chk_valid)) begin
+      want_q <= want_q + 48'd1;
+    end
+    if (state == LINES && feed_take) begin
+      line_index <= line_index + 5'd1;
+    end else if (state != LINES) begin
+      line_index <= 5'd0;
+    end
+  end
+
+endmodule
