@@ -1,0 +1,54 @@
+source [file dirname [info script]]/settings.tcl
+
+set views $results/views
+file mkdir $views
+set corner [env_or VIEW_CORNER ""]
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+
+if {$corner eq ""} {
+    read_db $results/final.odb
+    write_abstract_lef -bloat_occupied_layers $views/awsb.lef
+    file copy -force $results/final.v $views/awsb.v
+    file copy -force $results/final.gds $views/awsb.gds
+    foreach mode {func shift} {
+        file copy -force constraints/$mode.sdc $views/$mode.sdc
+    }
+    exit
+}
+
+# CORNER LIBRARIES
+
+# One corner a session, since with several loaded every view takes the slow clock-to-output.
+foreach lib $lib_files {
+    set path [string map [list _SS_ _${corner}_] $lib]
+    if {![file exists $path]} {
+        set path $lib
+    }
+    read_liberty $path
+}
+read_db $results/final.odb
+
+# The timing model would count the input driving cell into every arc, so the view is made from a copy
+# of the SDC without it.
+set source [open [env_or FLOW_SDC constraints/func.sdc]]
+set lines [split [read $source] \n]
+close $source
+set view_sdc $views/func_${corner}_undriven.sdc
+set sink [open $view_sdc w]
+puts $sink [join [lmap line $lines {expr {[string match "set_driving_cell*" [string trim $line]] ? [continue] : $line}}] \n]
+close $sink
+
+set ::clock_tree_built 1
+read_checked_sdc $view_sdc
+set_wire_values
+
+# PARASITICS AND TIMING MODEL
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/awsb_$corner.spef
+read_spef $views/awsb_$corner.spef
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name awsb_$corner -cell_name awsb $views/awsb_$corner.lib
