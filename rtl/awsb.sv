@@ -217,7 +217,7 @@ module awsb #(
   logic [31:0]  feed_crc;
   logic         feed_take;
   logic         alloc_need;
-  logic         alloc_ok;
+  logic         alloc_room;
   logic [9:0]   alloc_ptr;
   logic [3:0]   alloc_sel;
   logic [3:0][7:0] alloc_cand;
@@ -246,6 +246,7 @@ module awsb #(
   awsb_ingress u_ingress (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .open         (writes_open),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
@@ -273,7 +274,8 @@ module awsb #(
     .wl_done      (wl_done),
     .wl_slot      (wl_slot),
     .alloc_need   (alloc_need),
-    .alloc_ok     (alloc_ok),
+    .alloc_room   (alloc_room),
+    .alloc_wait   (alloc_stall),
     .alloc_ptr    (alloc_ptr),
     .wr_data      (wr_data),
     .wr_crc       (wr_crc),
@@ -323,11 +325,10 @@ module awsb #(
     .dr_valid       (bk_valid),
     .dr_bank        (bk_bank),
     .need           (alloc_need),
-    .ok             (alloc_ok),
     .bank_sel       (alloc_sel),
     .cand           (alloc_cand),
     .ptr            (alloc_ptr),
-    .stall          (alloc_stall),
+    .room           (alloc_room),
     .hdr_valid      (hdr_valid),
     .hdr_slot       (hdr_slot),
     .hdr_lines      (hdr_lines),

@@ -9,11 +9,10 @@ module awsb_alloc #(
   input  logic            dr_valid,
   input  logic [1:0]      dr_bank,
   input  logic            need,
-  output logic            ok,
   output logic [3:0]      bank_sel,
   output logic [3:0][7:0] cand,
   output logic [9:0]      ptr,
-  output logic            stall,
+  output logic            room,
   input  logic            hdr_valid,
   input  logic [5:0]      hdr_slot,
   input  logic [4:0]      hdr_lines,
@@ -42,6 +41,13 @@ module awsb_alloc #(
     return bits & ~(below << 1);
   endfunction
 
+  function automatic logic [255:0] decode256(logic [7:0] index);
+    logic [255:0] onehot;
+    onehot = '0;
+    onehot[index] = 1'b1;
+    return onehot;
+  endfunction
+
   function automatic logic [7:0] encode256(logic [255:0] onehot);
     logic [7:0] index;
     index = '0;
@@ -51,10 +57,17 @@ module awsb_alloc #(
     return index;
   endfunction
 
+  logic ok;
+
   // FREE MAP
+  // Each bank keeps two free lines ready (cand and spare). The search for the
+  // next one runs on the map without both, so the bank choice of this cycle
+  // only selects among finished results.
   logic [3:0][255:0] free_map;
   logic [3:0][8:0]   free_count;
   logic [3:0]        cand_valid;
+  logic [3:0][7:0]   spare;
+  logic [3:0]        spare_valid;
   logic [3:0][3:0]   beats;          // beats[b][a]: bank b is preferred over bank a
   logic              line_free_valid;
   logic [9:0]        line_free_ptr;
@@ -81,35 +94,71 @@ module awsb_alloc #(
     end
   end
 
-  assign ok    = |bank_sel;
-  assign stall = need && !ok;
-  assign ptr   = bank_sel[1] ? {2'd1, cand[1]} : bank_sel[2] ? {2'd2, cand[2]} : bank_sel[3] ? {2'd3, cand[3]} : {2'd0, cand[0]};
+  assign ok  = |bank_sel;
+  assign ptr = bank_sel[1] ? {2'd1, cand[1]} : bank_sel[2] ? {2'd2, cand[2]} : bank_sel[3] ? {2'd3, cand[3]} : {2'd0, cand[0]};
+
+  // ROOM FOR THE NEXT LINE
+  // A line that enters I3 in the next cycle is sure of a bank when three banks
+  // will still have a free line, since reads use at most two. The line written
+  // now may take the last free line of one bank.
+  logic [2:0] banks_one;
+  logic [2:0] banks_two;
+
+  always_comb begin
+    banks_one = '0;
+    banks_two = '0;
+    for (int b = 0; b < 4; b++) begin
+      banks_one = banks_one + 3'(cand_valid[b]);
+      banks_two = banks_two + 3'(spare_valid[b]);
+    end
+  end
+
+  assign room = (banks_one >= 3'd3 && !need) || banks_one == 3'd4 || banks_two >= 3'd3;
 
   // MAP UPDATE
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (!rst_n) begin
-        free_map[b]   <= '1;
-        free_count[b] <= 9'd256;
-        cand_valid[b] <= 1'b1;
-        cand[b]       <= 8'd0;
+        free_map[b]    <= '1;
+        free_count[b]  <= 9'd256;
+        cand_valid[b]  <= 1'b1;
+        cand[b]        <= 8'd0;
+        spare_valid[b] <= 1'b1;
+        spare[b]       <= 8'd1;
       end else begin
-        logic [255:0] taken;
         logic [255:0] given;
+        logic [255:0] search;
         logic [255:0] pick;
-        taken = '0;
+        logic [7:0]   found;
+        logic         found_valid;
         given = '0;
-        if (bank_sel[b]) begin
-          taken[cand[b]] = 1'b1;
-        end
         if (line_free_valid && line_free_ptr[9:8] == 2'(b)) begin
           given[line_free_ptr[7:0]] = 1'b1;
         end
-        free_map[b]   <= (free_map[b] & ~taken) | given;
+        search = free_map[b];
+        if (cand_valid[b]) begin
+          search = search & ~decode256(cand[b]);
+        end
+        if (spare_valid[b]) begin
+          search = search & ~decode256(spare[b]);
+        end
+        pick        = lowest_one(search);
+        found       = encode256(pick);
+        found_valid = |pick;
+        free_map[b]   <= (free_map[b] & ~(bank_sel[b] ? decode256(cand[b]) : '0)) | given;
         free_count[b] <= free_count[b] - 9'(bank_sel[b]) + 9'(|given);
-        pick = lowest_one(free_map[b] & ~taken);
-        cand_valid[b] <= |pick;
-        cand[b]       <= encode256(pick);
+        if (bank_sel[b]) begin
+          cand[b]        <= spare_valid[b] ? spare[b] : found;
+          cand_valid[b]  <= spare_valid[b] || found_valid;
+          spare[b]       <= found;
+          spare_valid[b] <= spare_valid[b] && found_valid;
+        end else if (!cand_valid[b]) begin
+          cand[b]       <= found;
+          cand_valid[b] <= found_valid;
+        end else if (!spare_valid[b]) begin
+          spare[b]       <= found;
+          spare_valid[b] <= found_valid;
+        end
       end
     end
   end
@@ -183,8 +232,19 @@ module awsb_alloc #(
 
   assign fr_ren          = rel_state == REL_READ;
   assign fr_raddr        = 7'(rel_slot) + 7'({rel_slot, 1'b0}) + 7'(rel_word);
-  assign line_free_valid = rel_state == REL_FREE;
-  assign line_free_ptr   = rel_buffer[10*rel_field +: 10];
+
+  // A released pointer is registered before it reaches the free map.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_free_valid <= 1'b0;
+    end else begin
+      line_free_valid <= rel_state == REL_FREE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_free_ptr <= rel_buffer[10*rel_field +: 10];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,6 +311,7 @@ module awsb_alloc #(
 
   // RULES
   a_one_bank: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_sel));
+  a_line_found: assert property (@(posedge clk) disable iff (!rst_n) need |-> ok);
   a_free_is_taken: assert property (@(posedge clk) disable iff (!rst_n)
     line_free_valid |-> !free_map[line_free_ptr[9:8]][line_free_ptr[7:0]]);
 

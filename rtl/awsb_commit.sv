@@ -66,19 +66,40 @@ module awsb_commit #(
   assign idle      = ~|busy;
 
   // ARRIVAL ORDER
-  // Entries never exceed the slots in use, so six-bit pointers cannot wrap onto each other.
-  logic [63:0][5:0] order;
-  logic [5:0]       head;
-  logic [5:0]       tail;
-  logic [5:0]       head_slot;
-  logic             head_valid;
+  // Entries never exceed the slots in use, so six-bit pointers cannot wrap
+  // onto each other. The head entry is kept in a register, with its slot
+  // decoded, so that the commit decision does not read the queue.
+  logic [63:0][5:0]    order;
+  logic [5:0]          head;
+  logic [5:0]          tail;
+  logic [5:0]          head_slot;
+  logic [CT_DEPTH-1:0] head_onehot;
+  logic                head_valid;
+  logic [5:0]          head_next;
+  logic [5:0]          slot_next;
+  logic                advance;
 
   assign head_valid = head != tail;
-  assign head_slot  = order[head];
+  assign head_next  = head + 6'd1;
+  assign slot_next  = (hdr_valid && tail == head_next) ? hdr_slot : order[head_next];
 
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
       order[tail] <= hdr_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head_slot <= slot_next;
+      for (int s = 0; s < CT_DEPTH; s++) begin
+        head_onehot[s] <= slot_next == 6'(s);
+      end
+    end else if (hdr_valid && tail == head) begin
+      head_slot <= hdr_slot;
+      for (int s = 0; s < CT_DEPTH; s++) begin
+        head_onehot[s] <= hdr_slot == 6'(s);
+      end
     end
   end
 
@@ -97,12 +118,11 @@ module awsb_commit #(
   logic head_commit;
   logic head_kill;
   logic head_status;
-  logic advance;
 
-  assign head_checked  = slot_flag(slot_checked, head_slot);
-  assign head_replayed = slot_flag(slot_replayed, head_slot);
-  assign head_nak      = slot_flag(slot_dead, head_slot);
-  assign head_ready    = slot_flag(durable, head_slot) && slot_flag(deps_clear, head_slot);
+  assign head_checked  = |(slot_checked & head_onehot);
+  assign head_replayed = |(slot_replayed & head_onehot);
+  assign head_nak      = |(slot_dead & head_onehot);
+  assign head_ready    = |(durable & deps_clear & head_onehot);
 
   always_comb begin
     head_commit = 1'b0;
@@ -111,7 +131,7 @@ module awsb_commit #(
     if (head_valid && head_checked) begin
       if (head_replayed) begin
         head_kill   = head_nak;
-        head_commit = !head_nak && slot_flag(deps_clear, head_slot);
+        head_commit = !head_nak && |(deps_clear & head_onehot);
       end else if (!pend_valid) begin
         head_kill   = head_nak;
         head_commit = !head_nak && head_ready;
@@ -245,7 +265,7 @@ module awsb_commit #(
         if (lognak_valid && lognak_slot == 6'(s)) begin
           lognak[s] <= 1'b1;
         end
-        if (advance && head_slot == 6'(s)) begin
+        if (advance && head_onehot[s]) begin
           slot_committed[s] <= head_commit;
           retired[s]        <= retired[s] || head_kill;
           status_done[s]    <= head_replayed;

@@ -99,7 +99,43 @@ module awsb_conflict #(
 
   assign alloc_onehot    = s2_valid ? s2_onehot : '0;
   assign free_candidates = ~busy & ~alloc_onehot;
-  assign slot_avail      = |free_candidates;
+
+  // SLOT AVAILABILITY
+  // Worked out a cycle ahead for both outcomes of this cycle's request, so
+  // that slot_avail leaves a register and a mux on s2_valid. A request takes
+  // one free slot and a free returns a busy one, so the next cycle has a slot
+  // after a request when two are free now or one is freed.
+  logic [CT_DEPTH-1:0] busy_next;
+  logic                avail_after_alloc;
+  logic                avail_after_none;
+  logic                free_two;
+
+  assign busy_next  = (busy & ~free_onehot) | alloc_onehot;
+  assign slot_avail = s2_valid ? avail_after_alloc : avail_after_none;
+
+  always_comb begin
+    logic [CT_DEPTH-1:0] any;
+    logic [CT_DEPTH-1:0] two;
+    any = free_candidates;
+    two = '0;
+    for (int span = 1; span < CT_DEPTH; span = span * 2) begin
+      for (int i = 0; i + span < CT_DEPTH; i = i + 2 * span) begin
+        two[i] = two[i] || two[i + span] || (any[i] && any[i + span]);
+        any[i] = any[i] || any[i + span];
+      end
+    end
+    free_two = two[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      avail_after_alloc <= 1'b1;
+      avail_after_none  <= 1'b1;
+    end else begin
+      avail_after_alloc <= free_two || free_valid;
+      avail_after_none  <= slot_avail || free_valid;
+    end
+  end
 
   // Lowest free slot wins. The prefix OR keeps the encoder at log depth.
   always_comb begin
@@ -158,7 +194,7 @@ module awsb_conflict #(
       visible <= '0;
       failed  <= '0;
     end else begin
-      busy    <= (busy & ~free_onehot) | alloc_onehot;
+      busy    <= busy_next;
       live    <= (live | alloc_onehot) & ~retire_onehot;
       visible <= (visible | commit_onehot) & ~retire_onehot;
       failed  <= failed | fail_onehot;
@@ -238,5 +274,8 @@ module awsb_conflict #(
   assign rl_slot      = encode(hit_vector);
   assign rl_offset    = r2_addr_low - hit_base_low;
   assign rl_err       = r2_valid && (|(hit_vector & failed));
+
+  // RULES
+  a_avail_exact: assert property (@(posedge clk) disable iff (!rst_n) slot_avail == |free_candidates);
 
 endmodule

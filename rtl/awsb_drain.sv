@@ -60,7 +60,6 @@ module awsb_drain #(
   // CONSTANTS
   localparam logic [15:0] MAGIC      = 16'hA75B;
   localparam logic [31:0] POLY       = 32'h82F63B78;
-  localparam int          FIFO_DEPTH = 8;
   localparam int          BQ_DEPTH   = 32;
 
   typedef enum logic [2:0] {
@@ -208,24 +207,19 @@ module awsb_drain #(
   assign lc_slot = lc_w0[51:46];
 
   // WATERMARK
-  // Records between W + 1 and W + 64 are tracked in a window indexed by q
-  // mod 64. No record is issued beyond it, which also keeps q <= W + K.
+  // Records between W + 1 and W + 64 are tracked in a window indexed by q mod 64.
   logic [63:0] complete;
   logic        complete_set;
   logic [5:0]  complete_low;
   logic [5:0]  next_low;
-  logic        window_ok;
-  logic [47:0] window_span;
   logic        end_plan;
 
-  assign next_low    = 6'(watermark) + 6'd1;
-  assign window_span = seq_next - watermark;
+  assign next_low = 6'(watermark) + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete  <= '0;
       watermark <= '0;
-      window_ok <= 1'b0;
     end else begin
       logic [63:0] set_bit;
       logic [63:0] clear_bit;
@@ -240,8 +234,39 @@ module awsb_drain #(
         watermark <= watermark + 48'd1;
         clear_bit[next_low] = 1'b1;
       end
-      complete  <= (complete & ~clear_bit) | set_bit;
-      window_ok <= window_span < 48'd64;
+      complete <= (complete & ~clear_bit) | set_bit;
+    end
+  end
+
+  // SLOT REUSE
+  // A log record takes q only while q <= durable_mark + 64, where durable_mark
+  // is the largest watermark in a header whose B has returned. Since K is at
+  // least 64, this is the ring rule in a stricter form, and it also keeps
+  // every record inside the completion window. A count-zero header needs only
+  // q <= W + 64. Both flags are one cycle old, and the step taken by a
+  // transfer in that cycle is allowed for. Outside replay the sequence number
+  // is never more than 130 ahead of either mark, so nine low bits decide.
+  logic [47:0] durable_mark;
+  logic        record_room;
+  logic        zero_room;
+  logic        seq_step;
+  logic        seq_jump;
+  logic [8:0]  record_span;
+  logic [8:0]  zero_span;
+
+  assign record_span = seq_next[8:0] - durable_mark[8:0];
+  assign zero_span   = seq_next[8:0] - watermark[8:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_room <= 1'b0;
+      zero_room   <= 1'b0;
+    end else if (seq_jump) begin
+      record_room <= 1'b0;
+      zero_room   <= 1'b0;
+    end else begin
+      record_room <= seq_step ? record_span < 9'd64 : record_span <= 9'd64;
+      zero_room   <= seq_step ? zero_span < 9'd64 : zero_span <= 9'd64;
     end
   end
 
@@ -266,13 +291,15 @@ module awsb_drain #(
   logic [4:0]       nx_stop;
   logic             nx_header;
   logic             nx_last_part;
-  logic [39:0]      nx_awaddr;
+  logic [39:0]      nx_awaddr;     // home bursts
   logic [7:0]       nx_awlen;
   logic [33:0]      nx_base;
   logic [4:0]       nx_lines;
   logic [7:0]       nx_tag;
   logic [31:0]      nx_crc;
   logic             nx_split;      // a second home part follows
+  logic [47:0]      nx_after;      // sequence number after a replay end header
+  logic [5:0]       nx_home_qlow;  // low q bits of the record a home burst completes
   logic [15:0][9:0] pl_ptrs;
   logic [1:0]       pf_next;       // next pointer word to request
   logic [1:0]       pf_words;      // words needed
@@ -282,8 +309,12 @@ module awsb_drain #(
   logic             transfer;
   logic             fatal_stop;
   logic [8:0]       idle_count;
-  logic [47:0]      sent_watermark;
+  logic [47:0]      sent_mark;     // largest watermark sent in a header
+  logic [47:0]      idle_mark;     // the same, with a count-zero header counting its own q
   logic             end_issued;
+  logic             zero_plan;
+  logic             record_waits;
+  logic             cur_header;    // header beat still to be loaded
 
   logic [CT_DEPTH-1:0] rewrite_below;
   logic [CT_DEPTH-1:0] rewrite_pick;
@@ -299,6 +330,38 @@ module awsb_drain #(
     for (int s = 0; s < CT_DEPTH; s++) begin
       rewrite_slot = rewrite_slot | ({6{rewrite_pick[s]}} & 6'(s));
     end
+  end
+
+  // A rewrite is planned from registers. Its slot and low q bits are taken in
+  // one cycle and its full q in the next, so rewrite_ready trails the pending
+  // flags by two cycles and drops for two after a rewrite is planned.
+  logic        rewrite_wait;
+  logic        rewrite_taken;
+  logic        rewrite_seen;
+  logic        rewrite_ready;
+  logic [5:0]  rewrite_slot_seen;
+  logic [5:0]  rewrite_low;
+  logic [5:0]  rewrite_slot_ready;
+  logic [47:0] rewrite_q;
+
+  assign rewrite_wait  = |rewrite_pending;
+  assign rewrite_taken = pl_state == PL_IDLE && plan_free && rewrite_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewrite_seen  <= 1'b0;
+      rewrite_ready <= 1'b0;
+    end else begin
+      rewrite_seen  <= rewrite_wait && !rewrite_taken;
+      rewrite_ready <= rewrite_seen && rewrite_wait && !rewrite_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rewrite_slot_seen  <= rewrite_slot;
+    rewrite_low        <= slot_qlow[rewrite_slot];
+    rewrite_slot_ready <= rewrite_slot_seen;
+    rewrite_q          <= full_q(rewrite_low, watermark);
   end
 
   // Log slot byte address of record q.
@@ -325,7 +388,6 @@ module awsb_drain #(
   logic [4:0]  hc_lines;
   logic [6:0]  hc_room;
   logic [4:0]  hc_part;
-  logic [47:0] rewrite_q;
   logic        plan_free;
 
   assign lc_checked   = slot_flag(slot_checked, lc_slot);
@@ -336,14 +398,29 @@ module awsb_drain #(
   assign hc_lines     = 5'(hc_count) + 5'd1;
   assign hc_room      = 7'd64 - 7'(hc_base[5:0]);
   assign hc_part      = (7'(hc_lines) <= hc_room) ? hc_lines : 5'(hc_room);
-  assign rewrite_q    = full_q(slot_qlow[rewrite_slot], watermark);
   assign plan_free    = pl_state == PL_IDLE && !fatal_stop;
 
-  assign lc_consume = plan_free && !(|rewrite_pending) && !(hc_valid && (hc_dead || hc_committed))
-                      && lc_valid && lc_checked && (lc_skip || window_ok);
-  assign hc_consume = (plan_free && !(|rewrite_pending) && hc_valid && hc_dead)
+  assign lc_consume = plan_free && !rewrite_wait && !(hc_valid && (hc_dead || hc_committed))
+                      && lc_valid && lc_checked && (lc_skip || record_room);
+  assign hc_consume = (plan_free && !rewrite_wait && hc_valid && hc_dead)
                       || (transfer && nx_kind == KIND_HOME && nx_last_part);
-  assign end_plan   = plan_free && end_req && !end_issued && !(|rewrite_pending) && !hc_valid && !lc_valid;
+  assign end_plan   = plan_free && end_req && !end_issued && !rewrite_wait && !hc_valid && !lc_valid;
+
+  // COUNT-ZERO HEADERS
+  // One goes out after 256 cycles without a header once W has passed the last
+  // mark sent, and at once when a record waits for slot reuse while W is ahead
+  // of every watermark sent. A count-zero header, the one that ends replay
+  // included, counts its own q as sent. The marks move when a header beat is
+  // formed, so none is planned while a header is still to be formed.
+  logic signed [8:0] idle_lead;
+  logic signed [8:0] sent_lead;
+
+  assign idle_lead    = watermark[8:0] - idle_mark[8:0];
+  assign sent_lead    = watermark[8:0] - sent_mark[8:0];
+  assign record_waits = lc_valid && lc_checked && !lc_skip && !record_room;
+  assign zero_plan    = plan_free && !rewrite_wait && !(hc_valid && (hc_dead || hc_committed)) && !lc_consume
+                        && !end_plan && !cur_header && zero_room
+                        && ((idle_count[8] && idle_lead > 9'sd0) || (record_waits && sent_lead > 9'sd0));
 
   assign pt_ren   = pl_state == PL_FETCH && pf_next != pf_words;
   assign pt_raddr = 7'(nx_slot) + 7'({nx_slot, 1'b0}) + 7'(pf_next);
@@ -359,8 +436,10 @@ module awsb_drain #(
       case (pl_state)
         PL_IDLE: begin
           if (plan_free) begin
-            if (|rewrite_pending) begin
+            if (rewrite_ready) begin
               pl_state <= PL_READY;
+            end else if (rewrite_wait) begin
+              pl_state <= PL_IDLE;
             end else if (hc_valid && hc_committed) begin
               pl_state <= PL_FETCH;
             end else if (lc_consume && !lc_skip) begin
@@ -368,7 +447,7 @@ module awsb_drain #(
             end else if (end_plan) begin
               pl_state   <= PL_READY;
               end_issued <= 1'b1;
-            end else if (!(hc_valid && hc_dead) && !lc_consume && idle_count[8] && watermark != sent_watermark && window_ok) begin
+            end else if (zero_plan) begin
               pl_state <= PL_READY;
             end
           end
@@ -387,7 +466,7 @@ module awsb_drain #(
       for (int s = 0; s < CT_DEPTH; s++) begin
         if (rewrite_set && rewrite_set_slot == 6'(s)) begin
           rewrite_pending[s] <= 1'b1;
-        end else if (pl_state == PL_IDLE && plan_free && rewrite_pick[s]) begin
+        end else if (rewrite_taken && rewrite_slot_ready == 6'(s)) begin
           rewrite_pending[s] <= 1'b0;
         end
       end
@@ -402,13 +481,12 @@ module awsb_drain #(
       nx_first     <= 5'd0;
       pf_next      <= 2'd0;
       pf_got       <= 2'd0;
-      if (|rewrite_pending) begin
+      if (rewrite_ready) begin
         nx_kind   <= KIND_REWRITE;
-        nx_slot   <= rewrite_slot;
+        nx_slot   <= rewrite_slot_ready;
         nx_q      <= rewrite_q;
         nx_header <= 1'b1;
         nx_stop   <= 5'd0;
-        nx_awaddr <= slot_address(rewrite_q, log_k, log_base);
         nx_awlen  <= 8'd0;
         nx_base   <= '0;
         nx_lines  <= 5'd0;
@@ -424,6 +502,7 @@ module awsb_drain #(
         nx_lines     <= hc_lines;
         nx_base      <= hc_base;
         nx_split     <= hc_part != hc_lines;
+        nx_home_qlow <= slot_qlow[hc_slot];
         nx_last_part <= hc_part == hc_lines;
         pf_words     <= 2'((hc_lines + 5'd5) / 5'd6);
       end else if (lc_consume && !lc_skip) begin
@@ -432,7 +511,6 @@ module awsb_drain #(
         nx_q      <= seq_next;
         nx_header <= 1'b1;
         nx_stop   <= lc_lines;
-        nx_awaddr <= slot_address(seq_next, log_k, log_base);
         nx_awlen  <= 8'(lc_lines);
         nx_base   <= lc_w0[33:0];
         nx_lines  <= lc_lines;
@@ -442,9 +520,9 @@ module awsb_drain #(
       end else begin
         nx_kind   <= end_plan ? KIND_END : KIND_ZERO;
         nx_q      <= end_plan ? end_q + 48'd1 : seq_next;
+        nx_after  <= end_q + 48'd2;
         nx_header <= 1'b1;
         nx_stop   <= 5'd0;
-        nx_awaddr <= slot_address(end_plan ? end_q + 48'd1 : seq_next, log_k, log_base);
         nx_awlen  <= 8'd0;
         nx_base   <= '0;
         nx_lines  <= 5'd0;
@@ -486,6 +564,7 @@ module awsb_drain #(
   logic [BQ_DEPTH-1:0][2:0] bq_kind;
   logic [BQ_DEPTH-1:0][5:0] bq_slot;
   logic [BQ_DEPTH-1:0][5:0] bq_qlow;
+  logic [BQ_DEPTH-1:0][7:0] bq_mark;   // watermark in the header, low bits
   logic [BQ_DEPTH-1:0]      bq_counts;
   logic [BQ_DEPTH-1:0]      bq_last;
   logic [BQ_DEPTH-1:0]      bq_failed;
@@ -502,11 +581,11 @@ module awsb_drain #(
   assign aw_free = !m_axi_awvalid || m_axi_awready;
 
   // CURRENT BURST
-  logic             cur_header;     // header beat still to be loaded
   logic [4:0]       cur_line;
   logic [4:0]       cur_stop;
   logic [4:0]       cur_bid;
   logic             cur_home;
+  logic             cur_zero;
   logic [15:0][9:0] cur_ptrs;
   logic [47:0]      cur_q;
   logic [33:0]      cur_base;
@@ -538,21 +617,44 @@ module awsb_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_free && aw_skid_valid) begin
-      m_axi_awaddr <= aw_skid_addr;
-      m_axi_awlen  <= aw_skid_len;
-    end else if (aw_free && transfer) begin
-      m_axi_awaddr <= nx_awaddr;
-      m_axi_awlen  <= nx_awlen;
-    end
-    if (!aw_free && transfer) begin
-      aw_skid_addr <= nx_awaddr;
-      aw_skid_len  <= nx_awlen;
-    end
+  // A header's slot address is formed from the planned q, after the planning
+  // cycle, so that the adder is not shared behind the planner's choice.
+  logic [39:0] nx_address;
+
+  assign nx_address = nx_header ? slot_address(nx_q, log_k, log_base) : nx_awaddr;
+
+  // m_axi_awready reaches only the two clock gates, not the 48 register enables.
+  logic aw_clock;
+  logic aw_skid_clock;
+
+  awsb_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_free && (aw_skid_valid || transfer)),
+    .test_enable (scan_en),
+    .gclk        (aw_clock)
+  );
+
+  awsb_clock_gate u_aw_skid_gate (
+    .clk         (clk),
+    .enable      (!aw_free && transfer),
+    .test_enable (scan_en),
+    .gclk        (aw_skid_clock)
+  );
+
+  always_ff @(posedge aw_clock) begin
+    m_axi_awaddr <= aw_skid_valid ? aw_skid_addr : nx_address;
+    m_axi_awlen  <= aw_skid_valid ? aw_skid_len : nx_awlen;
+  end
+
+  always_ff @(posedge aw_skid_clock) begin
+    aw_skid_addr <= nx_address;
+    aw_skid_len  <= nx_awlen;
   end
 
   // Sequence numbers and the current burst.
+  assign seq_step = transfer && (nx_kind == KIND_LOG || nx_kind == KIND_ZERO);
+  assign seq_jump = transfer && nx_kind == KIND_END;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_next   <= 48'd1;
@@ -567,7 +669,7 @@ module awsb_drain #(
         if (nx_kind == KIND_LOG || nx_kind == KIND_ZERO) begin
           seq_next <= seq_next + 48'd1;
         end else if (nx_kind == KIND_END) begin
-          seq_next <= nx_q + 48'd1;
+          seq_next <= nx_after;
         end
       end else if (beat_load) begin
         if (cur_header) begin
@@ -583,6 +685,7 @@ module awsb_drain #(
     if (transfer) begin
       cur_bid   <= bq_wp;
       cur_home  <= nx_kind == KIND_HOME;
+      cur_zero  <= nx_kind == KIND_ZERO || nx_kind == KIND_END;
       cur_ptrs  <= pl_ptrs;
       cur_q     <= nx_q;
       cur_base  <= nx_base;
@@ -596,38 +699,40 @@ module awsb_drain #(
   end
 
   // BEAT REQUESTS
-  // A beat is loaded only with room for it in the W FIFO, counting every
-  // beat between the request and the W register.
+  // A bank read cannot be held, so a beat is granted only while the output
+  // skid is empty. The skid then still has room for one beat in the next
+  // cycle, and the pipeline behind it moves when the granted beat lands.
   logic       rq_valid;
   logic       rq_header;
   logic       rq_last;
   logic       rq_home;
   logic [4:0] rq_bid;
   logic       rq_go;
-  logic [3:0] reserved;
+  logic       flow_ok;
   logic       header_busy;
-  logic       w_pop;
   logic [9:0] beat_ptr;
   logic       a_valid;
   logic       a_header;
+  logic       b_valid;
+  logic       b_header;
+  logic [1:0] skid_count;
 
-  assign rq_go       = rq_valid && (rq_header || bk_grant);
-  assign header_busy = (rq_valid && rq_header) || (a_valid && a_header);
+  assign flow_ok     = skid_count == 2'd0;
+  assign rq_go       = rq_valid && flow_ok && (rq_header || bk_grant);
+  assign header_busy = (rq_valid && rq_header) || (a_valid && a_header) || (b_valid && b_header);
   assign beat_ptr    = cur_ptrs[cur_line[3:0]];
-  assign beat_load   = (!rq_valid || rq_go) && cur_left && reserved != 4'(FIFO_DEPTH) && !(cur_header && header_busy);
-  assign bk_valid    = rq_valid && !rq_header;
+  assign beat_load   = (!rq_valid || rq_go) && cur_left && !(cur_header && header_busy);
+  assign bk_valid    = rq_valid && !rq_header && flow_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_valid <= 1'b0;
-      reserved <= '0;
     end else begin
       if (beat_load) begin
         rq_valid <= 1'b1;
       end else if (rq_go) begin
         rq_valid <= 1'b0;
       end
-      reserved <= reserved + 4'(beat_load) - 4'(w_pop);
     end
   end
 
@@ -644,19 +749,26 @@ module awsb_drain #(
 
   // HEADER BEAT
   // Fields are taken when the header beat is loaded, with the watermark as it
-  // stands then, and the beat is formed two cycles later.
-  logic [47:0] hd_q;
-  logic [47:0] hd_mark;
-  logic [33:0] hd_base;
-  logic [4:0]  hd_lines;
-  logic [7:0]  hd_tag;
-  logic [31:0] hd_crc;
-  logic [31:0] hd_check;
+  // stands then. The beat is formed when it leaves the channel stage, and no
+  // other header is loaded before that.
+  logic [47:0]  hd_q;
+  logic [47:0]  hd_mark;
+  logic [33:0]  hd_base;
+  logic [4:0]   hd_lines;
+  logic [7:0]   hd_tag;
+  logic [31:0]  hd_crc;
+  logic [31:0]  hd_check;
   logic [447:0] hd_bytes;
   logic [511:0] hd_beat;
 
   assign hd_bytes = {192'd0, 32'd0, hd_crc, 16'd0, hd_mark, 3'd0, log_k, hd_tag, 7'd0, hd_lines, 2'd0, hd_base, MAGIC, hd_q};
   assign hd_beat  = {32'd0, hd_check, hd_bytes};
+
+  always_ff @(posedge clk) begin
+    if (beat_load && cur_header) begin
+      bq_mark[cur_bid] <= watermark[7:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (beat_load && cur_header) begin
@@ -672,25 +784,27 @@ module awsb_drain #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle_count     <= '0;
-      sent_watermark <= '0;
+      idle_count <= '0;
+      sent_mark  <= '0;
+      idle_mark  <= '0;
     end else if (beat_load && cur_header) begin
-      idle_count     <= '0;
-      sent_watermark <= watermark;
+      idle_count <= '0;
+      sent_mark  <= watermark;
+      idle_mark  <= cur_zero ? cur_q : watermark;
     end else if (!idle_count[8]) begin
       idle_count <= idle_count + 9'd1;
     end
   end
 
   // SRAM ACCESS AND CHANNEL REGISTER
+  // The channel register in the banks holds a beat until the pipeline moves.
   logic       a_last;
   logic       a_home;
   logic [4:0] a_bid;
-  logic       b_valid;
-  logic       b_header;
   logic       b_last;
   logic       b_home;
   logic [4:0] b_bid;
+  logic       advance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -698,110 +812,61 @@ module awsb_drain #(
       b_valid <= 1'b0;
     end else begin
       a_valid <= rq_go;
-      b_valid <= a_valid;
+      if (a_valid) begin
+        b_valid <= 1'b1;
+      end else if (advance) begin
+        b_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    a_header <= rq_header;
-    a_last   <= rq_last;
-    a_home   <= rq_home;
-    a_bid    <= rq_bid;
-    b_header <= a_header;
-    b_last   <= a_last;
-    b_home   <= a_home;
-    b_bid    <= a_bid;
-  end
-
-  // W FIFO
-  // Beats enter in order and are checked two cycles later. The head leaves
-  // for the W register once checked.
-  logic [FIFO_DEPTH-1:0][511:0] fifo_data;
-  logic [FIFO_DEPTH-1:0]        fifo_full;
-  logic [FIFO_DEPTH-1:0]        fifo_checked;
-  logic [FIFO_DEPTH-1:0]        fifo_failed;
-  logic [FIFO_DEPTH-1:0]        fifo_last;
-  logic [2:0]                   fifo_wp;
-  logic [2:0]                   fifo_rp;
-  logic [FIFO_DEPTH-1:0]        fifo_clock;
-  logic                         check_set;
-  logic [2:0]                   check_index;
-  logic                         check_fail;
-
-  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
-    awsb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (b_valid && fifo_wp == 3'(e)),
-      .test_enable (scan_en),
-      .gclk        (fifo_clock[e])
-    );
-
-    logic [511:0] entry;
-
-    always_ff @(posedge fifo_clock[e]) begin
-      entry <= b_header ? hd_beat : bk_data;
+    if (rq_go) begin
+      a_header <= rq_header;
+      a_last   <= rq_last;
+      a_home   <= rq_home;
+      a_bid    <= rq_bid;
     end
-
-    assign fifo_data[e] = entry;
-  end
-
-  assign w_pop = fifo_full[fifo_rp] && fifo_checked[fifo_rp] && (!m_axi_wvalid || m_axi_wready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo_full    <= '0;
-      fifo_checked <= '0;
-      fifo_wp      <= '0;
-      fifo_rp      <= '0;
-    end else begin
-      for (int e = 0; e < FIFO_DEPTH; e++) begin
-        if (b_valid && fifo_wp == 3'(e)) begin
-          fifo_full[e]    <= 1'b1;
-          fifo_checked[e] <= b_header;
-          fifo_failed[e]  <= 1'b0;
-          fifo_last[e]    <= b_last;
-        end else begin
-          if (w_pop && fifo_rp == 3'(e)) begin
-            fifo_full[e] <= 1'b0;
-          end
-          if (check_set && check_index == 3'(e)) begin
-            fifo_checked[e] <= 1'b1;
-            fifo_failed[e]  <= check_fail;
-          end
-        end
-      end
-      if (b_valid) begin
-        fifo_wp <= fifo_wp + 3'd1;
-      end
-      if (w_pop) begin
-        fifo_rp <= fifo_rp + 3'd1;
-      end
+    if (a_valid) begin
+      b_header <= a_header;
+      b_last   <= a_last;
+      b_home   <= a_home;
+      b_bid    <= a_bid;
     end
   end
 
   // CRC RE-CHECK
-  // Data beats run through the second line CRC, and the remainder is
-  // compared with the one stored when the line was written.
-  logic        recheck_valid;
-  logic [31:0] recheck_crc;
-  logic        c_valid;
-  logic        c_last;
-  logic        c_home;
-  logic [4:0]  c_bid;
-  logic [2:0]  c_index;
-  logic [31:0] c_stored;
-  logic        d_valid;
-  logic        d_last;
-  logic        d_home;
-  logic [4:0]  d_bid;
-  logic [2:0]  d_index;
-  logic [31:0] d_stored;
-  logic        zero_rest;
+  // Stages C and D move together with the line CRC. Data beats are compared
+  // in D with the remainder stored when the line was written.
+  logic         c_valid;
+  logic         c_header;
+  logic         c_last;
+  logic         c_home;
+  logic [4:0]   c_bid;
+  logic [31:0]  c_stored;
+  logic [511:0] c_data;
+  logic         d_valid;
+  logic         d_header;
+  logic         d_last;
+  logic         d_home;
+  logic [4:0]   d_bid;
+  logic [31:0]  d_stored;
+  logic [511:0] d_data;
+  logic         d_leave;
+  logic         d_fail;
+  logic         zero_rest;
+  logic         recheck_valid;
+  logic [31:0]  recheck_crc;
+  logic         c_clock;
+  logic         d_clock;
+
+  assign advance = !d_valid || skid_count != 2'd2;
+  assign d_leave = d_valid && skid_count != 2'd2;
 
   awsb_crc_line u_recheck (
     .clk       (clk),
     .rst_n     (rst_n),
-    .advance   (1'b1),
+    .advance   (advance),
     .in_valid  (b_valid && !b_header),
     .in_data   (bk_data),
     .out_valid (recheck_valid),
@@ -812,35 +877,118 @@ module awsb_drain #(
     if (!rst_n) begin
       c_valid <= 1'b0;
       d_valid <= 1'b0;
-    end else begin
-      c_valid <= b_valid && !b_header;
+    end else if (advance) begin
+      c_valid <= b_valid;
       d_valid <= c_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    c_last   <= b_last;
-    c_home   <= b_home;
-    c_bid    <= b_bid;
-    c_index  <= fifo_wp;
-    c_stored <= bk_crc;
-    d_last   <= c_last;
-    d_home   <= c_home;
-    d_bid    <= c_bid;
-    d_index  <= c_index;
-    d_stored <= c_stored;
+    if (advance) begin
+      c_header <= b_header;
+      c_last   <= b_last;
+      c_home   <= b_home;
+      c_bid    <= b_bid;
+      c_stored <= bk_crc;
+      d_header <= c_header;
+      d_last   <= c_last;
+      d_home   <= c_home;
+      d_bid    <= c_bid;
+      d_stored <= c_stored;
+    end
+  end
+
+  awsb_clock_gate u_c_gate (
+    .clk         (clk),
+    .enable      (advance && b_valid),
+    .test_enable (scan_en),
+    .gclk        (c_clock)
+  );
+
+  awsb_clock_gate u_d_gate (
+    .clk         (clk),
+    .enable      (advance && c_valid),
+    .test_enable (scan_en),
+    .gclk        (d_clock)
+  );
+
+  always_ff @(posedge c_clock) begin
+    c_data <= b_header ? hd_beat : bk_data;
+  end
+
+  always_ff @(posedge d_clock) begin
+    d_data <= c_data;
   end
 
   // Strobes stay zero from a failed beat to the end of its burst.
-  assign check_set   = d_valid;
-  assign check_index = d_index;
-  assign check_fail  = zero_rest || recheck_crc != d_stored;
+  assign d_fail = !d_header && (zero_rest || recheck_crc != d_stored);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       zero_rest <= 1'b0;
-    end else if (d_valid) begin
-      zero_rest <= check_fail && !d_last;
+    end else if (d_leave) begin
+      zero_rest <= d_fail && !d_last;
+    end
+  end
+
+  // OUTPUT SKID
+  // Two entries between D and the W register. Beats enter while one is free
+  // and leave in order, so m_axi_wready steers only the skid and W enables.
+  logic [1:0][511:0] skid_data;
+  logic [1:0]        skid_fail;
+  logic [1:0]        skid_last;
+  logic [1:0]        skid_clock;
+  logic              skid_wp;
+  logic              skid_rp;
+  logic              w_free;
+  logic              w_from_skid;
+  logic              w_from_d;
+  logic              skid_write;
+  logic              w_load;
+
+  assign w_free      = !m_axi_wvalid || m_axi_wready;
+  assign w_from_skid = w_free && skid_count != 2'd0;
+  assign w_from_d    = w_free && skid_count == 2'd0 && d_leave;
+  assign skid_write  = d_leave && !w_from_d;
+  assign w_load      = w_from_skid || w_from_d;
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_write && skid_wp == 1'(e)),
+      .test_enable (scan_en),
+      .gclk        (skid_clock[e])
+    );
+
+    logic [511:0] entry;
+
+    always_ff @(posedge skid_clock[e]) begin
+      entry <= d_data;
+    end
+
+    assign skid_data[e] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      skid_wp    <= 1'b0;
+      skid_rp    <= 1'b0;
+    end else begin
+      skid_count <= skid_count + 2'(skid_write) - 2'(w_from_skid);
+      if (skid_write) begin
+        skid_wp <= !skid_wp;
+      end
+      if (w_from_skid) begin
+        skid_rp <= !skid_rp;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_write) begin
+      skid_fail[skid_wp] <= d_fail;
+      skid_last[skid_wp] <= d_last;
     end
   end
 
@@ -849,29 +997,24 @@ module awsb_drain #(
 
   awsb_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (w_pop),
+    .enable      (w_load),
     .test_enable (scan_en),
     .gclk        (w_clock)
   );
 
   always_ff @(posedge w_clock) begin
-    m_axi_wdata <= fifo_data[fifo_rp];
+    m_axi_wdata <= (skid_count != 2'd0) ? skid_data[skid_rp] : d_data;
+    m_axi_wstrb <= ((skid_count != 2'd0) ? skid_fail[skid_rp] : d_fail) ? 64'd0 : {64{1'b1}};
+    m_axi_wlast <= (skid_count != 2'd0) ? skid_last[skid_rp] : d_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_wvalid <= 1'b0;
-    end else if (w_pop) begin
+    end else if (w_load) begin
       m_axi_wvalid <= 1'b1;
     end else if (m_axi_wready) begin
       m_axi_wvalid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (w_pop) begin
-      m_axi_wstrb <= fifo_failed[fifo_rp] ? 64'd0 : {64{1'b1}};
-      m_axi_wlast <= fifo_last[fifo_rp];
     end
   end
 
@@ -913,7 +1056,7 @@ module awsb_drain #(
       for (int e = 0; e < BQ_DEPTH; e++) begin
         if (transfer && bq_wp == 5'(e)) begin
           bq_failed[e] <= 1'b0;
-        end else if (check_set && check_fail && d_bid == 5'(e)) begin
+        end else if (d_leave && d_fail && d_bid == 5'(e)) begin
           bq_failed[e] <= 1'b1;
         end
       end
@@ -924,7 +1067,7 @@ module awsb_drain #(
     if (transfer) begin
       bq_kind[bq_wp]   <= nx_kind;
       bq_slot[bq_wp]   <= nx_slot;
-      bq_qlow[bq_wp]   <= (nx_kind == KIND_HOME) ? slot_qlow[nx_slot] : nx_q[5:0];
+      bq_qlow[bq_wp]   <= (nx_kind == KIND_HOME) ? nx_home_qlow : nx_q[5:0];
       bq_counts[bq_wp] <= !(nx_kind == KIND_HOME && slot_flag(slot_replayed, nx_slot));
       bq_last[bq_wp]   <= nx_last_part;
     end
@@ -944,17 +1087,33 @@ module awsb_drain #(
 
   assign rewrite_set      = b_seen && r_kind == KIND_LOG && !r_error && bq_failed[bq_rp];
   assign rewrite_set_slot = r_slot;
-  assign durable_valid    = b_seen && r_kind == KIND_LOG && !r_bad;
-  assign durable_slot     = r_slot;
-  assign lognak_valid     = b_seen && r_kind == KIND_REWRITE && !r_error;
-  assign lognak_slot      = r_slot;
-  assign hide_valid       = b_seen && r_kind == KIND_HOME && bq_last[bq_rp] && !r_bad && !home_bad;
-  assign hide_slot        = r_slot;
-  assign fail_valid       = b_seen && r_kind == KIND_HOME && bq_last[bq_rp] && (r_bad || home_bad);
-  assign fail_slot        = r_slot;
-  assign end_done         = b_seen && r_kind == KIND_END && !r_error;
   assign drained_valid    = hc_consume;
   assign drained_slot     = hc_slot;
+
+  // The events for other units leave registers, because a hide fans out to
+  // every dependence vector of the conflict table.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      durable_valid <= 1'b0;
+      lognak_valid  <= 1'b0;
+      hide_valid    <= 1'b0;
+      fail_valid    <= 1'b0;
+      end_done      <= 1'b0;
+    end else begin
+      durable_valid <= b_seen && r_kind == KIND_LOG && !r_bad;
+      lognak_valid  <= b_seen && r_kind == KIND_REWRITE && !r_error;
+      hide_valid    <= b_seen && r_kind == KIND_HOME && bq_last[bq_rp] && !r_bad && !home_bad;
+      fail_valid    <= b_seen && r_kind == KIND_HOME && bq_last[bq_rp] && (r_bad || home_bad);
+      end_done      <= b_seen && r_kind == KIND_END && !r_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    durable_slot <= r_slot;
+    lognak_slot  <= r_slot;
+    hide_slot    <= r_slot;
+    fail_slot    <= r_slot;
+  end
 
   always_comb begin
     complete_set = 1'b0;
@@ -970,6 +1129,33 @@ module awsb_drain #(
     end
   end
 
+  // DURABLE WATERMARK
+  // The header keeps only the low bits of its watermark. A cycle after its B,
+  // W is at most 66 ahead of it (records stop at durable_mark + 64 and a
+  // count-zero header cannot be followed by another before its own q
+  // completes), so the full value is W less the distance in the low bits.
+  logic       header_durable;
+  logic [7:0] durable_low;
+  logic [7:0] mark_distance;
+
+  assign mark_distance = watermark[7:0] - durable_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_durable <= 1'b0;
+      durable_mark   <= '0;
+    end else begin
+      header_durable <= b_seen && !r_error && r_kind != KIND_HOME;
+      if (header_durable) begin
+        durable_mark <= watermark - 48'(mark_distance);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    durable_low <= bq_mark[bq_rp];
+  end
+
   // FATAL
   // A failed home beat stops new bursts at once. Any B error stops them too.
   always_ff @(posedge clk) begin
@@ -977,7 +1163,7 @@ module awsb_drain #(
       fatal    <= 1'b0;
       home_bad <= 1'b0;
     end else begin
-      if ((check_set && check_fail && d_home) || (b_seen && r_error)) begin
+      if ((d_leave && d_fail && d_home) || (b_seen && r_error)) begin
         fatal <= 1'b1;
       end
       if (b_seen && r_kind == KIND_HOME) begin
@@ -1007,8 +1193,18 @@ module awsb_drain #(
   end
 
   // RULES
-  a_fifo_room: assert property (@(posedge clk) disable iff (!rst_n) b_valid |-> !fifo_full[fifo_wp]);
-  a_check_order: assert property (@(posedge clk) disable iff (!rst_n) d_valid |-> recheck_valid);
+  a_channel_room: assert property (@(posedge clk) disable iff (!rst_n) a_valid |-> !b_valid || advance);
+  a_skid_room: assert property (@(posedge clk) disable iff (!rst_n) skid_write |-> skid_count != 2'd2);
+  a_check_order: assert property (@(posedge clk) disable iff (!rst_n) d_valid && !d_header |-> recheck_valid);
   a_b_expected: assert property (@(posedge clk) disable iff (!rst_n) b_seen |-> bq_count != 6'd0);
+  a_record_reuse: assert property (@(posedge clk) disable iff (!rst_n)
+    transfer && nx_kind == KIND_LOG |-> nx_q <= durable_mark + 48'd64);
+  a_zero_reuse: assert property (@(posedge clk) disable iff (!rst_n)
+    transfer && nx_kind == KIND_ZERO |-> nx_q <= watermark + 48'd64);
+  a_marks_near: assert property (@(posedge clk) disable iff (!rst_n) plan_free && !cur_header && !end_req |->
+    watermark - sent_mark < 48'd200 && (watermark > idle_mark ? watermark - idle_mark : idle_mark - watermark) < 48'd200
+    && seq_next - durable_mark < 48'd200 && seq_next - watermark < 48'd200);
+  a_durable_rises: assert property (@(posedge clk) disable iff (!rst_n)
+    header_durable |-> watermark - 48'(mark_distance) >= durable_mark);
 
 endmodule

@@ -2,6 +2,7 @@
 module awsb_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         open,
   input  logic         in_valid,
   output logic         in_ready,
@@ -29,7 +30,8 @@ module awsb_ingress (
   input  logic         wl_done,
   input  logic [5:0]   wl_slot,
   output logic         alloc_need,
-  input  logic         alloc_ok,
+  input  logic         alloc_room,
+  output logic         alloc_wait,
   input  logic [9:0]   alloc_ptr,
   output logic [511:0] wr_data,
   output logic [31:0]  wr_crc,
@@ -51,15 +53,10 @@ module awsb_ingress (
   output logic [31:0]  probe_crc
 );
 
-  // I0 PORT REGISTER AND SKID
-  logic         port_valid;
-  logic         port_first;
-  logic         port_last;
-  logic [511:0] port_data;
-  logic [33:0]  port_addr;
-  logic [3:0]   port_count;
-  logic [7:0]   port_tag;
-  logic [31:0]  port_crc;
+  // I1 PORT STAGE AND SKID
+  // The port register is stage I1 itself. in_ready comes from a register, so
+  // a beat taken while I1 is held waits in the skid, and in_ready is low
+  // while the skid is full.
   logic         skid_valid;
   logic         skid_first;
   logic         skid_last;
@@ -70,69 +67,7 @@ module awsb_ingress (
   logic [31:0]  skid_crc;
   logic         accept;
   logic         port_take;
-  logic         port_free;
   logic         skid_valid_next;
-
-  assign accept    = in_valid && in_ready;
-  assign port_free = !port_valid || port_take;
-
-  always_comb begin
-    if (port_free) begin
-      skid_valid_next = 1'b0;
-    end else begin
-      skid_valid_next = skid_valid || accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
-    end else begin
-      if (port_free) begin
-        port_valid <= skid_valid || accept;
-      end
-      skid_valid <= skid_valid_next;
-      in_ready   <= open && !skid_valid_next;
-    end
-  end
-
-  // The skid only fills while the port register is held, and in_ready is
-  // low while it is full, so an accepted beat never meets a full skid.
-  always_ff @(posedge clk) begin
-    if (port_free && skid_valid) begin
-      port_first <= skid_first;
-      port_last  <= skid_last;
-      port_data  <= skid_data;
-      port_addr  <= skid_addr;
-      port_count <= skid_count;
-      port_tag   <= skid_tag;
-      port_crc   <= skid_crc;
-    end else if (port_free && accept) begin
-      port_first <= in_first;
-      port_last  <= in_last;
-      port_data  <= in_data;
-      port_addr  <= in_addr;
-      port_count <= in_count;
-      port_tag   <= in_tag;
-      port_crc   <= in_crc;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!port_free && accept) begin
-      skid_first <= in_first;
-      skid_last  <= in_last;
-      skid_data  <= in_data;
-      skid_addr  <= in_addr;
-      skid_count <= in_count;
-      skid_tag   <= in_tag;
-      skid_crc   <= in_crc;
-    end
-  end
-
-  // I1 HEADER STAGE
   logic         i1_valid;
   logic         i1_first;
   logic         i1_last;
@@ -156,7 +91,8 @@ module awsb_ingress (
   assign i1_block    = i1_first && (!slot_avail || (i2_valid && i2_first));
   assign i1_move     = i1_valid && !hold && !i1_block;
   assign i1_free     = !i1_valid || i1_move;
-  assign port_take   = !replay_mode && port_valid && i1_free;
+  assign accept      = in_valid && in_ready;
+  assign port_take   = !replay_mode && (skid_valid || accept) && i1_free;
   assign rp_take     = replay_mode && rp_valid && i1_free;
   assign i1_overflow = i1_addr > ~34'(i1_count);
 
@@ -164,28 +100,54 @@ module awsb_ingress (
   assign wl_base  = i1_addr;
   assign wl_count = i1_count;
 
+  always_comb begin
+    if (i1_free) begin
+      skid_valid_next = 1'b0;
+    end else begin
+      skid_valid_next = skid_valid || accept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      i1_valid <= 1'b0;
-    end else if (i1_free) begin
-      i1_valid <= port_take || rp_take;
+      i1_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      if (i1_free) begin
+        i1_valid <= port_take || rp_take;
+      end
+      skid_valid <= skid_valid_next;
+      in_ready   <= open && !skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!i1_free && accept) begin
+      skid_first <= in_first;
+      skid_last  <= in_last;
+      skid_data  <= in_data;
+      skid_addr  <= in_addr;
+      skid_count <= in_count;
+      skid_tag   <= in_tag;
+      skid_crc   <= in_crc;
     end
   end
 
   // A probe carries a header beat of the log for its CRC alone. Bits 511:480
-  // are zeroed so that a valid header gives one fixed line remainder.
-  always_ff @(posedge clk) begin
-    if (port_take) begin
-      i1_first    <= port_first;
-      i1_last     <= port_last;
-      i1_probe    <= 1'b0;
-      i1_replayed <= 1'b0;
-      i1_data     <= port_data;
-      i1_addr     <= port_addr;
-      i1_count    <= port_count;
-      i1_tag      <= port_tag;
-      i1_crc      <= port_crc;
-    end else if (rp_take) begin
+  // are zeroed so that a valid header gives one fixed line remainder. The
+  // source is chosen by registers, so in_valid reaches only the clock gate.
+  logic i1_clock;
+
+  awsb_clock_gate u_i1_gate (
+    .clk         (clk),
+    .enable      (port_take || rp_take),
+    .test_enable (scan_en),
+    .gclk        (i1_clock)
+  );
+
+  always_ff @(posedge i1_clock) begin
+    if (replay_mode) begin
       i1_first    <= rp_first && !rp_probe;
       i1_last     <= rp_last && !rp_probe;
       i1_probe    <= rp_probe;
@@ -195,6 +157,26 @@ module awsb_ingress (
       i1_count    <= rp_count;
       i1_tag      <= 8'd0;
       i1_crc      <= rp_crc;
+    end else if (skid_valid) begin
+      i1_first    <= skid_first;
+      i1_last     <= skid_last;
+      i1_probe    <= 1'b0;
+      i1_replayed <= 1'b0;
+      i1_data     <= skid_data;
+      i1_addr     <= skid_addr;
+      i1_count    <= skid_count;
+      i1_tag      <= skid_tag;
+      i1_crc      <= skid_crc;
+    end else begin
+      i1_first    <= in_first;
+      i1_last     <= in_last;
+      i1_probe    <= 1'b0;
+      i1_replayed <= 1'b0;
+      i1_data     <= in_data;
+      i1_addr     <= in_addr;
+      i1_count    <= in_count;
+      i1_tag      <= in_tag;
+      i1_crc      <= in_crc;
     end
   end
 
@@ -288,17 +270,22 @@ module awsb_ingress (
   logic [59:0]  pointer_word_next;
   logic         i3_move;
 
+  // I3 never waits. A line moves into it only when the allocator is sure of a
+  // bank for it, so the stall that reaches back to the port comes from
+  // registers and not from this cycle's bank choice.
   assign alloc_need = i3_valid && !i3_probe && !write_nak;
-  assign hold       = alloc_need && !alloc_ok;
-  assign i3_move    = i3_valid && !hold;
+  assign hold       = !alloc_room;
+  assign i3_move    = i3_valid;
   assign wr_data    = i3_data;
   assign wr_crc     = line_crc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      i3_valid <= 1'b0;
-    end else if (!hold) begin
-      i3_valid <= i2_valid;
+      i3_valid   <= 1'b0;
+      alloc_wait <= 1'b0;
+    end else begin
+      i3_valid   <= i2_move;
+      alloc_wait <= i2_valid && hold;
     end
   end
 

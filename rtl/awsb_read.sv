@@ -361,9 +361,9 @@ module awsb_read (
   );
 
   always_ff @(posedge out_clock) begin
-    rd_rsp_data <= out_from_buffer ? buffer_data[buffer_rp] : put_data;
-    rd_rsp_tag  <= out_from_buffer ? buffer_tag[buffer_rp] : put_tag;
-    rd_rsp_err  <= out_from_buffer ? buffer_err[buffer_rp] : put_err;
+    rd_rsp_data <= (buffer_count != 3'd0) ? buffer_data[buffer_rp] : put_data;
+    rd_rsp_tag  <= (buffer_count != 3'd0) ? buffer_tag[buffer_rp] : put_tag;
+    rd_rsp_err  <= (buffer_count != 3'd0) ? buffer_err[buffer_rp] : put_err;
   end
 
   // REQUEST READY

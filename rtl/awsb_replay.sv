@@ -95,10 +95,12 @@ module awsb_replay (
   logic [20:0] ring_size;
   logic        r_error;
   logic        header_ok;
+  logic        probe_seen;
+  logic        probe_good;
 
   assign ring_size = 21'd1 << log_k;
   assign r_error   = r_resp != 2'b00;
-  assign header_ok = h_magic && probe_crc == RESIDUE;
+  assign header_ok = h_magic && probe_good;
   assign running   = state != WAIT_ENABLE && state != DONE && state != FAILED;
   assign done      = state == DONE;
   assign error     = state == FAILED;
@@ -145,6 +147,21 @@ module awsb_replay (
   assign feed_count = 4'(h_lines - 5'd1);
   assign feed_crc   = h_crc;
 
+  // PROBE RESULT
+  // The header check is registered, so that the CRC compare does not reach
+  // the sequence arithmetic in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_seen <= 1'b0;
+    end else begin
+      probe_seen <= probe_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_good <= probe_crc == RESIDUE;
+  end
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,7 +191,7 @@ module awsb_replay (
           end
         end
         SCAN_PROBE: begin
-          if (probe_valid) begin
+          if (probe_seen) begin
             scan_seen <= scan_seen + 21'd1;
             if (header_ok && h_log_k != log_k) begin
               state <= FAILED;
@@ -204,7 +221,7 @@ module awsb_replay (
           end
         end
         HEADER_PROBE: begin
-          if (probe_valid) begin
+          if (probe_seen) begin
             if (!header_ok || h_q != want_q || h_lines > 5'd16) begin
               state <= FINISH;
             end else if (h_lines == 5'd0) begin
@@ -261,9 +278,9 @@ module awsb_replay (
   end
 
   always_ff @(posedge clk) begin
-    if (state == SCAN_PROBE && probe_valid && scan_seen + 21'd1 == ring_size) begin
+    if (state == SCAN_PROBE && probe_seen && scan_seen + 21'd1 == ring_size) begin
       want_q <= ((header_ok && h_mark > best_mark) ? h_mark : best_mark) + 48'd1;
-    end else if ((state == HEADER_PROBE && probe_valid && h_lines == 5'd0) || (state == CHECK && chk_valid)) begin
+    end else if ((state == HEADER_PROBE && probe_seen && h_lines == 5'd0) || (state == CHECK && chk_valid)) begin
       want_q <= want_q + 48'd1;
     end
     if (state == LINES && feed_take) begin

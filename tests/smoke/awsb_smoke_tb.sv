@@ -171,13 +171,22 @@ module awsb_smoke_tb;
   endfunction
 
   // AW, W and B
+  // Each burst keeps the durable watermark as it stood at its AW, and a
+  // header's B makes its own watermark durable.
   logic [39:0] aw_queue [$];
+  logic [47:0] aw_durable [$];
   longint      b_due [$];
+  longint      b_mark [$];
   logic [33:0] w_line;
+  logic [47:0] w_durable;
+  longint      w_mark;
   bit          w_active = 1'b0;
   longint      cycle = 0;
   int          log_headers = 0;
   int          zero_headers = 0;
+  int          b_latency = LATENCY;
+  logic [47:0] durable_mark = '0;
+  logic [47:0] top_record = '0;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
@@ -186,21 +195,35 @@ module awsb_smoke_tb;
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       aw_queue.delete();
+      aw_durable.delete();
       b_due.delete();
+      b_mark.delete();
+      durable_mark = '0;
       w_active = 1'b0;
       bvalid <= 1'b0;
     end else begin
       if (awvalid && awready) begin
         aw_queue.push_back(awaddr);
+        aw_durable.push_back(durable_mark);
       end
       if (wvalid && wready) begin
         if (!w_active) begin
-          w_line   = aw_queue.pop_front() >> 6;
-          w_active = 1'b1;
+          w_line    = aw_queue.pop_front() >> 6;
+          w_durable = aw_durable.pop_front();
+          w_mark    = -1;
+          w_active  = 1'b1;
           if (w_line >= LOG_BASE[39:6] && wdata[63:48] == 16'hA75B) begin
             log_headers++;
+            w_mark = longint'(wdata[175:128]);
             if (wdata[104:100] == 5'd0) begin
               zero_headers++;
+            end else begin
+              if (wdata[47:0] > top_record) begin
+                top_record = wdata[47:0];
+              end
+              if (wdata[47:0] > w_durable + 48'd64) begin
+                fail($sformatf("record q %0d issued with durable watermark %0d", wdata[47:0], w_durable));
+              end
             end
             if (wdata[479:448] != ~crc_update(32'hFFFFFFFF, wdata, 56)) begin
               fail("header CRC");
@@ -213,11 +236,16 @@ module awsb_smoke_tb;
         w_line = w_line + 1;
         if (wlast) begin
           w_active = 1'b0;
-          b_due.push_back(cycle + LATENCY);
+          b_due.push_back(cycle + b_latency);
+          b_mark.push_back(w_mark);
         end
       end
       if (bvalid && bready) begin
         bvalid <= 1'b0;
+        if (b_mark[0] > longint'(durable_mark)) begin
+          durable_mark = 48'(b_mark[0]);
+        end
+        void'(b_mark.pop_front());
       end else if (!bvalid && b_due.size() != 0 && b_due[0] <= cycle) begin
         void'(b_due.pop_front());
         bvalid <= 1'b1;
@@ -260,13 +288,18 @@ module awsb_smoke_tb;
   end
 
   // PROBES
-  // The bring-up bench may look inside: it counts read hits and ingress beats.
+  // The bring-up bench may look inside: it counts read hits, ingress beats
+  // and the cycles in which a log record waits for its slot.
   int hits = 0;
   int beats_in = 0;
+  int reuse_waits = 0;
 
   always @(posedge clk_core) begin
     if (dut.rl_hit_valid && dut.rl_hit) begin
       hits++;
+    end
+    if (dut.u_drain.record_waits) begin
+      reuse_waits++;
     end
     if (in_valid && in_ready) begin
       beats_in++;
@@ -550,6 +583,33 @@ module awsb_smoke_tb;
       wait_quiet(400);
       for (int i = 0; i < 16; i++) begin
         check_home(34'h10000 + 34'(64 * i), 16, 40 + i);
+      end
+    end
+
+    // Slot reuse: with every B held back for 600 cycles, one-line writes run
+    // the sequence number 64 past the durable watermark, so records wait for
+    // their slots and count-zero headers carry W.
+    wait_quiet(400);
+    begin
+      int zero_before;
+      zero_before = zero_headers;
+      b_latency = 600;
+      for (int i = 0; i < 160; i++) begin
+        send_write(34'h20000 + 34'(i), 1, 8'(i), 100 + i, 1'b0);
+      end
+      wait_statuses(160);
+      for (int i = 0; i < 160; i++) begin
+        expect_status(8'(i), 1'b0);
+      end
+      b_latency = LATENCY;
+      wait_quiet(2000);
+      for (int i = 0; i < 160; i++) begin
+        check_home(34'h20000 + 34'(i), 1, 100 + i);
+      end
+      $display("smoke: slot reuse waited %0d cycles, %0d count-zero headers, top record q %0d, durable watermark %0d",
+               reuse_waits, zero_headers - zero_before, top_record, durable_mark);
+      if (reuse_waits == 0) begin
+        fail("no log record waited for slot reuse");
       end
     end
 
