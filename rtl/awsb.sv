@@ -97,6 +97,7 @@ module awsb #(
   logic         replay_err;
   logic         fatal;
   logic [47:0]  seq_next;
+  logic [47:0]  seq_shown;
   logic [47:0]  watermark;
   logic         count_commit;
   logic         count_nak;
@@ -105,6 +106,8 @@ module awsb #(
   logic         writes_open;
 
   assign reads_open  = enable && replay_done;
+  // SEQ reads zero until replay has set the next q.
+  assign seq_shown   = replay_done ? seq_next : 48'd0;
   assign writes_open = reads_open && !fatal;
 
   awsb_reg_cdc u_reg_cdc (
@@ -142,7 +145,7 @@ module awsb #(
     .st_replay_done    (replay_done),
     .st_replay_err     (replay_err),
     .st_fatal          (fatal),
-    .seq_next          (seq_next),
+    .seq_next          (seq_shown),
     .watermark         (watermark),
     .count_commit      (count_commit),
     .count_nak         (count_nak),

@@ -165,14 +165,18 @@ module awsb_commit #(
   // STATUS PORT
   logic st_accept;
   logic st_load;
+  logic st_valid_reg;
+
+  // Gated after the register so that the port is low from the first instant of a reset, before any edge.
+  assign st_valid = st_valid_reg && rst_n;
 
   assign st_accept = st_valid && st_ready;
   assign st_load   = pend_valid && (!st_valid || st_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pend_valid <= 1'b0;
-      st_valid   <= 1'b0;
+      pend_valid   <= 1'b0;
+      st_valid_reg <= 1'b0;
     end else begin
       if (head_status) begin
         pend_valid <= 1'b1;
@@ -180,9 +184,9 @@ module awsb_commit #(
         pend_valid <= 1'b0;
       end
       if (st_load) begin
-        st_valid <= 1'b1;
+        st_valid_reg <= 1'b1;
       end else if (st_ready) begin
-        st_valid <= 1'b0;
+        st_valid_reg <= 1'b0;
       end
     end
   end

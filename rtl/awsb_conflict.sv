@@ -31,15 +31,57 @@ module awsb_conflict #(
 );
 
   // HELPERS
-  // Range ends are kept one bit wider than line addresses, so a range that
-  // runs past the top of the address space does not wrap onto low lines.
-  function automatic logic ranges_overlap(
-    logic [33:0] base_a,
-    logic [34:0] end_a,
-    logic [33:0] base_b,
-    logic [34:0] end_b
+  // Magnitude compare as a log-depth tree of (less, equal) pairs, written out
+  // because a rippled compare does not fit the lookup cycle.
+  function automatic logic compare_tree(logic [34:0] a, logic [34:0] b, logic or_equal);
+    logic [63:0] less;
+    logic [63:0] equal;
+    less  = '0;
+    equal = '1;
+    for (int i = 0; i < 35; i++) begin
+      less[i]  = !a[i] && b[i];
+      equal[i] = a[i] == b[i];
+    end
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 0; i + span < 64; i = i + 2 * span) begin
+        less[i]  = less[i + span] || (equal[i + span] && less[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    end
+    return less[0] || (or_equal && equal[0]);
+  endfunction
+
+  function automatic logic at_most(logic [34:0] a, logic [34:0] b);
+    return compare_tree(a, b, 1'b1);
+  endfunction
+
+  function automatic logic below(logic [34:0] a, logic [34:0] b);
+    return compare_tree(a, b, 1'b0);
+  endfunction
+
+  // Whether an entry starting at base (with base_high_less = base[33:4] - 1,
+  // valid when base_high_nonzero) starts at or below the new base plus count,
+  // where new_high is the new base[33:4] and sum its low bits plus count. The new end is never formed, so the check is
+  // a register-to-register compare.
+  function automatic logic starts_before_end(
+    logic [33:0] base,
+    logic [29:0] base_high_less,
+    logic        base_high_nonzero,
+    logic [29:0] new_high,
+    logic [4:0]  sum
   );
-    return ({1'b0, base_a} <= end_b) && ({1'b0, base_b} <= end_a);
+    logic high_less;
+    logic high_equal;
+    logic high_next;
+    logic low_fits;
+    high_less  = below(35'(base[33:4]), 35'(new_high));
+    high_equal = base[33:4] == new_high;
+    high_next  = base_high_nonzero && base_high_less == new_high;
+    low_fits   = at_most(35'(base[3:0]), 35'(sum[3:0]));
+    if (sum[4]) begin
+      return high_less || high_equal || (high_next && low_fits);
+    end
+    return high_less || (high_equal && low_fits);
   endfunction
 
   function automatic logic [5:0] encode(logic [CT_DEPTH-1:0] onehot);
@@ -58,6 +100,8 @@ module awsb_conflict #(
   logic [CT_DEPTH-1:0]               failed;      // home burst failed
   logic [CT_DEPTH-1:0][33:0]         entry_base;
   logic [CT_DEPTH-1:0][34:0]         entry_end;   // base + count
+  logic [CT_DEPTH-1:0][29:0]         entry_high_less;
+  logic [CT_DEPTH-1:0]               entry_high_nonzero;
   logic [CT_DEPTH-1:0][CT_DEPTH-1:0] depends;     // row w: older overlapping live entries
 
   // COMMAND DECODE
@@ -91,11 +135,13 @@ module awsb_conflict #(
   logic [CT_DEPTH-1:0] s2_prior_onehot;   // entry allocated by the previous header
   logic [CT_DEPTH-1:0] alloc_onehot;
   logic [CT_DEPTH-1:0] free_candidates;
-  logic [CT_DEPTH-1:0] free_below;
   logic [CT_DEPTH-1:0] pick_onehot;
   logic [34:0]         wl_end;
+  logic [4:0]          wl_sum;
   logic [CT_DEPTH-1:0] wl_overlap;
   logic                wl_bypass_overlap;
+  logic [29:0]         s2_high_less;
+  logic                s2_high_nonzero;
 
   assign alloc_onehot    = s2_valid ? s2_onehot : '0;
   assign free_candidates = ~busy & ~alloc_onehot;
@@ -137,25 +183,65 @@ module awsb_conflict #(
     end
   end
 
-  // Lowest free slot wins. The prefix OR keeps the encoder at log depth.
+  // Lowest free slot wins. The lowest two slots free after this edge are
+  // found a cycle ahead, and the header in stage 2 can only have taken the
+  // first of them, so the pick is a mux on registers.
+  logic [CT_DEPTH-1:0] first_next;
+  logic [CT_DEPTH-1:0] second_next;
+  logic [CT_DEPTH-1:0] first_onehot;
+  logic [CT_DEPTH-1:0] second_onehot;
+  logic [5:0]          first_slot;
+  logic [5:0]          second_slot;
+  logic                take_second;
+
+  // Prefix scan of the free vector: one or more, and two or more, at or below each slot.
   always_comb begin
-    free_below = free_candidates;
+    logic [CT_DEPTH-1:0] free_next;
+    logic [CT_DEPTH-1:0] one_up;
+    logic [CT_DEPTH-1:0] two_up;
+    free_next = ~busy_next;
+    one_up    = free_next;
+    two_up    = '0;
     for (int span = 1; span < CT_DEPTH; span = span * 2) begin
-      free_below = free_below | (free_below << span);
+      two_up = two_up | (two_up << span) | (one_up & (one_up << span));
+      one_up = one_up | (one_up << span);
     end
-    pick_onehot = free_candidates & ~(free_below << 1);
+    first_next  = free_next & ~(one_up << 1);
+    second_next = free_next & (one_up << 1) & ~(two_up << 1);
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_onehot  <= CT_DEPTH'(1);
+      second_onehot <= CT_DEPTH'(2);
+      first_slot    <= 6'd0;
+      second_slot   <= 6'd1;
+    end else begin
+      first_onehot  <= first_next;
+      second_onehot <= second_next;
+      first_slot    <= encode(first_next);
+      second_slot   <= encode(second_next);
+    end
+  end
+
+  assign take_second = s2_valid && |(s2_onehot & first_onehot);
+  assign pick_onehot = take_second ? second_onehot : first_onehot;
+
+  // The new end goes only to registers. Stage 1 compares the entries with the
+  // new base and the low sum, to keep the adder out of the compare path.
   assign wl_end = {1'b0, wl_base} + 35'(wl_count);
+  assign wl_sum = {1'b0, wl_base[3:0]} + {1'b0, wl_count};
 
   always_comb begin
     for (int i = 0; i < CT_DEPTH; i++) begin
-      wl_overlap[i] = ranges_overlap(wl_base, wl_end, entry_base[i], entry_end[i]);
+      wl_overlap[i] = at_most({1'b0, wl_base}, entry_end[i])
+                      && starts_before_end(entry_base[i], entry_high_less[i], entry_high_nonzero[i], wl_base[33:4], wl_sum);
     end
   end
 
   // The header now in stage 2 owns no entry yet, so it is compared here.
-  assign wl_bypass_overlap = ranges_overlap(wl_base, wl_end, s2_base, s2_end);
+  assign wl_bypass_overlap = at_most({1'b0, wl_base}, s2_end)
+                             && starts_before_end(s2_base, s2_high_less, s2_high_nonzero, wl_base[33:4], wl_sum);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,8 +254,10 @@ module awsb_conflict #(
   always_ff @(posedge clk) begin
     s2_base           <= wl_base;
     s2_end            <= wl_end;
+    s2_high_less      <= wl_base[33:4] - 30'd1;
+    s2_high_nonzero   <= wl_base[33:4] != 30'd0;
     s2_onehot         <= pick_onehot;
-    s2_slot           <= encode(pick_onehot);
+    s2_slot           <= take_second ? second_slot : first_slot;
     s2_overlap        <= wl_overlap;
     s2_bypass_overlap <= wl_bypass_overlap;
     s2_prior_onehot   <= alloc_onehot;
@@ -204,8 +292,10 @@ module awsb_conflict #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < CT_DEPTH; i++) begin
       if (alloc_onehot[i]) begin
-        entry_base[i] <= s2_base;
-        entry_end[i]  <= s2_end;
+        entry_base[i]         <= s2_base;
+        entry_end[i]          <= s2_end;
+        entry_high_less[i]    <= s2_high_less;
+        entry_high_nonzero[i] <= s2_high_nonzero;
       end
     end
   end
@@ -237,7 +327,7 @@ module awsb_conflict #(
 
   always_comb begin
     for (int i = 0; i < CT_DEPTH; i++) begin
-      rl_cover[i] = (entry_base[i] <= rl_addr) && ({1'b0, rl_addr} <= entry_end[i]);
+      rl_cover[i] = at_most({1'b0, entry_base[i]}, {1'b0, rl_addr}) && at_most({1'b0, rl_addr}, entry_end[i]);
     end
   end
 

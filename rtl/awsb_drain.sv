@@ -409,9 +409,11 @@ module awsb_drain #(
   // COUNT-ZERO HEADERS
   // One goes out after 256 cycles without a header once W has passed the last
   // mark sent, and at once when a record waits for slot reuse while W is ahead
-  // of every watermark sent. A count-zero header, the one that ends replay
-  // included, counts its own q as sent. The marks move when a header beat is
-  // formed, so none is planned while a header is still to be formed.
+  // of every watermark sent. A count-zero header that carries q - 1, the one
+  // that ends replay included, counts its own q as sent, since its own B moves
+  // W onto q. One that carries less does not, or a record completing behind it
+  // would never be announced. The marks move when a header beat is formed, so
+  // none is planned while a header is still to be formed.
   logic signed [8:0] idle_lead;
   logic signed [8:0] sent_lead;
 
@@ -578,7 +580,11 @@ module awsb_drain #(
   logic [7:0]  aw_skid_len;
   logic        aw_free;
 
-  assign aw_free = !m_axi_awvalid || m_axi_awready;
+  logic        m_axi_awvalid_reg;
+
+  // Gated after the register so that the port is low from the first instant of a reset, before any edge.
+  assign m_axi_awvalid = m_axi_awvalid_reg && rst_n;
+  assign aw_free       = !m_axi_awvalid || m_axi_awready;
 
   // CURRENT BURST
   logic [4:0]       cur_line;
@@ -605,12 +611,12 @@ module awsb_drain #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_awvalid <= 1'b0;
-      aw_skid_valid <= 1'b0;
+      m_axi_awvalid_reg <= 1'b0;
+      aw_skid_valid     <= 1'b0;
     end else begin
       if (aw_free) begin
-        m_axi_awvalid <= aw_skid_valid || transfer;
-        aw_skid_valid <= 1'b0;
+        m_axi_awvalid_reg <= aw_skid_valid || transfer;
+        aw_skid_valid     <= 1'b0;
       end else if (transfer) begin
         aw_skid_valid <= 1'b1;
       end
@@ -790,7 +796,7 @@ module awsb_drain #(
     end else if (beat_load && cur_header) begin
       idle_count <= '0;
       sent_mark  <= watermark;
-      idle_mark  <= cur_zero ? cur_q : watermark;
+      idle_mark  <= (cur_zero && cur_q[8:0] - watermark[8:0] == 9'd1) ? cur_q : watermark;
     end else if (!idle_count[8]) begin
       idle_count <= idle_count + 9'd1;
     end
@@ -945,6 +951,9 @@ module awsb_drain #(
   logic              w_from_d;
   logic              skid_write;
   logic              w_load;
+  logic              m_axi_wvalid_reg;
+
+  assign m_axi_wvalid = m_axi_wvalid_reg && rst_n;
 
   assign w_free      = !m_axi_wvalid || m_axi_wready;
   assign w_from_skid = w_free && skid_count != 2'd0;
@@ -1010,25 +1019,28 @@ module awsb_drain #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_wvalid <= 1'b0;
+      m_axi_wvalid_reg <= 1'b0;
     end else if (w_load) begin
-      m_axi_wvalid <= 1'b1;
+      m_axi_wvalid_reg <= 1'b1;
     end else if (m_axi_wready) begin
-      m_axi_wvalid <= 1'b0;
+      m_axi_wvalid_reg <= 1'b0;
     end
   end
 
   // B CHANNEL
   logic       b_seen;
   logic [1:0] b_resp;
+  logic       m_axi_bready_reg;
+
+  assign m_axi_bready = m_axi_bready_reg && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_bready <= 1'b0;
-      b_seen       <= 1'b0;
+      m_axi_bready_reg <= 1'b0;
+      b_seen           <= 1'b0;
     end else begin
-      m_axi_bready <= 1'b1;
-      b_seen       <= m_axi_bvalid && m_axi_bready;
+      m_axi_bready_reg <= 1'b1;
+      b_seen           <= m_axi_bvalid && m_axi_bready;
     end
   end
 

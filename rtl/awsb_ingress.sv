@@ -85,6 +85,7 @@ module awsb_ingress (
   logic         hold;
   logic         i2_valid;
   logic         i2_first;
+  logic         in_ready_reg;
 
   // A header waits for a free slot. It also keeps one cycle behind the
   // header ahead of it, because log staging writes two words per header.
@@ -110,17 +111,20 @@ module awsb_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      i1_valid   <= 1'b0;
-      skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      i1_valid     <= 1'b0;
+      skid_valid   <= 1'b0;
+      in_ready_reg <= 1'b0;
     end else begin
       if (i1_free) begin
         i1_valid <= port_take || rp_take;
       end
-      skid_valid <= skid_valid_next;
-      in_ready   <= open && !skid_valid_next;
+      skid_valid   <= skid_valid_next;
+      in_ready_reg <= open && !skid_valid_next;
     end
   end
+
+  // Gated after the register so that the port is low from the first instant of a reset, before any edge.
+  assign in_ready = in_ready_reg && rst_n;
 
   always_ff @(posedge clk) begin
     if (!i1_free && accept) begin

@@ -54,6 +54,19 @@ module awsb_read (
   localparam int MISS_DEPTH   = 4;
   localparam int TAG_DEPTH    = 8;
 
+  // PORT HANDSHAKE GATING
+  // Each valid and ready is gated after its register so that the port is low
+  // from the first instant of a reset, before any edge.
+  logic rd_req_ready_reg;
+  logic rd_rsp_valid_reg;
+  logic m_axi_arvalid_reg;
+  logic m_axi_rready_reg;
+
+  assign rd_req_ready  = rd_req_ready_reg && rst_n;
+  assign rd_rsp_valid  = rd_rsp_valid_reg && rst_n;
+  assign m_axi_arvalid = m_axi_arvalid_reg && rst_n;
+  assign m_axi_rready  = m_axi_rready_reg && rst_n;
+
   // R0 REQUEST REGISTER
   logic        accept;
   logic        r0_valid;
@@ -201,7 +214,7 @@ module awsb_read (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_arvalid <= 1'b0;
+      m_axi_arvalid_reg <= 1'b0;
       mq_wp         <= '0;
       mq_rp         <= '0;
       mq_count      <= '0;
@@ -210,7 +223,7 @@ module awsb_read (
       tq_count      <= '0;
     end else begin
       if (ar_free) begin
-        m_axi_arvalid <= ar_load;
+        m_axi_arvalid_reg <= ar_load;
       end
       if (miss) begin
         mq_wp <= mq_wp + 2'd1;
@@ -247,8 +260,12 @@ module awsb_read (
   logic [1:0]   r_resp;
   logic         r_take;
   logic         r_valid_next;
+  logic         r_stray;
 
-  assign r_take       = replay_mode ? rp_r_take : r_miss_take;
+  // Beats of replay reads still in flight when replay stops on an error have
+  // no tag, so they are dropped.
+  assign r_stray      = !replay_mode && r_valid && tq_count == 4'd0;
+  assign r_take       = replay_mode ? rp_r_take : (r_miss_take || r_stray);
   assign r_valid_next = (r_valid && !r_take) || (m_axi_rvalid && m_axi_rready);
   assign rp_r_valid   = replay_mode && r_valid;
   assign rp_r_data    = r_data;
@@ -257,10 +274,10 @@ module awsb_read (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid      <= 1'b0;
-      m_axi_rready <= 1'b0;
+      m_axi_rready_reg <= 1'b0;
     end else begin
       r_valid      <= r_valid_next;
-      m_axi_rready <= !r_valid_next;
+      m_axi_rready_reg <= !r_valid_next;
     end
   end
 
@@ -295,7 +312,7 @@ module awsb_read (
   assign in_flight    = 4'(r0_valid) + 4'(r1_valid) + 4'(r2_valid) + 4'(rh_valid) + 4'(r4_valid) + 4'(r5_valid);
   assign held         = 4'(buffer_count) + 4'(rd_rsp_valid);
   assign hit_write    = r5_valid;
-  assign r_miss_take  = !replay_mode && r_valid && !hit_write
+  assign r_miss_take  = !replay_mode && r_valid && tq_count != 4'd0 && !hit_write
                         && (held + in_flight + 4'(rd_req_ready) < 4'(CAPACITY));
   assign put          = hit_write || r_miss_take;
   assign put_data     = hit_write ? rh_data : r_data;
@@ -338,7 +355,7 @@ module awsb_read (
       buffer_wp    <= '0;
       buffer_rp    <= '0;
       buffer_count <= '0;
-      rd_rsp_valid <= 1'b0;
+      rd_rsp_valid_reg <= 1'b0;
     end else begin
       if (buffer_write) begin
         buffer_wp <= buffer_wp + 2'd1;
@@ -348,7 +365,7 @@ module awsb_read (
       end
       buffer_count <= buffer_count + 3'(buffer_write) - 3'(out_from_buffer);
       if (out_load) begin
-        rd_rsp_valid <= out_from_buffer || put;
+        rd_rsp_valid_reg <= out_from_buffer || put;
       end
     end
   end
@@ -377,9 +394,9 @@ module awsb_read (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_req_ready <= 1'b0;
+      rd_req_ready_reg <= 1'b0;
     end else begin
-      rd_req_ready <= open && !replay_mode && !starve && hold_next < 4'(CAPACITY) && miss_next < 4'(MISS_DEPTH);
+      rd_req_ready_reg <= open && !replay_mode && !starve && hold_next < 4'(CAPACITY) && miss_next < 4'(MISS_DEPTH);
     end
   end
 

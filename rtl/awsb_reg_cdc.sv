@@ -36,14 +36,18 @@ module awsb_reg_cdc (
   logic       cfg_req;       // to the core synchronizer
   logic       cfg_ack_sync;  // core acknowledge, synchronized
   logic       cfg_idle;
+  logic       reg_ack_reg;
+
+  // Gated after the register so that reg_ack is low from the first instant of a cfg reset.
+  assign reg_ack = reg_ack_reg && cfg_rst_n;
 
   assign cfg_idle = (cfg_state == CFG_IDLE);
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      cfg_state <= CFG_IDLE;
-      cfg_req   <= 1'b0;
-      reg_ack   <= 1'b0;
+      cfg_state   <= CFG_IDLE;
+      cfg_req     <= 1'b0;
+      reg_ack_reg <= 1'b0;
     end else begin
       case (cfg_state)
         CFG_IDLE: begin
@@ -60,14 +64,14 @@ module awsb_reg_cdc (
         end
         CFG_RETURN: begin
           if (!cfg_ack_sync) begin
-            cfg_state <= CFG_DONE;
-            reg_ack   <= 1'b1;
+            cfg_state   <= CFG_DONE;
+            reg_ack_reg <= 1'b1;
           end
         end
         default: begin
           if (!reg_req) begin
-            cfg_state <= CFG_IDLE;
-            reg_ack   <= 1'b0;
+            cfg_state   <= CFG_IDLE;
+            reg_ack_reg <= 1'b0;
           end
         end
       endcase

@@ -65,6 +65,7 @@ module awsb_replay (
     WAIT_ENABLE,
     SCAN,
     SCAN_PROBE,
+    SCAN_END,
     NEXT,
     HEADER,
     HEADER_PROBE,
@@ -97,6 +98,14 @@ module awsb_replay (
   logic        header_ok;
   logic        probe_seen;
   logic        probe_good;
+  logic        mark_higher;   // h_mark > best_mark
+  logic        q_higher;      // h_q > best_q
+  logic        q_match;       // h_q == want_q
+  logic [39:0] scan_addr;
+  logic [39:0] want_addr;
+  logic        want_fits;     // want_q <= best_q
+  logic        want_settled;  // want_addr and want_fits follow want_q
+  logic        scan_taken;    // a header read was taken in the last cycle
 
   assign ring_size = 21'd1 << log_k;
   assign r_error   = r_resp != 2'b00;
@@ -117,21 +126,42 @@ module awsb_replay (
   endfunction
 
   // READ REQUESTS
-  logic [39:0] header_addr;
+  // Slot addresses are kept in registers. The scan address steps by one slot
+  // per request, and the address of want_q is formed in the cycle after
+  // want_q moves, which NEXT waits for.
+  // The scan counts a request in the cycle after it is taken and issues at
+  // most every other cycle, which keeps arready off the counters' enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_taken <= 1'b0;
+    end else begin
+      scan_taken <= ar_take && (state == SCAN || state == SCAN_PROBE);
+    end
+  end
 
-  assign header_addr = slot_address((state == SCAN || state == SCAN_PROBE) ? 48'(scan_issued) : want_q, log_k, log_base);
+  always_ff @(posedge clk) begin
+    if (state == WAIT_ENABLE) begin
+      scan_addr <= {log_base, 12'd0};
+    end else if (scan_taken) begin
+      scan_addr <= scan_addr + 40'd2048;
+    end
+    want_addr <= slot_address(want_q, log_k, log_base);
+    want_fits <= want_q <= best_q;
+  end
 
   always_comb begin
     ar_valid = 1'b0;
     ar_len   = 8'd0;
-    ar_addr  = header_addr;
-    if ((state == SCAN || state == SCAN_PROBE) && scan_issued != ring_size && outstanding != 3'(AR_OUTSTANDING)) begin
+    ar_addr  = want_addr;
+    if ((state == SCAN || state == SCAN_PROBE) && !scan_taken && scan_issued != ring_size
+        && outstanding != 3'(AR_OUTSTANDING)) begin
       ar_valid = 1'b1;
-    end else if (state == NEXT && want_q <= best_q) begin
+      ar_addr  = scan_addr;
+    end else if (state == NEXT && want_settled && want_fits) begin
       ar_valid = 1'b1;
     end else if (state == LINES_AR) begin
       ar_valid = 1'b1;
-      ar_addr  = header_addr + 40'd64;
+      ar_addr  = {want_addr[39:7], 1'b1, 6'd0};   // slots are 2 KB aligned
       ar_len   = 8'(h_lines) - 8'd1;
     end
   end
@@ -162,6 +192,14 @@ module awsb_replay (
     probe_good <= probe_crc == RESIDUE;
   end
 
+  // The compares with the header fields are registered. The fields load at
+  // the probe's feed and the probe result comes at least two cycles later.
+  always_ff @(posedge clk) begin
+    mark_higher <= h_mark > best_mark;
+    q_higher    <= h_q > best_q;
+    q_match     <= h_q == want_q;
+  end
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,10 +210,10 @@ module awsb_replay (
       best_mark   <= '0;
       best_q      <= '0;
     end else begin
-      if (ar_take && (state == SCAN || state == SCAN_PROBE)) begin
+      if (scan_taken) begin
         scan_issued <= scan_issued + 21'd1;
       end
-      outstanding <= outstanding + 3'(ar_take && (state == SCAN || state == SCAN_PROBE))
+      outstanding <= outstanding + 3'(scan_taken)
                      - 3'(feed_take && state == SCAN);
       case (state)
         WAIT_ENABLE: begin
@@ -196,18 +234,23 @@ module awsb_replay (
             if (header_ok && h_log_k != log_k) begin
               state <= FAILED;
             end else begin
-              if (header_ok && h_mark > best_mark) begin
+              if (header_ok && mark_higher) begin
                 best_mark <= h_mark;
               end
-              if (header_ok && h_q > best_q) begin
+              if (header_ok && q_higher) begin
                 best_q <= h_q;
               end
-              state <= (scan_seen + 21'd1 == ring_size) ? NEXT : SCAN;
+              state <= (scan_seen + 21'd1 == ring_size) ? SCAN_END : SCAN;
             end
           end
         end
+        SCAN_END: begin
+          state <= NEXT;
+        end
         NEXT: begin
-          if (want_q > best_q) begin
+          if (!want_settled) begin
+            state <= NEXT;
+          end else if (!want_fits) begin
             state <= FINISH;
           end else if (ar_take) begin
             state <= HEADER;
@@ -222,7 +265,7 @@ module awsb_replay (
         end
         HEADER_PROBE: begin
           if (probe_seen) begin
-            if (!header_ok || h_q != want_q || h_lines > 5'd16) begin
+            if (!header_ok || !q_match || h_lines > 5'd16) begin
               state <= FINISH;
             end else if (h_lines == 5'd0) begin
               state <= NEXT;
@@ -278,10 +321,16 @@ module awsb_replay (
   end
 
   always_ff @(posedge clk) begin
-    if (state == SCAN_PROBE && probe_seen && scan_seen + 21'd1 == ring_size) begin
-      want_q <= ((header_ok && h_mark > best_mark) ? h_mark : best_mark) + 48'd1;
+    if (state == SCAN_END) begin
+      want_q <= best_mark + 48'd1;
     end else if ((state == HEADER_PROBE && probe_seen && h_lines == 5'd0) || (state == CHECK && chk_valid)) begin
       want_q <= want_q + 48'd1;
+    end
+    if (!rst_n) begin
+      want_settled <= 1'b0;
+    end else begin
+      want_settled <= state != SCAN_END && !(state == HEADER_PROBE && probe_seen && h_lines == 5'd0)
+                      && !(state == CHECK && chk_valid);
     end
     if (state == LINES && feed_take) begin
       line_index <= line_index + 5'd1;
