@@ -1,6 +1,6 @@
 // Atomic multi-line write staging buffer of one NIC port.
 module awsb #(
-  parameter int CT_DEPTH = 32
+  parameter int CT_DEPTH = 24
 ) (
   input  logic         clk_core,
   input  logic         cfg_clk,
@@ -246,7 +246,9 @@ module awsb #(
 
   assign replay_mode = replay_running;
 
-  awsb_ingress u_ingress (
+  awsb_ingress #(
+    .CT_DEPTH (CT_DEPTH)
+  ) u_ingress (
     .clk          (clk_core),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -271,6 +273,7 @@ module awsb #(
     .rp_crc       (feed_crc),
     .rp_take      (feed_take),
     .slot_avail   (slot_avail),
+    .slot_return  (free_valid),
     .wl_valid     (wl_valid),
     .wl_base      (wl_base),
     .wl_count     (wl_count),

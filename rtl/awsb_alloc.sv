@@ -69,12 +69,14 @@ module awsb_alloc #(
   logic [3:0][7:0]   spare;
   logic [3:0]        spare_valid;
   logic [3:0][3:0]   beats;          // beats[b][a]: bank b is preferred over bank a
+  logic [3:0]        taken;          // bank_sel of the last cycle
   logic              line_free_valid;
   logic [9:0]        line_free_ptr;
 
   // BANK CHOICE
   // The bank with the most free lines among those that no read uses this
-  // cycle. The ranking is one cycle old, which only blurs near-ties.
+  // cycle. The counts take a line a cycle late and the ranking is one more
+  // cycle old, which only blurs near-ties.
   logic [3:0] eligible;
 
   always_comb begin
@@ -121,6 +123,7 @@ module awsb_alloc #(
       if (!rst_n) begin
         free_map[b]    <= '1;
         free_count[b]  <= 9'd256;
+        taken[b]       <= 1'b0;
         cand_valid[b]  <= 1'b1;
         cand[b]        <= 8'd0;
         spare_valid[b] <= 1'b1;
@@ -146,7 +149,8 @@ module awsb_alloc #(
         found       = encode256(pick);
         found_valid = |pick;
         free_map[b]   <= (free_map[b] & ~(bank_sel[b] ? decode256(cand[b]) : '0)) | given;
-        free_count[b] <= free_count[b] - 9'(bank_sel[b]) + 9'(|given);
+        taken[b]      <= bank_sel[b];
+        free_count[b] <= free_count[b] - 9'(taken[b]) + 9'(|given);
         if (bank_sel[b]) begin
           cand[b]        <= spare_valid[b] ? spare[b] : found;
           cand_valid[b]  <= spare_valid[b] || found_valid;

@@ -31,57 +31,55 @@ module awsb_conflict #(
 );
 
   // HELPERS
-  // Magnitude compare as a log-depth tree of (less, equal) pairs, written out
-  // because a rippled compare does not fit the lookup cycle.
-  function automatic logic compare_tree(logic [34:0] a, logic [34:0] b, logic or_equal);
-    logic [63:0] less;
-    logic [63:0] equal;
-    less  = '0;
-    equal = '1;
-    for (int i = 0; i < 35; i++) begin
-      less[i]  = !a[i] && b[i];
-      equal[i] = a[i] == b[i];
-    end
-    for (int span = 1; span < 64; span = span * 2) begin
-      for (int i = 0; i + span < 64; i = i + 2 * span) begin
-        less[i]  = less[i + span] || (equal[i + span] && less[i]);
-        equal[i] = equal[i + span] && equal[i];
-      end
-    end
-    return less[0] || (or_equal && equal[0]);
-  endfunction
-
-  function automatic logic at_most(logic [34:0] a, logic [34:0] b);
-    return compare_tree(a, b, 1'b1);
-  endfunction
-
-  function automatic logic below(logic [34:0] a, logic [34:0] b);
-    return compare_tree(a, b, 1'b0);
-  endfunction
-
-  // Whether an entry starting at base (with base_high_less = base[33:4] - 1,
-  // valid when base_high_nonzero) starts at or below the new base plus count,
-  // where new_high is the new base[33:4] and sum its low bits plus count. The new end is never formed, so the check is
-  // a register-to-register compare.
-  function automatic logic starts_before_end(
-    logic [33:0] base,
-    logic [29:0] base_high_less,
-    logic        base_high_nonzero,
-    logic [29:0] new_high,
-    logic [4:0]  sum
+  // A range is at most 16 lines, so two ranges can meet only when their
+  // 16-line groups are equal or adjacent. Each entry keeps its group's two
+  // neighbours, so the lookups do equal compares on registers and five-bit
+  // compares on the low bits, with no carry on the request side. The
+  // neighbours are 31 bits wide, so nothing wraps at either end.
+  function automatic logic ranges_meet(
+    logic [33:0] base,        // entry
+    logic [4:0]  end_low,     // entry base[3:0] + count
+    logic [30:0] base_up,     // entry group + 1
+    logic [30:0] base_down,   // entry group - 1
+    logic [33:0] new_base,
+    logic [4:0]  sum          // new base[3:0] + count
   );
-    logic high_less;
-    logic high_equal;
-    logic high_next;
-    logic low_fits;
-    high_less  = below(35'(base[33:4]), 35'(new_high));
-    high_equal = base[33:4] == new_high;
-    high_next  = base_high_nonzero && base_high_less == new_high;
-    low_fits   = at_most(35'(base[3:0]), 35'(sum[3:0]));
-    if (sum[4]) begin
-      return high_less || high_equal || (high_next && low_fits);
+    logic same;
+    logic entry_below;
+    logic entry_above;
+    same        = base[33:4] == new_base[33:4];
+    entry_below = base_up == 31'(new_base[33:4]);
+    entry_above = base_down == 31'(new_base[33:4]);
+    return (same && {1'b0, new_base[3:0]} <= end_low && {1'b0, base[3:0]} <= sum)
+           || (entry_below && {1'b1, new_base[3:0]} <= end_low)
+           || (entry_above && {1'b1, base[3:0]} <= sum);
+  endfunction
+
+  function automatic logic covers(
+    logic [33:0] base,
+    logic [4:0]  end_low,
+    logic [30:0] base_up,
+    logic [33:0] line
+  );
+    logic same;
+    logic entry_below;
+    same        = base[33:4] == line[33:4];
+    entry_below = base_up == 31'(line[33:4]);
+    return (same && base[3:0] <= line[3:0] && {1'b0, line[3:0]} <= end_low)
+           || (entry_below && {1'b1, line[3:0]} <= end_low);
+  endfunction
+
+  // Group plus or minus one, with the carry as a prefix AND so that it does
+  // not ripple. Bit 30 is the carry out, which keeps both ends from wrapping.
+  function automatic logic [30:0] group_step(logic [29:0] group, logic down);
+    logic [29:0] ones;
+    logic [30:0] run;
+    ones = down ? ~group : group;
+    for (int span = 1; span < 30; span = span * 2) begin
+      ones = ones & ((ones << span) | ((30'd1 << span) - 30'd1));
     end
-    return high_less || (high_equal && low_fits);
+    run = {ones, 1'b1};
+    return {run[30], group ^ run[29:0]};
   endfunction
 
   function automatic logic [5:0] encode(logic [CT_DEPTH-1:0] onehot);
@@ -99,9 +97,9 @@ module awsb_conflict #(
   logic [CT_DEPTH-1:0]               visible;     // committed, not hidden
   logic [CT_DEPTH-1:0]               failed;      // home burst failed
   logic [CT_DEPTH-1:0][33:0]         entry_base;
-  logic [CT_DEPTH-1:0][34:0]         entry_end;   // base + count
-  logic [CT_DEPTH-1:0][29:0]         entry_high_less;
-  logic [CT_DEPTH-1:0]               entry_high_nonzero;
+  logic [CT_DEPTH-1:0][4:0]          entry_end;   // base[3:0] + count
+  logic [CT_DEPTH-1:0][30:0]         entry_up;
+  logic [CT_DEPTH-1:0][30:0]         entry_down;
   logic [CT_DEPTH-1:0][CT_DEPTH-1:0] depends;     // row w: older overlapping live entries
 
   // COMMAND DECODE
@@ -127,7 +125,7 @@ module awsb_conflict #(
   // WRITE LOOKUP STAGE 1
   logic                s2_valid;
   logic [33:0]         s2_base;
-  logic [34:0]         s2_end;
+  logic [4:0]          s2_end;
   logic [CT_DEPTH-1:0] s2_onehot;
   logic [5:0]          s2_slot;
   logic [CT_DEPTH-1:0] s2_overlap;
@@ -136,12 +134,11 @@ module awsb_conflict #(
   logic [CT_DEPTH-1:0] alloc_onehot;
   logic [CT_DEPTH-1:0] free_candidates;
   logic [CT_DEPTH-1:0] pick_onehot;
-  logic [34:0]         wl_end;
   logic [4:0]          wl_sum;
+  logic [30:0]         s2_up;
+  logic [30:0]         s2_down;
   logic [CT_DEPTH-1:0] wl_overlap;
   logic                wl_bypass_overlap;
-  logic [29:0]         s2_high_less;
-  logic                s2_high_nonzero;
 
   assign alloc_onehot    = s2_valid ? s2_onehot : '0;
   assign free_candidates = ~busy & ~alloc_onehot;
@@ -227,21 +224,18 @@ module awsb_conflict #(
   assign take_second = s2_valid && |(s2_onehot & first_onehot);
   assign pick_onehot = take_second ? second_onehot : first_onehot;
 
-  // The new end goes only to registers. Stage 1 compares the entries with the
-  // new base and the low sum, to keep the adder out of the compare path.
-  assign wl_end = {1'b0, wl_base} + 35'(wl_count);
-  assign wl_sum = {1'b0, wl_base[3:0]} + {1'b0, wl_count};
+  assign wl_sum        = {1'b0, wl_base[3:0]} + {1'b0, wl_count};
+  assign s2_up         = group_step(s2_base[33:4], 1'b0);
+  assign s2_down       = group_step(s2_base[33:4], 1'b1);
 
   always_comb begin
     for (int i = 0; i < CT_DEPTH; i++) begin
-      wl_overlap[i] = at_most({1'b0, wl_base}, entry_end[i])
-                      && starts_before_end(entry_base[i], entry_high_less[i], entry_high_nonzero[i], wl_base[33:4], wl_sum);
+      wl_overlap[i] = ranges_meet(entry_base[i], entry_end[i], entry_up[i], entry_down[i], wl_base, wl_sum);
     end
   end
 
   // The header now in stage 2 owns no entry yet, so it is compared here.
-  assign wl_bypass_overlap = at_most({1'b0, wl_base}, s2_end)
-                             && starts_before_end(s2_base, s2_high_less, s2_high_nonzero, wl_base[33:4], wl_sum);
+  assign wl_bypass_overlap = ranges_meet(s2_base, s2_end, s2_up, s2_down, wl_base, wl_sum);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,9 +247,7 @@ module awsb_conflict #(
 
   always_ff @(posedge clk) begin
     s2_base           <= wl_base;
-    s2_end            <= wl_end;
-    s2_high_less      <= wl_base[33:4] - 30'd1;
-    s2_high_nonzero   <= wl_base[33:4] != 30'd0;
+    s2_end            <= wl_sum;
     s2_onehot         <= pick_onehot;
     s2_slot           <= take_second ? second_slot : first_slot;
     s2_overlap        <= wl_overlap;
@@ -292,10 +284,10 @@ module awsb_conflict #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < CT_DEPTH; i++) begin
       if (alloc_onehot[i]) begin
-        entry_base[i]         <= s2_base;
-        entry_end[i]          <= s2_end;
-        entry_high_less[i]    <= s2_high_less;
-        entry_high_nonzero[i] <= s2_high_nonzero;
+        entry_base[i] <= s2_base;
+        entry_end[i]  <= s2_end;
+        entry_up[i]   <= s2_up;
+        entry_down[i] <= s2_down;
       end
     end
   end
@@ -327,7 +319,7 @@ module awsb_conflict #(
 
   always_comb begin
     for (int i = 0; i < CT_DEPTH; i++) begin
-      rl_cover[i] = at_most({1'b0, entry_base[i]}, {1'b0, rl_addr}) && at_most({1'b0, rl_addr}, entry_end[i]);
+      rl_cover[i] = covers(entry_base[i], entry_end[i], entry_up[i], rl_addr);
     end
   end
 

@@ -475,6 +475,11 @@ module awsb_drain #(
     end
   end
 
+  // Sequence number after the replay end header, from a register that holds still while replay ends.
+  always_ff @(posedge clk) begin
+    nx_after <= end_q + 48'd2;
+  end
+
   // Descriptor of the next burst.
   always_ff @(posedge clk) begin
     if (pl_state == PL_IDLE && plan_free) begin
@@ -522,7 +527,6 @@ module awsb_drain #(
       end else begin
         nx_kind   <= end_plan ? KIND_END : KIND_ZERO;
         nx_q      <= end_plan ? end_q + 48'd1 : seq_next;
-        nx_after  <= end_q + 48'd2;
         nx_header <= 1'b1;
         nx_stop   <= 5'd0;
         nx_awlen  <= 8'd0;
@@ -572,6 +576,7 @@ module awsb_drain #(
   logic [BQ_DEPTH-1:0]      bq_failed;
   logic [4:0]               bq_wp;
   logic [4:0]               bq_rp;
+  logic [4:0]               bq_rp_next;
   logic [5:0]               bq_count;
 
   // AW CHANNEL
@@ -1054,19 +1059,21 @@ module awsb_drain #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bq_wp     <= '0;
-      bq_rp     <= '0;
-      bq_count  <= '0;
+      bq_rp      <= '0;
+      bq_rp_next <= 5'd1;
+      bq_count   <= '0;
       bq_failed <= '0;
     end else begin
       if (transfer) begin
         bq_wp <= bq_wp + 5'd1;
       end
       if (b_seen) begin
-        bq_rp <= bq_rp + 5'd1;
+        bq_rp      <= bq_rp_next;
+        bq_rp_next <= bq_rp_next + 5'd1;
       end
       bq_count <= bq_count + 6'(transfer) - 6'(b_seen);
       for (int e = 0; e < BQ_DEPTH; e++) begin
-        if (transfer && bq_wp == 5'(e)) begin
+        if (bq_count != 6'(BQ_DEPTH) && bq_wp == 5'(e)) begin
           bq_failed[e] <= 1'b0;
         end else if (d_leave && d_fail && d_bid == 5'(e)) begin
           bq_failed[e] <= 1'b1;
@@ -1075,8 +1082,11 @@ module awsb_drain #(
     end
   end
 
+  // The entry at the write pointer is not in the queue until the transfer,
+  // so it is written in every cycle with room, which keeps transfer off the
+  // write enables of the whole queue.
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (bq_count != 6'(BQ_DEPTH)) begin
       bq_kind[bq_wp]   <= nx_kind;
       bq_slot[bq_wp]   <= nx_slot;
       bq_qlow[bq_wp]   <= (nx_kind == KIND_HOME) ? nx_home_qlow : nx_q[5:0];
@@ -1092,12 +1102,36 @@ module awsb_drain #(
   logic       r_bad;
   logic       home_bad;
 
-  assign r_kind  = kind_t'(bq_kind[bq_rp]);
-  assign r_slot  = bq_slot[bq_rp];
-  assign r_error = b_resp != 2'b00;
-  assign r_bad   = r_error || bq_failed[bq_rp];
+  // The head entry is copied into registers a cycle ahead, so the B events
+  // decode registers and not the queue. A B never returns in the cycle after
+  // its AW, so the copy is never older than the entry.
+  logic [4:0] bq_ahead;
+  logic [2:0] head_kind;
+  logic [5:0] head_slot;
+  logic [5:0] head_qlow;
+  logic [7:0] head_mark;
+  logic       head_counts;
+  logic       head_last;
+  logic       head_failed;
 
-  assign rewrite_set      = b_seen && r_kind == KIND_LOG && !r_error && bq_failed[bq_rp];
+  assign bq_ahead = b_seen ? bq_rp_next : bq_rp;
+
+  always_ff @(posedge clk) begin
+    head_kind   <= bq_kind[bq_ahead];
+    head_slot   <= bq_slot[bq_ahead];
+    head_qlow   <= bq_qlow[bq_ahead];
+    head_mark   <= bq_mark[bq_ahead];
+    head_counts <= bq_counts[bq_ahead];
+    head_last   <= bq_last[bq_ahead];
+    head_failed <= bq_failed[bq_ahead];
+  end
+
+  assign r_kind  = kind_t'(head_kind);
+  assign r_slot  = head_slot;
+  assign r_error = b_resp != 2'b00;
+  assign r_bad   = r_error || head_failed;
+
+  assign rewrite_set      = b_seen && r_kind == KIND_LOG && !r_error && head_failed;
   assign rewrite_set_slot = r_slot;
   assign drained_valid    = hc_consume;
   assign drained_slot     = hc_slot;
@@ -1114,8 +1148,8 @@ module awsb_drain #(
     end else begin
       durable_valid <= b_seen && r_kind == KIND_LOG && !r_bad;
       lognak_valid  <= b_seen && r_kind == KIND_REWRITE && !r_error;
-      hide_valid    <= b_seen && r_kind == KIND_HOME && bq_last[bq_rp] && !r_bad && !home_bad;
-      fail_valid    <= b_seen && r_kind == KIND_HOME && bq_last[bq_rp] && (r_bad || home_bad);
+      hide_valid    <= b_seen && r_kind == KIND_HOME && head_last && !r_bad && !home_bad;
+      fail_valid    <= b_seen && r_kind == KIND_HOME && head_last && (r_bad || home_bad);
       end_done      <= b_seen && r_kind == KIND_END && !r_error;
     end
   end
@@ -1129,10 +1163,10 @@ module awsb_drain #(
 
   always_comb begin
     complete_set = 1'b0;
-    complete_low = bq_qlow[bq_rp];
+    complete_low = head_qlow;
     if (b_seen && !r_error) begin
       case (r_kind)
-        KIND_HOME: complete_set = bq_last[bq_rp] && !bq_failed[bq_rp] && !home_bad && bq_counts[bq_rp];
+        KIND_HOME: complete_set = head_last && !head_failed && !home_bad && head_counts;
         KIND_ZERO: complete_set = 1'b1;
         KIND_REWRITE: complete_set = 1'b1;
         KIND_END: complete_set = 1'b1;
@@ -1165,7 +1199,7 @@ module awsb_drain #(
   end
 
   always_ff @(posedge clk) begin
-    durable_low <= bq_mark[bq_rp];
+    durable_low <= head_mark;
   end
 
   // FATAL
@@ -1179,7 +1213,7 @@ module awsb_drain #(
         fatal <= 1'b1;
       end
       if (b_seen && r_kind == KIND_HOME) begin
-        home_bad <= !bq_last[bq_rp] && (home_bad || r_bad);
+        home_bad <= !head_last && (home_bad || r_bad);
       end
     end
   end

@@ -1,5 +1,7 @@
 // Ingress pipeline from the port register to the write check.
-module awsb_ingress (
+module awsb_ingress #(
+  parameter int CT_DEPTH = 24
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -24,6 +26,7 @@ module awsb_ingress (
   input  logic [31:0]  rp_crc,
   output logic         rp_take,
   input  logic         slot_avail,
+  input  logic         slot_return,
   output logic         wl_valid,
   output logic [33:0]  wl_base,
   output logic [3:0]   wl_count,
@@ -109,6 +112,41 @@ module awsb_ingress (
     end
   end
 
+  // SLOT RESERVATION
+  // A write holds a slot from the edge that takes its header at the port
+  // until the slot returns, so headers in the skid and in I1 are covered.
+  // in_ready is cleared ahead of a header beat when every slot is held.
+  logic [5:0] slots_held;
+  logic       header_taken;
+  logic       header_due;        // the next beat at the port is a header
+  logic       header_due_next;
+  logic       room_one;
+  logic       room_two;
+  logic       room_next;
+
+  assign header_taken    = (accept && in_first) || (rp_take && rp_first && !rp_probe);
+  assign header_due_next = accept ? in_last : header_due;
+  assign room_one        = slots_held < 6'(CT_DEPTH);
+  assign room_two        = slots_held < 6'(CT_DEPTH - 1);
+
+  always_comb begin
+    if (header_taken) begin
+      room_next = slot_return ? room_one : room_two;
+    end else begin
+      room_next = room_one || slot_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slots_held <= '0;
+      header_due <= 1'b1;
+    end else begin
+      slots_held <= slots_held + 6'(header_taken) - 6'(slot_return);
+      header_due <= header_due_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       i1_valid     <= 1'b0;
@@ -119,7 +157,7 @@ module awsb_ingress (
         i1_valid <= port_take || rp_take;
       end
       skid_valid   <= skid_valid_next;
-      in_ready_reg <= open && !skid_valid_next;
+      in_ready_reg <= open && !skid_valid_next && (room_next || !header_due_next);
     end
   end
 
@@ -392,6 +430,7 @@ module awsb_ingress (
   assign chk_nak = i4_overflow || (write_crc_now != i4_crc);
 
   // RULES
+  a_slots_held: assert property (@(posedge clk) disable iff (!rst_n) slots_held <= 6'(CT_DEPTH));
   a_crc_aligned: assert property (@(posedge clk) disable iff (!rst_n) i3_valid |-> line_crc_valid);
 
 endmodule

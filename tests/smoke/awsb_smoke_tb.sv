@@ -63,7 +63,11 @@ module awsb_smoke_tb;
   logic [31:0]  reg_rdata;
   logic [11:0]  scan_out;
 
-  awsb dut (
+  // Built with 32 entries, since at the default of 24 the one-line writes of
+  // the reuse case never run far enough ahead of the durable watermark to wait.
+  awsb #(
+    .CT_DEPTH (32)
+  ) dut (
     .clk_core      (clk_core),
     .cfg_clk       (cfg_clk),
     .rst_core_n    (rst_core_n),
