@@ -1,0 +1,275 @@
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set_thread_count [env_or FLOW_THREADS 4]
+
+set results [env_or FLOW_RESULTS build/flow]
+file mkdir $results $results/reports
+
+# PLATFORM
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform/lef
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [lmap macro $macro_masters {string cat $lef_dir/$macro.lef}]
+
+# LVT is the base flavour and SLVT the fast one. RVT is loaded only for the clock gate of the wrapper.
+set lib_files {}
+foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend lib_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+lappend lib_files {*}[glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib]
+foreach macro $macro_masters {
+    lappend lib_files $lib_dir/$macro.lib
+}
+
+# FLOORPLAN
+
+set utilization 0.48
+set aspect 1.4
+# Taps, repair buffers and the clock tree come after the die is sized.
+set growth_margin 0.15
+set core_margin 2.16
+set keepout_size 30.0
+set macro_halo 2.0
+set channel_width 18.0
+set pair_channel 6.0  ;# between the facing pairs of narrow macros
+set axi_band 14.0
+set east_gap 10.0
+set row_min_width 10.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_reach 30.0
+
+# Every fourth M6 and M7 track, from index 0 of the stock pattern at the die origin.
+set reserved_layers {M6 M7}
+set reserved_every 4
+
+set pin_layers_side {M4 M6}
+set pin_layers_south {M5 M7}
+# Signals stay within M1 to M7, and the router leaves M1 to the cells' pins.
+set signal_layers {M2 M7}
+set supply_layers {M8 M9}
+
+# POWER GRID
+
+# Pitches are from one VDD strap to the next. Every macro, 8.36 um and wider, lies under an M9 strap of each net.
+set strap_width 1.0
+set m9_strap_pitch 8.0
+set m8_strap_pitch 16.0
+
+# SCAN
+
+set scan_chains 12
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_cluster 24
+
+# PLACEMENT
+
+set place_density 0.60
+
+# TIMING
+
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4* DLL* *_ASAP7_75t_R}
+set slvt_share_max 0.25
+
+proc set_wire_values {} {
+    source $::platform/setRC.tcl
+    # Clock wires are estimated as M5 and signal wires as the mean of M2 to M6, since the platform's
+    # clock figure (51 ohm/um) is far above what the tree will see.
+    set_wire_rc -clock -layer M5
+    set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# COMMON STEPS
+
+proc read_libraries {} {
+    suppress_message STA 1212
+    foreach lib $::lib_files {
+        read_liberty $lib
+    }
+}
+
+# Warnings of the timer while the SDC is read fail the stage, since they mean a name that matches nothing.
+proc read_checked_sdc {sdc} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {$failed} {
+        error $message
+    }
+    if {[regexp {(WARNING|ERROR) STA-} $log]} {
+        error "$sdc names something that is not in the design"
+    }
+}
+
+proc captured {script} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $script} message]
+    set log [sta::redirect_string_end]
+    if {$failed} {
+        error $message
+    }
+    return $log
+}
+
+proc load_stage {odb} {
+    read_libraries
+    read_db $odb
+    read_checked_sdc [env_or FLOW_SDC constraints/func.sdc]
+    set_wire_values
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal [join $::signal_layers -]
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+    write_verilog $::results/$name.v
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDefUnits])}]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDefUnits]}]
+}
+
+proc scan_twin {name} {
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $name -> edge drive vt]} {
+        return "SDF${edge}x${drive}_ASAP7_75t_$vt"
+    }
+    return ""
+}
+
+proc is_macro {inst} {
+    return [expr {[lsearch -exact $::macro_masters [[$inst getMaster] getName]] >= 0}]
+}
+
+# One site on each side of every flop, clock gate and cell with five or more signal pins.
+proc apply_padding {} {
+    set padded {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] ne "CORE"} {
+                continue
+            }
+            set signals 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] eq "SIGNAL"} {
+                    incr signals
+                }
+            }
+            if {[$master isSequential] || $signals >= 5} {
+                lappend padded [$master getName]
+            }
+        }
+    }
+    set_placement_padding -masters $padded -left 1 -right 1
+    return [llength $padded]
+}
+
+proc connect_supplies {} {
+    clear_global_connect
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins are left unconnected"
+    }
+}
+
+# Cells that are not yet legal sit off the rails, so before legalization only the grid itself is traced.
+proc check_supplies {{cells legal}} {
+    connect_supplies
+    set options [expr {$cells eq "legal" ? {} : {-floorplanning}}]
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$options -error_file $::results/reports/grid_$net.rpt
+    }
+}
+
+# Macros stay inside the core, clear of each other and of the keep-out.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set keepout [dbu $::keepout_size]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![is_macro $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {[$box xMax] > [$die xMax] - $keepout && [$box yMax] > [$die yMax] - $keepout} {
+            error "macro $name reaches into the keep-out"
+        }
+        foreach other $boxes {
+            lassign $other other_name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                error "macro $name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "Macros checked: [llength $boxes]"
+}
+
+# Every endpoint timed and every clock defined.
+proc check_constraints {} {
+    set log [captured {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}]
+    puts -nonewline $log
+    if {[string trim $log] ne ""} {
+        error "check_setup found unconstrained or unclocked logic"
+    }
+}
+
+proc count_slvt {} {
+    set total 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        incr total
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $slvt $total]
+}
