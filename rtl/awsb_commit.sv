@@ -22,6 +22,7 @@ module awsb_commit #(
   input  logic                released_valid,
   input  logic [5:0]          released_slot,
   input  logic [CT_DEPTH-1:0] deps_clear,
+  input  logic                fatal,
   output logic                st_valid,
   input  logic                st_ready,
   output logic [7:0]          st_tag,
@@ -105,7 +106,9 @@ module awsb_commit #(
 
   // HEAD RESOLUTION
   // The status register ahead of st_ takes one status, so the head waits on a
-  // register and never on st_ready.
+  // register and never on st_ready. Once fatal is set nothing commits, even on
+  // a good log B, because an earlier log burst may have left a gap that
+  // replay stops at.
   logic pend_valid;
   logic pend_nak;
   logic [7:0] pend_tag;
@@ -131,10 +134,10 @@ module awsb_commit #(
     if (head_valid && head_checked) begin
       if (head_replayed) begin
         head_kill   = head_nak;
-        head_commit = !head_nak && |(deps_clear & head_onehot);
+        head_commit = !head_nak && !fatal && |(deps_clear & head_onehot);
       end else if (!pend_valid) begin
         head_kill   = head_nak;
-        head_commit = !head_nak && head_ready;
+        head_commit = !head_nak && !fatal && head_ready;
         head_status = head_kill || head_commit;
       end
     end

@@ -713,12 +713,23 @@ module awsb_drain #(
   // A bank read cannot be held, so a beat is granted only while the output
   // skid is empty. The skid then still has room for one beat in the next
   // cycle, and the pipeline behind it moves when the granted beat lands.
+  // Requests wait in two entries, the head (rq) and the tail (rt). A beat is
+  // loaded whenever the tail is empty, so the bank grant steers only these
+  // entries and never the planner, which issues a burst with its last beat.
   logic       rq_valid;
   logic       rq_header;
   logic       rq_last;
   logic       rq_home;
   logic [4:0] rq_bid;
   logic       rq_go;
+  logic       rq_free;
+  logic       rt_valid;
+  logic       rt_header;
+  logic       rt_last;
+  logic       rt_home;
+  logic [4:0] rt_bid;
+  logic [1:0] rt_bank;
+  logic [7:0] rt_index;
   logic       flow_ok;
   logic       header_busy;
   logic [9:0] beat_ptr;
@@ -730,31 +741,54 @@ module awsb_drain #(
 
   assign flow_ok     = skid_count == 2'd0;
   assign rq_go       = rq_valid && flow_ok && (rq_header || bk_grant);
-  assign header_busy = (rq_valid && rq_header) || (a_valid && a_header) || (b_valid && b_header);
+  assign header_busy = (rq_valid && rq_header) || (rt_valid && rt_header) || (a_valid && a_header)
+                       || (b_valid && b_header);
   assign beat_ptr    = cur_ptrs[cur_line[3:0]];
-  assign beat_load   = (!rq_valid || rq_go) && cur_left && !(cur_header && header_busy);
+  assign beat_load   = !rt_valid && cur_left && !(cur_header && header_busy);
   assign bk_valid    = rq_valid && !rq_header && flow_ok;
+  assign rq_free     = !rq_valid || rq_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_valid <= 1'b0;
+      rt_valid <= 1'b0;
     end else begin
-      if (beat_load) begin
-        rq_valid <= 1'b1;
-      end else if (rq_go) begin
-        rq_valid <= 1'b0;
+      if (rq_free) begin
+        rq_valid <= rt_valid || beat_load;
+        rt_valid <= 1'b0;
+      end else if (beat_load) begin
+        rt_valid <= 1'b1;
       end
     end
   end
 
+  // Head from the tail, or from the new beat
   always_ff @(posedge clk) begin
-    if (beat_load) begin
+    if (rq_free && rt_valid) begin
+      rq_header <= rt_header;
+      rq_last   <= rt_last;
+      rq_home   <= rt_home;
+      rq_bid    <= rt_bid;
+      bk_bank   <= rt_bank;
+      bk_index  <= rt_index;
+    end else if (rq_free && beat_load) begin
       rq_header <= cur_header;
       rq_last   <= cur_last_beat;
       rq_home   <= cur_home;
       rq_bid    <= cur_bid;
       bk_bank   <= beat_ptr[9:8];
       bk_index  <= beat_ptr[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      rt_header <= cur_header;
+      rt_last   <= cur_last_beat;
+      rt_home   <= cur_home;
+      rt_bid    <= cur_bid;
+      rt_bank   <= beat_ptr[9:8];
+      rt_index  <= beat_ptr[7:0];
     end
   end
 
@@ -1137,7 +1171,9 @@ module awsb_drain #(
   assign drained_slot     = hc_slot;
 
   // The events for other units leave registers, because a hide fans out to
-  // every dependence vector of the conflict table.
+  // every dependence vector of the conflict table. A failed part of a split
+  // home burst marks its write at once, since fatal may keep the second part
+  // from ever being issued.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       durable_valid <= 1'b0;
@@ -1149,7 +1185,7 @@ module awsb_drain #(
       durable_valid <= b_seen && r_kind == KIND_LOG && !r_bad;
       lognak_valid  <= b_seen && r_kind == KIND_REWRITE && !r_error;
       hide_valid    <= b_seen && r_kind == KIND_HOME && head_last && !r_bad && !home_bad;
-      fail_valid    <= b_seen && r_kind == KIND_HOME && head_last && (r_bad || home_bad);
+      fail_valid    <= b_seen && r_kind == KIND_HOME && (r_bad || home_bad);
       end_done      <= b_seen && r_kind == KIND_END && !r_error;
     end
   end

@@ -27,6 +27,7 @@ module awsb_replay (
   input  logic [31:0]  probe_crc,
   input  logic         chk_valid,
   input  logic         chk_nak,
+  input  logic         fatal,
   input  logic         idle,
   output logic         end_req,
   output logic [47:0]  end_q,
@@ -305,6 +306,12 @@ module awsb_replay (
           state <= state;
         end
       endcase
+
+      // A B error on a replay burst ends replay, since the drain stops and
+      // the records left would never complete.
+      if (fatal && running) begin
+        state <= FAILED;
+      end
     end
   end
 

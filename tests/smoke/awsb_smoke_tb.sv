@@ -191,6 +191,13 @@ module awsb_smoke_tb;
   int          b_latency = LATENCY;
   logic [47:0] durable_mark = '0;
   logic [47:0] top_record = '0;
+  logic [1:0]  b_resp [$];
+  bit          w_error = 1'b0;
+  bit          fail_zero = 1'b0;      // next count-zero header gets SLVERR and is not written
+  bit          fail_home = 1'b0;      // next burst to fail_line gets SLVERR
+  logic [33:0] fail_line = '0;
+  longint      zero_fail_cycle = -1;
+  int          aw_total = 0;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
@@ -202,11 +209,13 @@ module awsb_smoke_tb;
       aw_durable.delete();
       b_due.delete();
       b_mark.delete();
+      b_resp.delete();
       durable_mark = '0;
       w_active = 1'b0;
       bvalid <= 1'b0;
     end else begin
       if (awvalid && awready) begin
+        aw_total++;
         aw_queue.push_back(awaddr);
         aw_durable.push_back(durable_mark);
       end
@@ -216,6 +225,16 @@ module awsb_smoke_tb;
           w_durable = aw_durable.pop_front();
           w_mark    = -1;
           w_active  = 1'b1;
+          w_error   = 1'b0;
+          if (fail_home && w_line == fail_line) begin
+            fail_home = 1'b0;
+            w_error   = 1'b1;
+          end
+          if (fail_zero && w_line >= LOG_BASE[39:6] && wdata[63:48] == 16'hA75B && wdata[104:100] == 5'd0) begin
+            fail_zero       = 1'b0;
+            w_error         = 1'b1;
+            zero_fail_cycle = cycle;
+          end
           if (w_line >= LOG_BASE[39:6] && wdata[63:48] == 16'hA75B) begin
             log_headers++;
             w_mark = longint'(wdata[175:128]);
@@ -234,14 +253,15 @@ module awsb_smoke_tb;
             end
           end
         end
-        if (!(drop_home && w_line < LOG_BASE[39:6])) begin
+        if (!(drop_home && w_line < LOG_BASE[39:6]) && !(w_error && w_line >= LOG_BASE[39:6])) begin
           memory[w_line] = merge(host_line(w_line), wdata, wstrb);
         end
         w_line = w_line + 1;
         if (wlast) begin
           w_active = 1'b0;
           b_due.push_back(cycle + b_latency);
-          b_mark.push_back(w_mark);
+          b_mark.push_back(w_error ? -1 : w_mark);
+          b_resp.push_back(w_error ? 2'b10 : 2'b00);
         end
       end
       if (bvalid && bready) begin
@@ -250,9 +270,11 @@ module awsb_smoke_tb;
           durable_mark = 48'(b_mark[0]);
         end
         void'(b_mark.pop_front());
+        void'(b_resp.pop_front());
       end else if (!bvalid && b_due.size() != 0 && b_due[0] <= cycle) begin
         void'(b_due.pop_front());
         bvalid <= 1'b1;
+        bresp  <= b_resp[0];
       end
     end
   end
@@ -396,6 +418,8 @@ module awsb_smoke_tb;
   endtask
 
   // READS
+  bit read_err;
+
   task automatic read_line(input logic [33:0] line, input logic [7:0] tag, output logic [511:0] data, output int latency);
     longint start;
     int guard;
@@ -413,6 +437,7 @@ module awsb_smoke_tb;
     end while (!(rd_rsp_valid && rd_rsp_tag == tag) && guard < 2000);
     latency = int'(cycle - start);
     data = rd_rsp_data;
+    read_err = rd_rsp_err;
     if (guard >= 2000) begin
       fail($sformatf("no response for read tag %0d", tag));
     end
@@ -428,6 +453,26 @@ module awsb_smoke_tb;
         fail($sformatf("home line %0h of write %0d", address + 34'(i), key));
       end
     end
+  endtask
+
+  task automatic wait_fatal();
+    logic [31:0] status;
+    int guard;
+    guard = 0;
+    do begin
+      reg_get(8'h04, status);
+      guard++;
+    end while (!status[4] && guard < 100);
+    if (status[4:0] != 5'b10100) begin
+      fail($sformatf("STATUS %0h, expected fatal and closed", status));
+    end
+  endtask
+
+  task automatic core_reset();
+    rst_core_n <= 1'b0;
+    repeat (6) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    repeat (4) @(posedge clk_core);
   endtask
 
   task automatic open_block();
@@ -624,6 +669,76 @@ module awsb_smoke_tb;
     wait_quiet(300);
     check_home(34'h800, 5, 8);
 
+    // Fatal on the log ring: a count-zero header gets SLVERR and is lost, and
+    // the log record issued behind it gets OKAY. That write must not commit,
+    // ingress closes, reads go on, and replay stops at the gap.
+    wait_quiet(300);
+    b_latency = 200;
+    fail_zero = 1'b1;
+    send_write(34'hE00, 1, 8'd69, 69, 1'b0);
+    wait_statuses(1);
+    expect_status(8'd69, 1'b0);
+    while (zero_fail_cycle < 0 && cycle < 150000) @(posedge clk_core);
+    send_write(34'hD00, 2, 8'd70, 70, 1'b0);
+    wait_quiet(800);
+    if (statuses.size() != 0) begin
+      fail("a status left after fatal");
+    end
+    wait_fatal();
+    if (in_ready) begin
+      fail("in_ready high after fatal");
+    end
+    begin
+      int aw_before;
+      aw_before = aw_total;
+      wait_quiet(400);
+      if (aw_total != aw_before) begin
+        fail("the drain issued a burst after fatal");
+      end
+    end
+    read_line(34'hE00, 8'd12, data, latency);
+    if (data !== payload(69, 0) || read_err) begin
+      fail("read of a hidden write after fatal");
+    end
+    read_line(34'hD00, 8'd13, data, latency);
+    if (data !== initial_line(34'hD00) || read_err) begin
+      fail("read of a write that never committed");
+    end
+    b_latency = LATENCY;
+    core_reset();
+    open_block();
+    wait_quiet(200);
+    if (host_line(34'hD00) != initial_line(34'hD00) || host_line(34'hD01) != initial_line(34'hD01)) begin
+      fail("replay applied the record behind the lost header");
+    end
+
+    // Fatal on a home burst: the write stays visible and its reads return an error.
+    fail_line = 34'hF00;
+    fail_home = 1'b1;
+    send_write(34'hF00, 2, 8'd71, 71, 1'b0);
+    wait_statuses(1);
+    expect_status(8'd71, 1'b0);
+    wait_fatal();
+    read_line(34'hF01, 8'd14, data, latency);
+    if (!read_err) begin
+      fail("read of a write with a failed home burst without rd_rsp_err");
+    end
+    read_line(34'h5001, 8'd15, data, latency);
+    if (data !== initial_line(34'h5001) || read_err) begin
+      fail("read miss after fatal");
+    end
+    core_reset();
+    open_block();
+    wait_quiet(300);
+    check_home(34'hF00, 2, 71);
+
+    // A write after recovery.
+    send_write(34'h880, 3, 8'd72, 72, 1'b0);
+    wait_statuses(1);
+    expect_status(8'd72, 1'b0);
+    wait_quiet(300);
+    check_home(34'h880, 3, 72);
+
     if (errors == 0) begin
       $display("SMOKE PASS");
     end else begin
@@ -634,7 +749,7 @@ module awsb_smoke_tb;
 
   // WATCHDOG
   initial begin
-    #200000;
+    #400000;
     $error("smoke: watchdog");
     $finish;
   end
