@@ -1,0 +1,28 @@
+# TOOLS
+
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQUIV = eqcheck
+
+# SYNTHESIS
+
+# The run record makes the exit code tell a failed or unfinished run.
+SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+# An SDC line that synthesis cannot apply, or that matches nothing, is only a warning there.
+SYNTH_SDC_WARNING = \[SDC-002\]
+
+# LAYOUT
+
+PNR_RUN = $(PNR) -exit -no_init -no_splash
+
+# SIMULATION
+
+SIM_THREADS ?= 2
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
+# A random start state for the design alone, from a fixed seed.
+SIM_RANDOM_START = --two-state=random:7 --two-state-module awsb
+
+# EQUIVALENCE
+
+EQUIV_RUN = python3 tools/equiv_job.py
