@@ -5,9 +5,9 @@ read_db [env_or FLOW_ROUTED $results/eco.odb]
 
 # FILL
 
-# Each flavour gets fill of its own implant, since a gap beside an SLVT or RVT cell takes fill of that flavour.
+# Each flavour gets fill of its own implant, since a gap beside an SLVT cell takes fill of that flavour.
 set fill_cells {}
-foreach vt {L SL R} {
+foreach vt {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }

@@ -1,7 +1,7 @@
 # CLOCK TREE, ROUTING, ECO, FINISHING AND VIEWS
 
 FLOW_DIR ?= $(BUILD)/flow
-LATE_PLACED ?= $(FLOW_DIR)/placed.odb
+LATE_PLACED ?= $(FLOW_DIR)/6_place.odb
 LATE_THREADS ?= 4
 LATE_SDC ?= constraints/func.sdc
 LATE_CORNERS = SS TT FF

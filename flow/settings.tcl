@@ -20,18 +20,16 @@ set macro_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [lmap macro $macro_masters {string cat $lef_dir/$macro.lef}]
 
-# LVT is the base flavour and SLVT the fast one. RVT is loaded only for the clock gate of the wrapper.
+# LVT is the base flavour and SLVT the fast one.
 set lib_files {}
 foreach vt {LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
         lappend lib_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-lappend lib_files {*}[glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib]
 foreach macro $macro_masters {
     lappend lib_files $lib_dir/$macro.lib
 }
@@ -84,7 +82,7 @@ set place_density 0.60
 
 # TIMING
 
-set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4* DLL* *_ASAP7_75t_R}
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4* DLL*}
 set slvt_share_max 0.25
 
 proc set_wire_values {} {

@@ -22,8 +22,6 @@ module awsb_reset_sync (
   end
 
   // OUTPUT AND SCAN BYPASS
-  // The pin is ANDed in so that the reset holds from power-up, before the
-  // first edge has cleared the chain. In scan mode the pin drives it alone.
-  assign rst_n = rst_async_n && (scan_mode || settled);
+  assign rst_n = scan_mode ? rst_async_n : settled;
 
 endmodule

@@ -33,9 +33,6 @@ foreach vt {LVT SLVT} {
         }
     }
 }
-foreach lib [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib] {
-    read_liberty $lib
-}
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64} {
     read_liberty $lib_dir/$macro.lib
 }

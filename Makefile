@@ -1,0 +1,73 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+CT_DEPTH ?= 24
+SYNTH_THREADS ?= 3
+EQUIV_THREADS ?= 3
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/awsb.v
+EQUIV_DIR = $(BUILD)/equiv
+SYNTH_SDC = constraints/func.sdc
+
+# Layout results that the flow fragment provides.
+PLACED_DEF ?= $(BUILD)/flow/4_global_place.def
+PLACED_NETLIST ?= $(BUILD)/flow/4_global_place.v
+
+include tools/tools.mk
+-include tb/bench.mk
+-include model/model.mk
+-include tests/unit/unit.mk
+-include tests/smoke/smoke.mk
+-include flow/flow.mk
+-include flow/late.mk
+
+.PHONY: synth vt-mix equiv ci-flow check-floorplan clean-synth print-% FORCE
+
+FORCE:
+
+# SYNTHESIS
+
+synth: $(SYNTH_NETLIST)
+	python3 scripts/vt_mix.py $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/vt_mix.rpt
+
+# Synthesis runs again only when the sum of an input or the depth changes, never for a date alone.
+$(SYNTH_DIR)/inputs.sum: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ md5sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json; echo "CT_DEPTH $(CT_DEPTH)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
+	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/run.json
+	$(SYNTH_RUN) $(SYNTH_DIR) $(CT_DEPTH) $(SYNTH_THREADS) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@if grep -q '$(SYNTH_SDC_WARNING)' $(SYNTH_DIR)/synth.log; then \
+	    echo "synthesis could not apply every constraint (see $(SYNTH_DIR)/synth.log)"; rm -f $@; exit 1; fi
+
+vt-mix: $(SYNTH_NETLIST)
+	python3 scripts/vt_mix.py $(SYNTH_NETLIST)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# FLOW THROUGH GLOBAL PLACEMENT
+
+ci-flow: $(SYNTH_NETLIST) $(PLACED_DEF)
+	python3 scripts/vt_mix.py $(PLACED_NETLIST)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# EQUIVALENCE
+
+# The placed netlist carries scan, so scan_en is held low and the scan outputs are left out.
+equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_RUN) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages --out $(EQUIV_DIR) \
+	    --ct-depth $(CT_DEPTH) --threads $(EQUIV_THREADS) $(RTL_FILES)
+
+# Prints a variable, for scripts that need a path from here.
+print-%:
+	@echo $($*)

@@ -1,0 +1,3 @@
+run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+synth-01,2026-12-25,synthesis,-0.226,-80.83,,,,38138,93991
+synth-02,2026-12-25,synthesis,-4.148,-8.61,,,,38097,97228
