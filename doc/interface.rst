@@ -388,7 +388,9 @@ An access is a four-phase handshake on cfg_clk. Software raises reg_req with reg
 stable, waits for reg_ack = 1, drops reg_req and waits for reg_ack = 0 before the next access. reg_write, reg_addr
 and reg_wdata must stay stable while reg_req is high. The access is performed in clk_core in a single cycle, which
 is when a write takes effect and a read samples its register. With the core out of reset, reg_ack rises within 8
-cfg_clk cycles of reg_req rising and falls within 8 cfg_clk cycles of reg_req falling.
+cfg_clk cycles of reg_req rising and falls within 8 cfg_clk cycles of reg_req falling. The first access after a
+cfg reset that cut an access short may take up to 16 cfg_clk cycles to be acknowledged, because the core side first
+completes the access that it had started.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +597,6 @@ Responses among reads
 
 Fatal status against traffic
   After fatal is set, the drain finishes the bursts whose AW was sent and stops. Ingress closes, and reads go on.
-  A write whose log burst had been sent commits at its B as usual, unless that B is an error, an older write cannot
-  commit, or it overlaps the failed write. Every other write gets no status, and the next core reset discards it. Replay after
+  No write commits once fatal is set, even one whose log B returns OKAY, because a failed burst may have left a gap
+  in the log that replay stops at. Such a write gets no status, and the next core reset discards it. Replay after
   that reset repairs the home lines from the log.

@@ -91,8 +91,8 @@ and will be replaced by the first synthesis.
      - none
 
 The clock tree, repair buffers and scan add about 4,000 cells, for about 50,000 placed. The sizing parameter is
-CT_DEPTH, the number of conflict-table entries and so of writes in flight. It may be set from 24 to 40 and is 32
-by default. One entry costs about 340 cells, so eight entries move the total by about 2,700 cells. Every table and
+CT_DEPTH, the number of conflict-table entries and so of writes in flight. It may be set from 24 to 40 and is 24
+by default, the smallest accepted depth, because the first synthesis came out at about twice the planned cell count. One entry costs about 340 cells, so eight entries move the total by about 2,700 cells. Every table and
 counter is sized for 40 entries, so that CT_DEPTH changes only the conflict table.
 
 Memories
@@ -333,7 +333,7 @@ table does not name is zero.
      - LOG_K in force when the record was written
    * - w2
      - 47:0
-     - watermark W as it stands when the header beat is sent
+     - watermark W as it stands when the header beat is formed
    * - w3
      - 31:0
      - write CRC as received on in_crc, zero when N = 0
@@ -349,7 +349,8 @@ Watermark
 
 The watermark W is the highest q such that every record from 1 to q is complete. A record is complete at the B of
 its last home burst, and a count-zero record at its own B. A record NAKed at read-out (rewritten as count-zero) is
-complete at the B of the rewrite. Each header carries W as it stands when it is sent, the rewrite included.
+complete at the B of the rewrite. Each header carries W as it stands when its beat is formed, which can be some cycles before it is sent while W is
+held back. The watermark in a header is a lower bound, which is all that replay needs.
 
 The drain writes a count-zero header with the next q to carry W in two cases:
 
@@ -741,7 +742,7 @@ These settle the places that the plan left open.
    * - Topic
      - Decision
    * - CT_DEPTH
-     - 32 by default, 24 to 40 allowed, every table sized for 40. The testbench never overrides it.
+     - 24 by default, 24 to 40 allowed, every table sized for 40. The testbench never overrides it.
    * - CRC-32C
      - Castagnoli, reflected, init and final XOR 0xFFFFFFFF, over the write's bytes in order. The CRC SRAMs hold
        the raw line CRC (init 0, no final XOR), and the running CRC combines the raw line CRCs with a constant
