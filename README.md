@@ -24,7 +24,7 @@ tools/README.rst says which tool runs each step and gives their versions. Build 
 | `make ci-flow` | synthesis, floorplan and placement through global placement |
 | `make equiv` | proves the placed netlist equal to the RTL, with scan held off |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `signoff run signoff/awsb.toml --only lock,design,bench` | the testbench on the RTL, with the design's description |
+| `signoff run signoff/awsb.toml --only lock,design,bench,coverage,mutants` | the testbench on the RTL, its coverage and mutants, with the design's description |
 | `signoff run signoff/awsb.toml --early build/flow/4_global_place.def` | constraints of both modes on the placed design |
 
 `make synth CT_DEPTH=32` sets the conflict-table depth (24 to 40, 24 by default). CI runs `.ci/run`, which takes
