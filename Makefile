@@ -24,6 +24,7 @@ include tools/tools.mk
 -include tests/smoke/smoke.mk
 -include flow/flow.mk
 -include flow/late.mk
+-include tests/checks.mk
 
 .PHONY: synth vt-mix equiv ci-flow check-floorplan clean-synth print-% FORCE
 
@@ -71,3 +72,21 @@ equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # Prints a variable, for scripts that need a path from here.
 print-%:
 	@echo $($*)
+
+# SIGN-OFF
+
+.PHONY: signoff handoff
+
+# The hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and both SDCs.
+handoff: finish views
+
+# Every result from the checkout to GDS and the views, then the project's own checks and the sign-off
+# command. An own check that fails stops the target unless signoff/pending lists its key.
+signoff: handoff
+	scripts/own_check.sh rules $(MAKE) rules
+	scripts/own_check.sh clock_tree $(MAKE) clock-report
+	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v
+	scripts/own_check.sh xcheck $(MAKE) xcheck
+	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v
+	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def
+	signoff run signoff/awsb.toml
