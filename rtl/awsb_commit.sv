@@ -200,9 +200,14 @@ module awsb_commit #(
       pend_tag  <= slot_tag[head_slot];
       pend_slot <= head_slot;
     end
-    if (st_load) begin
+    if (!rst_n) begin
+      st_nak  <= 1'b0;
+      st_tag  <= '0;
+    end else if (st_load) begin
       st_nak  <= pend_nak;
       st_tag  <= pend_tag;
+    end
+    if (st_load) begin
       st_slot <= pend_slot;
     end
   end

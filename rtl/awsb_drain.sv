@@ -640,7 +640,7 @@ module awsb_drain #(
 
   awsb_clock_gate u_aw_gate (
     .clk         (clk),
-    .enable      (aw_free && (aw_skid_valid || transfer)),
+    .enable      (aw_free && (aw_skid_valid || transfer) || !rst_n),
     .test_enable (scan_en),
     .gclk        (aw_clock)
   );
@@ -653,8 +653,8 @@ module awsb_drain #(
   );
 
   always_ff @(posedge aw_clock) begin
-    m_axi_awaddr <= aw_skid_valid ? aw_skid_addr : nx_address;
-    m_axi_awlen  <= aw_skid_valid ? aw_skid_len : nx_awlen;
+    m_axi_awaddr <= !rst_n ? '0 : aw_skid_valid ? aw_skid_addr : nx_address;
+    m_axi_awlen  <= !rst_n ? '0 : aw_skid_valid ? aw_skid_len : nx_awlen;
   end
 
   always_ff @(posedge aw_skid_clock) begin
@@ -1045,15 +1045,15 @@ module awsb_drain #(
 
   awsb_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (w_load),
+    .enable      (w_load || !rst_n),
     .test_enable (scan_en),
     .gclk        (w_clock)
   );
 
   always_ff @(posedge w_clock) begin
     m_axi_wdata <= (skid_count != 2'd0) ? skid_data[skid_rp] : d_data;
-    m_axi_wstrb <= ((skid_count != 2'd0) ? skid_fail[skid_rp] : d_fail) ? 64'd0 : {64{1'b1}};
-    m_axi_wlast <= (skid_count != 2'd0) ? skid_last[skid_rp] : d_last;
+    m_axi_wstrb <= !rst_n ? '0 : ((skid_count != 2'd0) ? skid_fail[skid_rp] : d_fail) ? 64'd0 : {64{1'b1}};
+    m_axi_wlast <= !rst_n ? 1'b0 : (skid_count != 2'd0) ? skid_last[skid_rp] : d_last;
   end
 
   always_ff @(posedge clk) begin

@@ -248,7 +248,10 @@ module awsb_read (
     if (ar_miss) begin
       tq_tag[tq_wp] <= mq_tag[mq_rp];
     end
-    if (ar_load) begin
+    if (!rst_n) begin
+      m_axi_araddr <= '0;
+      m_axi_arlen  <= '0;
+    end else if (ar_load) begin
       m_axi_araddr <= ar_from_miss ? {mq_addr[mq_rp], 6'd0} : rp_ar_addr;
       m_axi_arlen  <= ar_from_miss ? 8'd0 : rp_ar_len;
     end
@@ -372,15 +375,15 @@ module awsb_read (
 
   awsb_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_from_buffer || (out_bypass && put)),
+    .enable      (out_from_buffer || (out_bypass && put) || !rst_n),
     .test_enable (scan_en),
     .gclk        (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
     rd_rsp_data <= (buffer_count != 3'd0) ? buffer_data[buffer_rp] : put_data;
-    rd_rsp_tag  <= (buffer_count != 3'd0) ? buffer_tag[buffer_rp] : put_tag;
-    rd_rsp_err  <= (buffer_count != 3'd0) ? buffer_err[buffer_rp] : put_err;
+    rd_rsp_tag  <= !rst_n ? '0 : (buffer_count != 3'd0) ? buffer_tag[buffer_rp] : put_tag;
+    rd_rsp_err  <= !rst_n ? 1'b0 : (buffer_count != 3'd0) ? buffer_err[buffer_rp] : put_err;
   end
 
   // REQUEST READY
