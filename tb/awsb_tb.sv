@@ -2013,6 +2013,28 @@ module awsb_tb;
     st_ready_percent = 100;
     check_home();
     check_counters();
+
+    // Every slot has been used and returned by now, so one that never comes back shows here.
+    phase("NAKs queued behind a good write whose log B is slow");
+    begin
+      int good;
+      int peak;
+      u_host.latency = 600;
+      good = send_write(window_line(600), 3);
+      for (int index = 0; index < 40; index++) void'(send_write(window_line(620 + index), 0, 1'b1));
+      peak = 0;
+      for (int waited = 0; waited < 500; waited++) begin
+        @(posedge clk_core);
+        if (status_expect.size() > peak) peak = status_expect.size();
+      end
+      u_host.latency = 100;
+      if (w_committed[good]) fail("the good write committed before its slow log B");
+      if (peak != CT_DEPTH) fail($sformatf("%0d writes held a slot behind a slow log B, expected all %0d", peak, CT_DEPTH));
+      wait_sent();
+      quiesce();
+      if (!w_acked[good]) fail("the good write ahead of the NAKs was not acknowledged");
+      check_home();
+    end
   endtask
 
   // REPLAY
@@ -2170,6 +2192,52 @@ module awsb_tb;
     core_reset(4);
     bring_up(40'h3C_0000_0000, 8);
     quiesce();
+
+    // The ring holds a count-zero header at slot 1000 from an earlier run, so the records that
+    // follow use slots above 512. Acknowledged writes whose home lines are still in flight at the
+    // reset must then be found and completed by the replay.
+    phase("K = 1024 at another base, acknowledged writes completed by replay");
+    base = 40'h5A_0040_0000;
+    core_reset(4);
+    begin
+      header_t old_header;
+      old_header = '{q: 48'd1000, home: '0, count: 5'd0, tag: 8'd0, log_k: 5'd10, wmark: 48'd999, write_crc: 32'd0};
+      u_host.load_line(base + 40'd1000 * 40'(SLOT_BYTES), encode_header(old_header));
+    end
+    bring_up(base, 10);
+    if (next_q != 48'd1002) fail($sformatf("replay of a ring with q 1000 resumed at q %0d", next_q));
+    reg_expect(REG_LOG_K, 32'd10);
+    u_host.latency = 300;
+    begin
+      int first;
+      int waited;
+      int on_way;
+      first = write_total;
+      for (int index = 0; index < 6; index++) void'(send_write(window_line(900 + 16 * index), 15));
+      waited = 0;
+      while (!(w_acked[first] && w_acked[first + 1]) && waited < 5000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      on_way = 0;
+      for (int id = first; id < first + 6; id++) if (w_acked[id] && !w_hidden[id]) on_way++;
+      if (on_way == 0) fail("no acknowledged write was still on its way home at the reset");
+      u_host.latency = 40;
+      power_loss_and_replay(4, base, 10);
+      u_host.latency = 100;
+      for (int id = first; id < first + 6; id++) begin
+        if (saved_acked.exists(id) && saved_acked[id]) begin
+          for (int line = 0; line <= w_count[id]; line++) begin
+            if (u_host.read_durable({34'(w_addr[id] + 34'(line)), 6'd0}) != w_line[id * 16 + line]) begin
+              fail($sformatf("acknowledged write %0d line %0d not home after replay with K = 1024", id, line));
+            end
+          end
+        end
+      end
+    end
+    void'(send_write(window_line(1000), 3));
+    quiesce();
+    check_home();
   endtask
 
   task automatic start_replay_only_body(logic [39:0] base, int k);
@@ -2290,6 +2358,87 @@ module awsb_tb;
     check_after_loss();
     void'(send_write(window_line(400), 3));
     quiesce();
+
+    // With the responses held, the fifth or sixth miss waits in the R hold register while the
+    // next beat, which carries the error, is already offered.
+    phase("R error on the beat behind a pass-through beat held for room");
+    for (int error_index = 5; error_index < 8; error_index++) begin
+      logic [33:0] first_line;
+      first_line = window_line(3200 + 16 * error_index);
+      u_host.r_error_low = {34'(first_line + 34'(error_index)), 6'd0};
+      u_host.r_error_high = {34'(first_line + 34'(error_index)), 6'd0};
+      u_host.r_error_armed = 1'b1;
+      rsp_hold_low = 1'b1;
+      for (int line = 0; line < 8; line++) queue_read(34'(first_line + 34'(line)));
+      wait_cycles(400);
+      rsp_hold_low = 1'b0;
+      quiesce();
+      if (u_host.r_error_armed) fail($sformatf("no read took the R error of line %0d", error_index));
+    end
+
+    phase("Failed home burst holds the watermark below its record");
+    core_reset(4);
+    bring_up();
+    flips_seen = awsb_fault_pkg::flip_done;
+    awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
+    awsb_fault_pkg::flip_address = 0;
+    awsb_fault_pkg::flip_bit = 17;
+    id = make_write(window_line(1200), 15);
+    home_flip_write = id;
+    queue_write(id);
+    void'(send_write(window_line(1232), 3));
+    wait_committed(id);
+    wait_cycles(400);
+    if (!w_failed[id]) fail("flipped bit in a home burst was not seen as failed");
+    begin
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read_word(REG_WMARK_LO, low);
+      reg_read_word(REG_WMARK_HI, high);
+      if ({high[15:0], low} >= w_q[id]) fail($sformatf("WMARK %0d passed record %0d of a failed home burst", {high[15:0], low}, w_q[id]));
+    end
+    for (int line = 0; line < 16; line += 5) queue_read(34'(w_addr[id] + 34'(line)));
+    wait_cycles(200);
+    power_loss_and_replay(4);
+    for (int line = 0; line < 16; line++) begin
+      if (u_host.read_durable({34'(w_addr[id] + 34'(line)), 6'd0}) != w_line[id * 16 + line]) fail($sformatf("replay did not repair line %0d of the failed write", line));
+    end
+    quiesce();
+
+    phase("Core reset before the rewritten header of a log read-out failure is durable");
+    core_reset(4);
+    bring_up();
+    flips_seen = awsb_fault_pkg::flip_done;
+    awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
+    awsb_fault_pkg::flip_address = 0;
+    awsb_fault_pkg::flip_bit = 5;
+    awsb_fault_pkg::flip_armed = 1'b1;
+    fault_log_armed = 1'b1;
+    u_host.latency = 300;
+    begin
+      line_t earlier [16];
+      int waited;
+      for (int line = 0; line < 16; line++) earlier[line] = u_host.read_durable({window_line(1300 + line), 6'd0});
+      id = send_write(window_line(1300), 15);
+      waited = 0;
+      while (rewrite_pending.num() == 0 && waited < 3000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!w_log_fault[id] || rewrite_pending.num() == 0) fail("the log read-out failure never reached its record's B");
+      save_epoch();
+      core_reset(4);
+      u_host.latency = 100;
+      bring_up();
+      check_after_loss();
+      if (w_status_cycle.exists(id)) fail($sformatf("write %0d got a status before its rewritten header was durable", id));
+      for (int line = 0; line < 16; line++) begin
+        if (u_host.read_durable({window_line(1300 + line), 6'd0}) != earlier[line]) fail($sformatf("replay applied line %0d of a write NAKed at log read-out", line));
+      end
+    end
+    void'(send_write(window_line(1300), 3));
+    quiesce();
+    check_home();
   endtask
 
   // RESETS
