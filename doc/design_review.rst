@@ -5,7 +5,11 @@ Ersatz-AWSB plan review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
 concrete cases through it and recomputed its budgets, and reported only faults that they could show with a failing
 case (DR-1 to DR-11). The plan was then fixed, and the fixed plan was reviewed again in the same way (R2-1 to R2-6).
-Each row names the testbench run or the protocol model that covers the fix.
+
+The table also keeps the faults that the protocol models found in the plan before the RTL was written (MC-1 to
+MC-5, counterexamples 1 to 5 of "Protocol models", section Counterexamples), and two plan faults that the RTL and the first
+synthesis showed (RTL-1, RTL-2). Each row names the testbench run, the unit or smoke testbench, or the protocol
+model that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +25,7 @@ Each row names the testbench run or the protocol model that covers the fix.
        are given to a new write, and the hit returns the new data under the old address.
      - high
      - R1 to R5 never stall. A response buffer holds every read in flight, requests are taken only with room for
-       all of them, misses have their own queue, and lines are freed four cycles after the hide.
+       all of them, misses have their own queue, and lines are freed no sooner than four cycles after the hide.
      - reads, random, awsb_lookup
    * - DR-2
      - Status returned at the CRC match, before the redo record was durable. A reset in between loses an
@@ -124,6 +128,53 @@ Each row names the testbench run or the protocol model that covers the fix.
      - After that burst's B the drain rewrites the header as a count-zero header with the same q, and the NAK
        follows its B.
      - faults, replay, awsb_protocol
+   * - MC-1
+     - Slot reuse against the block's own watermark (three writes, K = 2). Record 3 overwrites slot 1 while every
+       durable header still carries W = 0, and a power loss tears it. Replay stops at slot 1, and record 2, which
+       was acknowledged, is never written home.
+     - high
+     - A record q waits for q <= Wp + K (built as Wp + 64), with Wp the largest watermark in a durable header. A
+       count-zero header goes out at once when a record waits and W is ahead of the last watermark sent.
+     - smoke bench slot reuse case, reuse check on every record header in every run, awsb_protocol at three
+       writes without faults
+   * - MC-2
+     - Once idle, every count-zero header moves W onto its own q at its B, so the drain sends another one every
+       256 cycles forever.
+     - low
+     - An idle header counts its own q as sent when it carries W = q - 1.
+     - counterexamples, awsb_protocol
+   * - MC-3
+     - A count-zero header gets SLVERR and leaves a gap at q = 2, a later log record gets OKAY and its write
+       commits. After a reset, replay stops at the gap and the acknowledged write is lost.
+     - high
+     - Nothing commits once the fatal status is set, not even on a good log B.
+     - counterexamples, faults, smoke bench fatal on the log ring, awsb_protocol at three writes
+   * - MC-4
+     - A kill (or hide) in the cycle in which an overlapping header allocates its entry leaves the dead slot in the
+       new entry's dependence vector. That write never commits, and every later commit waits behind it.
+     - high
+     - A hide or kill in the allocating cycle also clears the new entry's dependence on that slot.
+     - counterexamples, random, conflict-table unit testbench, awsb_lookup
+   * - MC-5
+     - Stage 1 compares a header with the stale range of a freed slot that the previous header is taking, and the
+       bypass result is ORed in. The write then waits for a write that it does not overlap.
+     - low
+     - The bypass result replaces the stage-1 bit of the slot allocated in the same cycle.
+     - counterexamples, conflict-table unit testbench, awsb_lookup
+   * - RTL-1
+     - Log staging held two words per header on one write port, so it could not queue a header in every cycle.
+       Back-to-back one-line writes then run at half a line per cycle, against the requirement of one line per
+       cycle in.
+     - medium
+     - One word per header in the ring, with the write CRC and tag kept by slot.
+     - smoke bench one-line burst, workload
+   * - RTL-2
+     - The plan's size estimate did not count the inverters that ASAP7's flops need, since DFFHQN and SDFH have
+       only an inverted output and the registers keep the RTL's polarity. The first synthesis (synth-01) came out
+       at 93,991 cells, about twice the plan, with 17,151 INVx1 behind flop outputs.
+     - medium
+     - CT_DEPTH 24 by default, and the outline sized from the netlist's cell area.
+     - synth-01, route-01
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its

@@ -3,8 +3,8 @@ Ersatz-AWSB integration notes
 =============================
 
 Ersatz-AWSB is hardened as one flat block, ``awsb``, with one instance for each 200GbE port of the NIC. It is a
-rectangle 1.4 times as wide as it is tall, about 306 x 219 um at the estimated cell area, and the LEF gives the final
-size. Its signals use M1 to M7, and its supplies come in on M8 and M9 straps. The chip keeps two things of its own
+rectangle of 356.994 x 257.040 um (1.4 times as wide as it is tall), sized from the synthesized netlist, and the LEF
+gives the final size. Its signals use M1 to M7, and its supplies come in on M8 and M9 straps. The chip keeps two things of its own
 over the block: every fourth M6 and M7 track for die-level routing, and a keep-out at the northeast corner for the
 process and thermal monitor.
 
@@ -57,7 +57,8 @@ Boundary
 - Every input is driven by a BUFx4_ASAP7_75t_L in the block's timing, and every output sees a load of 10 fF.
 - Every input lands in a register within about 60 um of its pin, and every output leaves a register at its edge.
   No port has a combinational path through the block.
-- The south pins sit in the west 60 um of the south edge, apart from clk_core, which sits at the middle.
+- The south pins run from x = 2.16 um to below the middle of the bank rows (x = 205.2 um), with clk_core near the
+  east end of that span.
 
 Clocks and resets
 =================
@@ -69,7 +70,8 @@ Clocks and resets
 - rst_core_n and rst_cfg_n are active low and may be asserted at any time. The block synchronizes their release.
   rst_core_n must be low for at least 4 clk_core cycles and rst_cfg_n for at least 4 cfg_clk cycles. The host AXI
   fabric must be reset by rst_core_n too, because the block drops every AXI valid and loses its outstanding
-  transactions in a core reset.
+  transactions in a core reset. Every valid and ready of the block is low from the moment its domain's reset pin
+  falls, before any clock edge.
 - In func, scan_en and scan_mode must be tied low. In shift both are high and both clocks run at 10 ns.
 
 Reserved tracks
@@ -89,18 +91,19 @@ from the chip's track origin in x and y, or the tracks will not line up.
 Keep-out
 ========
 
-The 30 x 30 um square at the block's northeast corner (from 276 to 306 um in x and from 189 to 219 um in y at the
-estimated size) holds the chip's process and thermal monitor. The block places no cell, macro or pin there and
+The 30 x 30 um square at the block's northeast corner (from 326.994 to 356.994 um in x and from 227.040 to 257.040
+um in y) holds the chip's process and thermal monitor. The block places no cell, macro or pin there and
 routes no signal wire on M1 to M7 there, and its LEF shows the square open on those layers. The block's M8 and M9
 supply straps cross the square.
 
 Power
 =====
 
-- The supplies are VDD and VSS, on straps of M8 (horizontal) and M9 (vertical) over the whole block. The M9 straps
-  are the block's supply pins.
+- The supplies are VDD and VSS, on straps 1.0 um wide of M8 (horizontal, 16 um from one VDD strap to the next)
+  and M9 (vertical, 8 um) over the whole block. The M9 straps are the block's supply pins.
 - The chip feeds each M9 strap at points 50 um apart along it. At that pitch the drop along an M9 strap between two
-  feed points is about 1.3% of the rail, and the rest of the block's share goes to M8, the via stacks and the rails.
+  feed points is estimated at about 0.7% of the rail, and the rest of the block's share goes to M8, the via stacks
+  and the rails.
 - The block holds its static IR drop to 3% per rail, measured from the feed points. The chip's own drop up to the
   feed points comes on top of that and is the chip's to budget.
 - The macros are taken at 8 mW for each fakeram_256x128 and 3 mW for each other macro (149 mW), and the whole block

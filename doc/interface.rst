@@ -98,10 +98,15 @@ in_crc is the CRC-32C (Castagnoli, polynomial 0x1EDC6F41, reflected, initial val
 0xFFFFFFFF) of the write's bytes in order, from line 0 byte 0 to the last line's byte 63. The CRC-32C of the ASCII
 string "123456789" is 0xE3069283.
 
-While the buffer has room the block takes one beat per cycle with no bubble between writes. in_ready is low while
-the block is closed (in reset, not enabled, replay running or failed, fatal set). It also falls at a header beat
-when all CT_DEPTH slots are busy, and at any beat when no bank that is free in that cycle has a free line. Those
-last cycles are counted in ALLOC_STALLS. in_ready can therefore fall in the middle of a write.
+While the buffer has room the block takes one line per cycle with no bubble between writes, for writes of any
+length. in_ready is low while the block is closed (in reset, not enabled, replay running or failed, fatal set).
+
+- A write holds one of the CT_DEPTH slots from the edge that takes its header. When every slot is held, in_ready
+  may fall after the last beat of a write, ahead of the next header. It never falls ahead of a data beat for lack
+  of a slot.
+- in_ready falls at any beat while ingress waits for a free line, which it does whenever fewer than three banks
+  have a free line. Those cycles are counted in ALLOC_STALLS, and in_ready can therefore fall in the middle of a
+  write.
 
 A write is NAKed, with no effect on memory or on reads, when:
 
@@ -193,9 +198,8 @@ Reads
      - 1
      - the line could not be read correctly
 
-- A read that hits a visible write returns the line from the staging banks. Counting the edge at which the request
-  is taken as edge 0, rd_rsp_valid is high in the cycle after edge 6, and never later than the cycle after edge 7,
-  while rd_rsp_ready is high and no other response is queued.
+- A read that hits a visible write returns the line from the staging banks. With rd_rsp_ready high and no other
+  response queued, the response is taken at most 7 clk_core cycles after the edge at which the request was taken.
 - A read that hits no visible write is passed through as a single-beat AXI read (araddr = line address << 6,
   arlen = 0), and its R beat returns as the response.
 - Responses may return in any order. The tag tells them apart, and the block does not check that tags are unique.
@@ -203,7 +207,8 @@ Reads
   failed. rd_rsp_data is not defined when rd_rsp_err is 1.
 - rd_req_ready is low while the block is closed (in reset, not enabled, replay running or failed), while the
   response buffer lacks room for every read in flight, while the miss queue is full, and from the 16th cycle that
-  the drain has waited for a bank or the pointer table until the drain has been served.
+  the drain has waited for a bank or the pointer table until the drain has been served. No request rate is
+  promised, and a sustained stream of requests is taken at less than one per cycle.
 
 The data that a read returns obeys this rule. If a write's status was taken on st\_ before the rd_req handshake,
 the read returns that write's data or the data of a newer write to the line. A read never returns data that no write
@@ -335,6 +340,8 @@ The block issues these write bursts:
 The log ring, the header beat layout, the watermark and replay are given in the design specification, section "Log
 format and replay".
 
+- A header carries the watermark as it stood when its beat was formed, which can be some cycles before the header
+  is sent while W is held back.
 - No burst crosses a 4 KB boundary. A write's home lines are split where they would cross one, that is at a
   multiple of 64 lines, into two bursts.
 - W beats follow the order of the AWs, with no interleaving, and m_axi_wlast marks the last beat of each burst. W
@@ -346,7 +353,9 @@ format and replay".
   from that beat to the end of a home burst, and may be zero or all ones to the end of a log burst.
 - A B with bresp other than OKAY sets the fatal status.
 - Reads are single-beat pass-through reads and, during replay, reads of the log ring, each inside one slot.
-- m_axi_bready and m_axi_rready may be low. m_axi_rready is low while the response buffer has no room.
+- m_axi_bready and m_axi_rready may be low. m_axi_rready is low while the response buffer has no room, and no R
+  beat rate is promised.
+- An R beat that arrives while no read is outstanding is dropped.
 
 Register port
 =============
@@ -430,12 +439,12 @@ completes the access that it had started.
      - SEQ_LO
      - RO
      - 0
-     - next sequence number, bits 31 to 0
+     - next sequence number, bits 31 to 0, read as 0 until replay is done
    * - 0x18
      - SEQ_HI
      - RO
      - 0
-     - [15:0] next sequence number, bits 47 to 32
+     - [15:0] next sequence number, bits 47 to 32, read as 0 until replay is done
    * - 0x1C
      - WMARK_LO
      - RO
@@ -460,7 +469,7 @@ completes the access that it had started.
      - ALLOC_STALLS
      - RO
      - 0
-     - clk_core cycles in which ingress waited for a free line, wrapping
+     - clk_core cycles in which a line waited in ingress because fewer than three banks had a free line, wrapping
 
 - Any other address reads 0 and ignores writes, as do the bits that the table does not name and writes to RO
   registers.
@@ -469,11 +478,12 @@ completes the access that it had started.
 - The first write that sets enable after a core reset starts replay. The ingress and read ports open when replay
   has finished without error. Clearing enable closes in_ready and rd_req_ready, and everything already taken
   completes. Setting it again reopens them without replay.
-- STATUS.open is 1 while enable is set and replay has finished without error. It does not fall for back-pressure
-  or for fatal, which closes ingress alone. replay_running is 1 from the start of replay to its end.
-  replay_done, replay_err and fatal are sticky until a core reset.
-- A write is counted in COMMITS (st_nak = 0) or NAKS (st_nak = 1) once, no later than its status handshake.
-  Replayed records are not counted.
+- STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall
+  for back-pressure. The read port stays open with fatal set, although open is 0. replay_running is 1 from the
+  start of replay to its end. replay_done, replay_err and fatal are sticky until a core reset. A fatal status
+  during replay ends it with replay_err, so STATUS then shows both.
+- Only writes that get a status are counted. Each is counted in COMMITS (st_nak = 0) or NAKS (st_nak = 1) once,
+  when its status is formed and no later than its status handshake. Replayed writes count in neither.
 - None of the registers has a side effect on read.
 
 Scan
@@ -519,15 +529,17 @@ in any way.
      - Effect alone
    * - rst_core_n
      - 4 clk_core cycles
-     - Clears every core unit, the register file included. From the first clk_core edge with the reset low,
-       in_ready, rd_req_ready, st_valid, rd_rsp_valid and all AXI valids and readies are low. They stay low until
-       the reset ends, and the ingress and read ports stay closed until enable is set and replay has finished.
-       Writes and reads in flight are lost, and the AXI fabric is reset with the block. Staging SRAM contents are
-       kept.
+     - Clears every core unit, the register file included. From the moment rst_core_n falls, before any clock
+       edge, in_ready, rd_req_ready, st_valid, rd_rsp_valid and all AXI valids and readies are low. They stay low
+       until the reset ends, and the ingress and read ports stay closed until enable is set and replay has
+       finished. From the first clk_core edge in reset, st_tag, st_nak, rd_rsp_tag, rd_rsp_err and the AXI
+       address, length, strobe and last outputs are 0. Writes and reads in flight are lost, and the AXI fabric is
+       reset with the block. Staging SRAM contents are kept.
    * - rst_cfg_n
      - 4 cfg_clk cycles
-     - Drops the handshake on the cfg side, so reg_ack is low and no access starts while the reset is low. The core
-       side completes any access that it had started. The core is not affected.
+     - Drops the handshake on the cfg side, so reg_ack is low from the moment rst_cfg_n falls, reg_rdata is 0 from
+       the first cfg_clk edge, and no access starts while the reset is low. The core side completes any access
+       that it had started. The core is not affected.
 
 No port accepts a transfer while the logic behind it is in reset. In the first cycle after either reset ends the
 register port takes a request as usual, and the ingress and read ports stay closed until enable and replay.
@@ -558,7 +570,8 @@ Write against overlapping write
 
 Ingress, drain and read hits on a bank
   A bank does one access a cycle. A read hit wins, the drain comes second, and ingress writes into one of the banks
-  left over. Read hits are never held. Ingress waits (in_ready low) only when no bank left over has a free line.
+  left over. Read hits are never held. Ingress waits (in_ready low) whenever fewer than three banks have a free
+  line.
   The drain's wait is bounded by the next rule.
 
 Drain against polling reads
@@ -566,8 +579,9 @@ Drain against polling reads
   drain has been served. Requests are held, never dropped, and the reads already taken complete.
 
 Status backlog
-  A write keeps its slot until its status has been taken, NAKed writes included. With st_ready held low, at most
-  CT_DEPTH writes wait between header and status, and in_ready then stays low at the next header. Commits, and so
+  A write keeps its slot from its header until its status has been taken, NAKed writes included. With st_ready
+  held low, at most CT_DEPTH writes wait between header and status, and in_ready then falls after the last beat of
+  a write, ahead of the next header. Commits, and so
   reads of committed writes, go on while the statuses wait.
 
 Register access against a core reset

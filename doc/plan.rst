@@ -21,79 +21,70 @@ them, are given in the interface specification.
 Units
 =====
 
-Every unit is a module in its own file under ``rtl/``. Cell counts are first estimates at 32 conflict-table entries
-and will be replaced by the first synthesis.
+Every unit is a module in its own file under ``rtl/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 50 10
+   :widths: 16 24 60
 
    * - Unit
      - Module
      - Work
-     - Cells
    * - Ingress
      - awsb_ingress
-     - port register, skid buffer, header capture, beat count, address check
-     - 2,500
+     - port stage and skid, slot reservation, header capture, address check, line allocation requests, pointer
+       words, running CRC check, replay probes
    * - Line CRC
      - awsb_crc_line
      - raw CRC-32C of one 512-bit line over two stages, one instance in ingress and one in the drain
-     - 2 x 5,000
    * - Running CRC
      - awsb_crc_run
      - CRC of the whole write from the line CRCs, one-cycle feedback
-     - 600
    * - Allocator
      - awsb_alloc
-     - free map of 1,024 lines, free count and next free line for each bank
-     - 3,500
+     - free map of 1,024 lines, ready lines and free count of each bank, bank choice, line release
    * - Bank steering
      - awsb_banks
      - 16 data SRAMs and 4 CRC SRAMs, bank arbitration, write fan-out, two 4:1 read muxes per channel
-     - 5,000
    * - Pointer table
      - awsb_ptr_table
      - line pointers of every slot in two 64x64 register files
-     - 600
    * - Conflict table
      - awsb_conflict
      - CT_DEPTH range entries, a write lookup and a read lookup, dependence vectors
-     - 11,000
    * - Commit
      - awsb_commit
-     - in-order commit at the log record's B, NAKs, status queue, slot retire
-     - 800
+     - in-order commit at the log record's B, NAKs, status register, slot retire
    * - Log staging
      - awsb_log_stage
-     - headers of checked writes waiting for their log burst, in the 128x64 register file
-     - 500
+     - one entry for every write in the 128x64 register file, in arrival order
    * - Drain
      - awsb_drain
-     - AXI AW, W and B, log and home bursts, watermark, re-check of every line
-     - 4,000
+     - AXI AW, W and B, log and home bursts, count-zero headers, watermark, re-check of every line
    * - Read
      - awsb_read
      - read lookup, hit path, miss queue on AR and R, response buffer
-     - 3,500
    * - Replay
      - awsb_replay
      - log scan and re-application after a core reset
-     - 1,500
    * - Registers
      - awsb_regs, awsb_reg_cdc
      - register file in clk_core, request and acknowledge crossing from cfg_clk
-     - 1,500
    * - Wrappers
      - awsb_sram_256x128, awsb_sram_256x32, awsb_rf_64x64, awsb_rf_128x64, awsb_clock_gate, awsb_sync,
        awsb_reset_sync
      - macros, clock gates, synchronizers
-     - none
 
-The clock tree, repair buffers and scan add about 4,000 cells, for about 50,000 placed. The sizing parameter is
-CT_DEPTH, the number of conflict-table entries and so of writes in flight. It may be set from 24 to 40 and is 24
-by default, the smallest accepted depth, because the first synthesis came out at about twice the planned cell count. One entry costs about 340 cells, so eight entries move the total by about 2,700 cells. Every table and
-counter is sized for 40 entries, so that CT_DEPTH changes only the conflict table.
+The netlist is flat, so synthesis gives only totals, and only registers can be counted by unit (from their
+instance names). The first synthesis (synth-01, CT_DEPTH 32) has 93,991 cells and 22,661 registers on 38,138 um2,
+of which the macros take 24,125 um2. At CT_DEPTH 24 synthesis gives about 89,200 cells, 20,100 flops and 37,029
+um2 (no run record, so these count as estimates). That is about twice the first estimate of 50,000 cells. The kit's flops
+(DFFHQN, SDFH) have only an inverted output, and the registers keep the RTL's polarity for the equivalence check,
+so about 17,000 cells are INVx1 behind flop outputs (17,151 in synth-01).
+
+The sizing parameter is CT_DEPTH, the number of conflict-table entries and so of writes in flight. It may be set
+from 24 to 40 and is 24 by default, the smallest accepted depth, because of that cell count. Every table and counter
+is sized for 40 entries, so that CT_DEPTH changes only the conflict table.
 
 Memories
 ========
@@ -128,18 +119,30 @@ estimate. Read data is valid in the cycle after the access.
    * - Log staging
      - fakeregfile_128x64
      - 1
-     - ring of 64 headers, two words each, in arrival order.
+     - ring of 64 entries, one word for each write, in arrival order.
 
 The register-file wrappers tie the write mask high and drive both clock pins from clk_core. A pointer word is
 written whole, so ingress gathers six pointers before it writes a word, and writes the last word of a write at
 its last line.
 
+A log staging entry holds the write's base, count, slot and a replayed flag. The write CRC and the tag are kept in
+registers by slot, so that one header takes one write of the register file and headers can follow each other in
+consecutive cycles.
+
 Each bank does one read or one write in a cycle. The read-hit path has first claim on a bank and the drain the
-second. The allocator then writes the incoming line into the bank with the most free lines among those that no
-read uses in that cycle. At most two banks are read in a cycle, so ingress always has two banks to choose from,
-and picking the emptiest keeps the banks within a few lines of each other. With at most 40 x 16 = 640 lines in
-flight, ingress waits only in a cycle in which both eligible banks are full. Those cycles are counted in the
-register ALLOC_STALLS.
+second. The allocator writes the incoming line into the bank with the most free lines among those that no read
+uses in that cycle, and ties go to the lower bank. Picking the emptiest keeps the banks within a few lines of each
+other.
+
+- Each bank keeps two free lines ready, a candidate and a spare, and searches for the next one in the free map
+  from registers only, so the bank choice of a cycle only selects among finished results.
+- The ranking uses free counts one cycle old, and each free count takes the bank choice from a register one
+  cycle late. This only blurs near-ties.
+- Reads use at most two banks in a cycle, so a line may enter I3 only while at least three banks have a free
+  line. Ingress waits in every other cycle, and ALLOC_STALLS counts those cycles.
+- Released lines are registered for one cycle before they reach the free map. A release engine reads the
+  hidden or killed slot's pointers on the pointer table's read port, at the lowest priority, and frees one line
+  per cycle.
 
 Pipelines
 =========
@@ -147,8 +150,8 @@ Pipelines
 Ingress
 -------
 
-Ingress takes one line per cycle with no bubble between writes. A beat moves from one stage to the next at every
-clock edge while the pipeline runs.
+Ingress takes one line per cycle with no bubble between writes, for writes of any length. A beat moves from one
+stage to the next at every clock edge while the pipeline runs.
 
 .. list-table::
    :header-rows: 1
@@ -156,23 +159,26 @@ clock edge while the pipeline runs.
 
    * - Stage
      - Work
-   * - I0
-     - Port register. in_ready comes from a register, and a skid buffer takes the beats that arrive
-       after it falls.
    * - I1
-     - Write lookup stage 1 on a header beat, line CRC stage 1 on every beat.
+     - The port register, behind a clock gate. in_ready comes from a register, and a one-beat skid takes a beat
+       that arrives while I1 is held. Write lookup stage 1 on a header beat, line CRC stage 1 on every beat.
    * - I2
      - Write lookup stage 2 and slot assigned on a header beat, with the address check (a write whose last line
-       passes 2^34 - 1 is marked for a NAK). Line CRC stage 2 on every beat.
+       passes 2^34 - 1 is marked for a NAK). Line CRC stage 2 on every beat. A line waits here while the
+       allocator has no room for it.
    * - I3
      - Line allocated in the chosen bank. Bank slices, CRC SRAM and (every sixth line and the last) the pointer
-       table are written, and the macros sample them at the edge that ends I3. Running CRC updated.
+       table are written, and the macros sample them at the edge that ends I3. Running CRC updated. A header
+       writes its log staging entry as it enters I3. I3 never waits.
    * - I4
-     - After the last line, the running CRC is compared with in_crc. A match queues the header in log staging. A
-       mismatch or an address NAK queues a NAK for the commit unit and frees the lines.
+     - After the last line, the running CRC is compared with in_crc. A match marks the write checked. A mismatch
+       or an address NAK marks it for a NAK in the commit unit, and its lines are released.
 
-in_ready falls at a header when no slot is free, and at any beat when no eligible bank has a free line. A write
-NAKed at I2 still takes a slot until its status has been accepted, so that statuses never outnumber slots.
+Every write gets a log staging entry, NAKed writes included, and the drain skips the entries of NAKed and replayed
+writes. A write holds a slot from the edge that takes its header at the port, so headers in the skid and in I1 are
+covered. When every slot is held, in_ready falls after the last beat of a write, ahead of the next header. Data
+beats are never held for a slot. A write NAKed at I2 still takes a slot until its status has been accepted, so
+that statuses never outnumber slots.
 
 Conflict lookup
 ---------------
@@ -183,18 +189,34 @@ applies the entry states as they stand in that cycle. A state change (commit, hi
 is therefore seen by every lookup whose stage 2 falls in cycle c+1 or later. This is how the next request's second
 cycle sees a commit.
 
+A range holds at most 16 lines, so two ranges can meet only when their 16-line groups are equal or adjacent. Each
+entry stores its base, a 5-bit end, and its group plus and minus one. Both lookups then use equality compares on
+registers and 5-bit compares on the low bits. The compare is exact, and the neighbour groups are 31 bits wide so
+that nothing wraps at either end of the address space.
+
 The entry that a header allocates in stage 2 did not exist when the following header ran its stage 1. A bypass
-comparator checks that header against the new entry, so back-to-back one-line writes still see each other.
+comparator checks that header against the new entry, and its result replaces the stage-1 bit of that slot, which
+was computed against the range of the slot's previous occupant. So back-to-back one-line writes see each other.
+
+The lowest two free slots are found a cycle ahead, so the slot pick is a mux on registers. slot_avail is likewise
+worked out a cycle ahead for both outcomes of the current request, which keeps it exact when a header arrives in
+every cycle.
 
 At allocation each entry records a dependence vector, which holds the older live entries whose ranges overlap its
-own. A hide or a kill clears that entry's bit in every vector. The commit unit commits a write only when its
-vector is empty.
+own. A hide or a kill clears that entry's bit in every vector, and a hide or kill in the allocating cycle also
+clears it in the new entry's vector. The commit unit commits a write only when its vector is empty.
+
+Commit
+------
+
+The commit unit keeps the head slot and its one-hot code in registers. A one-entry pending register sits in front
+of st\_, so a commit never depends on st_ready in the same cycle. Commits pause while that register is full. Once
+the fatal status is set nothing commits, not even a write whose log B returns OKAY.
 
 Read
 ----
 
-A hit returns six cycles after the request is taken, and seven at most when the response buffer is busy. R1 to R5
-never stall.
+A hit returns seven cycles after the request is taken, which is the limit. R1 to R5 never stall.
 
 .. list-table::
    :header-rows: 1
@@ -207,27 +229,32 @@ never stall.
    * - R1
      - Read lookup stage 1.
    * - R2
-     - Read lookup stage 2. A hit gives the slot and the line offset (address minus base). A miss goes to the
-       miss queue for AR.
+     - Read lookup stage 2. A hit gives the slot and the line offset (address minus base) and reads its pointer
+       word. A miss goes to the miss queue for AR.
    * - R3
-     - Pointer table read.
+     - Pointer field selected and registered as bank and index.
    * - R4
-     - Pointer field selected, bank granted. Address and chip enable reach the macro, which samples them at the
+     - Bank granted. Address and chip enable reach the macro from a register, and the macro samples them at the
        edge that ends R4.
    * - R5
      - Macro read data, 4:1 bank mux in the slice's channel, channel register.
    * - R6
      - Response buffer at the west edge, merged with pass-through data from R.
 
-The response buffer holds every read in flight. rd_req is taken only while the buffer has room for every read in
-R0 to R5, so back-pressure on rd_rsp or a full miss queue holds back new requests and never a hit already looked up.
-Hiding frees a write's lines at least four cycles after the hide, which covers R2 to R5 (finding DR-1 of the plan
-review).
+The response buffer is a FIFO of 4 entries and the output register. rd_req is taken only while it has room for
+every read in R0 to R5, so back-pressure on rd_rsp or a full miss queue holds back new requests and never a hit
+already looked up. rd_req_ready is worked out as if a request were taken in every cycle, because the port's valid
+may not steer that register, so a sustained stream of hits runs below one per cycle. Hiding frees a write's lines
+at least five cycles after the hide, which covers R2 to R5 (finding DR-1 of the plan review).
+
+Misses wait in a queue of 4 for AR, and a tag queue of 8 pairs each R beat with its request. The R channel lands in
+a hold register with a registered rready, so misses and replay data run at one beat every two cycles. This is a
+known weakness with no throughput target on it. An R beat that arrives with no read outstanding is dropped.
 
 Drain
 -----
 
-The drain sends one W beat per cycle. It takes headers from log staging in arrival order and, for each write,
+The drain sends at most one W beat per cycle. It takes log staging entries in arrival order and, for each write,
 issues a log burst and, after commit, one or two home bursts.
 
 .. list-table::
@@ -237,35 +264,43 @@ issues a log burst and, after commit, one or two home bursts.
    * - Stage
      - Work
    * - D0
-     - Next burst chosen by the issue rule below, AW registered at the east edge.
+     - Next burst chosen by the issue rule below from registers, AW registered at the east edge.
    * - D1
-     - Header words read from log staging, or a pointer word read from the pointer table (one read serves six
-       lines). The drain waits here while R3 holds the pointer table's read port.
+     - Header fields read from log staging, or a pointer word read from the pointer table (one read serves six
+       lines). The drain waits here while a read hit holds the pointer table's read port.
    * - D2
-     - Pointer selected, bank requested. The beat waits here while a read hit holds the bank.
+     - Beat requests wait in two entries. The head requests its bank, and a data beat waits here while a read
+       hit holds the bank.
    * - D3
-     - Bank and CRC SRAM read, drain 4:1 mux in the channel, channel register.
+     - Bank and CRC SRAM read, drain 4:1 mux in the channel, channel register, which holds the beat until the
+       pipeline moves.
    * - D4
      - Re-check stage 1 in the east logic.
    * - D5
      - Re-check stage 2, recomputed raw CRC compared with the stored one, strobe decided.
    * - D6
-     - W buffer at the east edge, from which W goes out.
+     - Two-entry W skid, then the W register at the east edge.
 
-The header beat skips D2 to D5 and is formed from the log staging words, the sequence number, the watermark and
-LOG_K, with its own CRC. The drain starts a bank read only with a W buffer entry free for it, so the bank read,
-which cannot be held, always has a place to land. When the drain has waited 16 cycles or more at D1 or D2, rd_req_ready
-falls until it has been served, which bounds its wait behind a stream of read hits.
+A bank read cannot be held, so a beat is granted its bank only while the W skid has room for it. The two request
+entries take the bank grant, which never reaches the planner registers. D3 to D5 stall together with the re-check
+CRC when W is held.
 
-Among the bursts ready to issue, the home burst of an older committed write goes ahead of the log record of a newer
-write. Newer log records keep going while older writes wait for a B. AW and W stay in one order with no
-interleaving, and one AXI ID keeps B in that order.
+The header beat skips the bank read. Its fields and the watermark are taken when the beat is loaded into the
+request entries, and the beat, with its own CRC, is formed as it leaves the channel stage.
+
+The events of a B (durable, lognak, hide, fail, end of replay) leave registers and take effect one cycle after the
+B, because a hide fans out to every dependence vector. Among the bursts ready to issue, the home burst of an older
+committed write goes ahead of the log record of a newer write. Newer log records keep going while older writes
+wait for a B. AW and W stay in one order with no interleaving, and one AXI ID keeps B in that order.
+
+When the drain has waited 16 cycles or more at D1 or D2, rd_req_ready falls until it has been served, which bounds
+its wait behind a stream of read hits.
 
 Ordering rules
 ==============
 
-- A write owns conflict-table slot w from its header until it has been hidden (or NAKed) and its status has been
-  accepted. Its lines are freed at its hide (after the four-cycle delay) or at once on a NAK.
+- A write owns conflict-table slot w from the acceptance of its header until it has been hidden (or NAKed) and its
+  status has been accepted. Its lines are freed after its hide (at least five cycles later) or at once on a NAK.
 - The commit point is the B of the log record, so an acknowledged write is always in the log. The requirements tie
   the commit to the CRC match, and we read that as a condition. A write whose CRC matches commits at its log
   record's B, and one whose CRC differs never commits.
@@ -273,15 +308,16 @@ Ordering rules
 - A write commits only after every older write whose range overlaps its own has been hidden or NAKed. At most one
   visible write then covers a line, and home lines of overlapping writes reach the host in arrival order.
 - A write is visible from its commit to the B of its last home burst, when the host holds its data.
-- A home burst that fails its re-check or gets an error B sets the fatal status. That write stays visible, its
-  reads return an error, and it never counts as complete. The drain finishes the bursts already issued and stops,
-  and ingress closes.
+- A home burst that fails its re-check or gets an error B sets the fatal status. A bad B on either part of a split
+  home burst marks the write failed at that B. That write stays visible, its reads return an error, and it never
+  counts as complete. The drain finishes the bursts already issued and stops, and ingress closes.
 - A log record that fails its re-check has not committed. After its B the drain rewrites the slot's header as a
   count-zero header with the same sequence number, and at that B the write is NAKed.
 
-The ordering and replay rules are model-checked before the RTL, with one model of the messages between ingress, the
-drain, host memory and a restart (``awsb_protocol``) and one of the lookup pipeline cycle by cycle with its tables
-(``awsb_lookup``). ``make model`` runs both.
+The ordering and replay rules were model-checked before the RTL, with one model of the messages between ingress,
+the drain, host memory and a restart (``awsb_protocol``) and one of the lookup pipeline cycle by cycle with its
+tables (``awsb_lookup``). ``make model`` runs both. Their results and what they leave out are given in "Protocol
+models", sections Results and What the cut leaves out.
 
 Log format and replay
 =====================
@@ -294,11 +330,13 @@ reset. Record q (a 48-bit sequence number) uses slot q mod K at LOG_BASE + (q mo
 of a header beat and the write's N data lines (awlen = N), at most 17 beats or 1,088 bytes, so it never crosses
 4 KB.
 
-A log record q is issued only while q <= Wp + K, where Wp is the largest watermark carried by a header whose B has
-returned, that is the watermark that replay would find. A rule on the block's own W is not enough. With K = 2, if
-record 1 is complete, record 2 committed but not yet home, and record 3 is written over slot 1 and torn by a power
-loss, the headers left in the log carry W = 0. Replay then stops at slot 1 and never repairs record 2, which was
-acknowledged. With at most 40 writes in flight and K at least 64, the rule does not bind in normal operation.
+A log record q is issued only while q <= Wp + 64, where Wp is the largest watermark carried by a header whose B has
+returned, that is the watermark that replay would find. Since K is at least 64, this is stricter than q <= Wp + K,
+and it lets the drain keep only the low 8 bits of each burst's watermark in its burst queue and rebuild Wp at the
+B. A rule on the block's own W is not enough. With K = 2, if record 1 is complete, record 2 committed but not yet
+home, and record 3 is written over slot 1 and torn by a power loss, the headers left in the log carry W = 0.
+Replay then stops at slot 1 and never repairs record 2, which was acknowledged. With at most 40 writes in flight
+the rule binds only when B returns are slow.
 
 Header beat
 -----------
@@ -341,24 +379,27 @@ table does not name is zero.
      - 31:0
      - header CRC, the CRC-32C of bytes 0 to 55 (w0 to w6)
 
-A header is valid when its magic and header CRC match. In a count-zero header the home address, tag and write CRC
-are zero.
+A header is valid when its magic and header CRC match. Count-zero headers, rewritten headers and the header that
+ends replay carry a home address, N, tag and write CRC of zero.
 
 Watermark
 ---------
 
 The watermark W is the highest q such that every record from 1 to q is complete. A record is complete at the B of
 its last home burst, and a count-zero record at its own B. A record NAKed at read-out (rewritten as count-zero) is
-complete at the B of the rewrite. Each header carries W as it stands when its beat is formed, which can be some cycles before it is sent while W is
-held back. The watermark in a header is a lower bound, which is all that replay needs.
+complete at the B of the rewrite. Each header carries W as it stands when its beat is formed, which can be some
+cycles before it is sent while W is held back. The watermark in a header is a lower bound, which is all that replay
+needs.
 
 The drain writes a count-zero header with the next q to carry W in two cases:
 
 - it has sent no header for 256 cycles and W has moved past the last watermark sent,
-- a log record waits for slot reuse and W is ahead of every watermark sent or in flight, at once.
+- a log record waits for slot reuse and W is ahead of the last watermark sent, at once.
 
-A count-zero header is issued only while its q <= W + K. It counts as having sent its own q, since its own B moves W
-onto it, and otherwise every idle header would call for another one.
+A count-zero header is issued only while its q <= W + 64. Its one beat carries the watermark that retires the
+record it overwrites, so the block's own W is enough here. An idle header counts its own q as sent only when it
+carries W = q - 1, since its own B then moves W onto it. Without this rule every idle header would call for
+another one. The header that ends replay counts its own q as sent too.
 
 Replay
 ------
@@ -366,25 +407,31 @@ Replay
 After a core reset the block is closed. Software writes LOG_BASE and LOG_K and then sets CTRL.enable. The first
 enable after the reset starts replay, and ingress and reads open only when replay has finished without error.
 
-1. Pass 1 reads every slot's header with single-beat reads, several outstanding. A valid header whose LOG_K differs
-   from the register stops replay with REPLAY_ERR. W* is the largest watermark and Q* the largest q among valid
-   headers, both zero when none is valid.
-2. Pass 2 takes q = W*+1 up to Q* in order and reads slot q mod K. If the header is not valid, its q differs, or the
-   CRC-32C of its data lines differs from its write CRC, replay stops there, and this and every later record
-   count as complete. A later write is never applied when an earlier one is lost. Otherwise the record is checked
-   whole and then its N lines are written home.
-3. When every re-applied record's home B has returned, the drain writes a count-zero header with q = Q*+1 carrying
-   W = Q*. Its B ends replay (STATUS.replay_done) and makes W = Q*+1, and new records continue at q = Q*+2.
+1. Pass 1 reads every slot's header with single-beat reads, up to four outstanding and one issued every other
+   cycle. A valid header whose LOG_K differs from the register stops replay with REPLAY_ERR. W* is the largest
+   watermark and Q* the largest q among valid headers, both zero when none is valid.
+2. Pass 2 takes q = W*+1 up to Q* in order. It reads slot q mod K's header (arlen 0) and then its N lines (arlen
+   N - 1). A header that is not valid, whose q differs or whose N is above 16 stops replay there, and this and
+   every later record count as complete. A later write is never applied when an earlier one is lost.
+3. The lines of a record pass through ingress as a write marked replayed. It skips its log burst, commits at the
+   I4 check and drains its home lines as usual, and replay waits for the I4 result before it reads the next
+   record. A replayed write whose data CRC differs from the header's write CRC is NAKed at I4 and killed, gets no
+   status, and replay stops there as above.
+4. Once every slot is free, the drain writes a count-zero header with q = Q*+1 carrying W = Q*. Its B ends replay
+   (STATUS.replay_done) and makes W = Q*+1, and new records continue at q = Q*+2.
 
-An R error during replay stops it with REPLAY_ERR, and a B error sets the fatal status as in normal operation.
-Replay produces no statuses. Re-applying in q order is safe because a redo record is idempotent and the newest
-writer of a line comes last.
+Replay checks a header by running its beat through the ingress line CRC as a probe, with bits 511 to 480 zeroed.
+A valid header then gives one fixed remainder, which is compared with a constant.
+
+An R error during replay stops it with REPLAY_ERR. A B error sets the fatal status as in normal operation, and a
+fatal status during replay ends replay with REPLAY_ERR, so STATUS then shows both. Replay produces no statuses.
+Re-applying in q order is safe because a redo record is idempotent and the newest writer of a line comes last.
 
 Throughput budget
 =================
 
 Ingress takes one line per cycle (70.4 GB/s). The goal is at least 0.99 line per cycle over a burst of 16 writes of
-16 lines into an empty buffer. That burst needs 16 slots and 256 lines, within any CT_DEPTH from 24 and the 1,024
+16 lines into an empty buffer, and back-to-back one-line writes must run at the same rate. That burst needs 16 slots and 256 lines, within any CT_DEPTH from 24 and the 1,024
 lines, so it never waits for a slot at any host latency.
 
 The requirements give half a line per cycle of committed payload out (35.2 GB/s), and that figure stands as the
@@ -415,8 +462,28 @@ and about four cycles of drain pipeline, plus two round trips. At L = 100 that i
 
 Every CT_DEPTH from 24 to 40 thus meets both figures up to a latency of about 380 cycles. A second sustained run
 rewrites the previous write's lines with every eighth write. Each such overlap holds later commits for one home
-round trip, and that run's throughput is measured and reported without a goal. Both figures are printed as FIGURE
-lines by the testbench's workload run.
+round trip, and that run's throughput is measured and reported without a goal. The figures are printed as FIGURE
+lines by the testbench's workload and overlap runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at CT_DEPTH 24
+     - Goal
+     - Measured
+     - Run
+   * - ingress_lines_per_cycle
+     - 0.99
+     - 1.00
+     - workload
+   * - drain_payload_lines_per_cycle
+     - 0.47
+     - 0.490
+     - workload
+   * - overlap_payload_lines_per_cycle
+     - none
+     - 0.425
+     - overlap
 
 Timing budget
 =============
@@ -470,7 +537,7 @@ um of buffered wire at SS, which is pessimistic, until the first placement measu
      - 32 x 32 XOR matrix of six levels, XOR with the line CRC and the first-line mux
      - 300
    * - Lookup stage 1
-     - address fan-out to 40 entries and a 34-bit range compare
+     - address fan-out to 40 entries, equality compares of the 16-line groups and 5-bit compares
      - 450
    * - Input ports
      - 410 ps input delay, up to 60 um to the port register (60), setup, uncertainty
@@ -481,6 +548,9 @@ um of buffered wire at SS, which is pessimistic, until the first placement measu
 
 Port budgets count from the mean clock arrival at the port registers, so insertion delay does not enter them. Every
 input lands in a register within about 60 um of its pin, and every output leaves a register at its edge.
+
+The first route (route-01, CT_DEPTH 24) met setup at SS with +31.5 ps after placement (ideal clocks) and +24.6 ps
+after detailed routing, and hold with +4.8 ps. SLVT cells were 9.9% of the placed cells.
 
 Floorplan
 =========
@@ -518,10 +588,13 @@ The macro areas come from the kit's LEF sizes.
      - 23
      - 24,625.2
 
-With about 50,000 cells at about 0.15 um2 each, the cells take about 7,500 um2. At 48% utilization with the macros
-counted, the core is (24,625 + 7,500) / 0.48 = 66,930 um2, and at 1.4:1 it is 306 x 219 um. The die equals the
-core. Outside the macros the cells fill only about 18% of the area, which absorbs the padding (two sites, 0.029 um2,
-on each of about 25,000 cells). The die is derived again from the first synthesis's cell area.
+The floorplan stage sizes the core from the netlist it is given. It takes the standard-cell area, adds the growth
+of the scan swap and a margin of 15% for taps, repair buffers and the clock tree, and adds the macros. That sum is
+48% of the core. The width is rounded up to the site grid at 1.4:1, and the height to steps of eight rows (2.16
+um), which keeps a macro flush with the north edge on the M4 track grid. This gives a core of 352.674 x 252.720 um
+(aspect 1.40) and, with a margin of 2.16 um on each side, a die of 356.994 x 257.040 um. route-01 placed it at
+46.9% utilization. Outside the macros the cells leave room for the padding of one site on each side of every
+flop, clock gate and large cell.
 
 Placement
 ---------
@@ -530,44 +603,46 @@ Coordinates are in um from the southwest corner of the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 16 50
+   :widths: 18 18 18 46
 
    * - Region
      - x
      - y
      - Contents
    * - West logic
-     - 0 to 60
-     - 0 to 219
-     - ingress I0 to I4, ingress line CRC, running CRC, response buffer (R6), register crossing, reset
+     - 2.16 to 102.35
+     - 2.16 to 254.88
+     - ingress I1 to I4, ingress line CRC, running CRC, response buffer (R6), register crossing, reset
        synchronizers
    * - North row
-     - 60 to 266
-     - 135 to 219
-     - banks 0 and 1, flush with the north edge
+     - 102.35 to 308.11
+     - 170.88 to 254.88
+     - banks 0 and 1, flush with the north edge of the core
    * - Band
-     - 60 to 266
-     - 84 to 135
+     - 102.35 to 308.11
+     - 86.16 to 170.88
      - allocator, conflict table, pointer table register files, commit, read lookup, bank control
    * - South row
-     - 60 to 266
-     - 0 to 84
-     - banks 2 and 3, flush with the south edge
+     - 102.35 to 308.11
+     - 2.16 to 86.16
+     - banks 2 and 3, flush with the south edge of the core
    * - East macros
-     - 266 to 288
-     - 0 to 189
-     - four CRC SRAMs in one column, log staging register file in a second
+     - 318.11 to 340.83
+     - from 2.16
+     - CRC SRAMs 0 and 1 and the log staging file in one column (MY), CRC SRAMs 2 and 3 in a second (R0), facing
+       a 6 um pin channel
    * - East logic
-     - 288 to 306
-     - 0 to 189
-     - drain, re-check, W buffer, AXI port registers
+     - 308.11 to 354.83
+     - 2.16 to 227.04
+     - drain, re-check and W skid around the east macros, and the AXI port registers in a 14 um band at the
+       edge
    * - Keep-out
-     - 276 to 306
-     - 189 to 219
+     - 326.99 to 356.99
+     - 227.04 to 257.04
      - nothing
 
 Each row holds four groups, one for each slice s from west to east. A group is the even bank's slice s, an 18 um
-pin channel and the odd bank's slice s, 51.44 um wide, so the four groups take 205.8 um. The macros keep all their
+pin channel and the odd bank's slice s, 51.44 um wide, so the four groups take 205.76 um. The macros keep all their
 pins on one vertical edge (rd_out low, wd_in in the middle, address and control at the top in R0), so the pair
 faces the channel.
 
@@ -580,13 +655,16 @@ carries 256 read wires, 128 write wires and 24 control and clock wires, about 41
 M7 give 32 vertical tracks per um, and at 60% use plus some M3 that needs about 18 um. The channels also leave room
 for the hold buffers that the macros' 50 ps hold needs at every corner.
 
-The CRC SRAMs (4 x 42 = 168 um) and the log staging file (33.6 um) do not fit one column in the 189 um below the
-keep-out, so they take two columns, in MY so that their pins face the drain logic. The pointer table files stand in
-the band beside the conflict table with their pins toward it.
+The five east macros do not fit one column below the keep-out, so they take two. The macros, found by master name,
+are placed from the core edges with a halo of 2 um, so the same script serves every CT_DEPTH. The pointer table files stand in the middle of the band beside the conflict table, facing a 6 um pin
+channel.
 
 The 512-bit buses run west to east in the band on M4 and M6 and over the macro rows on M6, where the macros block
 only M1 to M4. The busiest cut is just east of the west logic, with 512 write wires, 512 read-return wires and about
-130 others, against about 2,600 free M6 tracks over the rows and band and about 1,000 M4 tracks in the band.
+130 others, against about 2,960 free M6 tracks over the rows and band and about 1,760 M4 tracks in the band.
+
+Rows are cut around the macros and their halo, stop at the keep-out, and are dropped where they are narrower than
+10 um. A row left without a tap by the tap pass gets one at each end.
 
 Pins
 ----
@@ -616,10 +694,11 @@ Pins
      - 0
      -
 
-The west edge gives 0.19 um a pin over 219 um and the east edge 0.16 um a pin over 189 um, against M4 and M6
-pitches of 48 and 64 nm, so a sixth to a fifth of the free tracks carry pins. No pin sits on a reserved track or in the
-keep-out. The south pins sit under the west logic (x below 60), apart from clk_core, which sits at the middle of
-the south edge on M7 so that the clock root is central.
+The pins of a side are spread evenly and alternate between its two layers. The west edge gives 0.22 um a pin over
+the 252.7 um of the core and the east edge 0.19 um a pin over the 223.9 um below the keep-out, against M4 and M6
+pitches of 48 and 64 nm. A pin that would fall on a reserved track moves to the next track, so no pin sits on a
+reserved track or in the keep-out. The south pins run from the southwest corner of the core to below the middle
+of the bank rows (x 2.16 to 205.2), with clk_core near the east end of that span.
 
 Clocking
 ========
@@ -643,15 +722,21 @@ Clocking
 - The clk_core tree has an insertion delay of at most 350 ps and a skew of at most 80 ps, measured by our own script
   over every register and macro clock pin. The 26 macro clock pins are 16 data SRAMs, 4 CRC SRAMs, and the write and
   read clocks of the three register files. The macros hang on the register tree, not on a tree of their own, so
-  that they are clocked with the logic around them.
-- The trunk rises from clk_core on M7 to the middle of the band and branches on M6 and M7 only.
-- cfg_clk clocks only the cfg side of the register crossing, a few dozen flops in the west logic.
-- Clock gates (awsb_clock_gate) gate the wide data registers and take scan_en on their test enable.
+  that they are clocked with the logic around them. The first tree (route-01) kept the macro pins apart and missed
+  with 229 ps of skew, and the tree is being rebuilt to balance them against the flops.
+- The trunk rises from clk_core on M7 into the band and branches on M6 and M7 only.
+- cfg_clk clocks only the cfg side of the register crossing, 75 flops in the west logic.
+- 14 clock gates (awsb_clock_gate) gate the wide data registers, the port register I1 among them, and take
+  scan_en on their test enable.
 - The register crossing is a four-phase handshake with two-flop synchronizers. Address and write data are held in
   cfg_clk registers and read data in clk_core registers while the handshake holds them. These hold registers have
   no reset and load only while their own side is idle, so a reset on the other side never changes a value being
-  sampled (finding DR-8). Crossing paths are bounded by set_max_delay -ignore_clock_latency of one clk_core period,
-  with set_false_path -hold.
+  sampled (finding DR-8). reg_rdata itself has a cfg reset. Crossing paths are bounded by set_max_delay
+  -ignore_clock_latency of one clk_core period, with set_false_path -hold.
+- The cfg side runs the whole four-phase exchange with the core before it raises reg_ack. It takes the read data
+  only once the core's acknowledge has dropped after the internal request fell. A core reset can cut an
+  acknowledge short, and the core then repeats the access on the reset register file. Reads have no side effects
+  and a repeated write lands after the reset, so software cannot tell.
 - There is no multicycle or false path inside one clock.
 
 Resets
@@ -659,18 +744,25 @@ Resets
 
 rst_core_n and rst_cfg_n are asserted asynchronously and released through a two-flop reset synchronizer
 (awsb_reset_sync) in their own domain. Only those synchronizer flops have an asynchronous reset, since ASAP7 has no
-scan flop with one. All other flops have a synchronous reset from the synchronizer output or none. scan_mode
-bypasses the synchronizers.
+scan flop with one, and they clear as soon as the pin falls. All other flops have a synchronous reset from the
+synchronizer output or none. scan_mode bypasses the synchronizers.
 
-- A core reset alone clears every core unit, drops every core output valid and ready at the first clk_core edge
-  and keeps them low until the block is released and enabled. The staging SRAMs keep their contents, and the free
-  map is cleared. A register access that meets it is completed after it, on the reset register file.
+Every valid and ready output is ANDed after its register with its own domain's synchronized reset, so no port
+accepts a transfer from the moment its reset pin falls, before any clock edge. The status, response tag and error,
+and the AXI address, length, strobe and last outputs are reset as well, so that no control output is unknown after
+reset. The data buses are not reset.
+
+- A core reset alone clears every core unit and keeps the core's valids and readies low until the block is
+  released and enabled. The staging SRAMs keep their contents, and the free map is cleared. A register access that
+  meets it is completed after it, on the reset register file.
 - A cfg reset alone drops the handshake on the cfg side. The core side completes any access that it had started.
+  A request still high when rst_cfg_n is released is served as a new access, and the first access after a cfg
+  reset that cut one short may take up to 16 cfg_clk cycles.
 - Both together leave the block closed with the register port idle.
 
-rst_core_n must be low for at least 4 clk_core cycles. The synchronizer asserts at once, so every core flop is
-cleared at the first edge, and four cycles leave margin for a pulse that starts just after an edge and give the
-host fabric that shares rst_core_n the same edges. rst_cfg_n must be low for at least 4 cfg_clk cycles (40 ns).
+rst_core_n must be low for at least 4 clk_core cycles. The synchronizer asserts at once, so every core flop with a
+reset is cleared at the first edge, and four cycles leave margin for a pulse that starts just after an edge and give
+the host fabric that shares rst_core_n the same edges. rst_cfg_n must be low for at least 4 cfg_clk cycles (40 ns).
 Within that time the core sees the request fall within three clk_core cycles and drops its acknowledge, so the core
 side is idle before the cfg side leaves reset. The resets may overlap in any way.
 
@@ -680,29 +772,32 @@ Modes and scan
 The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, scan_mode = 1, both clocks at
 10 ns). Each has its own constraint file, arranged by clock and interface.
 
-- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. Their length is to be measured at the first
-  synthesis.
+- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. At CT_DEPTH 24 the 20,082 scan flops give
+  chains of 1,673 or 1,674 flops.
 - Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement.
-  scan_out is tied low in the RTL.
-- The cfg_clk flops form the first segment of one chain, followed by a lockup latch and then clk_core flops.
+  Each chain takes a strip of the die from west to east. scan_out is tied low in the RTL.
+- The 75 cfg_clk flops form the first segment of chain 3, followed by a lockup latch and then clk_core flops.
 - No chain ends on a synchronizer's first stage, which would otherwise drive scan_out from a flop that may be
   metastable in func mode.
 - The reset synchronizer flops stay off the chains, since the kit has no scan flop with an asynchronous reset.
-- scan_en is buffered as a tree of its own.
+- scan_en drives a buffer tree of its own.
 
 Power and IR
 ============
 
 The macros are taken at 8 mW for each fakeram_256x128 and 3 mW for each other macro, so 16 x 8 + 7 x 3 = 149 mW.
-We size the grid for the whole block at about 4 W/mm2, or 270 mW on 0.067 mm2. The logic's share is to be measured
-from the workload run's activity.
+We size the grid for the whole block at about 270 mW, an estimate until the workload run's activity gives the
+logic's share.
 
-Supplies use the M1 and M2 rails and M8 (horizontal) and M9 (vertical) straps, joined by via stacks that keep off
-the reserved tracks, with stacks to the macros' M4 supply pins. The drop is held to 3% per rail, which is 19 mV at
-0.63 V, from feed points every 50 um along each M9 strap. At 0.43 A over the die the current density is
-6.4 uA/um2. An M9 strap at 0.4 ohm per square that covers a tenth of its pitch for one rail, fed at both ends of a
-50 um segment, drops J x 0.4 x 10 x 50^2 / 8 = 8 mV (1.3%) at the middle, which leaves 1.7% for M8, the via stacks
-and the rails.
+Supplies use the M1 and M2 rails and straps of 1.0 um on M8 (horizontal, 16 um pitch) and M9 (vertical, 8 um
+pitch), pitches counted from one VDD strap to the next. Every macro, at 8.36 um or wider, lies under an M9 strap of
+each net. The rails and the macros' M4 supply pins reach the straps through our own via stacks, which stand
+between the reserved M6 and M7 tracks and jog on M5 where they must.
+
+The drop is held to 3% per rail, which is 19 mV at 0.63 V, from feed points every 50 um along each M9 strap. At
+0.43 A over the die the current density is 4.7 uA/um2. An M9 strap at 0.4 ohm per square that covers an eighth of
+its pitch for one rail, fed at both ends of a 50 um segment, drops J x 0.4 x 8 x 50^2 / 8 = 4.7 mV (0.7%) at the
+middle, which leaves 2.3% for M8, the via stacks and the rails. These figures are estimates.
 
 Product rules in the flow
 =========================
@@ -728,12 +823,12 @@ Vt mix
 
 LVT is the base flavour, for the flops and the clock tree too. SLVT goes only to paths that need it (the CRC XOR
 trees, the lookup compares and the R5 mux are the likely ones), and our own count holds it to at most 25% of cells.
-RVT may be used for hold buffers.
+RVT may be used for hold buffers, and the clock gate wrapper's cell (ICGx1_ASAP7_75t_R) is RVT.
 
 Decisions
 =========
 
-These settle the places that the plan left open.
+These settle the places that the plan left open, and record the choices made in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -743,47 +838,112 @@ These settle the places that the plan left open.
      - Decision
    * - CT_DEPTH
      - 24 by default, 24 to 40 allowed, every table sized for 40. The testbench never overrides it.
+   * - Register polarity
+     - Registers keep the RTL's polarity for the equivalence check, at the cost of an inverter behind each
+       flop with only an inverted output.
    * - CRC-32C
      - Castagnoli, reflected, init and final XOR 0xFFFFFFFF, over the write's bytes in order. The CRC SRAMs hold
        the raw line CRC (init 0, no final XOR), and the running CRC combines the raw line CRCs with a constant
        matrix that advances the register over 512 zero bits.
-   * - Commit
-     - at the B of the log record, never at the CRC match (finding DR-2).
+   * - Ingress stages
+     - I0 merged into I1, so the port register is stage I1, behind a clock gate.
    * - Slot lifetime
-     - until the write is hidden or NAKed and its status has been accepted. Writes NAKed at I2 take a slot too.
+     - from the acceptance of the header at the port until the write is hidden or NAKed and its status has been
+       accepted. Writes NAKed at I2 take a slot too.
+   * - in_ready and slots
+     - in_ready falls after a write's last beat when every slot is held. Data beats are never held for a slot.
+   * - Allocation room
+     - a line enters I3 only while at least three banks have a free line. ALLOC_STALLS counts the other cycles.
+   * - Allocator
+     - two ready lines (candidate and spare) in each bank, next line searched from registers, counts and ranking
+       a cycle late, ties to the lower bank, released lines registered once, one release per cycle at the
+       lowest priority on the pointer table's read port.
+   * - Conflict entries
+     - base, 5-bit end and the 16-line group plus and minus one, compared by equality and 5-bit compares. Exact,
+       with no wrap.
+   * - Slot pick
+     - lowest two free slots and slot_avail worked out a cycle ahead, so both leave registers through a mux.
+   * - Same-cycle commands
+     - a hide or kill in the allocating cycle also clears the new entry's dependence, and the bypass result
+       replaces the stale stage-1 bit (protocol model counterexamples 4 and 5).
+   * - Commit
+     - at the B of the log record, never at the CRC match (finding DR-2). Head slot and one-hot in registers, one
+       pending status register in front of st\_.
+   * - Commit after fatal
+     - none, even on a good log B (protocol model counterexample 3).
+   * - Log staging entry
+     - one word per write (base, count, slot, replayed), with the write CRC and tag kept by slot. Every write
+       gets an entry as its header enters I3, and the drain skips NAKed and replayed entries.
+   * - Drain staging
+     - bank reads start only while the two-entry W skid has room, beat requests wait in two entries, and the
+       re-check stages stall with the pipeline.
+   * - B events
+     - take effect one cycle after the B. Lines are freed at least five cycles after the hide.
    * - Drain starvation
      - after 16 cycles of waiting for a bank or the pointer table's read port, rd_req_ready falls until the drain
        has been served.
+   * - Split home burst
+     - a bad B on either part marks the write failed at that B.
+   * - Slot reuse
+     - record q waits for q <= Wp + 64, with Wp the largest watermark in a durable header, kept as 8 low bits per
+       burst queue entry. Count-zero headers use q <= W + 64.
+   * - Count-zero headers
+     - sent at once when a record waits for reuse and W is ahead of the last watermark sent. An idle header counts
+       its own q as sent only when it carries W = q - 1, and the replay end header always does.
+   * - Header watermark
+     - taken when the header beat is formed, which can be some cycles before it is sent.
+   * - Header layout
+     - as in the header beat table, magic 0xA75B, every unnamed bit zero, count-zero, rewrite and end headers
+       with zero address, N, tag and write CRC.
+   * - Log ring
+     - slots of 2 KB, LOG_K 6 to 20 with 7 after reset, LOG_BASE 4 KB aligned. LOG_K writes outside 6 to 20 are
+       ignored.
    * - Replay start
      - at the first enable after a core reset, once software has written LOG_BASE and LOG_K. Those registers are
        locked while replay runs or enable is set.
+   * - Replay header check
+     - the header beat goes through the ingress line CRC as a probe with bits 511 to 480 zeroed, compared with
+       the fixed remainder of a valid header.
+   * - Replay reads
+     - pass 1 keeps up to four ARs outstanding and issues one every other cycle. Pass 2 reads the header, then the
+       lines, and waits for the I4 result before the next record.
    * - Replay stop
-     - at the first missing or bad record, and every later record counts as complete.
+     - at the first missing or bad record, a header with N above 16 included, or a replayed write NAKed at I4.
+       Every later record counts as complete. Replay ends once every slot is free.
+   * - Replay errors
+     - an R error, or the fatal status, ends replay with REPLAY_ERR.
    * - Failed home burst
      - strobes zero from the failing beat to the end of the burst, sticky fatal, the write stays visible with err
        on its reads and never counts as complete.
    * - Failed log record
      - header rewritten as a count-zero header with the same q, then NAK.
-   * - Header layout
-     - as in the header beat table, magic 0xA75B, every unnamed bit zero, count-zero headers with zero address,
-       tag and write CRC.
-   * - Log ring
-     - slots of 2 KB, LOG_K 6 to 20 with 7 after reset, LOG_BASE 4 KB aligned.
-   * - Slot reuse
-     - record q waits for q <= Wp + K, with Wp the largest watermark in a durable header, and a count-zero header
-       is sent at once when a record waits for it. The idle header counts its own q as sent. These three follow
-       the protocol model, and the log ring section shows why a rule on the block's own W is not enough.
+   * - Read path
+     - pointer table read in R2, pointer field registered, SRAM address from a register. Response FIFO of 4
+       with the output register, miss queue of 4, AR tag queue of 8. Hit latency 7.
+   * - R channel
+     - hold register with a registered rready, so one beat every two cycles. No throughput target applies.
+       Stray R beats with no read outstanding are dropped.
    * - AXI
      - AxSIZE 6, INCR, one ID, so the left-off signals take their AXI4 defaults. Pass-through reads are single
        beats.
+   * - Port reset
+     - every valid and ready ANDed after its register with its domain's synchronized reset. Status, response
+       and AXI address, length, strobe and last outputs reset too.
+   * - Register values
+     - SEQ reads 0 until replay is done. COMMITS and NAKS count only writes that get a status, so replayed writes
+       count in neither. STATUS.open is enable, replay done and not fatal. Reads open without the fatal term.
+   * - Register crossing
+     - a core reset that cuts an acknowledge short makes the core repeat the access after the reset. reg_rdata
+       has a cfg reset. A request still high at the end of a cfg reset is a new access.
    * - Reset lengths
      - 4 cycles of its own clock for each reset.
    * - Macro models
-     - our own simulation models of the four macros, with true overwrite and read data in the cycle after the
-       access.
+     - our own simulation models of the four macros, with read data in the cycle after the access. A write
+       leaves rd_out unchanged, a register-file read of the word written at the same edge returns the old word,
+       and a fault hook flips one bit of the next read of a given word.
    * - South row orientation
      - R180 and MX, the mirror of the north row, so that rd_out of every data macro faces the band.
    * - Die
-     - equal to the core, 306 x 219 um at the estimated cell area.
+     - sized from the netlist's cell area, the scan swap growth and a 15% margin, 356.994 x 257.040 um.
    * - Feed pitch
      - 50 um along each M9 strap.
