@@ -8,7 +8,8 @@ case (DR-1 to DR-11). The plan was then fixed, and the fixed plan was reviewed a
 
 The table also keeps the faults that the protocol models found in the plan before the RTL was written (MC-1 to
 MC-5, counterexamples 1 to 5 of "Protocol models", section Counterexamples), and two plan faults that the RTL and the first
-synthesis showed (RTL-1, RTL-2). Each row names the testbench run, the unit or smoke testbench, or the protocol
+synthesis showed (RTL-1, RTL-2), and one fault found by reasoning about the register crossing that is still open
+(RTL-3). Each row names the testbench run, the unit or smoke testbench, or the protocol
 model that covers the fix.
 
 .. list-table::
@@ -175,6 +176,14 @@ model that covers the fix.
      - medium
      - CT_DEPTH 24 by default, and the outline sized from the netlist's cell area.
      - synth-01, route-01
+   * - RTL-3
+     - A core reset that cuts a register access short after the core has performed it makes the core perform
+       it again on the reset register file. If that access is the write that sets CTRL.enable, replay starts with
+       the reset values of LOG_BASE and LOG_K, which is the fault that R2-3 removed.
+     - medium
+     - None yet, so the row is open. Software must not set enable within a core reset, and the integration
+       notes say so.
+     - open, no test
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its
