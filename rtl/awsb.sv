@@ -234,8 +234,8 @@ module awsb #(
   logic [7:0]   hdr_tag;
   logic         hdr_replayed;
   logic [4:0]   hdr_lines;
-  logic [63:0]  hdr_w0;
-  logic [63:0]  hdr_w1;
+  logic [44:0]  hdr_entry;
+  logic [31:0]  hdr_crc;
   logic         chk_valid;
   logic [5:0]   chk_slot;
   logic         chk_nak;
@@ -293,8 +293,8 @@ module awsb #(
     .hdr_tag      (hdr_tag),
     .hdr_replayed (hdr_replayed),
     .hdr_lines    (hdr_lines),
-    .hdr_w0       (hdr_w0),
-    .hdr_w1       (hdr_w1),
+    .hdr_entry    (hdr_entry),
+    .hdr_crc      (hdr_crc),
     .chk_valid    (chk_valid),
     .chk_slot     (chk_slot),
     .chk_nak      (chk_nak),
@@ -409,6 +409,8 @@ module awsb #(
   logic [CT_DEPTH-1:0] slot_dead;
   logic [CT_DEPTH-1:0] slot_committed;
   logic [CT_DEPTH-1:0] slot_replayed;
+  logic [5:0]          log_tag_slot;
+  logic [7:0]          log_tag;
   logic                idle;
 
   awsb_commit #(
@@ -450,6 +452,8 @@ module awsb #(
     .slot_dead      (slot_dead),
     .slot_committed (slot_committed),
     .slot_replayed  (slot_replayed),
+    .lookup_slot    (log_tag_slot),
+    .lookup_tag     (log_tag),
     .idle           (idle),
     .count_commit   (count_commit),
     .count_nak      (count_nak)
@@ -458,19 +462,25 @@ module awsb #(
   // LOG STAGING
   logic [5:0]  ls_tail;
   logic        ls_rd_en;
-  logic [6:0]  ls_rd_addr;
-  logic [63:0] ls_rd_data;
+  logic [5:0]  ls_rd_addr;
+  logic [44:0] ls_rd_data;
+  logic [5:0]  ls_crc_slot;
+  logic [31:0] ls_crc;
 
-  awsb_log_stage u_log_stage (
+  awsb_log_stage #(
+    .CT_DEPTH (CT_DEPTH)
+  ) u_log_stage (
     .clk       (clk_core),
     .rst_n     (rst_n),
     .hdr_valid (hdr_valid),
-    .hdr_w0    (hdr_w0),
-    .hdr_w1    (hdr_w1),
+    .hdr_entry (hdr_entry),
+    .hdr_crc   (hdr_crc),
     .tail      (ls_tail),
     .rd_en     (ls_rd_en),
     .rd_addr   (ls_rd_addr),
-    .rd_data   (ls_rd_data)
+    .rd_data   (ls_rd_data),
+    .crc_slot  (ls_crc_slot),
+    .crc       (ls_crc)
   );
 
   // DRAIN
@@ -491,6 +501,10 @@ module awsb #(
     .ls_rd_en       (ls_rd_en),
     .ls_rd_addr     (ls_rd_addr),
     .ls_rd_data     (ls_rd_data),
+    .ls_crc_slot    (ls_crc_slot),
+    .ls_crc         (ls_crc),
+    .tag_slot       (log_tag_slot),
+    .tag            (log_tag),
     .slot_checked   (slot_checked),
     .slot_nak       (slot_nak),
     .slot_dead      (slot_dead),

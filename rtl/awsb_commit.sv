@@ -38,6 +38,8 @@ module awsb_commit #(
   output logic [CT_DEPTH-1:0] slot_dead,
   output logic [CT_DEPTH-1:0] slot_committed,
   output logic [CT_DEPTH-1:0] slot_replayed,
+  input  logic [5:0]          lookup_slot,
+  output logic [7:0]          lookup_tag,
   output logic                idle,
   output logic                count_commit,
   output logic                count_nak
@@ -303,6 +305,14 @@ module awsb_commit #(
       if (hdr_valid && hdr_slot == 6'(s)) begin
         slot_tag[s] <= hdr_tag;
       end
+    end
+  end
+
+  // Tag lookup for the drain
+  always_comb begin
+    lookup_tag = '0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      lookup_tag = lookup_tag | ({8{lookup_slot == 6'(s)}} & slot_tag[s]);
     end
   end
 

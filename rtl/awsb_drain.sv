@@ -9,8 +9,12 @@ module awsb_drain #(
   input  logic [4:0]          log_k,
   input  logic [5:0]          ls_tail,
   output logic                ls_rd_en,
-  output logic [6:0]          ls_rd_addr,
-  input  logic [63:0]         ls_rd_data,
+  output logic [5:0]          ls_rd_addr,
+  input  logic [44:0]         ls_rd_data,
+  output logic [5:0]          ls_crc_slot,
+  input  logic [31:0]         ls_crc,
+  output logic [5:0]          tag_slot,
+  input  logic [7:0]          tag,
   input  logic [CT_DEPTH-1:0] slot_checked,
   input  logic [CT_DEPTH-1:0] slot_nak,
   input  logic [CT_DEPTH-1:0] slot_dead,
@@ -117,94 +121,82 @@ module awsb_drain #(
 
   // LOG STAGING CANDIDATES
   // The entry at log_ptr is the next log record, the entry at home_ptr the
-  // next home burst. One register file read a cycle fills them.
+  // next home burst. One register file read a cycle fills them. The tag and
+  // the write CRC of a log record are looked up by its slot.
   logic [5:0]  log_ptr;
   logic [5:0]  home_ptr;
-  logic        lc_have0;
-  logic        lc_have1;
-  logic [51:0] lc_w0;
-  logic [31:0] lc_w1;
+  logic        lc_valid;
+  logic [33:0] lc_base;
+  logic [3:0]  lc_count;
+  logic [5:0]  lc_slot;
   logic        hc_valid;
   logic [33:0] hc_base;
   logic [3:0]  hc_count;
   logic [5:0]  hc_slot;
   logic        fetch_valid;
-  logic [1:0]  fetch_target;   // 0 log word 0, 1 log word 1, 2 home word 0
+  logic        fetch_home;     // the read in flight is for the home candidate
   logic        fetch_issue;
-  logic [1:0]  fetch_pick;
-  logic        lc_valid;
+  logic        fetch_pick;
   logic        lc_consume;
   logic        hc_consume;
 
-  assign lc_valid = lc_have0 && lc_have1;
-
   always_comb begin
     fetch_issue = 1'b0;
-    fetch_pick  = 2'd0;
-    if (log_ptr != ls_tail && !lc_have0 && !(fetch_valid && fetch_target == 2'd0)) begin
+    fetch_pick  = 1'b0;
+    if (log_ptr != ls_tail && !lc_valid && !(fetch_valid && !fetch_home)) begin
       fetch_issue = 1'b1;
-      fetch_pick  = 2'd0;
-    end else if (log_ptr != ls_tail && !lc_have1 && !(fetch_valid && fetch_target == 2'd1)) begin
+    end else if (home_ptr != log_ptr && !hc_valid && !(fetch_valid && fetch_home)) begin
       fetch_issue = 1'b1;
-      fetch_pick  = 2'd1;
-    end else if (home_ptr != log_ptr && !hc_valid && !(fetch_valid && fetch_target == 2'd2)) begin
-      fetch_issue = 1'b1;
-      fetch_pick  = 2'd2;
+      fetch_pick  = 1'b1;
     end
   end
 
   assign ls_rd_en   = fetch_issue;
-  assign ls_rd_addr = (fetch_pick == 2'd2) ? {home_ptr, 1'b0} : {log_ptr, fetch_pick[0]};
+  assign ls_rd_addr = fetch_pick ? home_ptr : log_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
-      lc_have0    <= 1'b0;
-      lc_have1    <= 1'b0;
+      lc_valid    <= 1'b0;
       hc_valid    <= 1'b0;
       log_ptr     <= '0;
       home_ptr    <= '0;
     end else begin
       fetch_valid <= fetch_issue;
       if (lc_consume) begin
-        lc_have0 <= 1'b0;
-        lc_have1 <= 1'b0;
+        lc_valid <= 1'b0;
         log_ptr  <= log_ptr + 6'd1;
-      end else if (fetch_valid && fetch_target == 2'd0) begin
-        lc_have0 <= 1'b1;
-      end else if (fetch_valid && fetch_target == 2'd1) begin
-        lc_have1 <= 1'b1;
+      end else if (fetch_valid && !fetch_home) begin
+        lc_valid <= 1'b1;
       end
       if (hc_consume) begin
         hc_valid <= 1'b0;
         home_ptr <= home_ptr + 6'd1;
-      end else if (fetch_valid && fetch_target == 2'd2) begin
+      end else if (fetch_valid && fetch_home) begin
         hc_valid <= 1'b1;
       end
     end
   end
 
+  // Entry: base 33:0, count 37:34, slot 43:38.
   always_ff @(posedge clk) begin
     if (fetch_issue) begin
-      fetch_target <= fetch_pick;
+      fetch_home <= fetch_pick;
     end
-    if (fetch_valid && fetch_target == 2'd0) begin
-      lc_w0 <= ls_rd_data[51:0];
+    if (fetch_valid && !fetch_home) begin
+      lc_base  <= ls_rd_data[33:0];
+      lc_count <= ls_rd_data[37:34];
+      lc_slot  <= ls_rd_data[43:38];
     end
-    if (fetch_valid && fetch_target == 2'd1) begin
-      lc_w1 <= ls_rd_data[31:0];
-    end
-    if (fetch_valid && fetch_target == 2'd2) begin
+    if (fetch_valid && fetch_home) begin
       hc_base  <= ls_rd_data[33:0];
       hc_count <= ls_rd_data[37:34];
-      hc_slot  <= ls_rd_data[51:46];
+      hc_slot  <= ls_rd_data[43:38];
     end
   end
 
-  // Entry word 0: base 33:0, count 37:34, tag 45:38, slot 51:46. Word 1: write CRC.
-  logic [5:0] lc_slot;
-
-  assign lc_slot = lc_w0[51:46];
+  assign ls_crc_slot = lc_slot;
+  assign tag_slot    = lc_slot;
 
   // WATERMARK
   // Records between W + 1 and W + 64 are tracked in a window indexed by q mod 64.
@@ -394,7 +386,7 @@ module awsb_drain #(
   assign lc_skip      = slot_flag(slot_nak, lc_slot) || slot_flag(slot_replayed, lc_slot);
   assign hc_dead      = slot_flag(slot_dead, hc_slot);
   assign hc_committed = slot_flag(slot_committed, hc_slot);
-  assign lc_lines     = 5'(lc_w0[37:34]) + 5'd1;
+  assign lc_lines     = 5'(lc_count) + 5'd1;
   assign hc_lines     = 5'(hc_count) + 5'd1;
   assign hc_room      = 7'd64 - 7'(hc_base[5:0]);
   assign hc_part      = (7'(hc_lines) <= hc_room) ? hc_lines : 5'(hc_room);
@@ -519,10 +511,10 @@ module awsb_drain #(
         nx_header <= 1'b1;
         nx_stop   <= lc_lines;
         nx_awlen  <= 8'(lc_lines);
-        nx_base   <= lc_w0[33:0];
+        nx_base   <= lc_base;
         nx_lines  <= lc_lines;
-        nx_tag    <= lc_w0[45:38];
-        nx_crc    <= lc_w1;
+        nx_tag    <= tag;
+        nx_crc    <= ls_crc;
         pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
       end else begin
         nx_kind   <= end_plan ? KIND_END : KIND_ZERO;

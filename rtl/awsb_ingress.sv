@@ -46,8 +46,8 @@ module awsb_ingress #(
   output logic [7:0]   hdr_tag,
   output logic         hdr_replayed,
   output logic [4:0]   hdr_lines,
-  output logic [63:0]  hdr_w0,
-  output logic [63:0]  hdr_w1,
+  output logic [44:0]  hdr_entry,
+  output logic [31:0]  hdr_crc,
   output logic         chk_valid,
   output logic [5:0]   chk_slot,
   output logic         chk_nak,
@@ -90,9 +90,8 @@ module awsb_ingress #(
   logic         i2_first;
   logic         in_ready_reg;
 
-  // A header waits for a free slot. It also keeps one cycle behind the
-  // header ahead of it, because log staging writes two words per header.
-  assign i1_block    = i1_first && (!slot_avail || (i2_valid && i2_first));
+  // A header waits for a free slot.
+  assign i1_block    = i1_first && !slot_avail;
   assign i1_move     = i1_valid && !hold && !i1_block;
   assign i1_free     = !i1_valid || i1_move;
   assign accept      = in_valid && in_ready;
@@ -292,8 +291,8 @@ module awsb_ingress #(
   assign hdr_tag      = i2_tag;
   assign hdr_replayed = i2_replayed;
   assign hdr_lines    = i2_overflow ? 5'd0 : 5'(i2_count) + 5'd1;
-  assign hdr_w0       = {11'd0, i2_replayed, i2_slot, i2_tag, i2_count, i2_addr};
-  assign hdr_w1       = {32'd0, i2_crc};
+  assign hdr_entry    = {i2_replayed, i2_slot, i2_count, i2_addr};
+  assign hdr_crc      = i2_crc;
 
   // I3 ALLOCATION STAGE
   logic         i3_valid;

@@ -1,37 +1,36 @@
 // Log staging: ring of write headers in arrival order for the drain.
-module awsb_log_stage (
+module awsb_log_stage #(
+  parameter int CT_DEPTH = 32
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hdr_valid,
-  input  logic [63:0] hdr_w0,
-  input  logic [63:0] hdr_w1,
+  input  logic [44:0] hdr_entry,
+  input  logic [31:0] hdr_crc,
   output logic [5:0]  tail,
   input  logic        rd_en,
-  input  logic [6:0]  rd_addr,
-  output logic [63:0] rd_data
+  input  logic [5:0]  rd_addr,
+  output logic [44:0] rd_data,
+  input  logic [5:0]  crc_slot,
+  output logic [31:0] crc
 );
 
   // HEADER WRITER
-  // Word 0 is written in the cycle after the header, word 1 in the next, and
-  // only then does the tail pass the entry. Headers come two cycles apart.
-  logic [1:0]  phase;
-  logic [63:0] word0;
-  logic [63:0] word1;
-  logic        wen;
-  logic [6:0]  waddr;
-  logic [63:0] wdata;
+  // Entry: base 33:0, count 37:34, slot 43:38, replayed 44. It is written in
+  // the cycle after the header, and the tail passes it at the same edge.
+  logic        pending;
+  logic [44:0] entry;
+  logic [31:0] entry_crc;
+  logic [5:0]  entry_slot;
+  logic [63:0] ring_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= 2'd0;
-      tail  <= '0;
+      pending <= 1'b0;
+      tail    <= '0;
     end else begin
-      if (hdr_valid) begin
-        phase <= 2'd2;
-      end else if (phase != 2'd0) begin
-        phase <= phase - 2'd1;
-      end
-      if (phase == 2'd1) begin
+      pending <= hdr_valid;
+      if (pending) begin
         tail <= tail + 6'd1;
       end
     end
@@ -39,27 +38,44 @@ module awsb_log_stage (
 
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
-      word0 <= hdr_w0;
-      word1 <= hdr_w1;
+      entry     <= hdr_entry;
+      entry_crc <= hdr_crc;
     end
   end
 
-  assign wen   = phase != 2'd0;
-  assign waddr = {tail, phase == 2'd1};
-  assign wdata = (phase == 2'd1) ? word1 : word0;
+  assign entry_slot = entry[43:38];
 
   // RING
+  // One word per header, in the lower 64 words of the register file.
   awsb_rf_128x64 u_ring (
     .clk   (clk),
-    .wen   (wen),
-    .waddr (waddr),
-    .wdata (wdata),
+    .wen   (pending),
+    .waddr ({1'b0, tail}),
+    .wdata ({19'd0, entry}),
     .ren   (rd_en),
-    .raddr (rd_addr),
-    .rdata (rd_data)
+    .raddr ({1'b0, rd_addr}),
+    .rdata (ring_data)
   );
 
-  // RULES
-  a_header_spacing: assert property (@(posedge clk) disable iff (!rst_n) hdr_valid |-> phase != 2'd2);
+  assign rd_data = ring_data[44:0];
+
+  // WRITE CRC BY SLOT
+  // A slot is held until its log record has been planned, so the value stays put until the drain reads it.
+  logic [CT_DEPTH-1:0][31:0] slot_crc;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      if (pending && entry_slot == 6'(s)) begin
+        slot_crc[s] <= entry_crc;
+      end
+    end
+  end
+
+  always_comb begin
+    crc = '0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      crc = crc | ({32{crc_slot == 6'(s)}} & slot_crc[s]);
+    end
+  end
 
 endmodule

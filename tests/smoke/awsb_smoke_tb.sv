@@ -198,6 +198,10 @@ module awsb_smoke_tb;
   logic [33:0] fail_line = '0;
   longint      zero_fail_cycle = -1;
   int          aw_total = 0;
+  logic [63:0]  log_lines [$];        // header word 1 of every log record
+  logic [31:0]  log_crcs [$];
+  logic [511:0] log_data [$];         // first data line of every log record
+  bit           log_next = 1'b0;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
@@ -237,6 +241,11 @@ module awsb_smoke_tb;
           end
           if (w_line >= LOG_BASE[39:6] && wdata[63:48] == 16'hA75B) begin
             log_headers++;
+            if (wdata[104:100] != 5'd0) begin
+              log_lines.push_back(wdata[127:64]);
+              log_crcs.push_back(wdata[223:192]);
+              log_next = 1'b1;
+            end
             w_mark = longint'(wdata[175:128]);
             if (wdata[104:100] == 5'd0) begin
               zero_headers++;
@@ -252,6 +261,9 @@ module awsb_smoke_tb;
               fail("header CRC");
             end
           end
+        end else if (log_next) begin
+          log_data.push_back(wdata);
+          log_next = 1'b0;
         end
         if (!(drop_home && w_line < LOG_BASE[39:6]) && !(w_error && w_line >= LOG_BASE[39:6])) begin
           memory[w_line] = merge(host_line(w_line), wdata, wstrb);
@@ -318,6 +330,7 @@ module awsb_smoke_tb;
   // and the cycles in which a log record waits for its slot.
   int hits = 0;
   int beats_in = 0;
+  int beats_held = 0;
   int reuse_waits = 0;
 
   always @(posedge clk_core) begin
@@ -329,6 +342,9 @@ module awsb_smoke_tb;
     end
     if (in_valid && in_ready) begin
       beats_in++;
+    end
+    if (in_valid && !in_ready) begin
+      beats_held++;
     end
   end
 
@@ -612,6 +628,50 @@ module awsb_smoke_tb;
     wait_statuses(8);
     for (int i = 0; i < 8; i++) begin
       expect_status(8'(30 + i), 1'b0);
+    end
+
+    // A burst of 32 one-line writes fills every slot at one line per cycle.
+    wait_quiet(300);
+    begin
+      longint start;
+      longint burst_cycles;
+      int first_beat;
+      int first_held;
+      logic [31:0] state;
+      log_lines.delete();
+      log_crcs.delete();
+      log_data.delete();
+      first_beat = beats_in;
+      first_held = beats_held;
+      start = cycle;
+      for (int i = 0; i < 32; i++) begin
+        send_write(34'hB00 + 34'(3 * i), 1, 8'(200 + i), 200 + i, 1'b0);
+      end
+      burst_cycles = cycle - start;
+      @(posedge clk_core);
+      $display("smoke: burst of %0d one-line writes in %0d cycles, in_ready low for %0d", beats_in - first_beat,
+               burst_cycles, beats_held - first_held);
+      if (beats_in - first_beat != 32 || burst_cycles != 32 || beats_held != first_held) begin
+        fail("one-line writes not taken at one line per cycle");
+      end
+      wait_statuses(32);
+      for (int i = 0; i < 32; i++) begin
+        expect_status(8'(200 + i), 1'b0);
+      end
+      wait_quiet(400);
+      if (log_lines.size() != 32) begin
+        fail($sformatf("%0d log records for 32 writes", log_lines.size()));
+      end
+      for (int i = 0; i < 32 && i < log_lines.size(); i++) begin
+        state = ~crc_update(32'hFFFFFFFF, payload(200 + i, 0), 64);
+        if (log_lines[i] != {3'd0, 5'd7, 8'(200 + i), 7'd0, 5'd1, 2'd0, 34'hB00 + 34'(3 * i)}
+            || log_crcs[i] != state || log_data[i] != payload(200 + i, 0)) begin
+          fail($sformatf("log record of write %0d", 200 + i));
+        end
+      end
+      for (int i = 0; i < 32; i++) begin
+        check_home(34'hB00 + 34'(3 * i), 1, 200 + i);
+      end
     end
 
     // Sixteen writes of sixteen lines into an empty buffer.
