@@ -44,14 +44,20 @@ set core_target [expr {($planned_cells + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.27
 set height_step [expr {8 * $row_height}]
-set core_width [expr {ceil(sqrt($core_target * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $height_step) * $height_step}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+
+# The outline is 1.4:1, not the core, so the die height H solves (aspect H - 2m)(H - 2m) = core area.
+set quad_b [expr {-2.0 * $core_margin * ($aspect + 1.0)}]
+set quad_c [expr {4.0 * $core_margin * $core_margin - $core_target}]
+set outline_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $aspect * $quad_c)) / (2.0 * $aspect)}]
+set core_height [expr {ceil(($outline_height - 2 * $core_margin) / $height_step) * $height_step}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {round(($aspect * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
 
 puts [format "Netlist cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "Core %.3f x %.3f um for %.1f%% with a margin of %.0f%% on the cells" \
-    $core_width $core_height [expr {100 * $utilization}] [expr {100 * $growth_margin}]]
+puts [format "Die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um for %.1f%% with a margin of %.0f%% on the cells" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
+    [expr {100 * $utilization}] [expr {100 * $growth_margin}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

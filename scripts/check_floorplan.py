@@ -212,8 +212,8 @@ def main():
     utilization = 100.0 * used / core_area
     failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"utilization {utilization:.1f}% is outside {UTILIZATION} +- {UTILIZATION_TOLERANCE}%")
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    failures.check(abs(aspect - 1.4) <= 0.05, f"core aspect {aspect:.2f} is not 1.4")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    failures.check(abs(aspect - 1.4) <= 0.01, f"outline aspect {aspect:.3f} is not 1.4")
 
     # KEEP-OUT
     keepout = (die[2] - 30 * units, die[3] - 30 * units, die[2], die[3])
@@ -412,7 +412,7 @@ def main():
                        f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 10%")
 
     # REPORT
-    print(f"utilization {utilization:.1f}% (core {core_area:.0f} um2, aspect {aspect:.2f})")
+    print(f"utilization {utilization:.1f}% (core {core_area:.0f} um2, outline aspect {aspect:.3f})")
     print("pins " + ", ".join(f"{side} {counts[side]}" for side in ("west", "east", "south", "north")))
     print(f"macros {len(macros)}, scan flops {len(scan_flops)}, "
           + (f"chains {lengths}" if stitched else "chains not stitched yet"))
