@@ -1832,6 +1832,21 @@ module awsb_tb;
     $display("FIGURE alloc_stall_cycles %0d", stalls);
     check_home();
     check_counters();
+
+    // One-line writes back to back
+    // Send one write per slot and no more. A slot is held until its write is hidden, so a longer burst
+    // waits for a home B, as it may.
+    first_beat_cycle = -1;
+    beats_accepted = 0;
+    for (int index = 0; index < CT_DEPTH; index++) void'(send_write(window_line(2048 + index), 0));
+    wait_sent();
+    rate = real'(beats_accepted) / real'(last_beat_cycle - first_beat_cycle + 1);
+    $display("FIGURE ingress_short_lines_per_cycle %0.4f", rate);
+    if (beats_accepted != CT_DEPTH) fail($sformatf("short burst took %0d beats, expected %0d", beats_accepted, CT_DEPTH));
+    if (rate < 0.99) fail($sformatf("%0d one-line writes took %0d cycles", CT_DEPTH, last_beat_cycle - first_beat_cycle + 1));
+    quiesce();
+    check_home();
+    check_counters();
   endtask
 
   // OVERLAP
