@@ -88,3 +88,13 @@ set_false_path -hold -from $resets
 # top, since the tester samples it as any other output.
 set_max_delay [expr {$shift_period + $half_period}] -from [get_ports rst_core_n] -to [get_ports {in_ready st_valid rd_req_ready rd_rsp_valid m_axi_awvalid m_axi_wvalid m_axi_bready m_axi_arvalid m_axi_rready}]
 set_max_delay [expr {$shift_period + 5000}] -from [get_ports rst_cfg_n] -to [get_ports reg_ack]
+
+# REGISTER PORT CROSSING
+
+# Every scan flop takes its scan input in shift, so no register captures a D input from the other
+# clock. Those capture paths of the register-port crossing are still timed through D, and their hold
+# is cut. The scan path through the lockup latch enters at SI and keeps its hold check.
+set core_data_pins [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
+set cfg_data_pins [get_pins -of_objects [all_registers -clock cfg_clk -cells] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_data_pins
+set_false_path -hold -from [get_clocks clk_core] -to $cfg_data_pins
