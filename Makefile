@@ -75,7 +75,7 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff power-sources
 
 # The hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and both SDCs.
 handoff: finish views
@@ -90,3 +90,8 @@ signoff: handoff
 	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v
 	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def
 	signoff run signoff/awsb.toml
+
+# The IR-drop check's feed points follow the M9 straps of the routed design. The file is committed, and
+# this target writes it again after a change of the outline or the grid.
+power-sources: $(FLOW_DIR)/final.def
+	python3 scripts/power_sources.py $< --out signoff/power_sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/awsb.limits.toml"
+include = ["signoff/awsb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
