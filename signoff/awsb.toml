@@ -72,3 +72,8 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch between the cfg_clk segment and the clk_core flops of its scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "m_axi_rlast"]
+reason = "no register holds a field in write-data bits 11:8, and the register port stays 32 bits wide as the interface gives it; the read path counts the beats of each burst it asked for, so rlast adds nothing"
