@@ -15,6 +15,8 @@ SYNTH_SDC_WARNING = \[SDC-002\]
 # LAYOUT
 
 PNR_RUN = $(PNR) -exit -no_init -no_splash
+# The router's own per-net layer range, which keeps the clock trunks on M6 and M7.
+PNR_TRUNK_HOOK = tools/trunk_layers.tcl
 
 # SIMULATION
 
