@@ -21,190 +21,25 @@ set block [ord::get_db_block]
 
 # The tree builder legalizes its own buffers, so the padding is in force before it runs.
 apply_padding
-
-# CLOCK NETWORK
-
-proc is_clock_gate {inst} {
-    return [string match ICG* [[$inst getMaster] getName]]
-}
-
-proc is_repeater {inst} {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isSequential]} {
-        return 0
-    }
-    set inputs 0
-    set outputs 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        if {[$mterm getIoType] eq "INPUT"} {
-            incr inputs
-        } elseif {[$mterm getIoType] eq "OUTPUT"} {
-            incr outputs
-        }
-    }
-    return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return ""
-}
-
-# Nets of the tree below a net, each with its kind: leaf where it feeds a sink, trunk where it feeds
-# only repeaters and clock gates.
-proc clock_nets_below {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $found [$net getName]]} {
-            continue
-        }
-        set kind trunk
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[is_repeater $inst] || [is_clock_gate $inst]} {
-                set next [output_net $inst]
-                if {$next ne ""} {
-                    lappend queue $next
-                }
-            } else {
-                set kind leaf
-            }
-        }
-        dict set found [$net getName] $kind
-    }
-    return $found
-}
-
-proc feeds_registers {net} {
-    dict for {name kind} [clock_nets_below $net] {
-        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && ![is_macro $inst] && ![is_repeater $inst] && ![is_clock_gate $inst]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
-# MACRO CLOCK PINS
-
-# The tree builder would put the SRAMs and register files on a tree of their own, clocked well ahead
-# of the flops. Their clock pins are taken off now and hung on the register tree once it stands.
-# A gated clock that reaches macros alone keeps them, since there is no register tree to hang them on.
-set macro_clock_pins {}
-set kept 0
-foreach inst [$block getInsts] {
-    if {![is_macro $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        if {![feeds_registers $net]} {
-            incr kept
-            continue
-        }
-        lappend macro_clock_pins [list $iterm [$net getName]]
-    }
-}
-foreach entry $macro_clock_pins {
-    [lindex $entry 0] disconnect
-}
-puts "Macro clock pins taken off the tree: [llength $macro_clock_pins], left on their own gated clock: $kept"
+pad_clock_buffers
 
 # TREE
 
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root BUFx24_ASAP7_75t_L
+# Macro clock pins stay on the register tree. Balanced with the flops, their inputs need little hold
+# padding. Hung on buffers of their own below the leaf level, they came one stage late.
 set clock_skew_target 40
 set clock_slew_target 55
 
+# Trunks are priced on M6 and M7, where they will be routed.
+set_routing_layers -signal [join $signal_layers -] -clock M6-M7
+
 # The tree builder would otherwise spend skew on timing, and the 80 ps budget covers routing too.
-# The trunk rule is given by hand below, so the builder adds none of its own.
+# Trunks keep the default spacing, see below.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
     -max_skew $clock_skew_target -max_slew $clock_slew_target -apply_ndr none
-
-# MACRO CLOCK PINS ON THE TREE
-
-proc distance {iterm_a iterm_b} {
-    set a [$iterm_a getBBox]
-    set b [$iterm_b getBBox]
-    return [expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}]
-}
-
-# A macro clock pin loads as much as fifty flops, so each gets a buffer of its own beside the leaf
-# buffer that passes nearest. It then sits one level down the register tree like the flops.
-set macro_count 0
-foreach entry $macro_clock_pins {
-    lassign $entry iterm net_name
-    set root [$block findNet $net_name]
-    set best ""
-    set best_distance 0
-    dict for {name kind} [clock_nets_below $root] {
-        if {$kind ne "leaf"} {
-            continue
-        }
-        set net [$block findNet $name]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set gap [distance $iterm $other]
-            if {$best eq "" || $gap < $best_distance} {
-                set best $driver
-                set best_distance $gap
-            }
-        }
-    }
-    if {$best eq ""} {
-        $iterm connect $root
-        continue
-    }
-    set leaf_buffer [$best getInst]
-    incr macro_count
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_count]
-    set net [odb::dbNet_create $block clknet_macro_$macro_count]
-    $net setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} {
-            foreach input [$leaf_buffer getITerms] {
-                if {[$input isInputSignal]} {
-                    $pin connect [$input getNet]
-                }
-            }
-        } elseif {[$pin isOutputSignal]} {
-            $pin connect $net
-        }
-    }
-    $iterm connect $net
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xCenter] [$box yCenter]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s/%s gets %s beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$buffer getName] [$leaf_buffer getName] [microns $best_distance]]
-}
 connect_supplies
 apply_padding
+pad_clock_buffers
 detailed_placement
 
 # UNBUFFERED CLOCKS
@@ -228,29 +63,11 @@ foreach clock [all_clocks] {
     }
 }
 
-# TRUNK RULE
+# TRUNK NETS
 
-# Trunk nets get double spacing. Their layers (M6 and M7) are set at global routing.
-create_ndr -name clock_trunk -spacing *2 -width *1
-set trunk_count 0
-set leaf_count 0
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set bterm [$block findBTerm [get_full_name $source]]
-        if {$bterm eq "NULL"} {
-            continue
-        }
-        dict for {name kind} [clock_nets_below [$bterm getNet]] {
-            if {$kind eq "trunk"} {
-                assign_ndr -ndr clock_trunk -net $name
-                incr trunk_count
-            } else {
-                incr leaf_count
-            }
-        }
-    }
-}
-puts "Clock nets: $trunk_count trunk, $leaf_count leaf"
+# Trunks get no wider spacing: with it the router could not reach an M6 track straight above a buffer
+# pin and left M5 jogs beside the via stacks. Their layers are set at routing.
+puts "Clock trunk nets: [llength [clock_trunk_nets]]"
 
 # TIMING REPAIR
 
@@ -260,13 +77,21 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-set hold_margin 15
 repair_timing -setup -setup_margin 0
+
+# The hold delay cells give more delay per cell than buffers, so they are freed for hold repair alone.
+# Most hold ends are scan links between flops of different leaf buffers.
+# The repair pads every end that meets hold narrowly unless its margin is below zero. Only real misses
+# are mended at each stage, and the ECO mends the last ones on extracted parasitics.
+set hold_margin -0.1
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 
 # LEGALIZATION
 
 apply_padding
+pad_clock_buffers
 detailed_placement
 check_placement -verbose
 

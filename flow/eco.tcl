@@ -1,22 +1,60 @@
 source [file dirname [info script]]/settings.tcl
 
+# PASSES
+
+# Hold is mended in four passes, each in a session of its own. The first loads SS and FF and mends
+# setup and hold in the functional mode. There the port delays count from one mean clock arrival for
+# both corners, so the second pass mends hold at FF alone, as sign-off times it. The last two mend hold
+# in the shift mode at SS and at FF, which the other passes never time. There the two clocks are timed
+# as one, and the cfg_clk tree is about 160 ps shorter than the clk_core tree.
+set pass [env_or FLOW_ECO_PASS func]
+switch $pass {
+    func {
+        set corners {slow fast}
+        set sdc [env_or FLOW_SDC constraints/func.sdc]
+        set start $results/route.odb
+    }
+    fast {
+        set corners {fast}
+        set sdc [env_or FLOW_SDC constraints/func.sdc]
+        set start $results/eco.odb
+    }
+    shift_slow {
+        set corners {slow}
+        set sdc [env_or FLOW_SHIFT_SDC constraints/shift.sdc]
+        set start $results/eco.odb
+    }
+    shift_fast {
+        set corners {fast}
+        set sdc [env_or FLOW_SHIFT_SDC constraints/shift.sdc]
+        set start $results/eco.odb
+    }
+    default {
+        error "unknown ECO pass $pass"
+    }
+}
+
 # CORNERS
 
-define_corners slow fast
-foreach lib $lib_files {
-    read_liberty -corner slow $lib
-    set fast_lib [string map {_SS_ _FF_} $lib]
-    if {![file exists $fast_lib]} {
-        set fast_lib $lib
+define_corners {*}$corners
+foreach corner $corners {
+    set suffix [dict get {slow _SS_ fast _FF_} $corner]
+    foreach lib $lib_files {
+        set path [string map [list _SS_ $suffix] $lib]
+        if {![file exists $path]} {
+            set path $lib
+        }
+        read_liberty -corner $corner $path
     }
-    read_liberty -corner fast $fast_lib
 }
-read_db $results/route.odb
+read_db $start
 set ::clock_tree_built 1
-read_checked_sdc [env_or FLOW_SDC constraints/func.sdc]
+read_checked_sdc $sdc
 set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M6-M7
+set setup_corner [lindex $corners 0]
+set hold_corner [lindex $corners end]
 
 set block [ord::get_db_block]
 
@@ -26,13 +64,14 @@ proc extract {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::results/$name.spef
-    read_spef -corner slow $::results/$name.spef
-    read_spef -corner fast $::results/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::results/$name.spef
+    }
 }
 
-extract eco_before
-report_checks -path_delay max -corner slow > $results/reports/eco_before_setup.rpt
-report_checks -path_delay min -corner fast > $results/reports/eco_before_hold.rpt
+extract eco_before_$pass
+report_checks -path_delay max -corner $setup_corner > $results/reports/eco_before_${pass}_setup.rpt
+report_checks -path_delay min -corner $hold_corner > $results/reports/eco_before_${pass}_hold.rpt
 report_worst_slack -max
 report_worst_slack -min
 
@@ -57,15 +96,65 @@ proc net_pins {} {
 set cells_before [cell_state]
 set pins_before [net_pins]
 
+# ROUTING RULES
+
+set trunk_nets [clock_trunk_nets]
+set trunk_hook [env_or FLOW_TRUNK_HOOK ""]
+if {$trunk_hook ne ""} {
+    source $trunk_hook
+}
+set pin_blockages [block_macro_pin_vias]
+
+# PORT BUFFERS
+
+# Repairs may take a port's own buffer away and leave the port on logic, as they did on rst_cfg_n.
+# Every input that drives anything but buffers gets one.
+if {$pass eq "func"} {
+    foreach port [all_inputs -no_clocks] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set on_logic 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} {
+                set on_logic 1
+            }
+        }
+        if {!$on_logic} {
+            continue
+        }
+        # A bus index inside a new name (reg_wdata[10]_buffered) left those nets unread in the DEF.
+        set name [$bterm getName]
+        set base [regsub -all {\W} $name _]
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name port_buffer_$base -net_name port_net_$base
+        puts "Input $name gets its port buffer back"
+    }
+}
+
 # REPAIR
 
-set hold_margin 10
+# After the route all but a few ends meet hold by some picoseconds. A margin of zero or more would pad
+# all of those too (3,600 more delay cells on this layout), so the few misses alone are mended.
+set hold_margin -0.01
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
+if {$pass eq "func"} {
+    repair_design
+    repair_timing -setup -setup_margin 0
+}
+
+# A pass without SS would size a port buffer down to a delay cell whose slew breaks the SS limit, as
+# it did on m_axi_rdata[511], so the delay cells are freed only where SS is loaded.
+if {"slow" in $corners} {
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+}
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 
 apply_padding
+pad_clock_buffers
 detailed_placement
 check_placement -verbose
 
@@ -103,14 +192,15 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 
-detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $results/reports/eco_${pass}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+lift_blockages $pin_blockages
 save_stage eco
 
 # REPORTS
 
-extract eco
-report_checks -path_delay max -corner slow -format full_clock_expanded > $results/reports/eco_setup.rpt
-report_checks -path_delay min -corner fast -format full_clock_expanded > $results/reports/eco_hold.rpt
+extract eco_$pass
+report_checks -path_delay max -corner $setup_corner -format full_clock_expanded > $results/reports/eco_${pass}_setup.rpt
+report_checks -path_delay min -corner $hold_corner -format full_clock_expanded > $results/reports/eco_${pass}_hold.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -5,11 +5,12 @@ LATE_PLACED ?= $(FLOW_DIR)/6_place.odb
 LATE_THREADS ?= 4
 LATE_SDC ?= constraints/func.sdc
 LATE_CORNERS = SS TT FF
-LATE_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(LATE_THREADS) FLOW_SDC=$(LATE_SDC)
+# The trunk layer hook holds the router's own command, so its path comes from the tools' make include.
+LATE_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(LATE_THREADS) FLOW_SDC=$(LATE_SDC) FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK)
 LATE_SCRIPTS = flow/settings.tcl $(LATE_SDC) /opt/signoff/sdc.tcl
 VIEWS_DIR = $(FLOW_DIR)/views
 
-.PHONY: cts route eco finish views rules clock-report
+.PHONY: cts route eco finish views rules route-rules clock-report cts-clock-report
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -17,7 +18,9 @@ eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds
 views: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(VIEWS_DIR)/awsb_$(corner).lib)
 rules: $(FLOW_DIR)/reports/rules.rpt
+route-rules: $(FLOW_DIR)/reports/route_rules.rpt
 clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
+cts-clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/cts_clock_$(corner).rpt)
 
 # A stage runs again only when the content of its inputs changes. Each stamp lists their checksums
 # and is rewritten only when one of them differs, so a file that was merely touched starts nothing.
@@ -30,10 +33,10 @@ endef
 $(FLOW_DIR)/cts.inputs: $(LATE_PLACED) flow/cts.tcl $(LATE_SCRIPTS)
 	$(content_stamp)
 
-$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl $(LATE_SCRIPTS)
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl $(LATE_SCRIPTS) $(PNR_TRUNK_HOOK)
 	$(content_stamp)
 
-$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb flow/eco.tcl $(LATE_SCRIPTS)
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb flow/eco.tcl $(LATE_SCRIPTS) constraints/shift.sdc $(PNR_TRUNK_HOOK)
 	$(content_stamp)
 
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/settings.tcl
@@ -44,17 +47,29 @@ $(FLOW_DIR)/views.inputs: $(FLOW_DIR)/final.gds flow/views.tcl $(LATE_SCRIPTS) c
 
 # STAGES
 
+# One stage: its script, its log and its run time.
+define late_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@start=$$(date +%s); \
+	$(LATE_ENV) $(2) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(3).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/times.txt
+endef
+
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
-	$(LATE_ENV) FLOW_PLACED=$(LATE_PLACED) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
+	$(call late_stage,cts,FLOW_PLACED=$(LATE_PLACED),cts)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
-	$(LATE_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+	$(call late_stage,route,,route)
 
+# Four passes of repair, each in a session of its own: both corners, FF alone, shift mode at SS and FF.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
-	$(LATE_ENV) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+	$(call late_stage,eco,FLOW_ECO_PASS=func,eco)
+	$(call late_stage,eco,FLOW_ECO_PASS=fast,eco_fast)
+	$(call late_stage,eco,FLOW_ECO_PASS=shift_slow,eco_shift_slow)
+	$(call late_stage,eco,FLOW_ECO_PASS=shift_fast,eco_shift_fast)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.inputs
-	$(LATE_ENV) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log
+	$(call late_stage,finish,,final)
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 
@@ -71,6 +86,16 @@ $(VIEWS_DIR)/awsb_%.spef: $(VIEWS_DIR)/awsb_%.lib ;
 
 $(FLOW_DIR)/reports/rules.rpt: $(FLOW_DIR)/final.odb scripts/check_rules.tcl
 	RULES_DATABASE=$< RULES_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) $(PNR_RUN) scripts/check_rules.tcl
+	mv $@.new $@
+
+$(FLOW_DIR)/reports/route_rules.rpt: $(FLOW_DIR)/route.odb scripts/check_rules.tcl
+	RULES_DATABASE=$< RULES_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) $(PNR_RUN) scripts/check_rules.tcl
+	mv $@.new $@
+
+# Before routing the clock report goes by the placement estimate.
+$(FLOW_DIR)/reports/cts_clock_%.rpt: $(FLOW_DIR)/cts.odb scripts/clock_report.tcl $(LATE_SDC)
+	CLOCK_CORNER=$* CLOCK_DATABASE=$< CLOCK_SPEF=estimate CLOCK_SDC=$(LATE_SDC) \
+	    CLOCK_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) $(PNR_RUN) scripts/clock_report.tcl
 	mv $@.new $@
 
 $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/awsb_%.spef scripts/clock_report.tcl $(LATE_SDC)

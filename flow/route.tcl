@@ -24,6 +24,19 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The global router keeps the trunks on M6 and M7, but the detailed router left its guides in short
+# M4 and M5 jogs at the buffer pins and ran whole stretches on M5. Each trunk net, the inputs of the
+# clock gates included, therefore gets its layer range in the router's own terms from a hook.
+set trunk_nets [clock_trunk_nets]
+set trunk_hook [env_or FLOW_TRUNK_HOOK ""]
+if {$trunk_hook ne ""} {
+    source $trunk_hook
+} else {
+    puts "WARNING: no trunk layer hook, so the trunks have only the global router's layer range"
+}
+puts "Clock trunk nets: [llength $trunk_nets]"
+set pin_blockages [block_macro_pin_vias]
+
 # GLOBAL ROUTE
 
 # An overflow stops the stage here, with the congested routes saved for a look.
@@ -41,12 +54,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repairs on global routes see the wires that the placement could only guess.
-set hold_margin 15
+# As at the tree, only real misses are mended.
+set hold_margin -0.1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 apply_padding
+pad_clock_buffers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -64,6 +81,7 @@ save_stage groute
 check_antennas -report_file $results/reports/antenna_before.rpt
 repair_antennas -ratio_margin 10
 apply_padding
+pad_clock_buffers
 detailed_placement
 check_placement -verbose
 check_antennas -report_file $results/reports/antenna.rpt
@@ -72,6 +90,7 @@ save_stage antenna
 # DETAILED ROUTE
 
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+lift_blockages $pin_blockages
 save_stage route
 
 # REPORTS

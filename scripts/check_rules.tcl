@@ -198,6 +198,14 @@ proc wire_shapes {net} {
     return $shapes
 }
 
+# A point comes as an object or as a plain {x y} list, depending on the database binding.
+proc point_xy {point} {
+    if {[llength $point] == 2} {
+        return $point
+    }
+    return [list [$point getX] [$point getY]]
+}
+
 proc special_shapes {net} {
     set shapes {}
     foreach swire [$net getSWires] {
@@ -207,8 +215,8 @@ proc special_shapes {net} {
                 if {$via eq "NULL"} {
                     set via [$box getBlockVia]
                 }
-                set origin [$box getViaXY]
-                lappend shapes {*}[via_boxes $via [$origin getX] [$origin getY]]
+                lassign [point_xy [$box getViaXY]] x y
+                lappend shapes {*}[via_boxes $via $x $y]
             } else {
                 lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] wire]
             }

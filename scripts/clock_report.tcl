@@ -14,13 +14,18 @@ set spef [env_or CLOCK_SPEF ""]
 set report [env_or CLOCK_REPORT build/flow/reports/clock_$corner.rpt]
 set insertion_limit 350.0
 set skew_limit 80.0
+# Sign-off holds the slew at register clock pins to this at the typical corner.
+set sink_slew_limit 60.0
+set sink_slew_corner TT
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # LIBRARIES
 
-foreach path [list $database $sdc {*}$spef] {
+# Before routing the report goes by the flow's own estimate, with trunks priced on M6 and M7.
+set estimate [expr {$spef eq "estimate"}]
+foreach path [list $database $sdc {*}[expr {$estimate ? "" : $spef}]] {
     if {![file exists $path]} {
         puts "clock_report: $path does not exist"
         exit 2
@@ -70,13 +75,20 @@ source $platform/setRC.tcl
 
 # PARASITICS
 
-if {$spef eq ""} {
+if {$estimate} {
+    set_wire_rc -clock -layer M5
+    set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    estimate_parasitics -placement
+} elseif {$spef eq ""} {
     set spef [file rootname $report].spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
 }
-read_spef $spef
+if {!$estimate} {
+    read_spef $spef
+}
 
 # CLOCK PINS
 
@@ -116,7 +128,14 @@ foreach clock [all_clocks] {
 
     set latest ""
     set earliest ""
+    set sink_slew {0.0 none}
     dict for {label pin} $sinks {
+        foreach side {slew_max_rise slew_max_fall} {
+            set slew [property $pin $side]
+            if {$slew ne "" && $slew > [lindex $sink_slew 0]} {
+                set sink_slew [list $slew $label]
+            }
+        }
         set arrival [property $pin arrival_max_rise]
         if {$arrival eq ""} {
             lappend failures "$name has no arrival at $label"
@@ -134,6 +153,10 @@ foreach clock [all_clocks] {
     set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
     lappend lines [format "%-9s %-3s sinks %5d  insertion %6.1f ps  skew %5.1f ps  earliest %6.1f at %s  latest %6.1f at %s" \
         $name $corner [dict size $sinks] $insertion $skew {*}$earliest {*}$latest]
+    lappend lines [format "%-9s %-3s worst slew at a sink %5.1f ps at %s" $name $corner {*}$sink_slew]
+    if {$corner eq $sink_slew_corner && [lindex $sink_slew 0] > $sink_slew_limit} {
+        lappend failures [format "%s slew %.1f ps at %s over %.0f ps" $name {*}$sink_slew $sink_slew_limit]
+    }
     if {$insertion > $insertion_limit} {
         lappend failures [format "%s insertion %.1f ps over %.0f ps" $name $insertion $insertion_limit]
     }
