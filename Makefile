@@ -75,7 +75,7 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff handoff power-sources
+.PHONY: signoff handoff power-sources picture
 
 # The hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and both SDCs.
 handoff: finish views
@@ -95,3 +95,10 @@ signoff: handoff
 # this target writes it again after a change of the outline or the grid.
 power-sources: $(FLOW_DIR)/final.def
 	python3 scripts/power_sources.py $< --out signoff/power_sources.toml
+
+# The README's picture of the routed block, drawn large enough for the viewer to show cells and then
+# scaled down.
+picture: $(FLOW_DIR)/final.def flow/picture.tcl
+	$(FLOW_ENV) FLOW_PICTURE_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$(FLOW_DIR)/layout_full.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+	convert $(FLOW_DIR)/layout_full.png -resize 800x -colors 64 doc/layout.png
