@@ -113,7 +113,9 @@ def read_def(path):
         if not name:
             continue
         net = name.group(1).replace("\\", "")
-        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
+        # Connections come before the first option; a routed net's wiring follows as point lists.
+        connections = re.split(r"\n\s*\+", entry, maxsplit=1)[0]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
             design["nets"][net].append((inst.replace("\\", ""), pin.replace("\\", "")))
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
@@ -203,6 +205,9 @@ def main():
     used = 0.0
     unknown = set()
     for component in design["components"].values():
+        # Fill and decap cells count as free area, as in the sign-off's utilization.
+        if re.match(r"(FILLER|DECAP)", component["master"]):
+            continue
         size = sizes.get(component["master"])
         if size is None:
             unknown.add(component["master"])
@@ -372,7 +377,7 @@ def main():
                         found.append(("PIN", pin))
                     elif (pin == "SI" and master(inst).startswith("SDF")) or (pin == "D" and master(inst).startswith("DLL")):
                         found.append((inst, pin))
-                    elif re.match(r"(BUF|INV|HB)", master(inst)) and pin == "A":
+                    elif re.match(r"(CK)?(BUF|INV)|HB", master(inst)) and pin == "A":
                         output = inst_pins[inst].get("Y")
                         if output:
                             following.append(output)
