@@ -3,7 +3,7 @@ Ersatz-AWSB integration notes
 =============================
 
 Ersatz-AWSB is hardened as one flat block, ``awsb``, with one instance for each 200GbE port of the NIC. It is a
-rectangle of 356.994 x 257.040 um (1.4 times as wide as it is tall), sized from the synthesized netlist, and the LEF
+rectangle of 353.808 x 252.720 um (1.4 times as wide as it is tall), sized from the synthesized netlist, and the LEF
 gives the final size. Its signals use M1 to M7, and its supplies come in on M8 and M9 straps. The chip keeps two things of its own
 over the block: every fourth M6 and M7 track for die-level routing, and a keep-out at the northeast corner for the
 process and thermal monitor.
@@ -95,7 +95,7 @@ from the chip's track origin in x and y, or the tracks will not line up.
 Keep-out
 ========
 
-The 30 x 30 um square at the block's northeast corner (from 326.994 to 356.994 um in x and from 227.040 to 257.040
+The 30 x 30 um square at the block's northeast corner (from 323.808 to 353.808 um in x and from 222.720 to 252.720
 um in y) holds the chip's process and thermal monitor. The block places no cell, macro or pin there and
 routes no signal wire on M1 to M7 there, and its LEF shows the square open on those layers. The block's M8 and M9
 supply straps cross the square.

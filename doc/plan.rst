@@ -590,10 +590,11 @@ The macro areas come from the kit's LEF sizes.
 
 The floorplan stage sizes the core from the netlist it is given. It takes the standard-cell area, adds the growth
 of the scan swap and a margin of 15% for taps, repair buffers and the clock tree, and adds the macros. That sum is
-48% of the core. The width is rounded up to the site grid at 1.4:1, and the height to steps of eight rows (2.16
-um), which keeps a macro flush with the north edge on the M4 track grid. This gives a core of 352.674 x 252.720 um
-(aspect 1.40) and, with a margin of 2.16 um on each side, a die of 356.994 x 257.040 um. route-01 placed it at
-46.9% utilization. Outside the macros the cells leave room for the padding of one site on each side of every
+48% of the core. The outline, not the core, is 1.4:1, so the die height solves (1.4 H - 2m)(H - 2m) for the core
+area with a margin m of 2.16 um on each side, the core height is rounded up to steps of eight rows (2.16 um), which
+keeps a macro flush with the north edge on the M4 track grid, and the width follows on the site grid. At the
+frozen netlist this gives a die of 353.808 x 252.720 um (1.400:1, 89,414 um2) and a core of 349.488 x 248.400 um.
+The final layout of commit a9eb430 stands at 47.6% utilization. Outside the macros the cells leave room for the padding of one site on each side of every
 flop, clock gate and large cell.
 
 Placement
@@ -944,6 +945,16 @@ These settle the places that the plan left open, and record the choices made in 
    * - South row orientation
      - R180 and MX, the mirror of the north row, so that rd_out of every data macro faces the band.
    * - Die
-     - sized from the netlist's cell area, the scan swap growth and a 15% margin, 356.994 x 257.040 um.
+     - sized from the netlist's cell area, the scan swap growth and a 15% margin, 353.808 x 252.720 um at the frozen netlist.
    * - Feed pitch
      - 50 um along each M9 strap.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a3ddebc, the one-word log staging. At that commit the bench passes all twelve runs,
+coverage stands at 97.8% of lines and 96.8% of branches, the mutants bars are met and coverage runs in CI. From
+then on an RTL change needs a reason from a report, a review finding or a failing test, and the commit names it.
+Open review finding RTL-3 and the reset crossing's structure in the netlist are the known reasons that may call
+for one.
+
