@@ -600,7 +600,9 @@ flop, clock gate and large cell.
 Placement
 ---------
 
-Coordinates are in um from the southwest corner of the die.
+Coordinates are in um from the southwest corner of the die, as the floorplan stage drew them on the 356.994 x
+257.040 um die of route-01. The regions scale with the outline, and on the final 353.808 x 252.720 um die the
+keep-out spans 323.808 to 353.808 in x and 222.720 to 252.720 in y.
 
 .. list-table::
    :header-rows: 1
