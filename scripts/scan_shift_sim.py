@@ -99,9 +99,9 @@ def trace_chain(chain, instances, loads, root, members):
                         ends.append(("flop", name, parity))
                     elif master.startswith(("DLL", "DHL")) and pin == "D":
                         ends.append(("latch", name, parity))
-                    elif master.startswith(("BUF", "HB")) and pin == "A":
+                    elif master.startswith(("BUF", "CKBUF", "HB")) and pin == "A":
                         pending.append((root(pins["Y"]), parity))
-                    elif master.startswith("INV") and pin == "A":
+                    elif master.startswith(("INV", "CKINV")) and pin == "A":
                         pending.append((root(pins["Y"]), parity ^ 1))
         if not ends:
             others = [port for port in members.get(net, set()) if port.startswith("scan_out[")]
