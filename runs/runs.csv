@@ -3,3 +3,4 @@ synth-01,2026-12-25,synthesis,-0.226,-80.83,,,,38138,93991
 synth-02,2026-12-25,synthesis,-4.148,-8.61,,,,38097,97228
 route-01,2026-12-25,detailed route,0.0246,0,0.0048,1316 before reroute,0,,116370
 route-02,2026-12-25,ECO,0.0143,0,0.0035,0,0,,
+signoff-01,2026-12-25,sign-off,0.0212,0,0.0019,0,0,,121639

@@ -23,11 +23,14 @@ northeast keep-out.
 a9eb430 (`make handoff`) and the whole sign-off run on it (run signoff-01 in runs/). Every item that is not met
 stands in signoff/pending with its figure and cause.
 
-- Closed: function (12 bench runs, coverage, mutants), synthesis size, equivalence of the placed netlist in CI,
-  setup and hold in both modes at every corner, the clock tree, the outline, the Vt mix, wires on reserved tracks,
-  the scan chains and the four-state check.
-- Open: see signoff/pending. The main items are the reset crossing's structure in the netlist, three clock-trunk
-  shapes below M6, and the sign-off checks listed there.
+- Closed: function (12 bench runs, coverage, mutants), size, structure, equivalence and the RTL comparison,
+  setup and hold in both modes at every corner, electrical, parasitics, placement, macros, grid, routing (no
+  marker, open or short), power and LVS in signoff-01; the clock tree, the outline, the Vt mix, wires on reserved
+  tracks, the scan shift through every chain and the four-state check by the project's own scripts.
+- Open: see signoff/pending and runs/signoff-01.rst. The static IR drop misses 3% at the band's register files,
+  the reset synchronizers' bypass mux is merged into logic so the crossing check sees the raw resets reach 4,457
+  flops, three clock-trunk shapes lie below M6, and the checks that signoff-01 had not reported when it was
+  recorded (drc, gatesim, clocks, sdc, constrained, exceptions) keep their rows. Review finding RTL-3 is open.
 - The RTL is frozen at commit a3ddebc (doc/plan.rst, RTL freeze). An RTL change since then needs a reason from a
   report, a review finding or a failing test, named in its commit.
 - The block is flat, so flat timing across a hierarchy does not apply.
@@ -39,14 +42,14 @@ SRAM macros, which have only a typical timing view, are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core period, setup at SS | 909 ps | met, see signoff-01 | signoff-01 |
-| Hold at SS and FF, both modes | 0 ps | met, see signoff-01 | signoff-01 |
-| cfg_clk period, scan shift | 10 ns | met | signoff-01 |
+| clk_core period, setup at SS | 909 ps | met, +21.2 ps | signoff-01 |
+| Hold at SS, TT and FF, both modes | 0 ps | met, +1.9 ps at FF | signoff-01 |
+| cfg_clk period, scan shift | 10 ns | met, +4.24 ns in shift at SS | signoff-01 |
 | Port budgets (ingress and read, AXI4, register port) | 410 ps, 500 ps, 5 ns | held by the SDC (sdc check) | signoff-01 |
 | SLVT share of cells | at most 25% | 9.8% of 121,639 cells | final layout, scripts/vt_mix.py |
 | Clock tree skew, insertion delay at SS | 80 ps, 350 ps | 33.1 ps, 270.4 ps | final layout, scripts/clock_report.tcl |
 | Utilization, aspect | 48%, 1.4:1 | 47.6%, 353.808 x 252.720 um (1.400:1) | final layout, scripts/check_floorplan.py |
-| Static IR drop per rail | 3% | see signoff-01 | signoff-01 |
+| Static IR drop per rail | 3% | **missed**: 13.9% VDD, 16.8% VSS | signoff-01 |
 | Ingress rate, 16-line and 1-line writes | 0.99 line per cycle | 1.00, 1.00 | bench workload |
 | Drain payload rate (nominal 0.5, ceiling 16/33) | 0.47 line per cycle | 0.490 | bench workload |
 | Read-hit latency | at most 7 cycles | 7 | bench reads |
