@@ -13,6 +13,7 @@ Check          Result
 ============== ========================================================================================
 lock, design   pass
 bench          pass, 16 of 16 items (twelve runs)
+gatesim        pass, every run on the synthesized and the final netlist from random starts and all ones
 coverage       pass
 size           pass
 structure      pass, with the lockup latch, reg_wdata[11:8] and m_axi_rlast listed
@@ -32,8 +33,8 @@ ir             fails: 13.89% on VDD and 16.84% on VSS, against 3%
 lvs            pass (macros as black boxes; ASAP7 has no device extraction)
 ============== ========================================================================================
 
-The checks that had not reported when this record was written (drc, gatesim, clocks, sdc, constrained,
-exceptions, mutants, goals) keep their pending rows until a whole run reports them.
+The checks that had not reported when this record was written (drc, clocks, sdc, constrained, exceptions,
+mutants, goals) keep their pending rows until a whole run reports them.
 
 Failing items
 -------------
