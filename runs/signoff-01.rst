@@ -31,10 +31,13 @@ corners        pass
 power          pass
 ir             fails: 13.89% on VDD and 16.84% on VSS, against 3%
 lvs            pass (macros as black boxes; ASAP7 has no device extraction)
+clocks         pass
+sdc            pass
+constrained    pass
+exceptions     pass
 ============== ========================================================================================
 
-The checks that had not reported when this record was written (drc, clocks, sdc, constrained, exceptions,
-mutants, goals) keep their pending rows until a whole run reports them.
+The checks that had not reported when this record was written (drc, mutants, goals) keep their pending rows until a whole run reports them.
 
 Failing items
 -------------
