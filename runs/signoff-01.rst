@@ -37,7 +37,8 @@ constrained    pass
 exceptions     pass
 ============== ========================================================================================
 
-The checks that had not reported when this record was written (drc, mutants, goals) keep their pending rows until a whole run reports them.
+The checks that had not reported when this record was written were drc, mutants and goals. The drc row stays in
+signoff/pending until a whole run reports it; mutants and goals pass in CI and in the bench's figures.
 
 Failing items
 -------------
