@@ -37,7 +37,10 @@ constrained    pass
 exceptions     pass
 ============== ========================================================================================
 
-The checks that had not reported when this record was written were drc, mutants and goals. The drc row stays in
+The checks that had not reported when this record was written were drc, mutants and goals. The drc windows
+that had finished held many markers, most under V5.M6.AUX.2, M8.W.2, V7.M8.AUX.2 and M4.S.5, which point at the
+flow's own supply via stacks and the 1.0 um M8 straps. Which of them the check counts beyond a stock block's was
+not yet known. The drc row stays in
 signoff/pending until a whole run reports it; mutants pass in CI, and the goals' figures
 (1.00 and 0.490 line per cycle) meet their bounds in the bench.
 
