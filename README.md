@@ -25,12 +25,12 @@ stands in signoff/pending with its figure and cause.
 
 - Closed: function (12 bench runs, coverage, mutants, gate-level simulation), size, structure, equivalence and the RTL comparison,
   setup and hold in both modes at every corner, electrical, parasitics, placement, macros, grid, routing (no
-  marker, open or short), power, LVS, clocks, sdc, constrained and exceptions in signoff-01; the clock tree, the outline, the Vt mix, wires on reserved
+  marker, open or short), power, DRC, LVS, clocks, sdc, constrained, exceptions and goals in signoff-01; the clock tree, the outline, the Vt mix, wires on reserved
   tracks, the scan shift through every chain and the four-state check by the project's own scripts.
 - Open: see signoff/pending and runs/signoff-01.rst. The static IR drop misses 3% at the band's register files,
   the reset synchronizers' bypass mux is merged into logic so the crossing check sees the raw resets reach 4,457
-  flops, three clock-trunk shapes lie below M6, and the checks that signoff-01 had not reported when it was
-  recorded (drc) keeps its row. Review finding RTL-3 is open.
+  flops, three clock-trunk shapes lie below M6, and runs/signoff.csv is not recorded yet. Review finding RTL-3
+  is open.
 - The RTL is frozen at commit a3ddebc (doc/plan.rst, RTL freeze). An RTL change since then needs a reason from a
   report, a review finding or a failing test, named in its commit.
 - The block is flat, so flat timing across a hierarchy does not apply.
