@@ -9,6 +9,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_verilog [env_or FLOW_NETLIST build/synth/awsb.v]
 link_design awsb
+
+# The reset synchronizers' scan bypass cells stay as synthesized.
+set_dont_touch [get_cells -hierarchical *u_bypass*]
 read_checked_sdc [env_or FLOW_SDC constraints/func.sdc]
 
 set block [ord::get_db_block]

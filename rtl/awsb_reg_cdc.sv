@@ -19,12 +19,9 @@ module awsb_reg_cdc (
 
   // CFG SIDE STATE
   // The read data is taken only after the core has dropped its acknowledge
-  // with the request already low. A core reset can cut an acknowledge short
-  // and the core then repeats the access, reloading its read hold register.
-  // Once the request is low the core cannot start another access, so the
-  // value taken is the result of one performed access and is stable. This
-  // needs a cfg_clk period longer than three clk_core periods, which holds
-  // in func mode (10 ns against 909 ps).
+  // with the request already low. The core cannot start another access then,
+  // so the value taken is stable. This needs a cfg_clk period longer than
+  // three clk_core periods, which holds in func mode (10 ns against 909 ps).
   typedef enum logic [1:0] {
     CFG_IDLE,
     CFG_REQUEST,
@@ -105,34 +102,35 @@ module awsb_reg_cdc (
   end
 
   // CORE SIDE
-  // While the core is in reset its request synchronizer reads low, so a
-  // request made then is served on the reset register file after release.
-  // A core reset that cuts an acknowledge short makes the core perform the
-  // access again after release. Reads have no side effects and the repeated
-  // write lands on the reset register file, so software sees one access.
+  // The request synchronizer, core_ack and stale have no core reset. A
+  // request that is pending while the core is in reset is marked stale and
+  // acknowledged after release without being performed, with zero read
+  // data. core_ack stays high through a core reset while the request is high,
+  // so an access performed before the reset is acknowledged once and never
+  // performed again on the reset register file.
   logic core_req_sync;
   logic core_ack;
   logic core_idle;
+  logic stale;
+  logic core_take;
 
   awsb_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (cfg_req),
     .q     (core_req_sync)
   );
 
   assign core_idle = !core_ack;
-  assign acc_valid = core_req_sync && core_idle && rst_n;
+  assign core_take = core_req_sync && core_idle && rst_n;
+  assign acc_valid = core_take && !stale;
   assign acc_write = hold_write;
   assign acc_addr  = hold_addr;
   assign acc_wdata = hold_wdata;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_ack <= 1'b0;
-    end else begin
-      core_ack <= core_req_sync;
-    end
+    core_ack <= core_req_sync && (rst_n || core_ack);
+    stale    <= core_req_sync && (!rst_n || stale);
   end
 
   // ACKNOWLEDGE RETURN
@@ -145,8 +143,8 @@ module awsb_reg_cdc (
 
   // CORE HOLD REGISTER
   always_ff @(posedge clk) begin
-    if (acc_valid) begin
-      core_rdata_hold <= acc_rdata;
+    if (core_take) begin
+      core_rdata_hold <= stale ? '0 : acc_rdata;
     end
   end
 

@@ -22,6 +22,21 @@ module awsb_reset_sync (
   end
 
   // OUTPUT AND SCAN BYPASS
-  assign rst_n = scan_mode ? rst_async_n : settled;
+  // The bypass is built from kit cells that synthesis keeps. Folded into the
+  // loads' logic, it let the raw reset reach the flops past the chain.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_select (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_async_n),
+    .B1 (scan_mode_n),
+    .B2 (settled),
+    .Y  (rst_n)
+  );
 
 endmodule
