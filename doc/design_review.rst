@@ -181,9 +181,12 @@ model that covers the fix.
        it again on the reset register file. If that access is the write that sets CTRL.enable, replay starts with
        the reset values of LOG_BASE and LOG_K, which is the fault that R2-3 removed.
      - medium
-     - None yet, so the row is open. Software must not set enable within a core reset, and the integration
-       notes say so.
-     - open, no test
+     - A request pending while the core is in reset is acknowledged after release without effect and with zero
+       read data, and an access performed before the reset is acknowledged once and never repeated. The request
+       synchronizer and the core's acknowledge keep their state through a core reset (interface, Register access
+       against a core reset).
+     - resets run: a core reset starting in each clk_core cycle of a register write and of a register read, and an
+       access in the first cfg_clk cycle after the reset ends
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its

@@ -72,10 +72,9 @@ Clocks and resets
   fabric must be reset by rst_core_n too, because the block drops every AXI valid and loses its outstanding
   transactions in a core reset. Every valid and ready of the block is low from the moment its domain's reset pin
   falls, before any clock edge.
-- Software must not write CTRL.enable while a core reset may fall, and must write LOG_BASE, LOG_K and then
-  CTRL.enable again after every core reset. A register access that a core reset cuts short is performed again on
-  the reset register file, so an enable write caught by the reset would start replay with the reset values of
-  LOG_BASE and LOG_K (open finding RTL-3 of the design review).
+- After every core reset, software writes LOG_BASE, LOG_K and then CTRL.enable. A register access still pending
+  when the core leaves reset is acknowledged without effect and reads 0, so software repeats it after the reset.
+  An access sampled at least three clk_core periods after rst_core_n rises is performed as usual.
 - In func, scan_en and scan_mode must be tied low. In shift both are high and both clocks run at 10 ns.
 
 Reserved tracks

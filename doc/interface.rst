@@ -542,7 +542,8 @@ in any way.
        that it had started. The core is not affected.
 
 No port accepts a transfer while the logic behind it is in reset. In the first cycle after either reset ends the
-register port takes a request as usual, and the ingress and read ports stay closed until enable and replay.
+register port takes a request as usual (after a core reset, within the boundary given under Register access against
+a core reset), and the ingress and read ports stay closed until enable and replay.
 
 Where requests meet
 ===================
@@ -585,11 +586,16 @@ Status backlog
   reads of committed writes, go on while the statuses wait.
 
 Register access against a core reset
-  A request made while the core is in reset is acknowledged only after the core leaves reset, and it is performed on
-  the reset register file. A request that the core had performed before the reset and not yet acknowledged is
-  performed again after it. Since no register changes on read and a repeated write writes the same value, no access
-  is performed that software did not request. A read acknowledges the value that its register held at one of those
-  accesses.
+  A request that is pending while the core is in reset is acknowledged after the core leaves reset, without effect
+  and with reg_rdata = 0. A request that the core had performed before the reset and not yet acknowledged is
+  acknowledged after it and is not performed again. A write so cut short took effect before the reset and was then
+  cleared by it, like every register write before a core reset. So no access is performed on the reset register
+  file unless software makes it after the reset, and a write of CTRL.enable caught by a core reset never starts
+  replay with the reset values of LOG_BASE and LOG_K. Software repeats the accesses that it wants after a core reset.
+
+  The boundary follows the two synchronizers. A request sampled at a cfg_clk edge at least three clk_core periods
+  after rst_core_n rises is performed as usual. One sampled at least two clk_core periods before rst_core_n rises
+  is acknowledged without effect. One sampled in between gets one of the two outcomes.
 
 Register access against a cfg reset
   The core completes an access that it had started, so a write may have taken effect although reg_ack never rose.
