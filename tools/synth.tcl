@@ -38,6 +38,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The reset synchronizers keep their scan bypass cells, so the raw reset reaches no flop in func mode.
+set_dont_touch {u_core_reset u_cfg_reset}
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
