@@ -756,8 +756,9 @@ and the AXI address, length, strobe and last outputs are reset as well, so that 
 reset. The data buses are not reset.
 
 - A core reset alone clears every core unit and keeps the core's valids and readies low until the block is
-  released and enabled. The staging SRAMs keep their contents, and the free map is cleared. A register access that
-  meets it is completed after it, on the reset register file.
+  released and enabled. The staging SRAMs keep their contents, and the free map is cleared. A register request
+  pending in the reset is acknowledged after it without effect, and one that the core performed before it is never
+  performed again, so no access lands on the reset register file unless software makes it after the reset.
 - A cfg reset alone drops the handshake on the cfg side. The core side completes any access that it had started.
   A request still high when rst_cfg_n is released is served as a new access, and the first access after a cfg
   reset that cut one short may take up to 16 cfg_clk cycles.

@@ -12,7 +12,7 @@ FINAL_PLACED_DEF = $(FLOW_DIR)/6_place.def
 
 FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: flow-floorplan flow-pdn flow-scan-swap flow-global-place flow-scan-stitch flow-place flow-picture FORCE
+.PHONY: flow-floorplan flow-pdn flow-scan-swap flow-global-place flow-scan-stitch flow-place flow-picture ir-estimate FORCE
 
 flow-floorplan: $(FLOW_DIR)/1_floorplan.odb
 flow-pdn: $(FLOW_DIR)/2_pdn.odb
@@ -77,3 +77,18 @@ $(FLOW_DIR)/%.def $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb ;
 doc/floorplan.png: $(FINAL_PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ \
 	    $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+
+# STATIC DROP ESTIMATE
+
+# The drop of the placed design at estimated power, fed at the same points as the sign-off's check, judges a
+# change of the grid in minutes.
+ir-estimate: $(FLOW_DIR)/reports/ir_estimate.rpt
+
+$(FLOW_DIR)/reports/ir_estimate.rpt: $(FLOW_DIR)/6_place.odb $(FLOW_DIR)/2_pdn.def flow/ir_estimate.tcl scripts/power_sources.py
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/power_sources.py $(FLOW_DIR)/2_pdn.def --out $(FLOW_DIR)/reports/power_sources.toml \
+	    --vsrc $(FLOW_DIR)/reports/ir_sources_NET.csv
+	$(FLOW_ENV) $(PNR_RUN) flow/ir_estimate.tcl 2>&1 | tee $(FLOW_DIR)/logs/ir_estimate.log
+	grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)' $(FLOW_DIR)/logs/ir_estimate.log > $@.new
+	test $$(grep -c 'Percentage drop' $@.new) -eq 2
+	mv $@.new $@

@@ -12,9 +12,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins [lindex $supply_layers 1]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 lassign $supply_layers lower_straps upper_straps
-add_pdn_stripe -grid core -layer $lower_straps -width $strap_width -spacing [expr {$m8_strap_pitch / 2.0 - $strap_width}] \
+add_pdn_stripe -grid core -layer $lower_straps -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2.0 - $m8_strap_width}] \
     -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4.0}] -extend_to_boundary
-add_pdn_stripe -grid core -layer $upper_straps -width $strap_width -spacing [expr {$m9_strap_pitch / 2.0 - $strap_width}] \
+add_pdn_stripe -grid core -layer $upper_straps -width $m9_strap_width -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}] \
     -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4.0}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 # Cuts between M8 and M9 at 0.114 um, since closer ones break the spacing of the GDS.
@@ -72,11 +72,23 @@ set cut_clearance [dbu 0.25]
 set used_rows [dict create]
 set m5_spans [dict create]
 
-# One stack column under the middle of each M9 strap.
-proc strap_column {strap} {
+# Stack columns under an M9 strap, on the midway M7 tracks inside it, spread evenly over the strap.
+proc strap_tracks {strap} {
     lassign $strap x0 y0 x1 y1
-    set inside [lmap x $::column_x {expr {$x >= $x0 + $::edge && $x <= $x1 - $::edge ? $x : [continue]}}]
-    return [lindex $inside [expr {[llength $inside] / 2}]]
+    return [lmap x $::column_x {expr {$x >= $x0 + $::edge && $x <= $x1 - $::edge ? $x : [continue]}}]
+}
+
+proc strap_columns {strap count} {
+    set inside [strap_tracks $strap]
+    set available [llength $inside]
+    if {$count >= $available} {
+        return $inside
+    }
+    set picked {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend picked [lindex $inside [expr {($i * 2 + 1) * $available / ($count * 2)}]]
+    }
+    return $picked
 }
 
 # The M6 track for a stack from height y. It keeps clear of the other net's M8 straps, and either
@@ -209,8 +221,9 @@ foreach net_name {VDD VSS} {
     set own [dict get $m8_bands $net_name]
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     set columns {}
-    foreach strap [straps $net_name M9] {
-        lappend columns [strap_column $strap]
+    set m9_straps [straps $net_name M9]
+    foreach strap $m9_straps {
+        lappend columns {*}[strap_columns $strap $rail_stack_columns]
     }
 
     # rails
@@ -238,11 +251,17 @@ foreach net_name {VDD VSS} {
             continue
         }
         set placed 0
+        set count [dict get $macro_stack_columns [[$inst getMaster] getName]]
+        set macro_columns {}
+        foreach strap $m9_straps {
+            lappend macro_columns {*}[strap_columns $strap $count]
+        }
         foreach pin [supply_pins $inst $net_name] {
             lassign $pin x0 y0 x1 y1
-            foreach x $columns {
+            set y [expr {($y0 + $y1) / 2}]
+            foreach x $macro_columns {
                 if {$x > $x0 + $edge && $x < $x1 - $edge} {
-                    incr placed [add_stack $swire $x [expr {($y0 + $y1) / 2}] M4 $blocked $own]
+                    incr placed [add_stack $swire $x $y M4 $blocked $own]
                 }
             }
         }

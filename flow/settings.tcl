@@ -65,9 +65,15 @@ set supply_layers {M8 M9}
 # POWER GRID
 
 # Pitches are from one VDD strap to the next. Every macro, 8.36 um and wider, lies under an M9 strap of each net.
-set strap_width 1.0
-set m9_strap_pitch 8.0
-set m8_strap_pitch 16.0
+# M9 stays below 1.805 um, where a single cut from below would no longer do.
+set m9_strap_width 1.6
+set m9_strap_pitch 6.0
+set m8_strap_width 1.6
+set m8_strap_pitch 6.0
+
+# Stack columns under each M9 strap, for the rails and for each macro, from the current (doc/plan.rst, Power and IR).
+set rail_stack_columns 2
+set macro_stack_columns {fakeram_256x128 2 fakeram7_256x32 4 fakeregfile_64x64 6 fakeregfile_128x64 6}
 
 # SCAN
 
