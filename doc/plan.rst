@@ -790,18 +790,65 @@ Power and IR
 ============
 
 The macros are taken at 8 mW for each fakeram_256x128 and 3 mW for each other macro, so 16 x 8 + 7 x 3 = 149 mW.
-We size the grid for the whole block at about 270 mW, an estimate until the workload run's activity gives the
-logic's share.
+Their Liberty views add about 3 mW each for the data SRAMs and the CRC SRAMs and 6 mW for each register file at
+the workload's rate, so the macros draw about 229 mW. The workload run of signoff-01 put the cells at about 37 mW,
+and our placement estimate, at the default activity, puts them at about 120 mW. We size the grid for the estimate,
+which gives 0.5 A on each rail at 0.7 V (the typical corner of the power check), 5.6 uA/um2 on average.
 
-Supplies use the M1 and M2 rails and straps of 1.0 um on M8 (horizontal, 16 um pitch) and M9 (vertical, 8 um
-pitch), pitches counted from one VDD strap to the next. Every macro, at 8.36 um or wider, lies under an M9 strap of
-each net. The rails and the macros' M4 supply pins reach the straps through our own via stacks, which stand
-between the reserved M6 and M7 tracks and jog on M5 where they must.
+Current by region
+-----------------
 
-The drop is held to 3% per rail, which is 19 mV at 0.63 V, from feed points every 50 um along each M9 strap. At
-0.43 A over the die the current density is 4.7 uA/um2. An M9 strap at 0.4 ohm per square that covers an eighth of
-its pitch for one rail, fed at both ends of a 50 um segment, drops J x 0.4 x 8 x 50^2 / 8 = 4.7 mV (0.7%) at the
-middle, which leaves 2.3% for M8, the via stacks and the rails. These figures are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Power
+     - Current
+     - Stacks a rail
+   * - each data SRAM
+     - 11.1 mW
+     - 15.9 mA
+     - about 650
+   * - each CRC SRAM
+     - 6.1 mW
+     - 8.7 mA
+     - about 250
+   * - each register file
+     - 9.1 mW
+     - 13.0 mA
+     - 110 to 160
+   * - densest logic of the band (12.5 um square)
+     - 3.1 mW
+     - 4.5 mA
+     - about 90
+
+Resistances
+-----------
+
+The kit's values are 17.2 ohm for a V1, V2 or V3 cut, 11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8. A
+stack of single cuts from an M2 rail to M9 is then 80.7 ohm, and one from a macro's M4 supply pin 46.3 ohm. A rail
+(M1 and M2 in parallel, 0.018 um wide) is 28 ohm/um. M8 and M9 take M7's 0.4 ohm per square.
+
+- Mesh. Straps of 1.6 um at a 6 um pitch for each net on both M8 and M9 give 1.5 ohm per square for each rail. Each
+  rail's bumps stand 50 um apart, and each is a 16 um pad joined to the M9 straps under it, so a pad feeds a
+  50 um square of 14 mA. Spreading from a pad of 9 um radius to the tile's edge costs
+  I x Rs / 2pi x (ln(28/9) - 1/2) = 14 mA x 1.5 / 6.28 x 0.64 = 2.1 mV.
+- Rails. Two stack columns under every M9 strap put a stack every 3 um along each rail. In the densest logic a
+  12.5 um square draws 4.5 mA through about 90 stacks (0.9 ohm, 4 mV), and a rail segment between stacks adds
+  under 1 mV.
+- Macros. A data SRAM's 15.9 mA over about 650 stacks of 46.3 ohm costs 1.1 mV. A register file is 8.36 um wide and
+  lies under one or two M9 straps of each net, whose six midway tracks each give a column, so it gets 110 to 160
+  stacks and about 5 mV.
+
+The sum at the worst place, a register file in the band beside the densest logic, is about 2 + 5 + 4 = 11 mV
+(1.6%) before the current that the band's logic draws through the same mesh. Our placement estimate
+(make ir-estimate) reads 20.7 mV (2.95%) on VDD and 19.1 mV (2.72%) on VSS there, with the cells at three times the
+workload's power. The data SRAMs keep two columns a strap, since each column takes an M7 track over the macro
+rows, where the 512-bit buses run.
+
+The estimate was compared once with the sign-off's check on the layout of signoff-01, with that run's feed points:
+14.72% against 13.89% on VDD and 16.99% against 16.84% on VSS.
 
 Product rules in the flow
 =========================

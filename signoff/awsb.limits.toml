@@ -74,3 +74,10 @@ min = 0.99
 [[goal]]
 figure = "bench_drain_payload_lines_per_cycle"
 min = 0.47
+
+# OUTLINE
+
+# 48% utilization on a 1.4:1 rectangle at the frozen netlist: die 353.808 x 252.720 um.
+[[goal]]
+figure = "die_area_um2"
+max = 89500
