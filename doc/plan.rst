@@ -76,11 +76,53 @@ Every unit is a module in its own file under ``rtl/``.
      - macros, clock gates, synchronizers
 
 The netlist is flat, so synthesis gives only totals, and only registers can be counted by unit (from their
-instance names). The first synthesis (synth-01, CT_DEPTH 32) has 93,991 cells and 22,661 registers on 38,138 um2,
-of which the macros take 24,125 um2. At CT_DEPTH 24 synthesis gives about 89,200 cells, 20,100 flops and 37,029
-um2 (no run record, so these count as estimates). That is about twice the first estimate of 50,000 cells. The kit's flops
-(DFFHQN, SDFH) have only an inverted output, and the registers keep the RTL's polarity for the equivalence check,
-so about 17,000 cells are INVx1 behind flop outputs (17,151 in synth-01).
+instance names). The planned 50,000 cells did not count the inverters that the kit's flops need: DFFHQN and SDFH
+have only an inverted output, and the registers keep the RTL's polarity for the equivalence check, so about a fifth
+of the cells are INVx1 behind flop outputs. The size is corrected to the measured count at CT_DEPTH 24 (synthesis of
+the frozen RTL with the kept reset bypass cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Registers
+     - Main content
+   * - drain (u_drain)
+     - 5,817
+     - read-out pipeline, CRC re-check, AXI W and AW registers
+   * - read (u_read)
+     - 3,567
+     - R1 to R6, response buffer, miss queue
+   * - conflict table (u_conflict)
+     - 3,306
+     - 24 entries, both lookups
+   * - ingress (u_ingress)
+     - 3,116
+     - port register, skid buffer, I1 to I4, line CRC stages
+   * - allocator (u_alloc)
+     - 1,422
+     - free map and candidates
+   * - bank steering (u_banks)
+     - 1,062
+     - bank muxes and arbitration
+   * - commit, log staging, replay
+     - 914, 852, 459
+     -
+   * - registers and crossing
+     - 130, 111
+     -
+   * - reset synchronizers, pointer table
+     - 4, 1
+     -
+   * - Total
+     - 20,761
+     - 91,968 cells (20,182 INVx1) and 23 macros, 37,403 um2 with the macros
+
+The first synthesis (synth-01, CT_DEPTH 32) had 93,991 cells. Placement with scan, taps, repair and the clock tree
+takes the count to about 120,000. The locked cell setting of 100,000 is a ceiling on the synthesized count (checked
+at 1.5 times), not an estimate. Inverter and hold-buffer recovery is area and power work for later, not a change of
+function.
 
 The sizing parameter is CT_DEPTH, the number of conflict-table entries and so of writes in flight. It may be set
 from 24 to 40 and is 24 by default, the smallest accepted depth, because of that cell count. Every table and counter
