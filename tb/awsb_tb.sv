@@ -492,6 +492,17 @@ module awsb_tb;
     end
   end
 
+  // Edge times that decide the outcome of a register access against a core reset.
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
+  realtime ack_rise_time = 0.0;
+  realtime ack_fall_time = 0.0;
+
+  always @(negedge rst_core_n) core_fall_time = $realtime;
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+  always @(posedge reg_ack) ack_rise_time = $realtime;
+  always @(negedge reg_ack) ack_fall_time = $realtime;
+
   always @(posedge cfg_clk) begin
     if (!rst_cfg_n) begin
       if (cfg_reset_edges < 1000) cfg_reset_edges++;
@@ -1237,6 +1248,9 @@ module awsb_tb;
   logic [31:0] reg_cmd_wdata = '0;
   logic [31:0] reg_cmd_rdata = '0;
   bit          reg_cmd_aborted = 1'b0;
+  realtime     reg_cmd_sample_time = 0.0;  // first cfg_clk edge with reg_req high
+  realtime     reg_cmd_ack_rise = 0.0;
+  realtime     reg_cmd_ack_fall = 0.0;
 
   // A cfg reset that cuts an access lets the core side finish it first, so the next access may take
   // up to 8 cfg_clk cycles longer.
@@ -1258,6 +1272,7 @@ module awsb_tb;
       do begin
         @(posedge cfg_clk);
         waited++;
+        if (waited == 1) reg_cmd_sample_time = $realtime;
         if (!rst_cfg_n) reg_cmd_aborted = 1'b1;
         if (!rst_core_n) core_reset_during_access = 1'b1;
       end while (!reg_ack && !reg_cmd_aborted && waited < 3000);
@@ -1279,6 +1294,8 @@ module awsb_tb;
       if (!reg_cmd_aborted && reg_ack) fail($sformatf("reg_ack of %02x never dropped", reg_cmd_address));
       if (!reg_cmd_aborted && waited - 1 > 8 && !core_reset_during_access) fail($sformatf("reg_ack fell %0d cfg_clk cycles after reg_req", waited - 1));
       previous_access_cut = reg_cmd_aborted;
+      reg_cmd_ack_rise = ack_rise_time;
+      reg_cmd_ack_fall = ack_fall_time;
       reg_done_seq = reg_cmd_seq;
     end
   end
@@ -2473,6 +2490,57 @@ module awsb_tb;
     wait_jobs();
   endtask
 
+  // ACCESS AGAINST A CORE RESET
+  // Outcome classes from the edge that sampled the request. Only a request sampled 3 clk_core periods or
+  // more after rst_core_n rises must be performed, and only one sampled 2 or more ahead of it must leave the
+  // reset register file alone. Between the two either outcome is allowed.
+  typedef enum int {
+    CUT_DONE_BEFORE,       // acknowledged before the reset began
+    CUT_BEFORE_OR_PENDING, // sampled before the reset, caught before its acknowledge
+    CUT_PENDING,           // sampled in the reset, ahead of the boundary
+    CUT_EITHER,
+    CUT_PERFORMED
+  } cut_t;
+
+  function automatic cut_t access_cut();
+    if (reg_cmd_sample_time >= core_rise_time + 3.0 * period_ns) return CUT_PERFORMED;
+    if (reg_cmd_sample_time > core_rise_time - 2.0 * period_ns) return CUT_EITHER;
+    if (core_fall_time > reg_cmd_ack_rise && reg_cmd_ack_rise > reg_cmd_sample_time) return CUT_DONE_BEFORE;
+    if (reg_cmd_sample_time < core_fall_time) return CUT_BEFORE_OR_PENDING;
+    return CUT_PENDING;
+  endfunction
+
+  function automatic string access_timing();
+    return $sformatf("request sampled %.1f clk_core periods after rst_core_n rose, %.1f after it fell",
+                     (reg_cmd_sample_time - core_rise_time) / period_ns, (reg_cmd_sample_time - core_fall_time) / period_ns);
+  endfunction
+
+  // A read returns the value held ahead of the reset, 0, or the reset value, as its class allows.
+  function automatic void check_cut_read(string what, cut_t cut, string timing, logic [31:0] value, logic [31:0] held,
+                                         logic [31:0] reset_value);
+    bit allowed;
+    case (cut)
+      CUT_DONE_BEFORE: allowed = value == held;
+      CUT_BEFORE_OR_PENDING: allowed = value == held || value == 32'd0;
+      CUT_PENDING: allowed = value == 32'd0;
+      CUT_EITHER: allowed = value == reset_value || value == 32'd0;
+      default: allowed = value == reset_value;
+    endcase
+    if (!allowed) fail($sformatf("%s returned %h, %s (%s)", what, value, cut.name(), timing));
+  endfunction
+
+  // A write is found on the reset register file only when its class allows it.
+  function automatic void check_cut_write(string what, cut_t cut, string timing, logic [31:0] value, logic [31:0] written,
+                                          logic [31:0] reset_value);
+    bit allowed;
+    case (cut)
+      CUT_EITHER: allowed = value == written || value == reset_value;
+      CUT_PERFORMED: allowed = value == written;
+      default: allowed = value == reset_value;
+    endcase
+    if (!allowed) fail($sformatf("%s left %h after the reset, %s (%s)", what, value, cut.name(), timing));
+  endfunction
+
   // Register access started in the first cfg cycle after a reset ends.
   task automatic first_access_after(bit core, logic [7:0] address, logic [31:0] expected);
     logic [31:0] value;
@@ -2486,7 +2554,12 @@ module awsb_tb;
     @(posedge cfg_clk);
     reg_access(1'b0, address, 32'd0, value, aborted);
     if (aborted) fail("first access after reset aborted");
-    if (value != expected) fail($sformatf("first access after %s reset read %h from %02x, expected %h", core ? "core" : "cfg", value, address, expected));
+    if (core) begin
+      check_cut_read($sformatf("first read of %02x after a core reset", address), access_cut(), access_timing(), value,
+                     expected, expected);
+    end else if (value != expected) begin
+      fail($sformatf("first access after cfg reset read %h from %02x, expected %h", value, address, expected));
+    end
     jobs--;
   endtask
 
@@ -2508,7 +2581,7 @@ module awsb_tb;
     traffic_burst(600);
     save_epoch();
     fork
-      first_access_after(1'b1, REG_BASE_LO, 32'd0);
+      first_access_after(1'b1, REG_LOG_K, 32'd7);
     join_none
     core_reset(4);
     wait_cycles(300);
@@ -2519,23 +2592,35 @@ module awsb_tb;
     quiesce();
 
     phase("Register request made while the core is in reset");
-    @(posedge clk_core);
-    rst_core_n <= 1'b0;
-    wait_cycles(3);
-    fork
-      begin
-        logic [31:0] unused;
-        bit aborted;
-        jobs++;
-        reg_access(1'b1, REG_BASE_LO, 32'hABCD_E000, unused, aborted);
-        jobs--;
+    for (int write = 1; write >= 0; write--) begin
+      logic [7:0] address;
+      bit aborted;
+      address = write ? REG_BASE_LO : REG_LOG_K;
+      @(posedge clk_core);
+      rst_core_n <= 1'b0;
+      wait_cycles(3);
+      fork
+        reg_access(write, address, 32'hABCD_E000, value, aborted);
+        begin
+          wait_cycles(150);
+          rst_core_n <= 1'b1;
+          start_epoch();
+        end
+      join
+      @(posedge clk_core);
+      if (aborted) fail("register access in a core reset aborted");
+      if (access_cut() != CUT_PENDING) fail($sformatf("request in a core reset not sampled in it (%s)", access_timing()));
+      if (reg_cmd_ack_rise <= core_rise_time) fail($sformatf("access to %02x made in a core reset acknowledged before the core left reset", address));
+      if (write) begin
+        reg_read_word(REG_BASE_LO, value);
+        if (value != 32'd0) fail($sformatf("write of %02x made in a core reset took effect: reads %h", address, value));
+      end else if (value != 32'd0) begin
+        fail($sformatf("read of %02x made in a core reset returned %h, not 0", address, value));
       end
-    join_none
-    wait_cycles(150);
-    rst_core_n <= 1'b1;
-    start_epoch();
-    wait_jobs();
-    reg_expect(REG_BASE_LO, 32'hABCD_E000);
+    end
+
+    phase("Register request sampled at the first cfg_clk edge after a core reset");
+    first_edge_after_core_reset();
     bring_up(base, 7);
 
     phase("Cfg reset alone in mid-traffic");
@@ -2610,6 +2695,44 @@ module awsb_tb;
     void'(send_write(window_line(0), 15));
     quiesce();
     check_home();
+  endtask
+
+  // Each request is sampled at the first cfg_clk edge after the release, which comes lead clk_core
+  // cycles ahead of that edge.
+  task automatic first_edge_after_core_reset();
+    for (int lead = 1; lead <= 10; lead++) begin
+      for (int write = 0; write < 2; write++) begin
+        logic [31:0] value;
+        bit aborted;
+        cut_t cut;
+        string timing;
+        @(posedge cfg_clk);
+        rst_core_n <= 1'b0;
+        @(posedge cfg_clk);
+        fork
+          reg_access(write, write ? REG_BASE_LO : REG_LOG_K, 32'h3333_3000, value, aborted);
+          begin
+            wait_cycles(11 - lead);
+            rst_core_n <= 1'b1;
+            start_epoch();
+          end
+        join
+        @(posedge clk_core);
+        if (aborted) fail("access after a core reset aborted");
+        cut = access_cut();
+        timing = access_timing();
+        if (reg_cmd_sample_time <= core_rise_time || reg_cmd_sample_time > core_rise_time + 10.0) begin
+          fail($sformatf("request with lead %0d not sampled in the first cfg_clk cycle after the core reset (%s)", lead, timing));
+        end
+        if (write) begin
+          reg_read_word(REG_BASE_LO, value);
+          check_cut_write($sformatf("write sampled %0d cycles after a core reset", lead), cut, timing, value, 32'h3333_3000, 32'd0);
+        end else begin
+          check_cut_read($sformatf("read sampled %0d cycles after a core reset", lead), cut, timing, value, 32'd7, 32'd7);
+        end
+        if (verbose) note($sformatf("%s with lead %0d: %s, %h (%s)", write ? "write" : "read", lead, cut.name(), value, timing));
+      end
+    end
   endtask
 
   task automatic reset_sweep_core();
