@@ -2563,6 +2563,30 @@ module awsb_tb;
     jobs--;
   endtask
 
+  // One access with a core reset that starts offset clk_core edges after reg_req rises. beyond tells
+  // that the reset began only after reg_ack had fallen.
+  task automatic access_in_core_reset(bit write, logic [7:0] address, logic [31:0] wdata, int offset, int length,
+                                      output logic [31:0] rdata, output cut_t cut, output string timing, output bit beyond);
+    bit aborted;
+    @(posedge cfg_clk);
+    fork
+      reg_access(write, address, wdata, rdata, aborted);
+      begin
+        wait_cycles(offset);
+        rst_core_n <= 1'b0;
+        wait_cycles(length);
+        rst_core_n <= 1'b1;
+        start_epoch();
+      end
+    join
+    // The release and the edge monitors share a time step, so the times are read an edge later.
+    @(posedge clk_core);
+    if (aborted) fail($sformatf("access to %02x aborted in the core reset sweep", address));
+    cut = access_cut();
+    timing = access_timing();
+    beyond = core_fall_time > reg_cmd_ack_fall;
+  endtask
+
   task automatic cfg_reset(int length = 4);
     @(posedge cfg_clk);
     rst_cfg_n <= 1'b0;
@@ -2685,7 +2709,7 @@ module awsb_tb;
       quiesce();
     end
 
-    phase("Core reset at each cycle of a register write and read");
+    phase("Core reset starting in each clk_core cycle of a register write, a read and an enable write");
     reset_sweep_core();
     phase("Cfg reset at each cycle of a register write and read");
     reset_sweep_cfg();
@@ -2735,36 +2759,53 @@ module awsb_tb;
     end
   endtask
 
+  // A core reset starts in each clk_core cycle from reg_req rising until reg_ack falls, once for a write, once
+  // for a read and once for the write that sets CTRL.enable with a programmed log ring (review finding RTL-3).
   task automatic reset_sweep_core();
+    bit beyond_write;
+    bit beyond_read;
+    bit beyond_enable;
+    int offset;
     core_reset(4);
-    for (int offset = 0; offset < 72; offset++) begin
+    offset = 0;
+    do begin
       logic [31:0] value;
-      bit aborted;
-      bit is_read;
-      is_read = offset % 2 == 1;
-      if (is_read) begin
-        reg_write_word(REG_LOG_K, 32'd9);
-      end else begin
-        reg_write_word(REG_BASE_LO, 32'h1111_1000);
-      end
-      @(posedge cfg_clk);
-      fork
-        reg_access(!is_read, is_read ? REG_LOG_K : REG_BASE_LO, 32'h2222_2000, value, aborted);
-        begin
-          wait_cycles(offset);
-          rst_core_n <= 1'b0;
-          wait_cycles(4);
-          rst_core_n <= 1'b1;
-        end
-      join
-      start_epoch();
-      if (is_read) begin
-        if (value != 32'd9 && value != 32'd7) fail($sformatf("read cut by a core reset at %0d acknowledged %h", offset, value));
-      end else begin
-        reg_read_word(REG_BASE_LO, value);
-        if (value != 32'd0 && value != 32'h2222_2000) fail($sformatf("write cut by a core reset at %0d left %h", offset, value));
-      end
-    end
+      logic [31:0] rdata;
+      cut_t cut;
+      string timing;
+
+      // WRITE
+      access_in_core_reset(1'b1, REG_BASE_LO, 32'h2222_2000, offset, 4, rdata, cut, timing, beyond_write);
+      reg_read_word(REG_BASE_LO, value);
+      check_cut_write($sformatf("write cut by a core reset at %0d", offset), cut, timing, value, 32'h2222_2000, 32'd0);
+      if (verbose) note($sformatf("write at %0d: %s, reads %h (%s)", offset, cut.name(), value, timing));
+
+      // READ
+      reg_write_word(REG_LOG_K, 32'd9);
+      access_in_core_reset(1'b0, REG_LOG_K, 32'd0, offset, 4, rdata, cut, timing, beyond_read);
+      check_cut_read($sformatf("read cut by a core reset at %0d", offset), cut, timing, rdata, 32'd9, 32'd7);
+      if (verbose) note($sformatf("read at %0d: %s, returned %h (%s)", offset, cut.name(), rdata, timing));
+
+      // ENABLE
+      // The reset lasts until 16 cycles after reg_req rises, so it always catches the request. A replay
+      // started ahead of the reset may read the programmed ring, and nothing may follow the release.
+      reg_write_word(REG_BASE_LO, 32'h7654_3000);
+      reg_write_word(REG_LOG_K, 32'd9);
+      log_base = 40'h00_7654_3000;
+      log_k = 9;
+      enabled = 1'b1;
+      core_closed = 1'b0;
+      replay_active = 1'b1;
+      access_in_core_reset(1'b1, REG_CTRL, 32'd1, offset, offset < 12 ? 16 - offset : 4, rdata, cut, timing, beyond_enable);
+      if (cut >= CUT_EITHER) fail($sformatf("enable write at %0d not caught by the core reset (%s)", offset, timing));
+      reg_read_word(REG_STATUS, value);
+      if (value != 32'd0) fail($sformatf("enable write cut by a core reset at %0d: STATUS reads %h after it (%s)", offset, value, timing));
+      if (verbose) note($sformatf("enable at %0d: %s, STATUS %h (%s)", offset, cut.name(), value, timing));
+
+      offset++;
+    end while (!(beyond_write && beyond_read && beyond_enable) && offset < 200);
+    if (offset >= 200) fail("register handshake in the core reset sweep never ended");
+    note($sformatf("core reset sweep covered %0d offsets", offset));
   endtask
 
   task automatic reset_sweep_cfg();
