@@ -785,6 +785,7 @@ module awsb_tb;
     bit          failed;
     bit          log_fault;
     logic [47:0] wmark;
+    logic [47:0] aw_wmark;        // the bench's watermark at the AW
     longint      aw_cycle;
   } burst_t;
 
@@ -942,7 +943,11 @@ module awsb_tb;
     end else if (header.q == next_q) begin
       aw_bursts[index].role = ROLE_ZERO;
       next_q = header.q + 1;
-      if (header.q > wmark_true + 48'(1 << log_k)) fail($sformatf("count-zero q %0d issued with watermark %0d", header.q, wmark_true));
+      // The block decides on its own W before the AW, and that W never leads the bench's.
+      if (header.q > aw_bursts[index].aw_wmark + 48'd64) begin
+        fail($sformatf("count-zero q %0d issued while the watermark was %0d at its AW, more than 64 behind", header.q,
+                       aw_bursts[index].aw_wmark));
+      end
       // An early count-zero header is allowed when a record waits for its slot.
       if (timing_checks && header_seen && w_valid_since - last_header_cycle < IDLE_HEADER - 8 &&
           !(log_expect.size() > 0 && header.q + 1 > wmark_durable + 48'(1 << log_k))) begin
@@ -1150,6 +1155,7 @@ module awsb_tb;
         burst.failed = 1'b0;
         burst.log_fault = 1'b0;
         burst.wmark = '0;
+        burst.aw_wmark = wmark_true;
         burst.aw_cycle = cycle;
         axi_events++;
         if (m_axi_awaddr[5:0] != 6'd0) fail($sformatf("AW address %h is not line aligned", m_axi_awaddr));
