@@ -492,6 +492,17 @@ module awsb_tb;
     end
   end
 
+  // Edge times that decide the outcome of a register access against a core reset.
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
+  realtime ack_rise_time = 0.0;
+  realtime ack_fall_time = 0.0;
+
+  always @(negedge rst_core_n) core_fall_time = $realtime;
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+  always @(posedge reg_ack) ack_rise_time = $realtime;
+  always @(negedge reg_ack) ack_fall_time = $realtime;
+
   always @(posedge cfg_clk) begin
     if (!rst_cfg_n) begin
       if (cfg_reset_edges < 1000) cfg_reset_edges++;
@@ -774,6 +785,7 @@ module awsb_tb;
     bit          failed;
     bit          log_fault;
     logic [47:0] wmark;
+    logic [47:0] aw_wmark;        // the bench's watermark at the AW
     longint      aw_cycle;
   } burst_t;
 
@@ -931,7 +943,11 @@ module awsb_tb;
     end else if (header.q == next_q) begin
       aw_bursts[index].role = ROLE_ZERO;
       next_q = header.q + 1;
-      if (header.q > wmark_true + 48'(1 << log_k)) fail($sformatf("count-zero q %0d issued with watermark %0d", header.q, wmark_true));
+      // The block decides on its own W before the AW, and that W never leads the bench's.
+      if (header.q > aw_bursts[index].aw_wmark + 48'd64) begin
+        fail($sformatf("count-zero q %0d issued while the watermark was %0d at its AW, more than 64 behind", header.q,
+                       aw_bursts[index].aw_wmark));
+      end
       // An early count-zero header is allowed when a record waits for its slot.
       if (timing_checks && header_seen && w_valid_since - last_header_cycle < IDLE_HEADER - 8 &&
           !(log_expect.size() > 0 && header.q + 1 > wmark_durable + 48'(1 << log_k))) begin
@@ -1139,6 +1155,7 @@ module awsb_tb;
         burst.failed = 1'b0;
         burst.log_fault = 1'b0;
         burst.wmark = '0;
+        burst.aw_wmark = wmark_true;
         burst.aw_cycle = cycle;
         axi_events++;
         if (m_axi_awaddr[5:0] != 6'd0) fail($sformatf("AW address %h is not line aligned", m_axi_awaddr));
@@ -1237,6 +1254,9 @@ module awsb_tb;
   logic [31:0] reg_cmd_wdata = '0;
   logic [31:0] reg_cmd_rdata = '0;
   bit          reg_cmd_aborted = 1'b0;
+  realtime     reg_cmd_sample_time = 0.0;  // first cfg_clk edge with reg_req high
+  realtime     reg_cmd_ack_rise = 0.0;
+  realtime     reg_cmd_ack_fall = 0.0;
 
   // A cfg reset that cuts an access lets the core side finish it first, so the next access may take
   // up to 8 cfg_clk cycles longer.
@@ -1258,6 +1278,7 @@ module awsb_tb;
       do begin
         @(posedge cfg_clk);
         waited++;
+        if (waited == 1) reg_cmd_sample_time = $realtime;
         if (!rst_cfg_n) reg_cmd_aborted = 1'b1;
         if (!rst_core_n) core_reset_during_access = 1'b1;
       end while (!reg_ack && !reg_cmd_aborted && waited < 3000);
@@ -1279,6 +1300,8 @@ module awsb_tb;
       if (!reg_cmd_aborted && reg_ack) fail($sformatf("reg_ack of %02x never dropped", reg_cmd_address));
       if (!reg_cmd_aborted && waited - 1 > 8 && !core_reset_during_access) fail($sformatf("reg_ack fell %0d cfg_clk cycles after reg_req", waited - 1));
       previous_access_cut = reg_cmd_aborted;
+      reg_cmd_ack_rise = ack_rise_time;
+      reg_cmd_ack_fall = ack_fall_time;
       reg_done_seq = reg_cmd_seq;
     end
   end
@@ -2473,6 +2496,57 @@ module awsb_tb;
     wait_jobs();
   endtask
 
+  // ACCESS AGAINST A CORE RESET
+  // Outcome classes from the edge that sampled the request. Only a request sampled 3 clk_core periods or
+  // more after rst_core_n rises must be performed, and only one sampled 2 or more ahead of it must leave the
+  // reset register file alone. Between the two either outcome is allowed.
+  typedef enum int {
+    CUT_DONE_BEFORE,       // acknowledged before the reset began
+    CUT_BEFORE_OR_PENDING, // sampled before the reset, caught before its acknowledge
+    CUT_PENDING,           // sampled in the reset, ahead of the boundary
+    CUT_EITHER,
+    CUT_PERFORMED
+  } cut_t;
+
+  function automatic cut_t access_cut();
+    if (reg_cmd_sample_time >= core_rise_time + 3.0 * period_ns) return CUT_PERFORMED;
+    if (reg_cmd_sample_time > core_rise_time - 2.0 * period_ns) return CUT_EITHER;
+    if (core_fall_time > reg_cmd_ack_rise && reg_cmd_ack_rise > reg_cmd_sample_time) return CUT_DONE_BEFORE;
+    if (reg_cmd_sample_time < core_fall_time) return CUT_BEFORE_OR_PENDING;
+    return CUT_PENDING;
+  endfunction
+
+  function automatic string access_timing();
+    return $sformatf("request sampled %.1f clk_core periods after rst_core_n rose, %.1f after it fell",
+                     (reg_cmd_sample_time - core_rise_time) / period_ns, (reg_cmd_sample_time - core_fall_time) / period_ns);
+  endfunction
+
+  // A read returns the value held ahead of the reset, 0, or the reset value, as its class allows.
+  function automatic void check_cut_read(string what, cut_t cut, string timing, logic [31:0] value, logic [31:0] held,
+                                         logic [31:0] reset_value);
+    bit allowed;
+    case (cut)
+      CUT_DONE_BEFORE: allowed = value == held;
+      CUT_BEFORE_OR_PENDING: allowed = value == held || value == 32'd0;
+      CUT_PENDING: allowed = value == 32'd0;
+      CUT_EITHER: allowed = value == reset_value || value == 32'd0;
+      default: allowed = value == reset_value;
+    endcase
+    if (!allowed) fail($sformatf("%s returned %h, %s (%s)", what, value, cut.name(), timing));
+  endfunction
+
+  // A write is found on the reset register file only when its class allows it.
+  function automatic void check_cut_write(string what, cut_t cut, string timing, logic [31:0] value, logic [31:0] written,
+                                          logic [31:0] reset_value);
+    bit allowed;
+    case (cut)
+      CUT_EITHER: allowed = value == written || value == reset_value;
+      CUT_PERFORMED: allowed = value == written;
+      default: allowed = value == reset_value;
+    endcase
+    if (!allowed) fail($sformatf("%s left %h after the reset, %s (%s)", what, value, cut.name(), timing));
+  endfunction
+
   // Register access started in the first cfg cycle after a reset ends.
   task automatic first_access_after(bit core, logic [7:0] address, logic [31:0] expected);
     logic [31:0] value;
@@ -2486,8 +2560,37 @@ module awsb_tb;
     @(posedge cfg_clk);
     reg_access(1'b0, address, 32'd0, value, aborted);
     if (aborted) fail("first access after reset aborted");
-    if (value != expected) fail($sformatf("first access after %s reset read %h from %02x, expected %h", core ? "core" : "cfg", value, address, expected));
+    if (core) begin
+      check_cut_read($sformatf("first read of %02x after a core reset", address), access_cut(), access_timing(), value,
+                     expected, expected);
+    end else if (value != expected) begin
+      fail($sformatf("first access after cfg reset read %h from %02x, expected %h", value, address, expected));
+    end
     jobs--;
+  endtask
+
+  // One access with a core reset that starts offset clk_core edges after reg_req rises. beyond tells
+  // that the reset began only after reg_ack had fallen.
+  task automatic access_in_core_reset(bit write, logic [7:0] address, logic [31:0] wdata, int offset, int length,
+                                      output logic [31:0] rdata, output cut_t cut, output string timing, output bit beyond);
+    bit aborted;
+    @(posedge cfg_clk);
+    fork
+      reg_access(write, address, wdata, rdata, aborted);
+      begin
+        wait_cycles(offset);
+        rst_core_n <= 1'b0;
+        wait_cycles(length);
+        rst_core_n <= 1'b1;
+        start_epoch();
+      end
+    join
+    // The release and the edge monitors share a time step, so the times are read an edge later.
+    @(posedge clk_core);
+    if (aborted) fail($sformatf("access to %02x aborted in the core reset sweep", address));
+    cut = access_cut();
+    timing = access_timing();
+    beyond = core_fall_time > reg_cmd_ack_fall;
   endtask
 
   task automatic cfg_reset(int length = 4);
@@ -2508,7 +2611,7 @@ module awsb_tb;
     traffic_burst(600);
     save_epoch();
     fork
-      first_access_after(1'b1, REG_BASE_LO, 32'd0);
+      first_access_after(1'b1, REG_LOG_K, 32'd7);
     join_none
     core_reset(4);
     wait_cycles(300);
@@ -2519,23 +2622,35 @@ module awsb_tb;
     quiesce();
 
     phase("Register request made while the core is in reset");
-    @(posedge clk_core);
-    rst_core_n <= 1'b0;
-    wait_cycles(3);
-    fork
-      begin
-        logic [31:0] unused;
-        bit aborted;
-        jobs++;
-        reg_access(1'b1, REG_BASE_LO, 32'hABCD_E000, unused, aborted);
-        jobs--;
+    for (int write = 1; write >= 0; write--) begin
+      logic [7:0] address;
+      bit aborted;
+      address = write ? REG_BASE_LO : REG_LOG_K;
+      @(posedge clk_core);
+      rst_core_n <= 1'b0;
+      wait_cycles(3);
+      fork
+        reg_access(write, address, 32'hABCD_E000, value, aborted);
+        begin
+          wait_cycles(150);
+          rst_core_n <= 1'b1;
+          start_epoch();
+        end
+      join
+      @(posedge clk_core);
+      if (aborted) fail("register access in a core reset aborted");
+      if (access_cut() != CUT_PENDING) fail($sformatf("request in a core reset not sampled in it (%s)", access_timing()));
+      if (reg_cmd_ack_rise <= core_rise_time) fail($sformatf("access to %02x made in a core reset acknowledged before the core left reset", address));
+      if (write) begin
+        reg_read_word(REG_BASE_LO, value);
+        if (value != 32'd0) fail($sformatf("write of %02x made in a core reset took effect: reads %h", address, value));
+      end else if (value != 32'd0) begin
+        fail($sformatf("read of %02x made in a core reset returned %h, not 0", address, value));
       end
-    join_none
-    wait_cycles(150);
-    rst_core_n <= 1'b1;
-    start_epoch();
-    wait_jobs();
-    reg_expect(REG_BASE_LO, 32'hABCD_E000);
+    end
+
+    phase("Register request sampled at the first cfg_clk edge after a core reset");
+    first_edge_after_core_reset();
     bring_up(base, 7);
 
     phase("Cfg reset alone in mid-traffic");
@@ -2600,7 +2715,7 @@ module awsb_tb;
       quiesce();
     end
 
-    phase("Core reset at each cycle of a register write and read");
+    phase("Core reset starting in each clk_core cycle of a register write, a read and an enable write");
     reset_sweep_core();
     phase("Cfg reset at each cycle of a register write and read");
     reset_sweep_cfg();
@@ -2612,36 +2727,91 @@ module awsb_tb;
     check_home();
   endtask
 
-  task automatic reset_sweep_core();
-    core_reset(4);
-    for (int offset = 0; offset < 72; offset++) begin
-      logic [31:0] value;
-      bit aborted;
-      bit is_read;
-      is_read = offset % 2 == 1;
-      if (is_read) begin
-        reg_write_word(REG_LOG_K, 32'd9);
-      end else begin
-        reg_write_word(REG_BASE_LO, 32'h1111_1000);
-      end
-      @(posedge cfg_clk);
-      fork
-        reg_access(!is_read, is_read ? REG_LOG_K : REG_BASE_LO, 32'h2222_2000, value, aborted);
-        begin
-          wait_cycles(offset);
-          rst_core_n <= 1'b0;
-          wait_cycles(4);
-          rst_core_n <= 1'b1;
+  // Each request is sampled at the first cfg_clk edge after the release, which comes lead clk_core
+  // cycles ahead of that edge.
+  task automatic first_edge_after_core_reset();
+    for (int lead = 1; lead <= 10; lead++) begin
+      for (int write = 0; write < 2; write++) begin
+        logic [31:0] value;
+        bit aborted;
+        cut_t cut;
+        string timing;
+        @(posedge cfg_clk);
+        rst_core_n <= 1'b0;
+        @(posedge cfg_clk);
+        fork
+          reg_access(write, write ? REG_BASE_LO : REG_LOG_K, 32'h3333_3000, value, aborted);
+          begin
+            wait_cycles(11 - lead);
+            rst_core_n <= 1'b1;
+            start_epoch();
+          end
+        join
+        @(posedge clk_core);
+        if (aborted) fail("access after a core reset aborted");
+        cut = access_cut();
+        timing = access_timing();
+        if (reg_cmd_sample_time <= core_rise_time || reg_cmd_sample_time > core_rise_time + 10.0) begin
+          fail($sformatf("request with lead %0d not sampled in the first cfg_clk cycle after the core reset (%s)", lead, timing));
         end
-      join
-      start_epoch();
-      if (is_read) begin
-        if (value != 32'd9 && value != 32'd7) fail($sformatf("read cut by a core reset at %0d acknowledged %h", offset, value));
-      end else begin
-        reg_read_word(REG_BASE_LO, value);
-        if (value != 32'd0 && value != 32'h2222_2000) fail($sformatf("write cut by a core reset at %0d left %h", offset, value));
+        if (write) begin
+          reg_read_word(REG_BASE_LO, value);
+          check_cut_write($sformatf("write sampled %0d cycles after a core reset", lead), cut, timing, value, 32'h3333_3000, 32'd0);
+        end else begin
+          check_cut_read($sformatf("read sampled %0d cycles after a core reset", lead), cut, timing, value, 32'd7, 32'd7);
+        end
+        if (verbose) note($sformatf("%s with lead %0d: %s, %h (%s)", write ? "write" : "read", lead, cut.name(), value, timing));
       end
     end
+  endtask
+
+  // A core reset starts in each clk_core cycle from reg_req rising until reg_ack falls, once for a write, once
+  // for a read and once for the write that sets CTRL.enable with a programmed log ring (review finding RTL-3).
+  task automatic reset_sweep_core();
+    bit beyond_write;
+    bit beyond_read;
+    bit beyond_enable;
+    int offset;
+    core_reset(4);
+    offset = 0;
+    do begin
+      logic [31:0] value;
+      logic [31:0] rdata;
+      cut_t cut;
+      string timing;
+
+      // WRITE
+      access_in_core_reset(1'b1, REG_BASE_LO, 32'h2222_2000, offset, 4, rdata, cut, timing, beyond_write);
+      reg_read_word(REG_BASE_LO, value);
+      check_cut_write($sformatf("write cut by a core reset at %0d", offset), cut, timing, value, 32'h2222_2000, 32'd0);
+      if (verbose) note($sformatf("write at %0d: %s, reads %h (%s)", offset, cut.name(), value, timing));
+
+      // READ
+      reg_write_word(REG_LOG_K, 32'd9);
+      access_in_core_reset(1'b0, REG_LOG_K, 32'd0, offset, 4, rdata, cut, timing, beyond_read);
+      check_cut_read($sformatf("read cut by a core reset at %0d", offset), cut, timing, rdata, 32'd9, 32'd7);
+      if (verbose) note($sformatf("read at %0d: %s, returned %h (%s)", offset, cut.name(), rdata, timing));
+
+      // ENABLE
+      // The reset lasts until 16 cycles after reg_req rises, so it always catches the request. A replay
+      // started ahead of the reset may read the programmed ring, and nothing may follow the release.
+      reg_write_word(REG_BASE_LO, 32'h7654_3000);
+      reg_write_word(REG_LOG_K, 32'd9);
+      log_base = 40'h00_7654_3000;
+      log_k = 9;
+      enabled = 1'b1;
+      core_closed = 1'b0;
+      replay_active = 1'b1;
+      access_in_core_reset(1'b1, REG_CTRL, 32'd1, offset, offset < 12 ? 16 - offset : 4, rdata, cut, timing, beyond_enable);
+      if (cut >= CUT_EITHER) fail($sformatf("enable write at %0d not caught by the core reset (%s)", offset, timing));
+      reg_read_word(REG_STATUS, value);
+      if (value != 32'd0) fail($sformatf("enable write cut by a core reset at %0d: STATUS reads %h after it (%s)", offset, value, timing));
+      if (verbose) note($sformatf("enable at %0d: %s, STATUS %h (%s)", offset, cut.name(), value, timing));
+
+      offset++;
+    end while (!(beyond_write && beyond_read && beyond_enable) && offset < 200);
+    if (offset >= 200) fail("register handshake in the core reset sweep never ended");
+    note($sformatf("core reset sweep covered %0d offsets", offset));
   endtask
 
   task automatic reset_sweep_cfg();
