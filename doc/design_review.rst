@@ -8,9 +8,9 @@ case (DR-1 to DR-11). The plan was then fixed, and the fixed plan was reviewed a
 
 The table also keeps the faults that the protocol models found in the plan before the RTL was written (MC-1 to
 MC-5, counterexamples 1 to 5 of "Protocol models", section Counterexamples), and two plan faults that the RTL and the first
-synthesis showed (RTL-1, RTL-2), and one fault found by reasoning about the register crossing that is still open
-(RTL-3). Each row names the testbench run, the unit or smoke testbench, or the protocol
-model that covers the fix.
+synthesis showed (RTL-1, RTL-2), a fault found by reasoning about the register crossing (RTL-3), and a fault of the
+interface's acknowledge bound that the testbench showed (RTL-4). Each row names the testbench run, the unit or smoke
+testbench, or the protocol model that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,14 @@ model that covers the fix.
        against a core reset).
      - resets run: a core reset starting in each clk_core cycle of a register write and of a register read, and an
        access in the first cfg_clk cycle after the reset ends
+   * - RTL-4
+     - The interface bounded reg_ack at 8 cfg_clk cycles after reg_req, and 16 after a cfg reset that cut an access
+       short. A request raised as rst_cfg_n rises is sampled only once the cfg reset synchronizer releases, two or
+       three edges later, so its acknowledge came 9 cycles after reg_req in the resets run. The 16-cycle case never
+       arises, since the core finishes a cut access within four clk_core cycles.
+     - low
+     - The interface bounds reg_ack at 8 cycles after reg_req or 10 after rst_cfg_n rises, whichever is later.
+     - resets run, cfg reset at each cycle of a register write and read
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its

@@ -397,9 +397,10 @@ An access is a four-phase handshake on cfg_clk. Software raises reg_req with reg
 stable, waits for reg_ack = 1, drops reg_req and waits for reg_ack = 0 before the next access. reg_write, reg_addr
 and reg_wdata must stay stable while reg_req is high. The access is performed in clk_core in a single cycle, which
 is when a write takes effect and a read samples its register. With the core out of reset, reg_ack rises within 8
-cfg_clk cycles of reg_req rising and falls within 8 cfg_clk cycles of reg_req falling. The first access after a
-cfg reset that cut an access short may take up to 16 cfg_clk cycles to be acknowledged, because the core side first
-completes the access that it had started.
+cfg_clk cycles of reg_req rising, or within 10 cfg_clk cycles of rst_cfg_n rising, whichever is later, and falls
+within 8 cfg_clk cycles of reg_req falling. The cfg side leaves reset at the second or third cfg_clk edge after
+rst_cfg_n rises, and only then samples reg_req, which gives the 10. The core side finishes an access that a cfg reset
+cut short within four clk_core cycles, long before the cfg reset ends, so that access adds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -542,8 +543,9 @@ in any way.
        that it had started. The core is not affected.
 
 No port accepts a transfer while the logic behind it is in reset. In the first cycle after either reset ends the
-register port takes a request as usual (after a core reset, within the boundary given under Register access against
-a core reset), and the ingress and read ports stay closed until enable and replay.
+register port takes a request, with the acknowledge bound above after a cfg reset and the boundary given under
+Register access against a core reset after a core reset, and the ingress and read ports stay closed until enable
+and replay.
 
 Where requests meet
 ===================
@@ -588,7 +590,7 @@ Status backlog
 Register access against a core reset
   A request that is pending while the core is in reset is acknowledged after the core leaves reset, without effect
   and with reg_rdata = 0. A request that the core had performed before the reset and not yet acknowledged is
-  acknowledged after it and is not performed again. A write so cut short took effect before the reset and was then
+  acknowledged, during or after the reset, and is not performed again. A write so cut short took effect before the reset and was then
   cleared by it, like every register write before a core reset. So no access is performed on the reset register
   file unless software makes it after the reset, and a write of CTRL.enable caught by a core reset never starts
   replay with the reset values of LOG_BASE and LOG_K. Software repeats the accesses that it wants after a core reset.

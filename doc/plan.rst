@@ -802,8 +802,8 @@ reset. The data buses are not reset.
   pending in the reset is acknowledged after it without effect, and one that the core performed before it is never
   performed again, so no access lands on the reset register file unless software makes it after the reset.
 - A cfg reset alone drops the handshake on the cfg side. The core side completes any access that it had started.
-  A request still high when rst_cfg_n is released is served as a new access, and the first access after a cfg
-  reset that cut one short may take up to 16 cfg_clk cycles.
+  A request still high when rst_cfg_n is released is served as a new access, acknowledged within 10 cfg_clk cycles
+  of the release.
 - Both together leave the block closed with the register port idle.
 
 rst_core_n must be low for at least 4 clk_core cycles. The synchronizer asserts at once, so every core flop with a
