@@ -454,7 +454,7 @@ module awsb_tb;
   int     cfg_reset_edges = 0;
   bit     core_closed = 1'b1;                // since the last core reset and before enable
   longint core_release_cycle = 0;
-  longint cfg_release_cycle = 0;
+  int     cfg_edges_released = 0;            // cfg_clk edges since rst_cfg_n rose, saturating
   bit     req_in_core_reset = 1'b0;
 
   always @(posedge clk_core) begin
@@ -503,11 +503,19 @@ module awsb_tb;
   always @(posedge reg_ack) ack_rise_time = $realtime;
   always @(negedge reg_ack) ack_fall_time = $realtime;
 
+  // Nonblocking, so that the register driver reads it at the same edge without a race.
+  always @(posedge cfg_clk) begin
+    if (!rst_cfg_n) begin
+      cfg_edges_released <= 0;
+    end else if (cfg_edges_released < 1000) begin
+      cfg_edges_released <= cfg_edges_released + 1;
+    end
+  end
+
   always @(posedge cfg_clk) begin
     if (!rst_cfg_n) begin
       if (cfg_reset_edges < 1000) cfg_reset_edges++;
     end else begin
-      if (cfg_reset_edges > 0) cfg_release_cycle = cfg_cycle;
       cfg_reset_edges = 0;
     end
     if (cfg_reset_edges >= 2 && reg_ack) begin
@@ -1258,16 +1266,12 @@ module awsb_tb;
   realtime     reg_cmd_ack_rise = 0.0;
   realtime     reg_cmd_ack_fall = 0.0;
 
-  // A cfg reset that cuts an access lets the core side finish it first, so the next access may take
-  // up to 8 cfg_clk cycles longer.
-  bit previous_access_cut = 1'b0;
-
+  // reg_ack is due 8 cfg_clk cycles after reg_req rises or 10 after rst_cfg_n rises, whichever is later.
   initial begin
     forever begin
       int waited;
-      int ack_limit;
+      int released;
       wait (reg_cmd_seq != reg_done_seq);
-      ack_limit = previous_access_cut ? 16 : 8;
       reg_cmd_aborted = 1'b0;
       core_reset_during_access = !rst_core_n;
       reg_req <= 1'b1;
@@ -1279,14 +1283,15 @@ module awsb_tb;
         @(posedge cfg_clk);
         waited++;
         if (waited == 1) reg_cmd_sample_time = $realtime;
+        released = cfg_edges_released;
         if (!rst_cfg_n) reg_cmd_aborted = 1'b1;
         if (!rst_core_n) core_reset_during_access = 1'b1;
       end while (!reg_ack && !reg_cmd_aborted && waited < 3000);
       if (!reg_cmd_aborted && !reg_ack) fail($sformatf("register access to %02x not acknowledged", reg_cmd_address));
-      // reg_ack is sampled one edge after the edge at which it rose.
-      if (!reg_cmd_aborted && waited - 1 > ack_limit && !core_reset_during_access) begin
-        fail($sformatf("reg_ack of %02x rose %0d cfg_clk cycles after reg_req, %0d cfg_clk cycles after the last cfg reset",
-                       reg_cmd_address, waited - 1, cfg_cycle - cfg_release_cycle));
+      // reg_ack is seen one edge after it rose, and released holds the count up to that earlier edge.
+      if (!reg_cmd_aborted && waited - 1 > 8 && released > 10 && !core_reset_during_access) begin
+        fail($sformatf("reg_ack of %02x rose %0d cfg_clk cycles after reg_req and %0d after rst_cfg_n rose",
+                       reg_cmd_address, waited - 1, released));
       end
       reg_cmd_rdata = reg_rdata;
       reg_req <= 1'b0;
@@ -1299,7 +1304,6 @@ module awsb_tb;
       end
       if (!reg_cmd_aborted && reg_ack) fail($sformatf("reg_ack of %02x never dropped", reg_cmd_address));
       if (!reg_cmd_aborted && waited - 1 > 8 && !core_reset_during_access) fail($sformatf("reg_ack fell %0d cfg_clk cycles after reg_req", waited - 1));
-      previous_access_cut = reg_cmd_aborted;
       reg_cmd_ack_rise = ack_rise_time;
       reg_cmd_ack_fall = ack_fall_time;
       reg_done_seq = reg_cmd_seq;
