@@ -9,6 +9,7 @@ module awsb_tb;
   localparam int HIT_LIMIT   = 7;
   localparam int WMARK_LAG   = 16;     // cycles a header's watermark may trail the bench's
   localparam int IDLE_HEADER = 256;
+  localparam int LOG_LEAD    = 64;     // records ahead of the durable watermark
   localparam logic [39:0] DEFAULT_LOG_BASE = 40'hF0_0000_0000;
 
   // PORTS
@@ -794,6 +795,7 @@ module awsb_tb;
     bit          log_fault;
     logic [47:0] wmark;
     logic [47:0] aw_wmark;        // the bench's watermark at the AW
+    logic [47:0] aw_durable;      // the bench's durable watermark at the AW
     longint      aw_cycle;
   } burst_t;
 
@@ -931,8 +933,10 @@ module awsb_tb;
       aw_bursts[index].role = ROLE_END;
     end else if (header.count > 0) begin
       if (header.q != next_q) fail($sformatf("record q %0d, expected %0d", header.q, next_q));
-      if (header.q > wmark_durable + 48'(1 << log_k)) begin
-        fail($sformatf("record q %0d issued while the durable watermark is %0d and K %0d", header.q, wmark_durable, 1 << log_k));
+      // Taken at the AW, because a B that returns later would excuse a record issued too early.
+      if (header.q > aw_bursts[index].aw_durable + 48'(LOG_LEAD)) begin
+        fail($sformatf("record q %0d issued while the durable watermark is %0d, more than %0d behind", header.q,
+                       aw_bursts[index].aw_durable, LOG_LEAD));
       end
       next_q = header.q + 1;
       if (log_expect.size() == 0) begin
@@ -958,7 +962,7 @@ module awsb_tb;
       end
       // An early count-zero header is allowed when a record waits for its slot.
       if (timing_checks && header_seen && w_valid_since - last_header_cycle < IDLE_HEADER - 8 &&
-          !(log_expect.size() > 0 && header.q + 1 > wmark_durable + 48'(1 << log_k))) begin
+          !(log_expect.size() > 0 && header.q + 1 > wmark_durable + 48'(LOG_LEAD))) begin
         fail($sformatf("count-zero header q %0d only %0d cycles after the last header", header.q, w_valid_since - last_header_cycle));
       end
       if (header_seen && header.wmark == last_header_wmark) fail($sformatf("count-zero header q %0d with an unchanged watermark", header.q));
@@ -1164,6 +1168,7 @@ module awsb_tb;
         burst.log_fault = 1'b0;
         burst.wmark = '0;
         burst.aw_wmark = wmark_true;
+        burst.aw_durable = wmark_durable;
         burst.aw_cycle = cycle;
         axi_events++;
         if (m_axi_awaddr[5:0] != 6'd0) fail($sformatf("AW address %h is not line aligned", m_axi_awaddr));
