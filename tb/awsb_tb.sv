@@ -2508,9 +2508,11 @@ module awsb_tb;
   // ACCESS AGAINST A CORE RESET
   // Outcome classes from the edge that sampled the request. Only a request sampled 3 clk_core periods or
   // more after rst_core_n rises must be performed, and only one sampled 2 or more ahead of it must leave the
-  // reset register file alone. Between the two either outcome is allowed.
+  // reset register file alone. Between the two either outcome is allowed. The core side takes a request
+  // within four clk_core cycles, so one sampled at least that long before rst_core_n falls was performed.
   typedef enum int {
     CUT_DONE_BEFORE,       // acknowledged before the reset began
+    CUT_PERFORMED_BEFORE,  // performed before the reset, caught before its acknowledge
     CUT_BEFORE_OR_PENDING, // sampled before the reset, caught before its acknowledge
     CUT_PENDING,           // sampled in the reset, ahead of the boundary
     CUT_EITHER,
@@ -2521,6 +2523,7 @@ module awsb_tb;
     if (reg_cmd_sample_time >= core_rise_time + 3.0 * period_ns) return CUT_PERFORMED;
     if (reg_cmd_sample_time > core_rise_time - 2.0 * period_ns) return CUT_EITHER;
     if (core_fall_time > reg_cmd_ack_rise && reg_cmd_ack_rise > reg_cmd_sample_time) return CUT_DONE_BEFORE;
+    if (reg_cmd_sample_time + 4.0 * period_ns <= core_fall_time) return CUT_PERFORMED_BEFORE;
     if (reg_cmd_sample_time < core_fall_time) return CUT_BEFORE_OR_PENDING;
     return CUT_PENDING;
   endfunction
@@ -2535,7 +2538,7 @@ module awsb_tb;
                                          logic [31:0] reset_value);
     bit allowed;
     case (cut)
-      CUT_DONE_BEFORE: allowed = value == held;
+      CUT_DONE_BEFORE, CUT_PERFORMED_BEFORE: allowed = value == held;
       CUT_BEFORE_OR_PENDING: allowed = value == held || value == 32'd0;
       CUT_PENDING: allowed = value == 32'd0;
       CUT_EITHER: allowed = value == reset_value || value == 32'd0;
