@@ -456,7 +456,8 @@ module awsb_tb;
   bit     core_closed = 1'b1;                // since the last core reset and before enable
   longint core_release_cycle = 0;
   int     cfg_edges_released = 0;            // cfg_clk edges since rst_cfg_n rose, saturating
-  bit     req_in_core_reset = 1'b0;
+  bit     req_sampled = 1'b0;
+  bit     req_in_core_reset = 1'b0;              // first sampled while the core was in reset
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -522,10 +523,15 @@ module awsb_tb;
     if (cfg_reset_edges >= 2 && reg_ack) begin
       fail("cfg in reset: reg_ack is high");
     end
-    if (reg_req && !rst_core_n && !req_in_core_reset && !reg_ack) begin
-      req_in_core_reset = 1'b1;
+    // A request that the core performed before its reset may be acknowledged in the reset, so only one
+    // that was already in reset at its first edge is held to the release.
+    if (!reg_req) begin
+      req_sampled = 1'b0;
+      req_in_core_reset = 1'b0;
+    end else if (!req_sampled) begin
+      req_sampled = 1'b1;
+      req_in_core_reset = !rst_core_n;
     end
-    if (!reg_req) req_in_core_reset = 1'b0;
     if (req_in_core_reset && !rst_core_n && reg_ack && rst_cfg_n) begin
       fail("register request made in core reset acknowledged before the core left reset");
     end
@@ -807,6 +813,7 @@ module awsb_tb;
   logic [7:0]  aw_held_len;
   int          log_bursts = 0;
   int          home_bursts = 0;
+  int          ring_reads = 0;
   int          axi_events = 0;         // AW, W last and B handshakes since reset
   typedef struct {
     logic [39:0] address;
@@ -1204,6 +1211,7 @@ module awsb_tb;
         request.seen = 0;
         if (m_axi_araddr[5:0] != 6'd0) fail($sformatf("AR address %h is not line aligned", m_axi_araddr));
         if (int'(m_axi_araddr[11:6]) + request.beats > 64) fail($sformatf("AR at %h len %0d crosses 4 KB", m_axi_araddr, m_axi_arlen));
+        if (in_log_ring(m_axi_araddr)) ring_reads++;
         if (replay_active) begin
           if (!in_log_ring(m_axi_araddr)) fail($sformatf("replay read %h outside the log ring", m_axi_araddr));
         end else if (in_log_ring(m_axi_araddr)) begin
@@ -2661,6 +2669,9 @@ module awsb_tb;
       end
     end
 
+    phase("Core reset of 150 cycles after the core performed a register write, a read and an enable write");
+    core_reset_after_access();
+
     phase("Register request sampled at the first cfg_clk edge after a core reset");
     first_edge_after_core_reset();
     bring_up(base, 7);
@@ -2737,6 +2748,80 @@ module awsb_tb;
     void'(send_write(window_line(0), 15));
     quiesce();
     check_home();
+  endtask
+
+  // The reset falls 20 clk_core cycles after the edge that samples the request and outlasts the handshake, so
+  // the acknowledge can come in the reset. Replay reads of the ring show that an enable write took effect.
+  task automatic core_reset_after_access();
+    for (int kind = 0; kind < 3; kind++) begin
+      logic [7:0]  address;
+      logic [31:0] wdata;
+      logic [31:0] rdata;
+      logic [31:0] value;
+      bit          aborted;
+      int          ring_reads_before;
+      int          reads_in_access;
+      cut_t        cut;
+      string       timing;
+      string       what;
+
+      // SETUP
+      what = kind == 0 ? "write" : kind == 1 ? "read" : "enable write";
+      address = kind == 0 ? REG_BASE_LO : kind == 1 ? REG_LOG_K : REG_CTRL;
+      wdata = kind == 0 ? 32'h5A5A_5000 : kind == 1 ? 32'd0 : 32'd1;
+      if (kind != 0) reg_write_word(REG_LOG_K, 32'd9);
+      if (kind == 2) begin
+        reg_write_word(REG_BASE_LO, 32'h7654_3000);
+        log_base = 40'h00_7654_3000;
+        log_k = 9;
+        enabled = 1'b1;
+        core_closed = 1'b0;
+        replay_active = 1'b1;
+      end
+      ring_reads_before = ring_reads;
+      reads_in_access = 0;
+
+      // ACCESS AND RESET
+      @(posedge cfg_clk);
+      fork
+        reg_access(kind != 1, address, wdata, rdata, aborted);
+        begin
+          @(posedge cfg_clk);
+          wait_cycles(20);
+          reads_in_access = ring_reads - ring_reads_before;
+          rst_core_n <= 1'b0;
+          wait_cycles(150);
+          rst_core_n <= 1'b1;
+          start_epoch();
+        end
+      join
+      @(posedge clk_core);
+      cut = access_cut();
+      timing = access_timing();
+      if (aborted) fail($sformatf("%s of %02x aborted in a long core reset", what, address));
+      if (cut != CUT_PERFORMED_BEFORE) fail($sformatf("%s of %02x not caught by the reset after it was performed, %s (%s)", what,
+                                                      address, cut.name(), timing));
+      note($sformatf("%s of %02x acknowledged %.1f clk_core periods after rst_core_n fell, the reset lasting %.1f", what, address,
+                     (reg_cmd_ack_rise - core_fall_time) / period_ns, (core_rise_time - core_fall_time) / period_ns));
+
+      // OUTCOME
+      case (kind)
+        0: begin
+          reg_read_word(REG_BASE_LO, value);
+          check_cut_write("write before a long core reset", cut, timing, value, wdata, 32'd0);
+        end
+        1: begin
+          check_cut_read("read before a long core reset", cut, timing, rdata, 32'd9, 32'd7);
+          reg_expect(REG_LOG_K, 32'd7);
+        end
+        default: begin
+          if (reads_in_access == 0) fail($sformatf("enable write started no replay before the core reset (%s)", timing));
+          reg_read_word(REG_CTRL, value);
+          check_cut_write("enable write before a long core reset", cut, timing, value, wdata, 32'd0);
+          reg_expect(REG_STATUS, 32'd0);
+        end
+      endcase
+    end
   endtask
 
   // Each request is sampled at the first cfg_clk edge after the release, which comes lead clk_core
