@@ -2750,10 +2750,13 @@ module awsb_tb;
     check_home();
   endtask
 
-  // The reset falls 20 clk_core cycles after the edge that samples the request and outlasts the handshake, so
-  // the acknowledge can come in the reset. Replay reads of the ring show that an enable write took effect.
+  // The reset falls 6 or 20 clk_core cycles after the edge that samples the request, before and after the cfg
+  // side can have seen the core's acknowledge, and outlasts the handshake, so the acknowledge can come in the
+  // reset. Replay reads of the ring before the later reset show that an enable write took effect.
   task automatic core_reset_after_access();
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int step = 0; step < 6; step++) begin
+      int          kind;
+      int          delay;
       logic [7:0]  address;
       logic [31:0] wdata;
       logic [31:0] rdata;
@@ -2766,7 +2769,9 @@ module awsb_tb;
       string       what;
 
       // SETUP
-      what = kind == 0 ? "write" : kind == 1 ? "read" : "enable write";
+      kind = step % 3;
+      delay = step < 3 ? 6 : 20;
+      what = $sformatf("%s cut at %0d", kind == 0 ? "write" : kind == 1 ? "read" : "enable write", delay);
       address = kind == 0 ? REG_BASE_LO : kind == 1 ? REG_LOG_K : REG_CTRL;
       wdata = kind == 0 ? 32'h5A5A_5000 : kind == 1 ? 32'd0 : 32'd1;
       if (kind != 0) reg_write_word(REG_LOG_K, 32'd9);
@@ -2787,7 +2792,7 @@ module awsb_tb;
         reg_access(kind != 1, address, wdata, rdata, aborted);
         begin
           @(posedge cfg_clk);
-          wait_cycles(20);
+          wait_cycles(delay);
           reads_in_access = ring_reads - ring_reads_before;
           rst_core_n <= 1'b0;
           wait_cycles(150);
@@ -2808,16 +2813,16 @@ module awsb_tb;
       case (kind)
         0: begin
           reg_read_word(REG_BASE_LO, value);
-          check_cut_write("write before a long core reset", cut, timing, value, wdata, 32'd0);
+          check_cut_write(what, cut, timing, value, wdata, 32'd0);
         end
         1: begin
-          check_cut_read("read before a long core reset", cut, timing, rdata, 32'd9, 32'd7);
+          check_cut_read(what, cut, timing, rdata, 32'd9, 32'd7);
           reg_expect(REG_LOG_K, 32'd7);
         end
         default: begin
-          if (reads_in_access == 0) fail($sformatf("enable write started no replay before the core reset (%s)", timing));
+          if (delay == 20 && reads_in_access == 0) fail($sformatf("%s started no replay before the reset (%s)", what, timing));
           reg_read_word(REG_CTRL, value);
-          check_cut_write("enable write before a long core reset", cut, timing, value, wdata, 32'd0);
+          check_cut_write(what, cut, timing, value, wdata, 32'd0);
           reg_expect(REG_STATUS, 32'd0);
         end
       endcase
