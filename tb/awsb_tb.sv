@@ -2771,7 +2771,12 @@ module awsb_tb;
       // SETUP
       kind = step % 3;
       delay = step < 3 ? 6 : 20;
-      what = $sformatf("%s cut at %0d", kind == 0 ? "write" : kind == 1 ? "read" : "enable write", delay);
+      case (kind)
+        0: what = "write";
+        1: what = "read";
+        default: what = "enable write";
+      endcase
+      what = $sformatf("%s cut at %0d", what, delay);
       address = kind == 0 ? REG_BASE_LO : kind == 1 ? REG_LOG_K : REG_CTRL;
       wdata = kind == 0 ? 32'h5A5A_5000 : kind == 1 ? 32'd0 : 32'd1;
       if (kind != 0) reg_write_word(REG_LOG_K, 32'd9);
