@@ -9,6 +9,7 @@ module awsb_tb;
   localparam int HIT_LIMIT   = 7;
   localparam int WMARK_LAG   = 16;     // cycles a header's watermark may trail the bench's
   localparam int IDLE_HEADER = 256;
+  localparam int LOG_LEAD    = 64;     // records ahead of the durable watermark
   localparam logic [39:0] DEFAULT_LOG_BASE = 40'hF0_0000_0000;
 
   // PORTS
@@ -454,8 +455,9 @@ module awsb_tb;
   int     cfg_reset_edges = 0;
   bit     core_closed = 1'b1;                // since the last core reset and before enable
   longint core_release_cycle = 0;
-  longint cfg_release_cycle = 0;
-  bit     req_in_core_reset = 1'b0;
+  int     cfg_edges_released = 0;            // cfg_clk edges since rst_cfg_n rose, saturating
+  bit     req_sampled = 1'b0;
+  bit     req_in_core_reset = 1'b0;              // first sampled while the core was in reset
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -503,20 +505,33 @@ module awsb_tb;
   always @(posedge reg_ack) ack_rise_time = $realtime;
   always @(negedge reg_ack) ack_fall_time = $realtime;
 
+  // Nonblocking, so that the register driver reads it at the same edge without a race.
+  always @(posedge cfg_clk) begin
+    if (!rst_cfg_n) begin
+      cfg_edges_released <= 0;
+    end else if (cfg_edges_released < 1000) begin
+      cfg_edges_released <= cfg_edges_released + 1;
+    end
+  end
+
   always @(posedge cfg_clk) begin
     if (!rst_cfg_n) begin
       if (cfg_reset_edges < 1000) cfg_reset_edges++;
     end else begin
-      if (cfg_reset_edges > 0) cfg_release_cycle = cfg_cycle;
       cfg_reset_edges = 0;
     end
     if (cfg_reset_edges >= 2 && reg_ack) begin
       fail("cfg in reset: reg_ack is high");
     end
-    if (reg_req && !rst_core_n && !req_in_core_reset && !reg_ack) begin
-      req_in_core_reset = 1'b1;
+    // A request that the core performed before its reset may be acknowledged in the reset, so only one
+    // that was already in reset at its first edge is held to the release.
+    if (!reg_req) begin
+      req_sampled = 1'b0;
+      req_in_core_reset = 1'b0;
+    end else if (!req_sampled) begin
+      req_sampled = 1'b1;
+      req_in_core_reset = !rst_core_n;
     end
-    if (!reg_req) req_in_core_reset = 1'b0;
     if (req_in_core_reset && !rst_core_n && reg_ack && rst_cfg_n) begin
       fail("register request made in core reset acknowledged before the core left reset");
     end
@@ -786,6 +801,7 @@ module awsb_tb;
     bit          log_fault;
     logic [47:0] wmark;
     logic [47:0] aw_wmark;        // the bench's watermark at the AW
+    logic [47:0] aw_durable;      // the bench's durable watermark at the AW
     longint      aw_cycle;
   } burst_t;
 
@@ -797,6 +813,7 @@ module awsb_tb;
   logic [7:0]  aw_held_len;
   int          log_bursts = 0;
   int          home_bursts = 0;
+  int          ring_reads = 0;
   int          axi_events = 0;         // AW, W last and B handshakes since reset
   typedef struct {
     logic [39:0] address;
@@ -923,8 +940,10 @@ module awsb_tb;
       aw_bursts[index].role = ROLE_END;
     end else if (header.count > 0) begin
       if (header.q != next_q) fail($sformatf("record q %0d, expected %0d", header.q, next_q));
-      if (header.q > wmark_durable + 48'(1 << log_k)) begin
-        fail($sformatf("record q %0d issued while the durable watermark is %0d and K %0d", header.q, wmark_durable, 1 << log_k));
+      // Taken at the AW, because a B that returns later would excuse a record issued too early.
+      if (header.q > aw_bursts[index].aw_durable + 48'(LOG_LEAD)) begin
+        fail($sformatf("record q %0d issued while the durable watermark is %0d, more than %0d behind", header.q,
+                       aw_bursts[index].aw_durable, LOG_LEAD));
       end
       next_q = header.q + 1;
       if (log_expect.size() == 0) begin
@@ -950,7 +969,7 @@ module awsb_tb;
       end
       // An early count-zero header is allowed when a record waits for its slot.
       if (timing_checks && header_seen && w_valid_since - last_header_cycle < IDLE_HEADER - 8 &&
-          !(log_expect.size() > 0 && header.q + 1 > wmark_durable + 48'(1 << log_k))) begin
+          !(log_expect.size() > 0 && header.q + 1 > wmark_durable + 48'(LOG_LEAD))) begin
         fail($sformatf("count-zero header q %0d only %0d cycles after the last header", header.q, w_valid_since - last_header_cycle));
       end
       if (header_seen && header.wmark == last_header_wmark) fail($sformatf("count-zero header q %0d with an unchanged watermark", header.q));
@@ -1156,6 +1175,7 @@ module awsb_tb;
         burst.log_fault = 1'b0;
         burst.wmark = '0;
         burst.aw_wmark = wmark_true;
+        burst.aw_durable = wmark_durable;
         burst.aw_cycle = cycle;
         axi_events++;
         if (m_axi_awaddr[5:0] != 6'd0) fail($sformatf("AW address %h is not line aligned", m_axi_awaddr));
@@ -1191,6 +1211,7 @@ module awsb_tb;
         request.seen = 0;
         if (m_axi_araddr[5:0] != 6'd0) fail($sformatf("AR address %h is not line aligned", m_axi_araddr));
         if (int'(m_axi_araddr[11:6]) + request.beats > 64) fail($sformatf("AR at %h len %0d crosses 4 KB", m_axi_araddr, m_axi_arlen));
+        if (in_log_ring(m_axi_araddr)) ring_reads++;
         if (replay_active) begin
           if (!in_log_ring(m_axi_araddr)) fail($sformatf("replay read %h outside the log ring", m_axi_araddr));
         end else if (in_log_ring(m_axi_araddr)) begin
@@ -1258,16 +1279,12 @@ module awsb_tb;
   realtime     reg_cmd_ack_rise = 0.0;
   realtime     reg_cmd_ack_fall = 0.0;
 
-  // A cfg reset that cuts an access lets the core side finish it first, so the next access may take
-  // up to 8 cfg_clk cycles longer.
-  bit previous_access_cut = 1'b0;
-
+  // reg_ack is due 8 cfg_clk cycles after reg_req rises or 10 after rst_cfg_n rises, whichever is later.
   initial begin
     forever begin
       int waited;
-      int ack_limit;
+      int released;
       wait (reg_cmd_seq != reg_done_seq);
-      ack_limit = previous_access_cut ? 16 : 8;
       reg_cmd_aborted = 1'b0;
       core_reset_during_access = !rst_core_n;
       reg_req <= 1'b1;
@@ -1279,14 +1296,15 @@ module awsb_tb;
         @(posedge cfg_clk);
         waited++;
         if (waited == 1) reg_cmd_sample_time = $realtime;
+        released = cfg_edges_released;
         if (!rst_cfg_n) reg_cmd_aborted = 1'b1;
         if (!rst_core_n) core_reset_during_access = 1'b1;
       end while (!reg_ack && !reg_cmd_aborted && waited < 3000);
       if (!reg_cmd_aborted && !reg_ack) fail($sformatf("register access to %02x not acknowledged", reg_cmd_address));
-      // reg_ack is sampled one edge after the edge at which it rose.
-      if (!reg_cmd_aborted && waited - 1 > ack_limit && !core_reset_during_access) begin
-        fail($sformatf("reg_ack of %02x rose %0d cfg_clk cycles after reg_req, %0d cfg_clk cycles after the last cfg reset",
-                       reg_cmd_address, waited - 1, cfg_cycle - cfg_release_cycle));
+      // reg_ack is seen one edge after it rose, and released holds the count up to that earlier edge.
+      if (!reg_cmd_aborted && waited - 1 > 8 && released > 10 && !core_reset_during_access) begin
+        fail($sformatf("reg_ack of %02x rose %0d cfg_clk cycles after reg_req and %0d after rst_cfg_n rose",
+                       reg_cmd_address, waited - 1, released));
       end
       reg_cmd_rdata = reg_rdata;
       reg_req <= 1'b0;
@@ -1299,7 +1317,6 @@ module awsb_tb;
       end
       if (!reg_cmd_aborted && reg_ack) fail($sformatf("reg_ack of %02x never dropped", reg_cmd_address));
       if (!reg_cmd_aborted && waited - 1 > 8 && !core_reset_during_access) fail($sformatf("reg_ack fell %0d cfg_clk cycles after reg_req", waited - 1));
-      previous_access_cut = reg_cmd_aborted;
       reg_cmd_ack_rise = ack_rise_time;
       reg_cmd_ack_fall = ack_fall_time;
       reg_done_seq = reg_cmd_seq;
@@ -2499,9 +2516,11 @@ module awsb_tb;
   // ACCESS AGAINST A CORE RESET
   // Outcome classes from the edge that sampled the request. Only a request sampled 3 clk_core periods or
   // more after rst_core_n rises must be performed, and only one sampled 2 or more ahead of it must leave the
-  // reset register file alone. Between the two either outcome is allowed.
+  // reset register file alone. Between the two either outcome is allowed. The core side takes a request
+  // within four clk_core cycles, so one sampled at least that long before rst_core_n falls was performed.
   typedef enum int {
     CUT_DONE_BEFORE,       // acknowledged before the reset began
+    CUT_PERFORMED_BEFORE,  // performed before the reset, caught before its acknowledge
     CUT_BEFORE_OR_PENDING, // sampled before the reset, caught before its acknowledge
     CUT_PENDING,           // sampled in the reset, ahead of the boundary
     CUT_EITHER,
@@ -2512,6 +2531,7 @@ module awsb_tb;
     if (reg_cmd_sample_time >= core_rise_time + 3.0 * period_ns) return CUT_PERFORMED;
     if (reg_cmd_sample_time > core_rise_time - 2.0 * period_ns) return CUT_EITHER;
     if (core_fall_time > reg_cmd_ack_rise && reg_cmd_ack_rise > reg_cmd_sample_time) return CUT_DONE_BEFORE;
+    if (reg_cmd_sample_time + 4.0 * period_ns <= core_fall_time) return CUT_PERFORMED_BEFORE;
     if (reg_cmd_sample_time < core_fall_time) return CUT_BEFORE_OR_PENDING;
     return CUT_PENDING;
   endfunction
@@ -2526,7 +2546,7 @@ module awsb_tb;
                                          logic [31:0] reset_value);
     bit allowed;
     case (cut)
-      CUT_DONE_BEFORE: allowed = value == held;
+      CUT_DONE_BEFORE, CUT_PERFORMED_BEFORE: allowed = value == held;
       CUT_BEFORE_OR_PENDING: allowed = value == held || value == 32'd0;
       CUT_PENDING: allowed = value == 32'd0;
       CUT_EITHER: allowed = value == reset_value || value == 32'd0;
@@ -2649,6 +2669,9 @@ module awsb_tb;
       end
     end
 
+    phase("Core reset of 150 cycles after the core performed a register write, a read and an enable write");
+    core_reset_after_access();
+
     phase("Register request sampled at the first cfg_clk edge after a core reset");
     first_edge_after_core_reset();
     bring_up(base, 7);
@@ -2725,6 +2748,90 @@ module awsb_tb;
     void'(send_write(window_line(0), 15));
     quiesce();
     check_home();
+  endtask
+
+  // The reset falls 6 or 20 clk_core cycles after the edge that samples the request, before and after the cfg
+  // side can have seen the core's acknowledge, and outlasts the handshake, so the acknowledge can come in the
+  // reset. Replay reads of the ring before the later reset show that an enable write took effect.
+  task automatic core_reset_after_access();
+    for (int step = 0; step < 6; step++) begin
+      int          kind;
+      int          delay;
+      logic [7:0]  address;
+      logic [31:0] wdata;
+      logic [31:0] rdata;
+      logic [31:0] value;
+      bit          aborted;
+      int          ring_reads_before;
+      int          reads_in_access;
+      cut_t        cut;
+      string       timing;
+      string       what;
+
+      // SETUP
+      kind = step % 3;
+      delay = step < 3 ? 6 : 20;
+      case (kind)
+        0: what = "write";
+        1: what = "read";
+        default: what = "enable write";
+      endcase
+      what = $sformatf("%s cut at %0d", what, delay);
+      address = kind == 0 ? REG_BASE_LO : kind == 1 ? REG_LOG_K : REG_CTRL;
+      wdata = kind == 0 ? 32'h5A5A_5000 : kind == 1 ? 32'd0 : 32'd1;
+      if (kind != 0) reg_write_word(REG_LOG_K, 32'd9);
+      if (kind == 2) begin
+        reg_write_word(REG_BASE_LO, 32'h7654_3000);
+        log_base = 40'h00_7654_3000;
+        log_k = 9;
+        enabled = 1'b1;
+        core_closed = 1'b0;
+        replay_active = 1'b1;
+      end
+      ring_reads_before = ring_reads;
+      reads_in_access = 0;
+
+      // ACCESS AND RESET
+      @(posedge cfg_clk);
+      fork
+        reg_access(kind != 1, address, wdata, rdata, aborted);
+        begin
+          @(posedge cfg_clk);
+          wait_cycles(delay);
+          reads_in_access = ring_reads - ring_reads_before;
+          rst_core_n <= 1'b0;
+          wait_cycles(150);
+          rst_core_n <= 1'b1;
+          start_epoch();
+        end
+      join
+      @(posedge clk_core);
+      cut = access_cut();
+      timing = access_timing();
+      if (aborted) fail($sformatf("%s of %02x aborted in a long core reset", what, address));
+      if (cut != CUT_PERFORMED_BEFORE) fail($sformatf("%s of %02x not caught by the reset after it was performed, %s (%s)", what,
+                                                      address, cut.name(), timing));
+      note($sformatf("%s of %02x acknowledged %.1f clk_core periods after rst_core_n fell, the reset lasting %.1f", what, address,
+                     (reg_cmd_ack_rise - core_fall_time) / period_ns, (core_rise_time - core_fall_time) / period_ns));
+
+      // OUTCOME
+      case (kind)
+        0: begin
+          reg_read_word(REG_BASE_LO, value);
+          check_cut_write(what, cut, timing, value, wdata, 32'd0);
+        end
+        1: begin
+          check_cut_read(what, cut, timing, rdata, 32'd9, 32'd7);
+          reg_expect(REG_LOG_K, 32'd7);
+        end
+        default: begin
+          if (delay == 20 && reads_in_access == 0) fail($sformatf("%s started no replay before the reset (%s)", what, timing));
+          reg_read_word(REG_CTRL, value);
+          check_cut_write(what, cut, timing, value, wdata, 32'd0);
+          reg_expect(REG_STATUS, 32'd0);
+        end
+      endcase
+    end
   endtask
 
   // Each request is sampled at the first cfg_clk edge after the release, which comes lead clk_core
