@@ -6,6 +6,7 @@ BUILD ?= build
 CT_DEPTH ?= 24
 SYNTH_THREADS ?= 3
 EQUIV_THREADS ?= 3
+SIGNOFF_ARGS ?=
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR = $(BUILD)/synth
@@ -81,7 +82,8 @@ print-%:
 handoff: finish views
 
 # Every result from the checkout to GDS and the views, then the project's own checks and the sign-off
-# command. An own check that fails stops the target unless signoff/pending lists its key.
+# command. An own check that fails stops the target unless signoff/pending lists its key. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
 signoff: handoff
 	scripts/own_check.sh rules $(MAKE) rules
 	scripts/own_check.sh clock_tree $(MAKE) clock-report
@@ -89,7 +91,7 @@ signoff: handoff
 	scripts/own_check.sh xcheck $(MAKE) xcheck
 	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v
 	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def
-	signoff run signoff/awsb.toml
+	signoff run signoff/awsb.toml $(SIGNOFF_ARGS)
 
 # The IR-drop check's feed points follow the M9 straps of the routed design. The file is committed, and
 # this target writes it again after a change of the outline or the grid.
