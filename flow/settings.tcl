@@ -365,6 +365,79 @@ proc clock_trunk_nets {} {
     return $trunks
 }
 
+# CLOCK DOMAINS
+
+# A register's clock is traced back through buffers, inverters and clock gates to its port.
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc source_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        if {[string match *dbBTerm* $driver]} {
+            return [$driver getName]
+        }
+        set inst [$driver getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set inputs [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        if {[dict exists $inputs CLK]} {
+            set net [dict get $inputs CLK]
+        } elseif {[dict size $inputs] == 1} {
+            set net [lindex [dict values $inputs] 0]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc clock_of {inst} {
+    return [source_port [[$inst findITerm CLK] getNet]]
+}
+
+# The first stage of a synchronizer takes its D from a register of the other clock, and the
+# synchronizer module calls it meta.
+proc synchronizer_input {inst} {
+    if {[string match -nocase *meta* [$inst getName]]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[[$source getMaster] isSequential]} {
+            return [expr {[$source findITerm CLK] ne "NULL" && [clock_of $source] ne [clock_of $inst]}]
+        }
+        set inputs [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
 # MACRO PIN ACCESS
 
 # A via dropped onto a macro pin sits closer to the end of the macro's own M4 supply rail than the
