@@ -69,6 +69,8 @@ foreach clock [all_clocks] {
 # pin and left M5 jogs beside the via stacks. Their layers are set at routing.
 puts "Clock trunk nets: [llength [clock_trunk_nets]]"
 
+source [file dirname [info script]]/scan_reorder.tcl
+
 # TIMING REPAIR
 
 set ::clock_tree_built 1
