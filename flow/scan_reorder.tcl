@@ -1,6 +1,6 @@
 # CHAINS AS STITCHED
 
-# Scan inputs, lockup latch inputs and scan outputs that a net reaches through buffers and inverters.
+# Scan loads behind buffers and inverters
 proc scan_loads {net} {
     set found {}
     set pending [list $net]
@@ -59,7 +59,7 @@ proc port_tail {bterm} {
     }
 }
 
-# A chain's head is the net on its first scan input.
+# From scan_in to scan_out
 proc trace_chain {chain} {
     set net [[[ord::get_db_block] findBTerm scan_in\[$chain\]] getNet]
     set elements {}
@@ -121,7 +121,7 @@ foreach flop $flops {
     dict lappend clocked [[[$flop findITerm CLK] getNet] getName] $flop
 }
 
-# Each net of a tree keeps its child nets and the count and location sum of the scan flops below it.
+# Child nets, flop count and location sum
 proc measure_tree {net} {
     set name [$net getName]
     set count 0
@@ -179,7 +179,7 @@ if {[llength $lost] > 0} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Early arrival at the fast corner, where hold is tightest.
+# Early arrival at the fast corner
 set arrival {}
 foreach name [dict keys $clocked] {
     set driver [driver_of [$block findNet $name]]
@@ -317,7 +317,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # STITCH
 
-# Every scan input and tail leaves its net before any is connected again.
+# Old links
 set emptied {}
 foreach trace $stitched {
     foreach inst [dict get $trace elements] {
@@ -330,6 +330,7 @@ foreach trace $stitched {
     $tail disconnect
 }
 
+# New links
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set trace [lindex $stitched $chain]
     set previous [dict get $trace head]
@@ -367,6 +368,7 @@ puts "Scan reorder: $removed buffers and inverters left with no load were remove
 
 # CHECKS
 
+# Chains traced again from the ports
 set sizes {}
 set seen {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -388,11 +390,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend sizes [llength [lsearch -all -inline -not -exact $elements $latch]]
 }
+
+# Every scan flop on one chain
 foreach flop $flops {
     if {![dict exists $seen [$flop getName]] || [dict get $seen [$flop getName]] != 1} {
         error "scan flop [$flop getName] is on no chain or on several"
     }
 }
+
+# Lengths within 10%
 set longest [tcl::mathfunc::max {*}$sizes]
 if {$longest - [tcl::mathfunc::min {*}$sizes] > 0.1 * $longest} {
     error "chains differ by more than 10%"
