@@ -820,8 +820,12 @@ The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, 
 
 - There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. At CT_DEPTH 24 the 20,082 scan flops give
   chains of 1,673 or 1,674 flops.
-- Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement.
-  Each chain takes a strip of the die from west to east. scan_out is tied low in the RTL.
+- Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement,
+  each chain taking a strip of the die from west to east. scan_out is tied low in the RTL.
+- Once the clock tree is built, the chains are reordered by leaf buffer: a walk through each tree, nearest subtree
+  first, visits the flops of one leaf together and cuts the walk into the 12 chains. Links between flops of
+  different leaves fell from 11,401 to 396, and the hold buffers of the layout from 4,821 to 831, most of which had
+  padded scan links.
 - The 75 cfg_clk flops form the first segment of chain 3, followed by a lockup latch and then clk_core flops.
 - No chain ends on a synchronizer's first stage, which would otherwise drive scan_out from a flop that may be
   metastable in func mode.
