@@ -70,6 +70,9 @@ set m8_clearance [dbu 0.08]
 set strap_inset [dbu 0.05]
 set cut_clearance [dbu 0.25]
 set used_rows [dict create]
+set die [$block getDieArea]
+set keepout_box [list [expr {[$die xMax] - [dbu $keepout_size]}] [expr {[$die yMax] - [dbu $keepout_size]}]]
+set keepout_clearance [dbu 0.2]
 set m5_spans [dict create]
 
 # Stack columns under an M9 strap, on the midway M7 tracks inside it, spread evenly over the strap.
@@ -141,6 +144,13 @@ proc add_stack {swire x y bottom blocked own} {
         return 0
     }
     lassign $row top_y state
+
+    # The keep-out takes no metal below M8, so a stack that would reach into it is left out.
+    lassign $::keepout_box keepout_x0 keepout_y0
+    if {$x + $::keepout_clearance > $keepout_x0 && max($y, $top_y) + $::keepout_clearance > $keepout_y0} {
+        dict unset ::used_rows "$x $top_y"
+        return 0
+    }
     if {$bottom eq "M2"} {
         odb::dbSBox_create $swire [dict get $::vias VIA23] $x $y STRIPE
         add_patch $swire M3 $x $y
