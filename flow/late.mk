@@ -45,6 +45,9 @@ $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/settings.tcl
 $(FLOW_DIR)/views.inputs: $(FLOW_DIR)/final.gds flow/views.tcl $(LATE_SCRIPTS) constraints/shift.sdc
 	$(content_stamp)
 
+$(FLOW_DIR)/abstract.inputs: $(FLOW_DIR)/views.inputs scripts/abstract_lef.py
+	$(content_stamp)
+
 # STAGES
 
 # One stage: its script, its log and its run time.
@@ -73,10 +76,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.inputs
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 
-# Each corner's Liberty view is written in a session of its own.
-$(VIEWS_DIR)/awsb.lef: $(FLOW_DIR)/views.inputs
+# VIEWS
+
+# The abstract session also copies the GDS, the netlist and the constraints.
+$(VIEWS_DIR)/awsb.lef: $(FLOW_DIR)/abstract.inputs
 	$(LATE_ENV) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views.log
 
+# Each corner's Liberty view is written in a session of its own.
 $(VIEWS_DIR)/awsb_%.lib: $(FLOW_DIR)/views.inputs
 	$(LATE_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 

@@ -8,7 +8,20 @@ set corner [env_or VIEW_CORNER ""]
 
 if {$corner eq ""} {
     read_db $results/final.odb
-    write_abstract_lef -bloat_occupied_layers $views/awsb.lef
+
+    # The routing blockages on the reserved tracks and over the keep-out hold no metal. Dropped here,
+    # in this session only, they stay out of the shapes from which the abstract is made.
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[$obstruction getInstance] eq "NULL"} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    write_abstract_lef -bloat_factor 0 $results/abstract_shapes.lef
+    exec python3 [file dirname [info script]]/../scripts/abstract_lef.py \
+        --shapes $results/abstract_shapes.lef --def $results/final.def --tech $tech_lef \
+        --reserved {*}$reserved_layers --every $reserved_every --keepout $keepout_size \
+        --supply {*}$supply_layers --out $views/awsb.lef >@ stdout 2>@ stderr
+
     file copy -force $results/final.v $views/awsb.v
     file copy -force $results/final.gds $views/awsb.gds
     foreach mode {func shift} {
