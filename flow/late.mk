@@ -78,9 +78,11 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/fin
 
 # VIEWS
 
-# The abstract session also copies the GDS, the netlist and the constraints.
+# The abstract session also writes both netlists and copies the GDS and the constraints.
 $(VIEWS_DIR)/awsb.lef: $(FLOW_DIR)/abstract.inputs
 	$(LATE_ENV) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views.log
+
+$(VIEWS_DIR)/awsb.gds $(VIEWS_DIR)/awsb.v $(VIEWS_DIR)/awsb_lvs.v: $(VIEWS_DIR)/awsb.lef ;
 
 # Each corner's Liberty view is written in a session of its own.
 $(VIEWS_DIR)/awsb_%.lib: $(FLOW_DIR)/views.inputs

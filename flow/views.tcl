@@ -23,6 +23,8 @@ if {$corner eq ""} {
         --supply {*}$supply_layers --out $views/awsb.lef >@ stdout 2>@ stderr
 
     file copy -force $results/final.v $views/awsb.v
+    # LVS needs every cell of the layout, fill and taps too, with its supply pins.
+    write_verilog -include_pwr_gnd $views/awsb_lvs.v
     file copy -force $results/final.gds $views/awsb.gds
     foreach mode {func shift} {
         file copy -force constraints/$mode.sdc $views/$mode.sdc
