@@ -34,11 +34,10 @@ if {$corner eq ""} {
 
 # CORNER LIBRARIES
 
-# One corner a session, since with several loaded every view takes the slow clock-to-output.
 foreach lib $lib_files {
     set path [string map [list _SS_ _${corner}_] $lib]
-    if {![file exists $path]} {
-        set path $lib
+    if {$corner ne "SS" && ![string match *fake* $lib] && $path eq $lib} {
+        error "no $corner library for $lib"
     }
     read_liberty $path
 }
@@ -60,10 +59,13 @@ set_wire_values
 
 # PARASITICS AND TIMING MODEL
 
+# The kit's extraction rules hold a single model, the nominal one, so every corner's SPEF carries the
+# same resistance and capacitance and only the cells' Liberty differs.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/awsb_$corner.spef
 read_spef $views/awsb_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
+# One corner a session, since with several loaded every view takes the slow clock-to-output.
 write_timing_model -library_name awsb_$corner -cell_name awsb $views/awsb_$corner.lib
