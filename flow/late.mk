@@ -9,6 +9,7 @@ LATE_CORNERS = SS TT FF
 LATE_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(LATE_THREADS) FLOW_SDC=$(LATE_SDC) FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK)
 LATE_SCRIPTS = flow/settings.tcl $(LATE_SDC) /opt/signoff/sdc.tcl
 VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_MODES = func shift
 
 .PHONY: cts route eco finish views rules route-rules clock-report cts-clock-report
 
@@ -16,7 +17,8 @@ cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds
-views: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(VIEWS_DIR)/awsb_$(corner).lib)
+views: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(VIEWS_DIR)/awsb_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
 rules: $(FLOW_DIR)/reports/rules.rpt
 route-rules: $(FLOW_DIR)/reports/route_rules.rpt
 clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
@@ -78,17 +80,21 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/fin
 
 # VIEWS
 
-# The abstract session also writes both netlists and copies the GDS and the constraints.
+# The abstract session also copies the GDS and writes both netlists.
 $(VIEWS_DIR)/awsb.lef: $(FLOW_DIR)/abstract.inputs
 	$(LATE_ENV) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views.log
 
 $(VIEWS_DIR)/awsb.gds $(VIEWS_DIR)/awsb.v $(VIEWS_DIR)/awsb_lvs.v: $(VIEWS_DIR)/awsb.lef ;
 
-# Each corner's Liberty view is written in a session of its own.
+# Each corner's Liberty view and SPEF are written in a session of their own.
 $(VIEWS_DIR)/awsb_%.lib: $(FLOW_DIR)/views.inputs
 	$(LATE_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
 $(VIEWS_DIR)/awsb_%.spef: $(VIEWS_DIR)/awsb_%.lib ;
+
+# Each mode's stand-alone SDC is written on the SS parasitics, one mode a session.
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc): $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/awsb_SS.spef
+	$(LATE_ENV) VIEW_CORNER=SS VIEW_MODE=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
 # PRODUCT RULES AND CLOCK TREE
 

@@ -3,10 +3,11 @@ source [file dirname [info script]]/settings.tcl
 set views $results/views
 file mkdir $views
 set corner [env_or VIEW_CORNER ""]
+set mode [env_or VIEW_MODE ""]
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# ABSTRACT AND NETLISTS
 
-if {$corner eq ""} {
+if {$corner eq "" && $mode eq ""} {
     read_db $results/final.odb
 
     # The routing blockages on the reserved tracks and over the keep-out hold no metal. Dropped here,
@@ -26,13 +27,10 @@ if {$corner eq ""} {
     # LVS needs every cell of the layout, fill and taps too, with its supply pins.
     write_verilog -include_pwr_gnd $views/awsb_lvs.v
     file copy -force $results/final.gds $views/awsb.gds
-    foreach mode {func shift} {
-        file copy -force constraints/$mode.sdc $views/$mode.sdc
-    }
     exit
 }
 
-# CORNER LIBRARIES
+# LIBRARIES AND LAYOUT
 
 foreach lib $lib_files {
     set path [string map [list _SS_ _${corner}_] $lib]
@@ -42,6 +40,22 @@ foreach lib $lib_files {
     read_liberty $path
 }
 read_db $results/final.odb
+set ::clock_tree_built 1
+
+# STAND-ALONE CONSTRAINTS
+
+# Each mode's SDC is read with its port reference procedures and written out again, which fixes
+# every reference pin and value. The parasitics come first, so that the procedures pick their
+# reference pins on the routed tree. The worst slacks go beside the file for its check.
+if {$mode ne ""} {
+    read_spef $views/awsb_$corner.spef
+    read_checked_sdc constraints/$mode.sdc
+    write_sdc -digits 6 $views/$mode.sdc
+    set record [open $results/reports/sdc_$mode.txt w]
+    puts $record "mode $mode corner $corner setup [worst_slack -max] hold [worst_slack -min]"
+    close $record
+    exit
+}
 
 # The timing model would count the input driving cell into every arc, so the view is made from a copy
 # of the SDC without it.
@@ -53,7 +67,6 @@ set sink [open $view_sdc w]
 puts $sink [join [lmap line $lines {expr {[string match "set_driving_cell*" [string trim $line]] ? [continue] : $line}}] \n]
 close $sink
 
-set ::clock_tree_built 1
 read_checked_sdc $view_sdc
 set_wire_values
 
