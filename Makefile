@@ -77,8 +77,9 @@ print-%:
 
 .PHONY: signoff handoff power-sources picture
 
-# The hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and both SDCs.
-handoff: finish views
+# The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) and
+# their checks.
+handoff: finish views view-checks
 
 # Every result from the checkout to GDS and the views, then the project's own checks and the sign-off
 # command. An own check that fails stops the target unless signoff/pending lists its key.

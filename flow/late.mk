@@ -10,8 +10,10 @@ LATE_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(LATE_THREADS) FLOW_SDC=$(LATE
 LATE_SCRIPTS = flow/settings.tcl $(LATE_SDC) /opt/signoff/sdc.tcl
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_MODES = func shift
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: cts route eco finish views rules route-rules clock-report cts-clock-report
+.PHONY: cts route eco finish views view-checks view-check-abstract rules route-rules clock-report \
+    cts-clock-report
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -19,6 +21,7 @@ eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds
 views: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(VIEWS_DIR)/awsb_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
+view-checks: view-check-abstract
 rules: $(FLOW_DIR)/reports/rules.rpt
 route-rules: $(FLOW_DIR)/reports/route_rules.rpt
 clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
@@ -95,6 +98,13 @@ $(VIEWS_DIR)/awsb_%.spef: $(VIEWS_DIR)/awsb_%.lib ;
 # Each mode's stand-alone SDC is written on the SS parasitics, one mode a session.
 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc): $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/awsb_SS.spef
 	$(LATE_ENV) VIEW_CORNER=SS VIEW_MODE=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
+
+# CHECKS OF THE VIEWS
+
+# Each check runs under its own key, so that a known miss listed in signoff/pending lets the hand-off go on.
+view-check-abstract: $(VIEWS_DIR)/awsb.lef
+	scripts/own_check.sh view_abstract python3 scripts/check_abstract.py $< --def $(FLOW_DIR)/final.def \
+	    --tech $(TECH_LEF) --shapes $(FLOW_DIR)/abstract_shapes.lef --report $(FLOW_DIR)/reports/abstract.rpt
 
 # PRODUCT RULES AND CLOCK TREE
 
