@@ -12,8 +12,8 @@ VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_MODES = func shift
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: cts route eco finish views view-checks view-check-abstract rules route-rules clock-report \
-    cts-clock-report
+.PHONY: cts route eco finish views view-checks view-check-abstract view-check-timing rules route-rules \
+    clock-report cts-clock-report
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -21,7 +21,7 @@ eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds
 views: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(VIEWS_DIR)/awsb_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
-view-checks: view-check-abstract
+view-checks: view-check-abstract view-check-timing
 rules: $(FLOW_DIR)/reports/rules.rpt
 route-rules: $(FLOW_DIR)/reports/route_rules.rpt
 clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
@@ -93,7 +93,7 @@ $(VIEWS_DIR)/awsb.gds $(VIEWS_DIR)/awsb.v $(VIEWS_DIR)/awsb_lvs.v: $(VIEWS_DIR)/
 $(VIEWS_DIR)/awsb_%.lib: $(FLOW_DIR)/views.inputs
 	$(LATE_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
-$(VIEWS_DIR)/awsb_%.spef: $(VIEWS_DIR)/awsb_%.lib ;
+$(VIEWS_DIR)/awsb_%.spef $(VIEWS_DIR)/func_%_undriven.sdc: $(VIEWS_DIR)/awsb_%.lib ;
 
 # Each mode's stand-alone SDC is written on the SS parasitics, one mode a session.
 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc): $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/awsb_SS.spef
@@ -105,6 +105,18 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc): $(VIEWS_DIR)/%.sdc: $(VI
 view-check-abstract: $(VIEWS_DIR)/awsb.lef
 	scripts/own_check.sh view_abstract python3 scripts/check_abstract.py $< --def $(FLOW_DIR)/final.def \
 	    --tech $(TECH_LEF) --shapes $(FLOW_DIR)/abstract_shapes.lef --report $(FLOW_DIR)/reports/abstract.rpt
+
+view-check-timing: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/ports_$(corner).txt)
+	scripts/own_check.sh view_timing python3 scripts/compare_views.py \
+	    $(foreach corner,$(LATE_CORNERS),--corner $(VIEWS_DIR)/awsb_$(corner).lib $(FLOW_DIR)/reports/ports_$(corner).txt) \
+	    --sdc $(VIEWS_DIR)/func_SS_undriven.sdc --lef $(VIEWS_DIR)/awsb.lef --report $(FLOW_DIR)/reports/view_timing.rpt
+
+# The block's own timing at a few ports of each interface, from the SDC that the view was written from.
+$(FLOW_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/awsb_%.lib scripts/port_timing.tcl
+	PORTS_CORNER=$* PORTS_DATABASE=$(FLOW_DIR)/final.odb PORTS_SDC=$(VIEWS_DIR)/func_$*_undriven.sdc \
+	    PORTS_SPEF=$(VIEWS_DIR)/awsb_$*.spef PORTS_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) \
+	    $(PNR_RUN) scripts/port_timing.tcl
+	mv $@.new $@
 
 # PRODUCT RULES AND CLOCK TREE
 
