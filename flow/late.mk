@@ -13,7 +13,7 @@ VIEW_MODES = func shift
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: cts route eco finish views view-checks view-check-abstract view-check-timing rules route-rules \
-    clock-report cts-clock-report
+    clock-report cts-clock-report $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -21,7 +21,7 @@ eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds
 views: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(VIEWS_DIR)/awsb_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
-view-checks: view-check-abstract view-check-timing
+view-checks: view-check-abstract view-check-timing $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
 rules: $(FLOW_DIR)/reports/rules.rpt
 route-rules: $(FLOW_DIR)/reports/route_rules.rpt
 clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
@@ -110,6 +110,11 @@ view-check-timing: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(FLOW
 	scripts/own_check.sh view_timing python3 scripts/compare_views.py \
 	    $(foreach corner,$(LATE_CORNERS),--corner $(VIEWS_DIR)/awsb_$(corner).lib $(FLOW_DIR)/reports/ports_$(corner).txt) \
 	    --sdc $(VIEWS_DIR)/func_SS_undriven.sdc --lef $(VIEWS_DIR)/awsb.lef --report $(FLOW_DIR)/reports/view_timing.rpt
+
+$(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode)): view-check-sdc-%: $(VIEWS_DIR)/%.sdc
+	SDC_FILE=$< SDC_RECORD=$(FLOW_DIR)/reports/sdc_$*.txt SDC_DATABASE=$(FLOW_DIR)/final.odb \
+	    SDC_SPEF=$(VIEWS_DIR)/awsb_SS.spef SDC_REPORT=$(FLOW_DIR)/reports/sdc_$*.rpt FLOW_THREADS=$(LATE_THREADS) \
+	    scripts/own_check.sh view_sdc_$* $(PNR_RUN) scripts/check_sdc.tcl
 
 # The block's own timing at a few ports of each interface, from the SDC that the view was written from.
 $(FLOW_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/awsb_%.lib scripts/port_timing.tcl
