@@ -3,145 +3,338 @@ Ersatz-AWSB integration notes
 =============================
 
 Ersatz-AWSB is hardened as one flat block, ``awsb``, with one instance for each 200GbE port of the NIC. It is a
-rectangle of 353.808 x 252.720 um (1.4 times as wide as it is tall), sized from the synthesized netlist, and the LEF
-gives the final size. Its signals use M1 to M7, and its supplies come in on M8 and M9 straps. The chip keeps two things of its own
-over the block: every fourth M6 and M7 track for die-level routing, and a keep-out at the northeast corner for the
-process and thermal monitor.
+rectangle of 353.808 x 252.720 um. Its signals use M1 to M7 and its supplies M8 and M9. The chip keeps two
+resources over the block: every fourth M6 and M7 track for die-level routing, and a 30 x 30 um keep-out at the
+northeast corner for the process and thermal monitor.
 
-Boundary
-========
+The figures below come from the final layout and its hand-off views. Figures that rest on the SRAM macros, which
+have only a typical timing and power view, are estimates.
+
+Pins
+====
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 10 14 22
+   :widths: 12 40 8 10 30
 
    * - Edge
      - Ports
      - Pins
      - Layers
-     - Budget
+     - Span (um)
    * - West
      - in\_, st\_, rd_req\_, rd_rsp\_
      - 1,172
      - M4, M6
-     - 410 ps in and out
-   * - East, below the keep-out
+     - y = 2.268 to 250.448
+   * - East
      - m_axi\_
      - 1,200
      - M4, M6
-     - 500 ps in and out
+     - y = 2.268 to 221.648, below the keep-out
    * - South
-     - reg\_
-     - 75
+     - reg\_, scan\_, clk_core, cfg_clk, rst_core_n, rst_cfg_n
+     - 105
      - M5, M7
-     - 5 ns in and out, func and shift
-   * - South
-     - scan\_
-     - 26
-     - M5, M7
-     - 5 ns in and out, shift
-   * - South
-     - clk_core, cfg_clk, rst_core_n, rst_cfg_n
-     - 4
-     - M5, M7
-     - asynchronous resets
+     - x = 3.132 to 201.084
    * - North
      - none
      - 0
      -
      -
 
-- The budget is the input or output delay that the chip may use outside the block, counted from the mean clock
-  arrival at the block's port registers. The AXI budget is the larger one because the fabric is across the die.
-- Every other port, in every mode, is held to half its clock's period.
-- Every input is driven by a BUFx4_ASAP7_75t_L in the block's timing, and every output sees a load of 10 fF.
-- Every input lands in a register within about 60 um of its pin, and every output leaves a register at its edge.
-  No port has a combinational path through the block.
-- The south pins run from x = 2.16 um to below the middle of the bank rows (x = 205.2 um), with clk_core near the
-  east end of that span.
+- The pins of a side alternate between its two layers. Each is a minimum-width shape 0.24 um deep at the edge.
+- clk_core is at x = 199.248 um and cfg_clk at x = 5.008 um, both on M7. rst_core_n is at x = 201.084 um and
+  rst_cfg_n at x = 3.132 um, both on M5.
+- No pin sits on a reserved track or in the keep-out.
+- VDD and VSS are the M9 straps over the whole block (see Power).
 
-Clocks and resets
-=================
+Clocks
+======
 
-- clk_core is 909 ps (1.1 GHz) in func and 10 ns in shift. The block's own tree has an insertion delay of at most
-  350 ps and a skew of at most 80 ps over every register and macro clock pin, so the chip balances the pin against
-  its other sinks with 350 ps inside.
-- cfg_clk is 10 ns in both modes and asynchronous to clk_core. The block crosses between the two itself.
-- rst_core_n and rst_cfg_n are active low and may be asserted at any time. The block synchronizes their release.
-  rst_core_n must be low for at least 4 clk_core cycles and rst_cfg_n for at least 4 cfg_clk cycles. The host AXI
-  fabric must be reset by rst_core_n too, because the block drops every AXI valid and loses its outstanding
-  transactions in a core reset. Every valid and ready of the block is low from the moment its domain's reset pin
-  falls, before any clock edge.
-- After every core reset, software writes LOG_BASE, LOG_K and then CTRL.enable. A register access still pending
-  when the core leaves reset is acknowledged without effect and reads 0, so software repeats it after the reset.
-  An access sampled at least three clk_core periods after rst_core_n rises is performed as usual.
-- In func, scan_en and scan_mode must be tied low. In shift both are high and both clocks run at 10 ns.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - clk_core
+     - 909 ps (1.1 GHz)
+     - 10 ns
+   * - cfg_clk
+     - 10 ns, asynchronous to clk_core
+     - 10 ns, from the same tester edge as clk_core
+
+Each clock pin drives a tree of its own to every register and macro clock pin. The chip balances each pin against
+its other sinks with the insertion delay below. The figures are the late arrivals of the rising edge from the
+pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on the extracted final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core arrival (ps)
+     - clk_core skew (ps)
+     - cfg_clk arrival (ps)
+     - cfg_clk skew (ps)
+   * - SS
+     - 247.5 to 282.9
+     - 35.4
+     - 112.7 to 122.1
+     - 9.4
+   * - TT
+     - 196.8 to 225.2
+     - 28.4
+     - 89.2 to 97.7
+     - 8.4
+   * - FF
+     - 166.1 to 196.9
+     - 30.8
+     - 76.6 to 84.7
+     - 8.1
+
+The 26 macro clock pins hang on the clk_core register tree, so the range covers them too. The timing views carry
+each tree as clock-tree-path arcs on its clock pin. With ideal clocks our timer took this insertion delay off the
+clock-to-output arcs of a view, so the chip must time the block with propagated clocks.
+
+Port timing
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Interface
+     - func
+     - shift
+     - Counted from
+   * - ingress, status, read (west)
+     - 410 ps
+     - 5 ns
+     - clk_core
+   * - AXI4 manager (east)
+     - 500 ps
+     - 5 ns
+     - clk_core
+   * - register port (south)
+     - 5 ns
+     - 5 ns
+     - cfg_clk
+   * - scan_in, scan_out (south)
+     - 454.5 ps
+     - 5 ns
+     - clk_core
+
+- The budget is the input or output delay that the chip may use outside the block. It counts from the mean clock
+  arrival at the block's own port registers, so insertion delay does not enter it. The AXI budget is the larger one
+  because the fabric is across the die.
+- Our constraints drive every input with a BUFx4_ASAP7_75t_L and load every output with 10 fF.
+- The only paths from a port to a port run from a reset pin through its synchronizer's asynchronous clear to the
+  valid and ready outputs of its domain. They are bounded by one period of the domain's clock plus the output
+  budget (1,319 ps on the west side, 1,409 ps on the east side, 15 ns to reg_ack).
+
+The timing views give the same ports relative to the clock edge at the block's pin, so their figures include the
+insertion delay. Each figure below is the largest over every port of the interface, except the clock-to-output at
+FF, which is the smallest. They are taken at an ideal edge on the pin and 10 fF of load, without clock
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, FF (ps)
+     - Hold at SS, FF (ps)
+     - Clock to output, latest at SS, earliest at FF (ps)
+   * - west inputs
+     - 138.4, 64.9
+     - 208.4, 141.0
+     -
+   * - west outputs
+     -
+     -
+     - 642.2, 229.2
+   * - east inputs
+     - 73.4, 26.9
+     - 198.5, 142.0
+     -
+   * - east outputs
+     -
+     -
+     - 551.0, 206.0
+   * - register port inputs
+     - 127.3, 58.0
+     - 62.7, 56.5
+     -
+   * - register port outputs
+     -
+     -
+     - 493.6, 166.1
+
+The views hold the clock-to-output arcs without our derate, and the 5% derate of the chip applies to them as to
+its own cells. The clock-to-output figures above include it. Setup and hold at the inputs already include the
+derate inside the block. The views leave out the path exceptions that name -through or -to points, so the chip
+applies the reset-to-output bounds above itself.
+
+Resets
+======
+
+Both resets are active low, may be asserted at any time and may overlap in any way. Each is released through a
+two-flop synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - rst_core_n
+     - 4 clk_core cycles
+     - Clears every core unit and the register file. Every valid and ready of the block is low from the moment the
+       pin falls, before any clock edge. Writes and reads in flight are lost, and the staging SRAMs keep their
+       contents.
+   * - rst_cfg_n
+     - 4 cfg_clk cycles (40 ns)
+     - Drops the register port handshake. reg_ack is low from the moment the pin falls. The core is not affected.
+
+The host AXI fabric must be reset by rst_core_n too, because the block drops every AXI valid and loses its
+outstanding transactions in a core reset.
+
+Register programming
+====================
+
+After every core reset, software programs the block in this order (interface specification, section Register
+port):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Step
+     - Access
+     - Effect
+   * - 1
+     - LOG_BASE_LO (0x08), LOG_BASE_HI (0x0C)
+     - log ring byte address, bits 39 to 12
+   * - 2
+     - LOG_K (0x10)
+     - log2 of the number of slots, 6 to 20
+   * - 3
+     - CTRL (0x00), enable = 1
+     - starts replay, the first such write after a core reset only
+   * - 4
+     - STATUS (0x04), read until replay_done = 1
+     - replay has finished. With replay_err = 0 the ingress and read ports open and STATUS.open reads 1.
+
+- Writes to LOG_BASE and LOG_K are ignored while replay runs or enable is set.
+- A register access pending while the core leaves reset is acknowledged without effect and reads 0, so software
+  repeats it. An access sampled at least three clk_core periods after rst_core_n rises is performed as usual.
+- After replay_err the block stays closed until the next core reset.
+
+Scan
+====
+
+- The block has 12 chains, scan_in[i] to scan_out[i], of 1,729 or 1,730 flops (20,757 in all).
+- Chain 4 starts with the 75 cfg_clk flops, followed by a lockup latch and then clk_core flops.
+- In shift, scan_en and scan_mode are high and both clocks run at 10 ns from the same tester edge. scan_mode also
+  bypasses the reset synchronizers, so the reset pins reach their domains directly.
+- In func, scan_en and scan_mode must be tied low.
+- Shift data is inverted at every flop with only an inverted output and at every inverter along a chain, so each
+  chain's polarity follows the netlist. Our scan check flushes every chain of the routed netlist.
+- scan_en drives a buffer tree of its own.
+
+Power
+=====
+
+- The supplies are VDD and VSS, 0.63 V at SS and 0.7 V at TT. Straps 1.6 um wide run on M8 (horizontal) and M9
+  (vertical), one of each net every 6 um on both layers, over the whole block and the keep-out. The M9 straps are
+  the block's supply pins.
+- The drop figures assume that each rail is fed from bumps on a 50 um grid, each a 16 um pad joined to the M9
+  straps under it, with the VSS bumps half a pitch east of the VDD bumps. The chip's own drop up to the bumps is the
+  chip's to budget.
+- The block holds its static drop to 3% per rail. Our estimate at placement, with the cells at three times the
+  workload's power, reads 2.95% on VDD and 2.72% on VSS at the band's register files. The sign-off figure of the
+  final layout is (figure from the final layout).
+- The sign-off's power check takes the macros at 8 mW for each fakeram_256x128 and 3 mW for each other macro
+  (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data SRAM,
+  6.1 mW for each CRC SRAM and 9.1 mW for each register file, about 229 mW) and 120 mW of cells, which is 0.5 A on
+  each rail at 0.7 V. All of these are estimates.
 
 Reserved tracks
 ===============
 
 Every fourth track of M6 and M7, counted from index 0 of the stock track pattern at the die origin, belongs to the
-chip. The stock pattern has a pitch of 64 nm and an offset of 16 nm on both layers, so the reserved tracks are:
+chip. The pattern has a pitch of 64 nm and an offset of 16 nm on both layers, so the reserved tracks are
 
-- M6 (horizontal) at y = 0.016 + 0.256k um,
-- M7 (vertical) at x = 0.016 + 0.256k um,
+- M6 (horizontal) at y = 0.016 + 0.256k um, 988 tracks,
+- M7 (vertical) at x = 0.016 + 0.256k um, 1,382 tracks,
 
-for k = 0, 1, 2 and so on, in the block's own coordinates. No block wire, supply vias included, uses one of them,
-and our rule script reads zero such wires from the routed database. The block's LEF leaves these tracks open, so the
-chip can route over the block on them. The block must be placed unflipped, with its origin a multiple of 0.256 um
-from the chip's track origin in x and y, or the tracks will not line up.
+for k = 0, 1, 2 and so on, in the block's own coordinates. No block wire, supply vias included, uses one of them.
+The LEF keeps a corridor open along each, 48 nm to either side of its centre line, which is a minimum-width wire
+and its spacing. The obstructions between the corridors carry DESIGNRULEWIDTH 0.032, since they stand for
+minimum-width wires, so the chip's router spaces its wires to them as to such wires. A wider block shape beside a
+corridor would appear in the LEF at its own size, and the final layout has none.
+
+The block must be placed unflipped, with its origin a multiple of 0.256 um from the chip's track origin in x and y,
+or the tracks will not line up.
 
 Keep-out
 ========
 
-The 30 x 30 um square at the block's northeast corner (from 323.808 to 353.808 um in x and from 222.720 to 252.720
-um in y) holds the chip's process and thermal monitor. The block places no cell, macro or pin there and
-routes no signal wire on M1 to M7 there, and its LEF shows the square open on those layers. The block's M8 and M9
-supply straps cross the square.
+The 30 x 30 um square at the block's northeast corner spans 323.808 to 353.808 um in x and 222.720 to 252.720 um
+in y. The block places no cell, macro or pin there and routes no signal wire there, and the LEF leaves the square
+open on every layer below M8, apart from the shapes below. The block's M8 and M9 straps cross it.
 
-Power
-=====
-
-- The supplies are VDD and VSS, on straps 1.0 um wide of M8 (horizontal, 16 um from one VDD strap to the next)
-  and M9 (vertical, 8 um) over the whole block. The M9 straps are the block's supply pins.
-- The chip feeds each M9 strap at points 50 um apart along it. At that pitch the drop along an M9 strap between two
-  feed points is estimated at about 0.7% of the rail, and the rest of the block's share goes to M8, the via stacks
-  and the rails.
-- The block holds its static IR drop to 3% per rail, measured from the feed points. The chip's own drop up to the
-  feed points comes on top of that and is the chip's to budget.
-- The macros are taken at 8 mW for each fakeram_256x128 and 3 mW for each other macro (149 mW), and the whole block
-  is estimated at about 270 mW until the workload run measures it.
+Eight supply via stacks of the final layout, at x = 327.31, 328.08, 333.20, 333.97, 339.34, 340.11, 345.23 and
+346.00 um, rise from the top rail below the keep-out to the M8 strap above it. Their M5, M6 and M7 shapes
+enter the square by up to 0.960 um. The LEF shows these 24 shapes as obstructions, and our abstract check fails on
+them until the grid keeps its stacks out of the square.
 
 Hand-off views
 ==============
 
-``make`` builds every view from a clean checkout and the installed tools.
+``make handoff`` builds every view from a clean checkout and runs the checks below. The views are written from
+the final layout, each corner's timing view and parasitics in a session of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 22 60
 
    * - View
-     - Contents
+     - File
+     - Contents and check
    * - GDS
-     - merged layout of the block. The kit's SRAM macros have no layout, so they stand in it as empty cells of their
-       own names.
-   * - LEF
-     - abstract with the pins, the M9 supply pins and obstructions on M1 to M7, leaving the reserved tracks and the
-       keep-out open
-   * - Liberty
-     - one timing view for each corner, slow (SS, 0.63 V, 100 C) and fast (FF), each written with only its own
-       corner loaded and without the input driving cell
+     - awsb.gds
+     - the merged layout. The kit has no layout for its SRAM macros, so they stand as empty cells of their own
+       names. The sign-off run checks its DRC and LVS (figure from the final layout).
    * - Netlist
-     - routed Verilog netlist with the scan chains stitched
+     - awsb.v
+     - the routed netlist with the scan chains stitched, without fill
+   * - LVS netlist
+     - awsb_lvs.v
+     - every cell of the layout, fill, decap and taps included, with the VDD and VSS connections
+   * - LEF
+     - awsb.lef
+     - the abstract, made from every shape of the block. Our check finds 0 of the 988 M6 and 1,382 M7 reserved
+       tracks within spacing of an obstruction or pin, every pin on its side, and all 4,707,718 block shapes
+       under an obstruction or pin. It fails on the 24 shapes in the keep-out. An abstract with whole-layer
+       obstructions fails the same check on every reserved track and on the keep-out.
+   * - Liberty
+     - awsb_SS.lib, awsb_TT.lib, awsb_FF.lib
+     - one timing view for each corner, written from our func constraints without the input driving cell. Each
+       holds all 2,477 signal ports, with clk_core and cfg_clk as clocks. At three inputs and three outputs of
+       each interface, setup and hold agree with the block's own timing at the same corner to 0.02 ps, and the
+       derated clock-to-output to 0.64 ps.
    * - SPEF
-     - extracted parasitics for each corner
+     - awsb_SS.spef, awsb_TT.spef, awsb_FF.spef
+     - extracted parasitics. The kit's extraction rules hold a single, nominal model, so the three files carry
+       the same resistance and capacitance, and only the cells' Liberty sets the corner. There is no maximum or
+       minimum RC corner.
    * - SDC
-     - constraints for func and shift, arranged by clock and interface
-   * - Rule report
-     - the counts of wires on reserved tracks and of clock trunk wire below M6, both zero
-
-Figures that rest on the SRAM macros, which have only a typical timing view, are estimates.
+     - func.sdc, shift.sdc
+     - stand-alone constraints for each mode, with every clock, port delay, reference pin and exception written
+       out and nothing sourced. At SS they give the same worst slack as our own constraints, +37.10 ps setup and
+       +14.22 ps hold in func, +4,166.21 ps setup and +14.22 ps hold in shift.
 
 What is not signed off yet
 ==========================
