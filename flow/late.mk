@@ -9,14 +9,19 @@ LATE_CORNERS = SS TT FF
 LATE_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(LATE_THREADS) FLOW_SDC=$(LATE_SDC) FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK)
 LATE_SCRIPTS = flow/settings.tcl $(LATE_SDC) /opt/signoff/sdc.tcl
 VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_MODES = func shift
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: cts route eco finish views rules route-rules clock-report cts-clock-report
+.PHONY: cts route eco finish views view-checks view-check-abstract view-check-timing rules route-rules \
+    clock-report cts-clock-report $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds
-views: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(VIEWS_DIR)/awsb_$(corner).lib)
+views: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(VIEWS_DIR)/awsb_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
+view-checks: view-check-abstract view-check-timing $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
 rules: $(FLOW_DIR)/reports/rules.rpt
 route-rules: $(FLOW_DIR)/reports/route_rules.rpt
 clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
@@ -43,6 +48,9 @@ $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/settings.tcl
 	$(content_stamp)
 
 $(FLOW_DIR)/views.inputs: $(FLOW_DIR)/final.gds flow/views.tcl $(LATE_SCRIPTS) constraints/shift.sdc
+	$(content_stamp)
+
+$(FLOW_DIR)/abstract.inputs: $(FLOW_DIR)/views.inputs scripts/abstract_lef.py
 	$(content_stamp)
 
 # STAGES
@@ -73,14 +81,47 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.inputs
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 
-# Each corner's Liberty view is written in a session of its own.
-$(VIEWS_DIR)/awsb.lef: $(FLOW_DIR)/views.inputs
+# VIEWS
+
+# The abstract session also copies the GDS and writes both netlists.
+$(VIEWS_DIR)/awsb.lef: $(FLOW_DIR)/abstract.inputs
 	$(LATE_ENV) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views.log
 
+$(VIEWS_DIR)/awsb.gds $(VIEWS_DIR)/awsb.v $(VIEWS_DIR)/awsb_lvs.v: $(VIEWS_DIR)/awsb.lef ;
+
+# Each corner's Liberty view and SPEF are written in a session of their own.
 $(VIEWS_DIR)/awsb_%.lib: $(FLOW_DIR)/views.inputs
 	$(LATE_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
-$(VIEWS_DIR)/awsb_%.spef: $(VIEWS_DIR)/awsb_%.lib ;
+$(VIEWS_DIR)/awsb_%.spef $(VIEWS_DIR)/func_%_undriven.sdc: $(VIEWS_DIR)/awsb_%.lib ;
+
+# Each mode's stand-alone SDC is written on the SS parasitics, one mode a session.
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc): $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/awsb_SS.spef
+	$(LATE_ENV) VIEW_CORNER=SS VIEW_MODE=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
+
+# CHECKS OF THE VIEWS
+
+# Each check runs under its own key, so that a known miss listed in signoff/pending lets the hand-off go on.
+view-check-abstract: $(VIEWS_DIR)/awsb.lef
+	scripts/own_check.sh view_abstract python3 scripts/check_abstract.py $< --def $(FLOW_DIR)/final.def \
+	    --tech $(TECH_LEF) --shapes $(FLOW_DIR)/abstract_shapes.lef --report $(FLOW_DIR)/reports/abstract.rpt
+
+view-check-timing: $(VIEWS_DIR)/awsb.lef $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/ports_$(corner).txt)
+	scripts/own_check.sh view_timing python3 scripts/compare_views.py \
+	    $(foreach corner,$(LATE_CORNERS),--corner $(VIEWS_DIR)/awsb_$(corner).lib $(FLOW_DIR)/reports/ports_$(corner).txt) \
+	    --sdc $(VIEWS_DIR)/func_SS_undriven.sdc --lef $(VIEWS_DIR)/awsb.lef --report $(FLOW_DIR)/reports/view_timing.rpt
+
+$(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode)): view-check-sdc-%: $(VIEWS_DIR)/%.sdc
+	SDC_FILE=$< SDC_RECORD=$(FLOW_DIR)/reports/sdc_$*.txt SDC_DATABASE=$(FLOW_DIR)/final.odb \
+	    SDC_SPEF=$(VIEWS_DIR)/awsb_SS.spef SDC_REPORT=$(FLOW_DIR)/reports/sdc_$*.rpt FLOW_THREADS=$(LATE_THREADS) \
+	    scripts/own_check.sh view_sdc_$* $(PNR_RUN) scripts/check_sdc.tcl
+
+# The block's own timing at a few ports of each interface, from the SDC that the view was written from.
+$(FLOW_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/awsb_%.lib scripts/port_timing.tcl
+	PORTS_CORNER=$* PORTS_DATABASE=$(FLOW_DIR)/final.odb PORTS_SDC=$(VIEWS_DIR)/func_$*_undriven.sdc \
+	    PORTS_SPEF=$(VIEWS_DIR)/awsb_$*.spef PORTS_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) \
+	    $(PNR_RUN) scripts/port_timing.tcl
+	mv $@.new $@
 
 # PRODUCT RULES AND CLOCK TREE
 
