@@ -57,6 +57,7 @@ proc straps {net_name layer_name} {
 }
 
 set column_x [midway_tracks M7]
+set column_pitch [expr {[lindex $column_x 1] - [lindex $column_x 0]}]
 set row_y [midway_tracks M6]
 set row_pitch [expr {[lindex $row_y 1] - [lindex $row_y 0]}]
 set via_names {VIA23 VIA34 VIA45 VIA56 VIA67 VIA78 VIA89}
@@ -66,7 +67,8 @@ foreach name $via_names {
 }
 set m5 [$tech findLayer M5]
 set edge [dbu 0.06]
-set m8_clearance [dbu 0.08]
+# An M8 patch of 0.2 um needs 0.12 um to the next M8 shape.
+set m8_clearance [dbu 0.14]
 set strap_inset [dbu 0.05]
 set cut_clearance [dbu 0.25]
 set used_rows [dict create]
@@ -168,6 +170,9 @@ proc add_stack {swire x y bottom blocked own} {
     if {$state ne "landed"} {
         add_patch $swire M8 $x $top_y
         odb::dbSBox_create $swire [dict get $::vias VIA89] $x $top_y STRIPE
+        # The next columns stand too close for another patch in this row.
+        dict set ::used_rows "[expr {$x - $::column_pitch}] $top_y" 1
+        dict set ::used_rows "[expr {$x + $::column_pitch}] $top_y" 1
     }
     return 1
 }
