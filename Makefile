@@ -83,16 +83,20 @@ print-%:
 handoff: finish views view-checks
 
 # Every result from the checkout to GDS and the views, then the project's own checks and the sign-off
-# command. An own check that fails stops the target unless signoff/pending lists its key. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
-signoff: handoff
-	scripts/own_check.sh rules $(MAKE) rules
-	scripts/own_check.sh clock_tree $(MAKE) clock-report
-	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v
-	scripts/own_check.sh xcheck $(MAKE) xcheck
-	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v
-	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def
-	signoff run signoff/awsb.toml $(SIGNOFF_ARGS)
+# command. Every check runs, and the target fails at the end if one of them failed; an own check that fails
+# counts only while signoff/pending does not list its key. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
+signoff: finish views
+	status=0; \
+	$(MAKE) -k view-checks || status=1; \
+	scripts/own_check.sh rules $(MAKE) rules || status=1; \
+	scripts/own_check.sh clock_tree $(MAKE) clock-report || status=1; \
+	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	scripts/own_check.sh xcheck $(MAKE) xcheck || status=1; \
+	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v || status=1; \
+	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def || status=1; \
+	signoff run signoff/awsb.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # The IR-drop check's feed points follow the M9 straps of the routed design. The file is committed, and
 # this target writes it again after a change of the outline or the grid.
