@@ -249,9 +249,11 @@ Power
 - The supplies are VDD and VSS, 0.63 V at SS and 0.7 V at TT. Straps 1.6 um wide run on M8 (horizontal) and M9
   (vertical), one of each net every 6 um on both layers, over the whole block and the keep-out. The M9 straps are
   the block's supply pins.
-- The drop figures assume that each rail is fed from bumps on a 50 um grid, each a 16 um pad joined to the M9
-  straps under it, with the VSS bumps half a pitch east of the VDD bumps. The chip's own drop up to the bumps is the
-  chip's to budget.
+- The chip's grid must feed each rail of the block at points no more than 50 um apart in both directions, each
+  joined to all of that rail's M9 straps within a 16 um square (a bump pad, or the crossing of a chip strap of that
+  width), with the VSS points half a pitch east of the VDD points. The block's drop figures assume exactly this
+  feed, about 14 mA at each point, and the chip's own drop up to the feed points is the chip's to budget within the
+  3% of the requirements.
 - The block holds its static drop to 3% per rail. Our estimate at placement, with the cells at three times the
   workload's power, reads 2.95% on VDD and 2.72% on VSS at the band's register files. The sign-off figure of the
   final layout is (figure from the final layout).
