@@ -41,12 +41,13 @@ reg_req or 10 after rst_cfg_n rises.
 Figures
 -------
 
-============================== ================== ==================
-Figure                         Before (a3ddebc)   After (12f2c19)
-============================== ================== ==================
-Synthesized cells              91,929             91,968
-Registers                      20,759             20,761
-Crossing check                 fails, 4,457 flops passes
-Bench runs passing             12 of 12           12 of 12 (resets run 85,563 to 163,893 cycles)
-Mutants caught                 29 of 30, 18 of 20 passes (2 of 2 items)
-============================== ================== ==================
+================================ ================== ==================
+Figure                           Before (a3ddebc)   After (12f2c19)
+================================ ================== ==================
+Synthesized cells, with macros   91,929             91,991
+Registers                        20,760             20,761
+Crossing check                   fails, 4,457 flops passes
+Bench runs passing               12 of 12           12 of 12
+Resets run length                85,563 cycles      163,893 cycles
+Mutant check                     passes             passes (2 of 2 items)
+================================ ================== ==================
