@@ -96,10 +96,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks cfg_clk]
 
 # GATED HANDSHAKE OUTPUTS
 
-# Every valid and ready output is ANDed with its domain's synchronized reset, whose flops clear as soon
-# as the pin falls, so no port accepts a transfer in reset. The pin reaches these outputs through the
-# clear arc. That path must drop the output within one period of its clock, and the output budget comes
-# on top, since the neighbour samples it as any other output.
-set_max_delay [expr {$core_period + 410}] -from [get_ports rst_core_n] -to [get_ports {in_ready st_valid rd_req_ready rd_rsp_valid}]
-set_max_delay [expr {$core_period + 500}] -from [get_ports rst_core_n] -to [get_ports {m_axi_awvalid m_axi_wvalid m_axi_bready m_axi_arvalid m_axi_rready}]
-set_max_delay [expr {$cfg_period + 5000}] -from [get_ports rst_cfg_n] -to [get_ports reg_ack]
+# Every valid and ready output is ANDed with its domain's synchronized reset. In func the reset pins reach
+# these outputs only through the synchronizer flops' clear arcs, which the timer does not trace, and the
+# rest of that path is the synchronizer's register-to-output path, timed with the output budget. So func
+# has no reset-to-output bound; shift.sdc keeps one, where scan_mode passes the pin straight through.
