@@ -76,7 +76,7 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff handoff power-sources picture
+.PHONY: signoff handoff power-sources picture floorplan-picture
 
 # The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) and
 # their checks.
@@ -109,3 +109,9 @@ picture: $(FLOW_DIR)/final.def flow/picture.tcl
 	$(FLOW_ENV) FLOW_PICTURE_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$(FLOW_DIR)/layout_full.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
 	convert $(FLOW_DIR)/layout_full.png -resize 800x -colors 64 doc/layout.png
+
+# The floorplan picture (macros by kind, unit regions, keep-out and pin sides) from the final DEF. The PNG is
+# written without metadata, so a rebuild from the same DEF changes no bytes.
+floorplan-picture: $(FLOW_DIR)/final.def scripts/floorplan_picture.py
+	python3 scripts/floorplan_picture.py $< --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(BUILD)/floorplan.svg
+	convert -limit thread 1 $(BUILD)/floorplan.svg -strip -depth 8 doc/floorplan.png
