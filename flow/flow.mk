@@ -12,7 +12,7 @@ FINAL_PLACED_DEF = $(FLOW_DIR)/6_place.def
 
 FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: flow-floorplan flow-pdn flow-scan-swap flow-global-place flow-scan-stitch flow-place flow-picture ir-estimate FORCE
+.PHONY: flow-floorplan flow-pdn flow-scan-swap flow-global-place flow-scan-stitch flow-place ir-estimate FORCE
 
 flow-floorplan: $(FLOW_DIR)/1_floorplan.odb
 flow-pdn: $(FLOW_DIR)/2_pdn.odb
@@ -20,7 +20,6 @@ flow-scan-swap: $(FLOW_DIR)/3_scan_swap.odb
 flow-global-place: $(FLOW_DIR)/4_global_place.odb
 flow-scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
 flow-place: $(FLOW_DIR)/6_place.odb
-flow-picture: doc/floorplan.png
 
 # CONTENT STAMPS
 
@@ -71,12 +70,6 @@ $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.sum
 
 # Each stage writes its DEF and netlist after its database.
 $(FLOW_DIR)/%.def $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb ;
-
-# PICTURE
-
-doc/floorplan.png: $(FINAL_PLACED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ \
-	    $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
 
 # STATIC DROP ESTIMATE
 
