@@ -87,9 +87,178 @@ check_placement -verbose
 check_antennas -report_file $results/reports/antenna.rpt
 save_stage antenna
 
+# TRUNK STACKS
+
+# Trunk wire below M6 must lie within 0.1 um of a pin of its net, but the router landed a trunk stack
+# on whatever M6 track was free nearby and jogged to it on M5, and it joined two abutting trunk pins
+# of one net on M2. The trunks are therefore routed alone before every other net, with M2 to M5 closed
+# in a thin frame around the reach of each trunk pin. Where the reaches of two pins of one net meet,
+# a wall between them keeps the router from joining the pins below M6.
+set stack_reach [dbu 0.1]
+set frame_width [dbu 0.05]
+set wall_width [dbu 0.03]
+set wall_room [dbu 0.05]  ;# least reach left beside a pin by a wall
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set reaches {}
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            lappend pins {*}[$bpin getBoxes]
+        }
+    }
+    foreach pin $pins {
+        set x0 [$pin xMin]
+        set y0 [$pin yMin]
+        set x1 [$pin xMax]
+        set y1 [$pin yMax]
+        lappend reaches [list $name [list $x0 $y0 $x1 $y1] [list [expr {$x0 - $stack_reach}] [expr {$y0 - $stack_reach}] \
+            [expr {$x1 + $stack_reach}] [expr {$y1 + $stack_reach}]]]
+    }
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Walls between pins of one net
+set walls 0
+for {set i 0} {$i < [llength $reaches]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $reaches]} {incr j} {
+        lassign [lindex $reaches $i] name pin_a reach_a
+        lassign [lindex $reaches $j] other_name pin_b reach_b
+        if {$name ne $other_name || ![overlap $reach_a $reach_b]} {
+            continue
+        }
+        # The wall crosses the wider of the two gaps between the pins, at its middle.
+        lassign $pin_a ax0 ay0 ax1 ay1
+        lassign $pin_b bx0 by0 bx1 by1
+        set axis [expr {max($bx0 - $ax1, $ax0 - $bx1) >= max($by0 - $ay1, $ay0 - $by1) ? 0 : 1}]
+        set low $i
+        set high $j
+        if {[lindex $pin_a $axis] > [lindex $pin_b $axis]} {
+            set low $j
+            set high $i
+        }
+        set low_edge [lindex $reaches $low 1 [expr {$axis + 2}]]
+        set high_edge [lindex $reaches $high 1 $axis]
+        if {$high_edge - $low_edge < $wall_width + 2 * $wall_room} {
+            puts "WARNING: trunk pins of $name at ([microns $ax0] [microns $ay0]) and ([microns $bx0] [microns $by0])\
+                are too close for a wall"
+            continue
+        }
+        set middle [expr {($low_edge + $high_edge) / 2}]
+        lset reaches $low 2 [expr {$axis + 2}] [expr {min([lindex $reaches $low 2 [expr {$axis + 2}]], $middle - $wall_width / 2)}]
+        lset reaches $high 2 $axis [expr {max([lindex $reaches $high 2 $axis], $middle + $wall_width / 2)}]
+        incr walls
+    }
+}
+
+# A rectangle less another, as up to four rectangles.
+proc cut_out {rects hole} {
+    lassign $hole hx0 hy0 hx1 hy1
+    set pieces {}
+    foreach rect $rects {
+        if {![overlap $rect $hole]} {
+            lappend pieces $rect
+            continue
+        }
+        lassign $rect x0 y0 x1 y1
+        if {$y0 < $hy0} {
+            lappend pieces [list $x0 $y0 $x1 $hy0]
+        }
+        if {$hy1 < $y1} {
+            lappend pieces [list $x0 $hy1 $x1 $y1]
+        }
+        set low [expr {max($y0, $hy0)}]
+        set high [expr {min($y1, $hy1)}]
+        if {$x0 < $hx0} {
+            lappend pieces [list $x0 $low $hx0 $high]
+        }
+        if {$hx1 < $x1} {
+            lappend pieces [list $hx1 $low $x1 $high]
+        }
+    }
+    return $pieces
+}
+
+# Frames, open where another trunk pin's reach meets them
+set frames {}
+foreach reach $reaches {
+    lassign [lindex $reach 2] x0 y0 x1 y1
+    set outer [list [expr {$x0 - $frame_width}] [expr {$y0 - $frame_width}] [expr {$x1 + $frame_width}] [expr {$y1 + $frame_width}]]
+    lassign $outer ox0 oy0 ox1 oy1
+    set sides [list [list $ox0 $oy0 $ox1 $y0] [list $ox0 $y1 $ox1 $oy1] [list $ox0 $y0 $x0 $y1] [list $x1 $y0 $ox1 $y1]]
+    foreach other $reaches {
+        if {[overlap $outer [lindex $other 2]]} {
+            set sides [cut_out $sides [lindex $other 2]]
+        }
+    }
+    lappend frames {*}$sides
+}
+
+set stack_frames {}
+foreach layer_name {M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    foreach frame $frames {
+        set obstruction [odb::dbObstruction_create $block $layer {*}$frame]
+        # Spacing to a frame is that of a thin wire, not of the frame's whole width.
+        $obstruction setEffectiveWidth [$layer getWidth]
+        lappend stack_frames $obstruction
+    }
+}
+puts "Trunk pins: [llength $reaches], walls: $walls, frame pieces: [llength $frames]"
+
+# TRUNK ROUTE
+
+# The router leaves special nets as they are. The other nets are special while the trunks are routed
+# alone, and the trunks are special while the other nets are routed around them, which keeps their
+# stacks where they were put. Special nets also lose their global routes, so these are kept in a file.
+write_guides $results/groute.guide
+set trunks {}
+set others {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getName] in $trunk_nets} {
+        lappend trunks $net
+    } else {
+        lappend others $net
+    }
+}
+
+foreach net $others {
+    $net setSpecial
+}
+detailed_route -output_drc $results/reports/trunk_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+foreach net $others {
+    $net clearSpecial
+}
+lift_blockages $stack_frames
+read_guides $results/groute.guide
+
+# A trunk left with violations must be mended by the full route, even if that moves a stack.
+set trunk_violations [detailed_route_num_drvs]
+if {$trunk_violations > 0} {
+    puts "WARNING: the trunk route left $trunk_violations violations, so the trunks are routed again with the other nets"
+    set trunks {}
+}
+
 # DETAILED ROUTE
 
+foreach net $trunks {
+    $net setSpecial
+}
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+foreach net $trunks {
+    $net clearSpecial
+}
 lift_blockages $pin_blockages
 save_stage route
 
