@@ -250,6 +250,113 @@ if {$trunk_violations > 0} {
     set trunks {}
 }
 
+# TRUNK SPACING
+
+# Held as special nets, the trunks got signal wires on the tracks right beside them, which the router
+# keeps clearer of when it routes a clock with the rest, and their capacitance rose by about 15%. The
+# M6 and M7 tracks beside every long trunk wire are therefore closed for the full route, clear of the
+# other trunk shapes and the ports.
+set die [$block getDieArea]
+set occupied [dict create]
+set runs {}
+set shape [odb::dbShape]
+foreach net $trunks {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+            lappend runs [concat $layers $box]
+        }
+        foreach layer_name $layers {
+            dict lappend occupied $layer_name $box
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend occupied [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+# Boxes of each layer by the tiles they touch
+set tile [dbu 2.0]
+set tiles [dict create]
+foreach layer_name {M6 M7} {
+    foreach box [dict get $occupied $layer_name] {
+        lassign $box x0 y0 x1 y1
+        for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+            for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+                dict lappend tiles "$layer_name $i $j" $box
+            }
+        }
+    }
+}
+
+# Pieces keep clear of every other trunk shape by more than the corner and end-of-line rules ask.
+set clearance [dbu 0.05]
+set spacers {}
+foreach run $runs {
+    lassign $run layer_name x0 y0 x1 y1
+    if {$layer_name ni {M6 M7}} {
+        continue
+    }
+    set layer [$tech findLayer $layer_name]
+    set pitch [$layer getPitch]
+    set half [expr {[$layer getWidth] / 2}]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
+    if {$length < 6 * $pitch || $length < ($horizontal ? $y1 - $y0 : $x1 - $x0)} {
+        continue
+    }
+    # The ends stay open, where the run turns or drops to a pin.
+    set inset [expr {2 * $pitch}]
+    foreach side {-1 1} {
+        if {$horizontal} {
+            set centre [expr {($y0 + $y1) / 2 + $side * $pitch}]
+            set pieces [list [list [expr {$x0 + $inset}] [expr {$centre - $half}] [expr {$x1 - $inset}] [expr {$centre + $half}]]]
+        } else {
+            set centre [expr {($x0 + $x1) / 2 + $side * $pitch}]
+            set pieces [list [list [expr {$centre - $half}] [expr {$y0 + $inset}] [expr {$centre + $half}] [expr {$y1 - $inset}]]]
+        }
+        lassign [lindex $pieces 0] px0 py0 px1 py1
+        if {$px0 < [$die xMin] || $py0 < [$die yMin] || $px1 > [$die xMax] || $py1 > [$die yMax]} {
+            continue
+        }
+        set nearby {}
+        for {set i [expr {($px0 - $clearance) / $tile}]} {$i <= ($px1 + $clearance) / $tile} {incr i} {
+            for {set j [expr {($py0 - $clearance) / $tile}]} {$j <= ($py1 + $clearance) / $tile} {incr j} {
+                if {[dict exists $tiles "$layer_name $i $j"]} {
+                    lappend nearby {*}[dict get $tiles "$layer_name $i $j"]
+                }
+            }
+        }
+        foreach box [lsort -unique $nearby] {
+            if {$box eq [list $x0 $y0 $x1 $y1]} {
+                continue
+            }
+            lassign $box bx0 by0 bx1 by1
+            set pieces [cut_out $pieces [list [expr {$bx0 - $clearance}] [expr {$by0 - $clearance}] \
+                [expr {$bx1 + $clearance}] [expr {$by1 + $clearance}]]]
+        }
+        foreach piece $pieces {
+            set obstruction [odb::dbObstruction_create $block $layer {*}$piece]
+            $obstruction setEffectiveWidth [$layer getWidth]
+            lappend spacers $obstruction
+        }
+    }
+}
+puts "Trunk spacers: [llength $spacers]"
+
 # DETAILED ROUTE
 
 foreach net $trunks {
@@ -259,6 +366,7 @@ detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer 
 foreach net $trunks {
     $net clearSpecial
 }
+lift_blockages $spacers
 lift_blockages $pin_blockages
 save_stage route
 
