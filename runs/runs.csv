@@ -4,3 +4,6 @@ synth-02,2026-12-25,synthesis,-4.148,-8.61,,,,38097,97228
 route-01,2026-12-25,detailed route,0.0246,0,0.0048,1316 before reroute,0,,116370
 route-02,2026-12-25,ECO,0.0143,0,0.0035,0,0,,
 signoff-01,2026-12-25,sign-off,0.0212,0,0.0019,0,0,,121639
+ir-01,2026-12-25,ECO (new grid),0.0375,0,0.0020,0,0,,119630
+scan-01,2026-12-25,ECO (chains reordered),0.0191,0,0.0032,0,0,40822,115286
+signoff-02,2026-12-25,sign-off (stopped),,,,0,,,
