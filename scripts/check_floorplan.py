@@ -9,6 +9,7 @@ from collections import defaultdict
 
 UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 3.0
+BUFFER_DEPTH = 32
 CHAINS = 12
 CHAIN_SPREAD = 0.10
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -365,11 +366,12 @@ def main():
     def master(inst):
         return components[inst]["master"] if inst in components else ""
 
-    # The next element of a chain, past buffers and inverters that repair may have put on its nets.
+    # The next element of a chain, past buffers and inverters that repair may have put on its nets. A long
+    # link, such as the one from the last flop of a chain to its scan_out pin, can carry a dozen of them.
     def follow(net, chain):
         found = []
         frontier = [net]
-        for _ in range(6):
+        for _ in range(BUFFER_DEPTH):
             following = []
             for current in frontier:
                 for inst, pin in loads.get(current, []):
