@@ -902,7 +902,8 @@ Product rules in the flow
 The flow applies the product rules to the stock kit and only removes resources, so the stock decks still apply.
 
 - Clock trunks, from the root to the last buffer level, route on M6 and M7 only, apart from via stacks to cell
-  pins.
+  pins. The trunks are routed alone before every other net, with M2 to M5 closed in a frame around the 0.1 um
+  reach of each trunk pin and a wall between close pins of one net, and are held while the rest is routed.
 - One site of padding on each side of every flop, clock gate and cell with five or more pins, applied before every
   legalization. We count a cell's pins as its Liberty does, without the supply pins.
 - Every fourth M6 and M7 track, counted from index 0 of the stock track pattern at the die origin, is blocked for
