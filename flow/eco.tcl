@@ -141,7 +141,12 @@ if {$pass eq "func"} {
 set hold_margin -0.01
 global_route -start_incremental
 if {$pass eq "func"} {
-    repair_design
+    # The scan enable tree is constant under the mode's case analysis, so the timer gives its nets no
+    # slew and repair skips them, while sign-off reads their slew (0.348 ns against 0.32 on the layout of
+    # signoff-03). The constants are lifted for the slew repair, with a margin for the extraction.
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup -setup_margin 0
 }
 
