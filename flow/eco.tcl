@@ -139,6 +139,12 @@ if {$pass eq "func"} {
 # After the route all but a few ends meet hold by some picoseconds. A margin of zero or more would pad
 # all of those too (3,600 more delay cells on this layout), so the few misses alone are mended.
 set hold_margin -0.01
+# At FF the sign-off read one input path 2.4 ps worse than our extraction (-0.9 ps against +1.5 ps on the
+# layout of signoff-04), so the passes that load FF alone keep 3 ps in hand. On that layout this pads 861
+# ends, and the worst hold at FF reads +5.1 ps.
+if {$corners eq {fast}} {
+    set hold_margin 0.003
+}
 global_route -start_incremental
 if {$pass eq "func"} {
     # The scan enable tree is constant under the mode's case analysis, so the timer gives its nets no
