@@ -8,3 +8,4 @@ ir-01,2026-12-25,ECO (new grid),0.0375,0,0.0020,0,0,,119630
 scan-01,2026-12-25,ECO (chains reordered),0.0191,0,0.0032,0,0,40822,115286
 signoff-02,2026-12-25,sign-off (stopped),,,,0,,,
 signoff-03,2026-12-25,sign-off,0.0166,0,0.0015,0,0,16042,105029
+signoff-04,2026-12-25,sign-off,0.0340,0,-0.0009,0,0,15997,104917

@@ -11,56 +11,71 @@ The block is one flat level, `awsb`, on ASAP7, with clk_core at 1.1 GHz (909 ps)
 23 SRAM macros. The specification is doc/plan.rst, the port and register behaviour doc/interface.rst, the review
 table doc/design_review.rst and the integration notes doc/integration.rst.
 
-![Routed layout](doc/layout.png)
+![Floorplan](doc/floorplan.png)
 
-The routed block (doc/layout.png, layout of commit a9eb430): two rows of eight data SRAMs around four pin
-channels, the ingress and read logic on the west, the drain and the CRC and log SRAMs on the east, and the
-northeast keep-out.
+The floorplan of the final layout (doc/floorplan.png, commit a8b0795, drawn by `make floorplan-picture`): two rows
+of eight data SRAMs around four pin channels, the conflict table, ingress and read logic on the west, the drain
+and the CRC and log SRAMs on the east, the pointer-table register files in the band, the pin sides and the
+northeast keep-out. doc/layout.png shows every routed wire.
 
 ## Status
 
-**The design is not signed off.** The figures below come from the layout built from a clean checkout of commit
-a9eb430 (`make handoff`) and the whole sign-off run on it (run signoff-01 in runs/). Every item that is not met
-stands in signoff/pending with its figure and cause.
+**The design is not signed off.** The last whole run, signoff-04 on the layout that `make signoff` built from a
+clean checkout of commit a8b0795, passed every check of the sign-off command but one: hold at FF misses by
+0.9 ps on one of 44,103 endpoints (m_axi_rdata[453] to u_read.r_data[453], both modes). It stands in
+signoff/pending. The ECO now keeps 3 ps of hold in hand at FF (commit 1d1777b), which on that routed database
+adds 861 hold buffers and reads +5.1 ps in our own timing, and the sign-off's slack check alone passes all 42
+items on that database; the fix has not been through a whole run from a clean checkout. Release 1.0
+is therefore not signed off, and its release run (`signoff run --release`) was not completed in this session (see
+runs/signoff-04.rst).
 
-- Closed: function (12 bench runs, coverage, mutants, gate-level simulation), size, structure, equivalence and the RTL comparison,
-  setup and hold in both modes at every corner, electrical, parasitics, placement, macros, grid, routing (no
-  marker, open or short), power, DRC, LVS, clocks, sdc, constrained, exceptions and goals in signoff-01; the clock tree, the outline, the Vt mix, wires on reserved
-  tracks, the scan shift through every chain and the four-state check by the project's own scripts.
-- Open: see signoff/pending and runs/signoff-01.rst. The static IR drop misses 3% at the band's register files,
-  the reset synchronizers' bypass mux is merged into logic so the crossing check sees the raw resets reach 4,457
-  flops, three clock-trunk shapes lie below M6, and runs/signoff.csv is not recorded yet. Review finding RTL-3
-  is open.
-- The RTL is frozen at commit a3ddebc (doc/plan.rst, RTL freeze). An RTL change since then needs a reason from a
-  report, a review finding or a failing test, named in its commit.
+- Closed in signoff-04: function (12 bench runs, coverage, mutants, gate-level simulation), size, structure,
+  equivalence and the RTL comparison, crossings (the resets included), setup at every corner in both modes,
+  electrical, parasitics, placement, macros, grid, routing, static IR drop, power, DRC, LVS, clocks, sdc,
+  constrained, exceptions and the outline goal; and the project's own checks: the rule script (0 wires on
+  reserved tracks, 0 clock-trunk shapes below M6), the clock tree, the floorplan and scan targets, the scan shift
+  through all 12 chains, the four-state check, the Vt mix and the checks of the hand-off views.
+- Open: the hold miss above. Review finding RTL-3 is closed (doc/design_review.rst).
+
+- The RTL is frozen at commit a3ddebc (doc/plan.rst, RTL freeze). It changed once since, for the reset crossing
+  of signoff-01 and review finding RTL-3 (runs/rtl-01.rst).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
 Timing is taken at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also at FF. Figures that rest on the
-SRAM macros, which have only a typical timing view, are estimates.
+SRAM macros, which have only a typical timing view, are estimates. Every figure comes from the layout of commit
+a8b0795, built from a clean checkout by `make signoff`, and its whole sign-off run signoff-04 (runs/), unless the
+run column says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core period, setup at SS | 909 ps | met, +21.2 ps | signoff-01 |
-| Hold at SS, TT and FF, both modes | 0 ps | met, +1.9 ps at FF | signoff-01 |
-| cfg_clk period, scan shift | 10 ns | met, +4.24 ns in shift at SS | signoff-01 |
-| Port budgets (ingress and read, AXI4, register port) | 410 ps, 500 ps, 5 ns | held by the SDC (sdc check) | signoff-01 |
-| SLVT share of cells | at most 25% | 9.8% of 121,639 cells | final layout, scripts/vt_mix.py |
-| Clock tree skew, insertion delay at SS | 80 ps, 350 ps | 33.1 ps, 270.4 ps | final layout, scripts/clock_report.tcl |
-| Utilization, aspect | 48%, 1.4:1 | 47.6%, 353.808 x 252.720 um (1.400:1) | final layout, scripts/check_floorplan.py |
-| Static IR drop per rail | 3% | **missed**: 13.9% VDD, 16.8% VSS | signoff-01 |
-| Ingress rate, 16-line and 1-line writes | 0.99 line per cycle | 1.00, 1.00 | bench workload |
-| Drain payload rate (nominal 0.5, ceiling 16/33) | 0.47 line per cycle | 0.490 | bench workload |
+| clk_core period, setup at SS | 909 ps | met, +34.0 ps | signoff-04 |
+| Hold at SS, TT and FF, both modes | 0 ps | **missed** by 0.9 ps at FF on one endpoint (both modes); +13.0 ps at SS, +5.1 ps at TT | signoff-04 |
+| cfg_clk period, scan shift | 10 ns | met, +4.16 ns in shift at SS | signoff-04 |
+| Port budgets (ingress and read, AXI4, register port) | 410 ps, 500 ps, 5 ns | held by the SDC (sdc check) | signoff-04 |
+| Static IR drop per rail | 3% | 2.34% VDD (16.4 mV), 1.29% VSS, with the feed points of doc/integration.rst | signoff-04 |
+| Outline | 48%, 1.4:1, at most 89,500 um2 | 353.808 x 252.720 um (89,414 um2), 47.2% | signoff-04, scripts/check_floorplan.py |
+| SLVT share of cells | at most 25% | 8.44% of 116,552 cells | signoff-04, scripts/vt_mix.py |
+| Clock tree skew, insertion delay at SS | 80 ps, 350 ps | 47.4 ps, 285.5 ps | signoff-04, scripts/clock_report.tcl |
+| Ingress rate, 16-line and 1-line writes | 0.99 line per cycle | 1.00, 1.00 | signoff-04, bench workload |
+| Drain payload rate (nominal 0.5, ceiling 16/33) | 0.47 line per cycle | 0.490 | signoff-04, bench workload |
 | Read-hit latency | at most 7 cycles | 7 | bench reads |
-| Wires on reserved M6/M7 tracks | 0 | 0 | final layout, scripts/check_rules.tcl |
-| Clock trunk wire below M6 | 0 | 3 shapes (0.312 um) | final layout, scripts/check_rules.tcl |
-| Scan chains | 12, within 10% | 12 of 1,729 to 1,730 flops | final layout, scripts/check_floorplan.py |
-| Placed cells | about 50,000 | 121,639 (see below) | final layout |
+| Wires on reserved M6/M7 tracks | 0 | 0 | signoff-04, scripts/check_rules.tcl |
+| Clock trunk wire below M6 | 0 | 0 (127 trunk nets) | signoff-04, scripts/check_rules.tcl |
+| Scan chains | 12, within 10% | 12 of 1,729 to 1,730 flops, shift simulation passes | signoff-04 |
+| Placed cells | about 50,000 | 104,917 (see below) | signoff-04 |
 
 The cell count is about twice the plan's, because ASAP7's flops have only an inverted output and the registers
-keep the RTL's polarity, so about 17,000 of the cells are inverters behind flop outputs (runs/synth-01.rst). The
-conflict table is at its smallest accepted depth (CT_DEPTH 24) for that reason.
+keep the RTL's polarity, so about a fifth of the cells are inverters behind flop outputs (doc/plan.rst, size). The
+conflict table is at its smallest accepted depth (CT_DEPTH 24) for that reason. The hold buffers fell from about
+5,800 to 700 once the scan chains were reordered by leaf buffer after the clock tree (runs/scan-01.rst).
+
+Three limits of the specification misstate the requirements, and the sign-off holds the design to the limits as
+written: the cell setting of 100,000 is a ceiling on synthesis (checked at 1.5 times), where the requirements say
+about 50,000 placed cells; the limits carry no crossing entry for the two asynchronous resets, which
+signoff/awsb.toml adds; and the drain goal of 0.47 line per cycle stands below the nominal half a line per cycle,
+which no redo log on one W channel reaches (16/33, review DR-4).
 
 ## Building and testing
 
@@ -79,12 +94,13 @@ The test command, which CI runs with the rest of `.ci/run`:
 | `make ci-flow` | synthesis, floorplan and placement through global placement |
 | `make equiv` | proves the placed netlist equal to the RTL, with scan held off |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make handoff` | the whole flow to GDS, with LEF, Liberty and SPEF for each corner, netlist and SDC |
-| `make signoff` | `make handoff`, the project's own checks and the whole sign-off run |
+| `make handoff` | the whole flow to GDS, with LEF, Liberty and SPEF for each corner, both netlists and stand-alone SDCs, and their checks |
+| `make signoff` | the views, the project's own checks and the whole sign-off run (`SIGNOFF_ARGS=--record` records it) |
+| `make ir-estimate` | the static drop of the placed design at estimated power, to judge a grid change |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make sim`, `make smoke`, `make unit` | the testbench, the bring-up bench and the unit benches in the simulator |
 | `make scan-sim`, `make xcheck` | the scan shift through every chain, and the four-state check of the control outputs |
-| `make picture` | doc/layout.png from the final layout |
+| `make picture`, `make floorplan-picture` | doc/layout.png and doc/floorplan.png from the final layout |
 
 `make synth CT_DEPTH=32` sets another conflict-table depth (24 to 40, 24 by default); the sign-off and the bench
 use the default.
