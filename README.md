@@ -35,8 +35,9 @@ runs/signoff-04.rst).
   constrained, exceptions and the outline goal; and the project's own checks: the rule script (0 wires on
   reserved tracks, 0 clock-trunk shapes below M6), the clock tree, the floorplan and scan targets, the scan shift
   through all 12 chains, the four-state check, the Vt mix and the checks of the hand-off views.
-- Open: the hold miss above. Review finding RTL-3 is closed (doc/design_review.rst).
-
+- Open: the hold miss above, and the release run. Review finding RTL-3 is closed (doc/design_review.rst).
+- Later commits than a8b0795 changed the ECO's hold margin at FF (1d1777b), the pending list, the records and the
+  documents; no whole run has been made of them.
 - The RTL is frozen at commit a3ddebc (doc/plan.rst, RTL freeze). It changed once since, for the reset crossing
   of signoff-01 and review finding RTL-3 (runs/rtl-01.rst).
 - The block is flat, so flat timing across a hierarchy does not apply.
