@@ -79,8 +79,8 @@ print-%:
 .PHONY: signoff handoff power-sources picture floorplan-picture
 
 # The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) and
-# their checks.
-handoff: finish views view-checks
+# their checks, and the port-timing table of the integration notes.
+handoff: finish views view-checks port-table
 
 # Every result from the checkout to GDS and the views, then the project's own checks and the sign-off
 # command. Every check runs, and the target fails at the end if one of them failed; an own check that fails

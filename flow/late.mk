@@ -12,7 +12,7 @@ VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_MODES = func shift
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: cts route eco finish views view-checks view-check-abstract view-check-timing rules route-rules \
+.PHONY: cts route eco finish views view-checks port-table view-check-abstract view-check-timing rules route-rules \
     clock-report cts-clock-report $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
 
 cts: $(FLOW_DIR)/cts.odb
@@ -115,6 +115,13 @@ $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode)): view-check-sdc-%: $(VIEWS_
 	SDC_FILE=$< SDC_RECORD=$(FLOW_DIR)/reports/sdc_$*.txt SDC_DATABASE=$(FLOW_DIR)/final.odb \
 	    SDC_SPEF=$(VIEWS_DIR)/awsb_SS.spef SDC_REPORT=$(FLOW_DIR)/reports/sdc_$*.rpt FLOW_THREADS=$(LATE_THREADS) \
 	    scripts/own_check.sh view_sdc_$* $(PNR_RUN) scripts/check_sdc.tcl
+
+# The integration notes' port-timing table, from the views at SS and FF (make port-table).
+port-table: $(FLOW_DIR)/reports/port_table.rst
+$(FLOW_DIR)/reports/port_table.rst: $(VIEWS_DIR)/awsb_SS.lib $(VIEWS_DIR)/awsb_FF.lib scripts/port_table.py
+	python3 scripts/port_table.py --slow $(VIEWS_DIR)/awsb_SS.lib --fast $(VIEWS_DIR)/awsb_FF.lib \
+	    --sdc $(VIEWS_DIR)/func_SS_undriven.sdc --out $@.new
+	mv $@.new $@
 
 # The block's own timing at a few ports of each interface, from the SDC that the view was written from.
 $(FLOW_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/awsb_%.lib scripts/port_timing.tcl
