@@ -137,12 +137,12 @@ Port timing
   budget (1,319 ps on the west side, 1,409 ps on the east side, 15 ns to reg_ack).
 
 The timing views give the same ports relative to the clock edge at the block's pin, so their figures include the
-insertion delay. Each figure below is the largest over every port of the interface, except the clock-to-output at
-FF, which is the smallest. The table was taken on an earlier layout of the same netlist (before the clock trunks
-were routed first and the outline was held at its frozen size), so the final views differ from it by a few ps;
-the comparison of the final views with the block's own timing at three ports in and out of each side is written
-by make handoff to build/flow/reports/view_timing.rpt. They are taken at an ideal edge on the pin and 10 fF of load, without clock
-uncertainty:
+insertion delay. Each figure below is the largest over every port of the interface (the number of ports is in
+brackets), except the clock-to-output at FF, which is the smallest. They are taken at an ideal edge on the pin and
+10 fF of load, without clock uncertainty, in func. The table is written by `make port-table` (scripts/port_table.py)
+from the views of the final layout of commit 038c7e7 (run signoff-05); make handoff writes it again to
+build/flow/reports/port_table.rst, and the comparison of the views with the block's own timing at three ports in
+and out of each side to build/flow/reports/view_timing.rpt.
 
 .. list-table::
    :header-rows: 1
@@ -151,30 +151,30 @@ uncertainty:
      - Setup at SS, FF (ps)
      - Hold at SS, FF (ps)
      - Clock to output, latest at SS, earliest at FF (ps)
-   * - west inputs
-     - 138.4, 64.9
-     - 208.4, 141.0
+   * - west inputs (638)
+     - 163.8, 79.7
+     - 170.4, 128.8
      -
-   * - west outputs
-     -
-     -
-     - 642.2, 229.2
-   * - east inputs
-     - 73.4, 26.9
-     - 198.5, 142.0
-     -
-   * - east outputs
+   * - west outputs (534)
      -
      -
-     - 551.0, 206.0
-   * - register port inputs
-     - 127.3, 58.0
-     - 62.7, 56.5
+     - 618.4, 220.5
+   * - east inputs (522)
+     - 102.1, 40.0
+     - 177.4, 129.7
      -
-   * - register port outputs
+   * - east outputs (678)
      -
      -
-     - 493.6, 166.1
+     - 531.2, 190.8
+   * - register port inputs (42)
+     - 113.2, 49.8
+     - 56.4, 50.9
+     -
+   * - register port outputs (33)
+     -
+     -
+     - 439.3, 156.5
 
 The views hold the clock-to-output arcs without our derate, and the 5% derate of the chip applies to them as to
 its own cells. The clock-to-output figures above include it. Setup and hold at the inputs already include the
