@@ -93,8 +93,8 @@ pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on t
      - 76.2 to 81.9
      - 5.7
 
-These figures come from the final layout of commit a8b0795 (our clock report, run signoff-04); figures that rest on
-the SRAM macros' typical-only views are estimates.
+These figures come from the final layout of commit 038c7e7 (our clock report, run signoff-05; the ECO since
+signoff-04 left the trees unchanged); figures that rest on the SRAM macros' typical-only views are estimates.
 
 The 26 macro clock pins hang on the clk_core register tree, so the range covers them too. The timing views carry
 each tree as clock-tree-path arcs on its clock pin. With ideal clocks our timer took this insertion delay off the
@@ -181,6 +181,11 @@ its own cells. The clock-to-output figures above include it. Setup and hold at t
 derate inside the block. The views leave out the path exceptions that name -through or -to points, so in shift
 the chip applies the reset-to-output bounds of shift.sdc itself.
 
+Inside the block, the smallest hold slack is +5.9 ps at FF, on a scan link of the read buffer, and +20.9 ps at SS
+(sign-off, run signoff-05); the ECO repairs hold at FF with 3 ps in hand. The views carry only the paths to and
+from the ports, so a chip timed with them does not see this margin. A flat analysis of the chip, with other
+parasitics or another extraction, has only those few picoseconds to lose before a hold miss inside the block.
+
 Resets
 ======
 
@@ -262,7 +267,7 @@ Power
   3% of the requirements.
 - The block holds its static drop to 3% per rail. Our estimate at placement, with the cells at three times the
   workload's power, reads 2.95% on VDD and 2.72% on VSS at the band's register files. The sign-off figure of the
-  final layout is 2.34% on VDD (16.4 mV) and 1.29% on VSS (run signoff-04); with the 3% of the requirements shared
+  final layout is 2.34% on VDD (16.4 mV) and 1.29% on VSS (run signoff-05); with the 3% of the requirements shared
 between the levels, the chip's own drop up to the feed points must stay within 0.6%.
 - The sign-off's power check takes the macros at 8 mW for each fakeram_256x128 and 3 mW for each other macro
   (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data SRAM,
@@ -314,7 +319,7 @@ the final layout, each corner's timing view and parasitics in a session of its o
      - awsb.gds
      - the merged layout. The kit has no layout for its SRAM macros, so they stand as empty cells of their own
        names. The sign-off run checks its DRC (no class of marker beyond a stock block's) and LVS, both passed
-       in signoff-04.
+       in signoff-05.
    * - Netlist
      - awsb.v
      - the routed netlist with the scan chains stitched, without fill
@@ -324,15 +329,16 @@ the final layout, each corner's timing view and parasitics in a session of its o
    * - LEF
      - awsb.lef
      - the abstract, made from every shape of the block. Our check finds 0 of the 988 M6 and 1,382 M7 reserved
-       tracks within spacing of an obstruction or pin, every pin on its side, and all 4,707,718 block shapes
-       under an obstruction or pin. It fails on the 24 shapes in the keep-out. An abstract with whole-layer
-       obstructions fails the same check on every reserved track and on the keep-out.
+       tracks within spacing of an obstruction or pin, every pin on its side, and all 4,613,080 block shapes
+       under an obstruction or pin (final layout of commit 1ba39c2). It failed on an earlier layout whose supply
+       stacks put 24 shapes in the keep-out, and an abstract with whole-layer obstructions fails it on every
+       reserved track and on the keep-out.
    * - Liberty
      - awsb_SS.lib, awsb_TT.lib, awsb_FF.lib
      - one timing view for each corner, written from our func constraints without the input driving cell. Each
        holds all 2,477 signal ports, with clk_core and cfg_clk as clocks. At three inputs and three outputs of
-       each interface, setup and hold agree with the block's own timing at the same corner to 0.02 ps, and the
-       derated clock-to-output to 0.64 ps.
+       each interface, setup and hold agree with the block's own timing at the same corner to 0.17 ps, and the
+       derated clock-to-output to 0.69 ps (commit 1ba39c2).
    * - SPEF
      - awsb_SS.spef, awsb_TT.spef, awsb_FF.spef
      - extracted parasitics. The kit's extraction rules hold a single, nominal model, so the three files carry
@@ -341,8 +347,9 @@ the final layout, each corner's timing view and parasitics in a session of its o
    * - SDC
      - func.sdc, shift.sdc
      - stand-alone constraints for each mode, with every clock, port delay, reference pin and exception written
-       out and nothing sourced. At SS they give the same worst slack as our own constraints, +37.10 ps setup and
-       +14.22 ps hold in func, +4,166.21 ps setup and +14.22 ps hold in shift.
+       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +16.95 ps
+       setup and +22.00 ps hold in func, +4,145.67 ps setup and +22.00 ps hold in shift (commit 1ba39c2; the
+       sign-off timer reads +29.8 ps setup at SS).
 
 What is not signed off yet
 ==========================
