@@ -351,7 +351,7 @@ the final layout, each corner's timing view and parasitics in a session of its o
        setup and +22.00 ps hold in func, +4,145.67 ps setup and +22.00 ps hold in shift (commit 1ba39c2; the
        sign-off timer reads +29.8 ps setup at SS).
 
-What is not signed off yet
-==========================
+Sign-off status
+===============
 
-Status: see the README.
+The README gives the sign-off verdict of the release layout, what is open and the known weaknesses.

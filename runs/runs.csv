@@ -10,3 +10,4 @@ signoff-02,2026-12-25,sign-off (stopped),,,,0,,,
 signoff-03,2026-12-25,sign-off,0.0166,0,0.0015,0,0,16042,105029
 signoff-04,2026-12-25,sign-off,0.0340,0,-0.0009,0,0,15997,104917
 signoff-05,2026-12-25,sign-off,0.0298,0,0.0059,0,0,16065,105847
+release-1.0,2026-12-25,release,0.0298,0,0.0059,0,0,16065,105847

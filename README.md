@@ -13,70 +13,88 @@ table doc/design_review.rst and the integration notes doc/integration.rst.
 
 ![Floorplan](doc/floorplan.png)
 
-The floorplan of the final layout (doc/floorplan.png, commit a8b0795, drawn by `make floorplan-picture`): two rows
-of eight data SRAMs around four pin channels, the conflict table, ingress and read logic on the west, the drain
-and the CRC and log SRAMs on the east, the pointer-table register files in the band, the pin sides and the
+The floorplan of the final layout (doc/floorplan.png, release commit 1ba39c2, drawn by `make floorplan-picture`):
+two rows of eight data SRAMs around four pin channels, the conflict table, ingress and read logic on the west, the
+drain and the CRC and log SRAMs on the east, the pointer-table register files in the band, the pin sides and the
 northeast keep-out. doc/layout.png shows every routed wire.
 
 ## Status
 
-**The design is not signed off.** The last whole run, signoff-04 on the layout that `make signoff` built from a
-clean checkout of commit a8b0795, passed every check of the sign-off command but one: hold at FF misses by
-0.9 ps on one of 44,103 endpoints (m_axi_rdata[453] to u_read.r_data[453], both modes). It stands in
-signoff/pending. The ECO now keeps 3 ps of hold in hand at FF (commit 1d1777b), which on that routed database
-adds 861 hold buffers and reads +5.1 ps in our own timing, and the sign-off's slack check alone passes all 42
-items on that database; the fix has not been through a whole run from a clean checkout. Release 1.0
-is therefore not signed off, and its release run (`signoff run --release`) was not completed in this session (see
-runs/signoff-04.rst).
+**Release 1.0 is signed off.** At the release commit 1ba39c2, `make signoff` from a clean checkout gave SIGNOFF
+PASS (29 checks, the record check included) with every own check passing, and `signoff run signoff/awsb.toml
+--release` on that build gave SIGNOFF PASS with the release bars (runs/release-1.0.rst). The same layout, built
+from commit 038c7e7, gave SIGNOFF PASS in the recorded run signoff-05 (runs/signoff-05.rst). Later commits change
+only documents and records.
 
-- Closed in signoff-04: function (12 bench runs, coverage, mutants, gate-level simulation), size, structure,
-  equivalence and the RTL comparison, crossings (the resets included), setup at every corner in both modes,
-  electrical, parasitics, placement, macros, grid, routing, static IR drop, power, DRC, LVS, clocks, sdc,
-  constrained, exceptions and the outline goal; and the project's own checks: the rule script (0 wires on
-  reserved tracks, 0 clock-trunk shapes below M6), the clock tree, the floorplan and scan targets, the scan shift
-  through all 12 chains, the four-state check, the Vt mix and the checks of the hand-off views.
-- Open: the hold miss above, and the release run. Review finding RTL-3 is closed (doc/design_review.rst).
-- Later commits than a8b0795 changed the ECO's hold margin at FF (1d1777b), the pending list, the records and the
-  documents; no whole run has been made of them.
+- Closed: function (12 bench runs, coverage, mutants, gate-level simulation), size, structure, equivalence and
+  the RTL comparison, crossings (the resets included), setup and hold at every corner in both modes, electrical,
+  parasitics, placement, macros, grid, routing, static IR drop, power, DRC, LVS, clocks, sdc, constrained,
+  exceptions and the goals (outline, ingress and drain rates); and the project's own checks: the rule script
+  (0 wires on reserved tracks, 0 clock-trunk shapes below M6, runs/rules-1.0.rpt), the clock tree, the floorplan
+  and scan targets, the scan shift through all 12 chains, the four-state check, the Vt mix and the checks of the
+  hand-off views. Review finding RTL-3 is closed (doc/design_review.rst).
+- Open: nothing in signoff/pending. The weaknesses listed below and in the run records stand.
 - The RTL is frozen at commit a3ddebc (doc/plan.rst, RTL freeze). It changed once since, for the reset crossing
   of signoff-01 and review finding RTL-3 (runs/rtl-01.rst).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-Timing is taken at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also at FF. Figures that rest on the
-SRAM macros, which have only a typical timing view, are estimates. Every figure comes from the layout of commit
-a8b0795, built from a clean checkout by `make signoff`, and its whole sign-off run signoff-04 (runs/), unless the
-run column says otherwise.
+Timing is taken at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also at TT and FF. Figures that rest on
+the SRAM macros, which have only a typical timing view, are estimates. Every figure comes from the final layout of
+the release commit 1ba39c2, built from a clean checkout by `make signoff` (run release-1.0 in runs/), unless the
+run column says otherwise. That layout is byte for byte the one of commit 038c7e7, whose recorded run signoff-05
+gave the same figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core period, setup at SS | 909 ps | met, +34.0 ps | signoff-04 |
-| Hold at SS, TT and FF, both modes | 0 ps | **missed** by 0.9 ps at FF on one endpoint (both modes); +13.0 ps at SS, +5.1 ps at TT | signoff-04 |
-| cfg_clk period, scan shift | 10 ns | met, +4.16 ns in shift at SS | signoff-04 |
-| Port budgets (ingress and read, AXI4, register port) | 410 ps, 500 ps, 5 ns | held by the SDC (sdc check) | signoff-04 |
-| Static IR drop per rail | 3% | 2.34% VDD (16.4 mV), 1.29% VSS, with the feed points of doc/integration.rst | signoff-04 |
-| Outline | 48%, 1.4:1, at most 89,500 um2 | 353.808 x 252.720 um (89,414 um2), 47.2% | signoff-04, scripts/check_floorplan.py |
-| SLVT share of cells | at most 25% | 8.44% of 116,552 cells | signoff-04, scripts/vt_mix.py |
-| Clock tree skew, insertion delay at SS | 80 ps, 350 ps | 47.4 ps, 285.5 ps | signoff-04, scripts/clock_report.tcl |
-| Ingress rate, 16-line and 1-line writes | 0.99 line per cycle | 1.00, 1.00 | signoff-04, bench workload |
-| Drain payload rate (nominal 0.5, ceiling 16/33) | 0.47 line per cycle | 0.490 | signoff-04, bench workload |
+| clk_core period, setup at SS | 909 ps | met, +29.8 ps | release-1.0 |
+| Hold at SS, TT and FF, both modes | 0 ps | met, +20.9 ps at SS, +11.1 ps at TT, +5.9 ps at FF | release-1.0 |
+| cfg_clk period, scan shift | 10 ns | met, +4.16 ns in shift at SS | release-1.0 |
+| Port budgets (ingress and read, AXI4, register port) | 410 ps, 500 ps, 5 ns | held by the SDC (sdc check) | release-1.0 |
+| Static IR drop per rail | 3% | 2.34% VDD (16.4 mV), 1.29% VSS, with the feed points of doc/integration.rst | release-1.0 |
+| Outline | 48%, 1.4:1, at most 89,500 um2 | 353.808 x 252.720 um (89,414 um2), 47.3% | release-1.0, scripts/check_floorplan.py |
+| SLVT share of cells | at most 25% | 8.37% of 117,482 cells | release-1.0, scripts/vt_mix.py |
+| Clock tree skew, insertion delay at SS | 80 ps, 350 ps | 47.4 ps, 285.5 ps | release-1.0, scripts/clock_report.tcl |
+| Ingress rate, 16-line and 1-line writes | 0.99 line per cycle | 1.00, 1.00 | release-1.0, bench workload |
+| Drain payload rate (nominal 0.5, ceiling 16/33) | 0.47 line per cycle | 0.490 | release-1.0, bench workload |
 | Read-hit latency | at most 7 cycles | 7 | bench reads |
-| Wires on reserved M6/M7 tracks | 0 | 0 | signoff-04, scripts/check_rules.tcl |
-| Clock trunk wire below M6 | 0 | 0 (127 trunk nets) | signoff-04, scripts/check_rules.tcl |
-| Scan chains | 12, within 10% | 12 of 1,729 to 1,730 flops, shift simulation passes | signoff-04 |
-| Placed cells | about 50,000 | 104,917 (see below) | signoff-04 |
+| Wires on reserved M6/M7 tracks | 0 | 0 | release-1.0, scripts/check_rules.tcl |
+| Clock trunk wire below M6 | 0 | 0 (127 trunk nets) | release-1.0, scripts/check_rules.tcl |
+| Scan chains | 12, within 10% | 12 of 1,729 to 1,730 flops, shift simulation passes | release-1.0 |
+| Placed cells | about 50,000 | 105,847 (see below) | release-1.0 |
+| Power at the workload (TT) | none stated | 265.9 mW, 229.2 mW of it in the macros (estimate) | release-1.0 |
 
 The cell count is about twice the plan's, because ASAP7's flops have only an inverted output and the registers
 keep the RTL's polarity, so about a fifth of the cells are inverters behind flop outputs (doc/plan.rst, size). The
 conflict table is at its smallest accepted depth (CT_DEPTH 24) for that reason. The hold buffers fell from about
-5,800 to 700 once the scan chains were reordered by leaf buffer after the clock tree (runs/scan-01.rst).
+5,800 to 700 once the scan chains were reordered by leaf buffer after the clock tree (runs/scan-01.rst), and rose
+to 1,559 when the ECO began to keep 3 ps of hold in hand at FF (runs/signoff-05.rst).
 
 Three limits of the specification misstate the requirements, and the sign-off holds the design to the limits as
 written: the cell setting of 100,000 is a ceiling on synthesis (checked at 1.5 times), where the requirements say
 about 50,000 placed cells; the limits carry no crossing entry for the two asynchronous resets, which
 signoff/awsb.toml adds; and the drain goal of 0.47 line per cycle stands below the nominal half a line per cycle,
 which no redo log on one W channel reaches (16/33, review DR-4).
+
+## Known weaknesses
+
+These are not sign-off misses, and none stands in signoff/pending; each is written down so that it is not lost.
+
+- The R channel of the AXI4 port takes one beat per two cycles.
+- scan_out is unknown in func on the netlist until the chain has been loaded once.
+- Three mutants survive the bench (an h_log_k bit on a hold path, an extra pointer-table read, a seq_step term
+  beyond reach at CT_DEPTH 24). They were judged unobservable at the ports by reasoning, not by a proof.
+- The log record check against the bench's durable watermark plus 64 never comes near its bound in the bench.
+- The two simulators order one reset edge differently and run different traffic in the resets run.
+- Four pairs of clock trunk pins stand too close for a routing wall between them; none was joined below M6 on
+  the final layout, but nothing in the flow prevents it.
+- The IR estimate at placement takes the cells at three times the workload's power.
+- The kit has one RC model, so the three SPEFs carry the same parasitics, and the SRAM macros have only a typical
+  timing view: paths through them, power and drop are estimates.
+- Hold inside the block keeps +5.9 ps at FF; the views do not carry it (doc/integration.rst, Port timing).
+- The sign-off's DRC ran on 188 of the die's 936 windows, and 32 of 66,358 compare points of its RTL comparison
+  rest on 20,000 random cycles rather than a proof.
 
 ## Building and testing
 
