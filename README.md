@@ -113,7 +113,7 @@ The test command, which CI runs with the rest of `.ci/run`:
 | `make ci-flow` | synthesis, floorplan and placement through global placement |
 | `make equiv` | proves the placed netlist equal to the RTL, with scan held off |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make handoff` | the whole flow to GDS, with LEF, Liberty and SPEF for each corner, both netlists and stand-alone SDCs, and their checks |
+| `make handoff` | the whole flow to GDS, with LEF, Liberty and SPEF for each corner, both netlists and stand-alone SDCs, their checks, and the integration notes' port-timing table (`make port-table`) |
 | `make signoff` | the views, the project's own checks and the whole sign-off run (`SIGNOFF_ARGS=--record` records it) |
 | `make ir-estimate` | the static drop of the placed design at estimated power, to judge a grid change |
 | `make model` | the two Murphi protocol models (outside CI) |
@@ -133,7 +133,7 @@ use the default.
 | model/ | the Python reference model and the Murphi protocol models |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | one Tcl script per layout stage, with the make fragments |
-| scripts/ | the project's own checks (rules, clock tree, floorplan, Vt mix, scan, four-state, feed points) |
+| scripts/ | the project's own checks (rules, clock tree, floorplan, Vt mix, scan, four-state, views) and generators (feed points, port-timing table, pictures) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | tools/ | everything that names the tools: make include, synthesis script, equivalence job, router hook |
 | doc/, runs/ | specification and notes; the run table and run records |
