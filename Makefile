@@ -27,7 +27,7 @@ include tools/tools.mk
 -include flow/late.mk
 -include tests/checks.mk
 
-.PHONY: synth vt-mix equiv ci-flow check-floorplan clean-synth print-% FORCE
+.PHONY: synth vt-mix register-report equiv ci-flow check-floorplan clean-synth print-% FORCE
 
 FORCE:
 
@@ -51,6 +51,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 
 vt-mix: $(SYNTH_NETLIST)
 	python3 scripts/vt_mix.py $(SYNTH_NETLIST)
+
+# Registers by unit: hold multiplexers, clock gates and the inverters behind QN.
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REPORT_NETLIST ?= $(SYNTH_NETLIST)
+register-report: $(REPORT_NETLIST)
+	python3 scripts/register_report.py $(REPORT_NETLIST) --json $(REPORT_NETLIST:.v=.registers.json) \
+	    --liberty $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_*.lib*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_*.lib*) \
+	    $(wildcard $(LIB_DIR)/fake*.lib) | tee $(REPORT_NETLIST:.v=.registers.rpt)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
