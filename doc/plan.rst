@@ -779,9 +779,11 @@ Clocking
   sampled (finding DR-8). reg_rdata itself has a cfg reset. Crossing paths are bounded by set_max_delay
   -ignore_clock_latency of one clk_core period, with set_false_path -hold.
 - The cfg side runs the whole four-phase exchange with the core before it raises reg_ack. It takes the read data
-  only once the core's acknowledge has dropped after the internal request fell. A core reset can cut an
-  acknowledge short, and the core then repeats the access on the reset register file. Reads have no side effects
-  and a repeated write lands after the reset, so software cannot tell.
+  only once the core's acknowledge has dropped after the internal request fell. The core side's request
+  synchronizer, acknowledge and a stale flag keep their state through a core reset, so an access that the core had
+  performed before the reset is acknowledged and never performed again, and a request pending in the reset is
+  acknowledged without effect (read data 0). The interface gives the outcome and its boundary (Register access
+  against a core reset).
 - There is no multicycle or false path inside one clock.
 
 Resets
