@@ -99,6 +99,7 @@ signoff: finish views
 	$(MAKE) -k view-checks || status=1; \
 	scripts/own_check.sh rules $(MAKE) rules || status=1; \
 	scripts/own_check.sh clock_tree $(MAKE) clock-report || status=1; \
+	scripts/own_check.sh clock_gates $(MAKE) gate-report || status=1; \
 	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh xcheck $(MAKE) xcheck || status=1; \
 	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v || status=1; \

@@ -13,7 +13,7 @@ VIEW_MODES = func shift
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: cts route eco finish views view-checks port-table view-check-abstract view-check-timing rules route-rules \
-    clock-report cts-clock-report $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
+    clock-report cts-clock-report gate-report $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -26,6 +26,7 @@ rules: $(FLOW_DIR)/reports/rules.rpt
 route-rules: $(FLOW_DIR)/reports/route_rules.rpt
 clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
 cts-clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/cts_clock_$(corner).rpt)
+gate-report: $(FLOW_DIR)/reports/clock_gates_SS.rpt
 
 # A stage runs again only when the content of its inputs changes. Each stamp lists their checksums
 # and is rewritten only when one of them differs, so a file that was merely touched starts nothing.
@@ -144,6 +145,13 @@ $(FLOW_DIR)/reports/route_rules.rpt: $(FLOW_DIR)/route.odb scripts/check_rules.t
 $(FLOW_DIR)/reports/cts_clock_%.rpt: $(FLOW_DIR)/cts.odb scripts/clock_report.tcl $(LATE_SDC)
 	CLOCK_CORNER=$* CLOCK_DATABASE=$< CLOCK_SPEF=estimate CLOCK_SDC=$(LATE_SDC) \
 	    CLOCK_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) $(PNR_RUN) scripts/clock_report.tcl
+	mv $@.new $@
+
+# Each clock gate class with its registers, its worst enable slack and how far ahead of its registers it is
+# clocked, at SS on the final layout.
+$(FLOW_DIR)/reports/clock_gates_%.rpt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/awsb_%.spef scripts/clock_gate_report.tcl $(LATE_SDC)
+	GATE_CORNER=$* GATE_DATABASE=$< GATE_SPEF=$(VIEWS_DIR)/awsb_$*.spef GATE_SDC=$(LATE_SDC) \
+	    GATE_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) $(PNR_RUN) scripts/clock_gate_report.tcl
 	mv $@.new $@
 
 $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/awsb_%.spef scripts/clock_report.tcl $(LATE_SDC)
