@@ -10,7 +10,7 @@ from pathlib import Path
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "supply0", "supply1", "tri", "reg"}
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
 
 
 def read_directions(liberty_files):
@@ -62,7 +62,16 @@ def parse(text):
         match = INSTANCE.match(statement)
         if not match:
             continue
-        pins = {pin: (net or "").strip() for pin, net in PIN.findall(match[3])}
+        pins = {}
+        for pin, net in PIN.findall(match[3]):
+            net = (net or "").strip()
+            if net.startswith("{"):
+                # A bus pin: each bit gets a pin name of its own.
+                bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = bit
+            else:
+                pins[pin] = net
         instances.append((match[1], match[2].lstrip("\\").strip(), pins))
     return instances, aliases, ports
 
@@ -95,7 +104,7 @@ def main():
             if not net or net.startswith("1'b"):
                 continue
             net = resolve(net)
-            if pin in outputs[cell]:
+            if pin in outputs[cell] or pin.split("[")[0] in outputs[cell]:
                 driver[net] = (cell, name, pin)
             else:
                 loads[net].append((cell, name, pin))
@@ -121,8 +130,9 @@ def main():
     inputs_of = {}
     output_of = {}
     for cell, name, pins in instances:
-        inputs_of[name] = [resolve(net) for pin, net in pins.items() if net and pin not in outputs[cell]]
-        output_of[name] = [resolve(net) for pin, net in pins.items() if net and pin in outputs[cell]]
+        is_output = {pin: pin in outputs[cell] or pin.split("[")[0] in outputs[cell] for pin in pins}
+        inputs_of[name] = [resolve(net) for pin, net in pins.items() if net and not is_output[pin]]
+        output_of[name] = [resolve(net) for pin, net in pins.items() if net and is_output[pin]]
 
     def gate_behind(clock):
         source = driver.get(clock)
