@@ -2,6 +2,7 @@
 module awsb_crc_run (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        line_valid,
   input  logic        line_first,
   input  logic [31:0] line_crc,
@@ -44,12 +45,17 @@ module awsb_crc_run (
   assign state = line_first ? 32'hFFFFFFFF : ~crc;
   assign state_next = advance_line(state) ^ line_crc;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      crc <= '0;
-    end else if (line_valid) begin
-      crc <= ~state_next;
-    end
+  logic state_clock;
+
+  awsb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (line_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
+    crc <= !rst_n ? '0 : ~state_next;
   end
 
 endmodule

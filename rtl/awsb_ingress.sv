@@ -395,6 +395,7 @@ module awsb_ingress #(
   awsb_crc_run u_crc_run (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .line_valid (i3_move && !i3_probe),
     .line_first (i3_first),
     .line_crc   (line_crc),

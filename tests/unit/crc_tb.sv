@@ -53,6 +53,7 @@ module tb;
   awsb_crc_run u_run (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .line_valid (line_valid && advance),
     .line_first (line_first),
     .line_crc   (line_crc),
