@@ -163,16 +163,24 @@ module awsb_ingress #(
   // Gated after the register so that the port is low from the first instant of a reset, before any edge.
   assign in_ready = in_ready_reg && rst_n;
 
-  always_ff @(posedge clk) begin
-    if (!i1_free && accept) begin
-      skid_first <= in_first;
-      skid_last  <= in_last;
-      skid_data  <= in_data;
-      skid_addr  <= in_addr;
-      skid_count <= in_count;
-      skid_tag   <= in_tag;
-      skid_crc   <= in_crc;
-    end
+  // in_valid reaches this enable through one AND, as it does the I1 gate.
+  logic skid_clock;
+
+  awsb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (accept && !i1_free),
+    .test_enable (scan_en),
+    .gclk        (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_first <= in_first;
+    skid_last  <= in_last;
+    skid_data  <= in_data;
+    skid_addr  <= in_addr;
+    skid_count <= in_count;
+    skid_tag   <= in_tag;
+    skid_crc   <= in_crc;
   end
 
   // A probe carries a header beat of the log for its CRC alone. Bits 511:480
@@ -222,13 +230,25 @@ module awsb_ingress #(
   end
 
   // LINE CRC
+  // The drain shares this module, so its stages are gated here through the
+  // clock pin and advance is tied high. The clock runs while a line is in I1,
+  // I2 or the CRC output register. When all three are empty, a stalled edge
+  // only keeps the valids low and the data stale, which nothing reads.
   logic        line_crc_valid;
   logic [31:0] line_crc;
+  logic        crc_clock;
+
+  awsb_clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      ((!hold && (i1_valid || i2_valid || line_crc_valid)) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (crc_clock)
+  );
 
   awsb_crc_line u_crc_line (
-    .clk       (clk),
+    .clk       (crc_clock),
     .rst_n     (rst_n),
-    .advance   (!hold),
+    .advance   (1'b1),
     .in_valid  (i1_move),
     .in_data   (i1_data),
     .out_valid (line_crc_valid),
@@ -260,19 +280,39 @@ module awsb_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && i1_move) begin
-      i2_first    <= i1_first;
-      i2_last     <= i1_last;
-      i2_probe    <= i1_probe;
-      i2_replayed <= i1_replayed;
-      i2_overflow <= i1_overflow;
-      i2_data     <= i1_data;
-      i2_addr     <= i1_addr;
-      i2_count    <= i1_count;
-      i2_tag      <= i1_tag;
-      i2_crc      <= i1_crc;
-    end
+  // Header fields load with header beats only, since they are read only at
+  // the header event and its capture into I3.
+  logic i2_clock;
+  logic i2_header_clock;
+
+  awsb_clock_gate u_i2_gate (
+    .clk         (clk),
+    .enable      (i1_move),
+    .test_enable (scan_en),
+    .gclk        (i2_clock)
+  );
+
+  awsb_clock_gate u_i2_header_gate (
+    .clk         (clk),
+    .enable      (i1_move && i1_first),
+    .test_enable (scan_en),
+    .gclk        (i2_header_clock)
+  );
+
+  always_ff @(posedge i2_clock) begin
+    i2_first <= i1_first;
+    i2_last  <= i1_last;
+    i2_probe <= i1_probe;
+    i2_data  <= i1_data;
+  end
+
+  always_ff @(posedge i2_header_clock) begin
+    i2_replayed <= i1_replayed;
+    i2_overflow <= i1_overflow;
+    i2_addr     <= i1_addr;
+    i2_count    <= i1_count;
+    i2_tag      <= i1_tag;
+    i2_crc      <= i1_crc;
   end
 
   // The slot arrives in the header's first cycle in I2, which a hold may stretch.
@@ -330,23 +370,38 @@ module awsb_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (i2_move) begin
-      i3_first <= i2_first;
-      i3_last  <= i2_last;
-      i3_probe <= i2_probe;
-      i3_data  <= i2_data;
-    end
+  logic i3_clock;
+
+  awsb_clock_gate u_i3_gate (
+    .clk         (clk),
+    .enable      (i2_move),
+    .test_enable (scan_en),
+    .gclk        (i3_clock)
+  );
+
+  always_ff @(posedge i3_clock) begin
+    i3_first <= i2_first;
+    i3_last  <= i2_last;
+    i3_probe <= i2_probe;
+    i3_data  <= i2_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (i2_header) begin
-      write_slot     <= i2_slot;
-      write_word0    <= 7'(i2_slot) + 7'({i2_slot, 1'b0});
-      write_nak      <= i2_overflow;
-      write_replayed <= i2_replayed;
-      write_crc      <= i2_crc;
-    end
+  // HEADER CAPTURE
+  logic write_clock;
+
+  awsb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (i2_header),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_slot     <= i2_slot;
+    write_word0    <= 7'(i2_slot) + 7'({i2_slot, 1'b0});
+    write_nak      <= i2_overflow;
+    write_replayed <= i2_replayed;
+    write_crc      <= i2_crc;
   end
 
   // POINTER WORDS
@@ -360,17 +415,23 @@ module awsb_ingress #(
     end
   end
 
+  logic pointer_load;
+  logic pointer_write;
+
+  assign pointer_load  = i3_move && alloc_need;
+  assign pointer_write = pointer_load && (i3_last || field_index == 3'd5);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pt_wen      <= 1'b0;
       field_index <= 3'd0;
       word_index  <= 2'd0;
     end else begin
-      pt_wen <= i3_move && alloc_need && (i3_last || field_index == 3'd5);
+      pt_wen <= pointer_write;
       if (i2_header) begin
         field_index <= 3'd0;
         word_index  <= 2'd0;
-      end else if (i3_move && alloc_need) begin
+      end else if (pointer_load) begin
         if (field_index == 3'd5) begin
           field_index <= 3'd0;
           word_index  <= word_index + 2'd1;
@@ -381,12 +442,31 @@ module awsb_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (i3_move && alloc_need) begin
-      pointer_word <= (field_index == 3'd5 || i3_last) ? '0 : pointer_word_next;
-      pt_waddr     <= write_word0 + 7'(word_index);
-      pt_wdata     <= {4'd0, pointer_word_next};
-    end
+  // The write port registers load only for the word that pt_wen writes.
+  logic pointer_clock;
+  logic pt_clock;
+
+  awsb_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gclk        (pointer_clock)
+  );
+
+  awsb_clock_gate u_pt_gate (
+    .clk         (clk),
+    .enable      (pointer_write),
+    .test_enable (scan_en),
+    .gclk        (pt_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
+    pointer_word <= (field_index == 3'd5 || i3_last) ? '0 : pointer_word_next;
+  end
+
+  always_ff @(posedge pt_clock) begin
+    pt_waddr <= write_word0 + 7'(word_index);
+    pt_wdata <= {4'd0, pointer_word_next};
   end
 
   // RUNNING CRC
@@ -418,13 +498,20 @@ module awsb_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (i3_move && !i3_probe && i3_last) begin
-      chk_slot     <= write_slot;
-      chk_replayed <= write_replayed;
-      i4_overflow  <= write_nak;
-      i4_crc       <= write_crc;
-    end
+  logic i4_clock;
+
+  awsb_clock_gate u_i4_gate (
+    .clk         (clk),
+    .enable      (i3_move && !i3_probe && i3_last),
+    .test_enable (scan_en),
+    .gclk        (i4_clock)
+  );
+
+  always_ff @(posedge i4_clock) begin
+    chk_slot     <= write_slot;
+    chk_replayed <= write_replayed;
+    i4_overflow  <= write_nak;
+    i4_crc       <= write_crc;
   end
 
   assign chk_nak = i4_overflow || (write_crc_now != i4_crc);
@@ -432,5 +519,9 @@ module awsb_ingress #(
   // RULES
   a_slots_held: assert property (@(posedge clk) disable iff (!rst_n) slots_held <= 6'(CT_DEPTH));
   a_crc_aligned: assert property (@(posedge clk) disable iff (!rst_n) i3_valid |-> line_crc_valid);
+  a_line_crc_used: assert property (@(posedge clk) disable iff (!rst_n)
+    (alloc_need || probe_valid || (i3_move && !i3_probe)) |-> line_crc_valid);
+  a_header_fields: assert property (@(posedge clk) disable iff (!rst_n) hdr_valid |-> i2_valid && i2_first);
+  a_pt_word_loaded: assert property (@(posedge clk) disable iff (!rst_n) pt_wen |-> $past(pointer_write));
 
 endmodule
