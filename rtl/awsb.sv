@@ -360,6 +360,7 @@ module awsb #(
 
   awsb_banks u_banks (
     .clk      (clk_core),
+    .scan_en  (scan_en),
     .rh_valid (rh_valid),
     .rh_bank  (rh_bank),
     .rh_index (rh_index),

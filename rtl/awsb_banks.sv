@@ -1,6 +1,7 @@
 // Staging banks: sixteen data SRAMs and four CRC SRAMs with their access steering.
 module awsb_banks (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            rh_valid,
   input  logic [1:0]      rh_bank,
   input  logic [7:0]      rh_index,
@@ -250,22 +251,63 @@ module awsb_banks (
 
   // SLICE CHANNELS
   // Channel s holds both 4:1 bank muxes of slice s and their registers, so
-  // only its own 128 bits of each bus enter or leave it.
+  // only its own 128 bits of each bus enter or leave it. Each channel has its
+  // own pair of gates, which keeps every gated clock inside its channel.
   for (genvar s = 0; s < 4; s++) begin : g_channel
-    always_ff @(posedge clk) begin
-      if (rh_read) begin
-        rh_data[128*s +: 128] <= data_out[rh_bank_read][s];
-      end
-      if (dr_read) begin
-        dr_data[128*s +: 128] <= data_out[dr_bank_read][s];
-      end
+    logic         rh_clock;
+    logic         dr_clock;
+    logic [127:0] rh_slice;
+    logic [127:0] dr_slice;
+
+    awsb_clock_gate u_rh_gate (
+      .clk         (clk),
+      .enable      (rh_read),
+      .test_enable (scan_en),
+      .gclk        (rh_clock)
+    );
+
+    awsb_clock_gate u_dr_gate (
+      .clk         (clk),
+      .enable      (dr_read),
+      .test_enable (scan_en),
+      .gclk        (dr_clock)
+    );
+
+    always_ff @(posedge rh_clock) begin
+      rh_slice <= data_out[rh_bank_read][s];
     end
+
+    always_ff @(posedge dr_clock) begin
+      dr_slice <= data_out[dr_bank_read][s];
+    end
+
+    assign rh_data[128*s +: 128] = rh_slice;
+    assign dr_data[128*s +: 128] = dr_slice;
   end
 
-  always_ff @(posedge clk) begin
-    if (dr_read) begin
-      dr_crc <= crc_out[dr_bank_read];
-    end
+  // CRC READ-OUT
+  logic crc_clock;
+
+  awsb_clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (dr_read),
+    .test_enable (scan_en),
+    .gclk        (crc_clock)
+  );
+
+  always_ff @(posedge crc_clock) begin
+    dr_crc <= crc_out[dr_bank_read];
+  end
+
+  // RULES
+  // The unit has no reset input, so these properties run without disable iff.
+  // Each of them holds from any start state.
+  for (genvar b = 0; b < 4; b++) begin : g_rules
+    a_write_bank_free: assert property (@(posedge clk) wr_sel[b] |-> !rh_sel[b] && !dr_sel[b]);
+    a_bank_read_captured: assert property (@(posedge clk)
+      ce[b] && !we[b] |=> (rh_read && rh_bank_read == 2'(b)) || (dr_read && dr_bank_read == 2'(b)));
+    a_crc_read_captured: assert property (@(posedge clk)
+      crc_ce[b] && !we[b] |=> dr_read && dr_bank_read == 2'(b));
   end
 
 endmodule
