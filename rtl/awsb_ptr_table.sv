@@ -59,4 +59,10 @@ module awsb_ptr_table (
 
   assign rdata = upper_read ? upper_rdata : lower_rdata;
 
+  // RULES
+  // The unit has no reset input, so these properties run without disable iff.
+  // Each read serves exactly one requester, and its half is selected in the next cycle.
+  a_one_reader: assert property (@(posedge clk) ren |-> $onehot({rh_ren, dr_grant, fr_grant}));
+  a_half_selected: assert property (@(posedge clk) ren |=> upper_read == $past(raddr[6]));
+
 endmodule
