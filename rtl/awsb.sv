@@ -473,6 +473,7 @@ module awsb #(
   ) u_log_stage (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .hdr_valid (hdr_valid),
     .hdr_entry (hdr_entry),
     .hdr_crc   (hdr_crc),

@@ -4,6 +4,7 @@ module awsb_log_stage #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hdr_valid,
   input  logic [44:0] hdr_entry,
   input  logic [31:0] hdr_crc,
@@ -23,6 +24,7 @@ module awsb_log_stage #(
   logic [31:0] entry_crc;
   logic [5:0]  entry_slot;
   logic [63:0] ring_data;
+  logic        entry_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -36,11 +38,16 @@ module awsb_log_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hdr_valid) begin
-      entry     <= hdr_entry;
-      entry_crc <= hdr_crc;
-    end
+  awsb_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (hdr_valid),
+    .test_enable (scan_en),
+    .gclk        (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry     <= hdr_entry;
+    entry_crc <= hdr_crc;
   end
 
   assign entry_slot = entry[43:38];
@@ -63,12 +70,22 @@ module awsb_log_stage #(
   // A slot is held until its log record has been planned, so the value stays put until the drain reads it.
   logic [CT_DEPTH-1:0][31:0] slot_crc;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < CT_DEPTH; s++) begin
-      if (pending && entry_slot == 6'(s)) begin
-        slot_crc[s] <= entry_crc;
-      end
+  for (genvar s = 0; s < CT_DEPTH; s++) begin : g_slot
+    logic        slot_clock;
+    logic [31:0] saved_crc;
+
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pending && entry_slot == 6'(s)),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      saved_crc <= entry_crc;
     end
+
+    assign slot_crc[s] = saved_crc;
   end
 
   always_comb begin
@@ -77,5 +94,10 @@ module awsb_log_stage #(
       crc = crc | ({32{crc_slot == 6'(s)}} & slot_crc[s]);
     end
   end
+
+  // RULES
+  // The drain reads entries behind the tail. An entry read at the edge that
+  // writes it would return the old word.
+  a_ring_read_written: assert property (@(posedge clk) disable iff (!rst_n) rd_en |-> !(pending && rd_addr == tail));
 
 endmodule
