@@ -360,6 +360,7 @@ module awsb #(
 
   awsb_banks u_banks (
     .clk      (clk_core),
+    .scan_en  (scan_en),
     .rh_valid (rh_valid),
     .rh_bank  (rh_bank),
     .rh_index (rh_index),
@@ -472,6 +473,7 @@ module awsb #(
   ) u_log_stage (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .hdr_valid (hdr_valid),
     .hdr_entry (hdr_entry),
     .hdr_crc   (hdr_crc),
