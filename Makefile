@@ -84,7 +84,7 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff handoff power-sources picture floorplan-picture
+.PHONY: signoff handoff power-sources frozen-pins picture floorplan-picture
 
 # The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) and
 # their checks, and the port-timing table of the integration notes.
@@ -110,6 +110,13 @@ signoff: finish views
 # this target writes it again after a change of the outline or the grid.
 power-sources: $(FLOW_DIR)/final.def
 	python3 scripts/power_sources.py $< --out signoff/power_sources.toml
+
+# The outline, rows and pins of a release for the frozen check. A release's own layout is passed as
+# FROZEN_DEF, for example the final DEF of a clean build of its commit.
+FROZEN_DEF ?= $(FLOW_DIR)/final.def
+FROZEN_PINS ?= signoff/release-1.0-pins.def
+frozen-pins: $(FROZEN_DEF)
+	python3 scripts/frozen_pins.py $< --out $(FROZEN_PINS)
 
 # The README's picture of the routed block, drawn large enough for the viewer to show cells and then
 # scaled down.

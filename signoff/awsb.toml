@@ -77,3 +77,10 @@ reason = "the lockup latch between the cfg_clk segment and the clk_core flops of
 what = "unread_input"
 names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "m_axi_rlast"]
 reason = "no register holds a field in write-data bits 11:8, and the register port stays 32 bits wide as the interface gives it; the read path counts the beats of each burst it asked for, so rlast adds nothing"
+
+# FROZEN AT RELEASE 1.0
+
+[frozen]
+start = "signoff/release-1.0-pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip takes the abstract of release 1.0, so later releases keep its ports, pins, pin order and outline"
