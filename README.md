@@ -115,6 +115,8 @@ The test command, which CI runs with the rest of `.ci/run`:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make handoff` | the whole flow to GDS, with LEF, Liberty and SPEF for each corner, both netlists and stand-alone SDCs, their checks, and the integration notes' port-timing table (`make port-table`) |
 | `make signoff` | the views, the project's own checks and the whole sign-off run (`SIGNOFF_ARGS=--record` records it) |
+| `make frozen-pins FROZEN_DEF=...` | the outline, rows and pins of a release's final DEF, which the frozen check holds later layouts to (signoff/release-1.0-pins.def, runs/frozen-01.rst) |
+| `make macro-access` | reads and writes per cycle of each macro kind at the workload run, and reads whose data is not captured (runs/access-01.rst) |
 | `make ir-estimate` | the static drop of the placed design at estimated power, to judge a grid change |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make sim`, `make smoke`, `make unit` | the testbench, the bring-up bench and the unit benches in the simulator |
