@@ -183,6 +183,7 @@ module awsb #(
   ) u_conflict (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .slot_avail   (slot_avail),
     .wl_valid     (wl_valid),
     .wl_base      (wl_base),

@@ -4,6 +4,7 @@ module awsb_conflict #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   output logic                slot_avail,
   input  logic                wl_valid,
   input  logic [33:0]         wl_base,
@@ -109,6 +110,7 @@ module awsb_conflict #(
   logic [CT_DEPTH-1:0] fail_onehot;
   logic [CT_DEPTH-1:0] free_onehot;
   logic [CT_DEPTH-1:0] retire_onehot;
+  logic                retire_any;
 
   always_comb begin
     for (int i = 0; i < CT_DEPTH; i++) begin
@@ -121,6 +123,7 @@ module awsb_conflict #(
   end
 
   assign retire_onehot = hide_onehot | kill_onehot;
+  assign retire_any    = hide_valid || kill_valid;
 
   // WRITE LOOKUP STAGE 1
   logic                s2_valid;
@@ -139,6 +142,8 @@ module awsb_conflict #(
   logic [30:0]         s2_down;
   logic [CT_DEPTH-1:0] wl_overlap;
   logic                wl_bypass_overlap;
+  logic                s2_load;
+  logic                s2_clock;
 
   assign alloc_onehot    = s2_valid ? s2_onehot : '0;
   assign free_candidates = ~busy & ~alloc_onehot;
@@ -237,15 +242,24 @@ module awsb_conflict #(
   // The header now in stage 2 owns no entry yet, so it is compared here.
   assign wl_bypass_overlap = ranges_meet(s2_base, s2_end, s2_up, s2_down, wl_base, wl_sum);
 
+  assign s2_load = wl_valid && slot_avail;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= wl_valid && slot_avail;
+      s2_valid <= s2_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s2_load),
+    .test_enable (scan_en),
+    .gclk        (s2_clock)
+  );
+
+  always_ff @(posedge s2_clock) begin
     s2_base           <= wl_base;
     s2_end            <= wl_sum;
     s2_onehot         <= pick_onehot;
@@ -281,30 +295,57 @@ module awsb_conflict #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < CT_DEPTH; i++) begin
-      if (alloc_onehot[i]) begin
-        entry_base[i] <= s2_base;
-        entry_end[i]  <= s2_end;
-        entry_up[i]   <= s2_up;
-        entry_down[i] <= s2_down;
+  // ENTRY RANGES AND DEPENDENCE ROWS
+  // A row is clocked by every hide or kill, since its column may be set.
+  for (genvar i = 0; i < CT_DEPTH; i++) begin : g_entry
+    logic range_clock;
+    logic row_clock;
+
+    awsb_clock_gate u_range_gate (
+      .clk         (clk),
+      .enable      (alloc_onehot[i]),
+      .test_enable (scan_en),
+      .gclk        (range_clock)
+    );
+
+    awsb_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (alloc_onehot[i] || retire_any || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (row_clock)
+    );
+
+    logic [33:0]         range_base;
+    logic [4:0]          range_end;
+    logic [30:0]         range_up;
+    logic [30:0]         range_down;
+    logic [CT_DEPTH-1:0] row;
+
+    always_ff @(posedge range_clock) begin
+      range_base <= s2_base;
+      range_end  <= s2_end;
+      range_up   <= s2_up;
+      range_down <= s2_down;
+    end
+
+    always_ff @(posedge row_clock) begin
+      if (!rst_n) begin
+        row <= '0;
+      end else if (alloc_onehot[i]) begin
+        row <= new_depends;
+      end else begin
+        row <= row & ~retire_onehot;
       end
     end
+
+    assign entry_base[i] = range_base;
+    assign entry_end[i]  = range_end;
+    assign entry_up[i]   = range_up;
+    assign entry_down[i] = range_down;
+    assign depends[i]    = row;
   end
 
   // DEPENDENCE VECTORS
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < CT_DEPTH; w++) begin
-      if (!rst_n) begin
-        depends[w] <= '0;
-      end else if (alloc_onehot[w]) begin
-        depends[w] <= new_depends;
-      end else begin
-        depends[w] <= depends[w] & ~retire_onehot;
-      end
-    end
-  end
-
   always_comb begin
     for (int w = 0; w < CT_DEPTH; w++) begin
       deps_clear[w] = ~|depends[w];
@@ -316,6 +357,7 @@ module awsb_conflict #(
   logic [CT_DEPTH-1:0] r2_cover;
   logic [3:0]          r2_addr_low;
   logic [CT_DEPTH-1:0] rl_cover;
+  logic                r2_clock;
 
   always_comb begin
     for (int i = 0; i < CT_DEPTH; i++) begin
@@ -331,7 +373,14 @@ module awsb_conflict #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_r2_gate (
+    .clk         (clk),
+    .enable      (rl_valid),
+    .test_enable (scan_en),
+    .gclk        (r2_clock)
+  );
+
+  always_ff @(posedge r2_clock) begin
     r2_cover    <= rl_cover;
     r2_addr_low <= rl_addr[3:0];
   end
@@ -359,5 +408,11 @@ module awsb_conflict #(
 
   // RULES
   a_avail_exact: assert property (@(posedge clk) disable iff (!rst_n) slot_avail == |free_candidates);
+
+  // The stage 2 registers hold old headers and lines while their stage is empty.
+  a_write_stage_valid: assert property (@(posedge clk) disable iff (!rst_n) (|alloc_onehot || wl_done) |-> s2_valid);
+  a_bypass_stage_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    (s2_valid && |s2_prior_onehot) |-> $past(s2_valid));
+  a_read_stage_valid: assert property (@(posedge clk) disable iff (!rst_n) (rl_hit || rl_err) |-> r2_valid);
 
 endmodule

@@ -42,6 +42,7 @@ module tb;
   ) u_dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .slot_avail   (slot_avail),
     .wl_valid     (wl_valid),
     .wl_base      (wl_base),
