@@ -327,6 +327,7 @@ module awsb #(
   ) u_alloc (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .rh_valid       (rh_valid),
     .rh_bank        (rh_bank),
     .dr_valid       (bk_valid),

@@ -4,6 +4,7 @@ module awsb_alloc #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            rh_valid,
   input  logic [1:0]      rh_bank,
   input  logic            dr_valid,
@@ -43,6 +44,13 @@ module awsb_alloc #(
 
   function automatic logic [255:0] decode256(logic [7:0] index);
     logic [255:0] onehot;
+    onehot = '0;
+    onehot[index] = 1'b1;
+    return onehot;
+  endfunction
+
+  function automatic logic [31:0] decode32(logic [4:0] index);
+    logic [31:0] onehot;
     onehot = '0;
     onehot[index] = 1'b1;
     return onehot;
@@ -117,52 +125,122 @@ module awsb_alloc #(
 
   assign room = (banks_one >= 3'd3 && !need) || banks_one == 3'd4 || banks_two >= 3'd3;
 
+  // NEXT FREE LINE
+  logic [3:0]        given;
+  logic [3:0][7:0]   found;
+  logic [3:0]        found_valid;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [255:0] search;
+      logic [255:0] pick;
+      given[b] = line_free_valid && line_free_ptr[9:8] == 2'(b);
+      search   = free_map[b];
+      if (cand_valid[b]) begin
+        search = search & ~decode256(cand[b]);
+      end
+      if (spare_valid[b]) begin
+        search = search & ~decode256(spare[b]);
+      end
+      pick           = lowest_one(search);
+      found[b]       = encode256(pick);
+      found_valid[b] = |pick;
+    end
+  end
+
   // MAP UPDATE
+  // One gate for each 32-line word of a bank's map, since a cycle takes and
+  // gives at most one line.
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      logic        word_take;
+      logic        word_give;
+      logic        word_clock;
+      logic [31:0] word;
+
+      assign word_take = bank_sel[b] && cand[b][7:5] == 3'(w);
+      assign word_give = given[b] && line_free_ptr[7:5] == 3'(w);
+
+      awsb_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_take || word_give || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        if (!rst_n) begin
+          word <= '1;
+        end else begin
+          word <= (word & ~({32{word_take}} & decode32(cand[b][4:0])))
+                  | ({32{word_give}} & decode32(line_free_ptr[4:0]));
+        end
+      end
+
+      assign free_map[b][32*w +: 32] = word;
+    end
+
+    // CANDIDATE AND SPARE
+    logic       cand_clock;
+    logic       spare_clock;
+    logic [7:0] cand_line;
+    logic       cand_ready;
+    logic [7:0] spare_line;
+    logic       spare_ready;
+
+    awsb_clock_gate u_cand_gate (
+      .clk         (clk),
+      .enable      (bank_sel[b] || !cand_valid[b] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (cand_clock)
+    );
+
+    always_ff @(posedge cand_clock) begin
+      if (!rst_n) begin
+        cand_line  <= 8'd0;
+        cand_ready <= 1'b1;
+      end else if (bank_sel[b]) begin
+        cand_line  <= spare_valid[b] ? spare[b] : found[b];
+        cand_ready <= spare_valid[b] || found_valid[b];
+      end else begin
+        cand_line  <= found[b];
+        cand_ready <= found_valid[b];
+      end
+    end
+
+    // A take without a spare moves the found line to cand, so the spare stays empty.
+    awsb_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (bank_sel[b] || (cand_valid[b] && !spare_valid[b]) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+      if (!rst_n) begin
+        spare_line  <= 8'd1;
+        spare_ready <= 1'b1;
+      end else begin
+        spare_line  <= found[b];
+        spare_ready <= found_valid[b] && (spare_valid[b] || !bank_sel[b]);
+      end
+    end
+
+    assign cand[b]        = cand_line;
+    assign cand_valid[b]  = cand_ready;
+    assign spare[b]       = spare_line;
+    assign spare_valid[b] = spare_ready;
+  end
+
+  // FREE COUNTS
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (!rst_n) begin
-        free_map[b]    <= '1;
-        free_count[b]  <= 9'd256;
-        taken[b]       <= 1'b0;
-        cand_valid[b]  <= 1'b1;
-        cand[b]        <= 8'd0;
-        spare_valid[b] <= 1'b1;
-        spare[b]       <= 8'd1;
+        free_count[b] <= 9'd256;
+        taken[b]      <= 1'b0;
       end else begin
-        logic [255:0] given;
-        logic [255:0] search;
-        logic [255:0] pick;
-        logic [7:0]   found;
-        logic         found_valid;
-        given = '0;
-        if (line_free_valid && line_free_ptr[9:8] == 2'(b)) begin
-          given[line_free_ptr[7:0]] = 1'b1;
-        end
-        search = free_map[b];
-        if (cand_valid[b]) begin
-          search = search & ~decode256(cand[b]);
-        end
-        if (spare_valid[b]) begin
-          search = search & ~decode256(spare[b]);
-        end
-        pick        = lowest_one(search);
-        found       = encode256(pick);
-        found_valid = |pick;
-        free_map[b]   <= (free_map[b] & ~(bank_sel[b] ? decode256(cand[b]) : '0)) | given;
+        free_count[b] <= free_count[b] - 9'(taken[b]) + 9'(given[b]);
         taken[b]      <= bank_sel[b];
-        free_count[b] <= free_count[b] - 9'(taken[b]) + 9'(|given);
-        if (bank_sel[b]) begin
-          cand[b]        <= spare_valid[b] ? spare[b] : found;
-          cand_valid[b]  <= spare_valid[b] || found_valid;
-          spare[b]       <= found;
-          spare_valid[b] <= spare_valid[b] && found_valid;
-        end else if (!cand_valid[b]) begin
-          cand[b]       <= found;
-          cand_valid[b] <= found_valid;
-        end else if (!spare_valid[b]) begin
-          spare[b]       <= found;
-          spare_valid[b] <= found_valid;
-        end
       end
     end
   end
@@ -182,6 +260,7 @@ module awsb_alloc #(
   logic [CT_DEPTH-1:0][4:0] slot_lines;
   logic [3:0]               hide_delay_valid;
   logic [3:0][5:0]          hide_delay_slot;
+  logic                     hide_delay_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +270,14 @@ module awsb_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_hide_delay_gate (
+    .clk         (clk),
+    .enable      (rel_hide_valid || |hide_delay_valid[2:0]),
+    .test_enable (scan_en),
+    .gclk        (hide_delay_clock)
+  );
+
+  always_ff @(posedge hide_delay_clock) begin
     hide_delay_slot <= {hide_delay_slot[2:0], rel_hide_slot};
   end
 
@@ -217,6 +303,8 @@ module awsb_alloc #(
   logic [1:0]          rel_word;
   logic [2:0]          rel_field;
   logic [59:0]         rel_buffer;
+  logic                rel_buffer_clock;
+  logic                line_free_clock;
   logic [CT_DEPTH-1:0] pick_slot;
   logic [CT_DEPTH-1:0] pick_below;
   logic [5:0]          pick_index;
@@ -246,8 +334,26 @@ module awsb_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_line_free_gate (
+    .clk         (clk),
+    .enable      (rel_state == REL_FREE),
+    .test_enable (scan_en),
+    .gclk        (line_free_clock)
+  );
+
+  always_ff @(posedge line_free_clock) begin
     line_free_ptr <= rel_buffer[10*rel_field +: 10];
+  end
+
+  awsb_clock_gate u_rel_buffer_gate (
+    .clk         (clk),
+    .enable      (rel_state == REL_WAIT),
+    .test_enable (scan_en),
+    .gclk        (rel_buffer_clock)
+  );
+
+  always_ff @(posedge rel_buffer_clock) begin
+    rel_buffer <= pt_rdata[59:0];
   end
 
   always_ff @(posedge clk) begin
@@ -286,9 +392,8 @@ module awsb_alloc #(
           end
         end
         REL_WAIT: begin
-          rel_state  <= REL_FREE;
-          rel_field  <= 3'd0;
-          rel_buffer <= pt_rdata[59:0];
+          rel_state <= REL_FREE;
+          rel_field <= 3'd0;
         end
         default: begin
           rel_left  <= rel_left - 5'd1;
@@ -318,5 +423,15 @@ module awsb_alloc #(
   a_line_found: assert property (@(posedge clk) disable iff (!rst_n) need |-> ok);
   a_free_is_taken: assert property (@(posedge clk) disable iff (!rst_n)
     line_free_valid |-> !free_map[line_free_ptr[9:8]][line_free_ptr[7:0]]);
+
+  // Every granted pointer-table read is taken into rel_buffer in the next cycle, and nothing else loads it.
+  a_release_read_taken: assert property (@(posedge clk) disable iff (!rst_n) fr_grant |=> rel_state == REL_WAIT);
+  a_release_buffer_read: assert property (@(posedge clk) disable iff (!rst_n) rel_state == REL_WAIT |-> $past(fr_grant));
+
+  // The gated pointer registers hold old values, and are used only behind their valid.
+  a_line_free_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+    line_free_valid |-> line_free_ptr == $past(rel_buffer[10*rel_field +: 10]));
+  a_hide_delay_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+    hide_delay_valid[3] |-> hide_delay_slot[3] == $past(rel_hide_slot, 4));
 
 endmodule
