@@ -303,11 +303,13 @@ module awsb_alloc #(
   logic [1:0]          rel_word;
   logic [2:0]          rel_field;
   logic [59:0]         rel_buffer;
+  logic [7:0][9:0]     rel_fields;     // six pointers, padded to eight
   logic                rel_buffer_clock;
   logic                line_free_clock;
   logic [CT_DEPTH-1:0] pick_slot;
   logic [CT_DEPTH-1:0] pick_below;
   logic [5:0]          pick_index;
+  logic [4:0]          pick_lines;
   logic [4:0]          wait_count;
 
   always_comb begin
@@ -317,8 +319,10 @@ module awsb_alloc #(
     end
     pick_slot  = pending & ~(pick_below << 1);
     pick_index = '0;
+    pick_lines = '0;
     for (int s = 0; s < CT_DEPTH; s++) begin
       pick_index = pick_index | ({6{pick_slot[s]}} & 6'(s));
+      pick_lines = pick_lines | ({5{pick_slot[s]}} & slot_lines[s]);
     end
   end
 
@@ -334,6 +338,8 @@ module awsb_alloc #(
     end
   end
 
+  assign rel_fields = {20'd0, rel_buffer};
+
   awsb_clock_gate u_line_free_gate (
     .clk         (clk),
     .enable      (rel_state == REL_FREE),
@@ -342,7 +348,7 @@ module awsb_alloc #(
   );
 
   always_ff @(posedge line_free_clock) begin
-    line_free_ptr <= rel_buffer[10*rel_field +: 10];
+    line_free_ptr <= rel_fields[rel_field];
   end
 
   awsb_clock_gate u_rel_buffer_gate (
@@ -376,9 +382,9 @@ module awsb_alloc #(
         REL_IDLE: begin
           if (|pending) begin
             rel_slot <= pick_index;
-            rel_left <= slot_lines[pick_index];
+            rel_left <= pick_lines;
             rel_word <= 2'd0;
-            if (slot_lines[pick_index] == 5'd0) begin
+            if (pick_lines == 5'd0) begin
               released_valid <= 1'b1;
               released_slot  <= pick_index;
             end else begin
@@ -396,8 +402,7 @@ module awsb_alloc #(
           rel_field <= 3'd0;
         end
         default: begin
-          rel_left  <= rel_left - 5'd1;
-          rel_field <= rel_field + 3'd1;
+          rel_left <= rel_left - 5'd1;
           if (rel_left == 5'd1) begin
             rel_state      <= REL_IDLE;
             released_valid <= 1'b1;
@@ -405,6 +410,8 @@ module awsb_alloc #(
           end else if (rel_field == 3'd5) begin
             rel_state <= REL_READ;
             rel_word  <= rel_word + 2'd1;
+          end else begin
+            rel_field <= rel_field + 3'd1;
           end
         end
       endcase
@@ -427,10 +434,11 @@ module awsb_alloc #(
   // Every granted pointer-table read is taken into rel_buffer in the next cycle, and nothing else loads it.
   a_release_read_taken: assert property (@(posedge clk) disable iff (!rst_n) fr_grant |=> rel_state == REL_WAIT);
   a_release_buffer_read: assert property (@(posedge clk) disable iff (!rst_n) rel_state == REL_WAIT |-> $past(fr_grant));
+  a_release_field: assert property (@(posedge clk) disable iff (!rst_n) rel_state == REL_FREE |-> rel_field <= 3'd5);
 
   // The gated pointer registers hold old values, and are used only behind their valid.
   a_line_free_loaded: assert property (@(posedge clk) disable iff (!rst_n)
-    line_free_valid |-> line_free_ptr == $past(rel_buffer[10*rel_field +: 10]));
+    line_free_valid |-> line_free_ptr == $past(rel_fields[rel_field]));
   a_hide_delay_loaded: assert property (@(posedge clk) disable iff (!rst_n)
     hide_delay_valid[3] |-> hide_delay_slot[3] == $past(rel_hide_slot, 4));
 
