@@ -98,7 +98,9 @@ def main():
     unknown_cells = set()
     for cell, name, pins in instances:
         if cell not in outputs:
-            unknown_cells.add(cell)
+            # Taps and fillers have no Liberty view and no signal pins.
+            if not cell.startswith(("TAPCELL", "FILLER", "DECAP")):
+                unknown_cells.add(cell)
             continue
         for pin, net in pins.items():
             if not net or net.startswith("1'b"):
@@ -129,6 +131,7 @@ def main():
 
     inputs_of = {}
     output_of = {}
+    instances = [instance for instance in instances if instance[0] in outputs]
     for cell, name, pins in instances:
         is_output = {pin: pin in outputs[cell] or pin.split("[")[0] in outputs[cell] for pin in pins}
         inputs_of[name] = [resolve(net) for pin, net in pins.items() if net and not is_output[pin]]
