@@ -119,6 +119,16 @@ module awsb_drain #(
     return flag;
   endfunction
 
+  // Low q bits of one slot, read the same way, so a slot number past CT_DEPTH - 1 gives zero.
+  function automatic logic [5:0] slot_low(logic [CT_DEPTH-1:0][5:0] lows, logic [5:0] slot);
+    logic [5:0] low;
+    low = '0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      low = low | ({6{slot == 6'(s)}} & lows[s]);
+    end
+    return low;
+  endfunction
+
   // LOG STAGING CANDIDATES
   // The entry at log_ptr is the next log record, the entry at home_ptr the
   // next home burst. One register file read a cycle fills them. The tag and
@@ -311,6 +321,7 @@ module awsb_drain #(
   logic [CT_DEPTH-1:0] rewrite_below;
   logic [CT_DEPTH-1:0] rewrite_pick;
   logic [5:0]          rewrite_slot;
+  logic [5:0]          rewrite_pick_low;
 
   always_comb begin
     rewrite_below = rewrite_pending;
@@ -318,15 +329,18 @@ module awsb_drain #(
       rewrite_below = rewrite_below | (rewrite_below << span);
     end
     rewrite_pick = rewrite_pending & ~(rewrite_below << 1);
-    rewrite_slot = '0;
+    rewrite_slot     = '0;
+    rewrite_pick_low = '0;
     for (int s = 0; s < CT_DEPTH; s++) begin
-      rewrite_slot = rewrite_slot | ({6{rewrite_pick[s]}} & 6'(s));
+      rewrite_slot     = rewrite_slot | ({6{rewrite_pick[s]}} & 6'(s));
+      rewrite_pick_low = rewrite_pick_low | ({6{rewrite_pick[s]}} & slot_qlow[s]);
     end
   end
 
   // A rewrite is planned from registers. Its slot and low q bits are taken in
   // one cycle and its full q in the next, so rewrite_ready trails the pending
   // flags by two cycles and drops for two after a rewrite is planned.
+  logic        plan_free;
   logic        rewrite_wait;
   logic        rewrite_taken;
   logic        rewrite_seen;
@@ -351,7 +365,7 @@ module awsb_drain #(
 
   always_ff @(posedge clk) begin
     rewrite_slot_seen  <= rewrite_slot;
-    rewrite_low        <= slot_qlow[rewrite_slot];
+    rewrite_low        <= rewrite_pick_low;
     rewrite_slot_ready <= rewrite_slot_seen;
     rewrite_q          <= full_q(rewrite_low, watermark);
   end
@@ -380,7 +394,6 @@ module awsb_drain #(
   logic [4:0]  hc_lines;
   logic [6:0]  hc_room;
   logic [4:0]  hc_part;
-  logic        plan_free;
 
   assign lc_checked   = slot_flag(slot_checked, lc_slot);
   assign lc_skip      = slot_flag(slot_nak, lc_slot) || slot_flag(slot_replayed, lc_slot);
@@ -501,7 +514,7 @@ module awsb_drain #(
         nx_lines     <= hc_lines;
         nx_base      <= hc_base;
         nx_split     <= hc_part != hc_lines;
-        nx_home_qlow <= slot_qlow[hc_slot];
+        nx_home_qlow <= slot_low(slot_qlow, hc_slot);
         nx_last_part <= hc_part == hc_lines;
         pf_words     <= 2'((hc_lines + 5'd5) / 5'd6);
       end else if (lc_consume && !lc_skip) begin
@@ -1267,6 +1280,8 @@ module awsb_drain #(
   end
 
   // RULES
+  a_log_slot_range: assert property (@(posedge clk) disable iff (!rst_n) lc_valid |-> lc_slot < 6'(CT_DEPTH));
+  a_home_slot_range: assert property (@(posedge clk) disable iff (!rst_n) hc_valid |-> hc_slot < 6'(CT_DEPTH));
   a_channel_room: assert property (@(posedge clk) disable iff (!rst_n) a_valid |-> !b_valid || advance);
   a_skid_room: assert property (@(posedge clk) disable iff (!rst_n) skid_write |-> skid_count != 2'd2);
   a_check_order: assert property (@(posedge clk) disable iff (!rst_n) d_valid && !d_header |-> recheck_valid);
