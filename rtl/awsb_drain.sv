@@ -147,15 +147,19 @@ module awsb_drain #(
   logic        fetch_home;     // the read in flight is for the home candidate
   logic        fetch_issue;
   logic        fetch_pick;
+  logic        fetch_open;
   logic        lc_consume;
   logic        hc_consume;
+
+  // Nothing is planned in reset or after fatal, so no entry is read then.
+  assign fetch_open = rst_n && !fatal;
 
   always_comb begin
     fetch_issue = 1'b0;
     fetch_pick  = 1'b0;
-    if (log_ptr != ls_tail && !lc_valid && !(fetch_valid && !fetch_home)) begin
+    if (fetch_open && log_ptr != ls_tail && !lc_valid && !(fetch_valid && !fetch_home)) begin
       fetch_issue = 1'b1;
-    end else if (home_ptr != log_ptr && !hc_valid && !(fetch_valid && fetch_home)) begin
+    end else if (fetch_open && home_ptr != log_ptr && !hc_valid && !(fetch_valid && fetch_home)) begin
       fetch_issue = 1'b1;
       fetch_pick  = 1'b1;
     end
@@ -429,7 +433,9 @@ module awsb_drain #(
                         && !end_plan && !cur_header && zero_room
                         && ((idle_count[8] && idle_lead > 9'sd0) || (record_waits && sent_lead > 9'sd0));
 
-  assign pt_ren   = pl_state == PL_FETCH && pf_next != pf_words;
+  // A pointer word is asked for only while the burst still lacks it, and never after fatal,
+  // when the burst can no longer be issued.
+  assign pt_ren   = rst_n && !fatal_stop && pl_state == PL_FETCH && pf_next != pf_words;
   assign pt_raddr = 7'(nx_slot) + 7'({nx_slot, 1'b0}) + 7'(pf_next);
 
   always_ff @(posedge clk) begin
@@ -750,7 +756,7 @@ module awsb_drain #(
                        || (b_valid && b_header);
   assign beat_ptr    = cur_ptrs[cur_line[3:0]];
   assign beat_load   = !rt_valid && cur_left && !(cur_header && header_busy);
-  assign bk_valid    = rq_valid && !rq_header && flow_ok;
+  assign bk_valid    = rst_n && rq_valid && !rq_header && flow_ok;
   assign rq_free     = !rq_valid || rq_go;
 
   always_ff @(posedge clk) begin
@@ -1280,6 +1286,14 @@ module awsb_drain #(
   end
 
   // RULES
+  a_log_read_used: assert property (@(posedge clk) disable iff (!rst_n)
+    ls_rd_en |=> fetch_valid && (fetch_home ? !hc_valid : !lc_valid));
+  a_pointer_read_used: assert property (@(posedge clk) disable iff (!rst_n)
+    pt_ren && pt_grant |=> pf_wait && pl_state == PL_FETCH && pf_wait_word < pf_words);
+  a_bank_read_used: assert property (@(posedge clk) disable iff (!rst_n)
+    bk_valid && bk_grant |=> a_valid && !a_header);
+  a_bank_read_held: assert property (@(posedge clk) disable iff (!rst_n) a_valid && !a_header |=> b_valid && !b_header);
+  a_fatal_reads: assert property (@(posedge clk) disable iff (!rst_n) fatal |-> !ls_rd_en && !pt_ren);
   a_log_slot_range: assert property (@(posedge clk) disable iff (!rst_n) lc_valid |-> lc_slot < 6'(CT_DEPTH));
   a_home_slot_range: assert property (@(posedge clk) disable iff (!rst_n) hc_valid |-> hc_slot < 6'(CT_DEPTH));
   a_channel_room: assert property (@(posedge clk) disable iff (!rst_n) a_valid |-> !b_valid || advance);
