@@ -192,21 +192,40 @@ module awsb_drain #(
     end
   end
 
-  // Entry: base 33:0, count 37:34, slot 43:38.
   always_ff @(posedge clk) begin
     if (fetch_issue) begin
       fetch_home <= fetch_pick;
     end
-    if (fetch_valid && !fetch_home) begin
-      lc_base  <= ls_rd_data[33:0];
-      lc_count <= ls_rd_data[37:34];
-      lc_slot  <= ls_rd_data[43:38];
-    end
-    if (fetch_valid && fetch_home) begin
-      hc_base  <= ls_rd_data[33:0];
-      hc_count <= ls_rd_data[37:34];
-      hc_slot  <= ls_rd_data[43:38];
-    end
+  end
+
+  // Entry: base 33:0, count 37:34, slot 43:38.
+  logic lc_clock;
+  logic hc_clock;
+
+  awsb_clock_gate u_lc_gate (
+    .clk         (clk),
+    .enable      (fetch_valid && !fetch_home),
+    .test_enable (scan_en),
+    .gclk        (lc_clock)
+  );
+
+  awsb_clock_gate u_hc_gate (
+    .clk         (clk),
+    .enable      (fetch_valid && fetch_home),
+    .test_enable (scan_en),
+    .gclk        (hc_clock)
+  );
+
+  always_ff @(posedge lc_clock) begin
+    lc_base  <= ls_rd_data[33:0];
+    lc_count <= ls_rd_data[37:34];
+    lc_slot  <= ls_rd_data[43:38];
+  end
+
+  always_ff @(posedge hc_clock) begin
+    hc_base  <= ls_rd_data[33:0];
+    hc_count <= ls_rd_data[37:34];
+    hc_slot  <= ls_rd_data[43:38];
   end
 
   assign ls_crc_slot = lc_slot;
@@ -218,28 +237,48 @@ module awsb_drain #(
   logic        complete_set;
   logic [5:0]  complete_low;
   logic [5:0]  next_low;
+  logic        complete_clear;
   logic        end_plan;
+  logic        watermark_clock;
+  logic        complete_clock;
 
-  assign next_low = 6'(watermark) + 6'd1;
+  assign next_low       = 6'(watermark) + 6'd1;
+  assign complete_clear = complete[next_low] && !end_plan;
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_watermark_gate (
+    .clk         (clk),
+    .enable      (end_plan || complete[next_low] || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (watermark_clock)
+  );
+
+  awsb_clock_gate u_complete_gate (
+    .clk         (clk),
+    .enable      (complete_set || complete_clear || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (complete_clock)
+  );
+
+  always_ff @(posedge watermark_clock) begin
     if (!rst_n) begin
-      complete  <= '0;
       watermark <= '0;
+    end else if (end_plan) begin
+      watermark <= end_q;
+    end else begin
+      watermark <= watermark + 48'd1;
+    end
+  end
+
+  always_ff @(posedge complete_clock) begin
+    if (!rst_n) begin
+      complete <= '0;
     end else begin
       logic [63:0] set_bit;
       logic [63:0] clear_bit;
       set_bit   = '0;
       clear_bit = '0;
-      if (complete_set) begin
-        set_bit[complete_low] = 1'b1;
-      end
-      if (end_plan) begin
-        watermark <= end_q;
-      end else if (complete[next_low]) begin
-        watermark <= watermark + 48'd1;
-        clear_bit[next_low] = 1'b1;
-      end
+      set_bit[complete_low] = complete_set;
+      clear_bit[next_low]   = complete_clear;
       complete <= (complete & ~clear_bit) | set_bit;
     end
   end
@@ -343,7 +382,8 @@ module awsb_drain #(
 
   // A rewrite is planned from registers. Its slot and low q bits are taken in
   // one cycle and its full q in the next, so rewrite_ready trails the pending
-  // flags by two cycles and drops for two after a rewrite is planned.
+  // flags by two cycles and drops for two after a rewrite is planned. Both
+  // stages load only while a rewrite is pending, which covers those two cycles.
   logic        plan_free;
   logic        rewrite_wait;
   logic        rewrite_taken;
@@ -367,7 +407,16 @@ module awsb_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rewrite_clock;
+
+  awsb_clock_gate u_rewrite_gate (
+    .clk         (clk),
+    .enable      (rewrite_wait),
+    .test_enable (scan_en),
+    .gclk        (rewrite_clock)
+  );
+
+  always_ff @(posedge rewrite_clock) begin
     rewrite_slot_seen  <= rewrite_slot;
     rewrite_low        <= rewrite_pick_low;
     rewrite_slot_ready <= rewrite_slot_seen;
@@ -486,74 +535,105 @@ module awsb_drain #(
     end
   end
 
-  // Sequence number after the replay end header, from a register that holds still while replay ends.
-  always_ff @(posedge clk) begin
-    nx_after <= end_q + 48'd2;
+  // DESCRIPTOR OF THE NEXT BURST
+  // It loads only in cycles where the planner may leave PL_IDLE, and each
+  // choice writes every field, so no field holds. Fields that a kind never
+  // reads take the value nearest to hand.
+  logic plan_wake;
+  logic plan_load;
+  logic part_step;
+  logic plan_clock;
+  logic part_clock;
+
+  assign plan_wake = rewrite_ready || hc_valid || lc_valid || end_req || idle_count[8];
+  assign plan_load = plan_free && plan_wake;
+  assign part_step = transfer && nx_split;
+
+  awsb_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (plan_load),
+    .test_enable (scan_en),
+    .gclk        (plan_clock)
+  );
+
+  awsb_clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (plan_load || part_step),
+    .test_enable (scan_en),
+    .gclk        (part_clock)
+  );
+
+  // end_q holds still from the planning of the replay end header to its transfer.
+  always_ff @(posedge plan_clock) begin
+    nx_after     <= end_q + 48'd2;
+    nx_home_qlow <= slot_low(slot_qlow, hc_slot);
+    nx_q         <= rewrite_ready ? rewrite_q : end_plan ? end_q + 48'd1 : seq_next;
+    if (rewrite_ready) begin
+      nx_kind   <= KIND_REWRITE;
+      nx_slot   <= rewrite_slot_ready;
+      nx_header <= 1'b1;
+      nx_base   <= '0;
+      nx_lines  <= 5'd0;
+      nx_tag    <= 8'd0;
+      nx_crc    <= 32'd0;
+      pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
+    end else if (hc_valid && hc_committed) begin
+      nx_kind   <= KIND_HOME;
+      nx_slot   <= hc_slot;
+      nx_header <= 1'b0;
+      nx_base   <= hc_base;
+      nx_lines  <= hc_lines;
+      nx_tag    <= 8'd0;
+      nx_crc    <= 32'd0;
+      pf_words  <= 2'((hc_lines + 5'd5) / 5'd6);
+    end else if (lc_consume && !lc_skip) begin
+      nx_kind   <= KIND_LOG;
+      nx_slot   <= lc_slot;
+      nx_header <= 1'b1;
+      nx_base   <= lc_base;
+      nx_lines  <= lc_lines;
+      nx_tag    <= tag;
+      nx_crc    <= ls_crc;
+      pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
+    end else begin
+      nx_kind   <= end_plan ? KIND_END : KIND_ZERO;
+      nx_slot   <= lc_slot;
+      nx_header <= 1'b1;
+      nx_base   <= '0;
+      nx_lines  <= 5'd0;
+      nx_tag    <= 8'd0;
+      nx_crc    <= 32'd0;
+      pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
+    end
   end
 
-  // Descriptor of the next burst.
-  always_ff @(posedge clk) begin
-    if (pl_state == PL_IDLE && plan_free) begin
-      nx_split     <= 1'b0;
-      nx_last_part <= 1'b1;
-      nx_first     <= 5'd0;
-      pf_next      <= 2'd0;
-      pf_got       <= 2'd0;
+  // Part fields and the split step
+  always_ff @(posedge part_clock) begin
+    if (pl_state == PL_IDLE) begin
+      nx_first  <= 5'd0;
+      nx_awaddr <= {hc_base, 6'd0};
       if (rewrite_ready) begin
-        nx_kind   <= KIND_REWRITE;
-        nx_slot   <= rewrite_slot_ready;
-        nx_q      <= rewrite_q;
-        nx_header <= 1'b1;
-        nx_stop   <= 5'd0;
-        nx_awlen  <= 8'd0;
-        nx_base   <= '0;
-        nx_lines  <= 5'd0;
-        nx_tag    <= 8'd0;
-        nx_crc    <= 32'd0;
+        nx_split     <= 1'b0;
+        nx_last_part <= 1'b1;
+        nx_stop      <= 5'd0;
+        nx_awlen     <= 8'd0;
       end else if (hc_valid && hc_committed) begin
-        nx_kind      <= KIND_HOME;
-        nx_slot      <= hc_slot;
-        nx_header    <= 1'b0;
-        nx_stop      <= hc_part;
-        nx_awaddr    <= {hc_base, 6'd0};
-        nx_awlen     <= 8'(hc_part) - 8'd1;
-        nx_lines     <= hc_lines;
-        nx_base      <= hc_base;
         nx_split     <= hc_part != hc_lines;
-        nx_home_qlow <= slot_low(slot_qlow, hc_slot);
         nx_last_part <= hc_part == hc_lines;
-        pf_words     <= 2'((hc_lines + 5'd5) / 5'd6);
+        nx_stop      <= hc_part;
+        nx_awlen     <= 8'(hc_part) - 8'd1;
       end else if (lc_consume && !lc_skip) begin
-        nx_kind   <= KIND_LOG;
-        nx_slot   <= lc_slot;
-        nx_q      <= seq_next;
-        nx_header <= 1'b1;
-        nx_stop   <= lc_lines;
-        nx_awlen  <= 8'(lc_lines);
-        nx_base   <= lc_base;
-        nx_lines  <= lc_lines;
-        nx_tag    <= tag;
-        nx_crc    <= ls_crc;
-        pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
+        nx_split     <= 1'b0;
+        nx_last_part <= 1'b1;
+        nx_stop      <= lc_lines;
+        nx_awlen     <= 8'(lc_lines);
       end else begin
-        nx_kind   <= end_plan ? KIND_END : KIND_ZERO;
-        nx_q      <= end_plan ? end_q + 48'd1 : seq_next;
-        nx_header <= 1'b1;
-        nx_stop   <= 5'd0;
-        nx_awlen  <= 8'd0;
-        nx_base   <= '0;
-        nx_lines  <= 5'd0;
-        nx_tag    <= 8'd0;
-        nx_crc    <= 32'd0;
+        nx_split     <= 1'b0;
+        nx_last_part <= 1'b1;
+        nx_stop      <= 5'd0;
+        nx_awlen     <= 8'd0;
       end
-    end else if (pl_state == PL_FETCH) begin
-      if (pt_ren && pt_grant) begin
-        pf_next <= pf_next + 2'd1;
-      end
-      if (pf_wait) begin
-        pf_got <= pf_got + 2'd1;
-      end
-    end else if (pl_state == PL_READY && transfer && nx_split) begin
+    end else begin
       nx_split     <= 1'b0;
       nx_last_part <= 1'b1;
       nx_first     <= nx_stop;
@@ -563,17 +643,46 @@ module awsb_drain #(
     end
   end
 
+  // POINTER FETCH
+  always_ff @(posedge clk) begin
+    if (plan_free) begin
+      pf_next <= 2'd0;
+      pf_got  <= 2'd0;
+    end else if (pl_state == PL_FETCH) begin
+      if (pt_ren && pt_grant) begin
+        pf_next <= pf_next + 2'd1;
+      end
+      if (pf_wait) begin
+        pf_got <= pf_got + 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pt_ren && pt_grant) begin
       pf_wait_word <= pf_next;
     end
-    if (pf_wait) begin
-      for (int f = 0; f < 6; f++) begin
-        if (6 * int'(pf_wait_word) + f < 16) begin
-          pl_ptrs[6 * int'(pf_wait_word) + f] <= pt_rdata[10*f +: 10];
-        end
-      end
+  end
+
+  // Six pointers to a word, and four in the third.
+  for (genvar w = 0; w < 3; w++) begin : g_word
+    localparam int COUNT = (w == 2) ? 4 : 6;
+
+    logic                  word_clock;
+    logic [COUNT-1:0][9:0] word_ptrs;
+
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pf_wait && pf_wait_word == 2'(w)),
+      .test_enable (scan_en),
+      .gclk        (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word_ptrs <= pt_rdata[10*COUNT-1:0];
     end
+
+    assign pl_ptrs[6*w +: COUNT] = word_ptrs;
   end
 
   // BURST QUEUE
@@ -679,7 +788,6 @@ module awsb_drain #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_next   <= 48'd1;
       cur_header <= 1'b0;
       cur_line   <= '0;
       cur_stop   <= '0;
@@ -688,11 +796,6 @@ module awsb_drain #(
         cur_header <= nx_header;
         cur_line   <= nx_first;
         cur_stop   <= nx_stop;
-        if (nx_kind == KIND_LOG || nx_kind == KIND_ZERO) begin
-          seq_next <= seq_next + 48'd1;
-        end else if (nx_kind == KIND_END) begin
-          seq_next <= nx_after;
-        end
       end else if (beat_load) begin
         if (cur_header) begin
           cur_header <= 1'b0;
@@ -703,18 +806,47 @@ module awsb_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      cur_bid   <= bq_wp;
-      cur_home  <= nx_kind == KIND_HOME;
-      cur_zero  <= nx_kind == KIND_ZERO || nx_kind == KIND_END;
-      cur_ptrs  <= pl_ptrs;
-      cur_q     <= nx_q;
-      cur_base  <= nx_base;
-      cur_lines <= (nx_kind == KIND_LOG) ? nx_lines : 5'd0;
-      cur_tag   <= nx_tag;
-      cur_crc   <= nx_crc;
+  logic seq_clock;
+  logic cur_clock;
+
+  awsb_clock_gate u_seq_gate (
+    .clk         (clk),
+    .enable      (seq_step || seq_jump || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (seq_clock)
+  );
+
+  awsb_clock_gate u_cur_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gclk        (cur_clock)
+  );
+
+  always_ff @(posedge seq_clock) begin
+    if (!rst_n) begin
+      seq_next <= 48'd1;
+    end else if (nx_kind == KIND_END) begin
+      seq_next <= nx_after;
+    end else begin
+      seq_next <= seq_next + 48'd1;
     end
+  end
+
+  always_ff @(posedge cur_clock) begin
+    cur_bid   <= bq_wp;
+    cur_home  <= nx_kind == KIND_HOME;
+    cur_zero  <= nx_kind == KIND_ZERO || nx_kind == KIND_END;
+    cur_ptrs  <= pl_ptrs;
+    cur_q     <= nx_q;
+    cur_base  <= nx_base;
+    cur_lines <= (nx_kind == KIND_LOG) ? nx_lines : 5'd0;
+    cur_tag   <= nx_tag;
+    cur_crc   <= nx_crc;
+  end
+
+  // Six bits a slot are too few to pay for a gate, so this table keeps its hold.
+  always_ff @(posedge clk) begin
     if (transfer && nx_kind == KIND_LOG) begin
       slot_qlow[nx_slot] <= nx_q[5:0];
     end
@@ -773,16 +905,38 @@ module awsb_drain #(
     end
   end
 
+  logic rq_load;
+  logic rt_load;
+  logic rq_clock;
+  logic rt_clock;
+
+  assign rq_load = rq_free && (rt_valid || beat_load);
+  assign rt_load = beat_load && !rq_free;
+
+  awsb_clock_gate u_rq_gate (
+    .clk         (clk),
+    .enable      (rq_load),
+    .test_enable (scan_en),
+    .gclk        (rq_clock)
+  );
+
+  awsb_clock_gate u_rt_gate (
+    .clk         (clk),
+    .enable      (rt_load),
+    .test_enable (scan_en),
+    .gclk        (rt_clock)
+  );
+
   // Head from the tail, or from the new beat
-  always_ff @(posedge clk) begin
-    if (rq_free && rt_valid) begin
+  always_ff @(posedge rq_clock) begin
+    if (rt_valid) begin
       rq_header <= rt_header;
       rq_last   <= rt_last;
       rq_home   <= rt_home;
       rq_bid    <= rt_bid;
       bk_bank   <= rt_bank;
       bk_index  <= rt_index;
-    end else if (rq_free && beat_load) begin
+    end else begin
       rq_header <= cur_header;
       rq_last   <= cur_last_beat;
       rq_home   <= cur_home;
@@ -792,15 +946,13 @@ module awsb_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      rt_header <= cur_header;
-      rt_last   <= cur_last_beat;
-      rt_home   <= cur_home;
-      rt_bid    <= cur_bid;
-      rt_bank   <= beat_ptr[9:8];
-      rt_index  <= beat_ptr[7:0];
-    end
+  always_ff @(posedge rt_clock) begin
+    rt_header <= cur_header;
+    rt_last   <= cur_last_beat;
+    rt_home   <= cur_home;
+    rt_bid    <= cur_bid;
+    rt_bank   <= beat_ptr[9:8];
+    rt_index  <= beat_ptr[7:0];
   end
 
   // HEADER BEAT
@@ -820,34 +972,51 @@ module awsb_drain #(
   assign hd_bytes = {192'd0, 32'd0, hd_crc, 16'd0, hd_mark, 3'd0, log_k, hd_tag, 7'd0, hd_lines, 2'd0, hd_base, MAGIC, hd_q};
   assign hd_beat  = {32'd0, hd_check, hd_bytes};
 
-  always_ff @(posedge clk) begin
-    if (beat_load && cur_header) begin
-      bq_mark[cur_bid] <= watermark[7:0];
+  logic header_load;
+  logic header_clock;
+  logic idle_clock;
+
+  assign header_load = beat_load && cur_header;
+
+  awsb_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (header_clock)
+  );
+
+  awsb_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (header_load || !idle_count[8] || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (idle_clock)
+  );
+
+  // The header fields also load in reset, when no header is in flight.
+  always_ff @(posedge header_clock) begin
+    hd_q     <= cur_q;
+    hd_mark  <= watermark;
+    hd_base  <= cur_base;
+    hd_lines <= cur_lines;
+    hd_tag   <= cur_tag;
+    hd_crc   <= cur_crc;
+    if (!rst_n) begin
+      sent_mark <= '0;
+      idle_mark <= '0;
+    end else begin
+      sent_mark <= watermark;
+      idle_mark <= (cur_zero && cur_q[8:0] - watermark[8:0] == 9'd1) ? cur_q : watermark;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_load && cur_header) begin
-      hd_q     <= cur_q;
-      hd_mark  <= watermark;
-      hd_base  <= cur_base;
-      hd_lines <= cur_lines;
-      hd_tag   <= cur_tag;
-      hd_crc   <= cur_crc;
-    end
     hd_check <= header_crc(hd_bytes);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge idle_clock) begin
+    if (!rst_n || header_load) begin
       idle_count <= '0;
-      sent_mark  <= '0;
-      idle_mark  <= '0;
-    end else if (beat_load && cur_header) begin
-      idle_count <= '0;
-      sent_mark  <= watermark;
-      idle_mark  <= (cur_zero && cur_q[8:0] - watermark[8:0] == 9'd1) ? cur_q : watermark;
-    end else if (!idle_count[8]) begin
+    end else begin
       idle_count <= idle_count + 9'd1;
     end
   end
@@ -876,19 +1045,35 @@ module awsb_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rq_go) begin
-      a_header <= rq_header;
-      a_last   <= rq_last;
-      a_home   <= rq_home;
-      a_bid    <= rq_bid;
-    end
-    if (a_valid) begin
-      b_header <= a_header;
-      b_last   <= a_last;
-      b_home   <= a_home;
-      b_bid    <= a_bid;
-    end
+  logic a_clock;
+  logic b_clock;
+
+  awsb_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (rq_go),
+    .test_enable (scan_en),
+    .gclk        (a_clock)
+  );
+
+  awsb_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gclk        (b_clock)
+  );
+
+  always_ff @(posedge a_clock) begin
+    a_header <= rq_header;
+    a_last   <= rq_last;
+    a_home   <= rq_home;
+    a_bid    <= rq_bid;
+  end
+
+  always_ff @(posedge b_clock) begin
+    b_header <= a_header;
+    b_last   <= a_last;
+    b_home   <= a_home;
+    b_bid    <= a_bid;
   end
 
   // CRC RE-CHECK
@@ -915,14 +1100,24 @@ module awsb_drain #(
   logic [31:0]  recheck_crc;
   logic         c_clock;
   logic         d_clock;
+  logic         recheck_clock;
 
   assign advance = !d_valid || skid_count != 2'd2;
   assign d_leave = d_valid && skid_count != 2'd2;
 
+  // The line CRC is clocked only when the stages move with a beat in B, C or
+  // D, so its advance input is tied high and it keeps no hold inside.
+  awsb_clock_gate u_recheck_gate (
+    .clk         (clk),
+    .enable      (advance && (b_valid || c_valid || d_valid) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (recheck_clock)
+  );
+
   awsb_crc_line u_recheck (
-    .clk       (clk),
+    .clk       (recheck_clock),
     .rst_n     (rst_n),
-    .advance   (advance),
+    .advance   (1'b1),
     .in_valid  (b_valid && !b_header),
     .in_data   (bk_data),
     .out_valid (recheck_valid),
@@ -936,21 +1131,6 @@ module awsb_drain #(
     end else if (advance) begin
       c_valid <= b_valid;
       d_valid <= c_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c_header <= b_header;
-      c_last   <= b_last;
-      c_home   <= b_home;
-      c_bid    <= b_bid;
-      c_stored <= bk_crc;
-      d_header <= c_header;
-      d_last   <= c_last;
-      d_home   <= c_home;
-      d_bid    <= c_bid;
-      d_stored <= c_stored;
     end
   end
 
@@ -969,11 +1149,21 @@ module awsb_drain #(
   );
 
   always_ff @(posedge c_clock) begin
-    c_data <= b_header ? hd_beat : bk_data;
+    c_header <= b_header;
+    c_last   <= b_last;
+    c_home   <= b_home;
+    c_bid    <= b_bid;
+    c_stored <= bk_crc;
+    c_data   <= b_header ? hd_beat : bk_data;
   end
 
   always_ff @(posedge d_clock) begin
-    d_data <= c_data;
+    d_header <= c_header;
+    d_last   <= c_last;
+    d_home   <= c_home;
+    d_bid    <= c_bid;
+    d_stored <= c_stored;
+    d_data   <= c_data;
   end
 
   // Strobes stay zero from a failed beat to the end of its burst.
@@ -1020,12 +1210,18 @@ module awsb_drain #(
     );
 
     logic [511:0] entry;
+    logic         entry_fail;
+    logic         entry_last;
 
     always_ff @(posedge skid_clock[e]) begin
-      entry <= d_data;
+      entry      <= d_data;
+      entry_fail <= d_fail;
+      entry_last <= d_last;
     end
 
     assign skid_data[e] = entry;
+    assign skid_fail[e] = entry_fail;
+    assign skid_last[e] = entry_last;
   end
 
   always_ff @(posedge clk) begin
@@ -1041,13 +1237,6 @@ module awsb_drain #(
       if (w_from_skid) begin
         skid_rp <= !skid_rp;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_write) begin
-      skid_fail[skid_wp] <= d_fail;
-      skid_last[skid_wp] <= d_last;
     end
   end
 
@@ -1078,11 +1267,14 @@ module awsb_drain #(
   end
 
   // B CHANNEL
+  logic       b_take;
   logic       b_seen;
   logic [1:0] b_resp;
+  logic       bresp_clock;
   logic       m_axi_bready_reg;
 
   assign m_axi_bready = m_axi_bready_reg && rst_n;
+  assign b_take       = m_axi_bvalid && m_axi_bready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1090,14 +1282,20 @@ module awsb_drain #(
       b_seen           <= 1'b0;
     end else begin
       m_axi_bready_reg <= 1'b1;
-      b_seen           <= m_axi_bvalid && m_axi_bready;
+      b_seen           <= b_take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m_axi_bvalid && m_axi_bready) begin
-      b_resp <= m_axi_bresp;
-    end
+  // The gate takes m_axi_bvalid through one AND, which its 500 ps arrival allows.
+  awsb_clock_gate u_bresp_gate (
+    .clk         (clk),
+    .enable      (b_take),
+    .test_enable (scan_en),
+    .gclk        (bresp_clock)
+  );
+
+  always_ff @(posedge bresp_clock) begin
+    b_resp <= m_axi_bresp;
   end
 
   // Burst queue writes at AW, the re-check marks failures, B retires.
@@ -1129,15 +1327,58 @@ module awsb_drain #(
 
   // The entry at the write pointer is not in the queue until the transfer,
   // so it is written in every cycle with room, which keeps transfer off the
-  // write enables of the whole queue.
-  always_ff @(posedge clk) begin
-    if (bq_count != 6'(BQ_DEPTH)) begin
-      bq_kind[bq_wp]   <= nx_kind;
-      bq_slot[bq_wp]   <= nx_slot;
-      bq_qlow[bq_wp]   <= (nx_kind == KIND_HOME) ? nx_home_qlow : nx_q[5:0];
-      bq_counts[bq_wp] <= !(nx_kind == KIND_HOME && slot_flag(slot_replayed, nx_slot));
-      bq_last[bq_wp]   <= nx_last_part;
+  // write enables of the whole queue. Its watermark is written with its
+  // header beat.
+  logic       bq_room;
+  logic [5:0] bq_qlow_in;
+  logic       bq_counts_in;
+
+  assign bq_room      = bq_count != 6'(BQ_DEPTH);
+  assign bq_qlow_in   = (nx_kind == KIND_HOME) ? nx_home_qlow : nx_q[5:0];
+  assign bq_counts_in = !(nx_kind == KIND_HOME && slot_flag(slot_replayed, nx_slot));
+
+  for (genvar e = 0; e < BQ_DEPTH; e++) begin : g_queue
+    logic       entry_clock;
+    logic       mark_clock;
+    logic [2:0] entry_kind;
+    logic [5:0] entry_slot;
+    logic [5:0] entry_qlow;
+    logic [7:0] entry_mark;
+    logic       entry_counts;
+    logic       entry_last;
+
+    awsb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (bq_room && bq_wp == 5'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    awsb_clock_gate u_mark_gate (
+      .clk         (clk),
+      .enable      (header_load && cur_bid == 5'(e)),
+      .test_enable (scan_en),
+      .gclk        (mark_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_kind   <= nx_kind;
+      entry_slot   <= nx_slot;
+      entry_qlow   <= bq_qlow_in;
+      entry_counts <= bq_counts_in;
+      entry_last   <= nx_last_part;
     end
+
+    always_ff @(posedge mark_clock) begin
+      entry_mark <= watermark[7:0];
+    end
+
+    assign bq_kind[e]   = entry_kind;
+    assign bq_slot[e]   = entry_slot;
+    assign bq_qlow[e]   = entry_qlow;
+    assign bq_mark[e]   = entry_mark;
+    assign bq_counts[e] = entry_counts;
+    assign bq_last[e]   = entry_last;
   end
 
   // B RETIREMENT
@@ -1147,9 +1388,10 @@ module awsb_drain #(
   logic       r_bad;
   logic       home_bad;
 
-  // The head entry is copied into registers a cycle ahead, so the B events
-  // decode registers and not the queue. A B never returns in the cycle after
-  // its AW, so the copy is never older than the entry.
+  // The head entry is copied into registers at the B handshake, a cycle
+  // ahead, so the B events decode registers and not the queue. A B never
+  // returns in the cycle after its AW, so the copy is never older than the
+  // entry.
   logic [4:0] bq_ahead;
   logic [2:0] head_kind;
   logic [5:0] head_slot;
@@ -1161,7 +1403,7 @@ module awsb_drain #(
 
   assign bq_ahead = b_seen ? bq_rp_next : bq_rp;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bresp_clock) begin
     head_kind   <= bq_kind[bq_ahead];
     head_slot   <= bq_slot[bq_ahead];
     head_qlow   <= bq_qlow[bq_ahead];
@@ -1201,7 +1443,16 @@ module awsb_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic event_clock;
+
+  awsb_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (b_seen),
+    .test_enable (scan_en),
+    .gclk        (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
     durable_slot <= r_slot;
     lognak_slot  <= r_slot;
     hide_slot    <= r_slot;
@@ -1230,22 +1481,34 @@ module awsb_drain #(
   logic       header_durable;
   logic [7:0] durable_low;
   logic [7:0] mark_distance;
+  logic       durable_clock;
 
   assign mark_distance = watermark[7:0] - durable_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_durable <= 1'b0;
-      durable_mark   <= '0;
     end else begin
       header_durable <= b_seen && !r_error && r_kind != KIND_HOME;
-      if (header_durable) begin
-        durable_mark <= watermark - 48'(mark_distance);
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_durable_gate (
+    .clk         (clk),
+    .enable      (header_durable || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (durable_clock)
+  );
+
+  always_ff @(posedge durable_clock) begin
+    if (!rst_n) begin
+      durable_mark <= '0;
+    end else begin
+      durable_mark <= watermark - 48'(mark_distance);
+    end
+  end
+
+  always_ff @(posedge event_clock) begin
     durable_low <= head_mark;
   end
 
@@ -1294,6 +1557,19 @@ module awsb_drain #(
     bk_valid && bk_grant |=> a_valid && !a_header);
   a_bank_read_held: assert property (@(posedge clk) disable iff (!rst_n) a_valid && !a_header |=> b_valid && !b_header);
   a_fatal_reads: assert property (@(posedge clk) disable iff (!rst_n) fatal |-> !ls_rd_en && !pt_ren);
+  a_rewrite_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+    rewrite_ready |-> $past(rewrite_wait) && $past(rewrite_wait, 2));
+  a_plan_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+    pl_state != PL_IDLE && $past(pl_state == PL_IDLE) |-> $past(plan_load));
+  a_end_q_still: assert property (@(posedge clk) disable iff (!rst_n)
+    pl_state != PL_IDLE && nx_kind == KIND_END |-> $stable(end_q));
+  a_tail_loaded: assert property (@(posedge clk) disable iff (!rst_n) $rose(rt_valid) |-> $past(rt_load));
+  a_c_loaded: assert property (@(posedge clk) disable iff (!rst_n) c_valid && $past(advance) |-> $past(b_valid));
+  a_d_loaded: assert property (@(posedge clk) disable iff (!rst_n) d_valid && $past(advance) |-> $past(c_valid));
+  a_d_leaves_valid: assert property (@(posedge clk) disable iff (!rst_n) skid_write || w_from_d |-> d_valid);
+  a_b_decoded_at_b: assert property (@(posedge clk) disable iff (!rst_n) complete_set || rewrite_set |-> b_seen);
+  a_b_events_after_b: assert property (@(posedge clk) disable iff (!rst_n)
+    durable_valid || lognak_valid || hide_valid || fail_valid || end_done || header_durable |-> $past(b_seen));
   a_log_slot_range: assert property (@(posedge clk) disable iff (!rst_n) lc_valid |-> lc_slot < 6'(CT_DEPTH));
   a_home_slot_range: assert property (@(posedge clk) disable iff (!rst_n) hc_valid |-> hc_slot < 6'(CT_DEPTH));
   a_channel_room: assert property (@(posedge clk) disable iff (!rst_n) a_valid |-> !b_valid || advance);
