@@ -233,21 +233,41 @@ module awsb_drain #(
 
   // WATERMARK
   // Records between W + 1 and W + 64 are tracked in a window indexed by q mod 64.
+  // next_done is the window bit of W + 1, worked out a cycle ahead, so that the
+  // two gates below take a register and not a 64-way read of the window. While
+  // it is low the bit of W + 1 is clear, and only a completion can set it.
   logic [63:0] complete;
   logic        complete_set;
   logic [5:0]  complete_low;
   logic [5:0]  next_low;
+  logic [5:0]  step_low;
+  logic [5:0]  jump_low;
+  logic        next_done;
   logic        complete_clear;
   logic        end_plan;
   logic        watermark_clock;
   logic        complete_clock;
 
   assign next_low       = 6'(watermark) + 6'd1;
-  assign complete_clear = complete[next_low] && !end_plan;
+  assign step_low       = 6'(watermark) + 6'd2;
+  assign jump_low       = 6'(end_q) + 6'd1;
+  assign complete_clear = next_done && !end_plan;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_done <= 1'b0;
+    end else if (end_plan) begin
+      next_done <= complete[jump_low] || (complete_set && complete_low == jump_low);
+    end else if (next_done) begin
+      next_done <= complete[step_low] || (complete_set && complete_low == step_low);
+    end else begin
+      next_done <= complete_set && complete_low == next_low;
+    end
+  end
 
   awsb_clock_gate u_watermark_gate (
     .clk         (clk),
-    .enable      (end_plan || complete[next_low] || !rst_n),
+    .enable      (end_plan || next_done || !rst_n),
     .test_enable (scan_en),
     .gclk        (watermark_clock)
   );
@@ -1557,6 +1577,7 @@ module awsb_drain #(
     bk_valid && bk_grant |=> a_valid && !a_header);
   a_bank_read_held: assert property (@(posedge clk) disable iff (!rst_n) a_valid && !a_header |=> b_valid && !b_header);
   a_fatal_reads: assert property (@(posedge clk) disable iff (!rst_n) fatal |-> !ls_rd_en && !pt_ren);
+  a_next_done: assert property (@(posedge clk) disable iff (!rst_n) next_done == complete[next_low]);
   a_rewrite_loaded: assert property (@(posedge clk) disable iff (!rst_n)
     rewrite_ready |-> $past(rewrite_wait) && $past(rewrite_wait, 2));
   a_plan_loaded: assert property (@(posedge clk) disable iff (!rst_n)
