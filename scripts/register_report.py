@@ -81,6 +81,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--json", help="write the figures here as well")
+    parser.add_argument("--groups", action="store_true", help="list the registers behind each kind of inverter load")
     args = parser.parse_args()
 
     outputs = read_directions(args.liberty)
@@ -149,6 +150,7 @@ def main():
     gates = Counter()
     inverters = Counter()
     feeds = defaultdict(Counter)
+    groups = defaultdict(Counter)
     for cell, name, pins in instances:
         if is_gate(cell):
             gates[unit(name)] += 1
@@ -178,7 +180,9 @@ def main():
                                 kinds.add("macro pin")
                             else:
                                 kinds.add("logic")
-                        feeds[owner][" + ".join(sorted(kinds)) or "nothing"] += 1
+                        kind = " + ".join(sorted(kinds)) or "nothing"
+                        feeds[owner][kind] += 1
+                        groups[kind][re.sub(r"\[\d+\]|\$.*$", "", name)] += 1
         front = driver.get(resolve(pins.get("D", "")))
         if front and not is_flop(front[0]) and set(inputs_of[front[1]]) & (own | inverted):
             hold_mux[owner] += 1
@@ -197,6 +201,12 @@ def main():
         kinds.update(feeds[owner])
     for kind, number in kinds.most_common():
         print(f"  {kind:<40} {number:>7}")
+    if args.groups:
+        for kind, registers in sorted(groups.items()):
+            print()
+            print(f"Registers whose inverter feeds {kind}")
+            for register, number in registers.most_common():
+                print(f"  {register:<60} {number:>6}")
     if args.json:
         figures = {
             "units": {owner: {"flops": flops[owner], "hold_mux": hold_mux[owner], "gated": gated[owner],
