@@ -111,7 +111,9 @@ module awsb_read (
   end
 
   // R2 HIT OR MISS
-  // A hit reads its pointer word in the lookup's second cycle.
+  // A hit reads its pointer word in the lookup's second cycle. A hit on a
+  // failed write returns an error with undefined data, so it reads neither
+  // the pointer table nor a bank.
   logic       hit;
   logic       miss;
   logic [1:0] hit_word;
@@ -125,7 +127,7 @@ module awsb_read (
   assign miss      = rl_hit_valid && !rl_hit;
   assign hit_word  = (rl_offset < 4'd6) ? 2'd0 : ((rl_offset < 4'd12) ? 2'd1 : 2'd2);
   assign hit_field = 3'(rl_offset - 4'(6 * hit_word));
-  assign pt_ren    = hit;
+  assign pt_ren    = hit && !rl_err;
   assign pt_raddr  = 7'(rl_slot) + 7'({rl_slot, 1'b0}) + 7'(hit_word);
 
   always_ff @(posedge clk) begin
@@ -143,6 +145,9 @@ module awsb_read (
   end
 
   // R3 POINTER FIELD
+  // rh_valid is the bank's read request and leaves out failed hits, while
+  // r3_valid carries every hit on to the response.
+  logic       r3_valid;
   logic       r3_err;
   logic [7:0] r3_tag;
   logic [9:0] field_ptr;
@@ -151,9 +156,11 @@ module awsb_read (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      r3_valid <= 1'b0;
       rh_valid <= 1'b0;
     end else begin
-      rh_valid <= r2_valid;
+      r3_valid <= r2_valid;
+      rh_valid <= r2_valid && !r2_err;
     end
   end
 
@@ -177,7 +184,7 @@ module awsb_read (
       r4_valid <= 1'b0;
       r5_valid <= 1'b0;
     end else begin
-      r4_valid <= rh_valid;
+      r4_valid <= r3_valid;
       r5_valid <= r4_valid;
     end
   end
@@ -312,7 +319,7 @@ module awsb_read (
   logic                           out_bypass;
   logic                           buffer_write;
 
-  assign in_flight    = 4'(r0_valid) + 4'(r1_valid) + 4'(r2_valid) + 4'(rh_valid) + 4'(r4_valid) + 4'(r5_valid);
+  assign in_flight    = 4'(r0_valid) + 4'(r1_valid) + 4'(r2_valid) + 4'(r3_valid) + 4'(r4_valid) + 4'(r5_valid);
   assign held         = 4'(buffer_count) + 4'(rd_rsp_valid);
   assign hit_write    = r5_valid;
   assign r_miss_take  = !replay_mode && r_valid && tq_count != 4'd0 && !hit_write
@@ -406,5 +413,9 @@ module awsb_read (
   // RULES
   a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n) buffer_write |-> buffer_count != 3'(BUFFER_DEPTH));
   a_miss_room: assert property (@(posedge clk) disable iff (!rst_n) miss |-> mq_count != 3'(MISS_DEPTH));
+
+  // Every pointer-table and bank read of a hit lands in the register that uses it.
+  a_pt_read_used: assert property (@(posedge clk) disable iff (!rst_n) pt_ren |=> r2_valid && !r2_err);
+  a_bank_read_used: assert property (@(posedge clk) disable iff (!rst_n) $past(rh_valid, 2) |-> hit_write && !r5_err);
 
 endmodule
