@@ -72,6 +72,7 @@ module awsb_read (
   logic        r0_valid;
   logic [33:0] r0_addr;
   logic [7:0]  r0_tag;
+  logic        r0_clock;
 
   assign accept   = rd_req_valid && rd_req_ready;
   assign rl_valid = r0_valid;
@@ -85,17 +86,24 @@ module awsb_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      r0_addr <= rd_req_addr;
-      r0_tag  <= rd_req_tag;
-    end
+  // rd_req_valid reaches this enable through one AND.
+  awsb_clock_gate u_r0_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (r0_clock)
+  );
+
+  always_ff @(posedge r0_clock) begin
+    r0_addr <= rd_req_addr;
+    r0_tag  <= rd_req_tag;
   end
 
   // R1 LOOKUP
   logic        r1_valid;
   logic [33:0] r1_addr;
   logic [7:0]  r1_tag;
+  logic        r1_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +113,14 @@ module awsb_read (
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_r1_gate (
+    .clk         (clk),
+    .enable      (r0_valid),
+    .test_enable (scan_en),
+    .gclk        (r1_clock)
+  );
+
+  always_ff @(posedge r1_clock) begin
     r1_addr <= r0_addr;
     r1_tag  <= r0_tag;
   end
@@ -122,6 +137,7 @@ module awsb_read (
   logic       r2_err;
   logic [2:0] r2_field;
   logic [7:0] r2_tag;
+  logic       r2_clock;
 
   assign hit       = rl_hit_valid && rl_hit;
   assign miss      = rl_hit_valid && !rl_hit;
@@ -138,7 +154,14 @@ module awsb_read (
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_r2_gate (
+    .clk         (clk),
+    .enable      (hit),
+    .test_enable (scan_en),
+    .gclk        (r2_clock)
+  );
+
+  always_ff @(posedge r2_clock) begin
     r2_err   <= rl_err;
     r2_field <= hit_field;
     r2_tag   <= r1_tag;
@@ -147,12 +170,18 @@ module awsb_read (
   // R3 POINTER FIELD
   // rh_valid is the bank's read request and leaves out failed hits, while
   // r3_valid carries every hit on to the response.
-  logic       r3_valid;
-  logic       r3_err;
-  logic [7:0] r3_tag;
-  logic [9:0] field_ptr;
+  logic        r3_valid;
+  logic        r3_err;
+  logic [7:0]  r3_tag;
+  logic [79:0] pt_word;
+  logic [9:0]  field_ptr;
+  logic        r3_load;
+  logic        r3_clock;
 
-  assign field_ptr = pt_rdata[10*r2_field +: 10];
+  // The word is padded to eight fields so that no value of r2_field reads past its end.
+  assign pt_word   = {16'd0, pt_rdata};
+  assign field_ptr = pt_word[10*r2_field +: 10];
+  assign r3_load   = r2_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,7 +193,14 @@ module awsb_read (
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_r3_gate (
+    .clk         (clk),
+    .enable      (r3_load),
+    .test_enable (scan_en),
+    .gclk        (r3_clock)
+  );
+
+  always_ff @(posedge r3_clock) begin
     rh_bank  <= field_ptr[9:8];
     rh_index <= field_ptr[7:0];
     r3_err   <= r2_err;
@@ -175,9 +211,16 @@ module awsb_read (
   logic       r4_valid;
   logic       r4_err;
   logic [7:0] r4_tag;
+  logic       r4_load;
+  logic       r4_clock;
   logic       r5_valid;
   logic       r5_err;
   logic [7:0] r5_tag;
+  logic       r5_load;
+  logic       r5_clock;
+
+  assign r4_load = r3_valid;
+  assign r5_load = r4_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,9 +232,26 @@ module awsb_read (
     end
   end
 
-  always_ff @(posedge clk) begin
+  awsb_clock_gate u_r4_gate (
+    .clk         (clk),
+    .enable      (r4_load),
+    .test_enable (scan_en),
+    .gclk        (r4_clock)
+  );
+
+  always_ff @(posedge r4_clock) begin
     r4_err <= r3_err;
     r4_tag <= r3_tag;
+  end
+
+  awsb_clock_gate u_r5_gate (
+    .clk         (clk),
+    .enable      (r5_load),
+    .test_enable (scan_en),
+    .gclk        (r5_clock)
+  );
+
+  always_ff @(posedge r5_clock) begin
     r5_err <= r4_err;
     r5_tag <= r4_tag;
   end
@@ -210,6 +270,7 @@ module awsb_read (
   logic                        ar_from_miss;
   logic                        ar_load;
   logic                        ar_miss;
+  logic                        ar_clock;
   logic                        r_miss_take;
 
   // The source is chosen without arready, which only enables the load.
@@ -247,18 +308,61 @@ module awsb_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (miss) begin
-      mq_addr[mq_wp] <= r1_addr;
-      mq_tag[mq_wp]  <= r1_tag;
+  for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_miss
+    logic        entry_clock;
+    logic [33:0] entry_addr;
+    logic [7:0]  entry_tag;
+
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (miss && mq_wp == 2'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_addr <= r1_addr;
+      entry_tag  <= r1_tag;
     end
-    if (ar_miss) begin
-      tq_tag[tq_wp] <= mq_tag[mq_rp];
+
+    assign mq_addr[e] = entry_addr;
+    assign mq_tag[e]  = entry_tag;
+  end
+
+  // The tag is written in every cycle that a miss waits for AR, into the
+  // entry past the tail, which no R beat reads before ar_miss moves tq_wp.
+  // This keeps arready off these enables.
+  for (genvar e = 0; e < TAG_DEPTH; e++) begin : g_tag
+    logic       entry_clock;
+    logic [7:0] entry_tag;
+
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ar_from_miss && tq_wp == 3'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_tag <= mq_tag[mq_rp];
     end
+
+    assign tq_tag[e] = entry_tag;
+  end
+
+  // arready reaches this enable through three gates.
+  awsb_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (ar_clock)
+  );
+
+  always_ff @(posedge ar_clock) begin
     if (!rst_n) begin
       m_axi_araddr <= '0;
       m_axi_arlen  <= '0;
-    end else if (ar_load) begin
+    end else begin
       m_axi_araddr <= ar_from_miss ? {mq_addr[mq_rp], 6'd0} : rp_ar_addr;
       m_axi_arlen  <= ar_from_miss ? 8'd0 : rp_ar_len;
     end
@@ -268,15 +372,18 @@ module awsb_read (
   logic         r_valid;
   logic [511:0] r_data;
   logic [1:0]   r_resp;
+  logic         r_beat;
   logic         r_take;
   logic         r_valid_next;
   logic         r_stray;
+  logic         r_clock;
 
   // Beats of replay reads still in flight when replay stops on an error have
   // no tag, so they are dropped.
   assign r_stray      = !replay_mode && r_valid && tq_count == 4'd0;
   assign r_take       = replay_mode ? rp_r_take : (r_miss_take || r_stray);
-  assign r_valid_next = (r_valid && !r_take) || (m_axi_rvalid && m_axi_rready);
+  assign r_beat       = m_axi_rvalid && m_axi_rready;
+  assign r_valid_next = (r_valid && !r_take) || r_beat;
   assign rp_r_valid   = replay_mode && r_valid;
   assign rp_r_data    = r_data;
   assign rp_r_resp    = r_resp;
@@ -291,11 +398,16 @@ module awsb_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m_axi_rvalid && m_axi_rready) begin
-      r_data <= m_axi_rdata;
-      r_resp <= m_axi_rresp;
-    end
+  awsb_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_beat),
+    .test_enable (scan_en),
+    .gclk        (r_clock)
+  );
+
+  always_ff @(posedge r_clock) begin
+    r_data <= m_axi_rdata;
+    r_resp <= m_axi_rresp;
   end
 
   // RESPONSE BUFFER
@@ -414,8 +526,15 @@ module awsb_read (
   a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n) buffer_write |-> buffer_count != 3'(BUFFER_DEPTH));
   a_miss_room: assert property (@(posedge clk) disable iff (!rst_n) miss |-> mq_count != 3'(MISS_DEPTH));
 
+  // Stage registers gated by their valid are read only while that stage is valid.
+  a_r1_read_valid: assert property (@(posedge clk) disable iff (!rst_n) rl_hit_valid |-> r1_valid);
+  a_r2_read_valid: assert property (@(posedge clk) disable iff (!rst_n) r3_load |-> r2_valid && r2_field < 3'd6);
+  a_r3_read_valid: assert property (@(posedge clk) disable iff (!rst_n) (rh_valid || r4_load) |-> r3_valid);
+  a_r4_read_valid: assert property (@(posedge clk) disable iff (!rst_n) r5_load |-> r4_valid);
+  a_r5_read_valid: assert property (@(posedge clk) disable iff (!rst_n) (put && !r_miss_take) |-> r5_valid);
+
   // Every pointer-table and bank read of a hit lands in the register that uses it.
-  a_pt_read_used: assert property (@(posedge clk) disable iff (!rst_n) pt_ren |=> r2_valid && !r2_err);
+  a_pt_read_used: assert property (@(posedge clk) disable iff (!rst_n) pt_ren |=> r3_load && !r2_err);
   a_bank_read_used: assert property (@(posedge clk) disable iff (!rst_n) $past(rh_valid, 2) |-> hit_write && !r5_err);
 
 endmodule
