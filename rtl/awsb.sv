@@ -418,6 +418,7 @@ module awsb #(
   ) u_commit (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .hdr_valid      (hdr_valid),
     .hdr_slot       (hdr_slot),
     .hdr_tag        (hdr_tag),

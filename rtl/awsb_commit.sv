@@ -4,6 +4,7 @@ module awsb_commit #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                hdr_valid,
   input  logic [5:0]          hdr_slot,
   input  logic [7:0]          hdr_tag,
@@ -80,29 +81,35 @@ module awsb_commit #(
   logic                head_valid;
   logic [5:0]          head_next;
   logic [5:0]          slot_next;
+  logic [5:0]          head_new;
   logic                advance;
+  logic                head_load;
+  logic                head_clock;
 
   assign head_valid = head != tail;
   assign head_next  = head + 6'd1;
   assign slot_next  = (hdr_valid && tail == head_next) ? hdr_slot : order[head_next];
+  assign head_new   = advance ? slot_next : hdr_slot;
+  assign head_load  = advance || (hdr_valid && tail == head);
 
+  // Entries are six bits wide, too narrow for a gate of their own, so they keep their hold multiplexers.
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
       order[tail] <= hdr_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      head_slot <= slot_next;
-      for (int s = 0; s < CT_DEPTH; s++) begin
-        head_onehot[s] <= slot_next == 6'(s);
-      end
-    end else if (hdr_valid && tail == head) begin
-      head_slot <= hdr_slot;
-      for (int s = 0; s < CT_DEPTH; s++) begin
-        head_onehot[s] <= hdr_slot == 6'(s);
-      end
+  awsb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_slot <= head_new;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      head_onehot[s] <= head_new == 6'(s);
     end
   end
 
@@ -115,6 +122,7 @@ module awsb_commit #(
   logic pend_nak;
   logic [7:0] pend_tag;
   logic [5:0] pend_slot;
+  logic [7:0] head_tag;
   logic [5:0] st_slot;
   logic head_checked;
   logic head_replayed;
@@ -171,6 +179,8 @@ module awsb_commit #(
   logic st_accept;
   logic st_load;
   logic st_valid_reg;
+  logic pend_clock;
+  logic st_clock;
 
   // Gated after the register so that the port is low from the first instant of a reset, before any edge.
   assign st_valid = st_valid_reg && rst_n;
@@ -196,22 +206,44 @@ module awsb_commit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_status) begin
-      pend_nak  <= head_kill;
-      pend_tag  <= slot_tag[head_slot];
-      pend_slot <= head_slot;
+  // The head's tag is selected by its one-hot code, which has no value past the last slot.
+  always_comb begin
+    head_tag = '0;
+    for (int s = 0; s < CT_DEPTH; s++) begin
+      head_tag = head_tag | ({8{head_onehot[s]}} & slot_tag[s]);
     end
+  end
+
+  awsb_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (head_status),
+    .test_enable (scan_en),
+    .gclk        (pend_clock)
+  );
+
+  always_ff @(posedge pend_clock) begin
+    pend_nak  <= head_kill;
+    pend_tag  <= head_tag;
+    pend_slot <= head_slot;
+  end
+
+  // st_ready reaches this enable through three gates.
+  awsb_clock_gate u_st_gate (
+    .clk         (clk),
+    .enable      (st_load || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (st_clock)
+  );
+
+  always_ff @(posedge st_clock) begin
     if (!rst_n) begin
-      st_nak  <= 1'b0;
-      st_tag  <= '0;
-    end else if (st_load) begin
-      st_nak  <= pend_nak;
-      st_tag  <= pend_tag;
+      st_nak <= 1'b0;
+      st_tag <= '0;
+    end else begin
+      st_nak <= pend_nak;
+      st_tag <= pend_tag;
     end
-    if (st_load) begin
-      st_slot <= pend_slot;
-    end
+    st_slot <= pend_slot;
   end
 
   // SLOT RETURN
@@ -300,12 +332,23 @@ module awsb_commit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < CT_DEPTH; s++) begin
-      if (hdr_valid && hdr_slot == 6'(s)) begin
-        slot_tag[s] <= hdr_tag;
-      end
+  // SLOT TAGS
+  for (genvar s = 0; s < CT_DEPTH; s++) begin : g_slot_tag
+    logic       entry_clock;
+    logic [7:0] entry_tag;
+
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hdr_valid && hdr_slot == 6'(s)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_tag <= hdr_tag;
     end
+
+    assign slot_tag[s] = entry_tag;
   end
 
   // Tag lookup for the drain
@@ -318,5 +361,6 @@ module awsb_commit #(
 
   // RULES
   a_order_room: assert property (@(posedge clk) disable iff (!rst_n) hdr_valid |-> !slot_flag(busy, hdr_slot));
+  a_head_onehot: assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_onehot == CT_DEPTH'(1) << head_slot);
 
 endmodule
