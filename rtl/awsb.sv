@@ -613,6 +613,7 @@ module awsb #(
   awsb_replay u_replay (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .enable      (enable),
     .log_base    (log_base),
     .log_k       (log_k),

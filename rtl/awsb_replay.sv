@@ -2,6 +2,7 @@
 module awsb_replay (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic [39:12] log_base,
   input  logic [4:0]   log_k,
@@ -107,6 +108,21 @@ module awsb_replay (
   logic        want_fits;     // want_q <= best_q
   logic        want_settled;  // want_addr and want_fits follow want_q
   logic        scan_taken;    // a header read was taken in the last cycle
+  logic        scan_step;
+  logic        want_step;     // want_q moves at this edge
+  logic        probe_done;
+  logic        header_kept;
+  logic        mark_load;
+  logic        q_load;
+  logic        header_load;
+  logic        scan_addr_clock;
+  logic        want_addr_clock;
+  logic        issued_clock;
+  logic        seen_clock;
+  logic        mark_clock;
+  logic        best_q_clock;
+  logic        want_q_clock;
+  logic        header_clock;
 
   assign ring_size = 21'd1 << log_k;
   assign r_error   = r_resp != 2'b00;
@@ -140,12 +156,30 @@ module awsb_replay (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == WAIT_ENABLE) begin
-      scan_addr <= {log_base, 12'd0};
-    end else if (scan_taken) begin
-      scan_addr <= scan_addr + 40'd2048;
-    end
+  assign scan_step = state == WAIT_ENABLE || scan_taken;
+
+  awsb_clock_gate u_scan_addr_gate (
+    .clk         (clk),
+    .enable      (scan_step),
+    .test_enable (scan_en),
+    .gclk        (scan_addr_clock)
+  );
+
+  always_ff @(posedge scan_addr_clock) begin
+    scan_addr <= (state == WAIT_ENABLE) ? {log_base, 12'd0} : scan_addr + 40'd2048;
+  end
+
+  // want_addr and want_fits load only in the cycle after want_q moves.
+  // log_base and log_k cannot change then, since they are locked while
+  // replay runs.
+  awsb_clock_gate u_want_addr_gate (
+    .clk         (clk),
+    .enable      (!want_settled),
+    .test_enable (scan_en),
+    .gclk        (want_addr_clock)
+  );
+
+  always_ff @(posedge want_addr_clock) begin
     want_addr <= slot_address(want_q, log_k, log_base);
     want_fits <= want_q <= best_q;
   end
@@ -205,15 +239,8 @@ module awsb_replay (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= WAIT_ENABLE;
-      scan_issued <= '0;
-      scan_seen   <= '0;
       outstanding <= '0;
-      best_mark   <= '0;
-      best_q      <= '0;
     end else begin
-      if (scan_taken) begin
-        scan_issued <= scan_issued + 21'd1;
-      end
       outstanding <= outstanding + 3'(scan_taken)
                      - 3'(feed_take && state == SCAN);
       case (state)
@@ -231,16 +258,9 @@ module awsb_replay (
         end
         SCAN_PROBE: begin
           if (probe_seen) begin
-            scan_seen <= scan_seen + 21'd1;
             if (header_ok && h_log_k != log_k) begin
               state <= FAILED;
             end else begin
-              if (header_ok && mark_higher) begin
-                best_mark <= h_mark;
-              end
-              if (header_ok && q_higher) begin
-                best_q <= h_q;
-              end
               state <= (scan_seen + 21'd1 == ring_size) ? SCAN_END : SCAN;
             end
           end
@@ -315,29 +335,105 @@ module awsb_replay (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (feed_take && feed_probe) begin
-      h_magic <= r_data[63:48] == MAGIC && r_data[511:480] == 32'd0;
-      h_q     <= r_data[47:0];
-      h_home  <= r_data[97:64];
-      h_lines <= r_data[104:100];
-      h_log_k <= r_data[124:120];
-      h_mark  <= r_data[175:128];
-      h_crc   <= r_data[223:192];
-    end
+  // SCAN COUNTS AND BEST HEADER
+  assign probe_done  = state == SCAN_PROBE && probe_seen;
+  assign header_kept = probe_done && header_ok && h_log_k == log_k;
+  assign mark_load   = header_kept && mark_higher;
+  assign q_load      = header_kept && q_higher;
+
+  awsb_clock_gate u_issued_gate (
+    .clk         (clk),
+    .enable      (scan_taken || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (issued_clock)
+  );
+
+  always_ff @(posedge issued_clock) begin
+    scan_issued <= !rst_n ? '0 : scan_issued + 21'd1;
+  end
+
+  awsb_clock_gate u_seen_gate (
+    .clk         (clk),
+    .enable      (probe_done || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (seen_clock)
+  );
+
+  always_ff @(posedge seen_clock) begin
+    scan_seen <= !rst_n ? '0 : scan_seen + 21'd1;
+  end
+
+  awsb_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (mark_load || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (mark_clock)
+  );
+
+  always_ff @(posedge mark_clock) begin
+    best_mark <= !rst_n ? '0 : h_mark;
+  end
+
+  awsb_clock_gate u_best_q_gate (
+    .clk         (clk),
+    .enable      (q_load || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (best_q_clock)
+  );
+
+  always_ff @(posedge best_q_clock) begin
+    best_q <= !rst_n ? '0 : h_q;
+  end
+
+  // HEADER CAPTURE
+  assign header_load = feed_take && feed_probe;
+
+  awsb_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gclk        (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    h_magic <= r_data[63:48] == MAGIC && r_data[511:480] == 32'd0;
+    h_q     <= r_data[47:0];
+    h_home  <= r_data[97:64];
+    h_lines <= r_data[104:100];
+    h_log_k <= r_data[124:120];
+    h_mark  <= r_data[175:128];
+    h_crc   <= r_data[223:192];
+  end
+
+  // NEXT RECORD
+  // The two sums are combined by AND-OR. Written as a choice, synthesis
+  // puts one incrementer behind the state decode, a path over 100 ps longer.
+  logic [47:0] mark_next;
+  logic [47:0] want_next;
+  logic        from_mark;
+
+  assign want_step = state == SCAN_END || (state == HEADER_PROBE && probe_seen && h_lines == 5'd0)
+                     || (state == CHECK && chk_valid);
+  assign from_mark = state == SCAN_END;
+  assign mark_next = best_mark + 48'd1;
+  assign want_next = want_q + 48'd1;
+
+  awsb_clock_gate u_want_q_gate (
+    .clk         (clk),
+    .enable      (want_step),
+    .test_enable (scan_en),
+    .gclk        (want_q_clock)
+  );
+
+  always_ff @(posedge want_q_clock) begin
+    want_q <= ({48{from_mark}} & mark_next) | ({48{!from_mark}} & want_next);
   end
 
   always_ff @(posedge clk) begin
-    if (state == SCAN_END) begin
-      want_q <= best_mark + 48'd1;
-    end else if ((state == HEADER_PROBE && probe_seen && h_lines == 5'd0) || (state == CHECK && chk_valid)) begin
-      want_q <= want_q + 48'd1;
-    end
     if (!rst_n) begin
       want_settled <= 1'b0;
     end else begin
-      want_settled <= state != SCAN_END && !(state == HEADER_PROBE && probe_seen && h_lines == 5'd0)
-                      && !(state == CHECK && chk_valid);
+      want_settled <= !want_step;
     end
     if (state == LINES && feed_take) begin
       line_index <= line_index + 5'd1;
@@ -345,5 +441,11 @@ module awsb_replay (
       line_index <= 5'd0;
     end
   end
+
+  // RULES
+  a_want_read_settled: assert property (@(posedge clk) disable iff (!rst_n)
+    (ar_valid && state != SCAN && state != SCAN_PROBE) |-> want_settled);
+  a_want_inputs_locked: assert property (@(posedge clk) disable iff (!rst_n)
+    running |=> $stable(log_base) && $stable(log_k));
 
 endmodule
