@@ -131,6 +131,7 @@ module awsb #(
   awsb_regs u_regs (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .acc_valid         (acc_valid),
     .acc_write         (acc_write),
     .acc_addr          (acc_addr),

@@ -2,6 +2,7 @@
 module awsb_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        acc_valid,
   input  logic        acc_write,
   input  logic [7:0]  acc_addr,
@@ -51,20 +52,21 @@ module awsb_regs (
   assign write_k       = acc_valid && acc_write && (acc_addr == ADDR_LOG_K) && !cfg_locked && k_in_range;
 
   // CONTROL REGISTERS
+  // CTRL and LOG_K are too narrow for a gate and keep their hold multiplexers.
+  logic [31:12] base_low;
+  logic [39:32] base_high;
+  logic         base_low_clock;
+  logic         base_high_clock;
+
+  assign log_base = {base_high, base_low};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable   <= 1'b0;
-      log_base <= '0;
-      log_k    <= 5'd7;
+      enable <= 1'b0;
+      log_k  <= 5'd7;
     end else begin
       if (write_ctrl) begin
         enable <= acc_wdata[0];
-      end
-      if (write_base_lo) begin
-        log_base[31:12] <= acc_wdata[31:12];
-      end
-      if (write_base_hi) begin
-        log_base[39:32] <= acc_wdata[7:0];
       end
       if (write_k) begin
         log_k <= acc_wdata[4:0];
@@ -72,27 +74,67 @@ module awsb_regs (
     end
   end
 
+  awsb_clock_gate u_base_low_gate (
+    .clk         (clk),
+    .enable      (write_base_lo || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (base_low_clock)
+  );
+
+  always_ff @(posedge base_low_clock) begin
+    base_low <= !rst_n ? '0 : acc_wdata[31:12];
+  end
+
+  awsb_clock_gate u_base_high_gate (
+    .clk         (clk),
+    .enable      (write_base_hi || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (base_high_clock)
+  );
+
+  always_ff @(posedge base_high_clock) begin
+    base_high <= !rst_n ? '0 : acc_wdata[7:0];
+  end
+
   // EVENT COUNTERS
   logic [31:0] commits;
   logic [31:0] naks;
   logic [31:0] alloc_stalls;
+  logic        commits_clock;
+  logic        naks_clock;
+  logic        alloc_stalls_clock;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commits      <= '0;
-      naks         <= '0;
-      alloc_stalls <= '0;
-    end else begin
-      if (count_commit) begin
-        commits <= commits + 32'd1;
-      end
-      if (count_nak) begin
-        naks <= naks + 32'd1;
-      end
-      if (count_alloc_stall) begin
-        alloc_stalls <= alloc_stalls + 32'd1;
-      end
-    end
+  awsb_clock_gate u_commits_gate (
+    .clk         (clk),
+    .enable      (count_commit || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (commits_clock)
+  );
+
+  always_ff @(posedge commits_clock) begin
+    commits <= !rst_n ? '0 : commits + 32'd1;
+  end
+
+  awsb_clock_gate u_naks_gate (
+    .clk         (clk),
+    .enable      (count_nak || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (naks_clock)
+  );
+
+  always_ff @(posedge naks_clock) begin
+    naks <= !rst_n ? '0 : naks + 32'd1;
+  end
+
+  awsb_clock_gate u_alloc_stalls_gate (
+    .clk         (clk),
+    .enable      (count_alloc_stall || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (alloc_stalls_clock)
+  );
+
+  always_ff @(posedge alloc_stalls_clock) begin
+    alloc_stalls <= !rst_n ? '0 : alloc_stalls + 32'd1;
   end
 
   // READ MUX

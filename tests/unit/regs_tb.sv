@@ -78,6 +78,7 @@ module tb;
   awsb_regs u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .acc_valid         (acc_valid),
     .acc_write         (acc_write),
     .acc_addr          (acc_addr),
