@@ -131,6 +131,7 @@ module awsb #(
   awsb_regs u_regs (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .acc_valid         (acc_valid),
     .acc_write         (acc_write),
     .acc_addr          (acc_addr),
@@ -421,6 +422,7 @@ module awsb #(
   ) u_commit (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .hdr_valid      (hdr_valid),
     .hdr_slot       (hdr_slot),
     .hdr_tag        (hdr_tag),
@@ -616,6 +618,7 @@ module awsb #(
   awsb_replay u_replay (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .enable      (enable),
     .log_base    (log_base),
     .log_k       (log_k),
