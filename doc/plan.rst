@@ -771,8 +771,8 @@ Clocking
   with 229 ps of skew, and the tree is being rebuilt to balance them against the flops.
 - The trunk rises from clk_core on M7 into the band and branches on M6 and M7 only.
 - cfg_clk clocks only the cfg side of the register crossing, 75 flops in the west logic.
-- 14 clock gates (awsb_clock_gate) gate the wide data registers, the port register I1 among them, and take
-  scan_en on their test enable.
+- Clock gates (awsb_clock_gate) hold every register group that loads under a common enable, and take scan_en on
+  their test enable, so every flop is clocked in shift. The next section lists them.
 - The register crossing is a four-phase handshake with two-flop synchronizers. Address and write data are held in
   cfg_clk registers and read data in clk_core registers while the handshake holds them. These hold registers have
   no reset and load only while their own side is idle, so a reset on the other side never changes a value being
@@ -785,6 +785,75 @@ Clocking
   acknowledged without effect (read data 0). The interface gives the outcome and its boundary (Register access
   against a core reset).
 - There is no multicycle or false path inside one clock.
+
+Clock gating
+------------
+
+A register group that loads under one enable sits behind one clock gate, and its flops take D with no hold
+multiplexer. In release 1.0 only the wide data registers of the drain, the read response buffer and the port
+register I1 were gated (13 gates, 28.5% of the flops), and 12,788 flops had a multiplexer in front of D that fed the
+flop's own output back, mostly an AO32x1 through the INVx1 behind QN. Release 1.1 gates 296 groups, 92.3% of the
+flops (synthesis at CT_DEPTH 24, ``make register-report``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 68
+
+   * - Unit
+     - Gates
+     - Groups
+   * - conflict table
+     - 50
+     - each entry's range (base, end, neighbours, 101 bits) on its allocation; each dependence row on an
+       allocation, hide or kill; write lookup stage 2; read lookup stage 2
+   * - allocator
+     - 43
+     - free map in words of 32 lines, each on its bank's take or a release into it; candidates and spares of
+       each bank; release buffer, line pointer, hide delay
+   * - ingress
+     - 12
+     - skid buffer, I1 (port register), I2, I2 header fields, I3, header capture, pointer words, pointer-table
+       write port, I4 check fields, line CRC stages, running CRC
+   * - bank steering
+     - 9
+     - read-out registers of each channel for the hit path and for the drain, CRC read-out
+   * - log staging
+     - 25
+     - staged header and its CRC, each slot's saved CRC
+   * - drain
+     - 93
+     - log and home candidates, planner, burst parts, pointer words, current burst, sequence, header beat, idle
+       count, each of 32 B-queue entries and marks, bank request and tail, stages A to D, skid, W, re-check line CRC,
+       B response and events, durable mark, watermark, completion window
+   * - read
+     - 25
+     - R0 to R5, each of 4 miss-queue and 8 tag-queue entries, AR, the R hold register, response buffer and output
+   * - commit
+     - 27
+     - each slot's tag, head slot, pending status, status register
+   * - replay
+     - 8
+     - scan address and state, header capture, best mark and q, next record
+   * - registers
+     - 5
+     - LOG_BASE halves and the three event counters
+
+- Groups of fewer than 8 bits keep their multiplexer. An ICGx1 with its padding takes 20 sites and an AO32x1 with
+  its padding 10, so a gate pays for itself in area from two bits, but every gate also adds a branch to the tree and
+  an enable that must arrive ahead of the gate's clock, which sits 60 to 150 ps before its flops' clocks at SS.
+  Per-bit flags that set and clear by their own conditions (busy, live, visible, the commit order queue) keep their
+  logic, and so do counters, whose increment reads their own output.
+- A group with a synchronous reset keeps it inside the gated block, and its enable includes the reset.
+- Wide data registers of the pipelines (ingress I2 and I3, bank read-out, drain stages and planner, read R0 to R5,
+  the AXI R hold register) load only while their stage is valid, where they used to load in every cycle. Each such
+  claim has an assertion in the unit that the consumer reads the register only while it holds a valid load
+  (for example a_r2_read_valid, a_header_fields, a_rewrite_loaded, a_c_loaded), checked in every simulator run.
+- Where a group's enable would come straight through logic from a port, the gate stays only if the logic is a few
+  gates deep: the R hold register's enable is m_axi_rvalid and m_axi_rready, and the skid buffer's is the port's
+  in_valid with the registered ready.
+- Enable slack, the lead of each gate over its flops and the flops behind gates come from ``make gate-report`` on
+  the final layout, by class of gate.
+- The reset synchronizers, the two-flop synchronizers and the register crossing are not gated.
 
 Resets
 ======
