@@ -117,15 +117,41 @@ module tb;
   bit          request_write;
   logic [7:0]  request_addr;
   logic [31:0] request_wdata;
+  bit          request_sampled = 1'b0;
+  time         request_sampled_at;
   int          performed = 0;
-  int          performed_epoch = -1;
-  logic [31:0] performed_values [$];
+  logic [31:0] performed_rdata;
   bit          abandoned_valid = 1'b0;
   bit          abandoned_write;
   logic [7:0]  abandoned_addr;
   logic [31:0] abandoned_wdata;
+  bit          abandoned_sampled;
+  time         abandoned_sampled_at;
+  int          abandoned_performed;
   time         abandoned_until = 0;
-  int          core_epoch = 0;
+
+  // CORE RESET BOUNDARY
+  // A request sampled three core periods or more after rst_core_n rises must
+  // be performed, and one sampled two periods or more before it must be
+  // acknowledged without effect. Either outcome is correct in between, and a
+  // request sampled before the reset fell may have been performed ahead of it.
+  localparam time CORE_PERIOD = 10;
+
+  time core_reset_rose = 0;
+  int  window_performed = 0;
+  int  window_skipped = 0;
+
+  function automatic bit in_window(time sampled_at);
+    return sampled_at + 2 * CORE_PERIOD > core_reset_rose && sampled_at < core_reset_rose + 3 * CORE_PERIOD;
+  endfunction
+
+  function automatic bit may_perform(time sampled_at);
+    return sampled_at + 2 * CORE_PERIOD > core_reset_rose;
+  endfunction
+
+  function automatic bit may_skip(time sampled_at);
+    return rst_core_async_n && sampled_at < core_reset_rose + 3 * CORE_PERIOD;
+  endfunction
 
   // REGISTER MODEL
   bit          model_enable;
@@ -167,18 +193,27 @@ module tb;
       model_stalls = '0;
     end else begin
       if (acc_valid) begin
-        if (request_active && acc_write == request_write && acc_addr == request_addr
+        if (request_active && request_sampled && acc_write == request_write && acc_addr == request_addr
             && (!acc_write || acc_wdata == request_wdata)) begin
-          if (performed > 0 && performed_epoch == core_epoch) begin
-            fail_check("access performed twice without a core reset between");
+          if (performed > 0) begin
+            fail_check($sformatf("access to %02h performed twice", acc_addr));
+          end else if (!may_perform(request_sampled_at)) begin
+            fail_check($sformatf("access to %02h sampled at %0t performed after the core reset that ended at %0t",
+                                 acc_addr, request_sampled_at, core_reset_rose));
           end
           performed++;
-          performed_epoch = core_epoch;
-          if (!acc_write) begin
-            performed_values.push_back(acc_rdata);
+          performed_rdata = acc_rdata;
+          window_performed += in_window(request_sampled_at);
+        end else if (abandoned_valid && abandoned_sampled && $time <= abandoned_until && acc_write == abandoned_write
+                     && acc_addr == abandoned_addr && (!acc_write || acc_wdata == abandoned_wdata)) begin
+          if (abandoned_performed > 0) begin
+            fail_check($sformatf("abandoned access to %02h performed twice", acc_addr));
+          end else if (!may_perform(abandoned_sampled_at)) begin
+            fail_check($sformatf("abandoned access to %02h sampled at %0t performed after the core reset that ended at %0t",
+                                 acc_addr, abandoned_sampled_at, core_reset_rose));
           end
-        end else if (!(abandoned_valid && $time <= abandoned_until && acc_write == abandoned_write
-                       && acc_addr == abandoned_addr && (!acc_write || acc_wdata == abandoned_wdata))) begin
+          abandoned_performed++;
+        end else begin
           fail_check($sformatf("access not requested: write %b addr %02h", acc_write, acc_addr));
         end
         if (!acc_write && acc_rdata !== model_read(acc_addr)) begin
@@ -206,8 +241,8 @@ module tb;
     end
   end
 
-  always @(negedge rst_n) begin
-    core_epoch++;
+  always @(posedge rst_core_async_n) begin
+    core_reset_rose = $time;
   end
 
   // CORE SIDE INPUTS
@@ -227,6 +262,7 @@ module tb;
 
   // SOFTWARE
   int acks = 0;
+  int skips = 0;
   int abandons = 0;
   int reads_acked = 0;
   int first_cycle_accesses = 0;
@@ -260,6 +296,9 @@ module tb;
       abandoned_write = request_write;
       abandoned_addr = request_addr;
       abandoned_wdata = request_wdata;
+      abandoned_sampled = request_sampled;
+      abandoned_sampled_at = request_sampled_at;
+      abandoned_performed = performed;
       abandoned_until = $time + 300;
       abandons++;
     end
@@ -275,8 +314,8 @@ module tb;
     request_write = reg_write;
     request_addr = reg_addr;
     request_wdata = reg_wdata;
+    request_sampled = 1'b0;
     performed = 0;
-    performed_values.delete();
     reg_req = 1'b1;
 
     waited = 0;
@@ -297,13 +336,24 @@ module tb;
       end
     end
 
-    if (performed == 0) begin
-      fail_check("acknowledge without an access");
+    if (!request_sampled) begin
+      fail_check($sformatf("access to %02h acknowledged before it was sampled", request_addr));
+    end else if (performed == 0) begin
+      if (!may_skip(request_sampled_at)) begin
+        fail_check($sformatf("access to %02h sampled at %0t acknowledged without being performed",
+                             request_addr, request_sampled_at));
+      end
+      skips++;
+      window_skipped += in_window(request_sampled_at);
     end
     if (!request_write) begin
       reads_acked++;
-      if (!(reg_rdata inside {performed_values})) begin
-        fail_check($sformatf("read of %02h acknowledged with %08h, which no access returned", request_addr, reg_rdata));
+      if (performed > 0 && reg_rdata !== performed_rdata) begin
+        fail_check($sformatf("read of %02h acknowledged with %08h, but the access returned %08h",
+                             request_addr, reg_rdata, performed_rdata));
+      end
+      if (performed == 0 && reg_rdata !== '0) begin
+        fail_check($sformatf("read of %02h acknowledged without effect with %08h", request_addr, reg_rdata));
       end
     end
     acks++;
@@ -340,6 +390,15 @@ module tb;
 
   always @(posedge rst_cfg_async_n) begin
     first_after_cfg_reset = 1'b1;
+  end
+
+  // REQUEST SAMPLING
+  // The cfg side takes the request at the first edge with its reset released.
+  always @(posedge cfg_clk) begin
+    if (request_active && !request_sampled && reg_req && cfg_rst_n) begin
+      request_sampled = 1'b1;
+      request_sampled_at = $time;
+    end
   end
 
   // reg_ack must be low from the first cfg edge inside a cfg reset
@@ -454,8 +513,10 @@ module tb;
 
     $display("regs_tb: %0d accesses acknowledged (%0d reads), %0d abandoned, %0d in the first cycle after a cfg reset",
              acks, reads_acked, abandons, first_cycle_accesses);
+    $display("regs_tb: %0d acknowledged without effect, %0d performed and %0d not of those sampled near a core reset release",
+             skips, window_performed, window_skipped);
     $display("regs_tb: %0d core resets, %0d cfg resets, %0d errors", core_resets, cfg_resets, errors);
-    if (acks < 500 || abandons == 0 || first_cycle_accesses == 0) begin
+    if (acks < 500 || abandons == 0 || first_cycle_accesses == 0 || skips == 0) begin
       $error("regs_tb: too little traffic");
     end
     $finish;
