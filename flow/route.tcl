@@ -28,6 +28,79 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # M4 and M5 jogs at the buffer pins and ran whole stretches on M5. Each trunk net, the inputs of the
 # clock gates included, therefore gets its layer range in the router's own terms from a hook.
 set trunk_nets [clock_trunk_nets]
+
+# TRUNK PIN SPACING
+
+# Two pins of one trunk net in abutting rows, one above the other, can be too close for the wall that keeps
+# the router from joining them below M6, and with the clock gates' subtrees there are dozens of such pairs.
+# The router joined one of them on M2. Before anything is routed, one cell of each such pair moves along its
+# row until the pins' stack reaches no longer meet, and the placement is legalized again.
+proc trunk_pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [list [$iterm getInst] [$iterm isOutputSignal] [$iterm getBBox]]
+    }
+    return $boxes
+}
+
+# Where the stack reaches of two pins meet, a wall leaves each stack only part of its reach, and the router
+# landed one M5 via 3 nm beyond it beside a wall between two clock gates. Pins whose reaches meet are therefore
+# moved apart as well, so that every stack keeps its whole reach.
+proc pins_too_close {a b} {
+    set reach [dbu 0.1]
+    set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    return [expr {$gap_x < 2 * $reach && $gap_y < 2 * $reach}]
+}
+
+proc close_trunk_pins {nets} {
+    set block [ord::get_db_block]
+    set pairs {}
+    foreach name $nets {
+        set boxes [trunk_pin_boxes [$block findNet $name]]
+        for {set i 0} {$i < [llength $boxes]} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+                if {[pins_too_close [lindex $boxes $i 2] [lindex $boxes $j 2]]} {
+                    lappend pairs [list [lindex $boxes $i] [lindex $boxes $j]]
+                }
+            }
+        }
+    }
+    return $pairs
+}
+
+# Legalization can put a moved cell back beside its partner, so the moves repeat with longer steps.
+set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+set moved 0
+foreach sites {8 12 16 24} {
+    set pairs [close_trunk_pins $trunk_nets]
+    if {[llength $pairs] == 0} {
+        break
+    }
+    foreach pair $pairs {
+        lassign $pair first second
+        # The load moves, never the driver, and the one to the right moves right.
+        set mover [expr {[lindex $first 1] ? $second : $first}]
+        set other [expr {$mover eq $first ? $second : $first}]
+        set inst [lindex $mover 0]
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            continue
+        }
+        set step [expr {$sites * $site_width}]
+        if {[[lindex $mover 2] xMin] < [[lindex $other 2] xMin]} {
+            set step [expr {-$step}]
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        incr moved
+    }
+    apply_padding
+    pad_clock_buffers
+    detailed_placement
+}
+check_placement -verbose
+puts "Trunk pin pairs too close for a wall: $moved moves, [llength [close_trunk_pins $trunk_nets]] pairs left"
+
 set trunk_hook [env_or FLOW_TRUNK_HOOK ""]
 if {$trunk_hook ne ""} {
     source $trunk_hook
