@@ -9,7 +9,8 @@ case (DR-1 to DR-11). The plan was then fixed, and the fixed plan was reviewed a
 The table also keeps the faults that the protocol models found in the plan before the RTL was written (MC-1 to
 MC-5, counterexamples 1 to 5 of "Protocol models", section Counterexamples), and two plan faults that the RTL and the first
 synthesis showed (RTL-1, RTL-2), a fault found by reasoning about the register crossing (RTL-3), and a fault of the
-interface's acknowledge bound that the testbench showed (RTL-4). Each row names the testbench run, the unit or smoke
+interface's acknowledge bound that the testbench showed (RTL-4). The clock gating of release 1.1 was reviewed in the
+same way by a reviewer who had no part in it (CG-1 to CG-4). Each row names the testbench run, the unit or smoke
 testbench, or the protocol model that covers the fix.
 
 .. list-table::
@@ -195,6 +196,33 @@ testbench, or the protocol model that covers the fix.
      - low
      - The interface bounds reg_ack at 8 cycles after reg_req or 10 after rst_cfg_n rises, whichever is later.
      - resets run, cfg reset at each cycle of a register write and read
+
+   * - CG-1
+     - The clock-gating table of the plan gave ingress 12 gates, where the RTL has 11 (296 in all).
+     - low
+     - Table corrected.
+     - make register-report
+   * - CG-2
+     - The plan said that counters keep their logic, but the event counters, the sequence counter, replay's scan
+       counters and the idle count are gated on their step.
+     - low
+     - Text corrected: only per-bit set and clear flags keep their logic.
+     - RTL and make gate-report
+   * - CG-3
+     - The plan said that all wide pipeline registers used to load in every cycle, but I2, I3, the bank read-out,
+       R0 and the R hold register already loaded under an enable in release 1.0.
+     - low
+     - The claim is limited to the registers that did load in every cycle.
+     - RTL of release 1.0 (1ba39c2)
+   * - CG-4
+     - Most of the new valid-load assertions follow from the valid logic itself and cannot fire. Scratch mutants
+       that drop one gated load (I2 header fields, R4, the C stage on last beats) fire none of them, while the
+       testbench's data checks fail two of the three and the older a_check_order the third.
+     - low
+     - The data is checked by the testbench and by a lockstep comparison of release 1.0 and 1.1 at the ports
+       (370 random runs over CT_DEPTH 24, 32 and 40 with faults, resets and back-pressure, no difference). The
+       assertions stay as checks of the valid chain.
+     - workload, reads, make lockstep
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its

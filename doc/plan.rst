@@ -811,7 +811,7 @@ flops (synthesis at CT_DEPTH 24, ``make register-report``).
      - free map in words of 32 lines, each on its bank's take or a release into it; candidates and spares of
        each bank; release buffer, line pointer, hide delay
    * - ingress
-     - 12
+     - 11
      - skid buffer, I1 (port register), I2, I2 header fields, I3, header capture, pointer words, pointer-table
        write port, I4 check fields, line CRC stages, running CRC
    * - bank steering
@@ -840,14 +840,19 @@ flops (synthesis at CT_DEPTH 24, ``make register-report``).
 
 - Groups of fewer than 8 bits keep their multiplexer. An ICGx1 with its padding takes 20 sites and an AO32x1 with
   its padding 10, so a gate pays for itself in area from two bits, but every gate also adds a branch to the tree and
-  an enable that must arrive ahead of the gate's clock, which sits 60 to 150 ps before its flops' clocks at SS.
+  an enable that must arrive ahead of the gate's clock, which sits 60 to 160 ps before its flops' clocks at SS.
   Per-bit flags that set and clear by their own conditions (busy, live, visible, the commit order queue) keep their
-  logic, and so do counters, whose increment reads their own output.
+  logic. Counters of 8 bits or more (the event counters, the sequence counter, the scan counters of replay, the
+  idle count) are gated on their step, and their increment still reads their own output.
 - A group with a synchronous reset keeps it inside the gated block, and its enable includes the reset.
-- Wide data registers of the pipelines (ingress I2 and I3, bank read-out, drain stages and planner, read R0 to R5,
-  the AXI R hold register) load only while their stage is valid, where they used to load in every cycle. Each such
-  claim has an assertion in the unit that the consumer reads the register only while it holds a valid load
-  (for example a_r2_read_valid, a_header_fields, a_rewrite_loaded, a_c_loaded), checked in every simulator run.
+- Registers that used to load in every cycle now load only while their stage is valid: read R1 to R5, the
+  conflict table's write and read lookup stage 2, the drain's planner, rewrite stage, B-queue head copy and
+  durable_low, the allocator's line pointer and hide delay, and replay's next-record address. Each such claim has
+  an assertion in the unit (for example a_r2_read_valid, a_write_stage_valid, a_rewrite_loaded,
+  a_line_free_loaded), checked in every simulator run. These assertions check the chain of valids, not the data,
+  so the data itself is checked by the testbench's own comparisons and by the lockstep comparison with release
+  1.0 (``make lockstep``), which runs both RTLs side by side and compares every port in every cycle where its
+  valid is high (review case CG-4).
 - Where a group's enable would come straight through logic from a port, the gate stays only if the logic is a few
   gates deep: the R hold register's enable is m_axi_rvalid and m_axi_rready, and the skid buffer's is the port's
   in_valid with the registered ready.
