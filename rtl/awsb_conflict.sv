@@ -131,8 +131,8 @@ module awsb_conflict #(
   logic [4:0]          s2_end;
   logic [CT_DEPTH-1:0] s2_onehot;
   logic [5:0]          s2_slot;
-  logic [CT_DEPTH-1:0] s2_overlap;
-  logic                s2_bypass_overlap;
+  logic [CT_DEPTH-1:0] s2_overlap_n;
+  logic                s2_bypass_overlap_n;
   logic [CT_DEPTH-1:0] s2_prior_onehot;   // entry allocated by the previous header
   logic [CT_DEPTH-1:0] alloc_onehot;
   logic [CT_DEPTH-1:0] free_candidates;
@@ -260,13 +260,13 @@ module awsb_conflict #(
   );
 
   always_ff @(posedge s2_clock) begin
-    s2_base           <= wl_base;
-    s2_end            <= wl_sum;
-    s2_onehot         <= pick_onehot;
-    s2_slot           <= take_second ? second_slot : first_slot;
-    s2_overlap        <= wl_overlap;
-    s2_bypass_overlap <= wl_bypass_overlap;
-    s2_prior_onehot   <= alloc_onehot;
+    s2_base             <= wl_base;
+    s2_end              <= wl_sum;
+    s2_onehot           <= pick_onehot;
+    s2_slot             <= take_second ? second_slot : first_slot;
+    s2_overlap_n        <= ~wl_overlap;
+    s2_bypass_overlap_n <= ~wl_bypass_overlap;
+    s2_prior_onehot     <= alloc_onehot;
   end
 
   // WRITE LOOKUP STAGE 2
@@ -275,7 +275,7 @@ module awsb_conflict #(
   // this cycle are left out, since their column clears at the same edge.
   logic [CT_DEPTH-1:0] new_depends;
 
-  assign new_depends = ((s2_overlap & ~s2_prior_onehot) | (s2_prior_onehot & {CT_DEPTH{s2_bypass_overlap}}))
+  assign new_depends = ((~s2_overlap_n & ~s2_prior_onehot) | (s2_prior_onehot & {CT_DEPTH{~s2_bypass_overlap_n}}))
                        & live & ~retire_onehot;
   assign wl_done = s2_valid;
   assign wl_slot = s2_slot;
@@ -315,17 +315,18 @@ module awsb_conflict #(
       .gclk        (row_clock)
     );
 
-    logic [33:0]         range_base;
-    logic [4:0]          range_end;
-    logic [30:0]         range_up;
-    logic [30:0]         range_down;
+    logic [33:0]         range_base_n;
+    logic [4:0]          range_end_n;
+    logic [30:0]         range_up_n;
+    logic [30:0]         range_down_n;
     logic [CT_DEPTH-1:0] row;
 
+    // Stored inverted, so that stage 2 drives these D pins straight from QN.
     always_ff @(posedge range_clock) begin
-      range_base <= s2_base;
-      range_end  <= s2_end;
-      range_up   <= s2_up;
-      range_down <= s2_down;
+      range_base_n <= ~s2_base;
+      range_end_n  <= ~s2_end;
+      range_up_n   <= ~s2_up;
+      range_down_n <= ~s2_down;
     end
 
     always_ff @(posedge row_clock) begin
@@ -338,10 +339,10 @@ module awsb_conflict #(
       end
     end
 
-    assign entry_base[i] = range_base;
-    assign entry_end[i]  = range_end;
-    assign entry_up[i]   = range_up;
-    assign entry_down[i] = range_down;
+    assign entry_base[i] = ~range_base_n;
+    assign entry_end[i]  = ~range_end_n;
+    assign entry_up[i]   = ~range_up_n;
+    assign entry_down[i] = ~range_down_n;
     assign depends[i]    = row;
   end
 
