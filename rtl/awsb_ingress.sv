@@ -73,10 +73,10 @@ module awsb_ingress #(
   logic         skid_valid_next;
   logic         i1_valid;
   logic         i1_first;
-  logic         i1_last;
+  logic         i1_last_n;
   logic         i1_probe;
   logic         i1_replayed;
-  logic [511:0] i1_data;
+  logic [511:0] i1_data_n;
   logic [33:0]  i1_addr;
   logic [3:0]   i1_count;
   logic [7:0]   i1_tag;
@@ -87,7 +87,7 @@ module awsb_ingress #(
   logic         i1_overflow;
   logic         hold;
   logic         i2_valid;
-  logic         i2_first;
+  logic         i2_first_n;
   logic         in_ready_reg;
 
   // A header waits for a free slot.
@@ -195,33 +195,35 @@ module awsb_ingress #(
     .gclk        (i1_clock)
   );
 
+  // The line and most header fields change polarity from stage to stage, so
+  // each stage loads straight from the QN pins of the one before it.
   always_ff @(posedge i1_clock) begin
     if (replay_mode) begin
       i1_first    <= rp_first && !rp_probe;
-      i1_last     <= rp_last && !rp_probe;
+      i1_last_n   <= !(rp_last && !rp_probe);
       i1_probe    <= rp_probe;
       i1_replayed <= 1'b1;
-      i1_data     <= rp_probe ? {32'd0, rp_data[479:0]} : rp_data;
+      i1_data_n   <= ~(rp_probe ? {32'd0, rp_data[479:0]} : rp_data);
       i1_addr     <= rp_addr;
       i1_count    <= rp_count;
       i1_tag      <= 8'd0;
       i1_crc      <= rp_crc;
     end else if (skid_valid) begin
       i1_first    <= skid_first;
-      i1_last     <= skid_last;
+      i1_last_n   <= !skid_last;
       i1_probe    <= 1'b0;
       i1_replayed <= 1'b0;
-      i1_data     <= skid_data;
+      i1_data_n   <= ~skid_data;
       i1_addr     <= skid_addr;
       i1_count    <= skid_count;
       i1_tag      <= skid_tag;
       i1_crc      <= skid_crc;
     end else begin
       i1_first    <= in_first;
-      i1_last     <= in_last;
+      i1_last_n   <= !in_last;
       i1_probe    <= 1'b0;
       i1_replayed <= 1'b0;
-      i1_data     <= in_data;
+      i1_data_n   <= ~in_data;
       i1_addr     <= in_addr;
       i1_count    <= in_count;
       i1_tag      <= in_tag;
@@ -250,21 +252,21 @@ module awsb_ingress #(
     .rst_n     (rst_n),
     .advance   (1'b1),
     .in_valid  (i1_move),
-    .in_data   (i1_data),
+    .in_data   (~i1_data_n),
     .out_valid (line_crc_valid),
     .out_crc   (line_crc)
   );
 
   // I2 SLOT STAGE
   logic         i2_last;
-  logic         i2_probe;
-  logic         i2_replayed;
+  logic         i2_probe_n;
+  logic         i2_replayed_n;
   logic         i2_overflow;
   logic [511:0] i2_data;
-  logic [33:0]  i2_addr;
+  logic [33:0]  i2_addr_n;
   logic [3:0]   i2_count;
-  logic [7:0]   i2_tag;
-  logic [31:0]  i2_crc;
+  logic [7:0]   i2_tag_n;
+  logic [31:0]  i2_crc_n;
   logic [5:0]   i2_slot_held;
   logic [5:0]   i2_slot;
   logic         i2_move;
@@ -300,19 +302,19 @@ module awsb_ingress #(
   );
 
   always_ff @(posedge i2_clock) begin
-    i2_first <= i1_first;
-    i2_last  <= i1_last;
-    i2_probe <= i1_probe;
-    i2_data  <= i1_data;
+    i2_first_n <= !i1_first;
+    i2_last    <= !i1_last_n;
+    i2_probe_n <= !i1_probe;
+    i2_data    <= ~i1_data_n;
   end
 
   always_ff @(posedge i2_header_clock) begin
-    i2_replayed <= i1_replayed;
-    i2_overflow <= i1_overflow;
-    i2_addr     <= i1_addr;
-    i2_count    <= i1_count;
-    i2_tag      <= i1_tag;
-    i2_crc      <= i1_crc;
+    i2_replayed_n <= !i1_replayed;
+    i2_overflow   <= i1_overflow;
+    i2_addr_n     <= ~i1_addr;
+    i2_count      <= i1_count;
+    i2_tag_n      <= ~i1_tag;
+    i2_crc_n      <= ~i1_crc;
   end
 
   // The slot arrives in the header's first cycle in I2, which a hold may stretch.
@@ -325,22 +327,22 @@ module awsb_ingress #(
   // HEADER EVENT
   logic i2_header;
 
-  assign i2_header    = i2_move && i2_first;
+  assign i2_header    = i2_move && !i2_first_n;
   assign hdr_valid    = i2_header;
   assign hdr_slot     = i2_slot;
-  assign hdr_tag      = i2_tag;
-  assign hdr_replayed = i2_replayed;
+  assign hdr_tag      = ~i2_tag_n;
+  assign hdr_replayed = !i2_replayed_n;
   assign hdr_lines    = i2_overflow ? 5'd0 : 5'(i2_count) + 5'd1;
-  assign hdr_entry    = {i2_replayed, i2_slot, i2_count, i2_addr};
-  assign hdr_crc      = i2_crc;
+  assign hdr_entry    = {!i2_replayed_n, i2_slot, i2_count, ~i2_addr_n};
+  assign hdr_crc      = ~i2_crc_n;
 
   // I3 ALLOCATION STAGE
   logic         i3_valid;
   logic         i3_first;
-  logic         i3_last;
+  logic         i3_last_n;
   logic         i3_probe;
-  logic [511:0] i3_data;
-  logic [5:0]   write_slot;
+  logic [511:0] i3_data_n;
+  logic [5:0]   write_slot_n;
   logic [6:0]   write_word0;     // 3 x slot
   logic         write_nak;
   logic         write_replayed;
@@ -357,7 +359,7 @@ module awsb_ingress #(
   assign alloc_need = i3_valid && !i3_probe && !write_nak;
   assign hold       = !alloc_room;
   assign i3_move    = i3_valid;
-  assign wr_data    = i3_data;
+  assign wr_data    = ~i3_data_n;
   assign wr_crc     = line_crc;
 
   always_ff @(posedge clk) begin
@@ -380,10 +382,10 @@ module awsb_ingress #(
   );
 
   always_ff @(posedge i3_clock) begin
-    i3_first <= i2_first;
-    i3_last  <= i2_last;
-    i3_probe <= i2_probe;
-    i3_data  <= i2_data;
+    i3_first  <= !i2_first_n;
+    i3_last_n <= !i2_last;
+    i3_probe  <= !i2_probe_n;
+    i3_data_n <= ~i2_data;
   end
 
   // HEADER CAPTURE
@@ -397,11 +399,11 @@ module awsb_ingress #(
   );
 
   always_ff @(posedge write_clock) begin
-    write_slot     <= i2_slot;
+    write_slot_n   <= ~i2_slot;
     write_word0    <= 7'(i2_slot) + 7'({i2_slot, 1'b0});
     write_nak      <= i2_overflow;
-    write_replayed <= i2_replayed;
-    write_crc      <= i2_crc;
+    write_replayed <= !i2_replayed_n;
+    write_crc      <= ~i2_crc_n;
   end
 
   // POINTER WORDS
@@ -419,7 +421,7 @@ module awsb_ingress #(
   logic pointer_write;
 
   assign pointer_load  = i3_move && alloc_need;
-  assign pointer_write = pointer_load && (i3_last || field_index == 3'd5);
+  assign pointer_write = pointer_load && (!i3_last_n || field_index == 3'd5);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -443,8 +445,10 @@ module awsb_ingress #(
   end
 
   // The write port registers load only for the word that pt_wen writes.
-  logic pointer_clock;
-  logic pt_clock;
+  logic        pointer_clock;
+  logic        pt_clock;
+  logic [6:0]  pt_waddr_n;
+  logic [63:0] pt_wdata_n;
 
   awsb_clock_gate u_pointer_gate (
     .clk         (clk),
@@ -461,13 +465,16 @@ module awsb_ingress #(
   );
 
   always_ff @(posedge pointer_clock) begin
-    pointer_word <= (field_index == 3'd5 || i3_last) ? '0 : pointer_word_next;
+    pointer_word <= (field_index == 3'd5 || !i3_last_n) ? '0 : pointer_word_next;
   end
 
   always_ff @(posedge pt_clock) begin
-    pt_waddr <= write_word0 + 7'(word_index);
-    pt_wdata <= {4'd0, pointer_word_next};
+    pt_waddr_n <= ~(write_word0 + 7'(word_index));
+    pt_wdata_n <= ~{4'd0, pointer_word_next};
   end
+
+  assign pt_waddr = ~pt_waddr_n;
+  assign pt_wdata = ~pt_wdata_n;
 
   // RUNNING CRC
   logic [31:0] write_crc_now;
@@ -488,13 +495,13 @@ module awsb_ingress #(
 
   // I4 CHECK
   logic        i4_overflow;
-  logic [31:0] i4_crc;
+  logic [31:0] i4_crc_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chk_valid <= 1'b0;
     end else begin
-      chk_valid <= i3_move && !i3_probe && i3_last;
+      chk_valid <= i3_move && !i3_probe && !i3_last_n;
     end
   end
 
@@ -502,26 +509,26 @@ module awsb_ingress #(
 
   awsb_clock_gate u_i4_gate (
     .clk         (clk),
-    .enable      (i3_move && !i3_probe && i3_last),
+    .enable      (i3_move && !i3_probe && !i3_last_n),
     .test_enable (scan_en),
     .gclk        (i4_clock)
   );
 
   always_ff @(posedge i4_clock) begin
-    chk_slot     <= write_slot;
+    chk_slot     <= ~write_slot_n;
     chk_replayed <= write_replayed;
     i4_overflow  <= write_nak;
-    i4_crc       <= write_crc;
+    i4_crc_n     <= ~write_crc;
   end
 
-  assign chk_nak = i4_overflow || (write_crc_now != i4_crc);
+  assign chk_nak = i4_overflow || (write_crc_now != ~i4_crc_n);
 
   // RULES
   a_slots_held: assert property (@(posedge clk) disable iff (!rst_n) slots_held <= 6'(CT_DEPTH));
   a_crc_aligned: assert property (@(posedge clk) disable iff (!rst_n) i3_valid |-> line_crc_valid);
   a_line_crc_used: assert property (@(posedge clk) disable iff (!rst_n)
     (alloc_need || probe_valid || (i3_move && !i3_probe)) |-> line_crc_valid);
-  a_header_fields: assert property (@(posedge clk) disable iff (!rst_n) hdr_valid |-> i2_valid && i2_first);
+  a_header_fields: assert property (@(posedge clk) disable iff (!rst_n) hdr_valid |-> i2_valid && !i2_first_n);
   a_pt_word_loaded: assert property (@(posedge clk) disable iff (!rst_n) pt_wen |-> $past(pointer_write));
 
 endmodule
