@@ -997,7 +997,7 @@ Vt mix
 
 LVT is the base flavour, for the flops and the clock tree too. SLVT goes only to paths that need it (the CRC XOR
 trees, the lookup compares and the R5 mux are the likely ones), and our own count holds it to at most 25% of cells.
-RVT may be used for hold buffers, and the clock gate wrapper's cell (ICGx1_ASAP7_75t_R) is RVT.
+RVT may be used for hold buffers. The clock gate wrapper instantiates ICGx1_ASAP7_75t_L, which the layout may resize like any cell.
 
 Decisions
 =========
