@@ -100,9 +100,11 @@ module awsb_read (
   end
 
   // R1 LOOKUP
+  // R1, R3 and R5 hold the complement of their address, tag and error fields,
+  // so each stage loads the QN of the stage before.
   logic        r1_valid;
-  logic [33:0] r1_addr;
-  logic [7:0]  r1_tag;
+  logic [33:0] r1_addr_n;
+  logic [7:0]  r1_tag_n;
   logic        r1_clock;
 
   always_ff @(posedge clk) begin
@@ -121,8 +123,8 @@ module awsb_read (
   );
 
   always_ff @(posedge r1_clock) begin
-    r1_addr <= r0_addr;
-    r1_tag  <= r0_tag;
+    r1_addr_n <= ~r0_addr;
+    r1_tag_n  <= ~r0_tag;
   end
 
   // R2 HIT OR MISS
@@ -164,15 +166,15 @@ module awsb_read (
   always_ff @(posedge r2_clock) begin
     r2_err   <= rl_err;
     r2_field <= hit_field;
-    r2_tag   <= r1_tag;
+    r2_tag   <= ~r1_tag_n;
   end
 
   // R3 POINTER FIELD
   // rh_valid is the bank's read request and leaves out failed hits, while
   // r3_valid carries every hit on to the response.
   logic        r3_valid;
-  logic        r3_err;
-  logic [7:0]  r3_tag;
+  logic        r3_err_n;
+  logic [7:0]  r3_tag_n;
   logic [79:0] pt_word;
   logic [9:0]  field_ptr;
   logic        r3_load;
@@ -203,8 +205,8 @@ module awsb_read (
   always_ff @(posedge r3_clock) begin
     rh_bank  <= field_ptr[9:8];
     rh_index <= field_ptr[7:0];
-    r3_err   <= r2_err;
-    r3_tag   <= r2_tag;
+    r3_err_n <= !r2_err;
+    r3_tag_n <= ~r2_tag;
   end
 
   // R4 AND R5 BANK READ
@@ -214,8 +216,8 @@ module awsb_read (
   logic       r4_load;
   logic       r4_clock;
   logic       r5_valid;
-  logic       r5_err;
-  logic [7:0] r5_tag;
+  logic       r5_err_n;
+  logic [7:0] r5_tag_n;
   logic       r5_load;
   logic       r5_clock;
 
@@ -240,8 +242,8 @@ module awsb_read (
   );
 
   always_ff @(posedge r4_clock) begin
-    r4_err <= r3_err;
-    r4_tag <= r3_tag;
+    r4_err <= !r3_err_n;
+    r4_tag <= ~r3_tag_n;
   end
 
   awsb_clock_gate u_r5_gate (
@@ -252,8 +254,8 @@ module awsb_read (
   );
 
   always_ff @(posedge r5_clock) begin
-    r5_err <= r4_err;
-    r5_tag <= r4_tag;
+    r5_err_n <= !r4_err;
+    r5_tag_n <= ~r4_tag;
   end
 
   // MISS QUEUE AND AR
@@ -321,8 +323,8 @@ module awsb_read (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_addr <= r1_addr;
-      entry_tag  <= r1_tag;
+      entry_addr <= ~r1_addr_n;
+      entry_tag  <= ~r1_tag_n;
     end
 
     assign mq_addr[e] = entry_addr;
@@ -350,6 +352,14 @@ module awsb_read (
     assign tq_tag[e] = entry_tag;
   end
 
+  // The AR and response registers hold the complement of their ports, because
+  // the flops have only QN and it then drives the port without an inverter.
+  logic [39:0] m_axi_araddr_n;
+  logic [7:0]  m_axi_arlen_n;
+
+  assign m_axi_araddr = ~m_axi_araddr_n;
+  assign m_axi_arlen  = ~m_axi_arlen_n;
+
   // arready reaches this enable through three gates.
   awsb_clock_gate u_ar_gate (
     .clk         (clk),
@@ -360,11 +370,11 @@ module awsb_read (
 
   always_ff @(posedge ar_clock) begin
     if (!rst_n) begin
-      m_axi_araddr <= '0;
-      m_axi_arlen  <= '0;
+      m_axi_araddr_n <= '1;
+      m_axi_arlen_n  <= '1;
     end else begin
-      m_axi_araddr <= ar_from_miss ? {mq_addr[mq_rp], 6'd0} : rp_ar_addr;
-      m_axi_arlen  <= ar_from_miss ? 8'd0 : rp_ar_len;
+      m_axi_araddr_n <= ~(ar_from_miss ? {mq_addr[mq_rp], 6'd0} : rp_ar_addr);
+      m_axi_arlen_n  <= ar_from_miss ? '1 : ~rp_ar_len;
     end
   end
 
@@ -438,8 +448,8 @@ module awsb_read (
                         && (held + in_flight + 4'(rd_req_ready) < 4'(CAPACITY));
   assign put          = hit_write || r_miss_take;
   assign put_data     = hit_write ? rh_data : r_data;
-  assign put_tag      = hit_write ? r5_tag : tq_tag[tq_rp];
-  assign put_err      = hit_write ? r5_err : (r_resp != 2'b00);
+  assign put_tag      = hit_write ? ~r5_tag_n : tq_tag[tq_rp];
+  assign put_err      = hit_write ? !r5_err_n : (r_resp != 2'b00);
   assign out_load     = !rd_rsp_valid || rd_rsp_ready;
   assign out_bypass   = out_load && buffer_count == 3'd0;
   assign buffer_write = put && !out_bypass;
@@ -467,8 +477,15 @@ module awsb_read (
     assign buffer_err[e]  = entry_err;
   end
 
-  logic out_from_buffer;
-  logic out_clock;
+  logic         out_from_buffer;
+  logic         out_clock;
+  logic [511:0] rd_rsp_data_n;
+  logic [7:0]   rd_rsp_tag_n;
+  logic         rd_rsp_err_n;
+
+  assign rd_rsp_data = ~rd_rsp_data_n;
+  assign rd_rsp_tag  = ~rd_rsp_tag_n;
+  assign rd_rsp_err  = !rd_rsp_err_n;
 
   assign out_from_buffer = out_load && buffer_count != 3'd0;
 
@@ -500,9 +517,9 @@ module awsb_read (
   );
 
   always_ff @(posedge out_clock) begin
-    rd_rsp_data <= (buffer_count != 3'd0) ? buffer_data[buffer_rp] : put_data;
-    rd_rsp_tag  <= !rst_n ? '0 : (buffer_count != 3'd0) ? buffer_tag[buffer_rp] : put_tag;
-    rd_rsp_err  <= !rst_n ? 1'b0 : (buffer_count != 3'd0) ? buffer_err[buffer_rp] : put_err;
+    rd_rsp_data_n <= ~((buffer_count != 3'd0) ? buffer_data[buffer_rp] : put_data);
+    rd_rsp_tag_n  <= !rst_n ? '1 : ~((buffer_count != 3'd0) ? buffer_tag[buffer_rp] : put_tag);
+    rd_rsp_err_n  <= !rst_n ? 1'b1 : !((buffer_count != 3'd0) ? buffer_err[buffer_rp] : put_err);
   end
 
   // REQUEST READY
@@ -535,6 +552,6 @@ module awsb_read (
 
   // Every pointer-table and bank read of a hit lands in the register that uses it.
   a_pt_read_used: assert property (@(posedge clk) disable iff (!rst_n) pt_ren |=> r3_load && !r2_err);
-  a_bank_read_used: assert property (@(posedge clk) disable iff (!rst_n) $past(rh_valid, 2) |-> hit_write && !r5_err);
+  a_bank_read_used: assert property (@(posedge clk) disable iff (!rst_n) $past(rh_valid, 2) |-> hit_write && r5_err_n);
 
 endmodule
