@@ -351,17 +351,17 @@ module awsb_drain #(
   plan_state_t      pl_state;
   kind_t            nx_kind;
   logic [5:0]       nx_slot;
-  logic [47:0]      nx_q;
+  logic [47:0]      nx_q_n;
   logic [4:0]       nx_first;
   logic [4:0]       nx_stop;
   logic             nx_header;
   logic             nx_last_part;
   logic [39:0]      nx_awaddr;     // home bursts
   logic [7:0]       nx_awlen;
-  logic [33:0]      nx_base;
+  logic [33:0]      nx_base_n;
   logic [4:0]       nx_lines;
-  logic [7:0]       nx_tag;
-  logic [31:0]      nx_crc;
+  logic [7:0]       nx_tag_n;
+  logic [31:0]      nx_crc_n;
   logic             nx_split;      // a second home part follows
   logic [47:0]      nx_after;      // sequence number after a replay end header
   logic [5:0]       nx_home_qlow;  // low q bits of the record a home burst completes
@@ -409,7 +409,7 @@ module awsb_drain #(
   logic        rewrite_taken;
   logic        rewrite_seen;
   logic        rewrite_ready;
-  logic [5:0]  rewrite_slot_seen;
+  logic [5:0]  rewrite_slot_seen_n;
   logic [5:0]  rewrite_low;
   logic [5:0]  rewrite_slot_ready;
   logic [47:0] rewrite_q;
@@ -437,10 +437,10 @@ module awsb_drain #(
   );
 
   always_ff @(posedge rewrite_clock) begin
-    rewrite_slot_seen  <= rewrite_slot;
-    rewrite_low        <= rewrite_pick_low;
-    rewrite_slot_ready <= rewrite_slot_seen;
-    rewrite_q          <= full_q(rewrite_low, watermark);
+    rewrite_slot_seen_n <= ~rewrite_slot;
+    rewrite_low         <= rewrite_pick_low;
+    rewrite_slot_ready  <= ~rewrite_slot_seen_n;
+    rewrite_q           <= full_q(rewrite_low, watermark);
   end
 
   // Log slot byte address of record q.
@@ -587,42 +587,42 @@ module awsb_drain #(
   always_ff @(posedge plan_clock) begin
     nx_after     <= end_q + 48'd2;
     nx_home_qlow <= slot_low(slot_qlow, hc_slot);
-    nx_q         <= rewrite_ready ? rewrite_q : end_plan ? end_q + 48'd1 : seq_next;
+    nx_q_n       <= ~(rewrite_ready ? rewrite_q : end_plan ? end_q + 48'd1 : seq_next);
     if (rewrite_ready) begin
       nx_kind   <= KIND_REWRITE;
       nx_slot   <= rewrite_slot_ready;
       nx_header <= 1'b1;
-      nx_base   <= '0;
+      nx_base_n <= '1;
       nx_lines  <= 5'd0;
-      nx_tag    <= 8'd0;
-      nx_crc    <= 32'd0;
+      nx_tag_n  <= '1;
+      nx_crc_n  <= '1;
       pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
     end else if (hc_valid && hc_committed) begin
       nx_kind   <= KIND_HOME;
       nx_slot   <= hc_slot;
       nx_header <= 1'b0;
-      nx_base   <= hc_base;
+      nx_base_n <= ~hc_base;
       nx_lines  <= hc_lines;
-      nx_tag    <= 8'd0;
-      nx_crc    <= 32'd0;
+      nx_tag_n  <= '1;
+      nx_crc_n  <= '1;
       pf_words  <= 2'((hc_lines + 5'd5) / 5'd6);
     end else if (lc_consume && !lc_skip) begin
       nx_kind   <= KIND_LOG;
       nx_slot   <= lc_slot;
       nx_header <= 1'b1;
-      nx_base   <= lc_base;
+      nx_base_n <= ~lc_base;
       nx_lines  <= lc_lines;
-      nx_tag    <= tag;
-      nx_crc    <= ls_crc;
+      nx_tag_n  <= ~tag;
+      nx_crc_n  <= ~ls_crc;
       pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
     end else begin
       nx_kind   <= end_plan ? KIND_END : KIND_ZERO;
       nx_slot   <= lc_slot;
       nx_header <= 1'b1;
-      nx_base   <= '0;
+      nx_base_n <= '1;
       nx_lines  <= 5'd0;
-      nx_tag    <= 8'd0;
-      nx_crc    <= 32'd0;
+      nx_tag_n  <= '1;
+      nx_crc_n  <= '1;
       pf_words  <= 2'((lc_lines + 5'd5) / 5'd6);
     end
   end
@@ -658,7 +658,7 @@ module awsb_drain #(
       nx_last_part <= 1'b1;
       nx_first     <= nx_stop;
       nx_stop      <= nx_lines;
-      nx_awaddr    <= {nx_base + 34'(nx_stop), 6'd0};
+      nx_awaddr    <= {~nx_base_n + 34'(nx_stop), 6'd0};
       nx_awlen     <= 8'(nx_lines - nx_stop) - 8'd1;
     end
   end
@@ -737,7 +737,7 @@ module awsb_drain #(
   logic [4:0]       cur_bid;
   logic             cur_home;
   logic             cur_zero;
-  logic [15:0][9:0] cur_ptrs;
+  logic [15:0][9:0] cur_ptrs_n;
   logic [47:0]      cur_q;
   logic [33:0]      cur_base;
   logic [4:0]       cur_lines;
@@ -772,11 +772,18 @@ module awsb_drain #(
   // cycle, so that the adder is not shared behind the planner's choice.
   logic [39:0] nx_address;
 
-  assign nx_address = nx_header ? slot_address(nx_q, log_k, log_base) : nx_awaddr;
+  assign nx_address = nx_header ? slot_address(~nx_q_n, log_k, log_base) : nx_awaddr;
 
   // m_axi_awready reaches only the two clock gates, not the 48 register enables.
-  logic aw_clock;
-  logic aw_skid_clock;
+  // The AW and W registers hold the complement of their ports, because the
+  // flops have only QN and it then drives the port without an inverter.
+  logic        aw_clock;
+  logic        aw_skid_clock;
+  logic [39:0] m_axi_awaddr_n;
+  logic [7:0]  m_axi_awlen_n;
+
+  assign m_axi_awaddr = ~m_axi_awaddr_n;
+  assign m_axi_awlen  = ~m_axi_awlen_n;
 
   awsb_clock_gate u_aw_gate (
     .clk         (clk),
@@ -793,8 +800,8 @@ module awsb_drain #(
   );
 
   always_ff @(posedge aw_clock) begin
-    m_axi_awaddr <= !rst_n ? '0 : aw_skid_valid ? aw_skid_addr : nx_address;
-    m_axi_awlen  <= !rst_n ? '0 : aw_skid_valid ? aw_skid_len : nx_awlen;
+    m_axi_awaddr_n <= !rst_n ? '1 : ~(aw_skid_valid ? aw_skid_addr : nx_address);
+    m_axi_awlen_n  <= !rst_n ? '1 : ~(aw_skid_valid ? aw_skid_len : nx_awlen);
   end
 
   always_ff @(posedge aw_skid_clock) begin
@@ -854,21 +861,21 @@ module awsb_drain #(
   end
 
   always_ff @(posedge cur_clock) begin
-    cur_bid   <= bq_wp;
-    cur_home  <= nx_kind == KIND_HOME;
-    cur_zero  <= nx_kind == KIND_ZERO || nx_kind == KIND_END;
-    cur_ptrs  <= pl_ptrs;
-    cur_q     <= nx_q;
-    cur_base  <= nx_base;
-    cur_lines <= (nx_kind == KIND_LOG) ? nx_lines : 5'd0;
-    cur_tag   <= nx_tag;
-    cur_crc   <= nx_crc;
+    cur_bid    <= bq_wp;
+    cur_home   <= nx_kind == KIND_HOME;
+    cur_zero   <= nx_kind == KIND_ZERO || nx_kind == KIND_END;
+    cur_ptrs_n <= ~pl_ptrs;
+    cur_q      <= ~nx_q_n;
+    cur_base   <= ~nx_base_n;
+    cur_lines  <= (nx_kind == KIND_LOG) ? nx_lines : 5'd0;
+    cur_tag    <= ~nx_tag_n;
+    cur_crc    <= ~nx_crc_n;
   end
 
   // Six bits a slot are too few to pay for a gate, so this table keeps its hold.
   always_ff @(posedge clk) begin
     if (transfer && nx_kind == KIND_LOG) begin
-      slot_qlow[nx_slot] <= nx_q[5:0];
+      slot_qlow[nx_slot] <= ~nx_q_n[5:0];
     end
   end
 
@@ -897,16 +904,16 @@ module awsb_drain #(
   logic       header_busy;
   logic [9:0] beat_ptr;
   logic       a_valid;
-  logic       a_header;
+  logic       a_header_n;
   logic       b_valid;
   logic       b_header;
   logic [1:0] skid_count;
 
   assign flow_ok     = skid_count == 2'd0;
   assign rq_go       = rq_valid && flow_ok && (rq_header || bk_grant);
-  assign header_busy = (rq_valid && rq_header) || (rt_valid && rt_header) || (a_valid && a_header)
+  assign header_busy = (rq_valid && rq_header) || (rt_valid && rt_header) || (a_valid && !a_header_n)
                        || (b_valid && b_header);
-  assign beat_ptr    = cur_ptrs[cur_line[3:0]];
+  assign beat_ptr    = ~cur_ptrs_n[cur_line[3:0]];
   assign beat_load   = !rt_valid && cur_left && !(cur_header && header_busy);
   assign bk_valid    = rst_n && rq_valid && !rq_header && flow_ok;
   assign rq_free     = !rq_valid || rq_go;
@@ -978,19 +985,21 @@ module awsb_drain #(
   // HEADER BEAT
   // Fields are taken when the header beat is loaded, with the watermark as it
   // stands then. The beat is formed when it leaves the channel stage, and no
-  // other header is loaded before that.
-  logic [47:0]  hd_q;
-  logic [47:0]  hd_mark;
-  logic [33:0]  hd_base;
-  logic [4:0]   hd_lines;
-  logic [7:0]   hd_tag;
-  logic [31:0]  hd_crc;
-  logic [31:0]  hd_check;
+  // other header is loaded before that. The fields hold the complement, so the
+  // C stage mux gets them from QN in the polarity of the bank data.
+  logic [47:0]  hd_q_n;
+  logic [47:0]  hd_mark_n;
+  logic [33:0]  hd_base_n;
+  logic [4:0]   hd_lines_n;
+  logic [7:0]   hd_tag_n;
+  logic [31:0]  hd_crc_n;
+  logic [31:0]  hd_check_n;
   logic [447:0] hd_bytes;
   logic [511:0] hd_beat;
 
-  assign hd_bytes = {192'd0, 32'd0, hd_crc, 16'd0, hd_mark, 3'd0, log_k, hd_tag, 7'd0, hd_lines, 2'd0, hd_base, MAGIC, hd_q};
-  assign hd_beat  = {32'd0, hd_check, hd_bytes};
+  assign hd_bytes = {192'd0, 32'd0, ~hd_crc_n, 16'd0, ~hd_mark_n, 3'd0, log_k, ~hd_tag_n, 7'd0, ~hd_lines_n, 2'd0,
+                     ~hd_base_n, MAGIC, ~hd_q_n};
+  assign hd_beat  = {32'd0, ~hd_check_n, hd_bytes};
 
   logic header_load;
   logic header_clock;
@@ -1014,12 +1023,12 @@ module awsb_drain #(
 
   // The header fields also load in reset, when no header is in flight.
   always_ff @(posedge header_clock) begin
-    hd_q     <= cur_q;
-    hd_mark  <= watermark;
-    hd_base  <= cur_base;
-    hd_lines <= cur_lines;
-    hd_tag   <= cur_tag;
-    hd_crc   <= cur_crc;
+    hd_q_n     <= ~cur_q;
+    hd_mark_n  <= ~watermark;
+    hd_base_n  <= ~cur_base;
+    hd_lines_n <= ~cur_lines;
+    hd_tag_n   <= ~cur_tag;
+    hd_crc_n   <= ~cur_crc;
     if (!rst_n) begin
       sent_mark <= '0;
       idle_mark <= '0;
@@ -1030,7 +1039,7 @@ module awsb_drain #(
   end
 
   always_ff @(posedge clk) begin
-    hd_check <= header_crc(hd_bytes);
+    hd_check_n <= ~header_crc(hd_bytes);
   end
 
   always_ff @(posedge idle_clock) begin
@@ -1043,9 +1052,9 @@ module awsb_drain #(
 
   // SRAM ACCESS AND CHANNEL REGISTER
   // The channel register in the banks holds a beat until the pipeline moves.
-  logic       a_last;
-  logic       a_home;
-  logic [4:0] a_bid;
+  logic       a_last_n;
+  logic       a_home_n;
+  logic [4:0] a_bid_n;
   logic       b_last;
   logic       b_home;
   logic [4:0] b_bid;
@@ -1083,35 +1092,39 @@ module awsb_drain #(
   );
 
   always_ff @(posedge a_clock) begin
-    a_header <= rq_header;
-    a_last   <= rq_last;
-    a_home   <= rq_home;
-    a_bid    <= rq_bid;
+    a_header_n <= !rq_header;
+    a_last_n   <= !rq_last;
+    a_home_n   <= !rq_home;
+    a_bid_n    <= ~rq_bid;
   end
 
   always_ff @(posedge b_clock) begin
-    b_header <= a_header;
-    b_last   <= a_last;
-    b_home   <= a_home;
-    b_bid    <= a_bid;
+    b_header <= !a_header_n;
+    b_last   <= !a_last_n;
+    b_home   <= !a_home_n;
+    b_bid    <= ~a_bid_n;
   end
 
   // CRC RE-CHECK
   // Stages C and D move together with the line CRC. Data beats are compared
   // in D with the remainder stored when the line was written.
+  // A and C hold the complement, so each stage from RQ to D loads the QN of
+  // the stage before. D keeps the true value because the skid and the W
+  // register both load it, one stage apart, and one of those two paths needs
+  // an inverter whichever polarity D holds.
   logic         c_valid;
-  logic         c_header;
-  logic         c_last;
-  logic         c_home;
-  logic [4:0]   c_bid;
+  logic         c_header_n;
+  logic         c_last_n;
+  logic         c_home_n;
+  logic [4:0]   c_bid_n;
   logic [31:0]  c_stored;
-  logic [511:0] c_data;
+  logic [511:0] c_data_n;
   logic         d_valid;
   logic         d_header;
   logic         d_last;
   logic         d_home;
   logic [4:0]   d_bid;
-  logic [31:0]  d_stored;
+  logic [31:0]  d_stored_n;
   logic [511:0] d_data;
   logic         d_leave;
   logic         d_fail;
@@ -1169,25 +1182,25 @@ module awsb_drain #(
   );
 
   always_ff @(posedge c_clock) begin
-    c_header <= b_header;
-    c_last   <= b_last;
-    c_home   <= b_home;
-    c_bid    <= b_bid;
-    c_stored <= bk_crc;
-    c_data   <= b_header ? hd_beat : bk_data;
+    c_header_n <= !b_header;
+    c_last_n   <= !b_last;
+    c_home_n   <= !b_home;
+    c_bid_n    <= ~b_bid;
+    c_stored   <= bk_crc;
+    c_data_n   <= ~(b_header ? hd_beat : bk_data);
   end
 
   always_ff @(posedge d_clock) begin
-    d_header <= c_header;
-    d_last   <= c_last;
-    d_home   <= c_home;
-    d_bid    <= c_bid;
-    d_stored <= c_stored;
-    d_data   <= c_data;
+    d_header   <= !c_header_n;
+    d_last     <= !c_last_n;
+    d_home     <= !c_home_n;
+    d_bid      <= ~c_bid_n;
+    d_stored_n <= ~c_stored;
+    d_data     <= ~c_data_n;
   end
 
   // Strobes stay zero from a failed beat to the end of its burst.
-  assign d_fail = !d_header && (zero_rest || recheck_crc != d_stored);
+  assign d_fail = !d_header && (zero_rest || recheck_crc != ~d_stored_n);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1261,7 +1274,14 @@ module awsb_drain #(
   end
 
   // W CHANNEL
-  logic w_clock;
+  logic         w_clock;
+  logic [511:0] m_axi_wdata_n;
+  logic [63:0]  m_axi_wstrb_n;
+  logic         m_axi_wlast_n;
+
+  assign m_axi_wdata = ~m_axi_wdata_n;
+  assign m_axi_wstrb = ~m_axi_wstrb_n;
+  assign m_axi_wlast = !m_axi_wlast_n;
 
   awsb_clock_gate u_w_gate (
     .clk         (clk),
@@ -1271,9 +1291,9 @@ module awsb_drain #(
   );
 
   always_ff @(posedge w_clock) begin
-    m_axi_wdata <= (skid_count != 2'd0) ? skid_data[skid_rp] : d_data;
-    m_axi_wstrb <= !rst_n ? '0 : ((skid_count != 2'd0) ? skid_fail[skid_rp] : d_fail) ? 64'd0 : {64{1'b1}};
-    m_axi_wlast <= !rst_n ? 1'b0 : (skid_count != 2'd0) ? skid_last[skid_rp] : d_last;
+    m_axi_wdata_n <= ~((skid_count != 2'd0) ? skid_data[skid_rp] : d_data);
+    m_axi_wstrb_n <= !rst_n ? '1 : ((skid_count != 2'd0) ? skid_fail[skid_rp] : d_fail) ? {64{1'b1}} : 64'd0;
+    m_axi_wlast_n <= !rst_n ? 1'b1 : !((skid_count != 2'd0) ? skid_last[skid_rp] : d_last);
   end
 
   always_ff @(posedge clk) begin
@@ -1354,7 +1374,7 @@ module awsb_drain #(
   logic       bq_counts_in;
 
   assign bq_room      = bq_count != 6'(BQ_DEPTH);
-  assign bq_qlow_in   = (nx_kind == KIND_HOME) ? nx_home_qlow : nx_q[5:0];
+  assign bq_qlow_in   = (nx_kind == KIND_HOME) ? nx_home_qlow : ~nx_q_n[5:0];
   assign bq_counts_in = !(nx_kind == KIND_HOME && slot_flag(slot_replayed, nx_slot));
 
   for (genvar e = 0; e < BQ_DEPTH; e++) begin : g_queue
@@ -1416,7 +1436,7 @@ module awsb_drain #(
   logic [2:0] head_kind;
   logic [5:0] head_slot;
   logic [5:0] head_qlow;
-  logic [7:0] head_mark;
+  logic [7:0] head_mark_n;
   logic       head_counts;
   logic       head_last;
   logic       head_failed;
@@ -1427,7 +1447,7 @@ module awsb_drain #(
     head_kind   <= bq_kind[bq_ahead];
     head_slot   <= bq_slot[bq_ahead];
     head_qlow   <= bq_qlow[bq_ahead];
-    head_mark   <= bq_mark[bq_ahead];
+    head_mark_n <= ~bq_mark[bq_ahead];
     head_counts <= bq_counts[bq_ahead];
     head_last   <= bq_last[bq_ahead];
     head_failed <= bq_failed[bq_ahead];
@@ -1529,7 +1549,7 @@ module awsb_drain #(
   end
 
   always_ff @(posedge event_clock) begin
-    durable_low <= head_mark;
+    durable_low <= ~head_mark_n;
   end
 
   // FATAL
@@ -1574,8 +1594,8 @@ module awsb_drain #(
   a_pointer_read_used: assert property (@(posedge clk) disable iff (!rst_n)
     pt_ren && pt_grant |=> pf_wait && pl_state == PL_FETCH && pf_wait_word < pf_words);
   a_bank_read_used: assert property (@(posedge clk) disable iff (!rst_n)
-    bk_valid && bk_grant |=> a_valid && !a_header);
-  a_bank_read_held: assert property (@(posedge clk) disable iff (!rst_n) a_valid && !a_header |=> b_valid && !b_header);
+    bk_valid && bk_grant |=> a_valid && a_header_n);
+  a_bank_read_held: assert property (@(posedge clk) disable iff (!rst_n) a_valid && a_header_n |=> b_valid && !b_header);
   a_fatal_reads: assert property (@(posedge clk) disable iff (!rst_n) fatal |-> !ls_rd_en && !pt_ren);
   a_next_done: assert property (@(posedge clk) disable iff (!rst_n) next_done == complete[next_low]);
   a_rewrite_loaded: assert property (@(posedge clk) disable iff (!rst_n)
@@ -1598,9 +1618,9 @@ module awsb_drain #(
   a_check_order: assert property (@(posedge clk) disable iff (!rst_n) d_valid && !d_header |-> recheck_valid);
   a_b_expected: assert property (@(posedge clk) disable iff (!rst_n) b_seen |-> bq_count != 6'd0);
   a_record_reuse: assert property (@(posedge clk) disable iff (!rst_n)
-    transfer && nx_kind == KIND_LOG |-> nx_q <= durable_mark + 48'd64);
+    transfer && nx_kind == KIND_LOG |-> ~nx_q_n <= durable_mark + 48'd64);
   a_zero_reuse: assert property (@(posedge clk) disable iff (!rst_n)
-    transfer && nx_kind == KIND_ZERO |-> nx_q <= watermark + 48'd64);
+    transfer && nx_kind == KIND_ZERO |-> ~nx_q_n <= watermark + 48'd64);
   a_marks_near: assert property (@(posedge clk) disable iff (!rst_n) plan_free && !cur_header && !end_req |->
     watermark - sent_mark < 48'd200 && (watermark > idle_mark ? watermark - idle_mark : idle_mark - watermark) < 48'd200
     && seq_next - durable_mark < 48'd200 && seq_next - watermark < 48'd200);
