@@ -24,6 +24,8 @@ SIM_THREADS ?= 2
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
 # A random start state for the design alone, from a fixed seed.
 SIM_RANDOM_START = --two-state=random:7 --two-state-module awsb
+# Sets a parameter of the top module, written as NAME=VALUE right after it.
+SIM_TOP_PARAM = -G
 
 # EQUIVALENCE
 
