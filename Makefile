@@ -26,6 +26,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/late.mk
 -include tests/checks.mk
+-include tests/lockstep/lockstep.mk
 
 .PHONY: synth vt-mix register-report equiv ci-flow check-floorplan clean-synth print-% FORCE
 
