@@ -120,6 +120,7 @@ The test command, which CI runs with the rest of `.ci/run`:
 | `make ir-estimate` | the static drop of the placed design at estimated power, to judge a grid change |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make sim`, `make smoke`, `make unit` | the testbench, the bring-up bench and the unit benches in the simulator |
+| `make lockstep` | release 1.0 beside the current RTL under the testbench and 140 random seeds, ports compared every cycle |
 | `make scan-sim`, `make xcheck` | the scan shift through every chain, and the four-state check of the control outputs |
 | `make picture`, `make floorplan-picture` | doc/layout.png and doc/floorplan.png from the final layout |
 
