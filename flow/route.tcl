@@ -53,15 +53,41 @@ proc pins_too_close {a b} {
     return [expr {$gap_x < 2 * $reach && $gap_y < 2 * $reach}]
 }
 
+# Pairs of trunk pins whose stack reaches meet, of one net or of two. Where two nets' reaches meet, both
+# frames stay open there, and the router landed stacks beyond a clock gate's reach through such an opening.
 proc close_trunk_pins {nets} {
     set block [ord::get_db_block]
-    set pairs {}
+    set bucket [dbu 2.0]
+    set grid [dict create]
+    set boxes {}
     foreach name $nets {
-        set boxes [trunk_pin_boxes [$block findNet $name]]
-        for {set i 0} {$i < [llength $boxes]} {incr i} {
-            for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
-                if {[pins_too_close [lindex $boxes $i 2] [lindex $boxes $j 2]]} {
-                    lappend pairs [list [lindex $boxes $i] [lindex $boxes $j]]
+        foreach entry [trunk_pin_boxes [$block findNet $name]] {
+            set index [llength $boxes]
+            lappend boxes $entry
+            set box [lindex $entry 2]
+            for {set i [expr {([$box xMin] - $bucket / 2) / $bucket}]} {$i <= ([$box xMax] + $bucket / 2) / $bucket} {incr i} {
+                for {set j [expr {([$box yMin] - $bucket / 2) / $bucket}]} {$j <= ([$box yMax] + $bucket / 2) / $bucket} {incr j} {
+                    dict lappend grid "$i $j" $index
+                }
+            }
+        }
+    }
+    set pairs {}
+    set seen [dict create]
+    dict for {key members} $grid {
+        foreach a $members {
+            foreach b $members {
+                if {$b <= $a || [dict exists $seen "$a $b"]} {
+                    continue
+                }
+                dict set seen "$a $b" 1
+                set first [lindex $boxes $a]
+                set second [lindex $boxes $b]
+                if {[lindex $first 0] eq [lindex $second 0]} {
+                    continue
+                }
+                if {[pins_too_close [lindex $first 2] [lindex $second 2]]} {
+                    lappend pairs [list $first $second]
                 }
             }
         }
@@ -72,15 +98,21 @@ proc close_trunk_pins {nets} {
 # Legalization can put a moved cell back beside its partner, so the moves repeat with longer steps.
 set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 set moved 0
-foreach sites {8 12 16 24} {
+set round 0
+foreach sites {8 12 16 24 32 48} {
     set pairs [close_trunk_pins $trunk_nets]
     if {[llength $pairs] == 0} {
         break
     }
+    incr round
     foreach pair $pairs {
         lassign $pair first second
-        # The load moves, never the driver, and the one to the right moves right.
+        # A load moves, never a driver, and the one to the right moves right. Where both are loads, the
+        # other one moves in every second round, since legalization may have held the first one back.
         set mover [expr {[lindex $first 1] ? $second : $first}]
+        if {![lindex $first 1] && ![lindex $second 1] && $round % 2 == 0} {
+            set mover $second
+        }
         set other [expr {$mover eq $first ? $second : $first}]
         set inst [lindex $mover 0]
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
