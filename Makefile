@@ -103,6 +103,7 @@ signoff: finish views
 	scripts/own_check.sh clock_gates $(MAKE) gate-report || status=1; \
 	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh xcheck $(MAKE) xcheck || status=1; \
+	scripts/own_check.sh lockstep $(MAKE) lockstep || status=1; \
 	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def || status=1; \
 	signoff run signoff/awsb.toml $(SIGNOFF_ARGS) || status=1; \
