@@ -11,3 +11,9 @@ signoff-03,2026-12-25,sign-off,0.0166,0,0.0015,0,0,16042,105029
 signoff-04,2026-12-25,sign-off,0.0340,0,-0.0009,0,0,15997,104917
 signoff-05,2026-12-25,sign-off,0.0298,0,0.0059,0,0,16065,105847
 release-1.0,2026-12-25,release,0.0298,0,0.0059,0,0,16065,105847
+synth-03,2026-12-26,synthesis,,,,,,,72092
+route-03,2026-12-26,ECO,0.0140,0,0.0027,0,0,,91447
+route-04,2026-12-26,ECO,0.0225,0,0.0028,0,0,,91693
+route-05,2026-12-26,ECO,0.0261,0,0.0064,0,0,,89063
+route-06,2026-12-26,ECO,0.0525,0,0.0062,0,0,,
+route-07,2026-12-26,ECO,0.0249,0,0.0066,0,0,,89111
