@@ -77,9 +77,10 @@ Every unit is a module in its own file under ``rtl/``.
 
 The netlist is flat, so synthesis gives only totals, and only registers can be counted by unit (from their
 instance names). The planned 50,000 cells did not count the inverters that the kit's flops need: DFFHQN and SDFH
-have only an inverted output, and the registers keep the RTL's polarity for the equivalence check, so about a fifth
-of the cells are INVx1 behind flop outputs. The size is corrected to the measured count at CT_DEPTH 24 (synthesis of
-the frozen RTL with the kept reset bypass cells):
+have only an inverted output, and synthesis keeps each register's polarity as the RTL writes it, so a register whose
+loads need the true value gets an INVx1 behind QN. Release 1.0 had 15,982 of them and 12,788 hold multiplexers.
+Release 1.1 gates the clocks and stores the complement where every load can take it (runs/rtl-02.rst). The size
+is the measured count of release 1.1 at CT_DEPTH 24 (``make register-report``):
 
 .. list-table::
    :header-rows: 1
@@ -89,16 +90,16 @@ the frozen RTL with the kept reset bypass cells):
      - Registers
      - Main content
    * - drain (u_drain)
-     - 5,817
+     - 5,818
      - read-out pipeline, CRC re-check, AXI W and AW registers
    * - read (u_read)
-     - 3,567
+     - 3,568
      - R1 to R6, response buffer, miss queue
    * - conflict table (u_conflict)
      - 3,306
      - 24 entries, both lookups
    * - ingress (u_ingress)
-     - 3,116
+     - 3,118
      - port register, skid buffer, I1 to I4, line CRC stages
    * - allocator (u_alloc)
      - 1,422
@@ -116,13 +117,12 @@ the frozen RTL with the kept reset bypass cells):
      - 4, 1
      -
    * - Total
-     - 20,761
-     - 91,968 cells (20,182 INVx1) and 23 macros, 37,403 um2 with the macros
+     - 20,765
+     - 72,092 cells (7,771 inverters behind QN, 296 clock gates) and 23 macros
 
-The first synthesis (synth-01, CT_DEPTH 32) had 93,991 cells. Placement with scan, taps, repair and the clock tree
-takes the count to about 120,000. The locked cell setting of 100,000 is a ceiling on the synthesized count (checked
-at 1.5 times), not an estimate. Inverter and hold-buffer recovery is area and power work for later, not a change of
-function.
+Placement with scan, taps, repair, hold buffers and the clock tree takes the count to about 89,000 (release 1.0:
+93,024 synthesized and 105,847 placed). The locked cell setting of 100,000 is a ceiling on the synthesized count
+(checked at 1.5 times), not an estimate.
 
 The sizing parameter is CT_DEPTH, the number of conflict-table entries and so of writes in flight. It may be set
 from 24 to 40 and is 24 by default, the smallest accepted depth, because of that cell count. Every table and counter
