@@ -78,23 +78,26 @@ pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on t
      - cfg_clk arrival (ps)
      - cfg_clk skew (ps)
    * - SS
-     - 238.2 to 285.5
-     - 47.4
-     - 111.2 to 118.9
-     - 7.8
+     - 255.5 to 311.5
+     - 56.0
+     - 122.2 to 133.7
+     - 11.5
    * - TT
-     - 184.0 to 220.8
-     - 36.8
-     - 88.5 to 94.8
-     - 6.3
+     - 200.6 to 243.4
+     - 42.8
+     - 97.5 to 107.1
+     - 9.5
    * - FF
-     - 155.7 to 189.9
-     - 34.1
-     - 76.2 to 81.9
-     - 5.7
+     - 171.4 to 209.7
+     - 38.2
+     - 84.8 to 93.4
+     - 8.6
 
-These figures come from the final layout of commit 038c7e7 (our clock report, run signoff-05; the ECO since
-signoff-04 left the trees unchanged); figures that rest on the SRAM macros' typical-only views are estimates.
+These figures come from the final layout of release 1.1 (our clock report on the layout of commit 6af2046, run
+signoff-06); figures that rest on the SRAM macros' typical-only views are estimates. The clock gates of release 1.1
+stand in the clk_core tree, most of them with a subtree of their own, so the latest clk_core arrival is 26 ps later
+at SS than release 1.0's (285.5 ps) and 20 ps later at FF (189.9 ps), and the cfg_clk arrivals moved by up to 15 ps
+with the new placement. The chip rebalances its trees to these figures.
 
 The 26 macro clock pins hang on the clk_core register tree, so the range covers them too. The timing views carry
 each tree as clock-tree-path arcs on its clock pin. With ideal clocks our timer took this insertion delay off the
@@ -140,7 +143,7 @@ The timing views give the same ports relative to the clock edge at the block's p
 insertion delay. Each figure below is the largest over every port of the interface (the number of ports is in
 brackets), except the clock-to-output at FF, which is the smallest. They are taken at an ideal edge on the pin and
 10 fF of load, without clock uncertainty, in func. The table is written by `make port-table` (scripts/port_table.py)
-from the views of the final layout of commit 038c7e7 (run signoff-05); make handoff writes it again to
+from the views of the final layout of release 1.1 (commit 6af2046, run signoff-06); make handoff writes it again to
 build/flow/reports/port_table.rst, and the comparison of the views with the block's own timing at three ports in
 and out of each side to build/flow/reports/view_timing.rpt.
 
@@ -152,29 +155,29 @@ and out of each side to build/flow/reports/view_timing.rpt.
      - Hold at SS, FF (ps)
      - Clock to output, latest at SS, earliest at FF (ps)
    * - west inputs (638)
-     - 163.8, 79.7
-     - 170.4, 128.8
+     - 151.9, 63.4
+     - 205.5, 145.2
      -
    * - west outputs (534)
      -
      -
-     - 618.4, 220.5
+     - 637.0, 234.2
    * - east inputs (522)
-     - 102.1, 40.0
-     - 177.4, 129.7
+     - 80.2, 24.1
+     - 221.6, 151.2
      -
    * - east outputs (678)
      -
      -
-     - 531.2, 190.8
+     - 564.9, 212.6
    * - register port inputs (42)
-     - 113.2, 49.8
-     - 56.4, 50.9
+     - 106.3, 43.3
+     - 74.5, 62.2
      -
    * - register port outputs (33)
      -
      -
-     - 439.3, 156.5
+     - 447.4, 180.0
 
 The views hold the clock-to-output arcs without our derate, and the 5% derate of the chip applies to them as to
 its own cells. The clock-to-output figures above include it. Setup and hold at the inputs already include the
@@ -318,8 +321,8 @@ the final layout, each corner's timing view and parasitics in a session of its o
    * - GDS
      - awsb.gds
      - the merged layout. The kit has no layout for its SRAM macros, so they stand as empty cells of their own
-       names. The sign-off run checks its DRC (no class of marker beyond a stock block's) and LVS, both passed
-       in signoff-05.
+       names. The sign-off run checks its DRC (no class of marker beyond a stock block's) and LVS (run
+       signoff-06).
    * - Netlist
      - awsb.v
      - the routed netlist with the scan chains stitched, without fill
@@ -329,16 +332,18 @@ the final layout, each corner's timing view and parasitics in a session of its o
    * - LEF
      - awsb.lef
      - the abstract, made from every shape of the block. Our check finds 0 of the 988 M6 and 1,382 M7 reserved
-       tracks within spacing of an obstruction or pin, every pin on its side, and all 4,613,080 block shapes
-       under an obstruction or pin (final layout of commit 1ba39c2). It failed on an earlier layout whose supply
+       tracks within spacing of an obstruction or pin, every pin on its side, and all 4,349,725 block shapes
+       under an obstruction or pin (final layout of release 1.1, commit 6af2046). Its size, pins, pin shapes and
+       obstructions are the same as release 1.0's abstract (scripts/lef_diff.py), so the chip keeps that
+       abstract. It failed on an earlier layout whose supply
        stacks put 24 shapes in the keep-out, and an abstract with whole-layer obstructions fails it on every
        reserved track and on the keep-out.
    * - Liberty
      - awsb_SS.lib, awsb_TT.lib, awsb_FF.lib
      - one timing view for each corner, written from our func constraints without the input driving cell. Each
        holds all 2,477 signal ports, with clk_core and cfg_clk as clocks. At three inputs and three outputs of
-       each interface, setup and hold agree with the block's own timing at the same corner to 0.17 ps, and the
-       derated clock-to-output to 0.69 ps (commit 1ba39c2).
+       each interface, setup and hold agree with the block's own timing at the same corner to 0.01 ps, and the
+       derated clock-to-output to 0.8 ps (commit 6af2046).
    * - SPEF
      - awsb_SS.spef, awsb_TT.spef, awsb_FF.spef
      - extracted parasitics. The kit's extraction rules hold a single, nominal model, so the three files carry
@@ -347,9 +352,8 @@ the final layout, each corner's timing view and parasitics in a session of its o
    * - SDC
      - func.sdc, shift.sdc
      - stand-alone constraints for each mode, with every clock, port delay, reference pin and exception written
-       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +16.95 ps
-       setup and +22.00 ps hold in func, +4,145.67 ps setup and +22.00 ps hold in shift (commit 1ba39c2; the
-       sign-off timer reads +29.8 ps setup at SS).
+       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +16.89 ps
+       setup and +22.88 ps hold in func, +4,096.80 ps setup and +22.88 ps hold in shift (commit 6af2046).
 
 Sign-off status
 ===============
