@@ -184,8 +184,9 @@ its own cells. The clock-to-output figures above include it. Setup and hold at t
 derate inside the block. The views leave out the path exceptions that name -through or -to points, so in shift
 the chip applies the reset-to-output bounds of shift.sdc itself.
 
-Inside the block, the smallest hold slack is +5.9 ps at FF, on a scan link of the read buffer, and +20.9 ps at SS
-(sign-off, run signoff-05); the ECO repairs hold at FF with 3 ps in hand. The views carry only the paths to and
+Inside the block, the smallest hold slack is +6.8 ps at FF, between two entries of the drain's B queue, and the
+smallest at the ports +6.7 ps (reg_wdata into the register crossing); at SS it is +22.2 ps (sign-off, run
+signoff-06). The ECO repairs hold at FF with 3 ps in hand. The views carry only the paths to and
 from the ports, so a chip timed with them does not see this margin. A flat analysis of the chip, with other
 parasitics or another extraction, has only those few picoseconds to lose before a hold miss inside the block.
 
@@ -270,7 +271,7 @@ Power
   3% of the requirements.
 - The block holds its static drop to 3% per rail. Our estimate at placement, with the cells at three times the
   workload's power, reads 2.95% on VDD and 2.72% on VSS at the band's register files. The sign-off figure of the
-  final layout is 2.34% on VDD (16.4 mV) and 1.29% on VSS (run signoff-05); with the 3% of the requirements shared
+  final layout is 2.31% on VDD (16.2 mV) and 1.28% on VSS (run signoff-06); with the 3% of the requirements shared
 between the levels, the chip's own drop up to the feed points must stay within 0.6%.
 - The sign-off's power check takes the macros at 8 mW for each fakeram_256x128 and 3 mW for each other macro
   (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data SRAM,
