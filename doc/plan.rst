@@ -1128,6 +1128,9 @@ RTL freeze
 The RTL is frozen at commit a3ddebc, the one-word log staging. At that commit the bench passes all twelve runs,
 coverage stands at 97.8% of lines and 96.8% of branches, the mutants bars are met and coverage runs in CI. From
 then on an RTL change needs a reason from a report, a review finding or a failing test, and the commit names it.
-Open review finding RTL-3 and the reset crossing's structure in the netlist are the known reasons that may call
-for one.
+The RTL changed twice since. Release 1.0 changed it once, for the reset crossing of signoff-01 and review finding
+RTL-3 (runs/rtl-01.rst). Release 1.1 changed it for area and power, with the register report of release 1.0 as
+the reason: clock gates, registers that store the complement, and reads that stay in range (runs/rtl-02.rst). Its
+function at the ports is that of release 1.0, which the locked testbench and the lockstep comparison with release
+1.0 (``make lockstep``) check.
 
