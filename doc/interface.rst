@@ -207,7 +207,8 @@ Reads
   failed. rd_rsp_data is not defined when rd_rsp_err is 1.
 - rd_req_ready is low while the block is closed (in reset, not enabled, replay running or failed), while the
   response buffer lacks room for every read in flight, while the miss queue is full, and from the 16th cycle that
-  the drain has waited for a bank or the pointer table until the drain has been served. No request rate is
+  the drain has waited for a bank or the pointer table, or the line release for the pointer table, until that unit
+  has been served. After a fatal error the drain reads no pointer word, so only its bank waits count. No request rate is
   promised, and a sustained stream of requests is taken at less than one per cycle.
 
 The data that a read returns obeys this rule. If a write's status was taken on st\_ before the rd_req handshake,
@@ -572,14 +573,15 @@ Write against overlapping write
   arrival order of commits.
 
 Ingress, drain and read hits on a bank
-  A bank does one access a cycle. A read hit wins, the drain comes second, and ingress writes into one of the banks
+  A bank does one access a cycle. A read hit on a write that has not failed wins, the drain comes second, and
+  ingress writes into one of the banks
   left over. Read hits are never held. Ingress waits (in_ready low) whenever fewer than three banks have a free
   line.
   The drain's wait is bounded by the next rule.
 
 Drain against polling reads
-  When the drain has waited 16 cycles for a bank or the pointer table, rd_req_ready falls and stays low until the
-  drain has been served. Requests are held, never dropped, and the reads already taken complete.
+  When the drain has waited 16 cycles for a bank or the pointer table, or the line release for the pointer table,
+  rd_req_ready falls and stays low until that unit has been served. Requests are held, never dropped, and the reads already taken complete.
 
 Status backlog
   A write keeps its slot from its header until its status has been taken, NAKed writes included. With st_ready

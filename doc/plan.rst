@@ -209,9 +209,10 @@ stage to the next at every clock edge while the pipeline runs.
        passes 2^34 - 1 is marked for a NAK). Line CRC stage 2 on every beat. A line waits here while the
        allocator has no room for it.
    * - I3
-     - Line allocated in the chosen bank. Bank slices, CRC SRAM and (every sixth line and the last) the pointer
-       table are written, and the macros sample them at the edge that ends I3. Running CRC updated. A header
-       writes its log staging entry as it enters I3. I3 never waits.
+     - Line allocated in the chosen bank. Bank slices and the CRC SRAM are written, and the macros sample them at
+       the edge that ends I3. The pointer word (every sixth line and the last) is registered at that edge and
+       written into the pointer table in the next cycle. Running CRC updated. A header writes its log staging
+       entry as it enters I3. I3 never waits.
    * - I4
      - After the last line, the running CRC is compared with in_crc. A match marks the write checked. A mismatch
        or an address NAK marks it for a NAK in the commit unit, and its lines are released.
@@ -272,7 +273,8 @@ A hit returns seven cycles after the request is taken, which is the limit. R1 to
      - Read lookup stage 1.
    * - R2
      - Read lookup stage 2. A hit gives the slot and the line offset (address minus base) and reads its pointer
-       word. A miss goes to the miss queue for AR.
+       word, unless the write has failed. A hit on a failed write reads neither the pointer table nor a bank and
+       returns rd_rsp_err with undefined data. A miss goes to the miss queue for AR.
    * - R3
      - Pointer field selected and registered as bank and index.
    * - R4
@@ -323,9 +325,10 @@ issues a log burst and, after commit, one or two home bursts.
    * - D6
      - Two-entry W skid, then the W register at the east edge.
 
-A bank read cannot be held, so a beat is granted its bank only while the W skid has room for it. The two request
-entries take the bank grant, which never reaches the planner registers. D3 to D5 stall together with the re-check
-CRC when W is held.
+A bank read cannot be held, so a beat is granted its bank only while the W skid is empty, which leaves room for
+the beat when it lands. The two request entries take the bank grant, which never reaches the planner registers.
+D3 to D5 stall together with the re-check CRC when W is held. In the RTL, D2 is the request pair rq and rt, D3 is
+stage A (the macro access) and stage B (the channel register), and D4 and D5 are stages C and D.
 
 The header beat skips the bank read. Its fields and the watermark are taken when the beat is loaded into the
 request entries, and the beat, with its own CRC, is formed as it leaves the channel stage.
@@ -335,14 +338,15 @@ B, because a hide fans out to every dependence vector. Among the bursts ready to
 committed write goes ahead of the log record of a newer write. Newer log records keep going while older writes
 wait for a B. AW and W stay in one order with no interleaving, and one AXI ID keeps B in that order.
 
-When the drain has waited 16 cycles or more at D1 or D2, rd_req_ready falls until it has been served, which bounds
-its wait behind a stream of read hits.
+When the drain has waited 16 cycles or more at D1 or D2, or the line release has waited 16 cycles for the
+pointer table's read port, rd_req_ready falls until the waiting unit has been served, which bounds its wait
+behind a stream of read hits. After a fatal error the drain reads no pointer word, so only its bank waits count.
 
 Ordering rules
 ==============
 
-- A write owns conflict-table slot w from the acceptance of its header until it has been hidden (or NAKed) and its
-  status has been accepted. Its lines are freed after its hide (at least five cycles later) or at once on a NAK.
+- A write owns conflict-table slot w from the acceptance of its header until it has been hidden (or NAKed), its
+  status has been accepted, its lines have been released and the drain has passed its log staging entry. Its lines are freed after its hide (at least five cycles later) or at once on a NAK.
 - The commit point is the B of the log record, so an acknowledged write is always in the log. The requirements tie
   the commit to the CRC match, and we read that as a condition. A write whose CRC matches commits at its log
   record's B, and one whose CRC differs never commits.
@@ -636,7 +640,8 @@ of the scan swap and a margin of 15% for taps, repair buffers and the clock tree
 area with a margin m of 2.16 um on each side, the core height is rounded up to steps of eight rows (2.16 um), which
 keeps a macro flush with the north edge on the M4 track grid, and the width follows on the site grid. At the
 frozen netlist this gives a die of 353.808 x 252.720 um (1.400:1, 89,414 um2) and a core of 349.488 x 248.400 um.
-The final layout of commit a9eb430 stands at 47.6% utilization. Outside the macros the cells leave room for the padding of one site on each side of every
+The final layout of release 1.0 stands at 47.3% utilization, and that of release 1.1, in the same outline, at
+45.9%. Outside the macros the cells leave room for the padding of one site on each side of every
 flop, clock gate and large cell.
 
 Placement
@@ -894,8 +899,8 @@ Modes and scan
 The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, scan_mode = 1, both clocks at
 10 ns). Each has its own constraint file, arranged by clock and interface.
 
-- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. At CT_DEPTH 24 the 20,082 scan flops give
-  chains of 1,673 or 1,674 flops.
+- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. At CT_DEPTH 24 the 20,761 scan flops give
+  chains of 1,730 or 1,731 flops.
 - Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement,
   each chain taking a strip of the die from west to east. scan_out is tied low in the RTL.
 - Once the clock tree is built, the chains are reordered by leaf buffer: a walk through each tree, nearest subtree
@@ -913,7 +918,7 @@ Power and IR
 
 The macros are taken at 8 mW for each fakeram_256x128 and 3 mW for each other macro, so 16 x 8 + 7 x 3 = 149 mW.
 Their Liberty views add about 3 mW each for the data SRAMs and the CRC SRAMs and 6 mW for each register file at
-the workload's rate, so the macros draw about 229 mW. The workload run of signoff-01 put the cells at about 37 mW,
+the workload's rate, so the macros draw about 229 mW. The workload run put the cells at about 37 mW in release 1.0 and 15 mW in release 1.1,
 and our placement estimate, at the default activity, puts them at about 120 mW. We size the grid for the estimate,
 which gives 0.5 A on each rail at 0.7 V (the typical corner of the power check), 5.6 uA/um2 on average.
 
@@ -1013,8 +1018,8 @@ These settle the places that the plan left open, and record the choices made in 
    * - CT_DEPTH
      - 24 by default, 24 to 40 allowed, every table sized for 40. The testbench never overrides it.
    * - Register polarity
-     - Registers keep the RTL's polarity for the equivalence check, at the cost of an inverter behind each
-       flop with only an inverted output.
+     - Synthesis keeps the RTL's polarity for the equivalence check. The RTL stores the complement wherever
+       every load can take it, so an inverter behind QN remains only where a load needs the true value.
    * - CRC-32C
      - Castagnoli, reflected, init and final XOR 0xFFFFFFFF, over the write's bytes in order. The CRC SRAMs hold
        the raw line CRC (init 0, no final XOR), and the running CRC combines the raw line CRCs with a constant
@@ -1022,8 +1027,9 @@ These settle the places that the plan left open, and record the choices made in 
    * - Ingress stages
      - I0 merged into I1, so the port register is stage I1, behind a clock gate.
    * - Slot lifetime
-     - from the acceptance of the header at the port until the write is hidden or NAKed and its status has been
-       accepted. Writes NAKed at I2 take a slot too.
+     - from the acceptance of the header at the port until the write is hidden or NAKed, its status has been
+       accepted, its lines have been released and the drain has passed its log staging entry. Writes NAKed at I2
+       take a slot too.
    * - in_ready and slots
      - in_ready falls after a write's last beat when every slot is held. Data beats are never held for a slot.
    * - Allocation room
@@ -1049,13 +1055,13 @@ These settle the places that the plan left open, and record the choices made in 
      - one word per write (base, count, slot, replayed), with the write CRC and tag kept by slot. Every write
        gets an entry as its header enters I3, and the drain skips NAKed and replayed entries.
    * - Drain staging
-     - bank reads start only while the two-entry W skid has room, beat requests wait in two entries, and the
+     - bank reads start only while the two-entry W skid is empty, beat requests wait in two entries, and the
        re-check stages stall with the pipeline.
    * - B events
      - take effect one cycle after the B. Lines are freed at least five cycles after the hide.
    * - Drain starvation
-     - after 16 cycles of waiting for a bank or the pointer table's read port, rd_req_ready falls until the drain
-       has been served.
+     - after 16 cycles of the drain waiting for a bank or the pointer table's read port, or of the line release
+       waiting for that read port, rd_req_ready falls until the waiting unit has been served.
    * - Split home burst
      - a bad B on either part marks the write failed at that B.
    * - Slot reuse
@@ -1092,7 +1098,8 @@ These settle the places that the plan left open, and record the choices made in 
    * - Failed log record
      - header rewritten as a count-zero header with the same q, then NAK.
    * - Read path
-     - pointer table read in R2, pointer field registered, SRAM address from a register. Response FIFO of 4
+     - pointer table read in R2 (not for a hit on a failed write), pointer field registered, SRAM address from a
+       register. Response FIFO of 4
        with the output register, miss queue of 4, AR tag queue of 8. Hit latency 7.
    * - R channel
      - hold register with a registered rready, so one beat every two cycles. No throughput target applies.
@@ -1130,7 +1137,10 @@ coverage stands at 97.8% of lines and 96.8% of branches, the mutants bars are me
 then on an RTL change needs a reason from a report, a review finding or a failing test, and the commit names it.
 The RTL changed twice since. Release 1.0 changed it once, for the reset crossing of signoff-01 and review finding
 RTL-3 (runs/rtl-01.rst). Release 1.1 changed it for area and power, with the register report of release 1.0 as
-the reason: clock gates, registers that store the complement, and reads that stay in range (runs/rtl-02.rst). Its
-function at the ports is that of release 1.0, which the locked testbench and the lockstep comparison with release
-1.0 (``make lockstep``) check.
+the reason: clock gates, stage registers that load only while their stage is valid, registers that store the
+complement, reads that stay in range, and no macro read whose data goes unused (runs/rtl-02.rst). Its function at
+the ports is that of release 1.0, which the locked testbench and the lockstep comparison with release 1.0 (``make
+lockstep``, with fatal errors among its random runs) check. After a fatal error the drain no longer claims the
+pointer table, and failed hits claim no bank, so rd_req_ready could rise earlier there; no lockstep run showed a
+difference.
 
