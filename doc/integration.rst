@@ -272,7 +272,7 @@ Power
 - The block holds its static drop to 3% per rail. Our estimate at placement, with the cells at three times the
   workload's power, reads 2.95% on VDD and 2.72% on VSS at the band's register files. The sign-off figure of the
   final layout is 2.31% on VDD (16.2 mV) and 1.28% on VSS (run signoff-06); with the 3% of the requirements shared
-between the levels, the chip's own drop up to the feed points must stay within 0.6%.
+  between the levels, the chip's own drop up to the feed points must stay within 0.6%.
 - The sign-off's power check takes the macros at 8 mW for each fakeram_256x128 and 3 mW for each other macro
   (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data SRAM,
   6.1 mW for each CRC SRAM and 9.1 mW for each register file, about 229 mW) and 120 mW of cells, which is 0.5 A on
