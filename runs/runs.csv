@@ -18,3 +18,4 @@ route-05,2026-12-26,ECO,0.0261,0,0.0064,0,0,,89063
 route-06,2026-12-26,ECO,0.0525,0,0.0062,0,0,,
 route-07,2026-12-26,ECO,0.0249,0,0.0066,0,0,,89111
 signoff-06,2026-12-26,sign-off,0.0192,0,0.0067,0,0,14855,89088
+release-1.1,2026-12-26,release,0.0192,0,0.0067,0,0,14855,89088
