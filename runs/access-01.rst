@@ -83,3 +83,11 @@ Failures and what was not checked
 - The unknown check covers the enables, the write enables and the capture strobes, not addresses or data.
 - A read counts as used when its data is captured. Whether the captured word or line later leaves the block is not
   followed, apart from the drain's pointer words.
+
+Release 1.1
+-----------
+
+On the release 1.1 RTL (``make macro-access`` at commit 4db9c55) the workload run gives the same counts as release
+1.0 in every column, and no read whose data is not captured. The workload has no hit on a failed write, so the
+reads that release 1.1 removed (a failed hit's pointer word and bank line) do not show here; the faults run makes
+11 fewer of each.
