@@ -276,7 +276,9 @@ Power
 - The sign-off's power check takes the macros at 8 mW for each fakeram_256x128 and 3 mW for each other macro
   (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data SRAM,
   6.1 mW for each CRC SRAM and 9.1 mW for each register file, about 229 mW) and 120 mW of cells, which is 0.5 A on
-  each rail at 0.7 V. All of these are estimates.
+  each rail at 0.7 V. The sign-off's power at the workload (TT) is 244.4 mW for release 1.1, 229.2 mW of it in
+  the macros and 15.2 mW in the cells (clock network 4.5, registers 5.9, logic 4.8; run signoff-06), against
+  265.9 mW for release 1.0, whose cells drew 36.8 mW. All of these are estimates.
 
 Reserved tracks
 ===============
