@@ -57,19 +57,12 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 set core_width [expr {round(($aspect * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 
-# The outline was frozen with the RTL, so the size computed above only tells how well the netlist
-# fits the frozen core.
-puts [format "Netlist's own outline %.3f x %.3f um" $die_width $die_height]
-lassign $frozen_core core_width core_height
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Planned utilization of the frozen core %.1f%%" \
-    [expr {100.0 * ($planned_cells + $macro_area) / ($core_width * $core_height)}]]
-
 puts [format "Netlist cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "Die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um for %.1f%% with a margin of %.0f%% on the cells" \
-    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
-    [expr {100 * $utilization}] [expr {100 * $growth_margin}]]
+puts [format "Die %.3f x %.3f um (%.3f:1, %.0f um2), core %.3f x %.3f um for %.1f%% with a margin of %.0f%% on the cells" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+    $core_width $core_height [expr {100 * $utilization}] [expr {100 * $growth_margin}]]
+puts [format "Planned utilization of the core %.1f%%" \
+    [expr {100.0 * ($planned_cells + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -38,8 +38,6 @@ foreach macro $macro_masters {
 
 set utilization 0.48
 set aspect 1.4
-# Core of the outline frozen at the RTL freeze: die 353.808 x 252.720 um with the core margin below.
-set frozen_core {349.488 248.400}
 # Taps, repair buffers and the clock tree come after the die is sized.
 set growth_margin 0.15
 set core_margin 2.16

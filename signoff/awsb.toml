@@ -82,5 +82,5 @@ reason = "no register holds a field in write-data bits 11:8, and the register po
 
 [frozen]
 start = "signoff/release-1.0-pins.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip takes the abstract of release 1.0, so later releases keep its ports, pins, pin order and outline"
+keep = ["ports", "pin_order"]
+reason = "release 1.2 is a derivative in a smaller outline for the chip's next floorplan, so it keeps release 1.0's ports and the order of the pins on each edge, while pin shapes and outline follow the new die"
