@@ -37,6 +37,8 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set cfg [at_mean_arrival cfg_clk]
+# The layout's last hold repair times the port paths a few picoseconds early (flow/eco.tcl).
+set port_min_delay [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
 set half_period [expr {$shift_period / 2.0}]
 
 # FUNCTIONAL PORTS
@@ -44,23 +46,23 @@ set half_period [expr {$shift_period / 2.0}]
 set west_in [get_ports {in_valid in_first in_last in_data* in_addr* in_count* in_tag* in_crc* st_ready rd_req_valid rd_req_addr* rd_req_tag* rd_rsp_ready}]
 set west_out [get_ports {in_ready st_valid st_tag* st_nak rd_req_ready rd_rsp_valid rd_rsp_data* rd_rsp_tag* rd_rsp_err}]
 set_input_delay {*}$core -max $half_period $west_in
-set_input_delay {*}$core -min 0 $west_in
+set_input_delay {*}$core -min $port_min_delay $west_in
 set_output_delay {*}$core -max $half_period $west_out
-set_output_delay {*}$core -min 0 $west_out
+set_output_delay {*}$core -min $port_min_delay $west_out
 
 set east_in [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp* m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set east_out [get_ports {m_axi_awvalid m_axi_awaddr* m_axi_awlen* m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_bready m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_rready}]
 set_input_delay {*}$core -max $half_period $east_in
-set_input_delay {*}$core -min 0 $east_in
+set_input_delay {*}$core -min $port_min_delay $east_in
 set_output_delay {*}$core -max $half_period $east_out
-set_output_delay {*}$core -min 0 $east_out
+set_output_delay {*}$core -min $port_min_delay $east_out
 
 set reg_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set reg_out [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$cfg -max 5000 $reg_in
-set_input_delay {*}$cfg -min 0 $reg_in
+set_input_delay {*}$cfg -min $port_min_delay $reg_in
 set_output_delay {*}$cfg -max 5000 $reg_out
-set_output_delay {*}$cfg -min 0 $reg_out
+set_output_delay {*}$cfg -min $port_min_delay $reg_out
 
 # SCAN
 
@@ -69,9 +71,9 @@ set_output_delay {*}$cfg -min 0 $reg_out
 set scan_in [get_ports {scan_in*}]
 set scan_out [get_ports {scan_out*}]
 set_input_delay {*}$core -max 5000 $scan_in
-set_input_delay {*}$core -min 0 $scan_in
+set_input_delay {*}$core -min $port_min_delay $scan_in
 set_output_delay {*}$core -max 5000 $scan_out
-set_output_delay {*}$core -min 0 $scan_out
+set_output_delay {*}$core -min $port_min_delay $scan_out
 
 # RESETS
 

@@ -49,6 +49,9 @@ foreach corner $corners {
 }
 read_db $start
 set ::clock_tree_built 1
+if {$corners eq {fast}} {
+    set ::port_hold_margin 3
+}
 read_checked_sdc $sdc
 set_wire_values
 set_dont_use $dont_use_cells
@@ -136,14 +139,17 @@ if {$pass eq "func"} {
 
 # REPAIR
 
-# After the route all but a few ends meet hold by some picoseconds. A margin of zero or more would pad
-# all of those too (3,600 more delay cells on this layout), so the few misses alone are mended.
+# After the route all but a few ends meet hold by some picoseconds. The repair pads every end below a few
+# picoseconds as soon as its margin is zero or more (1,600 delay cells on the layout of release 1.2), so
+# the margin stays just below zero and only the misses are mended. Each mended end then has some
+# picoseconds in hand.
 set hold_margin -0.01
 # At FF the sign-off read one input path 2.4 ps worse than our extraction (-0.9 ps against +1.5 ps on the
-# layout of signoff-04), so the passes that load FF alone keep 3 ps in hand. On that layout this pads 861
-# ends, and the worst hold at FF reads +5.1 ps.
+# layout of signoff-04), while inside the block the two agreed within 0.1 ps (+6.8 against +6.7 ps on the
+# layout of signoff-06). The passes that load FF alone therefore time the port paths 3 ps early, through the
+# constraints, and mend every miss down to a hair below zero.
 if {$corners eq {fast}} {
-    set hold_margin 0.003
+    set hold_margin -0.0001
 }
 global_route -start_incremental
 if {$pass eq "func"} {
