@@ -38,7 +38,7 @@ set trunk_nets [clock_trunk_nets]
 proc trunk_pin_boxes {net} {
     set boxes {}
     foreach iterm [$net getITerms] {
-        lappend boxes [list [$iterm getInst] [$iterm isOutputSignal] [$iterm getBBox]]
+        lappend boxes [list [$iterm getInst] [$iterm isOutputSignal] [$iterm getBBox] $iterm]
     }
     return $boxes
 }
@@ -130,8 +130,232 @@ foreach sites {8 12 16 24 32 48} {
     pad_clock_buffers
     detailed_placement
 }
+puts "Trunk pin pairs after moves along the rows: $moved moves, [llength [close_trunk_pins $trunk_nets]] pairs left"
+
+# In a dense knot of clock gates and buffers the legalizer keeps putting the cells back, so a cell still
+# in a pair goes to the nearest free legal place where none of its trunk pins comes near another. There
+# it is locked, as is every other cell with a trunk pin, so that the legalizations of the later repairs
+# keep the spacing. Before detailed routing the flow stops if a pair is left.
+proc padding_sites {master} {
+    set name [$master getName]
+    if {[dict exists $::padding_of $name]} {
+        return [dict get $::padding_of $name]
+    }
+    set signals 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            incr signals
+        }
+    }
+    set sites [expr {[$master isSequential] || $signals >= 5 ? 1 : 0}]
+    if {$name in [concat $::clock_buffers [list $::clock_root]]} {
+        set sites $::clock_buffer_padding
+    }
+    dict set ::padding_of $name $sites
+    return $sites
+}
+set ::padding_of [dict create]
+
+proc padded_span {inst x} {
+    set master [$inst getMaster]
+    set pad [expr {[padding_sites $master] * $::site_width}]
+    return [list [expr {$x - $pad}] [expr {$x + [$master getWidth] + $pad}]]
+}
+
+proc span_free {spans span} {
+    lassign $span x0 x1
+    foreach other $spans {
+        lassign $other ox0 ox1
+        if {$x0 < $ox1 && $ox0 < $x1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Trunk pins by the 2 um tiles that they touch
+proc trunk_pin_grid {nets} {
+    set block [ord::get_db_block]
+    set tile [dbu 2.0]
+    set grid [dict create]
+    foreach name $nets {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set box [$iterm getBBox]
+            for {set i [expr {[$box xMin] / $tile}]} {$i <= [$box xMax] / $tile} {incr i} {
+                for {set j [expr {[$box yMin] / $tile}]} {$j <= [$box yMax] / $tile} {incr j} {
+                    dict lappend grid "$i $j" $iterm
+                }
+            }
+        }
+    }
+    return $grid
+}
+
+proc pins_clear {inst nets grid} {
+    set tile [dbu 2.0]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni $nets} {
+            continue
+        }
+        set box [$iterm getBBox]
+        for {set i [expr {[$box xMin] / $tile - 1}]} {$i <= [$box xMax] / $tile + 1} {incr i} {
+            for {set j [expr {[$box yMin] / $tile - 1}]} {$j <= [$box yMax] / $tile + 1} {incr j} {
+                if {![dict exists $grid "$i $j"]} {
+                    continue
+                }
+                foreach other [dict get $grid "$i $j"] {
+                    if {[$other getInst] ne $inst && [pins_too_close $box [$other getBBox]]} {
+                        return 0
+                    }
+                }
+            }
+        }
+    }
+    return 1
+}
+
+set block [ord::get_db_block]
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        dict lappend occupied $y [concat [padded_span $inst $x] [list $inst]]
+    }
+}
+
+# The supply stacks that rise from the rails block the pins below them, as cells would.
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layer [$via getBottomLayer]
+            } else {
+                set layer [$box getTechLayer]
+            }
+            if {[$layer getName] ni {M2 M3} || [$box xMax] - [$box xMin] > [dbu 1.0]} {
+                continue
+            }
+            foreach y [dict keys $rows] {
+                if {$y < [$box yMax] && [$box yMin] < $y + $row_height} {
+                    dict lappend occupied $y [list [$box xMin] [$box xMax] $net_name]
+                }
+            }
+        }
+    }
+}
+
+# Places to try, nearest first, up to 16.2 um along the row and 48 rows (13 um) up or down, since a pair
+# in a pin channel may have to leave the channel
+set search_rows 48
+set search_steps {}
+for {set dx -300} {$dx <= 300} {incr dx} {
+    for {set dy -$search_rows} {$dy <= $search_rows} {incr dy} {
+        if {$dx != 0 || $dy != 0} {
+            lappend search_steps [list $dx $dy [expr {abs($dx) * $site_width + abs($dy) * $row_height}]]
+        }
+    }
+}
+set search_steps [lsort -integer -index 2 $search_steps]
+
+proc find_free_place {mover} {
+    upvar 1 occupied occupied rows rows row_height row_height trunk_nets trunk_nets
+    lassign [$mover getLocation] x0 y0
+    set orient0 [$mover getOrient]
+    set status0 [$mover getPlacementStatus]
+    $mover setPlacementStatus PLACED
+    set width [[$mover getMaster] getWidth]
+    set grid [trunk_pin_grid $trunk_nets]
+    set spans [dict create]
+    for {set dy -$::search_rows} {$dy <= $::search_rows} {incr dy} {
+        set y [expr {$y0 + $dy * $row_height}]
+        if {[dict exists $occupied $y]} {
+            dict set spans $y [lmap entry [dict get $occupied $y] {expr {[lindex $entry 2] eq $mover ? [continue] : [lrange $entry 0 1]}}]
+        }
+    }
+    foreach step $::search_steps {
+        lassign $step dx dy
+        set y [expr {$y0 + $dy * $row_height}]
+        set x [expr {$x0 + $dx * $::site_width}]
+        if {![dict exists $rows $y]} {
+            continue
+        }
+        set inside ""
+        foreach row [dict get $rows $y] {
+            lassign $row rx0 rx1 orient
+            if {$x >= $rx0 && $x + $width <= $rx1} {
+                set inside $orient
+            }
+        }
+        if {$inside eq "" || ![span_free [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}] [padded_span $mover $x]]} {
+            continue
+        }
+        $mover setOrient $inside
+        $mover setLocation $x $y
+        if {[pins_clear $mover $trunk_nets $grid]} {
+            dict set occupied $y0 [lmap entry [dict get $occupied $y0] {expr {[lindex $entry 2] eq $mover ? [continue] : $entry}}]
+            dict lappend occupied $y [concat [padded_span $mover $x] [list $mover]]
+            return 1
+        }
+        $mover setOrient $orient0
+        $mover setLocation $x0 $y0
+    }
+    $mover setPlacementStatus $status0
+    return 0
+}
+
+set relocated 0
+for {set round 0} {$round < 8} {incr round} {
+    set pairs [close_trunk_pins $trunk_nets]
+    if {[llength $pairs] == 0} {
+        break
+    }
+    foreach pair $pairs {
+        lassign $pair first second
+        # An earlier move may have parted this pair already.
+        if {![pins_too_close [[lindex $first 3] getBBox] [[lindex $second 3] getBBox]]} {
+            continue
+        }
+        # A load moves first, and the driver where no place is found for the load.
+        set candidates [expr {[lindex $first 1] ? [list $second $first] : [list $first $second]}]
+        foreach candidate $candidates {
+            set mover [lindex $candidate 0]
+            # A cell that an earlier move locked may move again, since its new place is judged against
+            # every trunk pin.
+            if {[$mover getPlacementStatus] in {FIRM COVER}} {
+                continue
+            }
+            if {[find_free_place $mover]} {
+                $mover setPlacementStatus LOCKED
+                incr relocated
+                break
+            }
+        }
+    }
+}
+set locked 0
+foreach name $trunk_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            incr locked
+        }
+    }
+}
 check_placement -verbose
-puts "Trunk pin pairs too close for a wall: $moved moves, [llength [close_trunk_pins $trunk_nets]] pairs left"
+puts "Trunk pin pairs too close for a wall: $relocated cells placed apart, $locked more cells with trunk pins\
+    locked, [llength [close_trunk_pins $trunk_nets]] pairs left"
 
 set trunk_hook [env_or FLOW_TRUNK_HOOK ""]
 if {$trunk_hook ne ""} {
@@ -191,6 +415,15 @@ detailed_placement
 check_placement -verbose
 check_antennas -report_file $results/reports/antenna.rpt
 save_stage antenna
+
+# The repairs above moved no cell with a trunk pin, so no pair may be left now.
+set pairs_left [llength [close_trunk_pins $trunk_nets]]
+foreach pair [close_trunk_pins $trunk_nets] {
+    puts "Trunk pins too close: [lmap entry $pair {[lindex $entry 3] getName}]"
+}
+if {$pairs_left > 0} {
+    error "$pairs_left pairs of trunk pins are too close for a wall, so the trunks could be joined below M6"
+}
 
 # TRUNK STACKS
 
