@@ -13,7 +13,7 @@ VIEW_MODES = func shift
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: cts route eco finish views view-checks port-table view-check-abstract view-check-timing rules route-rules \
-    clock-report cts-clock-report gate-report $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
+    clock-report cts-clock-report gate-report hold-report channel-report $(foreach mode,$(VIEW_MODES),view-check-sdc-$(mode))
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -27,6 +27,8 @@ route-rules: $(FLOW_DIR)/reports/route_rules.rpt
 clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
 cts-clock-report: $(foreach corner,$(LATE_CORNERS),$(FLOW_DIR)/reports/cts_clock_$(corner).rpt)
 gate-report: $(FLOW_DIR)/reports/clock_gates_SS.rpt
+hold-report: $(FLOW_DIR)/reports/hold_cells.rpt
+channel-report: $(FLOW_DIR)/reports/channel_usage.rpt
 
 # A stage runs again only when the content of its inputs changes. Each stamp lists their checksums
 # and is rewritten only when one of them differs, so a file that was merely touched starts nothing.
@@ -36,7 +38,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_DIR)/cts.inputs: $(LATE_PLACED) flow/cts.tcl flow/scan_reorder.tcl $(LATE_SCRIPTS)
+$(FLOW_DIR)/cts.inputs: $(LATE_PLACED) flow/cts.tcl flow/gate_clones.tcl flow/scan_reorder.tcl $(LATE_SCRIPTS)
 	$(content_stamp)
 
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl $(LATE_SCRIPTS) $(PNR_TRUNK_HOOK)
@@ -152,6 +154,17 @@ $(FLOW_DIR)/reports/cts_clock_%.rpt: $(FLOW_DIR)/cts.odb scripts/clock_report.tc
 $(FLOW_DIR)/reports/clock_gates_%.rpt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/awsb_%.spef scripts/clock_gate_report.tcl $(LATE_SDC)
 	GATE_CORNER=$* GATE_DATABASE=$< GATE_SPEF=$(VIEWS_DIR)/awsb_$*.spef GATE_SDC=$(LATE_SDC) \
 	    GATE_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) $(PNR_RUN) scripts/clock_gate_report.tcl
+	mv $@.new $@
+
+# Hold delay cells of the final layout by the kind of path that they pad
+$(FLOW_DIR)/reports/hold_cells.rpt: $(FLOW_DIR)/final.odb scripts/hold_report.tcl
+	HOLD_DATABASE=$< HOLD_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) $(PNR_RUN) scripts/hold_report.tcl
+	mv $@.new $@
+
+# M6 and M7 use of the global route in the data SRAMs' pin channels
+$(FLOW_DIR)/reports/channel_usage.rpt: $(FLOW_DIR)/route.odb scripts/channel_usage.py
+	python3 scripts/channel_usage.py $(FLOW_DIR)/groute.def $(FLOW_DIR)/groute.guide \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef > $@.new
 	mv $@.new $@
 
 $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/awsb_%.spef scripts/clock_report.tcl $(LATE_SDC)
