@@ -85,7 +85,7 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff handoff power-sources frozen-pins picture floorplan-picture
+.PHONY: signoff handoff power-sources frozen-pins picture floorplan-picture congestion-picture
 
 # The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) and
 # their checks, and the port-timing table of the integration notes.
@@ -133,3 +133,10 @@ picture: $(FLOW_DIR)/final.def flow/picture.tcl
 floorplan-picture: $(FLOW_DIR)/final.def scripts/floorplan_picture.py
 	python3 scripts/floorplan_picture.py $< --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(BUILD)/floorplan.svg
 	convert -limit thread 1 $(BUILD)/floorplan.svg -strip -depth 8 doc/floorplan.png
+
+# The gcells that the global route filled beyond the adjusted capacity, over the macros.
+CONGESTION_TITLE ?= Global route
+congestion-picture: $(FLOW_DIR)/route.odb scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $(FLOW_DIR)/groute.def $(FLOW_DIR)/reports/groute_congestion.rpt \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --title "$(CONGESTION_TITLE)" --out $(BUILD)/congestion.svg
+	convert -limit thread 1 $(BUILD)/congestion.svg -strip -depth 8 doc/congestion.png
