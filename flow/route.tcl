@@ -430,12 +430,15 @@ if {$pairs_left > 0} {
 # Trunk wire below M6 must lie within 0.1 um of a pin of its net, but the router landed a trunk stack
 # on whatever M6 track was free nearby and jogged to it on M5, and it joined two abutting trunk pins
 # of one net on M2. The trunks are therefore routed alone before every other net, with M2 to M5 closed
-# in a thin frame around the reach of each trunk pin. Where the reaches of two pins of one net meet,
-# a wall between them keeps the router from joining the pins below M6.
+# in a thin frame around the reach of each trunk pin. Where the reaches of two trunk pins meet, a wall
+# between them keeps the router from joining the pins below M6, and keeps each pin's stacks within its own
+# reach. Pins of two cells are moved apart above, so such pins of two nets are the two pins of one clock
+# gate or buffer (CLK and GCLK of a gate copy whose output feeds a buffer), and without the wall the router
+# landed a CLK stack 4 nm beyond its reach, towards the gate's GCLK.
 set stack_reach [dbu 0.1]
 set frame_width [dbu 0.05]
 set wall_width [dbu 0.03]
-set wall_room [dbu 0.05]  ;# least reach left beside a pin by a wall
+set wall_room [dbu 0.04]  ;# least reach left beside a pin by a wall, so that a wall fits between CLK and GCLK of ICGx1 (0.114 um)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -464,13 +467,13 @@ proc overlap {a b} {
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# Walls between pins of one net
+# Walls between trunk pins whose reaches meet
 set walls 0
 for {set i 0} {$i < [llength $reaches]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $reaches]} {incr j} {
         lassign [lindex $reaches $i] name pin_a reach_a
         lassign [lindex $reaches $j] other_name pin_b reach_b
-        if {$name ne $other_name || ![overlap $reach_a $reach_b]} {
+        if {![overlap $reach_a $reach_b]} {
             continue
         }
         # The wall crosses the wider of the two gaps between the pins, at its middle.
@@ -486,8 +489,8 @@ for {set i 0} {$i < [llength $reaches]} {incr i} {
         set low_edge [lindex $reaches $low 1 [expr {$axis + 2}]]
         set high_edge [lindex $reaches $high 1 $axis]
         if {$high_edge - $low_edge < $wall_width + 2 * $wall_room} {
-            puts "WARNING: trunk pins of $name at ([microns $ax0] [microns $ay0]) and ([microns $bx0] [microns $by0])\
-                are too close for a wall"
+            puts "WARNING: trunk pins of $name and $other_name at ([microns $ax0] [microns $ay0]) and\
+                ([microns $bx0] [microns $by0]) are too close for a wall"
             continue
         }
         set middle [expr {($low_edge + $high_edge) / 2}]
