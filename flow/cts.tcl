@@ -23,14 +23,6 @@ set block [ord::get_db_block]
 apply_padding
 pad_clock_buffers
 
-# GATE COPIES
-
-source [file dirname [info script]]/gate_clones.tcl
-connect_supplies
-estimate_parasitics -placement
-repair_design
-detailed_placement
-
 # TREE
 
 # Macro clock pins stay on the register tree. Balanced with the flops, their inputs need little hold

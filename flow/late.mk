@@ -38,7 +38,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_DIR)/cts.inputs: $(LATE_PLACED) flow/cts.tcl flow/gate_clones.tcl flow/scan_reorder.tcl $(LATE_SCRIPTS)
+$(FLOW_DIR)/cts.inputs: $(LATE_PLACED) flow/cts.tcl flow/scan_reorder.tcl $(LATE_SCRIPTS)
 	$(content_stamp)
 
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl $(LATE_SCRIPTS) $(PNR_TRUNK_HOOK)

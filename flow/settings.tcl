@@ -91,9 +91,6 @@ set place_density 0.60
 # The tree is built of SLVT buffers, which keep the insertion delay well under 350 ps at SS.
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root BUFx24_ASAP7_75t_SL
-# Gates with more registers than this are split by place (flow/gate_clones.tcl).
-set gate_clone_limit 40
-set gate_clone_master ICGx4_ASAP7_75t_L
 # Two free sites beside each clock buffer let the trunk via stacks rise straight from its pins to M6.
 set clock_buffer_padding 2
 

@@ -85,20 +85,13 @@ proc sinks_below {net} {
 set block [ord::get_db_block]
 set classes {}
 set gated_flops 0
-set gate_cells 0
-set gate_copies 0
 set failures {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     set name [$inst getName]
-    # Copies that the layout made of a large gate (u_icg_3) join their gate's class.
-    set class [regsub -all {\[[0-9]+\]} [regsub {\.u_icg(_[0-9]+)?$} [string map {\\ ""} $name] ""] {[*]}]
-    incr gate_cells
-    if {[regexp {\.u_icg_[0-9]+$} $name]} {
-        incr gate_copies
-    }
+    set class [regsub -all {\[[0-9]+\]} [regsub {\.u_icg$} [string map {\\ ""} $name] ""] {[*]}]
     set gclk [[$inst findITerm GCLK] getNet]
     set sinks [expr {$gclk eq "NULL" ? {} : [sinks_below $gclk]}]
     incr gated_flops [llength $sinks]
@@ -154,7 +147,6 @@ foreach class [lsort [dict keys $classes]] {
         puts $file [format "%-52s %5d %6d %12.1f %10.1f  %s" $class $gates $flops $worst $mean_lead $gate]
     }
 }
-puts $file [format "gate cells: %d, of which %d are copies of a large gate" $gate_cells $gate_copies]
 puts $file [format "flops and macro clock pins behind a gate: %d of %d flops (%.1f%%)" $gated_flops $registers \
     [expr {100.0 * $gated_flops / max($registers, 1)}]]
 puts $file [join $failures \n]
