@@ -433,7 +433,7 @@ if {$pairs_left > 0} {
 # in a thin frame around the reach of each trunk pin. Where the reaches of two trunk pins meet, a wall
 # between them keeps the router from joining the pins below M6, and keeps each pin's stacks within its own
 # reach. Pins of two cells are moved apart above, so such pins of two nets are the two pins of one clock
-# gate or buffer (CLK and GCLK of a gate copy whose output feeds a buffer), and without the wall the router
+# gate or buffer (CLK and GCLK of a gate whose output feeds a buffer), and without the wall the router
 # landed a CLK stack 4 nm beyond its reach, towards the gate's GCLK.
 set stack_reach [dbu 0.1]
 set frame_width [dbu 0.05]
