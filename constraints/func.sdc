@@ -6,7 +6,9 @@ set cfg_period 10000
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+# The layout's hold repair keeps some picoseconds in hand (flow/eco.tcl); without it the uncertainty is 8 ps.
+set hold_in_hand [expr {[info exists ::hold_in_hand] ? $::hold_in_hand : 0}]
+set_clock_uncertainty -hold [expr {8 + $hold_in_hand}] [all_clocks]
 
 # MODE
 

@@ -49,7 +49,8 @@ foreach corner $corners {
 }
 read_db $start
 set ::clock_tree_built 1
-set ::port_hold_margin 12
+set ::hold_in_hand 4
+set ::port_hold_margin 8
 read_checked_sdc $sdc
 set_wire_values
 set_dont_use $dont_use_cells
@@ -142,12 +143,13 @@ if {$pass eq "func"} {
 # the margin stays just below zero and only the misses are mended. Each mended end then has some
 # picoseconds in hand.
 set hold_margin -0.01
-# The sign-off reads port paths up to 10.7 ps worse for hold than our timer: on the first layout of release
-# 1.2 it found 23 ends from m_axi_rdata into the R hold register below zero at FF (-2.45 ps at worst, +8.20 ps
-# in our timer) and 3 at SS, while our timer and the sign-off agree inside the block (+6.8 against +6.7 ps on
-# the layout of signoff-06). Those inputs run about 120 um from the east edge into the pin channels, and the
-# two timers take the port delays from different reference registers of the tree. Every pass therefore times the port paths 12 ps
-# early, through the constraints, and the passes that load FF alone mend every miss down to a hair below zero.
+# The sign-off reads some ends worse for hold than our timer. On the first layout of release 1.2 it found 23
+# ends from m_axi_rdata into the R hold register below zero at FF (-2.45 ps at worst, +8.20 ps in our timer)
+# and 3 at SS; those inputs run about 120 um from the east edge, and the two timers take the port delays from
+# different reference registers of the tree. Once the ports had 12 ps in hand it found one register copy
+# below zero at FF (I2 to I3, -0.34 ps, +2.16 ps in our timer). Every pass therefore times hold with 4 ps more
+# uncertainty and the port paths 8 ps early on top, both through the constraints, and the passes that load
+# FF alone mend every miss down to a hair below zero.
 if {$corners eq {fast}} {
     set hold_margin -0.0001
 }
