@@ -637,19 +637,50 @@ The macro areas come from the kit's LEF sizes.
 The floorplan stage sizes the core from the netlist it is given. It takes the standard-cell area, adds the growth
 of the scan swap and a margin of 15% for taps, repair buffers and the clock tree, and adds the macros. That sum is
 48% of the core. The outline, not the core, is 1.4:1, so the die height solves (1.4 H - 2m)(H - 2m) for the core
-area with a margin m of 2.16 um on each side, the core height is rounded up to steps of eight rows (2.16 um), which
-keeps a macro flush with the north edge on the M4 track grid, and the width follows on the site grid. At the
-frozen netlist this gives a die of 353.808 x 252.720 um (1.400:1, 89,414 um2) and a core of 349.488 x 248.400 um.
-The final layout of release 1.0 stands at 47.3% utilization, and that of release 1.1, in the same outline, at
-45.9%. Outside the macros the cells leave room for the padding of one site on each side of every
+area with a margin m of 2.16 um on each side. The core height is rounded up to steps of eight rows (2.16 um),
+which keeps a macro flush with the north edge on the M4 track grid, and the width follows on the site grid.
+
+Release 1.2 takes its outline from this derivation at the netlist of release 1.1. Releases 1.0 and 1.1 kept the
+die of the netlist frozen with the RTL (353.808 x 252.720 um, 89,414 um2), and once release 1.1 had recovered area
+that die stood at 44.8% at global placement and 45.9% on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 1.2
+   * - Cells of the netlist
+     - 11,709 um2
+   * - Growth of the scan swap
+     - 1,513 um2
+   * - Cells with the 15% margin
+     - 15,205 um2
+   * - Macros
+     - 24,625 um2
+   * - Core at 48%
+     - 82,980 um2
+   * - Die height from the quadratic
+     - 247.16 um
+   * - Core height, 113 steps of 2.16 um
+     - 244.08 um
+   * - Core width, 1.4 x 248.40 - 4.32 on the site grid
+     - 343.44 um
+   * - Die
+     - 347.760 x 248.400 um (1.400:1), 86,384 um2
+   * - Planned utilization of that core
+     - 47.5%
+
+The rounding of the height to whole steps adds 1.2 um to the height and 1.7 um to the width over the exact
+solution (346.03 x 247.16 um, 85,524 um2), so the planned utilization is 47.5% and not 48.0%. The die stays within the 89,500 um2
+of the outline goal. Outside the macros the cells leave room for the padding of one site on each side of every
 flop, clock gate and large cell.
 
 Placement
 ---------
 
-Coordinates are in um from the southwest corner of the die, as the floorplan stage drew them on the 356.994 x
-257.040 um die of route-01. The regions scale with the outline, and on the final 353.808 x 252.720 um die the
-keep-out spans 323.808 to 353.808 in x and 222.720 to 252.720 in y.
+Coordinates are in um from the southwest corner of the die, as the floorplan stage drew them on the 347.760 x
+248.400 um die of release 1.2. Every region follows from the die and the macro sizes, so the figures of release
+1.1 (353.808 x 252.720 um) differ only by the 6.0 um narrower west region and the 8.6 um lower band.
 
 .. list-table::
    :header-rows: 1
@@ -660,35 +691,35 @@ keep-out spans 323.808 to 353.808 in x and 222.720 to 252.720 in y.
      - y
      - Contents
    * - West logic
-     - 2.16 to 102.35
-     - 2.16 to 254.88
+     - 2.16 to 93.12
+     - 2.16 to 246.24
      - ingress I1 to I4, ingress line CRC, running CRC, response buffer (R6), register crossing, reset
        synchronizers
    * - North row
-     - 102.35 to 308.11
-     - 170.88 to 254.88
+     - 93.12 to 298.88
+     - 162.24 to 246.24
      - banks 0 and 1, flush with the north edge of the core
    * - Band
-     - 102.35 to 308.11
-     - 86.16 to 170.88
+     - 93.12 to 298.88
+     - 86.16 to 162.24
      - allocator, conflict table, pointer table register files, commit, read lookup, bank control
    * - South row
-     - 102.35 to 308.11
+     - 93.12 to 298.88
      - 2.16 to 86.16
      - banks 2 and 3, flush with the south edge of the core
    * - East macros
-     - 318.11 to 340.83
+     - 308.88 to 331.60
      - from 2.16
      - CRC SRAMs 0 and 1 and the log staging file in one column (MY), CRC SRAMs 2 and 3 in a second (R0), facing
        a 6 um pin channel
    * - East logic
-     - 308.11 to 354.83
-     - 2.16 to 227.04
+     - 298.88 to 345.60
+     - 2.16 to 218.40
      - drain, re-check and W skid around the east macros, and the AXI port registers in a 14 um band at the
        edge
    * - Keep-out
-     - 326.99 to 356.99
-     - 227.04 to 257.04
+     - 317.76 to 347.76
+     - 218.40 to 248.40
      - nothing
 
 Each row holds four groups, one for each slice s from west to east. A group is the even bank's slice s, an 18 um
@@ -696,8 +727,9 @@ pin channel and the odd bank's slice s, 51.44 um wide, so the four groups take 2
 pins on one vertical edge (rd_out low, wd_in in the middle, address and control at the top in R0), so the pair
 faces the channel.
 
-- North row: MY west of the channel and R0 east of it, so rd_out sits at the band side.
-- South row: R180 west of the channel and MX east of it, the mirror image, so rd_out also sits at the band side.
+Both rows stand MY west of the channel and R0 east of it, so rd_out sits at the band side of the north row and
+at the south edge of the south row. Earlier versions of this plan gave the south row as the mirror image (R180
+and MX); the layouts of every release placed it as written here.
 
 Channel s serves slice s of all four banks, so its two 4:1 muxes (read hit and drain) are local and only 128 bits
 of each bus enter or leave it. Facing wd_in pins share one net across the channel. At the band edge a channel half
@@ -711,7 +743,8 @@ channel.
 
 The 512-bit buses run west to east in the band on M4 and M6 and over the macro rows on M6, where the macros block
 only M1 to M4. The busiest cut is just east of the west logic, with 512 write wires, 512 read-return wires and about
-130 others, against about 2,960 free M6 tracks over the rows and band and about 1,760 M4 tracks in the band.
+130 others, against about 2,860 free M6 tracks over the rows and band and about 1,580 M4 tracks in the band of
+release 1.2.
 
 Rows are cut around the macros and their halo, stop at the keep-out, and are dropped where they are narrower than
 10 um. A row left without a tap by the tap pass gets one at each end.
@@ -744,11 +777,12 @@ Pins
      - 0
      -
 
-The pins of a side are spread evenly and alternate between its two layers. The west edge gives 0.22 um a pin over
-the 252.7 um of the core and the east edge 0.19 um a pin over the 223.9 um below the keep-out, against M4 and M6
-pitches of 48 and 64 nm. A pin that would fall on a reserved track moves to the next track, so no pin sits on a
+The pins of a side are spread evenly and alternate between its two layers. On the die of release 1.2 the west
+edge gives 0.21 um a pin over the 244.1 um of the core and the east edge 0.18 um a pin over the 215.2 um below the
+keep-out, against M4 and M6 pitches of 48 and 64 nm. A pin that would fall on a reserved track moves to the next track, so no pin sits on a
 reserved track or in the keep-out. The south pins run from the southwest corner of the core to below the middle
-of the bank rows (x 2.16 to 205.2), with clk_core near the east end of that span.
+of the bank rows (x 2.16 to 196.0), with clk_core near the east end of that span. Every edge keeps its ports in
+the order of release 1.0, which the sign-off's frozen check holds.
 
 Clocking
 ========
