@@ -19,3 +19,13 @@ route-06,2026-12-26,ECO,0.0525,0,0.0062,0,0,,
 route-07,2026-12-26,ECO,0.0249,0,0.0066,0,0,,89111
 signoff-06,2026-12-26,sign-off,0.0192,0,0.0067,0,0,14855,89088
 release-1.1,2026-12-26,release,0.0192,0,0.0067,0,0,14855,89088
+route-08,2026-12-26,ECO,0.0308,0,0.0074,0,,,
+route-09,2026-12-26,ECO,0.0215,0,0.0061,0,,,
+route-13,2026-12-26,ECO,0.0243,0,0.0031,0,,,
+route-14,2026-12-26,ECO,0.0226,0,0.0033,0,,,
+route-15,2026-12-26,ECO,0.0226,0,0.0027,0,0,,
+route-16,2026-12-26,ECO,0.0344,0,-0.0006,0,,,
+route-18,2026-12-26,ECO,0.0201,0,0.0038,0,,,
+route-19,2026-12-26,ECO,0.0400,0,0.0011,0,,,
+route-20,2026-12-26,ECO,0.0338,0,0.0007,0,,,
+route-21,2026-12-26,ECO,0.0450,0,0.0018,0,0,,
