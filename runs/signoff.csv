@@ -4,16 +4,16 @@ awsb,bench_drain_payload_lines_per_cycle,0.4901
 awsb,bench_ingress_lines_per_cycle,1
 awsb,bench_ingress_short_lines_per_cycle,1
 awsb,bench_overlap_payload_lines_per_cycle,0.4248
-awsb,cell_area_um2,14855.1
-awsb,core_area_um2,86812.8
-awsb,die_area_um2,89414.4
+awsb,cell_area_um2,14807.2
+awsb,core_area_um2,83826.8
+awsb,die_area_um2,86383.6
 awsb,excepted_endpoints,7604
 awsb,exceptions,16
-awsb,hold_slack_ns,0.006731
+awsb,hold_slack_ns,0.002948
 awsb,max_delays_ns,20.909
 awsb,period_ns,0.909
-awsb,power_mw,244.4
-awsb,setup_slack_ns,0.019199
+awsb,power_mw,244.571
+awsb,setup_slack_ns,0.053351
 awsb,synth_cells,72092
 awsb,timed_endpoints,91298
-awsb,wire_length_um,1.48202e+06
+awsb,wire_length_um,1.52443e+06
