@@ -3,7 +3,8 @@ Ersatz-AWSB integration notes
 =============================
 
 Ersatz-AWSB is hardened as one flat block, ``awsb``, with one instance for each 200GbE port of the NIC. It is a
-rectangle of 353.808 x 252.720 um. Its signals use M1 to M7 and its supplies M8 and M9. The chip keeps two
+rectangle of 347.760 x 248.400 um (release 1.2; release 1.1 keeps release 1.0's 353.808 x 252.720 um). Its
+signals use M1 to M7 and its supplies M8 and M9. The chip keeps two
 resources over the block: every fourth M6 and M7 track for die-level routing, and a 30 x 30 um keep-out at the
 northeast corner for the process and thermal monitor.
 
@@ -26,17 +27,17 @@ Pins
      - in\_, st\_, rd_req\_, rd_rsp\_
      - 1,172
      - M4, M6
-     - y = 2.268 to 250.448
+     - y = 2.268 to 246.160
    * - East
      - m_axi\_
      - 1,200
      - M4, M6
-     - y = 2.268 to 221.648, below the keep-out
+     - y = 2.268 to 217.296, below the keep-out
    * - South
      - reg\_, scan\_, clk_core, cfg_clk, rst_core_n, rst_cfg_n
      - 105
      - M5, M7
-     - x = 3.132 to 201.084
+     - x = 3.084 to 195.084
    * - North
      - none
      - 0
@@ -44,8 +45,10 @@ Pins
      -
 
 - The pins of a side alternate between its two layers. Each is a minimum-width shape 0.24 um deep at the edge.
-- clk_core is at x = 199.248 um and cfg_clk at x = 5.008 um, both on M7. rst_core_n is at x = 201.084 um and
-  rst_cfg_n at x = 3.132 um, both on M5.
+- clk_core is at x = 193.232 um and cfg_clk at x = 4.944 um, both on M7. rst_core_n is at x = 195.084 um and
+  rst_cfg_n at x = 3.084 um, both on M5.
+- Each edge holds the same ports in the same order as in releases 1.0 and 1.1; only their positions follow the
+  new die. The sign-off's frozen check holds ports and pin order to release 1.0.
 - No pin sits on a reserved track or in the keep-out.
 - VDD and VSS are the M9 straps over the whole block (see Power).
 
@@ -78,26 +81,25 @@ pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on t
      - cfg_clk arrival (ps)
      - cfg_clk skew (ps)
    * - SS
-     - 255.5 to 311.5
-     - 56.0
-     - 122.2 to 133.7
-     - 11.5
+     - 281.9 to 321.4
+     - 39.5
+     - 116.2 to 125.5
+     - 9.3
    * - TT
-     - 200.6 to 243.4
-     - 42.8
-     - 97.5 to 107.1
-     - 9.5
+     - 215.4 to 247.5
+     - 32.1
+     - 93.0 to 101.5
+     - 8.5
    * - FF
-     - 171.4 to 209.7
-     - 38.2
-     - 84.8 to 93.4
-     - 8.6
+     - 178.3 to 210.6
+     - 32.3
+     - 81.0 to 89.0
+     - 8.0
 
-These figures come from the final layout of release 1.1 (our clock report on the layout of commit 6af2046, run
-signoff-06); figures that rest on the SRAM macros' typical-only views are estimates. The clock gates of release 1.1
-stand in the clk_core tree, most of them with a subtree of their own, so the latest clk_core arrival is 26 ps later
-at SS than release 1.0's (285.5 ps) and 20 ps later at FF (189.9 ps), and the cfg_clk arrivals moved by up to 15 ps
-with the new placement. The chip rebalances its trees to these figures.
+These figures come from the final layout of release 1.2 (our clock report on the layout of commit 165c836, run
+signoff-07); figures that rest on the SRAM macros' typical-only views are estimates. Against release 1.1 in release
+1.0's outline (255.5 to 311.5 ps at SS, 56.0 ps of skew) the latest clk_core arrival is 10 ps later at SS and 1 ps
+later at FF, and the skew is 16 ps smaller. The chip rebalances its trees to these figures.
 
 The 26 macro clock pins hang on the clk_core register tree, so the range covers them too. The timing views carry
 each tree as clock-tree-path arcs on its clock pin. With ideal clocks our timer took this insertion delay off the
@@ -143,7 +145,7 @@ The timing views give the same ports relative to the clock edge at the block's p
 insertion delay. Each figure below is the largest over every port of the interface (the number of ports is in
 brackets), except the clock-to-output at FF, which is the smallest. They are taken at an ideal edge on the pin and
 10 fF of load, without clock uncertainty, in func. The table is written by `make port-table` (scripts/port_table.py)
-from the views of the final layout of release 1.1 (commit 6af2046, run signoff-06); make handoff writes it again to
+from the views of the final layout of release 1.2 (commit 165c836, run signoff-07); make handoff writes it again to
 build/flow/reports/port_table.rst, and the comparison of the views with the block's own timing at three ports in
 and out of each side to build/flow/reports/view_timing.rpt.
 
@@ -155,40 +157,42 @@ and out of each side to build/flow/reports/view_timing.rpt.
      - Hold at SS, FF (ps)
      - Clock to output, latest at SS, earliest at FF (ps)
    * - west inputs (638)
-     - 151.9, 63.4
-     - 205.5, 145.2
+     - 89.7, 42.3
+     - 217.2, 149.2
      -
    * - west outputs (534)
      -
      -
-     - 637.0, 234.2
+     - 648.3, 238.9
    * - east inputs (522)
-     - 80.2, 24.1
-     - 221.6, 151.2
+     - 31.2, 10.5
+     - 239.4, 158.1
      -
    * - east outputs (678)
      -
      -
-     - 564.9, 212.6
+     - 567.4, 217.8
    * - register port inputs (42)
-     - 106.3, 43.3
-     - 74.5, 62.2
+     - 103.1, 35.9
+     - 51.3, 50.9
      -
    * - register port outputs (33)
      -
      -
-     - 447.4, 180.0
+     - 430.5, 173.7
 
 The views hold the clock-to-output arcs without our derate, and the 5% derate of the chip applies to them as to
 its own cells. The clock-to-output figures above include it. Setup and hold at the inputs already include the
 derate inside the block. The views leave out the path exceptions that name -through or -to points, so in shift
 the chip applies the reset-to-output bounds of shift.sdc itself.
 
-Inside the block, the smallest hold slack is +6.8 ps at FF, between two entries of the drain's B queue, and the
-smallest at the ports +6.7 ps (reg_wdata into the register crossing); at SS it is +22.2 ps (sign-off, run
-signoff-06). The ECO repairs hold at FF with 3 ps in hand. The views carry only the paths to and
-from the ports, so a chip timed with them does not see this margin. A flat analysis of the chip, with other
-parasitics or another extraction, has only those few picoseconds to lose before a hold miss inside the block.
+In the sign-off of release 1.2 (run signoff-07) the smallest hold slack is +2.9 ps at FF, +11.7 ps at TT and
++11.6 ps at SS, in both modes. The ECO keeps 4 ps of hold in hand inside the block and 12 ps on port paths in
+its own timer, because the sign-off read some ends worse (runs/outline-01.rst); it no longer pads ends that
+already meet hold, so the margin inside the block is smaller than release 1.1's +6.7 ps. The views carry only
+the paths to and from the ports, so a chip timed with them does not see this margin. A flat analysis of the chip,
+with other parasitics or another extraction, has only those few picoseconds to lose before a hold miss inside
+the block.
 
 Resets
 ======
@@ -266,19 +270,23 @@ Power
   the block's supply pins.
 - The chip's grid must feed each rail of the block at points no more than 50 um apart in both directions, each
   joined to all of that rail's M9 straps within a 16 um square (a bump pad, or the crossing of a chip strap of that
-  width), with the VSS points half a pitch east of the VDD points. The block's drop figures assume exactly this
-  feed, about 14 mA at each point, and the chip's own drop up to the feed points is the chip's to budget within the
-  3% of the requirements.
+  width), with the VSS points half a pitch east of the VDD points. On the die of release 1.2 that is 35 VDD
+  points at x = 25 + 50i um (i = 0 to 6) and 30 VSS points at x = 50 + 50i um (i = 0 to 5), each at y = 25 + 50j um
+  (j = 0 to 4), in the block's own coordinates (signoff/power_sources.toml, written by ``make power-sources``). The
+  block's drop figures assume exactly this feed, about 14 mA at each point, and the chip's own drop up to the feed
+  points is the chip's to budget within the 3% of the requirements.
 - The block holds its static drop to 3% per rail. Our estimate at placement, with the cells at three times the
-  workload's power, reads 2.95% on VDD and 2.72% on VSS at the band's register files. The sign-off figure of the
-  final layout is 2.31% on VDD (16.2 mV) and 1.28% on VSS (run signoff-06); with the 3% of the requirements shared
-  between the levels, the chip's own drop up to the feed points must stay within 0.6%.
+  workload's power, reads 2.26% on VDD and 2.18% on VSS on the layout of release 1.2. The sign-off figure of its
+  final layout is 2.10% on VDD (14.7 mV, at the upper pointer-table file) and 1.77% on VSS (12.4 mV, at a CRC SRAM
+  by the east edge, where the smaller die leaves one column of VSS points fewer; run signoff-07). Release 1.1 read
+  2.31% and 1.28%. With the 3% of the requirements shared between the levels, the chip's own drop up to the feed
+  points must stay within 0.9% on VDD and 1.2% on VSS.
 - The sign-off's power check takes the macros at 8 mW for each fakeram_256x128 and 3 mW for each other macro
   (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data SRAM,
   6.1 mW for each CRC SRAM and 9.1 mW for each register file, about 229 mW) and 120 mW of cells, which is 0.5 A on
-  each rail at 0.7 V. The sign-off's power at the workload (TT) is 244.4 mW for release 1.1, 229.2 mW of it in
-  the macros and 15.2 mW in the cells (clock network 4.5, registers 5.9, logic 4.8; run signoff-06), against
-  265.9 mW for release 1.0, whose cells drew 36.8 mW. All of these are estimates.
+  each rail at 0.7 V. The sign-off's power at the workload (TT) is 244.6 mW for release 1.2, 229.2 mW of it in
+  the macros and 15.4 mW in the cells (clock network 4.6, registers 6.0, logic 4.8; run signoff-07), against
+  244.4 mW and 15.2 mW for release 1.1. All of these are estimates.
 
 Reserved tracks
 ===============
@@ -286,8 +294,8 @@ Reserved tracks
 Every fourth track of M6 and M7, counted from index 0 of the stock track pattern at the die origin, belongs to the
 chip. The pattern has a pitch of 64 nm and an offset of 16 nm on both layers, so the reserved tracks are
 
-- M6 (horizontal) at y = 0.016 + 0.256k um, 988 tracks,
-- M7 (vertical) at x = 0.016 + 0.256k um, 1,382 tracks,
+- M6 (horizontal) at y = 0.016 + 0.256k um, 971 tracks,
+- M7 (vertical) at x = 0.016 + 0.256k um, 1,359 tracks,
 
 for k = 0, 1, 2 and so on, in the block's own coordinates. No block wire, supply vias included, uses one of them.
 The LEF keeps a corridor open along each, 48 nm to either side of its centre line, which is a minimum-width wire
@@ -301,7 +309,7 @@ or the tracks will not line up.
 Keep-out
 ========
 
-The 30 x 30 um square at the block's northeast corner spans 323.808 to 353.808 um in x and 222.720 to 252.720 um
+The 30 x 30 um square at the block's northeast corner spans 317.760 to 347.760 um in x and 218.400 to 248.400 um
 in y. The block places no cell, macro or pin there and routes no signal wire there, and the LEF leaves the square
 open on every layer below M8, apart from the shapes below. The block's M8 and M9 straps cross it.
 
@@ -325,7 +333,7 @@ the final layout, each corner's timing view and parasitics in a session of its o
      - awsb.gds
      - the merged layout. The kit has no layout for its SRAM macros, so they stand as empty cells of their own
        names. The sign-off run checks its DRC (no class of marker beyond a stock block's) and LVS (run
-       signoff-06).
+       signoff-07).
    * - Netlist
      - awsb.v
      - the routed netlist with the scan chains stitched, without fill
@@ -334,19 +342,21 @@ the final layout, each corner's timing view and parasitics in a session of its o
      - every cell of the layout, fill, decap and taps included, with the VDD and VSS connections
    * - LEF
      - awsb.lef
-     - the abstract, made from every shape of the block. Our check finds 0 of the 988 M6 and 1,382 M7 reserved
-       tracks within spacing of an obstruction or pin, every pin on its side, and all 4,349,725 block shapes
-       under an obstruction or pin (final layout of release 1.1, commit 6af2046). Its size, pins, pin shapes and
-       obstructions are the same as release 1.0's abstract (scripts/lef_diff.py), so the chip keeps that
-       abstract. It failed on an earlier layout whose supply
-       stacks put 24 shapes in the keep-out, and an abstract with whole-layer obstructions fails it on every
-       reserved track and on the keep-out.
+     - the abstract, made from every shape of the block. Our check finds 0 of the 971 M6 and 1,359 M7 reserved
+       tracks within spacing of an obstruction or pin, every pin on its side, and all 4,287,504 block shapes
+       under an obstruction or pin (final layout of release 1.2, commit 165c836). Against release 1.1's abstract
+       (scripts/lef_diff.py) the size is 347.76 by 248.4 um instead of 353.808 by 252.72, the 2,479 pins are the
+       same by name, direction and use, their shapes sit at the new positions on each edge (5,564 shape
+       differences, the supply straps' edges included), and the obstructions follow the new outline and
+       keep-out (4,739 differences). The order of the ports on each edge is release 1.0's (frozen check). It
+       failed on an earlier layout whose supply stacks put 24 shapes in the keep-out, and an abstract with
+       whole-layer obstructions fails it on every reserved track and on the keep-out.
    * - Liberty
      - awsb_SS.lib, awsb_TT.lib, awsb_FF.lib
      - one timing view for each corner, written from our func constraints without the input driving cell. Each
        holds all 2,477 signal ports, with clk_core and cfg_clk as clocks. At three inputs and three outputs of
        each interface, setup and hold agree with the block's own timing at the same corner to 0.01 ps, and the
-       derated clock-to-output to 0.8 ps (commit 6af2046).
+       derated clock-to-output to 0.7 ps (commit 165c836).
    * - SPEF
      - awsb_SS.spef, awsb_TT.spef, awsb_FF.spef
      - extracted parasitics. The kit's extraction rules hold a single, nominal model, so the three files carry
@@ -355,8 +365,8 @@ the final layout, each corner's timing view and parasitics in a session of its o
    * - SDC
      - func.sdc, shift.sdc
      - stand-alone constraints for each mode, with every clock, port delay, reference pin and exception written
-       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +16.89 ps
-       setup and +22.88 ps hold in func, +4,096.80 ps setup and +22.88 ps hold in shift (commit 6af2046).
+       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +54.06 ps
+       setup and +12.29 ps hold in func, +4,154.26 ps setup and +12.29 ps hold in shift (commit 165c836).
 
 Sign-off status
 ===============

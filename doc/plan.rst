@@ -120,8 +120,9 @@ is the measured count of release 1.1 at CT_DEPTH 24 (``make register-report``):
      - 20,765
      - 72,092 cells (7,771 inverters behind QN, 296 clock gates) and 23 macros
 
-Placement with scan, taps, repair, hold buffers and the clock tree takes the count to about 89,000 (release 1.0:
-93,024 synthesized and 105,847 placed). The locked cell setting of 100,000 is a ceiling on the synthesized count
+Placement with scan, taps, repair, hold buffers and the clock tree takes the count to 89,088 in release 1.1 and
+86,651 in release 1.2, whose repair adds fewer hold delay cells (release 1.0: 93,024 synthesized and 105,847
+placed). The locked cell setting of 100,000 is a ceiling on the synthesized count
 (checked at 1.5 times), not an estimate.
 
 The sizing parameter is CT_DEPTH, the number of conflict-table entries and so of writes in flight. It may be set
