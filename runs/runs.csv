@@ -30,3 +30,4 @@ route-19,2026-12-26,ECO,0.0400,0,0.0011,0,,,
 route-20,2026-12-26,ECO,0.0338,0,0.0007,0,,,
 route-21,2026-12-26,ECO,0.0450,0,0.0018,0,0,,
 signoff-07,2026-12-26,sign-off,0.0534,0,0.0029,0,0,14807,86651
+release-1.2,2026-12-26,release,0.0534,0,0.0029,0,0,14807,86651

@@ -20,10 +20,12 @@ northeast keep-out. doc/layout.png shows every routed wire.
 
 ## Status
 
-**Release 1.2: make signoff passes.** At commit 165c836, `make signoff` from a clean checkout gave SIGNOFF PASS (29
-checks) with every own check passing, and recorded its figures in runs/signoff.csv (run signoff-07). The release
-run on that build follows at the commit that records it (runs/release-1.2.rst). The later commits change only
-documents, run records, the pictures and runs/signoff.csv, none of them an input of the flow.
+**Release 1.2 is signed off.** At commit 165c836, `make signoff` from a clean checkout gave SIGNOFF PASS (29
+checks) with every own check passing, and recorded its figures in runs/signoff.csv (run signoff-07). On that build,
+`signoff run signoff/awsb.toml --release` at the release commit 45ae87b gave SIGNOFF PASS with the release bars,
+the record check included (30 checks, runs/release-1.2.rst). The commits between the two change only documents,
+run records, the pictures and runs/signoff.csv, none of them an input of the flow; later commits change only the
+README and the release record.
 
 - Release 1.2 is a derivative of release 1.1 for the chip's next floorplan, with another abstract: the same RTL
   and netlist, the same ports in the same order on each edge, in the outline that 48% utilization gives at
@@ -50,7 +52,8 @@ Timing is taken at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also a
 the SRAM macros, which have only a typical timing view, are estimates. The release 1.1 column comes from the final
 layout of commit 6af2046, built from a clean checkout by `make signoff` (run signoff-06), on which the release run
 of commit 9cb62c8 was made (run release-1.1). The release 1.2 column comes from the final layout of commit
-165c836, built from a clean checkout by `make signoff` (run signoff-07), unless the run column says otherwise. Release 1.0's figures are in
+165c836, built from a clean checkout by `make signoff` (run signoff-07), on which the release run of commit
+45ae87b was made (run release-1.2), unless the run column says otherwise. Release 1.0's figures are in
 runs/release-1.0.rst.
 
 | target | required | release 1.1 | release 1.2 | run (1.2) |
