@@ -72,8 +72,22 @@ module awsb_xcheck_tb;
   awsb dut (.*);
 
   // CLOCKS
+  // The first cfg_clk edge comes early in the core reset, to reset cfg_req before the core side last samples
+  // it in reset. Its power-up value would reach both the request synchronizer and stale, and four states
+  // cannot tell that the two are equal where they meet at acc_valid.
+  localparam real CFG_FIRST_EDGE = 0.5;
+
   always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
-  always #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
+
+  initial begin
+    #(CFG_FIRST_EDGE);
+    forever begin
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD / 2.0);
+      cfg_clk = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end
+  end
 
   // CHECKS
   int  unknowns = 0;
