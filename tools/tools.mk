@@ -23,7 +23,10 @@ PNR_TRUNK_HOOK = tools/trunk_layers.tcl
 SIM_THREADS ?= 2
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
 # A random start state for the design alone, from a fixed seed.
-SIM_RANDOM_START = --two-state=random:7 --two-state-module awsb
+SIM_RANDOM_START = $(call SIM_RANDOM_START_OF,awsb,7)
+# The same for the modules listed first, from the seed given second. Each register's value is drawn from the
+# seed and its instance path.
+SIM_RANDOM_START_OF = --two-state=random:$(2) $(addprefix --two-state-module ,$(1))
 # Sets a parameter of the top module, written as NAME=VALUE right after it.
 SIM_TOP_PARAM = -G
 
