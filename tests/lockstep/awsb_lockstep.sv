@@ -150,21 +150,39 @@ module awsb_lockstep #(
   );
 
   // COMPARISON
-  localparam int SHOWN = 20;             // differences printed in full
+  localparam int SHOWN = 5;              // failures printed in full for each check
 
   longint core_samples = 0;
   longint cfg_samples = 0;
   int     differences = 0;
+  int     departures = 0;
   int     unknowns = 0;
-  bit     core_started = 1'b0;
-  bit     cfg_started = 1'b0;
+  int     failures [string];             // failed samples by check
+
+  function automatic bit count_failure(string check);
+    if (!failures.exists(check)) failures[check] = 0;
+    failures[check]++;
+    return failures[check] <= SHOWN;
+  endfunction
 
   function automatic void compare(string name, logic [511:0] current, logic [511:0] release_value);
     if (current !== release_value) begin
       differences++;
-      if (differences <= SHOWN) begin
+      if (count_failure({name, " differs"})) begin
         $error("LOCKSTEP %s differs at %0.3f ns: current %0h, release %0h", name, $realtime, current,
                release_value);
+      end
+    end
+  endfunction
+
+  // Where the interface fixes a value, the current RTL is held to it as well, since both designs could agree
+  // on a wrong one.
+  function automatic void compare_zero(string name, logic [511:0] current, logic [511:0] release_value);
+    compare(name, current, release_value);
+    if (current !== '0) begin
+      departures++;
+      if (count_failure({name, " is not 0"})) begin
+        $error("LOCKSTEP %s is %0h at %0.3f ns, where the interface gives 0", name, current, $realtime);
       end
     end
   endfunction
@@ -172,58 +190,133 @@ module awsb_lockstep #(
   function automatic void known(string name, logic [511:0] value);
     if ($isunknown(value)) begin
       unknowns++;
-      if (unknowns <= SHOWN) begin
+      if (count_failure({name, " unknown"})) begin
         $error("LOCKSTEP %s unknown at %0.3f ns: %0h", name, $realtime, value);
       end
     end
   endfunction
 
-  // Data buses count only while their valid is high, and read data only without an error.
-  always @(negedge clk_core) begin
-    core_samples++;
-    compare("in_ready", in_ready, release_in_ready);
-    compare("st_valid", st_valid, release_st_valid);
-    compare("rd_req_ready", rd_req_ready, release_rd_req_ready);
-    compare("rd_rsp_valid", rd_rsp_valid, release_rd_rsp_valid);
-    compare("m_axi_awvalid", m_axi_awvalid, release_m_axi_awvalid);
-    compare("m_axi_wvalid", m_axi_wvalid, release_m_axi_wvalid);
-    compare("m_axi_bready", m_axi_bready, release_m_axi_bready);
-    compare("m_axi_arvalid", m_axi_arvalid, release_m_axi_arvalid);
-    compare("m_axi_rready", m_axi_rready, release_m_axi_rready);
-    compare("scan_out", scan_out, release_scan_out);
+  // RESET EDGES
+  // A side is compared from the first edge of its clock in reset, and its data outputs are held to 0 from
+  // then on until the reset ends. Until then a random start state is not cleared, and the two designs may
+  // differ legally. A reset that is low from time 0 never falls in the simulator, so the synchronizers assert
+  // it only at the first edge, and that reset counts from the second.
+  int core_reset_edges = 0;              // clk_core edges in the present core reset, saturating
+  int cfg_reset_edges = 0;               // cfg_clk edges in the present cfg reset, saturating
+  bit core_fell = 1'b0;
+  bit cfg_fell = 1'b0;
+  bit core_in_reset = 1'b0;              // from the first edge of a core reset to its end
+  bit cfg_in_reset = 1'b0;
+  bit core_defined = 1'b0;
+  bit cfg_defined = 1'b0;
 
-    if (st_valid === 1'b1) begin
-      compare("st_tag", st_tag, release_st_tag);
-      compare("st_nak", st_nak, release_st_nak);
-    end
-    if (rd_rsp_valid === 1'b1) begin
-      compare("rd_rsp_tag", rd_rsp_tag, release_rd_rsp_tag);
-      compare("rd_rsp_err", rd_rsp_err, release_rd_rsp_err);
-      if (rd_rsp_err === 1'b0) compare("rd_rsp_data", rd_rsp_data, release_rd_rsp_data);
-    end
-    if (m_axi_awvalid === 1'b1) begin
-      compare("m_axi_awaddr", m_axi_awaddr, release_m_axi_awaddr);
-      compare("m_axi_awlen", m_axi_awlen, release_m_axi_awlen);
-    end
-    if (m_axi_wvalid === 1'b1) begin
-      compare("m_axi_wdata", m_axi_wdata, release_m_axi_wdata);
-      compare("m_axi_wstrb", m_axi_wstrb, release_m_axi_wstrb);
-      compare("m_axi_wlast", m_axi_wlast, release_m_axi_wlast);
-    end
-    if (m_axi_arvalid === 1'b1) begin
-      compare("m_axi_araddr", m_axi_araddr, release_m_axi_araddr);
-      compare("m_axi_arlen", m_axi_arlen, release_m_axi_arlen);
+  always @(negedge rst_core_n) core_fell = 1'b1;
+  always @(negedge rst_cfg_n) cfg_fell = 1'b1;
+
+  always @(posedge rst_core_n) begin
+    core_reset_edges = 0;
+    core_fell = 1'b0;
+    core_in_reset = 1'b0;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    cfg_reset_edges = 0;
+    cfg_fell = 1'b0;
+    cfg_in_reset = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      if (core_reset_edges < 2) core_reset_edges++;
+      if (core_reset_edges >= (core_fell ? 1 : 2)) begin
+        core_in_reset = 1'b1;
+        core_defined = 1'b1;
+      end
     end
   end
 
+  always @(posedge cfg_clk) begin
+    if (rst_cfg_n === 1'b0) begin
+      if (cfg_reset_edges < 2) cfg_reset_edges++;
+      if (cfg_reset_edges >= (cfg_fell ? 1 : 2)) begin
+        cfg_in_reset = 1'b1;
+        cfg_defined = 1'b1;
+      end
+    end
+  end
+
+  // CORE SIDE
+  always @(negedge clk_core) begin
+    if (core_defined) begin
+      core_samples++;
+      compare("in_ready", in_ready, release_in_ready);
+      compare("st_valid", st_valid, release_st_valid);
+      compare("rd_req_ready", rd_req_ready, release_rd_req_ready);
+      compare("rd_rsp_valid", rd_rsp_valid, release_rd_rsp_valid);
+      compare("m_axi_awvalid", m_axi_awvalid, release_m_axi_awvalid);
+      compare("m_axi_wvalid", m_axi_wvalid, release_m_axi_wvalid);
+      compare("m_axi_bready", m_axi_bready, release_m_axi_bready);
+      compare("m_axi_arvalid", m_axi_arvalid, release_m_axi_arvalid);
+      compare("m_axi_rready", m_axi_rready, release_m_axi_rready);
+
+      // Payloads while their valid is high, and read data only without an error
+      if (st_valid === 1'b1) begin
+        compare("st_tag", st_tag, release_st_tag);
+        compare("st_nak", st_nak, release_st_nak);
+      end
+      if (rd_rsp_valid === 1'b1) begin
+        compare("rd_rsp_tag", rd_rsp_tag, release_rd_rsp_tag);
+        compare("rd_rsp_err", rd_rsp_err, release_rd_rsp_err);
+        if (rd_rsp_err === 1'b0) compare("rd_rsp_data", rd_rsp_data, release_rd_rsp_data);
+      end
+      if (m_axi_awvalid === 1'b1) begin
+        compare("m_axi_awaddr", m_axi_awaddr, release_m_axi_awaddr);
+        compare("m_axi_awlen", m_axi_awlen, release_m_axi_awlen);
+      end
+      if (m_axi_wvalid === 1'b1) begin
+        compare("m_axi_wdata", m_axi_wdata, release_m_axi_wdata);
+        compare("m_axi_wstrb", m_axi_wstrb, release_m_axi_wstrb);
+        compare("m_axi_wlast", m_axi_wlast, release_m_axi_wlast);
+      end
+      if (m_axi_arvalid === 1'b1) begin
+        compare("m_axi_araddr", m_axi_araddr, release_m_axi_araddr);
+        compare("m_axi_arlen", m_axi_arlen, release_m_axi_arlen);
+      end
+
+      // Payloads in a core reset, from its first edge
+      if (core_in_reset) begin
+        compare_zero("st_tag in reset", st_tag, release_st_tag);
+        compare_zero("st_nak in reset", st_nak, release_st_nak);
+        compare_zero("rd_rsp_tag in reset", rd_rsp_tag, release_rd_rsp_tag);
+        compare_zero("rd_rsp_err in reset", rd_rsp_err, release_rd_rsp_err);
+        compare_zero("m_axi_awaddr in reset", m_axi_awaddr, release_m_axi_awaddr);
+        compare_zero("m_axi_awlen in reset", m_axi_awlen, release_m_axi_awlen);
+        compare_zero("m_axi_wstrb in reset", m_axi_wstrb, release_m_axi_wstrb);
+        compare_zero("m_axi_wlast in reset", m_axi_wlast, release_m_axi_wlast);
+        compare_zero("m_axi_araddr in reset", m_axi_araddr, release_m_axi_araddr);
+        compare_zero("m_axi_arlen in reset", m_axi_arlen, release_m_axi_arlen);
+      end
+    end
+
+    // Scan outputs are tied low in the RTL, from time 0.
+    if (scan_en === 1'b0 && scan_mode === 1'b0) compare_zero("scan_out", scan_out, release_scan_out);
+  end
+
+  // CFG SIDE
   always @(negedge cfg_clk) begin
-    cfg_samples++;
-    compare("reg_ack", reg_ack, release_reg_ack);
-    if (reg_ack === 1'b1) compare("reg_rdata", reg_rdata, release_reg_rdata);
+    if (cfg_defined) begin
+      cfg_samples++;
+      compare("reg_ack", reg_ack, release_reg_ack);
+      if (reg_ack === 1'b1) compare("reg_rdata", reg_rdata, release_reg_rdata);
+      if (cfg_in_reset) compare_zero("reg_rdata in reset", reg_rdata, release_reg_rdata);
+    end
   end
 
   // UNKNOWN CONTROL OUTPUTS
   // Checked from the first release of each reset on, since the outputs are unknown until then.
+  bit core_started = 1'b0;
+  bit cfg_started = 1'b0;
+
   always @(posedge clk_core) if (rst_core_n === 1'b1) core_started <= 1'b1;
   always @(posedge cfg_clk) if (rst_cfg_n === 1'b1) cfg_started <= 1'b1;
 
@@ -252,8 +345,10 @@ module awsb_lockstep #(
 
   // SUMMARY
   final begin
-    $display("LOCKSTEP %s %0d clk_core and %0d cfg_clk samples, %0d differences, %0d unknown control outputs",
-             differences == 0 && unknowns == 0 ? "PASS" : "FAIL", core_samples, cfg_samples, differences, unknowns);
+    foreach (failures[check]) $display("FAILED %s: %0d samples", check, failures[check]);
+    $display("LOCKSTEP %s %0d clk_core and %0d cfg_clk samples, %0d differences, %0d off the interface, %0d unknown control outputs",
+             differences == 0 && departures == 0 && unknowns == 0 ? "PASS" : "FAIL", core_samples, cfg_samples,
+             differences, departures, unknowns);
   end
 
 endmodule
