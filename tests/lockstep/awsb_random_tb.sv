@@ -122,6 +122,8 @@ module awsb_random_tb #(
   int idle_percent;
   int flips;
   int reg_read_gap;             // mean cfg_clk cycles between register reads, 0 for none
+  int cfg_resets;               // cfg resets alone, spread over the run
+  int cfg_with_core_percent;    // core resets that have a cfg reset near or across them
 
   localparam int LATENCY_LOW  [6] = '{0, 0, 0, 1, 5, 0};
   localparam int LATENCY_HIGH [6] = '{0, 2, 10, 5, 60, 200};
@@ -151,6 +153,8 @@ module awsb_random_tb #(
     idle_percent      = pick('{0, 20, 50});
     flips             = pick('{0, 0, 1, 4});
     reg_read_gap      = pick('{0, 10, 30});
+    cfg_resets            = pick('{0, 2, 4, 8});
+    cfg_with_core_percent = pick('{0, 50, 100});
   endfunction
 
   // CLOCKS
@@ -428,17 +432,35 @@ module awsb_random_tb #(
   // REGISTER PORT
   semaphore register_port = new(1);
   int       register_reads = 0;
+  int       register_cuts = 0;
 
+  // A cfg reset drops reg_ack, and software cannot tell whether the core performed the access. Half the
+  // accesses so cut drop reg_req and repeat the access after the reset, and the others hold reg_req through
+  // it, which the block takes as a new access.
   task automatic register_access(bit write, logic [7:0] address, logic [31:0] data);
+    bit done;
     register_port.get(1);
-    @(posedge cfg_clk);
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
-    reg_req   <= 1'b1;
-    while (reg_ack !== 1'b1) @(posedge cfg_clk);
-    reg_req <= 1'b0;
-    while (reg_ack !== 1'b0) @(posedge cfg_clk);
+    do begin
+      bit hold;
+      done = 1'b1;
+      hold = chance(50);
+      wait (rst_cfg_n === 1'b1);
+      @(posedge cfg_clk);
+      reg_write <= write;
+      reg_addr  <= address;
+      reg_wdata <= data;
+      reg_req   <= 1'b1;
+      while (reg_ack !== 1'b1 && done) begin
+        @(posedge cfg_clk);
+        if (rst_cfg_n !== 1'b1) begin
+          register_cuts++;
+          if (hold) wait (rst_cfg_n === 1'b1);
+          else done = 1'b0;
+        end
+      end
+      reg_req <= 1'b0;
+      while (reg_ack !== 1'b0) @(posedge cfg_clk);
+    end while (!done);
     register_port.put(1);
   endtask
 
@@ -486,6 +508,56 @@ module awsb_random_tb #(
     end
   end
 
+  // CFG RESETS
+  // Assertion and release fall a quarter clk_core period after a clk_core edge. That is never a cfg_clk edge,
+  // so neither design sees the reset and a clock edge in one time step. The low time is at least the
+  // interface's 4 cfg_clk cycles.
+  semaphore cfg_reset_owner = new(1);
+  int       cfg_resets_done = 0;
+  int       cfg_resets_cut = 0;        // of those, begun while reg_req was high
+  int       cfg_resets_across = 0;     // of those, overlapping a core reset
+  bit       core_reset_seen;
+
+  always @(posedge clk_core) if (rst_cfg_n === 1'b0 && rst_core_n === 1'b0) core_reset_seen = 1'b1;
+
+  task automatic cfg_reset_pulse();
+    @(posedge clk_core);
+    #(CORE_PERIOD / 4.0);
+    if (reg_req === 1'b1) cfg_resets_cut++;
+    core_reset_seen = rst_core_n === 1'b0;
+    rst_cfg_n = 1'b0;
+    #(CFG_PERIOD * real'(pick('{4, 4, 5, 7, 12})));
+    @(posedge clk_core);
+    #(CORE_PERIOD / 4.0);
+    rst_cfg_n = 1'b1;
+    cfg_resets_done++;
+    if (core_reset_seen) cfg_resets_across++;
+  endtask
+
+  // Alone, most of them once a register access is under way
+  initial begin
+    wait (traffic);
+    for (int index = 0; index < cfg_resets; index++) begin
+      repeat (int'(draw(1, 2 * cycles / (cfg_resets + 1)))) @(posedge clk_core);
+      if (chance(70)) begin
+        for (int waited = 0; waited < 2000 && reg_req !== 1'b1; waited++) @(posedge clk_core);
+        repeat (int'(draw(0, 12))) @(posedge cfg_clk);
+      end
+      cfg_reset_owner.get(1);
+      cfg_reset_pulse();
+      cfg_reset_owner.put(1);
+    end
+  end
+
+  // Near or across a core reset, starting up to lead clk_core cycles before or after it
+  task automatic cfg_reset_near_core(int lead);
+    if (cfg_reset_owner.try_get(1)) begin
+      repeat (lead) @(posedge clk_core);
+      cfg_reset_pulse();
+      cfg_reset_owner.put(1);
+    end
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -502,6 +574,7 @@ module awsb_random_tb #(
              gap_percent, read_percent, nak_percent, max_count + 1, window, 1 << log_k);
     $display("KNOBS resets %0d, idle %0d percent, %0d flips, register reads about every %0d cfg_clk cycles",
              resets, idle_percent, flips, reg_read_gap);
+    $display("KNOBS cfg resets %0d alone, near %0d percent of the core resets", cfg_resets, cfg_with_core_percent);
 
     repeat (8) @(posedge cfg_clk);
     rst_cfg_n = 1'b1;
@@ -510,14 +583,28 @@ module awsb_random_tb #(
     enable_block();
     traffic = 1'b1;
 
-    // Core resets at even spacing, each with its own short length
+    // Core resets at even spacing, each with its own short length. One with a cfg reset near it may be
+    // long enough to hold the whole cfg reset.
     for (int span = 0; span <= resets; span++) begin
       repeat (cycles / (resets + 1)) @(posedge clk_core);
       if (span < resets) begin
+        int length;
+        int lead;
         traffic = 1'b0;
         repeat (int'(draw(0, 40))) @(posedge clk_core);
+        length = 4 + int'(draw(0, 6));
+        if (chance(cfg_with_core_percent)) begin
+          length = pick('{4, 10, 60, 120});
+          lead = int'(draw(0, 100));
+          if (chance(50)) begin
+            fork cfg_reset_near_core(0); join_none
+            repeat (lead) @(posedge clk_core);
+          end else begin
+            fork cfg_reset_near_core(lead); join_none
+          end
+        end
         rst_core_n <= 1'b0;
-        repeat (4 + int'(draw(0, 6))) @(posedge clk_core);
+        repeat (length) @(posedge clk_core);
         rst_core_n <= 1'b1;
         enable_block();
         traffic = 1'b1;
@@ -530,6 +617,8 @@ module awsb_random_tb #(
              seed, writes, statuses, naks, read_requests, responses, response_errors);
     $display("RANDOM seed %0d: %0d B and %0d R errors, %0d flips armed and %0d taken, %0d register reads, %0d cycles",
              seed, b_errors, r_errors, flips_armed, awsb_fault_pkg::flip_done, register_reads, cycle);
+    $display("RANDOM seed %0d: %0d core resets, %0d cfg resets (%0d begun in a register access, %0d across a core reset), %0d accesses cut",
+             seed, resets, cfg_resets_done, cfg_resets_cut, cfg_resets_across, register_cuts);
     $finish;
   end
 
