@@ -2,6 +2,9 @@ LOCKSTEP_DIR    ?= $(BUILD)/lockstep
 LOCKSTEP_RTL    ?= rtl
 LOCKSTEP_CYCLES ?= 20000
 
+# Seeds of the random start state, in the register test as in the bench's own random-start run
+LOCKSTEP_START_SEEDS ?= 7 8 9 10
+
 # Random bench runs as depth:seed
 LOCKSTEP_RANDOM ?= $(foreach seed,$(shell seq 1 100),24:$(seed)) \
                    $(foreach seed,$(shell seq 101 120),32:$(seed)) \
@@ -20,6 +23,7 @@ LOCKSTEP_PASSED = [ $$code -eq 0 ] && [ "$$(grep '^LOCKSTEP ' $$log | tail -n 1 
 lockstep:
 	@test -n "$(TB_RUNS)" || { echo "lockstep: TB_RUNS is not set (tb/bench.mk defines it)"; exit 1; }
 	@test -n "$(wildcard $(LOCKSTEP_RTL)/awsb.sv)" || { echo "lockstep: no awsb.sv in $(LOCKSTEP_RTL)"; exit 1; }
+	@test -n "$(call SIM_RANDOM_START_OF,awsb,1)" || { echo "lockstep: SIM_RANDOM_START_OF is not set (tools/tools.mk defines it)"; exit 1; }
 	mkdir -p $(LOCKSTEP_DIR)
 	python3 tests/lockstep/release_rtl.py --out $(LOCKSTEP_DIR)/release
 
@@ -39,6 +43,14 @@ lockstep:
 	  if $(LOCKSTEP_PASSED) && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "PASS $$run"; passed=$$((passed + 1)); \
 	  else echo "FAIL $$run (exit $$code, $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	for seed in $(LOCKSTEP_START_SEEDS); do \
+	  code=0; log=$(LOCKSTEP_DIR)/random_start_$$seed.log; \
+	  $(SIM_RUN) -f $(LOCKSTEP_DIR)/bench.f --top awsb_tb $(call SIM_RANDOM_START_OF,awsb awsb_release,$$seed) \
+	      +test=regs +period_ns=$(TB_PERIOD) > $$log 2>&1 || code=$$?; \
+	  if $(LOCKSTEP_PASSED) && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS random start $$seed"; passed=$$((passed + 1)); \
+	  else echo "FAIL random start $$seed (exit $$code, $$log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	for run in $(LOCKSTEP_RANDOM); do \
 	  depth=$${run%:*}; seed=$${run#*:}; code=0; \
