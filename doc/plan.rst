@@ -892,7 +892,7 @@ flops (synthesis at CT_DEPTH 24, ``make register-report``).
   a_line_free_loaded), checked in every simulator run. These assertions check the chain of valids, not the data,
   so the data itself is checked by the testbench's own comparisons and by the lockstep comparison with release
   1.0 (``make lockstep``), which runs both RTLs side by side and compares every port in every cycle where its
-  valid is high (review case CG-4).
+  valid is high, and in reset where the interface fixes its value (review case CG-4).
 - Where a group's enable would come straight through logic from a port, the gate stays only if the logic is a few
   gates deep: the R hold register's enable is m_axi_rvalid and m_axi_rready, and the skid buffer's is the port's
   in_valid with the registered ready.
@@ -1176,6 +1176,7 @@ the reason: clock gates, stage registers that load only while their stage is val
 complement, reads that stay in range, and no macro read whose data goes unused (runs/rtl-02.rst). Its function at
 the ports is that of release 1.0, which the locked testbench and the lockstep comparison with release 1.0 (``make
 lockstep``, with fatal errors among its random runs) check. After a fatal error the drain no longer claims the
-pointer table, and failed hits claim no bank, so rd_req_ready could rise earlier there; no lockstep run showed a
-difference.
+pointer table, and failed hits claim no bank, so rd_req_ready could rise earlier there. One lockstep run shows
+such a difference on W, where a failed hit no longer takes the drain's bank and the last beat of a log record
+leaves a cycle earlier, which the interface allows.
 

@@ -43,7 +43,7 @@ README and the release record.
   tracks, 0 clock-trunk shapes below M6 on 483 trunk nets, runs/rules-1.2.rpt), the clock tree, the clock gates,
   the floorplan and scan targets on the final layout (46.4% at global placement, 47.4% final), the scan shift
   through all 12 chains, the four-state check, the lockstep comparison with release 1.0, the Vt mix and the checks
-  of the hand-off views. signoff/pending is empty.
+  of the hand-off views. signoff/pending was empty for the release.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets
@@ -104,7 +104,7 @@ outline of release 1.0, which holds the netlist of release 1.1 at 44.8% only.
 
 ## Known weaknesses
 
-These are written down so that they are not lost. None stands in signoff/pending.
+These are written down so that they are not lost. Only the lockstep difference stands in signoff/pending.
 
 - Seven mutants survive the locked bench (runs/release-1.1.rst gives each with its analysis): the request tail's
   home flag (stuck at 0 and at 1), a spare-ready term and a word-take term of the allocator, replay's want_fits and
@@ -112,9 +112,11 @@ These are written down so that they are not lost. None stands in signoff/pending
   and 1.2, so each gets its better test in the next job that may change it. The last one fails the RTL assertion
   a_pointer_read_used in every simulator run, but the sign-off's bench builds without assertions.
 - The valid-load assertions check the chain of valids, not the data (review CG-4); the data rests on the
-  testbench's comparisons and on `make lockstep`. That comparison leaves out the random-start run, data buses while
-  their valid is low, and cfg resets in its random bench, and the allocation-stall counter never counts in any run,
-  so its gate is unchecked.
+  testbench's comparisons and on `make lockstep`, which now also runs the register test from random start states,
+  resets the register port in its random bench and compares the outputs that the interface fixes in reset. One of
+  its random runs (seed 6) fails, because after a fatal error a W beat leaves one cycle ahead of release 1.0's,
+  which the interface allows (run record Random start, cfg resets and buses in reset in the lockstep with release
+  1.0). The allocation-stall counter never counts in any run, so its gate is unchecked.
 - The sign-off reads some hold paths worse than the layout's timer: up to 10.7 ps on the inputs from m_axi_rdata
   into the R hold register and 2.5 ps on one register copy, on an earlier layout of release 1.2. The ECO keeps 4 ps
   in hand everywhere and 12 ps on port paths for it; the cause of the gap inside the block was not found.
@@ -162,7 +164,7 @@ The test command, which CI runs with the rest of `.ci/run`:
 | `make ir-estimate` | the static drop of the placed design at estimated power, to judge a grid change |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make sim`, `make smoke`, `make unit` | the testbench, the bring-up bench and the unit benches in the simulator |
-| `make lockstep` | release 1.0 beside the current RTL under the testbench and 140 random seeds, ports compared every cycle |
+| `make lockstep` | release 1.0 beside the current RTL under the testbench, four random start states and 140 random seeds with core and cfg resets, ports compared every cycle |
 | `make scan-sim`, `make xcheck` | the scan shift through every chain, and the four-state check of the control outputs |
 | `make picture`, `make floorplan-picture` | doc/layout.png and doc/floorplan.png from the final layout |
 
