@@ -103,6 +103,11 @@ def trace_chain(chain, instances, loads, root, members):
                         pending.append((root(pins["Y"]), parity))
                     elif master.startswith(("INV", "CKINV")) and pin == "A":
                         pending.append((root(pins["Y"]), parity ^ 1))
+                    elif master.startswith("AND2") and pin in ("A", "B"):
+                        # A scan output gate passes the chain while scan_mode is high.
+                        other = pins["B" if pin == "A" else "A"]
+                        if root(other) == root("scan_mode"):
+                            pending.append((root(pins["Y"]), parity))
         if not ends:
             others = [port for port in members.get(net, set()) if port.startswith("scan_out[")]
             where = f"at {others[0]}" if others else f"at net {net}"
