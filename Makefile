@@ -25,6 +25,7 @@ include tools/tools.mk
 -include tests/smoke/smoke.mk
 -include flow/flow.mk
 -include flow/late.mk
+-include eco/eco.mk
 -include tests/checks.mk
 -include tests/lockstep/lockstep.mk
 
@@ -85,17 +86,36 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff handoff power-sources frozen-pins picture floorplan-picture congestion-picture
+.PHONY: signoff signoff-1.2 handoff power-sources frozen-pins picture floorplan-picture congestion-picture
 
-# The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) and
-# their checks, and the port-timing table of the integration notes.
-handoff: finish views view-checks port-table
+# The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) of the
+# release's layout, which is the ECO's, their checks, and the port-timing table of the integration notes.
+handoff: eco-handoff
 
-# Every result from the checkout to GDS and the views, then the project's own checks and the sign-off
-# command. Every check runs, and the target fails at the end if one of them failed; an own check that fails
-# counts only while signoff/pending does not list its key. SIGNOFF_ARGS=--record writes the run's figures to
+# Every result from the checkout to GDS and the views: release 1.2's layout from the unchanged flow, the ECO
+# on it, then the project's own checks on the ECO's layout and the sign-off command on its configuration.
+# Every check runs, and the target fails at the end if one of them failed; an own check that fails counts
+# only while signoff/pending does not list its key. SIGNOFF_ARGS=--record writes the run's figures to
 # runs/signoff.csv.
-signoff: finish views
+signoff: eco-views
+	status=0; \
+	scripts/own_check.sh eco_base $(MAKE) eco-base || status=1; \
+	$(ECO_MAKE) -k view-checks || status=1; \
+	scripts/own_check.sh lef_unchanged $(MAKE) eco-lef || status=1; \
+	scripts/own_check.sh rules $(ECO_MAKE) rules || status=1; \
+	scripts/own_check.sh clock_tree $(ECO_MAKE) clock-report || status=1; \
+	scripts/own_check.sh clock_gates $(ECO_MAKE) gate-report || status=1; \
+	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(ECO_DIR)/final.v || status=1; \
+	scripts/own_check.sh xcheck $(MAKE) xcheck || status=1; \
+	scripts/own_check.sh xcheck_netlist $(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/final.v || status=1; \
+	scripts/own_check.sh lockstep $(MAKE) lockstep || status=1; \
+	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(ECO_DIR)/final.v || status=1; \
+	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(ECO_DIR)/final.def || status=1; \
+	signoff run signoff/awsb_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# Release 1.2's layout with the same checks and its own configuration, for comparison with the ECO
+signoff-1.2: finish views
 	status=0; \
 	$(MAKE) -k view-checks || status=1; \
 	scripts/own_check.sh rules $(MAKE) rules || status=1; \
@@ -106,7 +126,7 @@ signoff: finish views
 	scripts/own_check.sh lockstep $(MAKE) lockstep || status=1; \
 	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def || status=1; \
-	signoff run signoff/awsb.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/awsb.toml --out $(BUILD)/signoff/awsb-1.2 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # The IR-drop check's feed points follow the M9 straps of the routed design. The file is committed, and
