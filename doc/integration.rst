@@ -257,7 +257,8 @@ Scan
 - Chain 4 starts with the 75 cfg_clk flops, followed by a lockup latch and then clk_core flops.
 - In shift, scan_en and scan_mode are high and both clocks run at 10 ns from the same tester edge. scan_mode also
   bypasses the reset synchronizers, so the reset pins reach their domains directly.
-- In func, scan_en and scan_mode must be tied low.
+- In func, scan_en and scan_mode must be tied low. scan_out is then low (since release 1.3), so the chip may leave
+  the pins unconnected or route them to its test logic without an unknown value in functional mode.
 - Shift data is inverted at every flop with only an inverted output and at every inverter along a chain, so each
   chain's polarity follows the netlist. Our scan check flushes every chain of the routed netlist.
 - scan_en drives a buffer tree of its own.

@@ -514,7 +514,14 @@ Scan
    * - scan_out
      - out
      - 12
-     - chain outputs, low in the RTL
+     - chain outputs while scan_mode is high, low while scan_mode is low
+
+The RTL has no chains and drives scan_out low. In the layout each chain's last flop reaches its pin through an AND
+gate whose other input is scan_mode, so scan_out is low in func from the first instant, reset or not, and follows
+its chain whenever scan_mode is high (shift and capture). In shift, scan_out[i] changes after the clk_core edge
+that shifts chain i, and is timed like the other scan ports: 5 ns output delay from the mean clk_core arrival at
+the block's registers, and a hold time of 0. scan_mode is static in both modes, so the gate adds no timed path
+from it.
 
 Resets
 ======
