@@ -366,8 +366,9 @@ def main():
     def master(inst):
         return components[inst]["master"] if inst in components else ""
 
-    # The next element of a chain, past buffers and inverters that repair may have put on its nets. A long
-    # link, such as the one from the last flop of a chain to its scan_out pin, can carry a dozen of them.
+    # The next element of a chain, past buffers and inverters that repair may have put on its nets, and past
+    # the gate on scan_mode in front of each scan_out pin. A long link, such as the one from the last flop of a
+    # chain to its scan_out pin, can carry a dozen of them.
     def follow(net, chain):
         found = []
         frontier = [net]
@@ -382,6 +383,12 @@ def main():
                     elif re.match(r"(CK)?(BUF|INV)|HB", master(inst)) and pin == "A":
                         output = inst_pins[inst].get("Y")
                         if output:
+                            following.append(output)
+                    elif master(inst).startswith("AND2") and pin in ("A", "B"):
+                        # The scan output gate passes the chain while scan_mode is high.
+                        other = inst_pins[inst].get("B" if pin == "A" else "A")
+                        output = inst_pins[inst].get("Y")
+                        if other is not None and other == pin_net.get("scan_mode") and output:
                             following.append(output)
             frontier = following
         return found
