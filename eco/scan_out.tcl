@@ -4,8 +4,12 @@ source [file dirname [info script]]/../flow/settings.tcl
 set start [env_or ECO_START build/flow/final.odb]
 set gate_master AND2x2_ASAP7_75t_L
 set gate_prefix scan_out_gate
-# Rows next to the south edge in which the gates may stand
+set buffer_prefix scan_out_buffer
+# Rows next to the south edge in which the new cells may stand, and the sites kept free beside them and
+# beside clock cells
 set search_rows 8
+set fill_margin 2
+set clock_margin 6
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -47,38 +51,49 @@ set pins_before [net_pins]
 
 # GATES
 
-# Each chain's output buffer now drives an AND gate whose other input is scan_mode, and the gate drives
-# the pin, so the pin is low whenever scan_mode is low. The buffer, the chain and the pin's own net stay.
+# Each chain's output buffer now drives an AND gate whose other input is scan_mode, and a new buffer of the
+# same kind drives the pin from the gate, so the pin is low whenever scan_mode is low and keeps a buffer of
+# its own. The chain and its long nets stay as they are, so only short nets at the south edge change.
 set gate_lib_master [$db findMaster $gate_master]
 set mode_net [$block findNet scan_mode]
 if {$mode_net eq "NULL"} {
     error "no scan_mode net"
 }
 set gates {}
+set new_cells {}
 foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b getName] $b}]] {
     lassign $bterm name bterm
     if {![regexp {^scan_out\[(\d+)\]$} $name -> chain]} {
         continue
     }
     set pin_net [$bterm getNet]
-    set drivers [lmap iterm [$pin_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-    if {[llength $drivers] != 1 || [llength [$pin_net getITerms]] != 1} {
-        error "$name: expected one output buffer on the pin's net, found [llength [$pin_net getITerms]] pins"
+    set pin_iterms [$pin_net getITerms]
+    if {[llength $pin_iterms] != 1 || ![[lindex $pin_iterms 0] isOutputSignal]} {
+        error "$name: expected one output buffer on the pin's net, found [llength $pin_iterms] pins"
     }
-    set driver [lindex $drivers 0]
+    set buffer_output [lindex $pin_iterms 0]
+    set buffer [$buffer_output getInst]
+    if {![is_repeater $buffer]} {
+        error "$name: [$buffer getName] is not a buffer"
+    }
 
     set chain_net [odb::dbNet_create $block scan_out_chain_$chain]
-    $driver disconnect
-    $driver connect $chain_net
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    $buffer_output disconnect
+    $buffer_output connect $chain_net
     set gate [odb::dbInst_create $block $gate_lib_master ${gate_prefix}_$chain]
     [$gate findITerm A] connect $chain_net
     [$gate findITerm B] connect $mode_net
-    [$gate findITerm Y] connect $pin_net
+    [$gate findITerm Y] connect $gated_net
+    set port_buffer [odb::dbInst_create $block [$buffer getMaster] ${buffer_prefix}_$chain]
+    [$port_buffer findITerm A] connect $gated_net
+    [$port_buffer findITerm Y] connect $pin_net
 
     set box [$bterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend gates [list $gate $pin_x]
-    puts "ECO: $name driven by [$gate getName] from [[$driver getInst] getName]"
+    lappend gates $gate
+    lappend new_cells [list $gate $pin_x] [list $port_buffer $pin_x]
+    puts "ECO: $name gated by [$gate getName] behind [$buffer getName], driven by [$port_buffer getName]"
 }
 if {[llength $gates] != $scan_chains} {
     error "found [llength $gates] scan outputs, expected $scan_chains"
@@ -86,21 +101,21 @@ if {[llength $gates] != $scan_chains} {
 
 # PLACEMENT
 
-# Each gate goes into the run of fill nearest its pin, in the rows next to the south edge, with a site
-# of fill left on each side so that no padded neighbour is touched. Only the fill under the gate is taken
-# out, and every other cell is locked, so legalization can move the new gates alone.
+# Each new cell goes into the run of fill nearest its pin, in the rows next to the south edge, with a site of
+# fill left on each side so that no padded neighbour is touched. Only the fill under the new cells is taken
+# out, and every other cell is locked, so legalization can move the new cells alone. Two sites on each side
+# moved the cells next to the clk_core root buffer, whose pin wire the router then rewrote.
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set low_y [$core yMin]
 set high_y [expr {[$core yMin] + $search_rows * $row_height}]
-set gate_width [$gate_lib_master getWidth]
-set need [expr {$gate_width + 2 * $site_width}]
 
-proc fill_runs {block high_y} {
+proc fill_runs {block low_y high_y} {
     set rows {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
-        if {[$box yMin] < $high_y} {
+        if {[$box yMin] >= $low_y && [$box yMin] <= $high_y} {
             dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$inst getMaster] isFiller]]
         }
     }
@@ -127,63 +142,85 @@ proc fill_runs {block high_y} {
     return $runs
 }
 
-set runs [fill_runs $block $high_y]
+set runs [fill_runs $block $low_y $high_y]
+
+# Clock cells keep their pin wires: the router rewrote the clk_core root buffer's when a cell went beside it.
+set clock_clear [expr {$clock_margin * $site_width}]
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] < $low_y || [$box yMin] > $high_y} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend taken [list [$box yMin] [expr {[$box xMin] - $clock_clear}] [expr {[$box xMax] + $clock_clear}]]
+            break
+        }
+    }
+}
 set row_orient {}
 foreach row [$block getRows] {
     dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
-set taken {}
-foreach entry $gates {
-    lassign $entry gate pin_x
+foreach entry $new_cells {
+    lassign $entry cell target_x
+    set target_y [$core yMin]
+    set width [[$cell getMaster] getWidth]
+    set margin [expr {$fill_margin * $site_width}]
+    set need [expr {$width + 2 * $margin}]
     set best ""
     foreach run $runs {
         lassign $run y start end
         if {$end - $start < $need} {
             continue
         }
-        # Site-aligned origin nearest the pin, a site in from each end of the run
-        set x [expr {$pin_x - $gate_width / 2}]
-        set x [expr {max($start + $site_width, min($end - $site_width - $gate_width, $x))}]
+        # Site-aligned origin nearest the pin, the margin in from each end of the run
+        set x [expr {$target_x - $width / 2}]
+        set x [expr {max($start + $margin, min($end - $margin - $width, $x))}]
         set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-        if {$x < $start + $site_width} {
+        if {$x < $start + $margin} {
             incr x $site_width
         }
         set clash 0
         foreach other $taken {
-            lassign $other other_y other_x
-            if {$other_y == $y && $x < $other_x + $need && $other_x < $x + $need} {
+            lassign $other other_y other_low other_high
+            if {$other_y == $y && $x - $margin < $other_high && $other_low < $x + $width + $margin} {
                 set clash 1
             }
         }
         if {$clash} {
             continue
         }
-        set cost [expr {abs($x + $gate_width / 2 - $pin_x) + ($y - [$core yMin])}]
+        set cost [expr {abs($x + $width / 2 - $target_x) + abs($y - $target_y)}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $y $x]
         }
     }
     if {$best eq ""} {
-        error "no run of fill for [$gate getName] near its pin"
+        error "no run of fill for [$cell getName] near its pin"
     }
     lassign $best cost y x
-    lappend taken [list $y [expr {$x - $site_width}]]
-    $gate setLocation $x $y
-    $gate setOrient [dict get $row_orient $y]
-    $gate setPlacementStatus PLACED
+    lappend taken [list $y $x [expr {$x + $width}]]
+    # The orientation first, since setting it moves a flipped cell's box off the location
+    $cell setOrient [dict get $row_orient $y]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
 }
 
-set south_fill {}
+set near_fill {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller] && [[$inst getBBox] yMin] < $high_y} {
-        lappend south_fill $inst
+    set y [[$inst getBBox] yMin]
+    if {[[$inst getMaster] isFiller] && $y >= $low_y && $y <= $high_y} {
+        lappend near_fill $inst
     }
 }
 set removed_fill {}
-foreach entry $gates {
+foreach entry $new_cells {
     set box [[lindex $entry 0] getBBox]
     set kept {}
-    foreach inst $south_fill {
+    foreach inst $near_fill {
         set fill [$inst getBBox]
         if {[$fill yMin] == [$box yMin] && [$fill xMax] > [$box xMin] && [$fill xMin] < [$box xMax]} {
             lappend removed_fill [$inst getName]
@@ -192,14 +229,14 @@ foreach entry $gates {
             lappend kept $inst
         }
     }
-    set south_fill $kept
+    set near_fill $kept
 }
 puts "ECO: [llength $removed_fill] fill cells taken out"
 
-set gate_names [lmap entry $gates {[lindex $entry 0] getName}]
+set new_names [lmap entry $new_cells {[lindex $entry 0] getName}]
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getName] ni $gate_names && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getName] ni $new_names && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -268,14 +305,14 @@ lift_blockages $pin_blockages
 save_stage scan_out
 
 set report [open $results/reports/eco_changes.rpt w]
-puts $report "gates [join $gate_names { }]"
+puts $report "cells [join $new_names { }]"
 puts $report "fill_removed [llength $removed_fill] [join $removed_fill { }]"
 puts $report "nets_routed [llength $rerouted] [join [lsort -dictionary $rerouted] { }]"
 close $report
 
 # TIMING OF THE CHANGE
 
-# The new gates sit on the scan outputs only, which are timed in the shift mode alone, since the
+# The new cells sit on the scan outputs only, which are timed in the shift mode alone, since the
 # functional mode holds scan_mode low.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

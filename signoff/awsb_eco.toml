@@ -1,7 +1,7 @@
 include = ["signoff/awsb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# Release 1.3 is release 1.2's routed database with the scan output gates, made by eco/scan_out.tcl.
+# Release 1.3 is release 1.2's routed database with the scan output gates of eco/scan_out.tcl.
 [files]
 synth = "build/synth/awsb.v"
 def = "build/eco/final.def"
@@ -37,7 +37,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # SCAN
 
-# scan_out is compared in func: each pin is gated by scan_mode, so it is low there as in the RTL.
+# scan_out is compared in func, where the gate on scan_mode holds each pin low as the RTL does.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*"]
@@ -89,10 +89,11 @@ reason = "release 1.3 is a functional ECO on release 1.2's routed database, so e
 
 # TARGETS OF THE ECO
 
+# Twelve AND gates on scan_mode and twelve port buffers behind them, one of each for every chain
 [[goal]]
 figure = "cells_added"
-min = 12
-max = 12
+min = 24
+max = 24
 
 [[goal]]
 figure = "cells_removed"
@@ -103,5 +104,11 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+# The twelve scan_out nets, twelve nets from the old output buffers to the gates, twelve from the gates to the
+# new buffers, and scan_mode, which gains the gates' inputs
+[[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 37
