@@ -53,6 +53,7 @@
     "top": "awsb_tb",
     "files": [
       "tb/macros/awsb_fault_pkg.sv",
+      "tb/macros/awsb_model_pkg.sv",
       "tb/awsb_tb_pkg.sv",
       "tb/awsb_tb_host.sv",
       "tb/awsb_tb.sv"

@@ -1156,7 +1156,9 @@ These settle the places that the plan left open, and record the choices made in 
    * - Macro models
      - our own simulation models of the four macros, with read data in the cycle after the access. A write
        leaves rd_out unchanged, a register-file read of the word written at the same edge returns the old word,
-       and a fault hook flips one bit of the next read of a given word.
+       and a fault hook flips one bit of the next read of a given word. A second hook flips one bit of the next
+       read of a given 128-bit content in a data macro, wherever the line was placed, and the pointer table's
+       model counts its reads.
    * - South row orientation
      - R180 and MX, the mirror of the north row, so that rd_out of every data macro faces the band.
    * - Die

@@ -24,6 +24,8 @@ module fakeram_256x128 (
     if (ce_in && !we_in) begin
       if (awsb_fault_pkg::take_flip(instance_path, 32'(addr_in))) begin
         rd_out <= memory[addr_in] ^ (128'(1) << awsb_fault_pkg::flip_bit);
+      end else if (awsb_model_pkg::take_word_flip(memory[addr_in])) begin
+        rd_out <= memory[addr_in] ^ (128'(1) << awsb_model_pkg::word_bit);
       end else begin
         rd_out <= memory[addr_in];
       end

@@ -16,9 +16,11 @@ module fakeregfile_64x64 (
   // same edge returns the old word.
   logic [63:0] memory [64];
   string       instance_path;
+  int          model_id;
 
   initial begin
     instance_path = $sformatf("%m");
+    model_id = awsb_model_pkg::register_model(instance_path);
   end
 
   always @(posedge wclk) begin
@@ -29,6 +31,7 @@ module fakeregfile_64x64 (
 
   always @(posedge rclk) begin
     if (ren_in) begin
+      awsb_model_pkg::count_read(model_id);
       if (awsb_fault_pkg::take_flip(instance_path, 32'(raddr_in))) begin
         rdata_out <= memory[raddr_in] ^ (64'(1) << awsb_fault_pkg::flip_bit);
       end else begin
