@@ -168,6 +168,16 @@ The register-file wrappers tie the write mask high and drive both clock pins fro
 written whole, so ingress gathers six pointers before it writes a word, and writes the last word of a write at
 its last line.
 
+The pointer table is read only for data that is used. A write of N lines has ceil(N/6) words, and each of these
+reads every one of them once:
+
+- its log record,
+- its home lines, also when they go as two bursts split at a 4 KB boundary,
+- the release of its lines, after its hide or after a NAK for its CRC or at read-out.
+
+A read hit reads its own word, and a miss or a write NAKed for its address reads none. The testbench counts the
+reads of the pointer table's model in its runs without faults and holds them to these figures.
+
 A log staging entry holds the write's base, count, slot and a replayed flag. The write CRC and the tag are kept in
 registers by slot, so that one header takes one write of the register file and headers can follow each other in
 consecutive cycles.
@@ -469,6 +479,10 @@ enable after the reset starts replay, and ingress and reads open only when repla
 
 Replay checks a header by running its beat through the ingress line CRC as a probe, with bits 511 to 480 zeroed.
 A valid header then gives one fixed remainder, which is compared with a constant.
+
+Replay thus reads the ring K times in pass 1. In pass 2 it reads one header for each q from W*+1 up to the record
+that stops it or up to Q*, and one burst of lines for each of those headers that is valid, carries its own q and
+has N from 1 to 16. It reads nothing past Q*.
 
 An R error during replay stops it with REPLAY_ERR. A B error sets the fatal status as in normal operation, and a
 fatal status during replay ends replay with REPLAY_ERR, so STATUS then shows both. Replay produces no statuses.

@@ -315,6 +315,8 @@ module awsb_tb;
   int          replay_burst_line = 0;       // lines of replay_home already matched to bursts
   int          replay_line_total = 0;
   line_t       replay_expect [logic [33:0]];
+  int          replay_reads_expect = 0;     // ARs on the ring: every slot in pass 1, then pass 2's
+  int          replay_reads_seen = 0;
 
   // Name the writes whose data a line holds, for the log.
   function automatic void explain_line(logic [33:0] line, line_t data);
@@ -340,6 +342,7 @@ module awsb_tb;
     replay_burst_line = 0;
     replay_line_total = 0;
     replay_end_seen = 1'b0;
+    replay_reads_expect = 0;
     slots = 1 << log_k;
     any_header = 1'b0;
     for (int slot = 0; slot < slots; slot++) begin
@@ -356,6 +359,7 @@ module awsb_tb;
       if (!any_header || header.q > replay_qstar) replay_qstar = header.q;
       any_header = 1'b1;
     end
+    replay_reads_expect = slots;
     for (logic [47:0] q = replay_wstar + 1; q <= replay_qstar; q++) begin
       line_t line;
       header_t header;
@@ -363,9 +367,11 @@ module awsb_tb;
       logic [39:0] base;
       base = slot_address(q);
       line = u_host.read_line(base);
+      replay_reads_expect++;
       if (!header_valid(line)) break;
       header = decode_header(line);
       if (header.q != q || header.count > 16) break;
+      if (header.count > 0) replay_reads_expect++;
       crc = 32'd0;
       for (int index = 0; index < int'(header.count); index++) begin
         crc = crc_line(crc, u_host.read_line(base + 40'(64 * (index + 1))));
@@ -430,6 +436,59 @@ module awsb_tb;
     end
     return u_host.read_line({address, 6'd0}) == data;
   endfunction
+
+  // POINTER TABLE READS
+  // A log record, the home lines of a write (split or not) and the release of its lines each read every
+  // pointer word of the write once, and a read hit reads its own word. A miss, and a write NAKed for its
+  // address, read none. Faults are left out.
+  longint pointer_expect = 0;
+  longint pointer_base_reads = 0;
+  longint pointer_base_expect = 0;
+
+  function automatic int pointer_words(int lines);
+    return (lines + 5) / 6;
+  endfunction
+
+  function automatic longint pointer_table_reads(output int models);
+    int lower;
+    int upper;
+    longint total;
+    total = awsb_model_pkg::reads_of("u_ptr_table.u_lower.u_macro", lower);
+    total += awsb_model_pkg::reads_of("u_ptr_table.u_upper.u_macro", upper);
+    models = lower + upper;
+    return total;
+  endfunction
+
+  function automatic void pointer_sync();
+    int models;
+    pointer_base_reads = pointer_table_reads(models);
+    pointer_base_expect = pointer_expect;
+  endfunction
+
+  // Two models of the pointer table mean one design. A lockstep run holds two designs in one dut, and their
+  // reads are not told apart, so the count is only noted there.
+  task automatic check_pointer_reads(string what);
+    int models;
+    int still;
+    longint reads;
+    longint previous;
+    still = 0;
+    previous = -1;
+    for (int waited = 0; waited < 2000 && still < 40; waited++) begin
+      @(posedge clk_core);
+      reads = pointer_table_reads(models);
+      still = reads == previous ? still + 1 : 0;
+      previous = reads;
+    end
+    reads = reads - pointer_base_reads;
+    if (models == 0) begin
+      fail("no model of the pointer table counts its reads");
+    end else if (models > 2) begin
+      note($sformatf("%0d pointer-table models in the dut, so the reads of %s are not checked", models, what));
+    end else if (reads != pointer_expect - pointer_base_expect) begin
+      fail($sformatf("pointer table read %0d times during %s, expected %0d", reads, what, pointer_expect - pointer_base_expect));
+    end
+  endtask
 
   // KNOBS OF THE DRIVERS
   int  in_gap_percent = 0;
@@ -674,6 +733,7 @@ module awsb_tb;
           w_naked[id] = 1'b1;
           epoch_naks++;
           nak_total++;
+          if (!overflows(w_addr[id], w_count[id])) pointer_expect += pointer_words(w_count[id] + 1);
           if (w_log_fault[id] && !(w_rewrite_cycle.exists(id) && w_rewrite_cycle[id] < cycle)) begin
             fail($sformatf("NAK of write %0d before the B of its rewritten header", id));
           end
@@ -707,6 +767,7 @@ module awsb_tb;
       entry.ready_low = !rd_rsp_ready;
       entry.failed_line = line_failed.exists(rd_req_addr) && line_failed[rd_req_addr] + 8 < cycle;
       reads_out[int'(rd_req_tag)] = entry;
+      pointer_expect++;
       tag_busy[rd_req_tag] = 1'b1;
       if (current_read >= 0) current_read = -1;
     end
@@ -868,6 +929,7 @@ module awsb_tb;
       end
       burst.id = id;
       burst.offset = w_home_next[id];
+      if (burst.offset == 0) pointer_expect += pointer_words(w_count[id] + 1);
       w_home_next[id] += burst.beats;
       burst.last_of_write = w_home_next[id] >= w_count[id] + 1;
       if (burst.last_of_write) home_pending.delete(chosen);
@@ -954,6 +1016,7 @@ module awsb_tb;
         aw_bursts[index].id = id;
         aw_bursts[index].role = ROLE_RECORD;
         w_q[id] = header.q;
+        pointer_expect += pointer_words(int'(header.count));
         if (header.home != w_addr[id] || int'(header.count) != w_count[id] + 1 || header.tag != w_tag[id] || header.write_crc != w_crc[id]) begin
           fail($sformatf("record q %0d: home %h count %0d tag %02x crc %h, write %0d has %h %0d %02x %h", header.q, header.home,
                          header.count, header.tag, header.write_crc, id, w_addr[id], w_count[id] + 1, w_tag[id], w_crc[id]));
@@ -1138,6 +1201,7 @@ module awsb_tb;
           w_hidden[burst.id] = 1'b1;
           w_hidden_cycle[burst.id] = cycle;
           complete_record(w_q[burst.id]);
+          pointer_expect += pointer_words(w_count[burst.id] + 1);
         end
       end
       default: ;
@@ -1212,6 +1276,8 @@ module awsb_tb;
         if (m_axi_araddr[5:0] != 6'd0) fail($sformatf("AR address %h is not line aligned", m_axi_araddr));
         if (int'(m_axi_araddr[11:6]) + request.beats > 64) fail($sformatf("AR at %h len %0d crosses 4 KB", m_axi_araddr, m_axi_arlen));
         if (in_log_ring(m_axi_araddr)) ring_reads++;
+        if (replay_active && in_log_ring(m_axi_araddr)) replay_reads_seen++;
+        if (!replay_active && !in_log_ring(m_axi_araddr)) pointer_expect--;
         if (replay_active) begin
           if (!in_log_ring(m_axi_araddr)) fail($sformatf("replay read %h outside the log ring", m_axi_araddr));
         end else if (in_log_ring(m_axi_araddr)) begin
@@ -1423,6 +1489,7 @@ module awsb_tb;
   task automatic start_replay();
     @(posedge clk_core);
     predict_replay();
+    replay_reads_seen = 0;
     if (!replay_error_expect) reset_wmark(replay_qstar);
     if (verbose) note($sformatf("replay expected: W* %0d Q* %0d, %0d records, error %b", replay_wstar, replay_qstar, replay_records, replay_error_expect));
     replay_active = 1'b1;
@@ -1446,6 +1513,10 @@ module awsb_tb;
   // reopened ports can change home memory.
   function automatic void judge_replay();
     if (replay_burst_line != replay_line_total) fail($sformatf("replay wrote %0d home lines, expected %0d", replay_burst_line, replay_line_total));
+    if (replay_reads_seen != replay_reads_expect) begin
+      fail($sformatf("replay made %0d reads of the ring, expected %0d (K %0d, W* %0d, Q* %0d)", replay_reads_seen,
+                     replay_reads_expect, 1 << log_k, replay_wstar, replay_qstar));
+    end
     foreach (replay_expect[line]) begin
       if (u_host.read_line({line, 6'd0}) != replay_expect[line]) begin
         fail($sformatf("home line %h after replay holds %h, the record %h", line, u_host.read_line({line, 6'd0})[63:0], replay_expect[line][63:0]));
@@ -1845,6 +1916,7 @@ module awsb_tb;
     logic [31:0] stalls;
     real rate;
     bring_up();
+    pointer_sync();
 
     first_beat_cycle = -1;
     beats_accepted = 0;
@@ -1887,12 +1959,15 @@ module awsb_tb;
     quiesce();
     check_home();
     check_counters();
+
+    check_pointer_reads("the workload");
   endtask
 
   // OVERLAP
   task automatic test_overlap();
     int ids [$];
     bring_up();
+    pointer_sync();
     traffic_stop = 0;
     fork
       read_traffic(5);
@@ -1913,6 +1988,7 @@ module awsb_tb;
     quiesce();
     check_home();
     check_counters();
+    check_pointer_reads("the overlap run");
   endtask
 
   // READS
@@ -1920,6 +1996,7 @@ module awsb_tb;
     int id;
     int first;
     bring_up();
+    pointer_sync();
 
     phase("Hit latency with nothing else queued");
     u_host.latency = 400;
@@ -1978,6 +2055,7 @@ module awsb_tb;
     quiesce();
     check_home();
     check_counters();
+    check_pointer_reads("the reads run");
   endtask
 
   // NAKS
@@ -1996,6 +2074,7 @@ module awsb_tb;
     int row;
     int in_low;
     bring_up();
+    pointer_sync();
 
     phase("Scripted case from the reference model");
     load_case("naks");
@@ -2090,6 +2169,7 @@ module awsb_tb;
       if (!w_acked[good]) fail("the good write ahead of the NAKs was not acknowledged");
       check_home();
     end
+    check_pointer_reads("the naks run");
   endtask
 
   // REPLAY
@@ -2143,6 +2223,32 @@ module awsb_tb;
     void'(send_write(base, 3));
     void'(send_write(base + 34'd2, 3));
   endfunction
+
+  // One-line writes until the newest header, at q least_q or later, lies in the given slot of the ring. A
+  // count-zero header that lands there serves as well. The last record is then durable.
+  task automatic fill_ring_to(int slot, logic [47:0] least_q);
+    int ring;
+    int index;
+    int waited;
+    ring = 1 << log_k;
+    index = 0;
+    for (waited = 0; waited < 30000; waited++) begin
+      logic [47:0] newest;
+      int distance;
+      newest = next_q - 1;
+      if (newest >= least_q && int'(newest % 48'(ring)) == slot) break;
+      distance = (slot - int'(newest % 48'(ring)) + ring) % ring;
+      if (send_queue.size() == 0 && current_write < 0 && log_expect.size() == 0) begin
+        repeat (distance > 4 || distance == 0 ? 3 : 1) begin
+          void'(send_write(window_line(6000 + index), 0));
+          index++;
+        end
+      end
+      @(posedge clk_core);
+    end
+    if (waited >= 30000) fail($sformatf("the newest header never reached slot %0d", slot));
+    wait_committed(write_total - 1);
+  endtask
 
   task automatic test_replay();
     logic [39:0] base;
@@ -2291,6 +2397,20 @@ module awsb_tb;
       end
     end
     void'(send_write(window_line(1000), 3));
+    quiesce();
+    check_home();
+
+    // A scan that stops short of the last slots, or runs past them, finds another Q* or reads too often.
+    phase("Records that wrap the ring twice, the newest in its last slot and then in slot K - 4");
+    base = 40'h6E_0002_0000;
+    u_host.latency = 20;
+    core_reset(4);
+    bring_up(base, 6);
+    fill_ring_to(63, 48'd64);
+    power_loss_and_replay(4, base, 6);
+    fill_ring_to(60, next_q + 48'd64);
+    power_loss_and_replay(4, base, 6);
+    u_host.latency = 100;
     quiesce();
     check_home();
   endtask
