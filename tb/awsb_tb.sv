@@ -266,8 +266,22 @@ module awsb_tb;
   bit fault_log_armed = 1'b0;
   int flips_seen = 0;
   int home_flip_write = -1;              // arm a bank flip when this write commits
+  bit home_flip_word = 1'b0;             // that flip is the word flip, not the address flip
+  int w_hold_write = -1;                 // hold W back once line w_hold_line of this write is taken on W
+  int w_hold_line = 0;
   longint fatal_cycle = -1;
   logic [47:0] failed_log_q = '0;         // lowest q of a log-ring burst answered with an error
+
+  function automatic int unsigned flips_taken();
+    return awsb_fault_pkg::flip_done + awsb_model_pkg::word_done;
+  endfunction
+
+  // Sets up a flip of one bit of one line of a write, in whichever bank and index the line was given.
+  // Slice s of a bank holds bits 128s+127 to 128s of the line.
+  function automatic void set_word_flip(int id, int line, int flip_bit);
+    awsb_model_pkg::word_match = w_line[id * 16 + line][128 * (flip_bit / 128) +: 128];
+    awsb_model_pkg::word_bit   = flip_bit % 128;
+  endfunction
 
   // WATERMARK
   bit          complete [logic [47:0]];
@@ -1076,8 +1090,9 @@ module awsb_tb;
           end else if (aw_bursts[index].role == ROLE_RECORD) begin
             int id;
             id = aw_bursts[index].id;
+            if (id == w_hold_write && beat - 1 == w_hold_line) u_host.w_hold = 40;
             if (data != w_line[id * 16 + beat - 1] || strobe != '1) begin
-              if (fault_log_armed && awsb_fault_pkg::flip_done != flips_seen) begin
+              if (fault_log_armed && flips_taken() != flips_seen) begin
                 aw_bursts[index].log_fault = 1'b1;
                 w_log_fault[id] = 1'b1;
               end else begin
@@ -1094,13 +1109,14 @@ module awsb_tb;
             bit good;
             offset = aw_bursts[index].offset + beat;
             good = data == w_line[id * 16 + offset] && strobe == '1;
+            if (id == w_hold_write && offset == w_hold_line) u_host.w_hold = 40;
             if (offset == 0) w_home_beat_cycle[id] = cycle;
             if (aw_bursts[index].failed) begin
               if (strobe != '0) fail($sformatf("home beat %0d of write %0d has strobes after a failed beat", offset, id));
             end else if (!good) begin
               if (strobe != '0) begin
                 fail($sformatf("home beat %0d of write %0d carries wrong data or partial strobes %h", offset, id, strobe));
-              end else if (awsb_fault_pkg::flip_done == flips_seen) begin
+              end else if (flips_taken() == flips_seen) begin
                 fail($sformatf("home beat %0d of write %0d has no strobes without an injected fault", offset, id));
               end
               aw_bursts[index].failed = 1'b1;
@@ -1170,7 +1186,8 @@ module awsb_tb;
               w_committed[burst.id] = 1'b1;
               w_commit_cycle[burst.id] = cycle;
               if (home_flip_write == burst.id) begin
-                awsb_fault_pkg::flip_armed = 1'b1;
+                if (home_flip_word) awsb_model_pkg::word_armed = 1'b1;
+                else awsb_fault_pkg::flip_armed = 1'b1;
                 home_flip_write = -1;
               end
               commit_total++;
@@ -1464,7 +1481,9 @@ module awsb_tb;
     epoch_naks = 0;
     fault_log_armed = 1'b0;
     awsb_fault_pkg::flip_armed = 1'b0;
-    flips_seen = awsb_fault_pkg::flip_done;
+    awsb_model_pkg::word_armed = 1'b0;
+    home_flip_write = -1;
+    flips_seen = flips_taken();
   endfunction
 
   // Program the log ring and enable, then check the replay that follows.
@@ -2443,7 +2462,7 @@ module awsb_tb;
     phase("Bank bit flipped before the log read-out: NAK after a rewritten header");
     core_reset(4);
     bring_up();
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
     awsb_fault_pkg::flip_address = 0;
     awsb_fault_pkg::flip_bit = 5;
@@ -2452,11 +2471,11 @@ module awsb_tb;
     id = send_write(window_line(0), 15);
     wait_sent();
     quiesce();
-    if (awsb_fault_pkg::flip_done == flips_seen) fail("the bank flip before the log read-out was never taken");
+    if (flips_taken() == flips_seen) fail("the bank flip before the log read-out was never taken");
     if (!w_log_fault[id]) fail("flipped bit did not show in the log record");
     if (rewrites == 0) fail("no count-zero rewrite of the failed record");
     fault_log_armed = 1'b0;
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     check_home();
     id = send_write(window_line(32), 3);
     quiesce();
@@ -2465,7 +2484,7 @@ module awsb_tb;
     phase("Bank bit flipped before the home read-out: FATAL, no strobes, err reads");
     core_reset(4);
     bring_up();
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
     awsb_fault_pkg::flip_address = 0;
     awsb_fault_pkg::flip_bit = 9;
@@ -2474,7 +2493,7 @@ module awsb_tb;
     queue_write(id);
     wait_committed(id);
     wait_cycles(300);
-    if (awsb_fault_pkg::flip_done == flips_seen) fail("the bank flip before the home read-out was never taken");
+    if (flips_taken() == flips_seen) fail("the bank flip before the home read-out was never taken");
     if (!w_failed[id]) fail("flipped bit in a home burst was not seen as failed");
     expect_status_bits(5'h10, 5'h10);
     for (int line = 0; line < 16; line += 4) queue_read(34'(w_addr[id] + 34'(line)));
@@ -2484,6 +2503,63 @@ module awsb_tb;
     power_loss_and_replay(4);
     for (int line = 0; line < 16; line++) begin
       if (u_host.read_line({34'(w_addr[id] + 34'(line)), 6'd0}) != w_line[id * 16 + line]) fail($sformatf("replay did not repair line %0d of the failed write", line));
+    end
+
+    // W held back for a while fills the W skid, so the drain's bank reads stop and the beat loaded next waits
+    // in the second request entry. That beat lies some lines past the last one taken on W.
+    phase("Bit flipped in line 3 of a log record, W held back after it: NAK, not FATAL");
+    core_reset(4);
+    bring_up();
+    flips_seen = flips_taken();
+    id = make_write(window_line(1400), 15);
+    set_word_flip(id, 3, 300);
+    awsb_model_pkg::word_armed = 1'b1;
+    fault_log_armed = 1'b1;
+    w_hold_write = id;
+    w_hold_line = 3;
+    queue_write(id);
+    wait_sent();
+    quiesce();
+    if (flips_taken() == flips_seen) fail("the flip of line 3 before the log read-out was never taken");
+    if (!w_log_fault[id]) fail("flipped line 3 did not show in the log record");
+    if (!w_naked[id]) fail("write with a flipped line in its log record was not NAKed");
+    expect_status_bits(5'h01, 5'h11);
+    fault_log_armed = 1'b0;
+    flips_seen = flips_taken();
+    void'(send_write(window_line(1432), 3));
+    quiesce();
+    check_home();
+
+    // The hold starts after each of five lines in turn, so that in one of them the failed last line waits in
+    // the second request entry, whatever the depth of the read-out pipeline. Writes behind it keep ingress and
+    // the drain busy, and both must stop as soon as the failed beat leaves. A short host latency keeps the
+    // replay scans of the five bring-ups short.
+    u_host.latency = 20;
+    for (int hold = 5; hold <= 9; hold++) begin
+      phase($sformatf("Bit flipped in the last line of a home burst, W held back after line %0d: FATAL at once", hold));
+      core_reset(4);
+      bring_up();
+      flips_seen = flips_taken();
+      id = make_write(window_line(1500), 15);
+      set_word_flip(id, 15, 141);
+      home_flip_write = id;
+      home_flip_word = 1'b1;
+      w_hold_write = id;
+      w_hold_line = hold;
+      queue_write(id);
+      wait_committed(id);
+      for (int index = 0; index < 6; index++) void'(send_write(window_line(1536 + 8 * index), 3));
+      wait_cycles(300);
+      if (flips_taken() == flips_seen) fail("the flip of the last line before the home read-out was never taken");
+      if (!w_failed[id]) fail("flipped last line in a home burst was not seen as failed");
+      expect_status_bits(5'h10, 5'h10);
+    end
+    home_flip_word = 1'b0;
+    w_hold_write = -1;
+    power_loss_and_replay(4);
+    u_host.latency = 100;
+    for (int line = 0; line < 16; line++) begin
+      if (u_host.read_durable({34'(w_addr[id] + 34'(line)), 6'd0}) != w_line[id * 16 + line]) fail($sformatf("replay did not repair line %0d of the failed write", line));
     end
 
     phase("B error on a log burst");
@@ -2554,7 +2630,7 @@ module awsb_tb;
     phase("Failed home burst holds the watermark below its record");
     core_reset(4);
     bring_up();
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
     awsb_fault_pkg::flip_address = 0;
     awsb_fault_pkg::flip_bit = 17;
@@ -2583,7 +2659,7 @@ module awsb_tb;
     phase("Core reset before the rewritten header of a log read-out failure is durable");
     core_reset(4);
     bring_up();
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
     awsb_fault_pkg::flip_address = 0;
     awsb_fault_pkg::flip_bit = 5;

@@ -53,6 +53,7 @@ module awsb_tb_host (
   int          latency        = 100;
   int          latency_spread = 0;     // extra random cycles, 0..spread
   int          ready_percent  = 100;
+  int          w_hold         = 0;     // cycles left with wready held low
   int          loss_mode      = 0;     // 0 random, 1 keep all, 2 drop all, 3 keep by loss_keep_mask
   logic [63:0] loss_keep_mask = '0;
   bit          b_error_armed  = 1'b0;  // next burst that starts in the window gets SLVERR
@@ -300,8 +301,9 @@ module awsb_tb_host (
           break;
         end
       end
+      if (w_hold > 0) w_hold--;
       awready <= draw_ready();
-      wready  <= open_index >= 0 && draw_ready();
+      wready  <= open_index >= 0 && draw_ready() && w_hold == 0;
       arready <= draw_ready();
     end
   end
