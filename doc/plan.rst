@@ -192,7 +192,9 @@ other.
 - The ranking uses free counts one cycle old, and each free count takes the bank choice from a register one
   cycle late. This only blurs near-ties.
 - Reads use at most two banks in a cycle, so a line may enter I3 only while at least three banks have a free
-  line. Ingress waits in every other cycle, and ALLOC_STALLS counts those cycles.
+  line. Ingress waits in every other cycle, and ALLOC_STALLS counts those cycles. Two banks are full only with
+  512 lines in use, and the writes in flight hold at most CT_DEPTH x 16 lines, so at CT_DEPTH 24 (384 lines)
+  ingress never waits for a line and ALLOC_STALLS stays at zero. It can count from CT_DEPTH 32.
 - Released lines are registered for one cycle before they reach the free map. A release engine reads the
   hidden or killed slot's pointers on the pointer table's read port, at the lowest priority, and frees one line
   per cycle.

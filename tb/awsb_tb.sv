@@ -699,6 +699,22 @@ module awsb_tb;
     if (status_expect.size() > slot_peak) slot_peak = status_expect.size();
   end
 
+  // ALLOCATION STALLS SEEN AT THE PORT
+  // A data beat is never held for a slot, so in_ready low ahead of one while the block is open is a cycle in
+  // which a line waited for a bank.
+  int beat_stalls = 0;
+  int stall_episodes = 0;
+  bit beat_held = 1'b0;
+
+  always @(posedge clk_core) begin
+    bit held;
+    held = rst_core_n && enabled && !replay_active && !fatal_expected && in_valid && !in_ready && current_write >= 0 &&
+           current_beat != 0;
+    if (held) beat_stalls++;
+    if (held && !beat_held) stall_episodes++;
+    beat_held = held;
+  end
+
   // STATUS MONITOR
   bit          st_pending = 1'b0;
   logic [7:0]  st_held_tag;
@@ -1484,6 +1500,8 @@ module awsb_tb;
     awsb_model_pkg::word_armed = 1'b0;
     home_flip_write = -1;
     flips_seen = flips_taken();
+    beat_stalls = 0;
+    stall_episodes = 0;
   endfunction
 
   // Program the log ring and enable, then check the replay that follows.
@@ -1631,6 +1649,19 @@ module awsb_tb;
     if (low != 32'(epoch_commits)) fail($sformatf("COMMITS reads %0d, expected %0d", low, epoch_commits));
     reg_read_word(REG_NAKS, low);
     if (low != 32'(epoch_naks)) fail($sformatf("NAKS reads %0d, expected %0d", low, epoch_naks));
+  endtask
+
+  // ALLOC_STALLS against the stalls seen at the port. The skid takes one beat and in_ready follows a register,
+  // so each wait may show one cycle early and one late there.
+  task automatic check_alloc_stalls();
+    logic [31:0] stalls;
+    reg_read_word(REG_STALLS, stalls);
+    note($sformatf("ALLOC_STALLS %0d, %0d cycles in %0d waits of a data beat at the port", stalls, beat_stalls, stall_episodes));
+    if ((stalls == 0) != (beat_stalls == 0) || int'(stalls) > beat_stalls + 2 * stall_episodes ||
+        int'(stalls) + 2 * stall_episodes < beat_stalls) begin
+      fail($sformatf("ALLOC_STALLS reads %0d, the port held a data beat for %0d cycles in %0d waits", stalls, beat_stalls,
+                     stall_episodes));
+    end
   endtask
 
   task automatic expect_status_bits(logic [4:0] expected, logic [4:0] mask = 5'h1F);
@@ -1979,6 +2010,30 @@ module awsb_tb;
     check_home();
     check_counters();
 
+    // Every slot holding 16 lines
+    // The home B is held back, so each write keeps its lines to the end, and a polled hit and the drain keep
+    // two banks from the allocator. CT_DEPTH writes of 16 lines are at most 384 lines, fewer than the 512 of
+    // two full banks, so no data beat may wait and ALLOC_STALLS stays at zero.
+    phase("Every slot holds a 16-line write, home B held back, reads on two banks");
+    begin
+      int id;
+      id = send_write(window_line(3072), 15);
+      wait_committed(id);
+      u_host.latency = 800;
+      poll_line = window_line(3077);
+      poll_line_enable = 1;
+      for (int index = 1; index <= CT_DEPTH + 4; index++) begin
+        void'(send_write(window_line(3072 + 16 * index), 15));
+        while (send_queue.size() > 2) @(posedge clk_core);
+      end
+      wait_sent();
+      poll_line_enable = 0;
+      u_host.latency = 100;
+      quiesce();
+      if (slot_peak < CT_DEPTH) fail($sformatf("only %0d writes held a slot at once", slot_peak));
+    end
+    check_home();
+    check_alloc_stalls();
     check_pointer_reads("the workload");
   endtask
 
