@@ -2268,7 +2268,9 @@ module awsb_tb;
     for (int row = 1; row < 1024 && case_rows[row][559:552] != 8'h00; row++) begin
       if (case_rows[row][559:552] == 8'h01) u_host.load_line(case_rows[row][551:512], case_rows[row][511:0]);
     end
+    u_host.latency = 20;
     bring_up_body(base, k, 1'b0);
+    u_host.latency = 100;
     if (replay_error_expect != error || (!error && replay_records != applied)) begin
       fail($sformatf("case %s: bench predicts error %b and %0d records, the model %b and %0d", name, replay_error_expect,
                      replay_records, error, applied));
@@ -2358,7 +2360,10 @@ module awsb_tb;
             b_bursts.size() == 0 && aw_bursts.size() == 0 && waited > 400) break;
       end
       finished = axi_events < start + step + 1;
+      // The replay scan keeps four reads in flight, so a short latency shortens it.
+      u_host.latency = 20;
       power_loss_and_replay(4 + step % 4, base, 6);
+      u_host.latency = 100;
       step++;
     end
     note($sformatf("power loss at %0d drain steps", step));
@@ -2439,6 +2444,7 @@ module awsb_tb;
       old_header = '{q: 48'd1000, home: '0, count: 5'd0, tag: 8'd0, log_k: 5'd10, wmark: 48'd999, write_crc: 32'd0};
       u_host.load_line(base + 40'd1000 * 40'(SLOT_BYTES), encode_header(old_header));
     end
+    u_host.latency = 20;
     bring_up(base, 10);
     if (next_q != 48'd1002) fail($sformatf("replay of a ring with q 1000 resumed at q %0d", next_q));
     reg_expect(REG_LOG_K, 32'd10);
