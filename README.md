@@ -106,15 +106,15 @@ outline of release 1.0, which holds the netlist of release 1.1 at 44.8% only.
 
 These are written down so that they are not lost. None stands in signoff/pending.
 
-- Seven mutants survive the locked bench (runs/release-1.1.rst gives each with its analysis): the request tail's
-  home flag (stuck at 0 and at 1), a spare-ready term and a word-take term of the allocator, replay's want_fits and
-  one bit of its scan counter, and the drain's extra pointer-table read. The testbench is locked for releases 1.1
-  and 1.2, so each gets its better test in the next job that may change it. The last one fails the RTL assertion
-  a_pointer_read_used in every simulator run, but the sign-off's bench builds without assertions.
+- Three mutants of the sign-off's draw survive the testbench, and none can be seen at the ports (the record of the
+  mutant survivors gives the reasons): the spare-ready term of bank 0, which acts only with more lines in flight
+  than 24 slots hold, a word-take term of bank 3 that clears only a free bit that nothing reads, and one bit of
+  replay's scan counter, whose count still ends the scan at the K-th header. The first may show from CT_DEPTH 32,
+  which the bench never sets.
 - The valid-load assertions check the chain of valids, not the data (review CG-4); the data rests on the
   testbench's comparisons and on `make lockstep`. That comparison leaves out the random-start run, data buses while
-  their valid is low, and cfg resets in its random bench, and the allocation-stall counter never counts in any run,
-  so its gate is unchecked.
+  their valid is low, and cfg resets in its random bench. The allocation-stall counter cannot count at CT_DEPTH 24
+  (the plan, section Memories), so its gate is unchecked; the bench holds it to zero with every slot full.
 - The sign-off reads some hold paths worse than the layout's timer: up to 10.7 ps on the inputs from m_axi_rdata
   into the R hold register and 2.5 ps on one register copy, on an earlier layout of release 1.2. The ECO keeps 4 ps
   in hand everywhere and 12 ps on port paths for it; the cause of the gap inside the block was not found.
