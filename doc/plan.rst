@@ -168,6 +168,16 @@ The register-file wrappers tie the write mask high and drive both clock pins fro
 written whole, so ingress gathers six pointers before it writes a word, and writes the last word of a write at
 its last line.
 
+The pointer table is read only for data that is used. A write of N lines has ceil(N/6) words, and each of these
+reads every one of them once:
+
+- its log record,
+- its home lines, also when they go as two bursts split at a 4 KB boundary,
+- the release of its lines, after its hide or after a NAK for its CRC or at read-out.
+
+A read hit reads its own word, and a miss or a write NAKed for its address reads none. The testbench counts the
+reads of the pointer table's model in its runs without faults and holds them to these figures.
+
 A log staging entry holds the write's base, count, slot and a replayed flag. The write CRC and the tag are kept in
 registers by slot, so that one header takes one write of the register file and headers can follow each other in
 consecutive cycles.
@@ -182,7 +192,9 @@ other.
 - The ranking uses free counts one cycle old, and each free count takes the bank choice from a register one
   cycle late. This only blurs near-ties.
 - Reads use at most two banks in a cycle, so a line may enter I3 only while at least three banks have a free
-  line. Ingress waits in every other cycle, and ALLOC_STALLS counts those cycles.
+  line. Ingress waits in every other cycle, and ALLOC_STALLS counts those cycles. Two banks are full only with
+  512 lines in use, and the writes in flight hold at most CT_DEPTH x 16 lines, so at CT_DEPTH 24 (384 lines)
+  ingress never waits for a line and ALLOC_STALLS stays at zero. It can count from CT_DEPTH 32.
 - Released lines are registered for one cycle before they reach the free map. A release engine reads the
   hidden or killed slot's pointers on the pointer table's read port, at the lowest priority, and frees one line
   per cycle.
@@ -469,6 +481,10 @@ enable after the reset starts replay, and ingress and reads open only when repla
 
 Replay checks a header by running its beat through the ingress line CRC as a probe, with bits 511 to 480 zeroed.
 A valid header then gives one fixed remainder, which is compared with a constant.
+
+Replay thus reads the ring K times in pass 1. In pass 2 it reads one header for each q from W*+1 up to the record
+that stops it or up to Q*, and one burst of lines for each of those headers that is valid, carries its own q and
+has N from 1 to 16. It reads nothing past Q*.
 
 An R error during replay stops it with REPLAY_ERR. A B error sets the fatal status as in normal operation, and a
 fatal status during replay ends replay with REPLAY_ERR, so STATUS then shows both. Replay produces no statuses.
@@ -1156,7 +1172,9 @@ These settle the places that the plan left open, and record the choices made in 
    * - Macro models
      - our own simulation models of the four macros, with read data in the cycle after the access. A write
        leaves rd_out unchanged, a register-file read of the word written at the same edge returns the old word,
-       and a fault hook flips one bit of the next read of a given word.
+       and a fault hook flips one bit of the next read of a given word. A second hook flips one bit of the next
+       read of a given 128-bit content in a data macro, wherever the line was placed, and the pointer table's
+       model counts its reads.
    * - South row orientation
      - R180 and MX, the mirror of the north row, so that rd_out of every data macro faces the band.
    * - Die

@@ -266,8 +266,22 @@ module awsb_tb;
   bit fault_log_armed = 1'b0;
   int flips_seen = 0;
   int home_flip_write = -1;              // arm a bank flip when this write commits
+  bit home_flip_word = 1'b0;             // that flip is the word flip, not the address flip
+  int w_hold_write = -1;                 // hold W back once line w_hold_line of this write is taken on W
+  int w_hold_line = 0;
   longint fatal_cycle = -1;
   logic [47:0] failed_log_q = '0;         // lowest q of a log-ring burst answered with an error
+
+  function automatic int unsigned flips_taken();
+    return awsb_fault_pkg::flip_done + awsb_model_pkg::word_done;
+  endfunction
+
+  // Sets up a flip of one bit of one line of a write, in whichever bank and index the line was given.
+  // Slice s of a bank holds bits 128s+127 to 128s of the line.
+  function automatic void set_word_flip(int id, int line, int flip_bit);
+    awsb_model_pkg::word_match = w_line[id * 16 + line][128 * (flip_bit / 128) +: 128];
+    awsb_model_pkg::word_bit   = flip_bit % 128;
+  endfunction
 
   // WATERMARK
   bit          complete [logic [47:0]];
@@ -315,6 +329,8 @@ module awsb_tb;
   int          replay_burst_line = 0;       // lines of replay_home already matched to bursts
   int          replay_line_total = 0;
   line_t       replay_expect [logic [33:0]];
+  int          replay_reads_expect = 0;     // ARs on the ring: every slot in pass 1, then pass 2's
+  int          replay_reads_seen = 0;
 
   // Name the writes whose data a line holds, for the log.
   function automatic void explain_line(logic [33:0] line, line_t data);
@@ -340,6 +356,7 @@ module awsb_tb;
     replay_burst_line = 0;
     replay_line_total = 0;
     replay_end_seen = 1'b0;
+    replay_reads_expect = 0;
     slots = 1 << log_k;
     any_header = 1'b0;
     for (int slot = 0; slot < slots; slot++) begin
@@ -356,6 +373,7 @@ module awsb_tb;
       if (!any_header || header.q > replay_qstar) replay_qstar = header.q;
       any_header = 1'b1;
     end
+    replay_reads_expect = slots;
     for (logic [47:0] q = replay_wstar + 1; q <= replay_qstar; q++) begin
       line_t line;
       header_t header;
@@ -363,9 +381,11 @@ module awsb_tb;
       logic [39:0] base;
       base = slot_address(q);
       line = u_host.read_line(base);
+      replay_reads_expect++;
       if (!header_valid(line)) break;
       header = decode_header(line);
       if (header.q != q || header.count > 16) break;
+      if (header.count > 0) replay_reads_expect++;
       crc = 32'd0;
       for (int index = 0; index < int'(header.count); index++) begin
         crc = crc_line(crc, u_host.read_line(base + 40'(64 * (index + 1))));
@@ -430,6 +450,59 @@ module awsb_tb;
     end
     return u_host.read_line({address, 6'd0}) == data;
   endfunction
+
+  // POINTER TABLE READS
+  // A log record, the home lines of a write (split or not) and the release of its lines each read every
+  // pointer word of the write once, and a read hit reads its own word. A miss, and a write NAKed for its
+  // address, read none. Faults are left out.
+  longint pointer_expect = 0;
+  longint pointer_base_reads = 0;
+  longint pointer_base_expect = 0;
+
+  function automatic int pointer_words(int lines);
+    return (lines + 5) / 6;
+  endfunction
+
+  function automatic longint pointer_table_reads(output int models);
+    int lower;
+    int upper;
+    longint total;
+    total = awsb_model_pkg::reads_of("u_ptr_table.u_lower.u_macro", lower);
+    total += awsb_model_pkg::reads_of("u_ptr_table.u_upper.u_macro", upper);
+    models = lower + upper;
+    return total;
+  endfunction
+
+  function automatic void pointer_sync();
+    int models;
+    pointer_base_reads = pointer_table_reads(models);
+    pointer_base_expect = pointer_expect;
+  endfunction
+
+  // Two models of the pointer table mean one design. A lockstep run holds two designs in one dut, and their
+  // reads are not told apart, so the count is only noted there.
+  task automatic check_pointer_reads(string what);
+    int models;
+    int still;
+    longint reads;
+    longint previous;
+    still = 0;
+    previous = -1;
+    for (int waited = 0; waited < 2000 && still < 40; waited++) begin
+      @(posedge clk_core);
+      reads = pointer_table_reads(models);
+      still = reads == previous ? still + 1 : 0;
+      previous = reads;
+    end
+    reads = reads - pointer_base_reads;
+    if (models == 0) begin
+      fail("no model of the pointer table counts its reads");
+    end else if (models > 2) begin
+      note($sformatf("%0d pointer-table models in the dut, so the reads of %s are not checked", models, what));
+    end else if (reads != pointer_expect - pointer_base_expect) begin
+      fail($sformatf("pointer table read %0d times during %s, expected %0d", reads, what, pointer_expect - pointer_base_expect));
+    end
+  endtask
 
   // KNOBS OF THE DRIVERS
   int  in_gap_percent = 0;
@@ -626,6 +699,22 @@ module awsb_tb;
     if (status_expect.size() > slot_peak) slot_peak = status_expect.size();
   end
 
+  // ALLOCATION STALLS SEEN AT THE PORT
+  // A data beat is never held for a slot, so in_ready low ahead of one while the block is open is a cycle in
+  // which a line waited for a bank.
+  int beat_stalls = 0;
+  int stall_episodes = 0;
+  bit beat_held = 1'b0;
+
+  always @(posedge clk_core) begin
+    bit held;
+    held = rst_core_n && enabled && !replay_active && !fatal_expected && in_valid && !in_ready && current_write >= 0 &&
+           current_beat != 0;
+    if (held) beat_stalls++;
+    if (held && !beat_held) stall_episodes++;
+    beat_held = held;
+  end
+
   // STATUS MONITOR
   bit          st_pending = 1'b0;
   logic [7:0]  st_held_tag;
@@ -674,6 +763,7 @@ module awsb_tb;
           w_naked[id] = 1'b1;
           epoch_naks++;
           nak_total++;
+          if (!overflows(w_addr[id], w_count[id])) pointer_expect += pointer_words(w_count[id] + 1);
           if (w_log_fault[id] && !(w_rewrite_cycle.exists(id) && w_rewrite_cycle[id] < cycle)) begin
             fail($sformatf("NAK of write %0d before the B of its rewritten header", id));
           end
@@ -707,6 +797,7 @@ module awsb_tb;
       entry.ready_low = !rd_rsp_ready;
       entry.failed_line = line_failed.exists(rd_req_addr) && line_failed[rd_req_addr] + 8 < cycle;
       reads_out[int'(rd_req_tag)] = entry;
+      pointer_expect++;
       tag_busy[rd_req_tag] = 1'b1;
       if (current_read >= 0) current_read = -1;
     end
@@ -868,6 +959,7 @@ module awsb_tb;
       end
       burst.id = id;
       burst.offset = w_home_next[id];
+      if (burst.offset == 0) pointer_expect += pointer_words(w_count[id] + 1);
       w_home_next[id] += burst.beats;
       burst.last_of_write = w_home_next[id] >= w_count[id] + 1;
       if (burst.last_of_write) home_pending.delete(chosen);
@@ -954,6 +1046,7 @@ module awsb_tb;
         aw_bursts[index].id = id;
         aw_bursts[index].role = ROLE_RECORD;
         w_q[id] = header.q;
+        pointer_expect += pointer_words(int'(header.count));
         if (header.home != w_addr[id] || int'(header.count) != w_count[id] + 1 || header.tag != w_tag[id] || header.write_crc != w_crc[id]) begin
           fail($sformatf("record q %0d: home %h count %0d tag %02x crc %h, write %0d has %h %0d %02x %h", header.q, header.home,
                          header.count, header.tag, header.write_crc, id, w_addr[id], w_count[id] + 1, w_tag[id], w_crc[id]));
@@ -1013,8 +1106,9 @@ module awsb_tb;
           end else if (aw_bursts[index].role == ROLE_RECORD) begin
             int id;
             id = aw_bursts[index].id;
+            if (id == w_hold_write && beat - 1 == w_hold_line) u_host.w_hold = 40;
             if (data != w_line[id * 16 + beat - 1] || strobe != '1) begin
-              if (fault_log_armed && awsb_fault_pkg::flip_done != flips_seen) begin
+              if (fault_log_armed && flips_taken() != flips_seen) begin
                 aw_bursts[index].log_fault = 1'b1;
                 w_log_fault[id] = 1'b1;
               end else begin
@@ -1031,13 +1125,14 @@ module awsb_tb;
             bit good;
             offset = aw_bursts[index].offset + beat;
             good = data == w_line[id * 16 + offset] && strobe == '1;
+            if (id == w_hold_write && offset == w_hold_line) u_host.w_hold = 40;
             if (offset == 0) w_home_beat_cycle[id] = cycle;
             if (aw_bursts[index].failed) begin
               if (strobe != '0) fail($sformatf("home beat %0d of write %0d has strobes after a failed beat", offset, id));
             end else if (!good) begin
               if (strobe != '0) begin
                 fail($sformatf("home beat %0d of write %0d carries wrong data or partial strobes %h", offset, id, strobe));
-              end else if (awsb_fault_pkg::flip_done == flips_seen) begin
+              end else if (flips_taken() == flips_seen) begin
                 fail($sformatf("home beat %0d of write %0d has no strobes without an injected fault", offset, id));
               end
               aw_bursts[index].failed = 1'b1;
@@ -1107,7 +1202,8 @@ module awsb_tb;
               w_committed[burst.id] = 1'b1;
               w_commit_cycle[burst.id] = cycle;
               if (home_flip_write == burst.id) begin
-                awsb_fault_pkg::flip_armed = 1'b1;
+                if (home_flip_word) awsb_model_pkg::word_armed = 1'b1;
+                else awsb_fault_pkg::flip_armed = 1'b1;
                 home_flip_write = -1;
               end
               commit_total++;
@@ -1138,6 +1234,7 @@ module awsb_tb;
           w_hidden[burst.id] = 1'b1;
           w_hidden_cycle[burst.id] = cycle;
           complete_record(w_q[burst.id]);
+          pointer_expect += pointer_words(w_count[burst.id] + 1);
         end
       end
       default: ;
@@ -1212,6 +1309,8 @@ module awsb_tb;
         if (m_axi_araddr[5:0] != 6'd0) fail($sformatf("AR address %h is not line aligned", m_axi_araddr));
         if (int'(m_axi_araddr[11:6]) + request.beats > 64) fail($sformatf("AR at %h len %0d crosses 4 KB", m_axi_araddr, m_axi_arlen));
         if (in_log_ring(m_axi_araddr)) ring_reads++;
+        if (replay_active && in_log_ring(m_axi_araddr)) replay_reads_seen++;
+        if (!replay_active && !in_log_ring(m_axi_araddr)) pointer_expect--;
         if (replay_active) begin
           if (!in_log_ring(m_axi_araddr)) fail($sformatf("replay read %h outside the log ring", m_axi_araddr));
         end else if (in_log_ring(m_axi_araddr)) begin
@@ -1398,7 +1497,11 @@ module awsb_tb;
     epoch_naks = 0;
     fault_log_armed = 1'b0;
     awsb_fault_pkg::flip_armed = 1'b0;
-    flips_seen = awsb_fault_pkg::flip_done;
+    awsb_model_pkg::word_armed = 1'b0;
+    home_flip_write = -1;
+    flips_seen = flips_taken();
+    beat_stalls = 0;
+    stall_episodes = 0;
   endfunction
 
   // Program the log ring and enable, then check the replay that follows.
@@ -1423,6 +1526,7 @@ module awsb_tb;
   task automatic start_replay();
     @(posedge clk_core);
     predict_replay();
+    replay_reads_seen = 0;
     if (!replay_error_expect) reset_wmark(replay_qstar);
     if (verbose) note($sformatf("replay expected: W* %0d Q* %0d, %0d records, error %b", replay_wstar, replay_qstar, replay_records, replay_error_expect));
     replay_active = 1'b1;
@@ -1446,6 +1550,10 @@ module awsb_tb;
   // reopened ports can change home memory.
   function automatic void judge_replay();
     if (replay_burst_line != replay_line_total) fail($sformatf("replay wrote %0d home lines, expected %0d", replay_burst_line, replay_line_total));
+    if (replay_reads_seen != replay_reads_expect) begin
+      fail($sformatf("replay made %0d reads of the ring, expected %0d (K %0d, W* %0d, Q* %0d)", replay_reads_seen,
+                     replay_reads_expect, 1 << log_k, replay_wstar, replay_qstar));
+    end
     foreach (replay_expect[line]) begin
       if (u_host.read_line({line, 6'd0}) != replay_expect[line]) begin
         fail($sformatf("home line %h after replay holds %h, the record %h", line, u_host.read_line({line, 6'd0})[63:0], replay_expect[line][63:0]));
@@ -1541,6 +1649,19 @@ module awsb_tb;
     if (low != 32'(epoch_commits)) fail($sformatf("COMMITS reads %0d, expected %0d", low, epoch_commits));
     reg_read_word(REG_NAKS, low);
     if (low != 32'(epoch_naks)) fail($sformatf("NAKS reads %0d, expected %0d", low, epoch_naks));
+  endtask
+
+  // ALLOC_STALLS against the stalls seen at the port. The skid takes one beat and in_ready follows a register,
+  // so each wait may show one cycle early and one late there.
+  task automatic check_alloc_stalls();
+    logic [31:0] stalls;
+    reg_read_word(REG_STALLS, stalls);
+    note($sformatf("ALLOC_STALLS %0d, %0d cycles in %0d waits of a data beat at the port", stalls, beat_stalls, stall_episodes));
+    if ((stalls == 0) != (beat_stalls == 0) || int'(stalls) > beat_stalls + 2 * stall_episodes ||
+        int'(stalls) + 2 * stall_episodes < beat_stalls) begin
+      fail($sformatf("ALLOC_STALLS reads %0d, the port held a data beat for %0d cycles in %0d waits", stalls, beat_stalls,
+                     stall_episodes));
+    end
   endtask
 
   task automatic expect_status_bits(logic [4:0] expected, logic [4:0] mask = 5'h1F);
@@ -1845,6 +1966,7 @@ module awsb_tb;
     logic [31:0] stalls;
     real rate;
     bring_up();
+    pointer_sync();
 
     first_beat_cycle = -1;
     beats_accepted = 0;
@@ -1887,12 +2009,39 @@ module awsb_tb;
     quiesce();
     check_home();
     check_counters();
+
+    // Every slot holding 16 lines
+    // The home B is held back, so each write keeps its lines to the end, and a polled hit and the drain keep
+    // two banks from the allocator. CT_DEPTH writes of 16 lines are at most 384 lines, fewer than the 512 of
+    // two full banks, so no data beat may wait and ALLOC_STALLS stays at zero.
+    phase("Every slot holds a 16-line write, home B held back, reads on two banks");
+    begin
+      int id;
+      id = send_write(window_line(3072), 15);
+      wait_committed(id);
+      u_host.latency = 800;
+      poll_line = window_line(3077);
+      poll_line_enable = 1;
+      for (int index = 1; index <= CT_DEPTH + 4; index++) begin
+        void'(send_write(window_line(3072 + 16 * index), 15));
+        while (send_queue.size() > 2) @(posedge clk_core);
+      end
+      wait_sent();
+      poll_line_enable = 0;
+      u_host.latency = 100;
+      quiesce();
+      if (slot_peak < CT_DEPTH) fail($sformatf("only %0d writes held a slot at once", slot_peak));
+    end
+    check_home();
+    check_alloc_stalls();
+    check_pointer_reads("the workload");
   endtask
 
   // OVERLAP
   task automatic test_overlap();
     int ids [$];
     bring_up();
+    pointer_sync();
     traffic_stop = 0;
     fork
       read_traffic(5);
@@ -1913,6 +2062,7 @@ module awsb_tb;
     quiesce();
     check_home();
     check_counters();
+    check_pointer_reads("the overlap run");
   endtask
 
   // READS
@@ -1920,6 +2070,7 @@ module awsb_tb;
     int id;
     int first;
     bring_up();
+    pointer_sync();
 
     phase("Hit latency with nothing else queued");
     u_host.latency = 400;
@@ -1978,6 +2129,7 @@ module awsb_tb;
     quiesce();
     check_home();
     check_counters();
+    check_pointer_reads("the reads run");
   endtask
 
   // NAKS
@@ -1996,6 +2148,7 @@ module awsb_tb;
     int row;
     int in_low;
     bring_up();
+    pointer_sync();
 
     phase("Scripted case from the reference model");
     load_case("naks");
@@ -2090,6 +2243,7 @@ module awsb_tb;
       if (!w_acked[good]) fail("the good write ahead of the NAKs was not acknowledged");
       check_home();
     end
+    check_pointer_reads("the naks run");
   endtask
 
   // REPLAY
@@ -2114,7 +2268,9 @@ module awsb_tb;
     for (int row = 1; row < 1024 && case_rows[row][559:552] != 8'h00; row++) begin
       if (case_rows[row][559:552] == 8'h01) u_host.load_line(case_rows[row][551:512], case_rows[row][511:0]);
     end
+    u_host.latency = 20;
     bring_up_body(base, k, 1'b0);
+    u_host.latency = 100;
     if (replay_error_expect != error || (!error && replay_records != applied)) begin
       fail($sformatf("case %s: bench predicts error %b and %0d records, the model %b and %0d", name, replay_error_expect,
                      replay_records, error, applied));
@@ -2143,6 +2299,32 @@ module awsb_tb;
     void'(send_write(base, 3));
     void'(send_write(base + 34'd2, 3));
   endfunction
+
+  // One-line writes until the newest header, at q least_q or later, lies in the given slot of the ring. A
+  // count-zero header that lands there serves as well. The last record is then durable.
+  task automatic fill_ring_to(int slot, logic [47:0] least_q);
+    int ring;
+    int index;
+    int waited;
+    ring = 1 << log_k;
+    index = 0;
+    for (waited = 0; waited < 30000; waited++) begin
+      logic [47:0] newest;
+      int distance;
+      newest = next_q - 1;
+      if (newest >= least_q && int'(newest % 48'(ring)) == slot) break;
+      distance = (slot - int'(newest % 48'(ring)) + ring) % ring;
+      if (send_queue.size() == 0 && current_write < 0 && log_expect.size() == 0) begin
+        repeat (distance > 4 || distance == 0 ? 3 : 1) begin
+          void'(send_write(window_line(6000 + index), 0));
+          index++;
+        end
+      end
+      @(posedge clk_core);
+    end
+    if (waited >= 30000) fail($sformatf("the newest header never reached slot %0d", slot));
+    wait_committed(write_total - 1);
+  endtask
 
   task automatic test_replay();
     logic [39:0] base;
@@ -2178,7 +2360,10 @@ module awsb_tb;
             b_bursts.size() == 0 && aw_bursts.size() == 0 && waited > 400) break;
       end
       finished = axi_events < start + step + 1;
+      // The replay scan keeps four reads in flight, so a short latency shortens it.
+      u_host.latency = 20;
       power_loss_and_replay(4 + step % 4, base, 6);
+      u_host.latency = 100;
       step++;
     end
     note($sformatf("power loss at %0d drain steps", step));
@@ -2259,6 +2444,7 @@ module awsb_tb;
       old_header = '{q: 48'd1000, home: '0, count: 5'd0, tag: 8'd0, log_k: 5'd10, wmark: 48'd999, write_crc: 32'd0};
       u_host.load_line(base + 40'd1000 * 40'(SLOT_BYTES), encode_header(old_header));
     end
+    u_host.latency = 20;
     bring_up(base, 10);
     if (next_q != 48'd1002) fail($sformatf("replay of a ring with q 1000 resumed at q %0d", next_q));
     reg_expect(REG_LOG_K, 32'd10);
@@ -2293,6 +2479,20 @@ module awsb_tb;
     void'(send_write(window_line(1000), 3));
     quiesce();
     check_home();
+
+    // A scan that stops short of the last slots, or runs past them, finds another Q* or reads too often.
+    phase("Records that wrap the ring twice, the newest in its last slot and then in slot K - 4");
+    base = 40'h6E_0002_0000;
+    u_host.latency = 20;
+    core_reset(4);
+    bring_up(base, 6);
+    fill_ring_to(63, 48'd64);
+    power_loss_and_replay(4, base, 6);
+    fill_ring_to(60, next_q + 48'd64);
+    power_loss_and_replay(4, base, 6);
+    u_host.latency = 100;
+    quiesce();
+    check_home();
   endtask
 
   task automatic start_replay_only_body(logic [39:0] base, int k);
@@ -2323,7 +2523,7 @@ module awsb_tb;
     phase("Bank bit flipped before the log read-out: NAK after a rewritten header");
     core_reset(4);
     bring_up();
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
     awsb_fault_pkg::flip_address = 0;
     awsb_fault_pkg::flip_bit = 5;
@@ -2332,11 +2532,11 @@ module awsb_tb;
     id = send_write(window_line(0), 15);
     wait_sent();
     quiesce();
-    if (awsb_fault_pkg::flip_done == flips_seen) fail("the bank flip before the log read-out was never taken");
+    if (flips_taken() == flips_seen) fail("the bank flip before the log read-out was never taken");
     if (!w_log_fault[id]) fail("flipped bit did not show in the log record");
     if (rewrites == 0) fail("no count-zero rewrite of the failed record");
     fault_log_armed = 1'b0;
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     check_home();
     id = send_write(window_line(32), 3);
     quiesce();
@@ -2345,7 +2545,7 @@ module awsb_tb;
     phase("Bank bit flipped before the home read-out: FATAL, no strobes, err reads");
     core_reset(4);
     bring_up();
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
     awsb_fault_pkg::flip_address = 0;
     awsb_fault_pkg::flip_bit = 9;
@@ -2354,7 +2554,7 @@ module awsb_tb;
     queue_write(id);
     wait_committed(id);
     wait_cycles(300);
-    if (awsb_fault_pkg::flip_done == flips_seen) fail("the bank flip before the home read-out was never taken");
+    if (flips_taken() == flips_seen) fail("the bank flip before the home read-out was never taken");
     if (!w_failed[id]) fail("flipped bit in a home burst was not seen as failed");
     expect_status_bits(5'h10, 5'h10);
     for (int line = 0; line < 16; line += 4) queue_read(34'(w_addr[id] + 34'(line)));
@@ -2364,6 +2564,63 @@ module awsb_tb;
     power_loss_and_replay(4);
     for (int line = 0; line < 16; line++) begin
       if (u_host.read_line({34'(w_addr[id] + 34'(line)), 6'd0}) != w_line[id * 16 + line]) fail($sformatf("replay did not repair line %0d of the failed write", line));
+    end
+
+    // W held back for a while fills the W skid, so the drain's bank reads stop and the beat loaded next waits
+    // in the second request entry. That beat lies some lines past the last one taken on W.
+    phase("Bit flipped in line 3 of a log record, W held back after it: NAK, not FATAL");
+    core_reset(4);
+    bring_up();
+    flips_seen = flips_taken();
+    id = make_write(window_line(1400), 15);
+    set_word_flip(id, 3, 300);
+    awsb_model_pkg::word_armed = 1'b1;
+    fault_log_armed = 1'b1;
+    w_hold_write = id;
+    w_hold_line = 3;
+    queue_write(id);
+    wait_sent();
+    quiesce();
+    if (flips_taken() == flips_seen) fail("the flip of line 3 before the log read-out was never taken");
+    if (!w_log_fault[id]) fail("flipped line 3 did not show in the log record");
+    if (!w_naked[id]) fail("write with a flipped line in its log record was not NAKed");
+    expect_status_bits(5'h01, 5'h11);
+    fault_log_armed = 1'b0;
+    flips_seen = flips_taken();
+    void'(send_write(window_line(1432), 3));
+    quiesce();
+    check_home();
+
+    // The hold starts after each of five lines in turn, so that in one of them the failed last line waits in
+    // the second request entry, whatever the depth of the read-out pipeline. Writes behind it keep ingress and
+    // the drain busy, and both must stop as soon as the failed beat leaves. A short host latency keeps the
+    // replay scans of the five bring-ups short.
+    u_host.latency = 20;
+    for (int hold = 5; hold <= 9; hold++) begin
+      phase($sformatf("Bit flipped in the last line of a home burst, W held back after line %0d: FATAL at once", hold));
+      core_reset(4);
+      bring_up();
+      flips_seen = flips_taken();
+      id = make_write(window_line(1500), 15);
+      set_word_flip(id, 15, 141);
+      home_flip_write = id;
+      home_flip_word = 1'b1;
+      w_hold_write = id;
+      w_hold_line = hold;
+      queue_write(id);
+      wait_committed(id);
+      for (int index = 0; index < 6; index++) void'(send_write(window_line(1536 + 8 * index), 3));
+      wait_cycles(300);
+      if (flips_taken() == flips_seen) fail("the flip of the last line before the home read-out was never taken");
+      if (!w_failed[id]) fail("flipped last line in a home burst was not seen as failed");
+      expect_status_bits(5'h10, 5'h10);
+    end
+    home_flip_word = 1'b0;
+    w_hold_write = -1;
+    power_loss_and_replay(4);
+    u_host.latency = 100;
+    for (int line = 0; line < 16; line++) begin
+      if (u_host.read_durable({34'(w_addr[id] + 34'(line)), 6'd0}) != w_line[id * 16 + line]) fail($sformatf("replay did not repair line %0d of the failed write", line));
     end
 
     phase("B error on a log burst");
@@ -2434,7 +2691,7 @@ module awsb_tb;
     phase("Failed home burst holds the watermark below its record");
     core_reset(4);
     bring_up();
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
     awsb_fault_pkg::flip_address = 0;
     awsb_fault_pkg::flip_bit = 17;
@@ -2463,7 +2720,7 @@ module awsb_tb;
     phase("Core reset before the rewritten header of a log read-out failure is durable");
     core_reset(4);
     bring_up();
-    flips_seen = awsb_fault_pkg::flip_done;
+    flips_seen = flips_taken();
     awsb_fault_pkg::flip_path = "u_data_0_0.u_macro";
     awsb_fault_pkg::flip_address = 0;
     awsb_fault_pkg::flip_bit = 5;
