@@ -321,7 +321,16 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from a clean checkout and runs the checks below. The views are written from
-the final layout, each corner's timing view and parasitics in a session of its own.
+the final layout, each corner's timing view and parasitics in a session of its own. From release 1.3 the final
+layout is release 1.2's routed database with the scan output ECO (eco/scan_out.tcl), so the views differ from
+release 1.2's only where the ECO changed the block:
+
+- LEF: the same file, byte for byte (our ECO check compares the two abstracts).
+- Netlist and GDS: 24 more cells (an AND2x2 on scan_mode and a port buffer for each chain) and the 37 nets that
+  they changed, at the south edge next to the scan_out pins.
+- Liberty: in the func views scan_out has no timing arc, since scan_mode holds it low, and the input capacitance
+  of scan_mode rises from 17.4 to 28.9 fF at SS with the twelve gate inputs and their wiring. The views are
+  written again from the new layout, and the checks below pass on them.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +354,8 @@ the final layout, each corner's timing view and parasitics in a session of its o
      - awsb.lef
      - the abstract, made from every shape of the block. Our check finds 0 of the 971 M6 and 1,359 M7 reserved
        tracks within spacing of an obstruction or pin, every pin on its side, and all 4,287,504 block shapes
-       under an obstruction or pin (final layout of release 1.2, commit 165c836). Against release 1.1's abstract
+       under an obstruction or pin (final layout of release 1.2, commit 165c836; 4,287,749 on the ECO's layout of
+       release 1.3). Against release 1.1's abstract
        (scripts/lef_diff.py) the size is 347.76 by 248.4 um instead of 353.808 by 252.72, the 2,479 pins are the
        same by name, direction and use, their shapes sit at the new positions on each edge (5,564 shape
        differences, the supply straps' edges included), and the obstructions follow the new outline and
