@@ -161,3 +161,23 @@ Not checked
   u_ingress.i1_crc[30], +11.67 ps against +18.51 ps, and u_drain.seq_next[42], [41]). All lie above +7 ps in our
   timer, on the safe side, and we did not find why.
 - No layout was built with the fix, so the number of hold delay cells it saves is not known.
+
+Confirmation on the ECO of release 1.3
+--------------------------------------
+
+The ECO of release 1.3 times its layout with both changes (eco/extract.tcl and eco/timing.tcl): the open
+extractor's SPEF with the platform's cut resistances, the constraints read after it, one mode and corner a session.
+On the ECO's layout, with the 1 ps of hold it keeps in hand taken back out, it read the worst hold as below; the
+sign-off figures are those of the trial run on the same layout (eco-01), which signoff-08 repeated.
+
+============================== ============= =============
+Figure                         ECO timing    Sign-off
+============================== ============= =============
+Hold at FF, func and shift     +2.98 ps      +2.95 ps
+Hold at SS, func and shift     +12.58 ps     +11.58 ps
+Setup at SS, func              +54.51 ps     +53.31 ps
+============================== ============= =============
+
+At FF the two agree within 0.03 ps. At SS the worst end, m_axi_rdata[201] into u_read.r_data[201], reads 1.0 ps
+better in our timing, which we did not trace further, so the ECO keeps 1 ps in hand. A run of the ECO's timing
+with 5 ps in hand fails at FF (-2.02 ps), as it should.
