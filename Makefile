@@ -86,11 +86,14 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff signoff-1.2 handoff power-sources frozen-pins picture floorplan-picture congestion-picture
+.PHONY: signoff signoff-1.2 handoff views-handoff power-sources frozen-pins picture floorplan-picture congestion-picture
 
 # The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) of the
 # release's layout, which is the ECO's, their checks, and the port-timing table of the integration notes.
 handoff: eco-handoff
+
+# The views, their checks and the port-timing table of the layout in FLOW_DIR
+views-handoff: views view-checks port-table
 
 # Every result from the checkout to GDS and the views: release 1.2's layout from the unchanged flow, the ECO
 # on it, then the project's own checks on the ECO's layout and the sign-off command on its configuration.

@@ -58,13 +58,23 @@ eco-base: $(FLOW_DIR)/final.def
 	if [ "$$sum" = "$$(cat $(ECO_BASE_SUM))" ]; then echo "ECO BASE $< is release 1.2's ($$sum)"; \
 	else echo "ECO BASE $< differs from release 1.2's: $$sum"; exit 1; fi
 
+ifneq ($(ECO_DIR),$(FLOW_DIR))
+
 # Hand-off views of the ECO's layout and their checks
 eco-views: eco
 	$(ECO_MAKE) views
 
 eco-handoff: eco
-	$(ECO_MAKE) handoff
+	$(ECO_MAKE) views-handoff
 
 # The ECO changes no pin and no obstruction, so its abstract is release 1.2's.
 eco-lef: eco-views $(VIEWS_DIR)/awsb.lef
 	python3 scripts/lef_diff.py $(VIEWS_DIR)/awsb.lef $(ECO_DIR)/views/awsb.lef
+
+else
+
+# Inside the ECO's own folder these would call themselves.
+eco-views eco-handoff eco-lef:
+	@echo "$@ runs from the top level only"; exit 1
+
+endif
