@@ -81,7 +81,7 @@ pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on t
      - cfg_clk arrival (ps)
      - cfg_clk skew (ps)
    * - SS
-     - 281.9 to 321.4
+     - 281.7 to 321.2
      - 39.5
      - 116.2 to 125.5
      - 9.3
@@ -91,14 +91,15 @@ pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on t
      - 93.0 to 101.5
      - 8.5
    * - FF
-     - 178.3 to 210.6
+     - 178.2 to 210.5
      - 32.3
      - 81.0 to 89.0
      - 8.0
 
-These figures come from the final layout of release 1.2 (our clock report on the layout of commit 165c836, run
-signoff-07); figures that rest on the SRAM macros' typical-only views are estimates. Against release 1.1 in release
-1.0's outline (255.5 to 311.5 ps at SS, 56.0 ps of skew) the latest clk_core arrival is 10 ps later at SS and 1 ps
+These figures come from the final layout of release 1.3 (our clock report on the ECO's layout of commit 7518830,
+run signoff-08); figures that rest on the SRAM macros' typical-only views are estimates. The ECO left the trees as
+they were, and the arrivals moved by 0.2 ps at most against release 1.2's. Against release 1.1 in release 1.0's
+outline (255.5 to 311.5 ps at SS, 56.0 ps of skew) the latest clk_core arrival is 10 ps later at SS and 1 ps
 later at FF, and the skew is 16 ps smaller. The chip rebalances its trees to these figures.
 
 The 26 macro clock pins hang on the clk_core register tree, so the range covers them too. The timing views carry
@@ -145,9 +146,9 @@ The timing views give the same ports relative to the clock edge at the block's p
 insertion delay. Each figure below is the largest over every port of the interface (the number of ports is in
 brackets), except the clock-to-output at FF, which is the smallest. They are taken at an ideal edge on the pin and
 10 fF of load, without clock uncertainty, in func. The table is written by `make port-table` (scripts/port_table.py)
-from the views of the final layout of release 1.2 (commit 165c836, run signoff-07); make handoff writes it again to
-build/flow/reports/port_table.rst, and the comparison of the views with the block's own timing at three ports in
-and out of each side to build/flow/reports/view_timing.rpt.
+from the views of the final layout of release 1.3 (the ECO's layout of commit 7518830, run signoff-08), and it is
+the same as release 1.2's; make handoff writes it again to build/eco/reports/port_table.rst, and the comparison of
+the views with the block's own timing at three ports in and out of each side to build/eco/reports/view_timing.rpt.
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +187,11 @@ its own cells. The clock-to-output figures above include it. Setup and hold at t
 derate inside the block. The views leave out the path exceptions that name -through or -to points, so in shift
 the chip applies the reset-to-output bounds of shift.sdc itself.
 
-In the sign-off of release 1.2 (run signoff-07) the smallest hold slack is +2.9 ps at FF, +11.7 ps at TT and
-+11.6 ps at SS, in both modes. The ECO keeps 4 ps of hold in hand inside the block and 12 ps on port paths in
-its own timer, because the sign-off read some ends worse (runs/outline-01.rst); it no longer pads ends that
-already meet hold, so the margin inside the block is smaller than release 1.1's +6.7 ps. The views carry only
+In the sign-off of release 1.3 (run signoff-08) the smallest hold slack is +2.9 ps at FF, +11.6 ps at TT and
++11.6 ps at SS, in both modes, as in release 1.2. Release 1.2's repair kept 4 ps of hold in hand inside the block
+and 12 ps on port paths in its own timer, because the sign-off read some ends worse (runs/outline-01.rst, the cause
+in runs/hold-01.rst); it no longer pads ends that already meet hold, so the margin inside the block is smaller than
+release 1.1's +6.7 ps. The views carry only
 the paths to and from the ports, so a chip timed with them does not see this margin. A flat analysis of the chip,
 with other parasitics or another extraction, has only those few picoseconds to lose before a hold miss inside
 the block.
@@ -287,7 +289,10 @@ Power
   6.1 mW for each CRC SRAM and 9.1 mW for each register file, about 229 mW) and 120 mW of cells, which is 0.5 A on
   each rail at 0.7 V. The sign-off's power at the workload (TT) is 244.6 mW for release 1.2, 229.2 mW of it in
   the macros and 15.4 mW in the cells (clock network 4.6, registers 6.0, logic 4.8; run signoff-07), against
-  244.4 mW and 15.2 mW for release 1.1. All of these are estimates.
+  244.4 mW and 15.2 mW for release 1.1. For release 1.3 it is 244.8 mW and 15.6 mW in the cells (4.6, 6.1, 4.9;
+  run signoff-08), on the longer workload run of its testbench; on release 1.2's workload the ECO's layout reads
+  the same 15.4 mW as release 1.2. All of these are estimates. The static drop of release 1.3 is 2.10% on VDD and
+  1.77% on VSS, as in release 1.2.
 
 Reserved tracks
 ===============
@@ -377,7 +382,8 @@ release 1.2's only where the ECO changed the block:
      - func.sdc, shift.sdc
      - stand-alone constraints for each mode, with every clock, port delay, reference pin and exception written
        out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +54.06 ps
-       setup and +12.29 ps hold in func, +4,154.26 ps setup and +12.29 ps hold in shift (commit 165c836).
+       setup and +12.29 ps hold in func, +4,154.26 ps setup and +12.29 ps hold in shift (commit 165c836); on the ECO's
+       layout +54.07 and +12.29 ps in func, +4,153.66 and +12.29 ps in shift (commit 7518830).
 
 Sign-off status
 ===============

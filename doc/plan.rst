@@ -954,11 +954,14 @@ The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, 
   chains of 1,730 or 1,731 flops.
 - Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement,
   each chain taking a strip of the die from west to east. scan_out is tied low in the RTL.
+- From release 1.3 each chain reaches its pin through an AND gate on scan_mode and a port buffer, added by an ECO on
+  release 1.2's routed database (eco/scan_out.tcl), so scan_out is low in func as in the RTL and follows its chain
+  whenever scan_mode is high.
 - Once the clock tree is built, the chains are reordered by leaf buffer: a walk through each tree, nearest subtree
   first, visits the flops of one leaf together and cuts the walk into the 12 chains. Links between flops of
   different leaves fell from 11,401 to 396, and the hold buffers of the layout from 4,821 to 831, most of which had
   padded scan links.
-- The 75 cfg_clk flops form the first segment of chain 3, followed by a lockup latch and then clk_core flops.
+- The 75 cfg_clk flops form the first segment of chain 4, followed by a lockup latch and then clk_core flops.
 - No chain ends on a synchronizer's first stage, which would otherwise drive scan_out from a flop that may be
   metastable in func mode.
 - The reset synchronizer flops stay off the chains, since the kit has no scan flop with an asynchronous reset.
