@@ -1,5 +1,5 @@
-Release 1.3
-===========
+Release 1.3 (commit c45c757)
+============================
 
 Release 1.3 is release 1.2's routed database with one functional ECO. In release 1.2 each scan_out pin came straight
 from its chain's last flop through an output buffer, so in func the twelve pins followed functional data and were
@@ -8,10 +8,10 @@ scan_mode, as doc/interface.rst (Scan) now gives it, and the sign-off compares s
 constraints and flow scripts of release 1.2 are unchanged; the testbench and its checks changed.
 
 The layout was built at commit 7518830 by ``make signoff`` in a clean checkout (run signoff-08), and the
-release run was made on that build at the release commit:
+release run was made on that build at the release commit c45c757:
 
 1. ``make signoff FLOW_THREADS=4 LATE_THREADS=6 SIGNOFF_ARGS="-j 12 --record"`` at 7518830.
-2. ``signoff run signoff/awsb_eco.toml --release -j 12 --out build/signoff/release`` at the release commit, on the build
+2. ``signoff run signoff/awsb_eco.toml --release -j 12 --out build/signoff/release`` at c45c757, on the build
    of step 1. The commits between the two change only documents, run records and the ``make handoff`` target
    (it called itself inside the ECO's folder), which ``make signoff`` does not use.
 
@@ -111,7 +111,26 @@ buffer or pad between).
 Release run
 -----------
 
-The release run is made on this build at the release commit, and its verdict is added in the commit after it.
+Verdict: **SIGNOFF PASS** with the release bars applied (report: release true, no check left unrun), exit 0,
+after 73 minutes at -j 12. 30 checks passed, the record check among them (20 of 20 figures within 2% of
+runs/signoff.csv); antenna, rebuilt, levels and faults were not applicable. Its figures equal those of signoff-08.
+signoff/pending holds only the project's own key lockstep, which the sign-off command does not judge::
+
+    PASS  equiv        6 of 6 items passed, 731 s
+    PASS  mutants      2 of 2 items passed, 945 s
+    PASS  frozen       5 of 5 items passed, 997 s
+    PASS  slack        42 of 42 items passed, 1002 s
+    PASS  lvs          7 of 7 items passed, 1326 s
+    PASS  ir           2 of 2 items passed, 2511 s
+    PASS  drc          3 of 3 items passed, 2985 s
+    PASS  clocks       16 of 16 items passed, 4358 s
+    PASS  sdc          21 of 21 items passed, 4361 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS awsb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The first start of the release run was stopped after a few seconds: the checkout had not moved to the release
+commit, because the recorded runs/signoff.csv blocked the pull. The file equalled the committed one, so it was
+restored, the checkout moved to c45c757, and the run started again.
 
 Figures before and after
 ------------------------

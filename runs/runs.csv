@@ -33,3 +33,4 @@ signoff-07,2026-12-26,sign-off,0.0534,0,0.0029,0,0,14807,86651
 release-1.2,2026-12-26,release,0.0534,0,0.0029,0,0,14807,86651
 eco-01,2026-12-26,ECO sign-off trial,0.0533,0,0.0029,,0,14809,86675
 signoff-08,2026-12-26,sign-off,0.0533,0,0.0029,,0,14809,86675
+release-1.3,2026-12-26,release,0.0533,0,0.0029,,0,14809,86675

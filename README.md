@@ -28,9 +28,10 @@ constraints and flow scripts of release 1.2 are unchanged, and `make` rebuilds r
 (SHA-256 e0d17d7d...3a8e, signoff-07's, checked by `make eco-base`) before the ECO runs on it. At commit 7518830,
 `make signoff` from a clean checkout built release 1.2, the ECO and its views, ran every own check and
 `signoff run signoff/awsb_eco.toml`, and gave SIGNOFF PASS; its figures are in runs/signoff.csv (run signoff-08). On
-that build `signoff run signoff/awsb_eco.toml --release` is run at the release commit, the one that adds these
-figures, and its verdict follows in runs/release-1.3.rst. The commits between the two change only documents, run records and the
-`make handoff` target, which `make signoff` does not use.
+that build `signoff run signoff/awsb_eco.toml --release` at the release commit c45c757 gave SIGNOFF PASS with the
+release bars, the record check included (30 checks, runs/release-1.3.rst). The commits between the two change only
+documents, run records and the `make handoff` target, which `make signoff` does not use; later commits change only
+the README and the release record.
 
 - The ECO adds 24 cells (an AND2x2 on scan_mode and a new port buffer for each chain), moves and removes none, and
   routes 37 nets: the twelve scan_out nets, the 24 new nets around the gates and scan_mode. The sign-off's frozen
@@ -59,8 +60,8 @@ figures, and its verdict follows in runs/release-1.3.rst. The commits between th
 Timing is taken at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also at TT and FF. Figures that rest on
 the SRAM macros, which have only a typical timing view, are estimates. The release 1.2 column comes from run
 signoff-07 (layout of commit 165c836, runs/release-1.2.rst). The release 1.3 column comes from the ECO's layout,
-built from a clean checkout of commit 7518830 by `make signoff` (run signoff-08), on which the release run is made,
-unless the run column says otherwise.
+built from a clean checkout of commit 7518830 by `make signoff` (run signoff-08), on which the release run of commit
+c45c757 was made (run release-1.3), unless the run column says otherwise.
 
 | target | required | release 1.2 | release 1.3 | run (1.3) |
 |---|---|---|---|---|
