@@ -98,7 +98,7 @@ views-handoff: views view-checks port-table
 # Every result from the checkout to GDS and the views: release 1.2's layout from the unchanged flow, the ECO
 # on it, then the project's own checks on the ECO's layout and the sign-off command on its configuration.
 # Every check runs, and the target fails at the end if one of them failed; an own check that fails counts
-# only while signoff/pending does not list its key. SIGNOFF_ARGS=--record writes the run's figures to
+# only while tb/pending does not list its key. SIGNOFF_ARGS=--record writes the run's figures to
 # runs/signoff.csv.
 signoff: eco-views
 	status=0; \

@@ -1,6 +1,7 @@
 # CLOCKS
 
-set core_period 909
+# clk_core runs at 1.2 GHz. CORE_PERIOD (ps) in the environment times the same design for another grade.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 833}]
 set cfg_period 10000
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]

@@ -104,7 +104,7 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc): $(VIEWS_DIR)/%.sdc: $(VI
 
 # CHECKS OF THE VIEWS
 
-# Each check runs under its own key, so that a known miss listed in signoff/pending lets the hand-off go on.
+# Each check runs under its own key, so that a known miss listed in tb/pending lets the hand-off go on.
 view-check-abstract: $(VIEWS_DIR)/awsb.lef
 	scripts/own_check.sh view_abstract python3 scripts/check_abstract.py $< --def $(FLOW_DIR)/final.def \
 	    --tech $(TECH_LEF) --shapes $(FLOW_DIR)/abstract_shapes.lef --report $(FLOW_DIR)/reports/abstract.rpt

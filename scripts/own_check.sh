@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs one of the project's own sign-off checks under its key. A failing check passes the
-# target only while signoff/pending lists its key (a key without a colon), and a listed key
+# target only while tb/pending lists its key (a key without a colon), and a listed key
 # whose check passes fails it, so that the row is removed.
 set -u
 key=$1
@@ -15,13 +15,13 @@ else
 fi
 
 listed=no
-if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+if grep -q "^$key[[:space:]]" tb/pending 2>/dev/null; then
     listed=yes
 fi
 
 case "$result/$listed" in
     pass/no)  echo "PASS  $key"; exit 0 ;;
-    fail/yes) echo "OPEN  $key (listed in signoff/pending; see $log)"; exit 0 ;;
-    pass/yes) echo "FAIL  $key passes but is still listed in signoff/pending: remove the row"; exit 1 ;;
+    fail/yes) echo "OPEN  $key (listed in tb/pending; see $log)"; exit 0 ;;
+    pass/yes) echo "FAIL  $key passes but is still listed in tb/pending: remove the row"; exit 1 ;;
     fail/no)  echo "FAIL  $key (see $log)"; tail -n 20 "$log"; exit 1 ;;
 esac

@@ -1,7 +1,7 @@
 # Testbench runs in the simulator, and the generated test cases.
 
 TB_BUILD  ?= $(BUILD)/sim
-TB_PERIOD ?= 0.909
+TB_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 TB_RUNS   ?= test=workload \
              test=overlap \
              test=reads \
