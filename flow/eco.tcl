@@ -49,12 +49,6 @@ foreach corner $corners {
 }
 read_db $start
 set ::clock_tree_built 1
-set ::hold_in_hand 4
-set ::port_hold_margin 8
-read_checked_sdc $sdc
-set_wire_values
-set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M6-M7
 set setup_corner [lindex $corners 0]
 set hold_corner [lindex $corners end]
 
@@ -62,16 +56,34 @@ set block [ord::get_db_block]
 
 # PARASITICS
 
+# The open extractor with the platform's cut resistances gives the sign-off's parasitics (runs/hold-01.rst).
+# It runs in a session of its own on the DEF of the layout as it stands.
+set extract_script [file dirname [info script]]/extract.tcl
 proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::results/$name.spef
+    write_def $::results/$name.def
+    exec env FLOW_EXTRACT_DEF=$::results/$name.def FLOW_EXTRACT_SPEF=$::results/$name.spef \
+        [env_or FLOW_EXTRACTOR openroad] -exit -no_init -no_splash \
+        $::extract_script >& $::results/logs/extract_$name.log
+    file delete $::results/$name.def
     foreach corner $::corners {
         read_spef -corner $corner $::results/$name.spef
     }
 }
 
+# The port delays count from the register nearest the mean clock arrival, which must be chosen on extracted
+# wires, so the constraints follow the parasitics, and the parasitics are read again behind them.
 extract eco_before_$pass
+# Our timer and the sign-off's agree within 0.2 ps at FF and 1.0 ps at SS on the routed layout of release
+# 1.3 once both read these parasitics (runs/hold-01.rst), so hold keeps 1 ps in hand and the ports none.
+set ::hold_in_hand 1
+set ::port_hold_margin 0
+read_checked_sdc $sdc
+set_wire_values
+foreach corner $corners {
+    read_spef -corner $corner $results/eco_before_$pass.spef
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M6-M7
 report_checks -path_delay max -corner $setup_corner > $results/reports/eco_before_${pass}_setup.rpt
 report_checks -path_delay min -corner $hold_corner > $results/reports/eco_before_${pass}_hold.rpt
 report_worst_slack -max
@@ -143,13 +155,7 @@ if {$pass eq "func"} {
 # the margin stays just below zero and only the misses are mended. Each mended end then has some
 # picoseconds in hand.
 set hold_margin -0.01
-# The sign-off reads some ends worse for hold than our timer. On the first layout of release 1.2 it found 23
-# ends from m_axi_rdata into the R hold register below zero at FF (-2.45 ps at worst, +8.20 ps in our timer)
-# and 3 at SS; those inputs run about 120 um from the east edge, and the two timers take the port delays from
-# different reference registers of the tree. Once the ports had 12 ps in hand it found one register copy
-# below zero at FF (I2 to I3, -0.34 ps, +2.16 ps in our timer). Every pass therefore times hold with 4 ps more
-# uncertainty and the port paths 8 ps early on top, both through the constraints, and the passes that load
-# FF alone mend every miss down to a hair below zero.
+# The passes that load FF alone mend every miss down to a hair below zero of the constraints' margin.
 if {$corners eq {fast}} {
     set hold_margin -0.0001
 }

@@ -56,6 +56,14 @@ set core_height [expr {ceil(($outline_height - 2 * $core_margin) / $height_step)
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_width [expr {round(($aspect * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
+puts [format "Die for this netlist %.3f x %.3f um" $die_width $die_height]
+
+# A grade that keeps an earlier release's outline takes that die instead.
+if {[llength $kept_die] == 2} {
+    lassign $kept_die die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+}
 
 puts [format "Netlist cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
 puts [format "Die %.3f x %.3f um (%.3f:1, %.0f um2), core %.3f x %.3f um for %.1f%% with a margin of %.0f%% on the cells" \

@@ -6,7 +6,8 @@ LATE_THREADS ?= 4
 LATE_SDC ?= constraints/func.sdc
 LATE_CORNERS = SS TT FF
 # The trunk layer hook holds the router's own command, so its path comes from the tools' make include.
-LATE_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(LATE_THREADS) FLOW_SDC=$(LATE_SDC) FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK)
+LATE_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(LATE_THREADS) FLOW_SDC=$(LATE_SDC) FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK) \
+    FLOW_EXTRACTOR=$(OPENROAD)
 LATE_SCRIPTS = flow/settings.tcl $(LATE_SDC) /opt/signoff/sdc.tcl
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_MODES = func shift
@@ -44,7 +45,7 @@ $(FLOW_DIR)/cts.inputs: $(LATE_PLACED) flow/cts.tcl flow/scan_reorder.tcl $(LATE
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl $(LATE_SCRIPTS) $(PNR_TRUNK_HOOK)
 	$(content_stamp)
 
-$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb flow/eco.tcl $(LATE_SCRIPTS) constraints/shift.sdc $(PNR_TRUNK_HOOK)
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(LATE_SCRIPTS) constraints/shift.sdc $(PNR_TRUNK_HOOK)
 	$(content_stamp)
 
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/settings.tcl

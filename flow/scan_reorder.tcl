@@ -24,7 +24,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI" || ($pin eq "D" && [[$inst getMaster] getName] eq $::lockup_master)} {
                 lappend found $iterm
-            } elseif {[is_repeater $inst] && [output_net $inst] ne ""} {
+            } elseif {([is_repeater $inst] || ([scan_out_gate $inst] && $pin eq "A")) && [output_net $inst] ne ""} {
                 lappend pending [output_net $inst]
             }
         }
@@ -44,18 +44,30 @@ proc input_loads {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# The buffers in front of a scan output that drive nothing else stay with the port, so a chain's tail
-# is the input of the first of them.
+# The gate on scan_mode that the stitch puts in front of each scan output
+proc scan_out_gate {inst} {
+    return [string match scan_out_gate_* [$inst getName]]
+}
+
+# The gate and the buffers in front of a scan output that drive nothing else stay with the port, so a
+# chain's tail is the gate's chain input, or the input of the first buffer.
 proc port_tail {bterm} {
     set load $bterm
     while {1} {
         set net [$load getNet]
         set driver [driver_of $net]
         if {[llength [$net getBTerms]] + [llength [input_loads $net]] != 1 || $driver eq "NULL" ||
-            [string match *dbBTerm* $driver] || ![is_repeater [$driver getInst]]} {
+            [string match *dbBTerm* $driver]} {
             return $load
         }
-        set load [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set inst [$driver getInst]
+        if {[scan_out_gate $inst]} {
+            return [$inst findITerm A]
+        }
+        if {![is_repeater $inst]} {
+            return $load
+        }
+        set load [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
     }
 }
 

@@ -87,6 +87,9 @@ proc port_net {name} {
     set net [$bterm getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create [ord::get_db_block] $name]
+        if {$net eq "NULL"} {
+            error "a net named $name is left behind"
+        }
         $bterm connect $net
     }
     return $net
@@ -140,6 +143,7 @@ proc free_output {name} {
     }
 }
 
+set scan_out_gate_master [$db findMaster $scan_out_gate]
 if {[llength $cfg_cells] > 0} {
     set lockup_clock [[[lindex $cfg_cells end] findITerm CLK] getNet]
 }
@@ -164,8 +168,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $scan_input connect $previous
         set previous [[$element findITerm QN] getNet]
     }
+    # The chain's output is held low by scan_mode outside shift, as the RTL holds the port.
     free_output scan_out\[$chain\]
-    [$block findBTerm scan_out\[$chain\]] connect $previous
+    set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
+    lassign [[lindex $order end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net scan_mode]
+    [$gate findITerm Y] connect [port_net scan_out\[$chain\]]
     set flops [expr {[llength $order] - ($chain == $cfg_chain && [llength $cfg_cells] > 0 ? 1 : 0)}]
     puts $report "chain $chain length $flops first [[lindex $order 0] getName] last [[lindex $order end] getName]"
 }

@@ -37,6 +37,8 @@ foreach macro $macro_masters {
 # FLOORPLAN
 
 set utilization 0.48
+# Release 1.2's die, which the 1.2 GHz grade keeps so that its views swap in place of release 1.2's
+set kept_die {347.760 248.400}
 set aspect 1.4
 # Taps, repair buffers and the clock tree come after the die is sized.
 set growth_margin 0.15
@@ -80,6 +82,7 @@ set macro_stack_columns {fakeram_256x128 2 fakeram7_256x32 4 fakeregfile_64x64 6
 set scan_chains 12
 set lockup_master DLLx1_ASAP7_75t_L
 set scan_buffer BUFx4_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_cluster 24
 
 # PLACEMENT

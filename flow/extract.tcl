@@ -1,12 +1,12 @@
-source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/settings.tcl
 
-# The layout's own extraction reads the clock wires short against the sign-off's (runs/hold-01.rst), so
-# the ECO's timing reads parasitics from this extraction instead.
+# The router's own extraction reads the clock wires short against the sign-off's (runs/hold-01.rst), so the
+# repair and the reports of the routed layout read parasitics from the open extractor instead.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def [env_or ECO_ROUTED_DEF $results/scan_out.def]
+read_def [env_or FLOW_EXTRACT_DEF $results/route.def]
 
 # The technology LEF gives no via resistance. The platform's figures are in kilohms.
 set rc_file [open $platform/setRC.tcl]
@@ -24,4 +24,4 @@ if {$cuts == 0} {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [env_or ECO_SPEF $results/scan_out_rcx.spef]
+write_spef [env_or FLOW_EXTRACT_SPEF $results/route.spef]
