@@ -25,7 +25,6 @@ include tools/tools.mk
 -include tests/smoke/smoke.mk
 -include flow/flow.mk
 -include flow/late.mk
--include eco/eco.mk
 -include tests/checks.mk
 -include tests/lockstep/lockstep.mk
 
@@ -86,51 +85,43 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff signoff-1.2 handoff views-handoff power-sources frozen-pins picture floorplan-picture congestion-picture
+.PHONY: signoff timing-909 lef-pins handoff views-handoff power-sources frozen-pins picture floorplan-picture congestion-picture
 
 # The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) of the
-# release's layout, which is the ECO's, their checks, and the port-timing table of the integration notes.
-handoff: eco-handoff
+# release's layout, their checks, and the port-timing table of the integration notes
+handoff: views-handoff
 
 # The views, their checks and the port-timing table of the layout in FLOW_DIR
 views-handoff: views view-checks port-table
 
-# Every result from the checkout to GDS and the views: release 1.2's layout from the unchanged flow, the ECO
-# on it, then the project's own checks on the ECO's layout and the sign-off command on its configuration.
-# Every check runs, and the target fails at the end if one of them failed; an own check that fails counts
-# only while tb/pending does not list its key. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
-signoff: eco-views
-	status=0; \
-	scripts/own_check.sh eco_base $(MAKE) eco-base || status=1; \
-	$(ECO_MAKE) -k view-checks || status=1; \
-	scripts/own_check.sh lef_unchanged $(MAKE) eco-lef || status=1; \
-	scripts/own_check.sh rules $(ECO_MAKE) rules || status=1; \
-	scripts/own_check.sh clock_tree $(ECO_MAKE) clock-report || status=1; \
-	scripts/own_check.sh clock_gates $(ECO_MAKE) gate-report || status=1; \
-	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(ECO_DIR)/final.v || status=1; \
-	scripts/own_check.sh xcheck $(MAKE) xcheck || status=1; \
-	scripts/own_check.sh xcheck_netlist $(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/final.v || status=1; \
-	scripts/own_check.sh lockstep $(MAKE) lockstep || status=1; \
-	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(ECO_DIR)/final.v || status=1; \
-	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(ECO_DIR)/final.def || status=1; \
-	signoff run signoff/awsb_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+# The grade keeps release 1.2's abstract in size and pins; obstructions may differ.
+RELEASE_PINS_LEF = signoff/release-1.2-pins.lef
+lef-pins: $(VIEWS_DIR)/awsb.lef
+	python3 scripts/lef_diff.py $(RELEASE_PINS_LEF) $< --allow obstructions
 
-# Release 1.2's layout with the same checks and its own configuration, for comparison with the ECO
-signoff-1.2: finish views
+# Every result from the checkout to GDS and the views, then the project's own checks and the sign-off command
+# on the layout. Every check runs, and the target fails at the end if one of them failed; an own check that
+# fails counts only while tb/pending does not list its key. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
+signoff: views
 	status=0; \
 	$(MAKE) -k view-checks || status=1; \
+	scripts/own_check.sh lef_pins $(MAKE) lef-pins || status=1; \
 	scripts/own_check.sh rules $(MAKE) rules || status=1; \
 	scripts/own_check.sh clock_tree $(MAKE) clock-report || status=1; \
 	scripts/own_check.sh clock_gates $(MAKE) gate-report || status=1; \
 	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh xcheck $(MAKE) xcheck || status=1; \
+	scripts/own_check.sh xcheck_netlist $(MAKE) xcheck-netlist XCHECK_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh lockstep $(MAKE) lockstep || status=1; \
 	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def || status=1; \
-	signoff run signoff/awsb.toml --out $(BUILD)/signoff/awsb-1.2 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/awsb.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# The same layout's timing with clk_core at 909 ps, the 1.1 GHz grade
+timing-909: finish
+	signoff run signoff/awsb.toml --only timing -D core_period=909 --out $(BUILD)/signoff/awsb-909
 
 # The IR-drop check's feed points follow the M9 straps of the routed design. The file is committed, and
 # this target writes it again after a change of the outline or the grid.
@@ -140,7 +131,7 @@ power-sources: $(FLOW_DIR)/final.def
 # The outline, rows and pins of a release for the frozen check. A release's own layout is passed as
 # FROZEN_DEF, for example the final DEF of a clean build of its commit.
 FROZEN_DEF ?= $(FLOW_DIR)/final.def
-FROZEN_PINS ?= signoff/release-1.0-pins.def
+FROZEN_PINS ?= signoff/release-1.2-pins.def
 frozen-pins: $(FROZEN_DEF)
 	python3 scripts/frozen_pins.py $< --out $(FROZEN_PINS)
 

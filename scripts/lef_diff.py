@@ -101,6 +101,8 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--limit", type=int, default=40, help="differences listed for each kind")
+    parser.add_argument("--allow", action="append", default=[], choices=KINDS,
+                        help="a kind of difference that is listed but does not fail")
     args = parser.parse_args()
 
     old, new = read(args.before), read(args.after)
@@ -115,7 +117,7 @@ def main():
             print(f"  {line}")
         if count > args.limit:
             print(f"  ... and {count - args.limit} more")
-    total = sum(len(lines) for lines in found.values())
+    total = sum(len(lines) for kind, lines in found.items() if kind not in args.allow)
     print(f"LEF DIFF {'SAME' if total == 0 else 'DIFFERS'}: {args.before} against {args.after}")
     sys.exit(1 if total else 0)
 

@@ -1,6 +1,10 @@
 include = ["signoff/awsb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The 1.2 GHz grade. -D core_period=909 times the same layout for the 1.1 GHz grade.
+[vars]
+core_period = "833"
+
 [files]
 synth = "build/synth/awsb.v"
 def = "build/flow/final.def"
@@ -11,6 +15,7 @@ gds = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -36,9 +41,10 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # SCAN
 
+# scan_out is compared in func, where the gate on scan_mode holds each pin low as the RTL does.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
@@ -78,9 +84,15 @@ what = "unread_input"
 names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "m_axi_rlast"]
 reason = "no register holds a field in write-data bits 11:8, and the register port stays 32 bits wide as the interface gives it; the read path counts the beats of each burst it asked for, so rlast adds nothing"
 
-# FROZEN AT RELEASE 1.0
+# FROZEN AT RELEASE 1.2
 
 [frozen]
-start = "signoff/release-1.0-pins.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.2 is a derivative in a smaller outline for the chip's next floorplan, so it keeps release 1.0's ports and the order of the pins on each edge, while pin shapes and outline follow the new die"
+start = "signoff/release-1.2-pins.def"
+keep = ["ports", "pin_order", "pins", "outline"]
+reason = "the 1.2 GHz grade swaps into the chip's floorplan in place of release 1.2 and 1.3, so ports, pin order, pin shapes and the outline stay where release 1.2 put them"
+
+# TARGETS OF THE GRADE
+
+[[goal]]
+figure = "period_ns"
+max = 0.833
