@@ -10,8 +10,9 @@ The table also keeps the faults that the protocol models found in the plan befor
 MC-5, counterexamples 1 to 5 of "Protocol models", section Counterexamples), and two plan faults that the RTL and the first
 synthesis showed (RTL-1, RTL-2), a fault found by reasoning about the register crossing (RTL-3), and a fault of the
 interface's acknowledge bound that the testbench showed (RTL-4). The clock gating of release 1.1 was reviewed in the
-same way by a reviewer who had no part in it (CG-1 to CG-4). Each row names the testbench run, the unit or smoke
-testbench, or the protocol model that covers the fix.
+same way by a reviewer who had no part in it (CG-1 to CG-4), and so was the plan of the 1.2 GHz grade (section Speed
+grade at 1.2 GHz of the specification) before its first RTL change (SG-1 to SG-10). Each row names the testbench run,
+the unit or smoke testbench, the protocol model or the layout run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,67 @@ testbench, or the protocol model that covers the fix.
        (370 random runs over CT_DEPTH 24, 32 and 40 with faults, resets and back-pressure, no difference). The
        assertions stay as checks of the valid chain.
      - workload, reads, make lockstep
+   * - SG-1
+     - The plan moved only the gates fed by AXI inputs, but in_valid into the I1 gate also fails after routing
+       (-13.6 ps) and rd_rsp_ready into the response-buffer gates failed after the tree (-9.5 ps).
+     - high
+     - The I1 enable takes in_valid through its last gate. The response-buffer gates met after routing (+22.2 ps)
+       and stay as they are, judged on the grade's layout.
+     - runs/speed-02.rst, make gate-report
+   * - SG-2
+     - The half select of the proposed pointer-table read still used one common word index, which needs the
+       common offset (a 4-bit subtract after the base reduction), so the worst path kept its deepest steps.
+     - high
+     - Stage R1 registers each entry's word index, and stage R2 reduces 3i + word per entry with the hit vector.
+     - workload, reads, make lockstep, runs/speed-02.rst
+   * - SG-3
+     - Opening the R hold register's gate whenever rready is high, and the W skid entry on every beat, adds about
+       1,030 flop clocks a cycle at the workload, 1.9 to 2.2 mW against 0.85 mW in hand.
+     - high
+     - The R gate opens on m_axi_rvalid alone with the hold on rready, and the skid entries keep their exact
+       enables with wready at the last gate. Only registers that load rarely get wider enables.
+     - Workload power at sign-off (runs/release-1.4.rst)
+   * - SG-4
+     - The D-pin budget of about 280 ps left out the 35 ps of local skew and OCV; it is about 245 ps, and the
+       multiplexer selects are wide fan-outs.
+     - medium
+     - Budget stated as 245 ps in the plan.
+     - runs/speed-02.rst
+   * - SG-5
+     - The plan took the gate's lead over its registers as fixed, but the tree pads even a 2-flop gate to the
+       registers' arrival; building these gates deeper would remove the lead.
+     - medium
+     - Not taken: the stock tree places every gate at the leaf level of the main tree, and a tree of our own for
+       these gates does not fit the grade. The plan says so.
+     - none
+   * - SG-6
+     - "About 700 ps left" between far registers was the figure at 909 ps; at 833 ps it is 621 ps.
+     - medium
+     - Corrected.
+     - none
+   * - SG-7
+     - The B response's select must be B taken, not m_axi_bvalid, and the R gate's hold must use the rready that
+       the port shows (after the reset AND), or a mid-traffic reset with rvalid high loads the registers.
+     - low
+     - Both as stated; the B registers hold on m_axi_bready behind a gate on m_axi_bvalid.
+     - resets, make lockstep
+   * - SG-8
+     - No hold budget was given for the new multiplexer selects from the ports at FF.
+     - low
+     - The flow's hold repair covers them; the hold-cell count is a target of the grade.
+     - runs/release-1.4.rst (hold cells)
+   * - SG-9
+     - m_axi_rready and the reset-gated valids leave the block 11 to 12 levels from their registers (-10.5 ps after
+       the tree, +2.0 after routing).
+     - low
+     - Left to repair, since they meet after routing; the plan's port rule is unchanged.
+     - runs/speed-02.rst
+   * - SG-10
+     - Small errors: the W register is 577 bits, the gates' lead is 140 to 175 ps, and the AND-OR address equals
+       the old one only for a one-hot hit vector.
+     - low
+     - Corrected, and an assertion states that the hit vector is one-hot or zero in stage R2.
+     - reads, workload (assertion a_read_hit_single)
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its

@@ -14,7 +14,7 @@ returns its status. The home lines follow, and their B hides the write again. Re
 served from the banks, and all other reads pass through to host memory. After a restart, replay reads the log
 back and completes every committed write whose home lines may be missing.
 
-The block is one flat level, ``awsb``, on ASAP7, with clk_core at 1.1 GHz (909 ps) and a register port on a
+The block is one flat level, ``awsb``, on ASAP7, with clk_core at 1.2 GHz (833 ps) and a register port on a
 100 MHz cfg_clk that is asynchronous to it. The ports and registers, with every rule that a testbench checks at
 them, are given in the interface specification.
 
@@ -497,11 +497,11 @@ Ingress takes one line per cycle (70.4 GB/s). The goal is at least 0.99 line per
 16 lines into an empty buffer, and back-to-back one-line writes must run at the same rate. That burst needs 16 slots and 256 lines, within any CT_DEPTH from 24 and the 1,024
 lines, so it never waits for a slot at any host latency.
 
-The requirements give half a line per cycle of committed payload out (35.2 GB/s), and that figure stands as the
+The requirements give half a line per cycle of committed payload out (35.2 GB/s at 1.1 GHz, 38.4 GB/s at 1.2 GHz), and that figure stands as the
 nominal one. Every payload line crosses W twice, once in its log record and once home, so half a line per cycle is
 also the ceiling of any redo log on one W channel, and the header beat costs a little more. A write of N lines takes 2N + 1 beats, since its completion rides
-in a later header as the watermark, so 16-line writes give 16/33 = 0.485 line per cycle, or 34.1 GB/s at 1.1 GHz
-against the port's 25 GB/s. The goal for the drain is 0.47 line per cycle over a sustained run of 16-line writes,
+in a later header as the watermark, so 16-line writes give 16/33 = 0.485 line per cycle, or 37.2 GB/s at 1.2 GHz
+(34.1 GB/s at 1.1 GHz) against the port's 25 GB/s. The goal for the drain is 0.47 line per cycle over a sustained run of 16-line writes,
 which leaves 3% for bank conflicts and header bubbles. The README reports the measured figure against the nominal
 0.5.
 
@@ -560,7 +560,7 @@ For a register-to-register stage between neighbouring registers we count:
    * - Item
      - ps
    * - Period
-     - 909
+     - 833
    * - Setup uncertainty
      - -27
    * - Clock-to-Q, LVT flop at SS with 5% derate
@@ -570,9 +570,9 @@ For a register-to-register stage between neighbouring registers we count:
    * - Local skew and OCV on the unshared clock path
      - -35
    * - Left for logic and wire
-     - about 740
+     - about 665
 
-Between registers far apart in the tree the full 80 ps skew applies and about 700 ps are left. We budget 1 ps per
+Between registers far apart in the tree the full 80 ps skew applies and about 620 ps are left. We budget 1 ps per
 um of buffered wire at SS, which is pessimistic, until the first placement measures it.
 
 .. list-table::
@@ -614,6 +614,131 @@ input lands in a register within about 60 um of its pin, and every output leaves
 
 The first route (route-01, CT_DEPTH 24) met setup at SS with +31.5 ps after placement (ideal clocks) and +24.6 ps
 after detailed routing, and hold with +4.8 ps. SLVT cells were 9.9% of the placed cells.
+
+Speed grade at 1.2 GHz
+======================
+
+Release 1.4 is the 1.2 GHz grade of the block. clk_core runs at 833 ps at the same corner, OCV and uncertainty, and
+the port delays keep their values in ps (ingress and read 410, AXI4 500, register port 5,000), so an input or output
+has 76 ps less of the cycle than at 909 ps. Ports, pin order, pin shapes and the outline stay those of release 1.2,
+and the bench's rates in lines per cycle and the read-hit latency are unchanged. constraints/func.sdc sets the
+period once. A layout is timed for the 1.1 GHz grade with CORE_PERIOD=909 in the environment.
+
+Where the time goes
+-------------------
+
+We timed release 1.3's routed layout at 833 ps before changing anything, and the unchanged RTL through the flow at
+833 ps, at SS in func (runs/speed-01.rst). The worst end of each group is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Release 1.3 layout
+     - Placement, ideal clocks
+     - After the tree
+     - Routed and repaired
+   * - Port input to clock-gate enable
+     - -21.5 (8 ends)
+     - met
+     - -59.2 (10)
+     - -40.4 (6)
+   * - Pointer-table read enable and half select
+     - +22.1
+     - +19.8
+     - -36.8 (5)
+     - -28.6 (3)
+   * - Port input to register
+     - +3.5
+     - -10.3 (1)
+     - -33.4 (16)
+     - -7.3 (1)
+   * - Register to port output
+     - +0.7
+     - +10.8
+     - -10.5 (2)
+     - +2.0
+   * - Allocator candidate search
+     - +5.4
+     - +15.2
+     - +20.9
+     - +3.0
+
+The first and the largest group only shows once the tree is built. A clock gate drives its own subtree, so its
+clock pin sees the edge 140 to 175 ps before the registers do (129 and 162 ps against a mean arrival of 302.5 ps on
+release 1.3's layout), and the gate's latch wants 45 to 51 ps of setup at SS. Port delays count from the registers'
+mean arrival, so an AXI input leaves 833 - 500 - 27 - 51 - 173 = 82 ps for its buffer, logic and wire to the
+enable of the R hold register's gate, where the D pin of a register would leave about 280 ps. No sizing closes
+that. The pointer-table paths run through an encoder of the hit vector and a three-operand adder (3w plus the
+word), and the port-to-register paths through ten levels of queue and counter logic behind m_axi_arready.
+
+Changes
+-------
+
+Every change keeps each port equal to release 1.3 in every cycle, so the bench, the lockstep with release 1.3 and
+the equivalence check judge it as they stand. Registers keep release 1.3's values too, apart from the new stage-1
+word registers of S-3.
+
+- S-1, late inputs at the gate enables. A gate whose enable took a late port input either gets an enable that
+  opens in a few more cycles and leaves the input to a hold multiplexer at the registers' D pins, or keeps its
+  enable and takes the input through the last gate of its logic. A wide register that would clock in many more
+  cycles keeps its exact enable, because each flop clock costs about 1.6 fJ and the grade has 0.85 mW in hand.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Registers
+       - Gate enable
+       - Port input
+     * - R hold register (514 bits)
+       - m_axi_rvalid alone
+       - hold multiplexer on the registered m_axi_rready, which the port shows
+     * - B response (2 bits)
+       - no gate
+       - hold multiplexer on B taken (m_axi_bvalid and m_axi_bready)
+     * - AW register (48 bits)
+       - skid full, a burst planned or reset
+       - hold multiplexer on AW free (m_axi_awready)
+     * - AW skid (48 bits)
+       - a burst planned while AW is valid
+       - hold multiplexer on AW not free
+     * - W register (577 bits)
+       - a beat in the skid or leaving D, or reset
+       - hold multiplexer on W free (m_axi_wready)
+     * - AR register (48 bits)
+       - a miss waiting or a replay read, or reset
+       - hold multiplexer on AR free (m_axi_arready)
+     * - W skid entries (2 x 514 bits)
+       - exact, as before
+       - m_axi_wready enters the enable's last gate
+     * - I1 (600 bits)
+       - exact, as before
+       - in_valid enters the enable's last gate
+
+  Each multiplexer select fans out from the port to the register's bits and has the D pin's budget, about 245 ps
+  after the 35 ps of local skew and OCV. The extra clocks come where a register holds: the R hold register while a
+  beat waits for rready, the W register while W stalls with a beat in the skid, and the AW and AR registers in the
+  cycles of a burst or a miss. At the workload that is a few clocks of 48-bit registers per burst.
+- S-2, late inputs into state. The next value of the AR valid, the miss and tag queues' counts and pointers and of
+  the W skid's count and pointers is written for both values of AR free and W free, which select at the end.
+- S-3, pointer-table read from the one-hot hit. Stage R1 also registers, for every entry, which of the slot's three
+  pointer words the line falls in (the line offset addr - base of that entry, below 6, below 12 or above). Stage R2
+  forms the pointer-table address as the AND-OR over entries of hit and 3i + word, and the half select (address
+  bit 6) as the OR over entries of hit and 3i + word >= 64, so neither waits for the slot encoder, the common
+  offset or the adder. This equals the old address because at most one visible entry covers a line, which an
+  assertion states. The field inside the word still comes from the common offset, which has a cycle more.
+- The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
+  and SLVT.
+- The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the
+  main tree, and the tree pads even a gate of 2 flops (the B response) to the registers' arrival, so the lead is
+  about 140 to 175 ps whatever the gate's size. Building these gates deeper in the tree would need a tree of our
+  own for them.
+
+The flow keeps its stages. Repair may use SLVT up to the 25% limit. After routing, repair reads the open
+extractor's parasitics with the platform's cut resistances and reads the constraints after them (runs/hold-01.rst),
+with 1 ps of hold in hand and none on the ports. The scan stitch gates each scan_out with scan_mode, as release
+1.3's ECO did. The floorplan keeps release 1.2's die.
 
 Floorplan
 =========
@@ -812,7 +937,7 @@ Clocking
      - shift
      - Source
    * - clk_core
-     - 909 ps
+     - 833 ps
      - 10 ns
      - port clk_core
    * - cfg_clk
