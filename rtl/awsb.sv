@@ -164,7 +164,7 @@ module awsb #(
   logic [33:0]         rl_addr;
   logic                rl_hit_valid;
   logic                rl_hit;
-  logic [5:0]          rl_slot;
+  logic [6:0]          rl_word_addr;
   logic [3:0]          rl_offset;
   logic                rl_err;
   logic                commit_valid;
@@ -195,7 +195,7 @@ module awsb #(
     .rl_addr      (rl_addr),
     .rl_hit_valid (rl_hit_valid),
     .rl_hit       (rl_hit),
-    .rl_slot      (rl_slot),
+    .rl_word_addr (rl_word_addr),
     .rl_offset    (rl_offset),
     .rl_err       (rl_err),
     .commit_valid (commit_valid),
@@ -585,7 +585,7 @@ module awsb #(
     .rl_addr       (rl_addr),
     .rl_hit_valid  (rl_hit_valid),
     .rl_hit        (rl_hit),
-    .rl_slot       (rl_slot),
+    .rl_word_addr  (rl_word_addr),
     .rl_offset     (rl_offset),
     .rl_err        (rl_err),
     .pt_ren        (rh_ren),

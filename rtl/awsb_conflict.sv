@@ -15,7 +15,7 @@ module awsb_conflict #(
   input  logic [33:0]         rl_addr,
   output logic                rl_hit_valid,
   output logic                rl_hit,
-  output logic [5:0]          rl_slot,
+  output logic [6:0]          rl_word_addr,
   output logic [3:0]          rl_offset,
   output logic                rl_err,
   input  logic                commit_valid,
@@ -358,11 +358,18 @@ module awsb_conflict #(
   logic [CT_DEPTH-1:0] r2_cover;
   logic [3:0]          r2_addr_low;
   logic [CT_DEPTH-1:0] rl_cover;
+  logic [CT_DEPTH-1:0][1:0] r2_word;
+  logic [CT_DEPTH-1:0][1:0] rl_word;
   logic                r2_clock;
 
+  // Each entry's pointer word for the line (lines 0-5, 6-11, 12-15 of the
+  // write) is formed here, so that stage 2 needs no offset before the table.
   always_comb begin
     for (int i = 0; i < CT_DEPTH; i++) begin
+      logic [3:0] offset;
       rl_cover[i] = covers(entry_base[i], entry_end[i], entry_up[i], rl_addr);
+      offset      = rl_addr[3:0] - entry_base[i][3:0];
+      rl_word[i]  = (offset < 4'd6) ? 2'd0 : ((offset < 4'd12) ? 2'd1 : 2'd2);
     end
   end
 
@@ -383,12 +390,14 @@ module awsb_conflict #(
 
   always_ff @(posedge r2_clock) begin
     r2_cover    <= rl_cover;
+    r2_word     <= rl_word;
     r2_addr_low <= rl_addr[3:0];
   end
 
   // READ LOOKUP STAGE 2
-  // At most one visible entry covers a line, so the slot and base are
-  // reduced by AND-OR. The offset is below 16, so four base bits suffice.
+  // At most one visible entry covers a line, so the pointer-table word and
+  // the base are reduced by AND-OR. Slot w keeps its pointers in words 3w to
+  // 3w+2. The offset is below 16, so four base bits suffice.
   logic [CT_DEPTH-1:0] hit_vector;
   logic [3:0]          hit_base_low;
 
@@ -396,14 +405,15 @@ module awsb_conflict #(
 
   always_comb begin
     hit_base_low = '0;
+    rl_word_addr = '0;
     for (int i = 0; i < CT_DEPTH; i++) begin
       hit_base_low = hit_base_low | ({4{hit_vector[i]}} & entry_base[i][3:0]);
+      rl_word_addr = rl_word_addr | ({7{hit_vector[i]}} & (7'(3 * i) + 7'(r2_word[i])));
     end
   end
 
   assign rl_hit_valid = r2_valid;
   assign rl_hit       = r2_valid && (|hit_vector);
-  assign rl_slot      = encode(hit_vector);
   assign rl_offset    = r2_addr_low - hit_base_low;
   assign rl_err       = r2_valid && (|(hit_vector & failed));
 
@@ -415,5 +425,6 @@ module awsb_conflict #(
   a_bypass_stage_valid: assert property (@(posedge clk) disable iff (!rst_n)
     (s2_valid && |s2_prior_onehot) |-> $past(s2_valid));
   a_read_stage_valid: assert property (@(posedge clk) disable iff (!rst_n) (rl_hit || rl_err) |-> r2_valid);
+  a_read_hit_single: assert property (@(posedge clk) disable iff (!rst_n) r2_valid |-> $onehot0(hit_vector));
 
 endmodule

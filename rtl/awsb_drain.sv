@@ -774,7 +774,6 @@ module awsb_drain #(
 
   assign nx_address = nx_header ? slot_address(~nx_q_n, log_k, log_base) : nx_awaddr;
 
-  // m_axi_awready reaches only the two clock gates, not the 48 register enables.
   // The AW and W registers hold the complement of their ports, because the
   // flops have only QN and it then drives the port without an inverter.
   logic        aw_clock;
@@ -785,28 +784,38 @@ module awsb_drain #(
   assign m_axi_awaddr = ~m_axi_awaddr_n;
   assign m_axi_awlen  = ~m_axi_awlen_n;
 
+  // The gate's clock leads its registers by the depth of its subtree, which
+  // leaves too little of m_axi_awready's budget for its enable. The gates open
+  // on registered terms alone, and awready selects a hold at the D pins.
   awsb_clock_gate u_aw_gate (
     .clk         (clk),
-    .enable      (aw_free && (aw_skid_valid || transfer) || !rst_n),
+    .enable      (aw_skid_valid || transfer || !rst_n),
     .test_enable (scan_en),
     .gclk        (aw_clock)
   );
 
   awsb_clock_gate u_aw_skid_gate (
     .clk         (clk),
-    .enable      (!aw_free && transfer),
+    .enable      (transfer && m_axi_awvalid_reg),
     .test_enable (scan_en),
     .gclk        (aw_skid_clock)
   );
 
   always_ff @(posedge aw_clock) begin
-    m_axi_awaddr_n <= !rst_n ? '1 : ~(aw_skid_valid ? aw_skid_addr : nx_address);
-    m_axi_awlen_n  <= !rst_n ? '1 : ~(aw_skid_valid ? aw_skid_len : nx_awlen);
+    if (!rst_n) begin
+      m_axi_awaddr_n <= '1;
+      m_axi_awlen_n  <= '1;
+    end else if (aw_free) begin
+      m_axi_awaddr_n <= ~(aw_skid_valid ? aw_skid_addr : nx_address);
+      m_axi_awlen_n  <= ~(aw_skid_valid ? aw_skid_len : nx_awlen);
+    end
   end
 
   always_ff @(posedge aw_skid_clock) begin
-    aw_skid_addr <= nx_address;
-    aw_skid_len  <= nx_awlen;
+    if (!aw_free) begin
+      aw_skid_addr <= nx_address;
+      aw_skid_len  <= nx_awlen;
+    end
   end
 
   // Sequence numbers and the current burst.
@@ -1234,10 +1243,23 @@ module awsb_drain #(
   assign skid_write  = d_leave && !w_from_d;
   assign w_load      = w_from_skid || w_from_d;
 
+  // SKID ENTRY ENABLES
+  // An entry loads when a beat leaves D while the skid holds beats, or while W
+  // holds a beat that m_axi_wready does not take. The enable is built so that
+  // wready passes only its last gate, since the gate's clock leads its
+  // registers by the depth of its subtree.
+  logic [1:0] skid_load_held;
+  logic [1:0] skid_load_stalled;
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid_enable
+    assign skid_load_held[e]    = d_leave && skid_wp == 1'(e) && skid_count != 2'd0;
+    assign skid_load_stalled[e] = d_leave && skid_wp == 1'(e) && skid_count == 2'd0 && m_axi_wvalid;
+  end
+
   for (genvar e = 0; e < 2; e++) begin : g_skid
     awsb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (skid_write && skid_wp == 1'(e)),
+      .enable      (skid_load_held[e] || (skid_load_stalled[e] && !m_axi_wready)),
       .test_enable (scan_en),
       .gclk        (skid_clock[e])
     );
@@ -1263,12 +1285,14 @@ module awsb_drain #(
       skid_wp    <= 1'b0;
       skid_rp    <= 1'b0;
     end else begin
-      skid_count <= skid_count + 2'(skid_write) - 2'(w_from_skid);
-      if (skid_write) begin
-        skid_wp <= !skid_wp;
-      end
-      if (w_from_skid) begin
-        skid_rp <= !skid_rp;
+      // Both outcomes of m_axi_wready are formed first, and it picks one.
+      if (w_free) begin
+        skid_count <= skid_count + 2'(d_leave && skid_count != 2'd0) - 2'(skid_count != 2'd0);
+        skid_wp    <= skid_wp ^ (d_leave && skid_count != 2'd0);
+        skid_rp    <= skid_rp ^ (skid_count != 2'd0);
+      end else begin
+        skid_count <= skid_count + 2'(d_leave);
+        skid_wp    <= skid_wp ^ d_leave;
       end
     end
   end
@@ -1283,17 +1307,26 @@ module awsb_drain #(
   assign m_axi_wstrb = ~m_axi_wstrb_n;
   assign m_axi_wlast = !m_axi_wlast_n;
 
+  // The gate opens for every beat on offer, and m_axi_wready selects a hold
+  // at the D pins.
   awsb_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (w_load || !rst_n),
+    .enable      (skid_count != 2'd0 || d_leave || !rst_n),
     .test_enable (scan_en),
     .gclk        (w_clock)
   );
 
   always_ff @(posedge w_clock) begin
-    m_axi_wdata_n <= ~((skid_count != 2'd0) ? skid_data[skid_rp] : d_data);
-    m_axi_wstrb_n <= !rst_n ? '1 : ((skid_count != 2'd0) ? skid_fail[skid_rp] : d_fail) ? {64{1'b1}} : 64'd0;
-    m_axi_wlast_n <= !rst_n ? 1'b1 : !((skid_count != 2'd0) ? skid_last[skid_rp] : d_last);
+    if (!rst_n) begin
+      m_axi_wstrb_n <= '1;
+      m_axi_wlast_n <= 1'b1;
+    end else if (w_free) begin
+      m_axi_wstrb_n <= ((skid_count != 2'd0) ? skid_fail[skid_rp] : d_fail) ? {64{1'b1}} : 64'd0;
+      m_axi_wlast_n <= !((skid_count != 2'd0) ? skid_last[skid_rp] : d_last);
+    end
+    if (w_free || !rst_n) begin
+      m_axi_wdata_n <= ~((skid_count != 2'd0) ? skid_data[skid_rp] : d_data);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1326,16 +1359,19 @@ module awsb_drain #(
     end
   end
 
-  // The gate takes m_axi_bvalid through one AND, which its 500 ps arrival allows.
+  // m_axi_bvalid alone opens the gate, and m_axi_bready selects a hold at the
+  // D pins, so that the input passes no logic on its way to the enable.
   awsb_clock_gate u_bresp_gate (
     .clk         (clk),
-    .enable      (b_take),
+    .enable      (m_axi_bvalid),
     .test_enable (scan_en),
     .gclk        (bresp_clock)
   );
 
   always_ff @(posedge bresp_clock) begin
-    b_resp <= m_axi_bresp;
+    if (m_axi_bready) begin
+      b_resp <= m_axi_bresp;
+    end
   end
 
   // Burst queue writes at AW, the re-check marks failures, B retires.
@@ -1444,13 +1480,15 @@ module awsb_drain #(
   assign bq_ahead = b_seen ? bq_rp_next : bq_rp;
 
   always_ff @(posedge bresp_clock) begin
-    head_kind   <= bq_kind[bq_ahead];
-    head_slot   <= bq_slot[bq_ahead];
-    head_qlow   <= bq_qlow[bq_ahead];
-    head_mark_n <= ~bq_mark[bq_ahead];
-    head_counts <= bq_counts[bq_ahead];
-    head_last   <= bq_last[bq_ahead];
-    head_failed <= bq_failed[bq_ahead];
+    if (m_axi_bready) begin
+      head_kind   <= bq_kind[bq_ahead];
+      head_slot   <= bq_slot[bq_ahead];
+      head_qlow   <= bq_qlow[bq_ahead];
+      head_mark_n <= ~bq_mark[bq_ahead];
+      head_counts <= bq_counts[bq_ahead];
+      head_last   <= bq_last[bq_ahead];
+      head_failed <= bq_failed[bq_ahead];
+    end
   end
 
   assign r_kind  = kind_t'(head_kind);

@@ -185,12 +185,18 @@ module awsb_ingress #(
 
   // A probe carries a header beat of the log for its CRC alone. Bits 511:480
   // are zeroed so that a valid header gives one fixed line remainder. The
-  // source is chosen by registers, so in_valid reaches only the clock gate.
+  // source is chosen by registers, so in_valid reaches only the clock gate,
+  // and there only its last gate, since the gate's clock leads its registers.
   logic i1_clock;
+  logic i1_load_held;
+  logic i1_load_offered;
+
+  assign i1_load_held    = i1_free && ((!replay_mode && skid_valid) || rp_take);
+  assign i1_load_offered = i1_free && !replay_mode && in_ready;
 
   awsb_clock_gate u_i1_gate (
     .clk         (clk),
-    .enable      (port_take || rp_take),
+    .enable      (i1_load_held || (i1_load_offered && in_valid)),
     .test_enable (scan_en),
     .gclk        (i1_clock)
   );

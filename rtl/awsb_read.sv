@@ -19,7 +19,7 @@ module awsb_read (
   output logic [33:0]  rl_addr,
   input  logic         rl_hit_valid,
   input  logic         rl_hit,
-  input  logic [5:0]   rl_slot,
+  input  logic [6:0]   rl_word_addr,
   input  logic [3:0]   rl_offset,
   input  logic         rl_err,
   output logic         pt_ren,
@@ -146,7 +146,7 @@ module awsb_read (
   assign hit_word  = (rl_offset < 4'd6) ? 2'd0 : ((rl_offset < 4'd12) ? 2'd1 : 2'd2);
   assign hit_field = 3'(rl_offset - 4'(6 * hit_word));
   assign pt_ren    = hit && !rl_err;
-  assign pt_raddr  = 7'(rl_slot) + 7'({rl_slot, 1'b0}) + 7'(hit_word);
+  assign pt_raddr  = rl_word_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,7 +271,6 @@ module awsb_read (
   logic                        ar_free;
   logic                        ar_from_miss;
   logic                        ar_load;
-  logic                        ar_miss;
   logic                        ar_clock;
   logic                        r_miss_take;
 
@@ -279,7 +278,6 @@ module awsb_read (
   assign ar_free      = !m_axi_arvalid || m_axi_arready;
   assign ar_from_miss = !replay_mode && mq_count != 3'd0 && tq_count != 4'(TAG_DEPTH);
   assign ar_load      = ar_free && (ar_from_miss || (replay_mode && rp_ar_valid));
-  assign ar_miss      = ar_load && ar_from_miss;
   assign rp_ar_take   = ar_load && replay_mode;
 
   always_ff @(posedge clk) begin
@@ -292,21 +290,24 @@ module awsb_read (
       tq_rp         <= '0;
       tq_count      <= '0;
     end else begin
-      if (ar_free) begin
-        m_axi_arvalid_reg <= ar_load;
-      end
       if (miss) begin
         mq_wp <= mq_wp + 2'd1;
-      end
-      if (ar_miss) begin
-        mq_rp <= mq_rp + 2'd1;
-        tq_wp <= tq_wp + 3'd1;
       end
       if (r_miss_take) begin
         tq_rp <= tq_rp + 3'd1;
       end
-      mq_count <= mq_count + 3'(miss) - 3'(ar_miss);
-      tq_count <= tq_count + 4'(ar_miss) - 4'(r_miss_take);
+
+      // Both outcomes of m_axi_arready are formed first, and it picks one.
+      if (ar_free) begin
+        m_axi_arvalid_reg <= ar_from_miss || (replay_mode && rp_ar_valid);
+        mq_rp             <= mq_rp + 2'(ar_from_miss);
+        tq_wp             <= tq_wp + 3'(ar_from_miss);
+        mq_count          <= mq_count + 3'(miss) - 3'(ar_from_miss);
+        tq_count          <= tq_count + 4'(ar_from_miss) - 4'(r_miss_take);
+      end else begin
+        mq_count <= mq_count + 3'(miss);
+        tq_count <= tq_count - 4'(r_miss_take);
+      end
     end
   end
 
@@ -332,7 +333,7 @@ module awsb_read (
   end
 
   // The tag is written in every cycle that a miss waits for AR, into the
-  // entry past the tail, which no R beat reads before ar_miss moves tq_wp.
+  // entry past the tail, which no R beat reads before the miss's AR moves tq_wp.
   // This keeps arready off these enables.
   for (genvar e = 0; e < TAG_DEPTH; e++) begin : g_tag
     logic       entry_clock;
@@ -360,10 +361,12 @@ module awsb_read (
   assign m_axi_araddr = ~m_axi_araddr_n;
   assign m_axi_arlen  = ~m_axi_arlen_n;
 
-  // arready reaches this enable through three gates.
+  // The gate's clock leads its registers by the depth of its subtree, which
+  // leaves too little of m_axi_arready's budget for its enable. The gate opens
+  // on registered terms alone, and arready selects a hold at the D pins.
   awsb_clock_gate u_ar_gate (
     .clk         (clk),
-    .enable      (ar_load || !rst_n),
+    .enable      (ar_from_miss || (replay_mode && rp_ar_valid) || !rst_n),
     .test_enable (scan_en),
     .gclk        (ar_clock)
   );
@@ -372,7 +375,7 @@ module awsb_read (
     if (!rst_n) begin
       m_axi_araddr_n <= '1;
       m_axi_arlen_n  <= '1;
-    end else begin
+    end else if (ar_free) begin
       m_axi_araddr_n <= ~(ar_from_miss ? {mq_addr[mq_rp], 6'd0} : rp_ar_addr);
       m_axi_arlen_n  <= ar_from_miss ? '1 : ~rp_ar_len;
     end
@@ -408,16 +411,20 @@ module awsb_read (
     end
   end
 
+  // m_axi_rvalid alone opens the gate, and the registered ready selects a hold
+  // at the D pins, so that the input passes no logic on its way to the enable.
   awsb_clock_gate u_r_gate (
     .clk         (clk),
-    .enable      (r_beat),
+    .enable      (m_axi_rvalid),
     .test_enable (scan_en),
     .gclk        (r_clock)
   );
 
   always_ff @(posedge r_clock) begin
-    r_data <= m_axi_rdata;
-    r_resp <= m_axi_rresp;
+    if (m_axi_rready) begin
+      r_data <= m_axi_rdata;
+      r_resp <= m_axi_rresp;
+    end
   end
 
   // RESPONSE BUFFER
