@@ -6,7 +6,7 @@ import re
 import subprocess
 import sys
 
-RELEASE = "1ba39c2"
+RELEASE = "c45c757"
 SUFFIX = "_release"
 
 
