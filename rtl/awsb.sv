@@ -67,20 +67,25 @@ module awsb #(
 
   // RESETS
   logic rst_n;
+  logic axi_rst_n;
   logic cfg_rst_n;
 
-  awsb_reset_sync u_core_reset (
+  awsb_reset_sync #(
+    .AXI_COPY (1'b1)
+  ) u_core_reset (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .scan_mode   (scan_mode),
-    .rst_n       (rst_n)
+    .rst_n       (rst_n),
+    .axi_rst_n   (axi_rst_n)
   );
 
   awsb_reset_sync u_cfg_reset (
     .clk         (cfg_clk),
     .rst_async_n (rst_cfg_n),
     .scan_mode   (scan_mode),
-    .rst_n       (cfg_rst_n)
+    .rst_n       (cfg_rst_n),
+    .axi_rst_n   ()
   );
 
   // REGISTERS
@@ -500,6 +505,7 @@ module awsb #(
   ) u_drain (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
     .scan_en        (scan_en),
     .log_base       (log_base),
     .log_k          (log_k),
@@ -568,6 +574,7 @@ module awsb #(
   awsb_read u_read (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
     .scan_en       (scan_en),
     .open          (reads_open),
     .starve        (drain_starve || alloc_starve),

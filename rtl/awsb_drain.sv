@@ -4,6 +4,7 @@ module awsb_drain #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                axi_rst_n,     // equal to rst_n, for the AXI outputs
   input  logic                scan_en,
   input  logic [39:12]        log_base,
   input  logic [4:0]          log_k,
@@ -728,7 +729,7 @@ module awsb_drain #(
   logic        m_axi_awvalid_reg;
 
   // Gated after the register so that the port is low from the first instant of a reset, before any edge.
-  assign m_axi_awvalid = m_axi_awvalid_reg && rst_n;
+  assign m_axi_awvalid = m_axi_awvalid_reg && axi_rst_n;
   assign aw_free       = !m_axi_awvalid || m_axi_awready;
 
   // CURRENT BURST
@@ -1235,7 +1236,7 @@ module awsb_drain #(
   logic              w_load;
   logic              m_axi_wvalid_reg;
 
-  assign m_axi_wvalid = m_axi_wvalid_reg && rst_n;
+  assign m_axi_wvalid = m_axi_wvalid_reg && axi_rst_n;
 
   assign w_free      = !m_axi_wvalid || m_axi_wready;
   assign w_from_skid = w_free && skid_count != 2'd0;
@@ -1346,7 +1347,7 @@ module awsb_drain #(
   logic       bresp_clock;
   logic       m_axi_bready_reg;
 
-  assign m_axi_bready = m_axi_bready_reg && rst_n;
+  assign m_axi_bready = m_axi_bready_reg && axi_rst_n;
   assign b_take       = m_axi_bvalid && m_axi_bready;
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module awsb_read (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         axi_rst_n,      // equal to rst_n, for the AXI outputs
   input  logic         scan_en,
   input  logic         open,
   input  logic         starve,
@@ -64,8 +65,8 @@ module awsb_read (
 
   assign rd_req_ready  = rd_req_ready_reg && rst_n;
   assign rd_rsp_valid  = rd_rsp_valid_reg && rst_n;
-  assign m_axi_arvalid = m_axi_arvalid_reg && rst_n;
-  assign m_axi_rready  = m_axi_rready_reg && rst_n;
+  assign m_axi_arvalid = m_axi_arvalid_reg && axi_rst_n;
+  assign m_axi_rready  = m_axi_rready_reg && axi_rst_n;
 
   // R0 REQUEST REGISTER
   logic        accept;

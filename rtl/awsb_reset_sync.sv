@@ -1,13 +1,18 @@
 // Reset synchronizer with asynchronous assertion and synchronous release.
-module awsb_reset_sync (
+module awsb_reset_sync #(
+  parameter bit AXI_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_async_n,
   input  logic scan_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic axi_rst_n     // copy for the AXI handshake outputs
 );
 
   // RELEASE CHAIN
-  // These two flops are the only asynchronous-reset flops of the design.
+  // These flops are the only asynchronous-reset flops of the design. The
+  // second stage has a copy for the AXI outputs at the east edge, since the
+  // reset's own fan-out tree left those outputs no time at 833 ps.
   logic meta;
   logic settled;
 
@@ -38,5 +43,27 @@ module awsb_reset_sync (
     .B2 (settled),
     .Y  (rst_n)
   );
+
+  if (AXI_COPY) begin : g_axi_copy
+    logic settled_axi;
+
+    always_ff @(posedge clk or negedge rst_async_n) begin
+      if (!rst_async_n) begin
+        settled_axi <= 1'b0;
+      end else begin
+        settled_axi <= meta;
+      end
+    end
+
+    AO22x1_ASAP7_75t_L u_axi_bypass (
+      .A1 (scan_mode),
+      .A2 (rst_async_n),
+      .B1 (scan_mode_n),
+      .B2 (settled_axi),
+      .Y  (axi_rst_n)
+    );
+  end else begin : g_no_axi_copy
+    assign axi_rst_n = rst_n;
+  end
 
 endmodule
