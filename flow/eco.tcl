@@ -68,11 +68,23 @@ proc extract {name} {
     foreach corner $::corners {
         read_spef -corner $corner $::results/$name.spef
     }
+    return $::results/$name.spef
+}
+
+# Each pass ends on an extraction of the database that it saves, which the next pass starts from.
+set previous [dict get {func "" fast func shift_slow fast shift_fast shift_slow} $pass]
+set previous_spef $results/eco_$previous.spef
+if {$previous ne "" && [file exists $previous_spef] && [file mtime $previous_spef] >= [file mtime $start]} {
+    set spef $previous_spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+} else {
+    set spef [extract eco_before_$pass]
 }
 
 # The port delays count from the register nearest the mean clock arrival, which must be chosen on extracted
 # wires, so the constraints follow the parasitics, and the parasitics are read again behind them.
-extract eco_before_$pass
 # Our timer and the sign-off's agree within 0.2 ps at FF and 1.0 ps at SS on the routed layout of release
 # 1.3 once both read these parasitics (runs/hold-01.rst), so hold keeps 1 ps in hand and the ports none.
 set ::hold_in_hand 1
@@ -80,7 +92,7 @@ set ::port_hold_margin 0
 read_checked_sdc $sdc
 set_wire_values
 foreach corner $corners {
-    read_spef -corner $corner $results/eco_before_$pass.spef
+    read_spef -corner $corner $spef
 }
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M6-M7
