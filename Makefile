@@ -85,7 +85,7 @@ print-%:
 
 # SIGN-OFF
 
-.PHONY: signoff timing-909 lef-pins handoff views-handoff power-sources frozen-pins picture floorplan-picture congestion-picture
+.PHONY: signoff timing-909 lef-pins hold-check handoff views-handoff power-sources frozen-pins picture floorplan-picture congestion-picture
 
 # The hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists and both SDCs) of the
 # release's layout, their checks, and the port-timing table of the integration notes
@@ -116,8 +116,20 @@ signoff: views
 	scripts/own_check.sh lockstep $(MAKE) lockstep || status=1; \
 	scripts/own_check.sh vt_mix python3 scripts/vt_mix.py $(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def || status=1; \
+	scripts/own_check.sh hold_cells $(MAKE) hold-check || status=1; \
 	signoff run signoff/awsb.toml $(SIGNOFF_ARGS) || status=1; \
+	scripts/own_check.sh cell_power python3 scripts/cell_power.py $(BUILD)/signoff/awsb/report.json \
+	    --max-mw $(CELL_POWER_MAX_MW) || status=1; \
 	exit $$status
+
+# Bounds of the grade that the sign-off does not hold: hold delay cells, and standard-cell power at the workload
+# (release 1.3's 15.58 mW a cycle at 833 ps, plus 5%)
+HOLD_CELLS_MAX = 2200
+CELL_POWER_MAX_MW = 17.85
+
+hold-check: $(FLOW_DIR)/reports/hold_cells.rpt
+	awk '$$1 == "total" { cells = $$3 } END { if (cells == "") { print "hold-check: no total in $<"; exit 2 } \
+	    print "hold delay cells " cells ", at most $(HOLD_CELLS_MAX)"; exit (cells > $(HOLD_CELLS_MAX)) }' $<
 
 # The same layout's timing with clk_core at 909 ps, the 1.1 GHz grade
 timing-909: finish

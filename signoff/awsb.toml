@@ -96,3 +96,8 @@ reason = "the 1.2 GHz grade swaps into the chip's floorplan in place of release 
 [[goal]]
 figure = "period_ns"
 max = 0.833
+
+# Release 1.3's placed cells plus 5%
+[[goal]]
+figure = "placed_cells"
+max = 91000
