@@ -366,6 +366,20 @@ def main():
     def master(inst):
         return components[inst]["master"] if inst in components else ""
 
+    # A net traced back through the buffers that drive it, as port buffers and repair leave them
+    drivers = {}
+    for inst, pins in inst_pins.items():
+        if master(inst).startswith(("BUF", "HB")) and pins.get("Y"):
+            drivers[pins["Y"]] = inst
+
+    def buffered_from(net):
+        for _ in range(BUFFER_DEPTH):
+            inst = drivers.get(net)
+            if inst is None or not inst_pins[inst].get("A"):
+                return net
+            net = inst_pins[inst]["A"]
+        return net
+
     # The next element of a chain, past buffers and inverters that repair may have put on its nets, and past
     # the gate on scan_mode in front of each scan_out pin. A long link, such as the one from the last flop of a
     # chain to its scan_out pin, can carry a dozen of them.
@@ -388,7 +402,7 @@ def main():
                         # The scan output gate passes the chain while scan_mode is high.
                         other = inst_pins[inst].get("B" if pin == "A" else "A")
                         output = inst_pins[inst].get("Y")
-                        if other is not None and other == pin_net.get("scan_mode") and output:
+                        if other is not None and buffered_from(other) == pin_net.get("scan_mode") and output:
                             following.append(output)
             frontier = following
         return found

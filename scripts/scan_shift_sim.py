@@ -73,6 +73,18 @@ def net_class(aliases):
 # CHAIN TRACE
 
 def trace_chain(chain, instances, loads, root, members):
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        if master.startswith(("BUF", "CKBUF", "HB")) and pins.get("Y") and pins.get("A"):
+            drivers[root(pins["Y"])] = root(pins["A"])
+
+    def buffered_from(net):
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            net = drivers[net]
+        return net
+
     port_in = f"scan_in[{chain}]"
     port_out = f"scan_out[{chain}]"
     flops = []
@@ -104,9 +116,9 @@ def trace_chain(chain, instances, loads, root, members):
                     elif master.startswith(("INV", "CKINV")) and pin == "A":
                         pending.append((root(pins["Y"]), parity ^ 1))
                     elif master.startswith("AND2") and pin in ("A", "B"):
-                        # A scan output gate passes the chain while scan_mode is high.
+                        # A scan output gate passes the chain while scan_mode, or a buffer of it, is high.
                         other = pins["B" if pin == "A" else "A"]
-                        if root(other) == root("scan_mode"):
+                        if buffered_from(root(other)) == root("scan_mode"):
                             pending.append((root(pins["Y"]), parity))
         if not ends:
             others = [port for port in members.get(net, set()) if port.startswith("scan_out[")]
