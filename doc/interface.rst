@@ -27,7 +27,7 @@ Clocks and resets
    * - clk_core
      - in
      - 1
-     - core clock, 909 ps in func and 10 ns in shift
+     - core clock, 833 ps in func and 10 ns in shift
    * - cfg_clk
      - in
      - 1

@@ -728,6 +728,12 @@ word registers of S-3.
   bit 6) as the OR over entries of hit and 3i + word >= 64, so neither waits for the slot encoder, the common
   offset or the adder. This equals the old address because at most one visible entry covers a line, which an
   assertion states. The field inside the word still comes from the common offset, which has a cycle more.
+- S-4, a reset copy for the AXI outputs. The AXI handshake outputs are ANDed with the synchronized core reset,
+  whose fan-out tree left m_axi_rready and m_axi_awvalid 12 levels from their register. The synchronizer's second
+  stage has a copy that drives only these five outputs, equal to the original in every cycle.
+- The R hold register and its gate are placed in a region beside the R channel's pins, between the east macros and
+  the core's edge. Placed freely, the registers spread to the middle of the die toward their loads, the tree moved
+  the gate with them, and m_axi_rvalid crossed 170 um to reach its enable.
 - The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
   and SLVT.
 - The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the
