@@ -88,10 +88,6 @@ set scan_cluster 24
 # PLACEMENT
 
 set place_density 0.60
-# The R hold register and its gate stay beside the R channel's pins, within a reach above and below them.
-set hold_register_cells {u_read.r_data* u_read.r_resp* u_read.u_r_gate.*}
-set hold_register_pins {m_axi_r*}
-set hold_register_reach 4.0
 
 # CLOCK TREE
 
