@@ -731,9 +731,12 @@ word registers of S-3.
 - S-4, a reset copy for the AXI outputs. The AXI handshake outputs are ANDed with the synchronized core reset,
   whose fan-out tree left m_axi_rready and m_axi_awvalid 12 levels from their register. The synchronizer's second
   stage has a copy that drives only these five outputs, equal to the original in every cycle.
-- The R hold register and its gate are placed in a region beside the R channel's pins, between the east macros and
-  the core's edge. Placed freely, the registers spread to the middle of the die toward their loads, the tree moved
-  the gate with them, and m_axi_rvalid crossed 170 um to reach its enable.
+- S-5, the R hold register gets a gate for each 64-bit slice. Its registers spread over the middle of the die
+  toward their loads, the tree moved the single gate with them, and m_axi_rvalid crossed 170 um to reach its enable
+  at a clock that led the registers by 175 ps. A gate with a small subtree sits deeper in the tree (the B
+  response's gate leads its two registers by 77 ps), so eight gates of 64 bits lead by less. A region that kept the
+  register beside its pins was tried and dropped: there the register's clock came late against the short data
+  wires, and hold repair put 869 delay cells on m_axi_rdata.
 - The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
   and SLVT.
 - The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the

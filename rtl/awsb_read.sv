@@ -390,7 +390,6 @@ module awsb_read (
   logic         r_take;
   logic         r_valid_next;
   logic         r_stray;
-  logic         r_clock;
 
   // Beats of replay reads still in flight when replay stops on an error have
   // no tag, so they are dropped.
@@ -412,18 +411,32 @@ module awsb_read (
     end
   end
 
-  // m_axi_rvalid alone opens the gate, and the registered ready selects a hold
-  // at the D pins, so that the input passes no logic on its way to the enable.
-  awsb_clock_gate u_r_gate (
-    .clk         (clk),
-    .enable      (m_axi_rvalid),
-    .test_enable (scan_en),
-    .gclk        (r_clock)
-  );
+  // m_axi_rvalid alone opens the gates, and the registered ready selects a
+  // hold at the D pins, so that the input passes no logic on its way to an
+  // enable. Each 64-bit slice has a gate of its own: a gate with a small
+  // subtree sits deeper in the tree, so its clock leads its registers less.
+  for (genvar s = 0; s < 8; s++) begin : g_r_slice
+    logic        slice_clock;
+    logic [63:0] slice_data;
 
-  always_ff @(posedge r_clock) begin
-    if (m_axi_rready) begin
-      r_data <= m_axi_rdata;
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (m_axi_rvalid),
+      .test_enable (scan_en),
+      .gclk        (slice_clock)
+    );
+
+    always_ff @(posedge slice_clock) begin
+      if (m_axi_rready) begin
+        slice_data <= m_axi_rdata[64*s +: 64];
+      end
+    end
+
+    assign r_data[64*s +: 64] = slice_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_beat) begin
       r_resp <= m_axi_rresp;
     end
   end
