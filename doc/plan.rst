@@ -692,8 +692,8 @@ word registers of S-3.
        - Gate enable
        - Port input
      * - R hold register (514 bits)
-       - m_axi_rvalid alone
-       - hold multiplexer on the registered m_axi_rready, which the port shows
+       - R beats outstanding and m_axi_rready (S-5)
+       - hold multiplexer on m_axi_rvalid
      * - B response (2 bits)
        - no gate
        - hold multiplexer on B taken (m_axi_bvalid and m_axi_bready)
@@ -731,12 +731,16 @@ word registers of S-3.
 - S-4, a reset copy for the AXI outputs. The AXI handshake outputs are ANDed with the synchronized core reset,
   whose fan-out tree left m_axi_rready and m_axi_awvalid 12 levels from their register. The synchronizer's second
   stage has a copy that drives only these five outputs, equal to the original in every cycle.
-- S-5, the R hold register gets a gate for each 64-bit slice. Its registers spread over the middle of the die
-  toward their loads, the tree moved the single gate with them, and m_axi_rvalid crossed 170 um to reach its enable
-  at a clock that led the registers by 175 ps. A gate with a small subtree sits deeper in the tree (the B
-  response's gate leads its two registers by 77 ps), so eight gates of 64 bits lead by less. A region that kept the
-  register beside its pins was tried and dropped: there the register's clock came late against the short data
-  wires, and hold repair put 869 delay cells on m_axi_rdata.
+- S-5, the R hold register's gate opens on registers alone. Its registers spread over the middle of the die toward
+  their loads, the tree moved the gate with them, and m_axi_rvalid crossed 170 um to reach its enable at a clock
+  that led the registers by 175 ps. A count of the R beats that AR has asked for and R has not yet delivered
+  (arlen + 1 at each AR handshake, less one at each beat) opens the gate while it is not zero and rready is high,
+  and m_axi_rvalid selects the hold at the D pins. The gate then opens only while a read is outstanding. An
+  assertion states that no beat comes while the count is zero, which holds for every AXI4 subordinate and was
+  seen to fire on a count that leaves out the +1. Two other fixes were tried and dropped (runs/speed-02.rst): a
+  region that kept the register beside its pins made its clock late against the short data wires, so that hold
+  repair put 869 delay cells on m_axi_rdata, and a gate for each 64-bit slice stayed at the same level of the tree
+  while m_axi_rvalid had to reach eight gates.
 - The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
   and SLVT.
 - The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the
