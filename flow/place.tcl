@@ -10,9 +10,39 @@ buffer_ports -inputs -outputs
 repair_design
 connect_supplies
 
+# PORT-FED CLOCK GATES
+
+# A gate's clock leads its registers by the depth of its subtree, and the tree moves a gate to the middle of
+# its registers. A gate whose enable is an input port's buffer would then get that input across the die
+# with little of the cycle left, so it is placed at the buffer, fixed there before the tree, and given the
+# SLVT twin of its cell for the shorter setup of its latch.
+set block [ord::get_db_block]
+set port_gates {}
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+        continue
+    }
+    set driver [driver_of [[$inst findITerm ENA] getNet]]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver] || ![is_repeater [$driver getInst]]} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    if {[llength [$input getBTerms]] == 0} {
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} [[$inst getMaster] getName]]]
+    $inst setLocation {*}[$buffer getLocation]
+    lappend port_gates $inst
+    puts "Clock gate [$inst getName] placed at [[lindex [$input getBTerms] 0] getName]"
+}
+
 # LEGALIZATION
 
 detailed_placement
+foreach inst $port_gates {
+    $inst setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -390,6 +390,7 @@ module awsb_read (
   logic         r_take;
   logic         r_valid_next;
   logic         r_stray;
+  logic         r_clock;
 
   // Beats of replay reads still in flight when replay stops on an error have
   // no tag, so they are dropped.
@@ -411,31 +412,18 @@ module awsb_read (
     end
   end
 
-  // R BEATS EXPECTED
-  // Beats asked for by AR and not yet taken. The R hold register's gate opens
-  // only while one may come and rready is high, and m_axi_rvalid selects a
-  // hold at the D pins, since the gate's clock leads its registers by too much
-  // for an enable from the pin.
-  logic [8:0] r_expected;
-  logic       r_clock;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_expected <= '0;
-    end else begin
-      r_expected <= r_expected + ((m_axi_arvalid && m_axi_arready) ? 9'(m_axi_arlen) + 9'd1 : 9'd0) - 9'(r_beat);
-    end
-  end
-
+  // m_axi_rvalid alone opens the gate, and the registered ready selects a hold
+  // at the D pins, so that the input passes no logic on its way to the enable.
+  // The layout places this gate at the pin's buffer.
   awsb_clock_gate u_r_gate (
     .clk         (clk),
-    .enable      (r_expected != 9'd0 && m_axi_rready),
+    .enable      (m_axi_rvalid),
     .test_enable (scan_en),
     .gclk        (r_clock)
   );
 
   always_ff @(posedge r_clock) begin
-    if (m_axi_rvalid) begin
+    if (m_axi_rready) begin
       r_data <= m_axi_rdata;
       r_resp <= m_axi_rresp;
     end
@@ -572,7 +560,6 @@ module awsb_read (
   a_r5_read_valid: assert property (@(posedge clk) disable iff (!rst_n) (put && !r_miss_take) |-> r5_valid);
 
   // Every pointer-table and bank read of a hit lands in the register that uses it.
-  a_r_beat_expected: assert property (@(posedge clk) disable iff (!rst_n) r_beat |-> r_expected != 9'd0);
   a_pt_read_used: assert property (@(posedge clk) disable iff (!rst_n) pt_ren |=> r3_load && !r2_err);
   a_bank_read_used: assert property (@(posedge clk) disable iff (!rst_n) $past(rh_valid, 2) |-> hit_write && r5_err_n);
 
