@@ -692,8 +692,8 @@ word registers of S-3.
        - Gate enable
        - Port input
      * - R hold register (514 bits)
-       - R beats outstanding and m_axi_rready (S-5)
-       - hold multiplexer on m_axi_rvalid
+       - m_axi_rvalid alone, at its pin (S-5)
+       - hold multiplexer on the registered m_axi_rready, which the port shows
      * - B response (2 bits)
        - no gate
        - hold multiplexer on B taken (m_axi_bvalid and m_axi_bready)
@@ -731,16 +731,15 @@ word registers of S-3.
 - S-4, a reset copy for the AXI outputs. The AXI handshake outputs are ANDed with the synchronized core reset,
   whose fan-out tree left m_axi_rready and m_axi_awvalid 12 levels from their register. The synchronizer's second
   stage has a copy that drives only these five outputs, equal to the original in every cycle.
-- S-5, the R hold register's gate opens on registers alone. Its registers spread over the middle of the die toward
-  their loads, the tree moved the gate with them, and m_axi_rvalid crossed 170 um to reach its enable at a clock
-  that led the registers by 175 ps. A count of the R beats that AR has asked for and R has not yet delivered
-  (arlen + 1 at each AR handshake, less one at each beat) opens the gate while it is not zero and rready is high,
-  and m_axi_rvalid selects the hold at the D pins. The gate then opens only while a read is outstanding. An
-  assertion states that no beat comes while the count is zero, which holds for every AXI4 subordinate and was
-  seen to fire on a count that leaves out the +1. Two other fixes were tried and dropped (runs/speed-02.rst): a
-  region that kept the register beside its pins made its clock late against the short data wires, so that hold
-  repair put 869 delay cells on m_axi_rdata, and a gate for each 64-bit slice stayed at the same level of the tree
-  while m_axi_rvalid had to reach eight gates.
+- S-5, port-fed gates at their pins. The R hold register's registers spread over the middle of the die toward
+  their loads, the tree moved its gate with them, and m_axi_rvalid crossed 170 um to reach the enable at a clock
+  that led the registers by 175 ps. Placement now fixes every gate whose enable is an input port's buffer (the R
+  hold register's and the B response's) at that buffer before the tree is built, in the SLVT twin of its cell,
+  whose latch needs about 5 ps less setup. Three other fixes were tried and dropped (runs/speed-02.rst): a region
+  that kept the register beside its pins made its clock late against the short data wires, so that hold repair
+  put 869 delay cells on m_axi_rdata; a gate for each 64-bit slice stayed at the same level of the tree while
+  m_axi_rvalid had to reach eight gates; and a gate opened by a count of outstanding R beats put 17 levels on
+  m_axi_rvalid and would have kept 514 registers clocked while reads wait for the host.
 - The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
   and SLVT.
 - The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the

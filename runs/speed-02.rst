@@ -1,0 +1,73 @@
+Closing 833 ps (speed-02)
+=========================
+
+The changes of the grade's plan (doc/plan.rst, Speed grade at 1.2 GHz) were made and laid out in steps. Each
+layout ran the whole flow from synthesis with clk_core at 833 ps, and its failing ends were listed with
+``scripts/path_list.tcl`` and ``scripts/path_groups.py`` on the final database, with the open extractor's
+parasitics and the constraints read after them, one corner (SS) in func, as the sign-off times it.
+
+Attempt 1: RTL (S-1 to S-3) and the flow's own timing
+----------------------------------------------------
+
+Commit d9efdd1: late port inputs off the gate enables (hold multiplexers, or the input at the enable's last gate),
+next state formed for both values of arready and wready, pointer-table word address from per-entry word indices,
+and the repair after routing on the open extractor with 1 ps of hold in hand. The pointer-table paths, the
+port-to-register paths and the AR, AW, W, B, skid and I1 gates closed. Three ends still failed::
+
+    -18.5  m_axi_rvalid                      u_read.u_r_gate.u_icg/ENA   5 levels   60.9 ps cells  33.3 ps wire
+     -5.5  u_core_reset.settled$_DFF_PN0_/QN m_axi_rready               12 levels  184.9 ps cells  35.1 ps wire
+     -3.3  u_core_reset.settled$_DFF_PN0_/QN m_axi_awvalid              10 levels  183.9 ps cells  34.0 ps wire
+
+The R gate's enable was now the pin alone, but the tree had moved the gate from the pin (334, 4 um after
+placement) to the middle of its 514 registers (175, 64 um), and m_axi_rvalid crossed 170 um through four
+inverters, while the gate's clock led its registers by 177 ps. The AXI outputs were ANDed with the core reset,
+whose synchronizer output fans out to every register, so the path to the east edge went through a chain of
+repair inverters. Hold delay cells: 2,143.
+
+Attempt 2: floorplan (a region for the R hold register) and a reset copy (S-4)
+-----------------------------------------------------------------------------
+
+Commit 974f5a3. The region kept the R hold register and its gate beside the R pins (12 x 97 um between the east
+macros and the core's edge). At the tree the R gate met by +19.8 ps, but the register's clock arrived late
+against data wires that were now short, and the hold repair at global routing found 166 ends below zero (-92.6 ps
+at u_read.r_data[8]) and put 869 delay cells on m_axi_rdata, after which setup fell to -104 ps (TNS -6,576 ps).
+The run was stopped at routing and the region taken out (commit c5ed2e0).
+
+Fixing the gate at its pin alone (a trial on attempt 1's placement) did not help either: the tree then fed the
+gate from its root, at 72 ps, to balance the long subtree, and the enable missed by 5.7 ps at the tree.
+
+Attempt 3: a gate for each 64-bit slice of the R hold register
+-------------------------------------------------------------
+
+The tree had put the B response's gate, which drives two registers, five levels down, where it leads them by
+77 ps, so smaller gates were expected to sit deeper. Commit dbe5647 gave the R hold register eight gates of 64
+bits, all opened by m_axi_rvalid. They stayed at the leaf level of the main tree (slice 1's clock at 125 ps), and
+m_axi_rvalid now had to reach eight gates spread over the die, through six repair inverters::
+
+    -94.0  m_axi_rvalid  u_read.g_r_slice[1].u_gate.u_icg/ENA  7 levels  109.6 ps cells  70.1 ps wire
+    -42.2  m_axi_rvalid  u_read.g_r_slice[3].u_gate.u_icg/ENA  7 levels  109.6 ps cells  59.7 ps wire
+
+The run was stopped after the tree.
+
+Attempt 4: the R gate on an outstanding-beat count
+--------------------------------------------------
+
+Commit 551a20a opened the R hold register's one gate from registers alone: a count of the R beats that AR had
+asked for and R had not delivered, and rready, with m_axi_rvalid at a hold multiplexer in front of the 514 D pins.
+An assertion that no beat comes while the count is zero fired in the reads test on a count that left out the +1.
+At the tree m_axi_rvalid now reached the count through 17 levels and the 514 multiplexer selects through 13::
+
+    -83.2  m_axi_rvalid  u_read.r_expected[8]$_DFF_P_/D   17 levels  273.8 ps cells  57.6 ps wire
+    -75.6  m_axi_rvalid  u_read.r_data[502]$_DFFE_PP_/D   13 levels  272.8 ps cells  59.0 ps wire
+
+The workload reads a recent write every six cycles and the host answers after 100 cycles, so the gate would have
+stayed open most of the time and clocked 514 registers in those cycles (about 1.6 uW each at 1.2 GHz, from the
+sign-off's power of release 1.3). The run was stopped after the tree.
+
+Attempt 5: port-fed gates fixed at their pins, SLVT (S-5)
+---------------------------------------------------------
+
+Commit eb3d51e goes back to attempt 1's R gate (m_axi_rvalid alone, rready at the D pins) and fixes every gate whose
+enable is an input port's buffer at that buffer before the tree, in the SLVT twin of its cell. A trial on attempt
+1's placement with the R gate fixed this way gave -5.7 ps at the tree, where attempt 1 had -34.1 ps at the same
+stage and -18.5 ps at the end.
