@@ -179,7 +179,9 @@ if {$pass eq "func"} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    repair_timing -setup -setup_margin 0
+    # Our timer and the sign-off's read SS paths up to 1.0 ps apart (runs/hold-01.rst), and the first layout
+    # of the 1.2 GHz grade came out of this pass at +0.13 ps, so setup is repaired to 2 ps in hand.
+    repair_timing -setup -setup_margin 2
 }
 
 # A pass without SS would size a port buffer down to a delay cell whose slew breaks the SS limit, as
