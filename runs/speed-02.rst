@@ -71,3 +71,16 @@ Commit eb3d51e goes back to attempt 1's R gate (m_axi_rvalid alone, rready at th
 enable is an input port's buffer at that buffer before the tree, in the SLVT twin of its cell. A trial on attempt
 1's placement with the R gate fixed this way gave -5.7 ps at the tree, where attempt 1 had -34.1 ps at the same
 stage and -18.5 ps at the end.
+
+The layout met setup at SS on every end by our timer, with the open extractor's parasitics and the constraints
+after them (setup +0.3 ps at u_replay.mark_higher, +0.6 ps in the allocator, +0.7 ps at the W skid gate), and hold
+at FF by +1.67 ps with the 1 ps of hold in hand. The R gate sat at its pin and left the list of ends below +20 ps.
+Since the two timers read SS paths up to 1.0 ps apart, the repair after routing now keeps 2 ps of setup in hand
+(commit 1a30a8a), and the release layout is that flow's.
+
+============================ =========== =========== =========== =========== ===========
+Worst setup at SS (ps)       Attempt 1   Attempt 2   Attempt 3   Attempt 4   Attempt 5
+============================ =========== =========== =========== =========== ===========
+At the tree (estimate)       -34.1       -29.9       -94.0       -83.2       -3.9
+After the repair passes      -18.5       stopped     stopped     stopped     +0.3
+============================ =========== =========== =========== =========== ===========
