@@ -81,6 +81,6 @@ Since the two timers read SS paths up to 1.0 ps apart, the repair after routing 
 ============================ =========== =========== =========== =========== ===========
 Worst setup at SS (ps)       Attempt 1   Attempt 2   Attempt 3   Attempt 4   Attempt 5
 ============================ =========== =========== =========== =========== ===========
-At the tree (estimate)       -34.1       -29.9       -94.0       -83.2       -3.9
+At the tree (estimate)       -34.1       -26.2       -94.0       -83.2       -3.9
 After the repair passes      -18.5       stopped     stopped     stopped     +0.3
 ============================ =========== =========== =========== =========== ===========
