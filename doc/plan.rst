@@ -728,9 +728,12 @@ word registers of S-3.
   bit 6) as the OR over entries of hit and 3i + word >= 64, so neither waits for the slot encoder, the common
   offset or the adder. This equals the old address because at most one visible entry covers a line, which an
   assertion states. The field inside the word still comes from the common offset, which has a cycle more.
-- S-4, a reset copy for the AXI outputs. The AXI handshake outputs are ANDed with the synchronized core reset,
-  whose fan-out tree left m_axi_rready and m_axi_awvalid 12 levels from their register. The synchronizer's second
-  stage has a copy that drives only these five outputs, equal to the original in every cycle.
+- S-4, a reset synchronizer for the AXI outputs. The AXI handshake outputs are ANDed with the synchronized core
+  reset, whose fan-out tree left m_axi_rready and m_axi_awvalid 12 levels from their register. A second two-flop
+  synchronizer of rst_core_n drives only these five outputs. A copy of the first synchronizer's second stage was
+  tried first, and the sign-off's crossing check refused it, since a first stage must feed one flop. The two
+  synchronizers may release a cycle apart, which no output or register shows: the five registers behind the gating
+  are reset synchronously and are still low in the first cycle after either release.
 - S-5, port-fed gates at their pins. The R hold register's registers spread over the middle of the die toward
   their loads, the tree moved its gate with them, and m_axi_rvalid crossed 170 um to reach the enable at a clock
   that led the registers by 175 ps. Placement now fixes every gate whose enable is an input port's buffer (the R

@@ -10,9 +10,12 @@ module awsb_reset_sync #(
 );
 
   // RELEASE CHAIN
-  // These flops are the only asynchronous-reset flops of the design. The
-  // second stage has a copy for the AXI outputs at the east edge, since the
-  // reset's own fan-out tree left those outputs no time at 833 ps.
+  // These flops are the only asynchronous-reset flops of the design. The AXI
+  // outputs at the east edge get a release chain of their own, since the
+  // reset's fan-out tree left them no time at 833 ps. The two chains may
+  // release a cycle apart, which no output shows: every register behind the
+  // AXI outputs' reset gating is still low in the first cycle after either
+  // release.
   logic meta;
   logic settled;
 
@@ -45,13 +48,16 @@ module awsb_reset_sync #(
   );
 
   if (AXI_COPY) begin : g_axi_copy
+    logic meta_axi;
     logic settled_axi;
 
     always_ff @(posedge clk or negedge rst_async_n) begin
       if (!rst_async_n) begin
+        meta_axi    <= 1'b0;
         settled_axi <= 1'b0;
       end else begin
-        settled_axi <= meta;
+        meta_axi    <= 1'b1;
+        settled_axi <= meta_axi;
       end
     end
 
