@@ -277,8 +277,9 @@ the unit or smoke testbench, the protocol model or the layout run that covers th
      - m_axi_rready and the reset-gated valids leave the block 11 to 12 levels from their registers (-10.5 ps after
        the tree, +2.0 after routing).
      - low
-     - The AXI handshake outputs take a copy of the reset synchronizer's second stage (S-4), after the first
-       layout of the grade missed them by 5.5 ps.
+     - The AXI handshake outputs take their reset from a second synchronizer of rst_core_n (S-4), after the
+       first layout of the grade missed them by 5.5 ps. A copy of the second stage was refused by the sign-off's
+       crossing check.
      - runs/speed-02.rst, make lockstep
    * - SG-10
      - Small errors: the W register is 577 bits, the gates' lead is 140 to 175 ps, and the AND-OR address equals

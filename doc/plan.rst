@@ -1065,7 +1065,9 @@ scan flop with one, and they clear as soon as the pin falls. All other flops hav
 synchronizer output or none. scan_mode bypasses the synchronizers.
 
 Every valid and ready output is ANDed after its register with its own domain's synchronized reset, so no port
-accepts a transfer from the moment its reset pin falls, before any clock edge. The status, response tag and error,
+accepts a transfer from the moment its reset pin falls, before any clock edge. The five AXI handshake outputs take
+their reset from a second synchronizer of rst_core_n at the east edge (S-4 of Speed grade at 1.2 GHz); the two may
+release a cycle apart, when the registers behind the gating are still low. The status, response tag and error,
 and the AXI address, length, strobe and last outputs are reset as well, so that no control output is unknown after
 reset. The data buses are not reset.
 
