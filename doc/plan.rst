@@ -693,10 +693,10 @@ word registers of S-3.
        - Port input
      * - R hold register (514 bits)
        - m_axi_rvalid alone, at its pin (S-5)
-       - hold multiplexer on the registered m_axi_rready, which the port shows
-     * - B response (2 bits)
-       - no gate
-       - hold multiplexer on B taken (m_axi_bvalid and m_axi_bready)
+       - hold multiplexer on m_axi_rready as the port shows it
+     * - B response and the B queue's head copy (28 bits)
+       - m_axi_bvalid alone, at its pin (S-5)
+       - hold multiplexer on m_axi_bready as the port shows it
      * - AW register (48 bits)
        - skid full, a burst planned or reset
        - hold multiplexer on AW free (m_axi_awready)
@@ -730,10 +730,12 @@ word registers of S-3.
   assertion states. The field inside the word still comes from the common offset, which has a cycle more.
 - S-4, a reset synchronizer for the AXI outputs. The AXI handshake outputs are ANDed with the synchronized core
   reset, whose fan-out tree left m_axi_rready and m_axi_awvalid 12 levels from their register. A second two-flop
-  synchronizer of rst_core_n drives only these five outputs. A copy of the first synchronizer's second stage was
-  tried first, and the sign-off's crossing check refused it, since a first stage must feed one flop. The two
-  synchronizers may release a cycle apart, which no output or register shows: the five registers behind the gating
-  are reset synchronously and are still low in the first cycle after either release.
+  synchronizer of rst_core_n gates these five outputs. A copy of the first synchronizer's second stage was tried
+  first, and the sign-off's crossing check refused it, since a first stage must feed one flop. The two synchronizers
+  may release a cycle apart. The five handshake registers are reset by rst_n and still low in the first cycle after
+  either release, so each gated value, and every use of it inside the drain and read units (the AW, W and AR free
+  terms, B taken, R beat and the R and B holds), is the same as with one synchronizer. An assertion states it; no
+  bench run releases the two apart, since in simulation they are equal.
 - S-5, port-fed gates at their pins. The R hold register's registers spread over the middle of the die toward
   their loads, the tree moved its gate with them, and m_axi_rvalid crossed 170 um to reach the enable at a clock
   that led the registers by 175 ps. Placement now fixes every gate whose enable is an input port's buffer (the R
@@ -746,7 +748,7 @@ word registers of S-3.
 - The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
   and SLVT.
 - The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the
-  main tree, and the tree pads even a gate of 2 flops (the B response) to the registers' arrival, so the lead is
+  main tree, and the tree pads even the small gate of the B response (28 flops) to the registers' arrival, so the lead is
   about 140 to 175 ps whatever the gate's size. Building these gates deeper in the tree would need a tree of our
   own for them.
 
@@ -1066,7 +1068,7 @@ synchronizer output or none. scan_mode bypasses the synchronizers.
 
 Every valid and ready output is ANDed after its register with its own domain's synchronized reset, so no port
 accepts a transfer from the moment its reset pin falls, before any clock edge. The five AXI handshake outputs take
-their reset from a second synchronizer of rst_core_n at the east edge (S-4 of Speed grade at 1.2 GHz); the two may
+their reset from a second synchronizer of rst_core_n (S-4 of Speed grade at 1.2 GHz); the two may
 release a cycle apart, when the registers behind the gating are still low. The status, response tag and error,
 and the AXI address, length, strobe and last outputs are reset as well, so that no control output is unknown after
 reset. The data buses are not reset.

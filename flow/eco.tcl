@@ -158,6 +158,7 @@ if {$pass eq "func"} {
             -buffer_name port_buffer_$base -net_name port_net_$base
         puts "Input $name gets its port buffer back"
     }
+    buffer_outputs
 }
 
 # REPAIR

@@ -11,7 +11,7 @@ read_verilog [env_or FLOW_NETLIST build/synth/awsb.v]
 link_design awsb
 
 # The reset synchronizers' scan bypass cells stay as synthesized.
-set_dont_touch [get_cells -hierarchical *u_bypass*]
+set_dont_touch [get_cells -hierarchical {*u_bypass* *u_axi_bypass*}]
 read_checked_sdc [env_or FLOW_SDC constraints/func.sdc]
 
 set block [ord::get_db_block]

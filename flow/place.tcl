@@ -7,6 +7,7 @@ apply_padding
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+buffer_outputs
 repair_design
 connect_supplies
 

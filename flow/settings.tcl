@@ -202,6 +202,26 @@ proc apply_padding {} {
     return [llength $padded]
 }
 
+# Every output gets a buffer of its own in front of the pin. buffer_ports leaves out the outputs that are
+# constant under the mode's case analysis (scan_out in func), and repairs may take a buffer away.
+proc buffer_outputs {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && ![string match *dbBTerm* $driver] && [is_repeater [$driver getInst]]} {
+            continue
+        }
+        set base [regsub -all {\W} [$bterm getName] _]
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name port_buffer_$base -net_name port_net_$base
+        puts "Output [$bterm getName] gets a port buffer"
+    }
+}
+
 proc connect_supplies {} {
     clear_global_connect
     add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -663,4 +663,9 @@ module awsb #(
   a_dr1_no_early_release: assert property (@(posedge clk_core) disable iff (!rst_n)
     !(u_alloc.line_free_valid && rh_valid && u_alloc.line_free_ptr == {rh_bank, rh_index}));
 
+  // The AXI outputs' reset releases at most a cycle apart from rst_n, while the handshake registers are low.
+  a_axi_reset_skew: assert property (@(posedge clk_core) (rst_n != axi_rst_n) |->
+    !(u_drain.m_axi_awvalid_reg || u_drain.m_axi_wvalid_reg || u_drain.m_axi_bready_reg
+      || u_read.m_axi_arvalid_reg || u_read.m_axi_rready_reg));
+
 endmodule

@@ -4,7 +4,7 @@ module awsb_drain #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                axi_rst_n,     // equal to rst_n, for the AXI outputs
+  input  logic                axi_rst_n,     // own synchronizer, for the AXI outputs
   input  logic                scan_en,
   input  logic [39:12]        log_base,
   input  logic [4:0]          log_k,

@@ -2,7 +2,7 @@
 module awsb_read (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         axi_rst_n,      // equal to rst_n, for the AXI outputs
+  input  logic         axi_rst_n,      // own synchronizer, for the AXI outputs
   input  logic         scan_en,
   input  logic         open,
   input  logic         starve,
@@ -412,8 +412,9 @@ module awsb_read (
     end
   end
 
-  // m_axi_rvalid alone opens the gate, and the registered ready selects a hold
-  // at the D pins, so that the input passes no logic on its way to the enable.
+  // m_axi_rvalid alone opens the gate, and rready as the port shows it
+  // selects a hold at the D pins, so that the input passes no logic on its
+  // way to the enable.
   // The layout places this gate at the pin's buffer.
   awsb_clock_gate u_r_gate (
     .clk         (clk),

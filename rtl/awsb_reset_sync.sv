@@ -13,9 +13,9 @@ module awsb_reset_sync #(
   // These flops are the only asynchronous-reset flops of the design. The AXI
   // outputs at the east edge get a release chain of their own, since the
   // reset's fan-out tree left them no time at 833 ps. The two chains may
-  // release a cycle apart, which no output shows: every register behind the
-  // AXI outputs' reset gating is still low in the first cycle after either
-  // release.
+  // release a cycle apart. The five handshake registers behind the gating
+  // are reset by rst_n and still low in the first cycle after either
+  // release, so each gated value, and every use of it, is the same then.
   logic meta;
   logic settled;
 

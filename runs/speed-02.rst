@@ -39,7 +39,7 @@ gate from its root, at 72 ps, to balance the long subtree, and the enable missed
 Attempt 3: a gate for each 64-bit slice of the R hold register
 -------------------------------------------------------------
 
-The tree had put the B response's gate, which drives two registers, five levels down, where it leads them by
+The tree had put the B response's gate, which drives 28 registers, five levels down, where it leads them by
 77 ps, so smaller gates were expected to sit deeper. Commit dbe5647 gave the R hold register eight gates of 64
 bits, all opened by m_axi_rvalid. They stayed at the leaf level of the main tree (slice 1's clock at 125 ps), and
 m_axi_rvalid now had to reach eight gates spread over the die, through six repair inverters::

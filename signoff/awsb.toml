@@ -64,7 +64,7 @@ reason = "held while the handshake is busy and read only behind the synchronized
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain; clk_core has a second one for the five AXI handshake outputs, which may release a cycle apart from the first while the handshake registers behind both are still low"
 
 [[crossing]]
 scheme = "other"
