@@ -11,7 +11,8 @@ MC-5, counterexamples 1 to 5 of "Protocol models", section Counterexamples), and
 synthesis showed (RTL-1, RTL-2), a fault found by reasoning about the register crossing (RTL-3), and a fault of the
 interface's acknowledge bound that the testbench showed (RTL-4). The clock gating of release 1.1 was reviewed in the
 same way by a reviewer who had no part in it (CG-1 to CG-4), and so was the plan of the 1.2 GHz grade (section Speed
-grade at 1.2 GHz of the specification) before its first RTL change (SG-1 to SG-10). Each row names the testbench run,
+grade at 1.2 GHz of the specification) before its first RTL change (SG-1 to SG-10), and its later changes S-4 and
+S-5 once more (SG-11 to SG-16). Each row names the testbench run,
 the unit or smoke testbench, the protocol model or the layout run that covers the fix.
 
 .. list-table::
@@ -287,6 +288,42 @@ the unit or smoke testbench, the protocol model or the layout run that covers th
      - low
      - Corrected, and an assertion states that the hit vector is one-hot or zero in stage R2.
      - reads, workload (assertion a_read_hit_single)
+   * - SG-11
+     - The two core reset synchronizers release a cycle apart only in silicon; in simulation they are equal, so no
+       bench run reaches the case that S-4 argues is harmless.
+     - medium
+     - An assertion (a_axi_reset_skew) states that the releases differ only while the five AXI handshake registers
+       are low; it fired on a scratch RTL whose AXI chain released two cycles late. No bench run forces the
+       skew, because the bench is locked; listed as a weakness.
+     - a_axi_reset_skew in every bench run
+   * - SG-12
+     - No layout or crossing check had run on the second synchronizer, and the plan placed it "at the east edge"
+       where no flow step puts it.
+     - medium
+     - The release layout is built with it, the crossing check runs on it, and the plan no longer names a place.
+     - runs/release-1.4.rst (crossings, slack)
+   * - SG-13
+     - The layout kept the first synchronizer's bypass cell but not the new one's, so repair could resize it.
+     - low
+     - Both bypass cells are kept.
+     - flow/floorplan.tcl
+   * - SG-14
+     - The plan said the new reset drives only the five outputs, but the gated values also feed the AW, W and AR free
+       terms, B taken, R beat and the R and B holds, and the R and B registers are not reset.
+     - low
+     - Plan and RTL comment say that each gated value and every use of it is the same in the skew cycle.
+     - none
+   * - SG-15
+     - The plan's table gave the R hold select as the registered rready and the B registers as 2 ungated bits; the
+       RTL selects on rready as the port shows it and gates 28 B registers on m_axi_bvalid.
+     - low
+     - Table and text corrected.
+     - none
+   * - SG-16
+     - The reset crossing's reason named one synchronizer in each domain.
+     - low
+     - The reason states the second one and why the two may differ.
+     - crossings
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its
