@@ -84,3 +84,25 @@ Worst setup at SS (ps)       Attempt 1   Attempt 2   Attempt 3   Attempt 4   Att
 At the tree (estimate)       -34.1       -26.2       -94.0       -83.2       -3.9
 After the repair passes      -18.5       stopped     stopped     stopped     +0.3
 ============================ =========== =========== =========== =========== ===========
+
+The release build
+-----------------
+
+A first ``make signoff`` of this flow (commit 1a30a8a) met setup and hold at every corner in the sign-off (worst
+setup +0.4 ps at SS, at the W skid gate, with the allocator at +1.0 ps), but failed two checks: the crossing check
+refused the copy of the reset synchronizer's second stage (its first stage fed two flops), and the port-buffer
+check found the twelve scan_out pins on their gates, which buffer_ports had left out because they are constant in
+func. Commit 098f899 gave the AXI outputs a second synchronizer and every output its own buffer. On that layout the
+R gate, fixed at its pin, was fed from the tree's root over a long wire with an 81 ps edge, and OpenSTA on the open
+extractor's parasitics read its enable at -4.4 ps (our timer -3.2 ps)::
+
+    812.10 ^ m_axi_rvalid (in)
+    826.90 ^ input12963/Y (BUFx6f_ASAP7_75t_SL)
+    900.30 ^ u_read.u_r_gate.u_icg/CLK (ICGx1_ASAP7_75t_SL)   slew 81.2 ps
+    -49.54   library setup time
+
+Commit dfb1cfc puts a clock buffer at the clock pin of each gate fixed at its port. At the tree of the same
+placement the enable went from -7.8 to +36.7 ps (the gate's clock 29 ps later and its setup 15 ps shorter). The
+R hold register's clock moves as much later, against a worst hold slack of +5.8 ps at FF on m_axi_rdata, so the
+hold repair pads some of those inputs.
+
