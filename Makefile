@@ -133,7 +133,7 @@ hold-check: $(FLOW_DIR)/reports/hold_cells.rpt
 
 # The same layout's timing with clk_core at 909 ps, the 1.1 GHz grade
 timing-909: finish
-	signoff run signoff/awsb.toml --only timing -D core_period=909 --out $(BUILD)/signoff/awsb-909
+	signoff run signoff/awsb.toml --only slack -D core_period=909 --out $(BUILD)/signoff/awsb-909
 
 # The IR-drop check's feed points follow the M9 straps of the routed design. The file is committed, and
 # this target writes it again after a change of the outline or the grid.
