@@ -42,25 +42,6 @@ apply_padding
 pad_clock_buffers
 detailed_placement
 
-# PORT-FED CLOCK GATES
-
-# A gate fixed at its port's buffer is fed from high in the tree over a long wire, and the slow edge costs its
-# latch some 15 ps of setup. A clock buffer right at its clock pin sharpens the edge and takes some 20 ps, which
-# the enable from the pin can spare; the registers behind the gate move as much later, and hold repair pads the
-# few inputs into them that lose their margin.
-foreach inst [$block getInsts] {
-    if {![is_clock_gate $inst] || [$inst getPlacementStatus] ne "FIRM"} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    insert_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_cell [lindex $clock_buffers 0] \
-        -location [list [microns $x] [microns $y]] -buffer_name port_gate_clock -net_name port_gate_clock
-    puts "Clock gate [$inst getName] gets a clock buffer at its pin"
-}
-apply_padding
-pad_clock_buffers
-detailed_placement
-
 # UNBUFFERED CLOCKS
 
 # A clock with few registers can be left with no tree at all, which sign-off refuses, so every port
