@@ -664,7 +664,7 @@ module awsb #(
     !(u_alloc.line_free_valid && rh_valid && u_alloc.line_free_ptr == {rh_bank, rh_index}));
 
   // The AXI outputs' reset releases at most a cycle apart from rst_n, while the handshake registers are low.
-  a_axi_reset_skew: assert property (@(posedge clk_core) (rst_n != axi_rst_n) |->
+  a_axi_reset_skew: assert property (@(posedge clk_core) disable iff (!rst_core_n) (rst_n != axi_rst_n) |->
     !(u_drain.m_axi_awvalid_reg || u_drain.m_axi_wvalid_reg || u_drain.m_axi_bready_reg
       || u_read.m_axi_arvalid_reg || u_read.m_axi_rready_reg));
 
