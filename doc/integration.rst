@@ -3,9 +3,7 @@ Ersatz-AWSB integration notes
 =============================
 
 Ersatz-AWSB is hardened as one flat block, ``awsb``, with one instance for each 200GbE port of the NIC. It is a
-rectangle of 347.760 x 248.400 um (release 1.2 and later; release 1.1 keeps release 1.0's 353.808 x 252.720 um).
-Release 1.4 is the 1.2 GHz grade, with clk_core at 833 ps, on release 1.2's ports, pins and outline, so its views
-take the place of release 1.3's with nothing else changed. Its
+rectangle of 347.760 x 248.400 um (release 1.2; release 1.1 keeps release 1.0's 353.808 x 252.720 um). Its
 signals use M1 to M7 and its supplies M8 and M9. The chip keeps two
 resources over the block: every fourth M6 and M7 track for die-level routing, and a 30 x 30 um keep-out at the
 northeast corner for the process and thermal monitor.
@@ -64,7 +62,7 @@ Clocks
      - func
      - shift
    * - clk_core
-     - 833 ps (1.2 GHz; 909 ps for release 1.3)
+     - 909 ps (1.1 GHz)
      - 10 ns
    * - cfg_clk
      - 10 ns, asynchronous to clk_core
@@ -83,26 +81,26 @@ pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on t
      - cfg_clk arrival (ps)
      - cfg_clk skew (ps)
    * - SS
-     - 258.3 to 309.1
-     - 50.8
-     - 108.9 to 118.6
-     - 9.7
+     - 281.7 to 321.2
+     - 39.5
+     - 116.2 to 125.5
+     - 9.3
    * - TT
-     - 198.0 to 238.7
-     - 40.7
-     - 88.0 to 96.5
-     - 8.4
+     - 215.4 to 247.5
+     - 32.1
+     - 93.0 to 101.5
+     - 8.5
    * - FF
-     - 166.7 to 204.3
-     - 37.6
-     - 77.1 to 85.0
-     - 7.9
+     - 178.2 to 210.5
+     - 32.3
+     - 81.0 to 89.0
+     - 8.0
 
-These figures come from the final layout of release 1.4 (our clock report, make signoff at commit 1a30a8a, run
-signoff-09); figures that rest on the SRAM macros' typical-only views are estimates. Against release 1.3 (281.7 to
-321.2 ps at SS, 39.5 ps of skew) the latest clk_core arrival is 12 ps earlier at SS and 6 ps earlier at FF, and the
-skew is 11 ps larger; the earliest sink is now the pointer table's read clock. The chip rebalances its trees to
-these figures.
+These figures come from the final layout of release 1.3 (our clock report on the ECO's layout of commit 7518830,
+run signoff-08); figures that rest on the SRAM macros' typical-only views are estimates. The ECO left the trees as
+they were, and the arrivals moved by 0.2 ps at most against release 1.2's. Against release 1.1 in release 1.0's
+outline (255.5 to 311.5 ps at SS, 56.0 ps of skew) the latest clk_core arrival is 10 ps later at SS and 1 ps
+later at FF, and the skew is 16 ps smaller. The chip rebalances its trees to these figures.
 
 The 26 macro clock pins hang on the clk_core register tree, so the range covers them too. The timing views carry
 each tree as clock-tree-path arcs on its clock pin. With ideal clocks our timer took this insertion delay off the
@@ -132,7 +130,7 @@ Port timing
      - 5 ns
      - cfg_clk
    * - scan_in, scan_out (south)
-     - 416.5 ps
+     - 454.5 ps
      - 5 ns
      - clk_core
 
@@ -142,7 +140,7 @@ Port timing
 - Our constraints drive every input with a BUFx4_ASAP7_75t_L and load every output with 10 fF.
 - The only paths from a port to a port run from a reset pin through its synchronizer's asynchronous clear to the
   valid and ready outputs of its domain. They are bounded by one period of the domain's clock plus the output
-  budget (1,243 ps on the west side, 1,333 ps on the east side, 15 ns to reg_ack).
+  budget (1,319 ps on the west side, 1,409 ps on the east side, 15 ns to reg_ack).
 
 The timing views give the same ports relative to the clock edge at the block's pin, so their figures include the
 insertion delay. Each figure below is the largest over every port of the interface (the number of ports is in
@@ -386,6 +384,44 @@ release 1.2's only where the ECO changed the block:
        out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +54.06 ps
        setup and +12.29 ps hold in func, +4,154.26 ps setup and +12.29 ps hold in shift (commit 165c836); on the ECO's
        layout +54.07 and +12.29 ps in func, +4,153.66 and +12.29 ps in shift (commit 7518830).
+
+The 1.2 GHz grade
+=================
+
+The checkout's flow builds the 1.2 GHz grade of release 1.4, with clk_core at 833 ps. It is not signed off: its
+best layout (commit 098f899, run signoff-09) misses 833 ps at the R hold register's clock gate by 4.4 ps at SS, so
+release 1.3 stays the block to integrate, and its views are built from its own commit (c45c757). The grade keeps
+release 1.2's ports, pin order, pin shapes and outline, and its abstract has release 1.2's size and pins with other
+obstructions, so its views would swap in place of release 1.3's. Its clock arrivals on that layout (our clock
+report, the router's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core arrival (ps)
+     - clk_core skew (ps)
+     - cfg_clk arrival (ps)
+     - cfg_clk skew (ps)
+   * - SS
+     - 283.2 to 331.3
+     - 48.2
+     - 116.2 to 123.0
+     - 6.8
+   * - TT
+     - 221.2 to 260.7
+     - 39.6
+     - 93.9 to 99.5
+     - 5.6
+   * - FF
+     - 188.6 to 223.9
+     - 35.2
+     - 81.9 to 87.5
+     - 5.6
+
+The grade's views carry the router's parasitics, on which our timer reads the worst func setup at SS as -1.5 ps,
+where the sign-off, on the open extractor's, reads the 4.4 ps miss above. A chip that times the grade flat should
+extract it with the open extractor and the platform's cut resistances (runs/hold-01.rst).
 
 Sign-off status
 ===============

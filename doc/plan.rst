@@ -740,10 +740,10 @@ word registers of S-3.
   their loads, the tree moved its gate with them, and m_axi_rvalid crossed 170 um to reach the enable at a clock
   that led the registers by 175 ps. Placement now fixes every gate whose enable is an input port's buffer (the R
   hold register's and the B response's) at that buffer before the tree is built, in the SLVT twin of its cell,
-  whose latch needs about 5 ps less setup. The tree then feeds such a gate from high up over a long wire, with an
-  edge slow enough to cost its latch 15 ps of setup, so a clock buffer goes right at the gate's clock pin. It
-  sharpens the edge and delays the gate by some 20 to 30 ps, which the enable from the pin can spare, and the hold
-  repair pads the inputs into the gate's registers that lose their margin. Three other fixes were tried and dropped (runs/speed-02.rst): a region
+  whose latch needs about 5 ps less setup. The tree then feeds such a gate from high up over a long wire, and on
+  the grade's best layout the R gate's enable still misses by 4.4 ps (runs/speed-02.rst). A clock buffer at the
+  gate's clock pin, which sharpened the edge and delayed the gate, was tried and dropped: it made the R hold
+  register's clock later, the hold repair put delay cells on m_axi_rdata, and the layout missed by 6.1 ps. Three other fixes were tried and dropped (runs/speed-02.rst): a region
   that kept the register beside its pins made its clock late against the short data wires, so that hold repair
   put 869 delay cells on m_axi_rdata; a gate for each 64-bit slice stayed at the same level of the tree while
   m_axi_rvalid had to reach eight gates; and a gate opened by a count of outstanding R beats put 17 levels on

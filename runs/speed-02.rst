@@ -106,3 +106,41 @@ placement the enable went from -7.8 to +36.7 ps (the gate's clock 29 ps later an
 R hold register's clock moves as much later, against a worst hold slack of +5.8 ps at FF on m_axi_rdata, so the
 hold repair pads some of those inputs.
 
+The full flow of commit dfb1cfc did worse. The R hold register's clock came 29 ps later, the hold repair put delay
+cells on m_axi_rdata, and the repair after routing started at -6.5 ps and ended at -7.0 ps in its own session.
+On the final layout our timer listed four kinds of failing end where commit 098f899's had one::
+
+    -4.8  m_axi_arready                       u_replay.state[2]$_DFFE_PP_/D    12 levels
+    -4.2  u_core_reset.g_axi_copy.settled_axi  m_axi_rready                    10 levels
+    -3.2  m_axi_rdata[367]                     u_read.r_data[367]$_DFFE_PP_/D   3 levels, 233 ps of cells
+    -0.6  u_core_reset.g_axi_copy.settled_axi  m_axi_bready                     7 levels
+
+and OpenSTA on the open extractor's parasitics read -6.1 ps. The build was stopped before its sign-off, and the
+clock buffer taken out again (commit 369458f), so the flow is commit 098f899's.
+
+Outcome
+-------
+
+The grade is not signed off. The best layout is commit 098f899's (run signoff-09), which misses 833 ps at one
+end, the R hold register's gate, by 4.4 ps at SS:
+
+================================ =========================== =====================================================
+Attempt                          Kind                        Result at SS in func (worst end)
+================================ =========================== =====================================================
+1 (d9efdd1)                      RTL: S-1 to S-3              -18.5 ps (R gate moved mid-die by the tree)
+2 (974f5a3)                      floorplan: R register region hold repair on m_axi_rdata, stopped at -104 ps
+3 (dbe5647)                      RTL: eight R gates           -94.0 ps at the tree, stopped
+4 (551a20a)                      RTL: R beat count            -83.2 ps at the tree, stopped
+5 (eb3d51e, 1a30a8a, 098f899)    floorplan and Vt: port-fed   +0.4 ps (1a30a8a, sign-off); -4.4 ps (098f899,
+                                 gates at their pins, SLVT    OpenSTA), after S-4 and the output buffers
+6 (dfb1cfc)                      sizing: clock buffer at the  -6.1 ps (OpenSTA), stopped
+                                 R gate
+================================ =========================== =====================================================
+
+What limits the grade is the clock gate of the R hold register. Its registers sit in the middle of the die, where
+their loads pull them, and the gate's clock leads them by the depth of its subtree, 140 to 240 ps, so an enable
+from m_axi_rvalid, which arrives 500 ps after the registers' mean clock, has 60 to 80 ps left. On 1a30a8a's layout
+the tree fed the fixed gate well enough to meet (+0.4 ps at sign-off); on 098f899's, with a second reset
+synchronizer and twelve more output buffers, the same gate was fed from the root over a long wire with an 81 ps
+edge and missed. The allocator's search and the W skid gates come next, within 1 to 2 ps of 0 on both layouts.
+
