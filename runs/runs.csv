@@ -34,3 +34,11 @@ release-1.2,2026-12-26,release,0.0534,0,0.0029,0,0,14807,86651
 eco-01,2026-12-26,ECO sign-off trial,0.0533,0,0.0029,,0,14809,86675
 signoff-08,2026-12-26,sign-off,0.0533,0,0.0029,,0,14809,86675
 release-1.3,2026-12-26,release,0.0533,0,0.0029,,0,14809,86675
+speed-01,2026-12-26,timing of release 1.3 at 833 ps,-0.0215,,0.0029,,,14809,86675
+speed-02a,2026-12-26,attempt 1: final (our timer),-0.0185,,,0,,,
+speed-02b,2026-12-26,attempt 2: stopped at routing,-0.1042,-6.576,,0,,,
+speed-02c,2026-12-26,attempt 3: stopped at the tree,-0.0940,,,,,,
+speed-02d,2026-12-26,attempt 4: stopped at the tree,-0.0832,,,,,,
+speed-02e,2026-12-26,attempt 5: final (our timer),0.0003,0,0.0017,0,0,,
+speed-02f,2026-12-26,sign-off trial of commit 1a30a8a,0.0004,0,0.0022,0,0,14856,89982
+speed-02g,2026-12-26,attempt 6: final (OpenSTA),-0.0061,,,0,,,
