@@ -389,7 +389,7 @@ The 1.2 GHz grade
 =================
 
 The checkout's flow builds the 1.2 GHz grade of release 1.4, with clk_core at 833 ps. It is not signed off: its
-best layout (commit 098f899, run signoff-09) misses 833 ps at the R hold register's clock gate by 4.4 ps at SS, so
+best layout (commit 098f899, run signoff-09) misses 833 ps at the R hold register's clock gate by 4.42 ps at SS, so
 release 1.3 stays the block to integrate, and its views are built from its own commit (c45c757). The grade keeps
 release 1.2's ports, pin order, pin shapes and outline, and its abstract has release 1.2's size and pins with other
 obstructions, so its views would swap in place of release 1.3's. Its clock arrivals on that layout (our clock
@@ -419,8 +419,9 @@ report, the router's extraction):
      - 81.9 to 87.5
      - 5.6
 
-The grade's views carry the router's parasitics, on which our timer reads the worst func setup at SS as -1.5 ps,
-where the sign-off, on the open extractor's, reads the 4.4 ps miss above. A chip that times the grade flat should
+The grade's views carry the router's parasitics, on which our timer reads the worst register end in func at SS at
+-1.5 ps and the R gate's enable at -14.3 ps, where the sign-off, on the open extractor's, reads the 4.42 ps miss
+above (run signoff-09). A chip that times the grade flat should
 extract it with the open extractor and the platform's cut resistances (runs/hold-01.rst).
 
 Sign-off status

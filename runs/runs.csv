@@ -42,3 +42,4 @@ speed-02d,2026-12-26,attempt 4: stopped at the tree,-0.0832,,,,,,
 speed-02e,2026-12-26,attempt 5: final (our timer),0.0003,0,0.0017,0,0,,
 speed-02f,2026-12-26,sign-off trial of commit 1a30a8a,0.0004,0,0.0022,0,0,14856,89982
 speed-02g,2026-12-26,attempt 6: final (OpenSTA),-0.0061,,,0,,,
+signoff-09,2026-12-26,sign-off,-0.0044,-0.0044,0.0022,0,0,14921,89582

@@ -7,7 +7,7 @@ layout ran the whole flow from synthesis with clk_core at 833 ps, and its failin
 parasitics and the constraints read after them, one corner (SS) in func, as the sign-off times it.
 
 Attempt 1: RTL (S-1 to S-3) and the flow's own timing
-----------------------------------------------------
+-----------------------------------------------------
 
 Commit d9efdd1: late port inputs off the gate enables (hold multiplexers, or the input at the enable's last gate),
 next state formed for both values of arready and wready, pointer-table word address from per-entry word indices,
@@ -25,7 +25,7 @@ whose synchronizer output fans out to every register, so the path to the east ed
 repair inverters. Hold delay cells: 2,143.
 
 Attempt 2: floorplan (a region for the R hold register) and a reset copy (S-4)
------------------------------------------------------------------------------
+------------------------------------------------------------------------------
 
 Commit 974f5a3. The region kept the R hold register and its gate beside the R pins (12 x 97 um between the east
 macros and the core's edge). At the tree the R gate met by +19.8 ps, but the register's clock arrived late
@@ -37,7 +37,7 @@ Fixing the gate at its pin alone (a trial on attempt 1's placement) did not help
 gate from its root, at 72 ps, to balance the long subtree, and the enable missed by 5.7 ps at the tree.
 
 Attempt 3: a gate for each 64-bit slice of the R hold register
--------------------------------------------------------------
+--------------------------------------------------------------
 
 The tree had put the B response's gate, which drives 28 registers, five levels down, where it leads them by
 77 ps, so smaller gates were expected to sit deeper. Commit dbe5647 gave the R hold register eight gates of 64
@@ -124,18 +124,31 @@ Outcome
 The grade is not signed off. The best layout is commit 098f899's (run signoff-09), which misses 833 ps at one
 end, the R hold register's gate, by 4.4 ps at SS:
 
-================================ =========================== =====================================================
-Attempt                          Kind                        Result at SS in func (worst end)
-================================ =========================== =====================================================
-1 (d9efdd1)                      RTL: S-1 to S-3              -18.5 ps (R gate moved mid-die by the tree)
-2 (974f5a3)                      floorplan: R register region hold repair on m_axi_rdata, stopped at -104 ps
-3 (dbe5647)                      RTL: eight R gates           -94.0 ps at the tree, stopped
-4 (551a20a)                      RTL: R beat count            -83.2 ps at the tree, stopped
-5 (eb3d51e, 1a30a8a, 098f899)    floorplan and Vt: port-fed   +0.4 ps (1a30a8a, sign-off); -4.4 ps (098f899,
-                                 gates at their pins, SLVT    OpenSTA), after S-4 and the output buffers
-6 (dfb1cfc)                      sizing: clock buffer at the  -6.1 ps (OpenSTA), stopped
-                                 R gate
-================================ =========================== =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Kind
+     - Result at SS in func (worst end)
+   * - 1 (d9efdd1)
+     - RTL: S-1 to S-3
+     - -18.5 ps (the R gate moved mid-die by the tree)
+   * - 2 (974f5a3)
+     - floorplan: a region for the R hold register
+     - hold repair on m_axi_rdata, stopped at -104 ps
+   * - 3 (dbe5647)
+     - RTL: eight R gates
+     - -94.0 ps at the tree, stopped
+   * - 4 (551a20a)
+     - RTL: an R beat count
+     - -83.2 ps at the tree, stopped
+   * - 5 (eb3d51e, 1a30a8a, 098f899)
+     - floorplan and Vt: port-fed gates fixed at their pins, in SLVT
+     - +0.4 ps (1a30a8a, sign-off); -4.4 ps (098f899, sign-off), after S-4's second synchronizer and the output
+       buffers
+   * - 6 (dfb1cfc)
+     - sizing: a clock buffer at the R gate
+     - -6.1 ps (OpenSTA), stopped
 
 What limits the grade is the clock gate of the R hold register. Its registers sit in the middle of the die, where
 their loads pull them, and the gate's clock leads them by the depth of its subtree, 140 to 240 ps, so an enable
