@@ -326,9 +326,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from a clean checkout and runs the checks below. The views are written from
-the final layout, each corner's timing view and parasitics in a session of its own. From release 1.3 the final
-layout is release 1.2's routed database with the scan output ECO (eco/scan_out.tcl), so the views differ from
-release 1.2's only where the ECO changed the block:
+the final layout, each corner's timing view and parasitics in a session of its own. In a checkout of release 1.3
+(commit c45c757) the final layout is release 1.2's routed database with the scan output ECO, so its views differ
+from release 1.2's only where the ECO changed the block; in this checkout ``make handoff`` builds the views of the
+1.2 GHz grade above:
 
 - LEF: the same file, byte for byte (our ECO check compares the two abstracts).
 - Netlist and GDS: 24 more cells (an AND2x2 on scan_mode and a port buffer for each chain) and the 37 nets that

@@ -1097,13 +1097,13 @@ Modes and scan
 The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, scan_mode = 1, both clocks at
 10 ns). Each has its own constraint file, arranged by clock and interface.
 
-- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. At CT_DEPTH 24 the 20,761 scan flops give
-  chains of 1,730 or 1,731 flops.
+- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. At CT_DEPTH 24 the 20,809 scan flops of the
+  1.2 GHz grade give chains of 1,734 or 1,735 flops (release 1.3: 20,761 and 1,730 or 1,731).
 - Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement,
   each chain taking a strip of the die from west to east. scan_out is tied low in the RTL.
-- From release 1.3 each chain reaches its pin through an AND gate on scan_mode and a port buffer, added by an ECO on
-  release 1.2's routed database (eco/scan_out.tcl), so scan_out is low in func as in the RTL and follows its chain
-  whenever scan_mode is high.
+- Each chain reaches its pin through an AND gate on scan_mode and a port buffer, so scan_out is low in func as in
+  the RTL and follows its chain whenever scan_mode is high. The scan stitch adds them; release 1.3 added them by an
+  ECO on release 1.2's routed database, from its own commit.
 - Once the clock tree is built, the chains are reordered by leaf buffer: a walk through each tree, nearest subtree
   first, visits the flops of one leaf together and cuts the walk into the 12 chains. Links between flops of
   different leaves fell from 11,401 to 396, and the hold buffers of the layout from 4,821 to 831, most of which had
