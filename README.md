@@ -114,7 +114,10 @@ at SS in func and our clock-gate report, both at the R hold register's gate.
   the sign-off's (runs/hold-01.rst), and the route stage's own report uses it too; only the repair after routing
   times on the open extractor. A chip that times the block flat should extract it with the open extractor and the
   platform's cut resistances.
-- Five mutants of the sign-off's draw survive the locked bench: release 1.3's three, the AW skid's hold condition, which the bench's host never reaches because it takes no W beat ahead of its AW, and the second reset synchronizer's first stage without its reset, which releases the AXI outputs a cycle early as S-4 allows (runs/mutants-02.rst).
+- Five mutants of the sign-off's draw survive the locked bench: release 1.3's three, the AW skid's hold condition,
+  which no bench run reached (its host takes no W beat ahead of its AW; not proven unreachable), and the second
+  reset synchronizer's first stage without its reset, which releases the AXI outputs a cycle early as S-4 allows
+  (runs/mutants-02.rst).
 - The allocation-stall counter cannot count at CT_DEPTH 24 (the plan, section Memories), so its gate is unchecked;
   the bench holds it to zero with every slot full.
 - The R channel of the AXI4 port takes one beat per two cycles.
@@ -125,8 +128,8 @@ at SS in func and our clock-gate report, both at the R hold register's gate.
 - The two simulators order one reset edge differently and run different traffic in the resets run.
 - The kit has one RC model, so the three SPEFs carry the same parasitics, and the SRAM macros have only a typical
   timing view: paths through them, power and drop are estimates. The macro power of the sign-off is a fixed figure
-  per macro, taken as stated at 1.2 GHz; scaled from 1.1 to 1.2 GHz it would raise the drop to about 2.34% on the worst rail, from 2.22%
-  (our own linear estimate, not a sign-off figure).
+  per macro, taken as stated at 1.2 GHz; scaled from 1.1 to 1.2 GHz it would raise the drop to about 2.34% on the
+  worst rail, from 2.22% (our own linear estimate, not a sign-off figure).
 - The sign-off's DRC ran on a sample of the die's windows, and a few tens of the RTL comparison's points rest on
   random cycles rather than a proof.
 
