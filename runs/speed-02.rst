@@ -157,3 +157,17 @@ the tree fed the fixed gate well enough to meet (+0.4 ps at sign-off); on 098f89
 synchronizer and twelve more output buffers, the same gate was fed from the root over a long wire with an 81 ps
 edge and missed. The allocator's search and the W skid gates come next, within 1 to 2 ps of 0 on both layouts.
 
+The groups of runs/speed-01.rst on the best layout (commit 098f899, our timer on the open extractor's parasitics,
+every end below +20 ps; the sign-off reads the R gate at -4.42 ps):
+
+================================ ======== ===== ======= ===== ==========================================
+Group                            Worst    Ends  Levels  Wire  Worst end
+================================ ======== ===== ======= ===== ==========================================
+Port input to clock-gate enable  -3.2     7     1-8     19%   u_read.u_r_gate (m_axi_rvalid)
+Register to port output          +10.3    1     7       14%   m_axi_awvalid
+Port input to register           +13.7    2     1-9     20%   u_reg_cdc.hold_addr[7] (scan_in[3])
+================================ ======== ===== ======= ===== ==========================================
+
+The pointer-table read, the allocator, replay and the commit and drain control, which speed-01 listed below
++30 ps at 833 ps, are all above +20 ps here.
+
