@@ -748,6 +748,60 @@ word registers of S-3.
   put 869 delay cells on m_axi_rdata; a gate for each 64-bit slice stayed at the same level of the tree while
   m_axi_rvalid had to reach eight gates; and a gate opened by a count of outstanding R beats put 17 levels on
   m_axi_rvalid and would have kept 514 registers clocked while reads wait for the host.
+- S-6, AXI inputs off the storage enables. S-1 to S-5 kept m_axi_rvalid on the R hold register's gate, and
+  m_axi_awready, m_axi_wready and m_axi_arready on hold-multiplexer selects of 48 to 577 bits, and the release
+  layout missed by 4.4 ps at that gate (runs/speed-02.rst). At the tree of that layout the ends below +25 ps were
+  almost all of this kind: rd_rsp_ready into the response buffer's gates (-26.5 ps), m_axi_arready into the AR
+  register and the read and replay counters (-13.3 ps, 9 to 11 levels, most of them the select's fan-out),
+  m_axi_rvalid (-7.8 ps), m_axi_bvalid (-4.5 ps), m_axi_wready into the W skid gates (+5.4 ps), m_axi_awready
+  into the AW register (+9.9 ps) and in_valid into the I1 and skid gates (+6.3 and +8.3 ps). S-6 removes the
+  class. No clock gate's enable, and no select that fans out to more than a few bits, has an AXI input in its
+  fan-in. Storage opens on registered state alone and takes its data without a multiplexer that the input
+  steers. The input drives only a few one-bit or counter registers (a valid, a pointer, a count), whose next
+  values are formed for both of its values, so that it passes one or two levels.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Storage
+       - Opens on
+       - The late input drives
+     * - R hold register (514 bits)
+       - rready's register, while a read is in flight (the tag queue holds one, a miss is about to issue, or
+         replay runs); m_axi_rdata and m_axi_rresp go straight to the D pins
+       - r_valid (m_axi_rvalid)
+     * - B response and the B queue's head copy (30 bits)
+       - bready's register, while a burst waits for its B; m_axi_bresp straight to the D pins
+       - b_seen (m_axi_bvalid)
+     * - AR register (2 x 48 bits)
+       - the entry on the port while AR is idle and a request is ready, the other entry while AR is valid and a
+         request is ready; the port shows the entry of a registered pointer
+       - the pointer, AR valid, the miss and tag queues' counts and pointers, replay's state (m_axi_arready)
+     * - AW register and AW skid (a queue of 2 x 48 bits)
+       - the entry at the write pointer when a burst is planned; the port shows the head entry
+       - AW valid, the queue's count and read pointer (m_axi_awready)
+     * - W register and W skids (a queue of 3 x 514 bits)
+       - the entry at the write pointer when a beat leaves D; the port shows the head entry, and strobes and
+         last come from a registered copy of the head's flags
+       - W valid, the queue's count and read pointer, the head flags (m_axi_wready)
+     * - Response buffer entries (4 x 521 bits)
+       - the entry at the write pointer on every put, also one that goes straight to the output register
+       - the buffer's pointers and count, and the output register's hold multiplexer (rd_rsp_ready)
+     * - I1 and the ingress skid (600 bits each)
+       - registered terms only, with in_valid into i1_valid and the skid's valid
+       - the valids and the I1 hold multiplexer, within the 410 ps budget
+
+  Data taken in a cycle without a beat is never used. Each register that now loads without a beat has an
+  assertion that it is read only while its valid is set, and each assertion is seen to fail once on a scratch
+  RTL that reads it a cycle early. The ports stay cycle for cycle equal to release 1.3, payloads included while
+  their valid is high, and every payload is zero in a core reset. An AXI output now leaves an entry through a
+  two- or three-input multiplexer on a registered pointer, which costs about 25 ps of the output's 306 ps.
+
+  The price is power and area. The R hold register clocks in every cycle that a read is in flight and none has
+  arrived, about 1.6 uW for each of its 514 flops at 1.2 GHz whenever it is open, and the queue entries of AR and
+  AW and the W queue's multiplexers add about 600 cells. The W queue writes each beat once where the W register
+  and its skid wrote some beats twice. The workload gives the open share of each gate, and the standard-cell
+  power stays within 17.85 mW.
 - The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
   and SLVT.
 - The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the
