@@ -42,7 +42,7 @@ endef
 $(FLOW_DIR)/cts.inputs: $(LATE_PLACED) flow/cts.tcl flow/scan_reorder.tcl $(LATE_SCRIPTS)
 	$(content_stamp)
 
-$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl $(LATE_SCRIPTS) $(PNR_TRUNK_HOOK)
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl flow/extract.tcl $(LATE_SCRIPTS) $(PNR_TRUNK_HOOK)
 	$(content_stamp)
 
 $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(LATE_SCRIPTS) constraints/shift.sdc $(PNR_TRUNK_HOOK)
@@ -51,7 +51,7 @@ $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(LA
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/settings.tcl
 	$(content_stamp)
 
-$(FLOW_DIR)/views.inputs: $(FLOW_DIR)/final.gds flow/views.tcl $(LATE_SCRIPTS) constraints/shift.sdc
+$(FLOW_DIR)/views.inputs: $(FLOW_DIR)/final.gds flow/views.tcl flow/extract.tcl $(LATE_SCRIPTS) constraints/shift.sdc
 	$(content_stamp)
 
 $(FLOW_DIR)/abstract.inputs: $(FLOW_DIR)/views.inputs scripts/abstract_lef.py
@@ -93,9 +93,15 @@ $(VIEWS_DIR)/awsb.lef: $(FLOW_DIR)/abstract.inputs
 
 $(VIEWS_DIR)/awsb.gds $(VIEWS_DIR)/awsb.v $(VIEWS_DIR)/awsb_lvs.v: $(VIEWS_DIR)/awsb.lef ;
 
+# The final layout's parasitics, from the open extractor in a session of its own
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/views.inputs flow/extract.tcl
+	$(LATE_ENV) FLOW_EXTRACT_DEF=$(FLOW_DIR)/final.def FLOW_EXTRACT_SPEF=$@.new \
+	    $(OPENROAD) -exit -no_init -no_splash flow/extract.tcl > $(FLOW_DIR)/logs/extract_final.log 2>&1
+	mv $@.new $@
+
 # Each corner's Liberty view and SPEF are written in a session of their own.
-$(VIEWS_DIR)/awsb_%.lib: $(FLOW_DIR)/views.inputs
-	$(LATE_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
+$(VIEWS_DIR)/awsb_%.lib: $(FLOW_DIR)/views.inputs $(FLOW_DIR)/final.spef
+	$(LATE_ENV) VIEW_CORNER=$* VIEW_SPEF=$(FLOW_DIR)/final.spef $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
 $(VIEWS_DIR)/awsb_%.spef $(VIEWS_DIR)/func_%_undriven.sdc: $(VIEWS_DIR)/awsb_%.lib ;
 

@@ -713,10 +713,20 @@ save_stage route
 
 # REPORTS
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route.spef
-read_spef $results/route.spef
+# The report reads the open extractor's parasitics with the platform's cut resistances, as the repair after
+# routing and the sign-off do, from a session of its own on the saved DEF. The constraints come after them,
+# so that the port delays count from the routed tree.
+exec env FLOW_EXTRACT_DEF=$results/route.def FLOW_EXTRACT_SPEF=$results/route.spef \
+    [env_or FLOW_EXTRACTOR openroad] -exit -no_init -no_splash \
+    [file dirname [info script]]/extract.tcl >& $results/logs/extract_route.log
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/route.spef
+}
+read_checked_sdc [env_or FLOW_SDC constraints/func.sdc]
+set_wire_values
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/route.spef
+}
 report_checks -path_delay max -corner slow -format full_clock_expanded > $results/reports/route_setup.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded > $results/reports/route_hold.rpt
 report_worst_slack -max

@@ -67,16 +67,16 @@ set sink [open $view_sdc w]
 puts $sink [join [lmap line $lines {expr {[string match "set_driving_cell*" [string trim $line]] ? [continue] : $line}}] \n]
 close $sink
 
-read_checked_sdc $view_sdc
-set_wire_values
-
 # PARASITICS AND TIMING MODEL
 
-# The kit's extraction rules hold a single model, the nominal one, so every corner's SPEF carries the
-# same resistance and capacitance and only the cells' Liberty differs.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/awsb_$corner.spef
+# The parasitics are the open extractor's with the platform's cut resistances, extracted once from the final
+# DEF (flow/extract.tcl), as the repair after routing and the sign-off read them. The kit's extraction rules
+# hold a single model, the nominal one, so every corner's SPEF is the same file and only the cells' Liberty
+# differs. The constraints follow the parasitics, so that the port delays count from the routed tree.
+file copy -force $::env(VIEW_SPEF) $views/awsb_$corner.spef
+read_spef $views/awsb_$corner.spef
+read_checked_sdc $view_sdc
+set_wire_values
 read_spef $views/awsb_$corner.spef
 report_worst_slack -max
 report_worst_slack -min

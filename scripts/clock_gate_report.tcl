@@ -36,11 +36,16 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128
 }
 read_db $database
 set ::clock_tree_built 1
+
+# PARASITICS AND CONSTRAINTS
+
+# The port delays count from a register chosen on the routed tree, so extracted parasitics come before the
+# constraints and are read again behind them, as in the repair after routing.
+if {$spef ni {"" estimate}} {
+    read_spef $spef
+}
 read_sdc $sdc
 source $platform/setRC.tcl
-
-# PARASITICS
-
 if {$spef eq "estimate"} {
     set_wire_rc -clock -layer M5
     set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
