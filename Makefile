@@ -27,6 +27,7 @@ include tools/tools.mk
 -include flow/late.mk
 -include tests/checks.mk
 -include tests/lockstep/lockstep.mk
+-include tests/gates/gates.mk
 
 .PHONY: synth vt-mix register-report equiv ci-flow check-floorplan clean-synth print-% FORCE
 
