@@ -111,6 +111,7 @@ signoff: views
 	scripts/own_check.sh rules $(MAKE) rules || status=1; \
 	scripts/own_check.sh clock_tree $(MAKE) clock-report || status=1; \
 	scripts/own_check.sh clock_gates $(MAKE) gate-report || status=1; \
+	scripts/own_check.sh axi_fanin $(MAKE) axi-fanin || status=1; \
 	scripts/own_check.sh scan_shift $(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	scripts/own_check.sh xcheck $(MAKE) xcheck || status=1; \
 	scripts/own_check.sh xcheck_netlist $(MAKE) xcheck-netlist XCHECK_NETLIST=$(FLOW_DIR)/final.v || status=1; \

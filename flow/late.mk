@@ -178,3 +178,13 @@ $(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/awsb_%.spef 
 	CLOCK_CORNER=$* CLOCK_DATABASE=$< CLOCK_SPEF=$(VIEWS_DIR)/awsb_$*.spef CLOCK_SDC=$(LATE_SDC) \
 	    CLOCK_REPORT=$@.new FLOW_THREADS=$(LATE_THREADS) $(PNR_RUN) scripts/clock_report.tcl
 	mv $@.new $@
+
+# AXI inputs in the fan-in of a clock-gate enable, and the registers that each AXI input reaches
+AXI_FANIN_DEF ?= $(FLOW_DIR)/final.def
+.PHONY: axi-fanin
+axi-fanin: $(AXI_FANIN_DEF) scripts/axi_fanin.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	FLOW_RESULTS=$(FLOW_DIR) FANIN_DEF=$(AXI_FANIN_DEF) FANIN_OUT=$(FLOW_DIR)/reports/axi_fanin.rpt \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/axi_fanin.tcl > $(FLOW_DIR)/logs/axi_fanin.log 2>&1 \
+	    || { tail -n 5 $(FLOW_DIR)/logs/axi_fanin.log; cat $(FLOW_DIR)/reports/axi_fanin.rpt; false; }
+	grep -v '^m_axi_rdata' $(FLOW_DIR)/reports/axi_fanin.rpt
