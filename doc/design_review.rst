@@ -12,7 +12,7 @@ synthesis showed (RTL-1, RTL-2), a fault found by reasoning about the register c
 interface's acknowledge bound that the testbench showed (RTL-4). The clock gating of release 1.1 was reviewed in the
 same way by a reviewer who had no part in it (CG-1 to CG-4), and so was the plan of the 1.2 GHz grade (section Speed
 grade at 1.2 GHz of the specification) before its first RTL change (SG-1 to SG-10), and its later changes S-4 and
-S-5 once more (SG-11 to SG-16). Each row names the testbench run,
+S-5 once more (SG-11 to SG-16), and S-6 (SG-17 to SG-22). Each row names the testbench run,
 the unit or smoke testbench, the protocol model or the layout run that covers the fix.
 
 .. list-table::
@@ -324,6 +324,52 @@ the unit or smoke testbench, the protocol model or the layout run that covers th
      - low
      - The reason states the second one and why the two may differ.
      - crossings
+   * - SG-17
+     - S-6 put an AXI output behind a multiplexer and priced only its data input (25 ps). For W the registered
+       pointer must reach 512 selects along about 100 um of the east edge, which with three buffer levels, the
+       wire and the select arc (175 to 225 ps) exceeds the 191 ps that an output has after clock-to-output, skew
+       and OCV.
+     - high
+     - Each 64-bit slice of W gets its own copy of the read pointer, kept apart in synthesis. AW and AR keep one
+       pointer for 48 selects.
+     - path list of the layout, group register to port output (runs/speed-03.rst)
+   * - SG-18
+     - The per-flop figure of S-6 (1.6 uW) contradicts S-1's 1.6 fJ a clock, which is 1.9 uW at 1.2 GHz. At that
+       figure the R hold register costs 1.0 mW whenever it is open, above the 0.84 mW in hand, and no way to
+       measure the open share was given.
+     - high
+     - Figure corrected. make gate-share gives every gate class's open share at the workload with an estimate of
+       its power, and the sign-off's power judges the 17.85 mW bound.
+     - make gate-share, make signoff (cell_power)
+   * - SG-19
+     - If the B head copy were loaded from the entry at the read pointer, a second B in the cycle after the first
+       would find the first burst again, since the pointer moves one edge after the B.
+     - medium
+     - No change of design. The copy is loaded from the entry at the read pointer plus b_seen, as in release 1.3;
+       the plan now says so.
+     - faults, workload, make lockstep
+   * - SG-20
+     - The plan did not show that the tag-queue entries and replay's scan counters, which step at the AR transfer,
+       keep m_axi_arready off their gate enables, and gave no check of the rule as a whole.
+     - medium
+     - The tag entry past the tail is written in every cycle that a miss waits (release 1.3's S-1), and replay's
+       scan counters step on a registered copy of the take. make axi-fanin fails on any gate enable with an AXI
+       input in its fan-in and on an AXI input that reaches more than 40 registers; on the grade's best layout
+       of release 1.3's RTL it failed 7 times.
+     - make axi-fanin
+   * - SG-21
+     - The cell count of S-6 left out the new hold multiplexers and the hold repair that the direct inputs can
+       draw (869 delay cells on m_axi_rdata in attempt 2 of runs/speed-02.rst), against about 1,400 cells in hand.
+     - medium
+     - S-1's hold multiplexers on AXI inputs go with S-6. Placed cells and hold delay cells are counted on the
+       layout against 91,000 and 2,200.
+     - make hold-check, runs/speed-03.rst
+   * - SG-22
+     - Text errors: registers said to keep release 1.3's values, 30 against 28 B bits, two figures for the gate
+       lead, and the payloads' reset not stated for the new entries.
+     - low
+     - Text corrected, and the reset of entries and pointers stated.
+     - resets, make lockstep (payloads zero in reset)
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its

@@ -677,8 +677,9 @@ Changes
 -------
 
 Every change keeps each port equal to release 1.3 in every cycle, so the bench, the lockstep with release 1.3 and
-the equivalence check judge it as they stand. Registers keep release 1.3's values too, apart from the new stage-1
-word registers of S-3.
+the equivalence check judge it as they stand. Registers keep release 1.3's values too under S-1 to S-5, apart
+from the new stage-1 word registers of S-3. S-6 changes what some registers hold between transfers, and is judged
+at the ports.
 
 - S-1, late inputs at the gate enables. A gate whose enable took a late port input either gets an enable that
   opens in a few more cycles and leaves the input to a hold multiplexer at the registers' D pins, or keeps its
@@ -770,8 +771,10 @@ word registers of S-3.
        - rready's register, while a read is in flight (the tag queue holds one, a miss is about to issue, or
          replay runs); m_axi_rdata and m_axi_rresp go straight to the D pins
        - r_valid (m_axi_rvalid)
-     * - B response and the B queue's head copy (30 bits)
-       - bready's register, while a burst waits for its B; m_axi_bresp straight to the D pins
+     * - B response and the B queue's head copy (28 bits)
+       - bready's register, while a burst waits for its B; m_axi_bresp straight to the D pins, and the head copy
+         from the entry at the read pointer plus b_seen, as before, so that B responses in consecutive cycles
+         each find their own burst
        - b_seen (m_axi_bvalid)
      * - AR register (2 x 48 bits)
        - the entry on the port while AR is idle and a request is ready, the other entry while AR is valid and a
@@ -794,14 +797,25 @@ word registers of S-3.
   Data taken in a cycle without a beat is never used. Each register that now loads without a beat has an
   assertion that it is read only while its valid is set, and each assertion is seen to fail once on a scratch
   RTL that reads it a cycle early. The ports stay cycle for cycle equal to release 1.3, payloads included while
-  their valid is high, and every payload is zero in a core reset. An AXI output now leaves an entry through a
-  two- or three-input multiplexer on a registered pointer, which costs about 25 ps of the output's 306 ps.
+  their valid is high. Every payload is zero in a core reset, because the queues' entries, flag copies and
+  pointers are reset to an entry that clears at the first edge of the reset. Unlike S-1 to S-5, S-6 changes what
+  registers hold between transfers, so the comparison with release 1.3 is made at the ports alone.
 
-  The price is power and area. The R hold register clocks in every cycle that a read is in flight and none has
-  arrived, about 1.6 uW for each of its 514 flops at 1.2 GHz whenever it is open, and the queue entries of AR and
-  AW and the W queue's multiplexers add about 600 cells. The W queue writes each beat once where the W register
-  and its skid wrote some beats twice. The workload gives the open share of each gate, and the standard-cell
-  power stays within 17.85 mW.
+  An AXI output now leaves an entry through a two- or three-input multiplexer on a registered pointer. The
+  multiplexer's data input costs about 25 ps, but its select must reach every bit of the port. For W that is 512
+  selects spread along about 100 um of the east edge, which would take most of the 191 ps that an output has
+  after clock-to-output, skew and OCV. Each 64-bit slice of W therefore gets its own copy of the read pointer,
+  kept apart in synthesis, so that a select drives 64 multiplexers near their pins. AW and AR, with 48 bits,
+  share one pointer each.
+
+  The price is power and area. A flop clock costs about 1.6 fJ, or 1.9 uW at 1.2 GHz, so the R hold register
+  costs about 1.0 mW whenever it is open, more than the 0.84 mW in hand, and it is open in every cycle that a
+  read is in flight and none has arrived. The W queue writes each beat once where the W register and its skid
+  wrote some beats twice, and S-1's hold multiplexers on AXI inputs go with S-6. make gate-share gives the open
+  share of every gate class at the workload, with an estimate of its flops' clock power, and the sign-off's power
+  at the workload judges the 17.85 mW bound. The placed cells are counted against 91,000 and the hold delay cells
+  against 2,200 on the layout, since m_axi_rdata, m_axi_rresp and m_axi_bresp now reach their D pins with no
+  multiplexer.
 - The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
   and SLVT.
 - The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the
@@ -1095,7 +1109,8 @@ flops (synthesis at CT_DEPTH 24, ``make register-report``).
 
 - Groups of fewer than 8 bits keep their multiplexer. An ICGx1 with its padding takes 20 sites and an AO32x1 with
   its padding 10, so a gate pays for itself in area from two bits, but every gate also adds a branch to the tree and
-  an enable that must arrive ahead of the gate's clock, which sits 60 to 160 ps before its flops' clocks at SS.
+  an enable that must arrive ahead of the gate's clock, which sits 60 to 160 ps before its flops' clocks at SS on
+  release 1.1's layout (140 to 240 ps for the gates that the grade's speed work is about).
   Per-bit flags that set and clear by their own conditions (busy, live, visible, the commit order queue) keep their
   logic. Counters of 8 bits or more (the event counters, the sequence counter, the scan counters of replay, the
   idle count) are gated on their step, and their increment still reads their own output.
