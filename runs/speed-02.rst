@@ -72,9 +72,9 @@ enable is an input port's buffer at that buffer before the tree, in the SLVT twi
 1's placement with the R gate fixed this way gave -5.7 ps at the tree, where attempt 1 had -34.1 ps at the same
 stage and -18.5 ps at the end.
 
-The layout met setup at SS on every end by our timer, with the open extractor's parasitics and the constraints
-after them (setup +0.3 ps at u_replay.mark_higher, +0.6 ps in the allocator, +0.7 ps at the W skid gate), and hold
-at FF by +1.67 ps with the 1 ps of hold in hand. The R gate sat at its pin and left the list of ends below +20 ps.
+The layout of commit eb3d51e met setup at SS on every end by our timer, with the open extractor's parasitics and
+the constraints after them (setup +0.3 ps at u_replay.mark_higher, +0.6 ps in the allocator, +0.7 ps at the W skid
+gate), and hold at FF by +1.67 ps with the 1 ps of hold in hand. The R gate sat at its pin and left the list of ends below +20 ps.
 Since the two timers read SS paths up to 1.0 ps apart, the repair after routing now keeps 2 ps of setup in hand
 (commit 1a30a8a), and the release layout is that flow's.
 
@@ -155,7 +155,9 @@ their loads pull them, and the gate's clock leads them by the depth of its subtr
 from m_axi_rvalid, which arrives 500 ps after the registers' mean clock, has 60 to 80 ps left. On 1a30a8a's layout
 the tree fed the fixed gate well enough to meet (+0.4 ps at sign-off); on 098f899's, with a second reset
 synchronizer and twelve more output buffers, the same gate was fed from the root over a long wire with an 81 ps
-edge and missed. The allocator's search and the W skid gates come next, within 1 to 2 ps of 0 on both layouts.
+edge and missed. On 1a30a8a's layout the W skid gate (+0.4 ps) and the allocator (+1.0 ps) came next in the
+sign-off. On 098f899's layout our timer puts both above +20 ps, and the ends next to the R gate are of its own kind
+(a response-buffer gate at +9.6 ps in the sign-off, the I1 gate at +12.4 ps).
 
 The groups of runs/speed-01.rst on the best layout (commit 098f899, our timer on the open extractor's parasitics,
 every end below +20 ps; the sign-off reads the R gate at -4.42 ps):

@@ -24,7 +24,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
     parser.add_argument("--gates", help="clock-gate report of a layout, for the registers of each class")
-    parser.add_argument("--flop-uw", type=float, default=1.6, help="power of one clocked flop in uW")
+    parser.add_argument("--flop-uw", type=float, default=1.9, help="power of one clocked flop in uW")
     args = parser.parse_args()
 
     classes = {}
