@@ -390,6 +390,7 @@ module awsb_read (
   logic         r_take;
   logic         r_valid_next;
   logic         r_stray;
+  logic         r_open;
   logic         r_clock;
 
   // Beats of replay reads still in flight when replay stops on an error have
@@ -404,30 +405,31 @@ module awsb_read (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_valid      <= 1'b0;
+      r_valid          <= 1'b0;
       m_axi_rready_reg <= 1'b0;
     end else begin
-      r_valid      <= r_valid_next;
+      r_valid          <= r_valid_next;
       m_axi_rready_reg <= !r_valid_next;
     end
   end
 
-  // m_axi_rvalid alone opens the gate, and rready as the port shows it
-  // selects a hold at the D pins, so that the input passes no logic on its
-  // way to the enable.
-  // The layout places this gate at the pin's buffer.
+  // The register loads in every cycle that rready is high while a read is in
+  // flight, beat or not, so that m_axi_rvalid stays off the enable and
+  // m_axi_rdata goes to the D pins without a hold multiplexer. rready is low
+  // while r_valid is set, so a beat is never overwritten. ar_from_miss covers
+  // a beat that finds tq_count at zero in the cycle that a miss's AR loads.
+  assign r_open = m_axi_rready_reg && (tq_count != 4'd0 || ar_from_miss || replay_mode);
+
   awsb_clock_gate u_r_gate (
     .clk         (clk),
-    .enable      (m_axi_rvalid),
+    .enable      (r_open),
     .test_enable (scan_en),
     .gclk        (r_clock)
   );
 
   always_ff @(posedge r_clock) begin
-    if (m_axi_rready) begin
-      r_data <= m_axi_rdata;
-      r_resp <= m_axi_rresp;
-    end
+    r_data <= m_axi_rdata;
+    r_resp <= m_axi_rresp;
   end
 
   // RESPONSE BUFFER
@@ -448,8 +450,7 @@ module awsb_read (
   logic [7:0]                     put_tag;
   logic                           put_err;
   logic                           out_load;
-  logic                           out_bypass;
-  logic                           buffer_write;
+  logic                           from_buffer;     // the output loads from the head
 
   assign in_flight    = 4'(r0_valid) + 4'(r1_valid) + 4'(r2_valid) + 4'(r3_valid) + 4'(r4_valid) + 4'(r5_valid);
   assign held         = 4'(buffer_count) + 4'(rd_rsp_valid);
@@ -461,13 +462,15 @@ module awsb_read (
   assign put_tag      = hit_write ? ~r5_tag_n : tq_tag[tq_rp];
   assign put_err      = hit_write ? !r5_err_n : (r_resp != 2'b00);
   assign out_load     = !rd_rsp_valid || rd_rsp_ready;
-  assign out_bypass   = out_load && buffer_count == 3'd0;
-  assign buffer_write = put && !out_bypass;
+  assign from_buffer  = buffer_count != 3'd0;
 
+  // Every put writes the entry at the write pointer, also one that goes
+  // straight to the output register, so that rd_rsp_ready stays off the
+  // enables. Only the pointer and the count record whether it was kept.
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
     awsb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_write && buffer_wp == 2'(e)),
+      .enable      (put && buffer_wp == 2'(e)),
       .test_enable (scan_en),
       .gclk        (buffer_clock[e])
     );
@@ -487,7 +490,25 @@ module awsb_read (
     assign buffer_err[e]  = entry_err;
   end
 
-  logic         out_from_buffer;
+  // Next pointers, count and valid for both levels of rd_rsp_ready, which
+  // picks one. The output register loads while it is empty or taken, from
+  // the buffer's head if there is one and else from the put.
+  logic       buffer_keep_load;   // a put stays in the buffer when the output loads
+  logic [1:0] buffer_wp_load;
+  logic [1:0] buffer_wp_hold;
+  logic [1:0] buffer_rp_load;
+  logic [2:0] buffer_count_load;
+  logic [2:0] buffer_count_hold;
+  logic       rsp_valid_load;
+
+  assign buffer_keep_load  = put && from_buffer;
+  assign buffer_wp_load    = buffer_wp + 2'(buffer_keep_load);
+  assign buffer_wp_hold    = buffer_wp + 2'(put);
+  assign buffer_rp_load    = buffer_rp + 2'(from_buffer);
+  assign buffer_count_load = buffer_count + 3'(buffer_keep_load) - 3'(from_buffer);
+  assign buffer_count_hold = buffer_count + 3'(put);
+  assign rsp_valid_load    = from_buffer || put;
+
   logic         out_clock;
   logic [511:0] rd_rsp_data_n;
   logic [7:0]   rd_rsp_tag_n;
@@ -497,39 +518,41 @@ module awsb_read (
   assign rd_rsp_tag  = ~rd_rsp_tag_n;
   assign rd_rsp_err  = !rd_rsp_err_n;
 
-  assign out_from_buffer = out_load && buffer_count != 3'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_wp    <= '0;
-      buffer_rp    <= '0;
-      buffer_count <= '0;
+      buffer_wp        <= '0;
+      buffer_rp        <= '0;
+      buffer_count     <= '0;
       rd_rsp_valid_reg <= 1'b0;
     end else begin
-      if (buffer_write) begin
-        buffer_wp <= buffer_wp + 2'd1;
-      end
-      if (out_from_buffer) begin
-        buffer_rp <= buffer_rp + 2'd1;
-      end
-      buffer_count <= buffer_count + 3'(buffer_write) - 3'(out_from_buffer);
-      if (out_load) begin
-        rd_rsp_valid_reg <= out_from_buffer || put;
-      end
+      buffer_wp        <= out_load ? buffer_wp_load : buffer_wp_hold;
+      buffer_rp        <= out_load ? buffer_rp_load : buffer_rp;
+      buffer_count     <= out_load ? buffer_count_load : buffer_count_hold;
+      rd_rsp_valid_reg <= out_load ? rsp_valid_load : rd_rsp_valid_reg;
     end
   end
 
+  // The gate opens whenever there is something to load, and rd_rsp_ready
+  // selects a hold at the D pins, because its input delay leaves too little
+  // for an enable behind the gate's early clock.
   awsb_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_from_buffer || (out_bypass && put) || !rst_n),
+    .enable      (rsp_valid_load || !rst_n),
     .test_enable (scan_en),
     .gclk        (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    rd_rsp_data_n <= ~((buffer_count != 3'd0) ? buffer_data[buffer_rp] : put_data);
-    rd_rsp_tag_n  <= !rst_n ? '1 : ~((buffer_count != 3'd0) ? buffer_tag[buffer_rp] : put_tag);
-    rd_rsp_err_n  <= !rst_n ? 1'b1 : !((buffer_count != 3'd0) ? buffer_err[buffer_rp] : put_err);
+    if (out_load) begin
+      rd_rsp_data_n <= ~(from_buffer ? buffer_data[buffer_rp] : put_data);
+    end
+    if (!rst_n) begin
+      rd_rsp_tag_n <= '1;
+      rd_rsp_err_n <= 1'b1;
+    end else if (out_load) begin
+      rd_rsp_tag_n  <= ~(from_buffer ? buffer_tag[buffer_rp] : put_tag);
+      rd_rsp_err_n  <= !(from_buffer ? buffer_err[buffer_rp] : put_err);
+    end
   end
 
   // REQUEST READY
@@ -550,7 +573,8 @@ module awsb_read (
   end
 
   // RULES
-  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n) buffer_write |-> buffer_count != 3'(BUFFER_DEPTH));
+  // Every put writes the entry at the write pointer, which must not hold a response.
+  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n) put |-> buffer_count != 3'(BUFFER_DEPTH));
   a_miss_room: assert property (@(posedge clk) disable iff (!rst_n) miss |-> mq_count != 3'(MISS_DEPTH));
 
   // Stage registers gated by their valid are read only while that stage is valid.
@@ -559,6 +583,11 @@ module awsb_read (
   a_r3_read_valid: assert property (@(posedge clk) disable iff (!rst_n) (rh_valid || r4_load) |-> r3_valid);
   a_r4_read_valid: assert property (@(posedge clk) disable iff (!rst_n) r5_load |-> r4_valid);
   a_r5_read_valid: assert property (@(posedge clk) disable iff (!rst_n) (put && !r_miss_take) |-> r5_valid);
+
+  // The R hold register loads without a beat, so it is read only while r_valid
+  // is set, and a beat that finds the gate shut is dropped as stray.
+  a_r_read_valid: assert property (@(posedge clk) disable iff (!rst_n) (r_miss_take || (replay_mode && rp_r_take)) |-> r_valid);
+  a_r_beat_kept: assert property (@(posedge clk) disable iff (!rst_n) (r_beat && !r_open) |=> r_stray);
 
   // Every pointer-table and bank read of a hit lands in the register that uses it.
   a_pt_read_used: assert property (@(posedge clk) disable iff (!rst_n) pt_ren |=> r3_load && !r2_err);
