@@ -269,27 +269,59 @@ module awsb_read (
   logic [2:0]                  tq_wp;
   logic [2:0]                  tq_rp;
   logic [3:0]                  tq_count;
-  logic                        ar_free;
+  logic                        ar_request;
   logic                        ar_from_miss;
-  logic                        ar_load;
-  logic                        ar_clock;
+  logic                        ar_transfer;
+  logic                        ar_take_ready;  // the request is taken if arready is high
+  logic                        ar_take_wait;   // and if it is low
+  logic                        ar_take;
+  logic                        miss_take_ready;
+  logic                        miss_take_wait;
   logic                        r_miss_take;
 
-  // The source is chosen without arready, which only enables the load.
-  assign ar_free      = !m_axi_arvalid || m_axi_arready;
-  assign ar_from_miss = !replay_mode && mq_count != 3'd0 && tq_count != 4'(TAG_DEPTH);
-  assign ar_load      = ar_free && (ar_from_miss || (replay_mode && rp_ar_valid));
-  assign rp_ar_take   = ar_load && replay_mode;
+  // The request is chosen on registered state, and m_axi_arready only picks
+  // one of the next values formed for both of its levels.
+  assign ar_from_miss    = !replay_mode && mq_count != 3'd0 && tq_count != 4'(TAG_DEPTH);
+  assign ar_request      = ar_from_miss || (replay_mode && rp_ar_valid);
+  assign ar_transfer     = m_axi_arvalid && m_axi_arready;
+  assign ar_take_ready   = ar_request;
+  assign ar_take_wait    = ar_request && !m_axi_arvalid;
+  assign ar_take         = m_axi_arready ? ar_take_ready : ar_take_wait;
+  assign miss_take_ready = ar_from_miss;
+  assign miss_take_wait  = ar_from_miss && !m_axi_arvalid;
+  assign rp_ar_take      = ar_take && replay_mode;
+
+  logic       arvalid_ready;
+  logic       arvalid_wait;
+  logic [1:0] mq_rp_ready;
+  logic [1:0] mq_rp_wait;
+  logic [2:0] tq_wp_ready;
+  logic [2:0] tq_wp_wait;
+  logic [2:0] mq_count_ready;
+  logic [2:0] mq_count_wait;
+  logic [3:0] tq_count_ready;
+  logic [3:0] tq_count_wait;
+
+  assign arvalid_ready  = ar_request;
+  assign arvalid_wait   = m_axi_arvalid || ar_request;
+  assign mq_rp_ready    = mq_rp + 2'(miss_take_ready);
+  assign mq_rp_wait     = mq_rp + 2'(miss_take_wait);
+  assign tq_wp_ready    = tq_wp + 3'(miss_take_ready);
+  assign tq_wp_wait     = tq_wp + 3'(miss_take_wait);
+  assign mq_count_ready = mq_count + 3'(miss) - 3'(miss_take_ready);
+  assign mq_count_wait  = mq_count + 3'(miss) - 3'(miss_take_wait);
+  assign tq_count_ready = tq_count + 4'(miss_take_ready) - 4'(r_miss_take);
+  assign tq_count_wait  = tq_count + 4'(miss_take_wait) - 4'(r_miss_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_arvalid_reg <= 1'b0;
-      mq_wp         <= '0;
-      mq_rp         <= '0;
-      mq_count      <= '0;
-      tq_wp         <= '0;
-      tq_rp         <= '0;
-      tq_count      <= '0;
+      mq_wp             <= '0;
+      mq_rp             <= '0;
+      mq_count          <= '0;
+      tq_wp             <= '0;
+      tq_rp             <= '0;
+      tq_count          <= '0;
     end else begin
       if (miss) begin
         mq_wp <= mq_wp + 2'd1;
@@ -297,18 +329,11 @@ module awsb_read (
       if (r_miss_take) begin
         tq_rp <= tq_rp + 3'd1;
       end
-
-      // Both outcomes of m_axi_arready are formed first, and it picks one.
-      if (ar_free) begin
-        m_axi_arvalid_reg <= ar_from_miss || (replay_mode && rp_ar_valid);
-        mq_rp             <= mq_rp + 2'(ar_from_miss);
-        tq_wp             <= tq_wp + 3'(ar_from_miss);
-        mq_count          <= mq_count + 3'(miss) - 3'(ar_from_miss);
-        tq_count          <= tq_count + 4'(ar_from_miss) - 4'(r_miss_take);
-      end else begin
-        mq_count <= mq_count + 3'(miss);
-        tq_count <= tq_count - 4'(r_miss_take);
-      end
+      m_axi_arvalid_reg <= m_axi_arready ? arvalid_ready : arvalid_wait;
+      mq_rp             <= m_axi_arready ? mq_rp_ready : mq_rp_wait;
+      tq_wp             <= m_axi_arready ? tq_wp_ready : tq_wp_wait;
+      mq_count          <= m_axi_arready ? mq_count_ready : mq_count_wait;
+      tq_count          <= m_axi_arready ? tq_count_ready : tq_count_wait;
     end
   end
 
@@ -354,31 +379,52 @@ module awsb_read (
     assign tq_tag[e] = entry_tag;
   end
 
-  // The AR and response registers hold the complement of their ports, because
-  // the flops have only QN and it then drives the port without an inverter.
-  logic [39:0] m_axi_araddr_n;
-  logic [7:0]  m_axi_arlen_n;
+  // AR REGISTER
+  // Two entries, and the port shows the one at ar_rp. The entry on the port
+  // takes the request while AR is idle, and the other one while AR is valid,
+  // so that a transfer only has to flip ar_rp. An entry loaded while AR
+  // stalls is overwritten before it reaches the port.
+  // The entries hold the complement of the port, because the flops have only QN.
+  logic             ar_rp;
+  logic [1:0][39:0] ar_addr_n;
+  logic [1:0][7:0]  ar_len_n;
+  logic [39:0]      ar_next_addr;
+  logic [7:0]       ar_next_len;
 
-  assign m_axi_araddr = ~m_axi_araddr_n;
-  assign m_axi_arlen  = ~m_axi_arlen_n;
+  assign ar_next_addr = ar_from_miss ? {mq_addr[mq_rp], 6'd0} : rp_ar_addr;
+  assign ar_next_len  = ar_from_miss ? 8'd0 : rp_ar_len;
+  assign m_axi_araddr = ~ar_addr_n[ar_rp];
+  assign m_axi_arlen  = ~ar_len_n[ar_rp];
 
-  // The gate's clock leads its registers by the depth of its subtree, which
-  // leaves too little of m_axi_arready's budget for its enable. The gate opens
-  // on registered terms alone, and arready selects a hold at the D pins.
-  awsb_clock_gate u_ar_gate (
-    .clk         (clk),
-    .enable      (ar_from_miss || (replay_mode && rp_ar_valid) || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (ar_clock)
-  );
-
-  always_ff @(posedge ar_clock) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_araddr_n <= '1;
-      m_axi_arlen_n  <= '1;
-    end else if (ar_free) begin
-      m_axi_araddr_n <= ~(ar_from_miss ? {mq_addr[mq_rp], 6'd0} : rp_ar_addr);
-      m_axi_arlen_n  <= ar_from_miss ? '1 : ~rp_ar_len;
+      ar_rp <= 1'b0;
+    end else if (ar_transfer && ar_request) begin
+      ar_rp <= !ar_rp;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_ar
+    logic entry_clock;
+    logic entry_load;
+
+    assign entry_load = ar_request && (m_axi_arvalid != (ar_rp == 1'(e)));
+
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (!rst_n) begin
+        ar_addr_n[e] <= '1;
+        ar_len_n[e]  <= '1;
+      end else begin
+        ar_addr_n[e] <= ~ar_next_addr;
+        ar_len_n[e]  <= ~ar_next_len;
+      end
     end
   end
 

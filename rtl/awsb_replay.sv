@@ -236,6 +236,111 @@ module awsb_replay (
   end
 
   // SEQUENCE
+  // The next state is formed for both levels of ar_take, which carries
+  // m_axi_arready, and ar_take picks one at the end.
+  function automatic state_t state_after(logic taken);
+    state_t next;
+    next = state;
+    case (state)
+      WAIT_ENABLE: begin
+        if (enable) begin
+          next = SCAN;
+        end
+      end
+      SCAN: begin
+        if (r_valid && r_error) begin
+          next = FAILED;
+        end else if (feed_take) begin
+          next = SCAN_PROBE;
+        end
+      end
+      SCAN_PROBE: begin
+        if (probe_seen) begin
+          if (header_ok && h_log_k != log_k) begin
+            next = FAILED;
+          end else begin
+            next = (scan_seen + 21'd1 == ring_size) ? SCAN_END : SCAN;
+          end
+        end
+      end
+      SCAN_END: begin
+        next = NEXT;
+      end
+      NEXT: begin
+        if (!want_settled) begin
+          next = NEXT;
+        end else if (!want_fits) begin
+          next = FINISH;
+        end else if (taken) begin
+          next = HEADER;
+        end
+      end
+      HEADER: begin
+        if (r_valid && r_error) begin
+          next = FAILED;
+        end else if (feed_take) begin
+          next = HEADER_PROBE;
+        end
+      end
+      HEADER_PROBE: begin
+        if (probe_seen) begin
+          if (!header_ok || !q_match || h_lines > 5'd16) begin
+            next = FINISH;
+          end else if (h_lines == 5'd0) begin
+            next = NEXT;
+          end else begin
+            next = LINES_AR;
+          end
+        end
+      end
+      LINES_AR: begin
+        if (taken) begin
+          next = LINES;
+        end
+      end
+      LINES: begin
+        if (r_valid && r_error) begin
+          next = FAILED;
+        end else if (feed_take && feed_last) begin
+          next = CHECK;
+        end
+      end
+      CHECK: begin
+        if (chk_valid) begin
+          next = chk_nak ? FINISH : NEXT;
+        end
+      end
+      FINISH: begin
+        if (idle) begin
+          next = CLOSE;
+        end
+      end
+      CLOSE: begin
+        if (end_done) begin
+          next = DONE;
+        end
+      end
+      default: begin
+        next = state;
+      end
+    endcase
+
+    // A B error on a replay burst ends replay, since the drain stops and
+    // the records left would never complete.
+    if (fatal && running) begin
+      next = FAILED;
+    end
+    return next;
+  endfunction
+
+  state_t state_wait;
+  state_t state_take;
+
+  always_comb begin
+    state_wait = state_after(1'b0);
+    state_take = state_after(1'b1);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= WAIT_ENABLE;
@@ -243,95 +348,7 @@ module awsb_replay (
     end else begin
       outstanding <= outstanding + 3'(scan_taken)
                      - 3'(feed_take && state == SCAN);
-      case (state)
-        WAIT_ENABLE: begin
-          if (enable) begin
-            state <= SCAN;
-          end
-        end
-        SCAN: begin
-          if (r_valid && r_error) begin
-            state <= FAILED;
-          end else if (feed_take) begin
-            state <= SCAN_PROBE;
-          end
-        end
-        SCAN_PROBE: begin
-          if (probe_seen) begin
-            if (header_ok && h_log_k != log_k) begin
-              state <= FAILED;
-            end else begin
-              state <= (scan_seen + 21'd1 == ring_size) ? SCAN_END : SCAN;
-            end
-          end
-        end
-        SCAN_END: begin
-          state <= NEXT;
-        end
-        NEXT: begin
-          if (!want_settled) begin
-            state <= NEXT;
-          end else if (!want_fits) begin
-            state <= FINISH;
-          end else if (ar_take) begin
-            state <= HEADER;
-          end
-        end
-        HEADER: begin
-          if (r_valid && r_error) begin
-            state <= FAILED;
-          end else if (feed_take) begin
-            state <= HEADER_PROBE;
-          end
-        end
-        HEADER_PROBE: begin
-          if (probe_seen) begin
-            if (!header_ok || !q_match || h_lines > 5'd16) begin
-              state <= FINISH;
-            end else if (h_lines == 5'd0) begin
-              state <= NEXT;
-            end else begin
-              state <= LINES_AR;
-            end
-          end
-        end
-        LINES_AR: begin
-          if (ar_take) begin
-            state <= LINES;
-          end
-        end
-        LINES: begin
-          if (r_valid && r_error) begin
-            state <= FAILED;
-          end else if (feed_take && feed_last) begin
-            state <= CHECK;
-          end
-        end
-        CHECK: begin
-          if (chk_valid) begin
-            state <= chk_nak ? FINISH : NEXT;
-          end
-        end
-        FINISH: begin
-          if (idle) begin
-            state <= CLOSE;
-          end
-        end
-        CLOSE: begin
-          if (end_done) begin
-            state <= DONE;
-          end
-        end
-        default: begin
-          state <= state;
-        end
-      endcase
-
-      // A B error on a replay burst ends replay, since the drain stops and
-      // the records left would never complete.
-      if (fatal && running) begin
-        state <= FAILED;
-      end
+      state       <= ar_take ? state_take : state_wait;
     end
   end
 
