@@ -721,12 +721,16 @@ module awsb_drain #(
   logic [5:0]               bq_count;
 
   // AW CHANNEL
-  logic        aw_skid_valid;
-  logic [39:0] aw_skid_addr;
-  logic [7:0]  aw_skid_len;
-  logic        aw_free;
-
-  logic        m_axi_awvalid_reg;
+  // A queue of two entries. A burst is written once, at the write pointer,
+  // when it is planned, and the port shows the entry at the read pointer.
+  logic [1:0]       aw_count;
+  logic             aw_wp;
+  logic             aw_rp;
+  logic [1:0]       aw_load;
+  logic [1:0][39:0] aw_addr_n;
+  logic [1:0][7:0]  aw_len_n;
+  logic             aw_free;
+  logic             m_axi_awvalid_reg;
 
   // Gated after the register so that the port is low from the first instant of a reset, before any edge.
   assign m_axi_awvalid = m_axi_awvalid_reg && axi_rst_n;
@@ -752,19 +756,26 @@ module awsb_drain #(
   assign cur_last_beat = cur_header ? (cur_line == cur_stop) : (cur_line + 5'd1 == cur_stop);
   assign fatal_stop    = fatal;
 
-  assign transfer = pl_state == PL_READY && !fatal_stop && !aw_skid_valid && bq_count != 6'(BQ_DEPTH)
+  assign transfer = pl_state == PL_READY && !fatal_stop && aw_count != 2'd2 && bq_count != 6'(BQ_DEPTH)
                     && (!cur_left || (beat_load && cur_last_beat));
 
+  // m_axi_awready reaches only the valid, the count and the read pointer.
+  // Both of its outcomes are formed first, and it picks one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_awvalid_reg <= 1'b0;
-      aw_skid_valid     <= 1'b0;
+      aw_count          <= '0;
+      aw_wp             <= 1'b0;
+      aw_rp             <= 1'b0;
     end else begin
+      aw_wp <= aw_wp ^ transfer;
       if (aw_free) begin
-        m_axi_awvalid_reg <= aw_skid_valid || transfer;
-        aw_skid_valid     <= 1'b0;
-      end else if (transfer) begin
-        aw_skid_valid <= 1'b1;
+        m_axi_awvalid_reg <= aw_count == 2'd2 || transfer;
+        aw_count          <= aw_count - 2'(m_axi_awvalid_reg) + 2'(transfer);
+        aw_rp             <= aw_rp ^ m_axi_awvalid_reg;
+      end else begin
+        m_axi_awvalid_reg <= 1'b1;
+        aw_count          <= aw_count + 2'(transfer);
       end
     end
   end
@@ -775,49 +786,38 @@ module awsb_drain #(
 
   assign nx_address = nx_header ? slot_address(~nx_q_n, log_k, log_base) : nx_awaddr;
 
-  // The AW and W registers hold the complement of their ports, because the
-  // flops have only QN and it then drives the port without an inverter.
-  logic        aw_clock;
-  logic        aw_skid_clock;
-  logic [39:0] m_axi_awaddr_n;
-  logic [7:0]  m_axi_awlen_n;
+  // The entries hold the complement of the port, so that the multiplexer
+  // takes their QN. They are cleared in reset, when the port must read zero.
+  for (genvar e = 0; e < 2; e++) begin : g_aw_entry
+    logic        entry_clock;
+    logic [39:0] entry_addr_n;
+    logic [7:0]  entry_len_n;
 
-  assign m_axi_awaddr = ~m_axi_awaddr_n;
-  assign m_axi_awlen  = ~m_axi_awlen_n;
+    assign aw_load[e] = transfer && aw_wp == 1'(e);
 
-  // The gate's clock leads its registers by the depth of its subtree, which
-  // leaves too little of m_axi_awready's budget for its enable. The gates open
-  // on registered terms alone, and awready selects a hold at the D pins.
-  awsb_clock_gate u_aw_gate (
-    .clk         (clk),
-    .enable      (aw_skid_valid || transfer || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (aw_clock)
-  );
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (aw_load[e] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
 
-  awsb_clock_gate u_aw_skid_gate (
-    .clk         (clk),
-    .enable      (transfer && m_axi_awvalid_reg),
-    .test_enable (scan_en),
-    .gclk        (aw_skid_clock)
-  );
-
-  always_ff @(posedge aw_clock) begin
-    if (!rst_n) begin
-      m_axi_awaddr_n <= '1;
-      m_axi_awlen_n  <= '1;
-    end else if (aw_free) begin
-      m_axi_awaddr_n <= ~(aw_skid_valid ? aw_skid_addr : nx_address);
-      m_axi_awlen_n  <= ~(aw_skid_valid ? aw_skid_len : nx_awlen);
+    always_ff @(posedge entry_clock) begin
+      if (!rst_n) begin
+        entry_addr_n <= '1;
+        entry_len_n  <= '1;
+      end else begin
+        entry_addr_n <= ~nx_address;
+        entry_len_n  <= ~nx_awlen;
+      end
     end
+
+    assign aw_addr_n[e] = entry_addr_n;
+    assign aw_len_n[e]  = entry_len_n;
   end
 
-  always_ff @(posedge aw_skid_clock) begin
-    if (!aw_free) begin
-      aw_skid_addr <= nx_address;
-      aw_skid_len  <= nx_awlen;
-    end
-  end
+  assign m_axi_awaddr = ~aw_addr_n[aw_rp];
+  assign m_axi_awlen  = ~aw_len_n[aw_rp];
 
   // Sequence numbers and the current burst.
   assign seq_step = transfer && (nx_kind == KIND_LOG || nx_kind == KIND_ZERO);
@@ -890,9 +890,9 @@ module awsb_drain #(
   end
 
   // BEAT REQUESTS
-  // A bank read cannot be held, so a beat is granted only while the output
-  // skid is empty. The skid then still has room for one beat in the next
-  // cycle, and the pipeline behind it moves when the granted beat lands.
+  // A bank read cannot be held, so a beat is granted only while the W queue
+  // holds at most one beat. The queue then still has room for one beat in the
+  // next cycle, and the pipeline behind it moves when the granted beat lands.
   // Requests wait in two entries, the head (rq) and the tail (rt). A beat is
   // loaded whenever the tail is empty, so the bank grant steers only these
   // entries and never the planner, which issues a burst with its last beat.
@@ -917,9 +917,9 @@ module awsb_drain #(
   logic       a_header_n;
   logic       b_valid;
   logic       b_header;
-  logic [1:0] skid_count;
+  logic [1:0] w_count;
 
-  assign flow_ok     = skid_count == 2'd0;
+  assign flow_ok     = w_count < 2'd2;
   assign rq_go       = rq_valid && flow_ok && (rq_header || bk_grant);
   assign header_busy = (rq_valid && rq_header) || (rt_valid && rt_header) || (a_valid && !a_header_n)
                        || (b_valid && b_header);
@@ -1119,9 +1119,8 @@ module awsb_drain #(
   // Stages C and D move together with the line CRC. Data beats are compared
   // in D with the remainder stored when the line was written.
   // A and C hold the complement, so each stage from RQ to D loads the QN of
-  // the stage before. D keeps the true value because the skid and the W
-  // register both load it, one stage apart, and one of those two paths needs
-  // an inverter whichever polarity D holds.
+  // the stage before. D keeps the true value, and the W queue's entries load
+  // its QN.
   logic         c_valid;
   logic         c_header_n;
   logic         c_last_n;
@@ -1145,8 +1144,8 @@ module awsb_drain #(
   logic         d_clock;
   logic         recheck_clock;
 
-  assign advance = !d_valid || skid_count != 2'd2;
-  assign d_leave = d_valid && skid_count != 2'd2;
+  assign advance = !d_valid || w_count != 2'd3;
+  assign d_leave = d_valid && w_count != 2'd3;
 
   // The line CRC is clocked only when the stages move with a beat in B, C or
   // D, so its advance input is tied high and it keeps no hold inside.
@@ -1220,129 +1219,99 @@ module awsb_drain #(
     end
   end
 
-  // OUTPUT SKID
-  // Two entries between D and the W register. Beats enter while one is free
-  // and leave in order, so m_axi_wready steers only the skid and W enables.
-  logic [1:0][511:0] skid_data;
-  logic [1:0]        skid_fail;
-  logic [1:0]        skid_last;
-  logic [1:0]        skid_clock;
-  logic              skid_wp;
-  logic              skid_rp;
+  // W QUEUE
+  // Three entries between D and the port. A beat leaving D is written once,
+  // at the write pointer, and the port shows the entry at the read pointer.
+  // The entries hold the complement of the data, as the AW entries do.
+  // Strobes and last come from a copy of the head entry's flags, so that they
+  // do not pass the data's multiplexer.
+  logic [2:0][511:0] w_data_n;
+  logic [2:0]        w_fail;
+  logic [2:0]        w_last;
+  logic [2:0]        w_load;
+  logic [1:0]        w_wp;
+  logic [1:0]        w_rp;
+  logic [1:0]        w_rp_step;
   logic              w_free;
-  logic              w_from_skid;
-  logic              w_from_d;
-  logic              skid_write;
-  logic              w_load;
+  logic              w_head_fail;
+  logic              w_head_last_n;
   logic              m_axi_wvalid_reg;
 
   assign m_axi_wvalid = m_axi_wvalid_reg && axi_rst_n;
+  assign w_free       = !m_axi_wvalid || m_axi_wready;
+  assign w_rp_step    = (w_rp == 2'd2) ? 2'd0 : w_rp + 2'd1;
 
-  assign w_free      = !m_axi_wvalid || m_axi_wready;
-  assign w_from_skid = w_free && skid_count != 2'd0;
-  assign w_from_d    = w_free && skid_count == 2'd0 && d_leave;
-  assign skid_write  = d_leave && !w_from_d;
-  assign w_load      = w_from_skid || w_from_d;
-
-  // SKID ENTRY ENABLES
-  // An entry loads when a beat leaves D while the skid holds beats, or while W
-  // holds a beat that m_axi_wready does not take. The enable is built so that
-  // wready passes only its last gate, since the gate's clock leads its
-  // registers by the depth of its subtree.
-  logic [1:0] skid_load_held;
-  logic [1:0] skid_load_stalled;
-
-  for (genvar e = 0; e < 2; e++) begin : g_skid_enable
-    assign skid_load_held[e]    = d_leave && skid_wp == 1'(e) && skid_count != 2'd0;
-    assign skid_load_stalled[e] = d_leave && skid_wp == 1'(e) && skid_count == 2'd0 && m_axi_wvalid;
-  end
-
-  for (genvar e = 0; e < 2; e++) begin : g_skid
-    awsb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (skid_load_held[e] || (skid_load_stalled[e] && !m_axi_wready)),
-      .test_enable (scan_en),
-      .gclk        (skid_clock[e])
-    );
-
-    logic [511:0] entry;
+  for (genvar e = 0; e < 3; e++) begin : g_w_entry
+    logic         entry_clock;
+    logic [511:0] entry_n;
     logic         entry_fail;
     logic         entry_last;
 
-    always_ff @(posedge skid_clock[e]) begin
-      entry      <= d_data;
+    assign w_load[e] = d_leave && w_wp == 2'(e);
+
+    awsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (w_load[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_n    <= ~d_data;
       entry_fail <= d_fail;
       entry_last <= d_last;
     end
 
-    assign skid_data[e] = entry;
-    assign skid_fail[e] = entry_fail;
-    assign skid_last[e] = entry_last;
+    assign w_data_n[e] = entry_n;
+    assign w_fail[e]   = entry_fail;
+    assign w_last[e]   = entry_last;
   end
 
+  // m_axi_wready reaches only the valid, the count, the read pointer and the
+  // head flags. Both of its outcomes are formed first, and it picks one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count <= '0;
-      skid_wp    <= 1'b0;
-      skid_rp    <= 1'b0;
+      m_axi_wvalid_reg <= 1'b0;
+      w_count          <= '0;
+      w_wp             <= '0;
+      w_rp             <= '0;
     end else begin
-      // Both outcomes of m_axi_wready are formed first, and it picks one.
+      if (d_leave) begin
+        w_wp <= (w_wp == 2'd2) ? 2'd0 : w_wp + 2'd1;
+      end
       if (w_free) begin
-        skid_count <= skid_count + 2'(d_leave && skid_count != 2'd0) - 2'(skid_count != 2'd0);
-        skid_wp    <= skid_wp ^ (d_leave && skid_count != 2'd0);
-        skid_rp    <= skid_rp ^ (skid_count != 2'd0);
+        m_axi_wvalid_reg <= w_count >= 2'd2 || d_leave;
+        w_count          <= w_count - 2'(m_axi_wvalid_reg) + 2'(d_leave);
+        w_rp             <= m_axi_wvalid_reg ? w_rp_step : w_rp;
       end else begin
-        skid_count <= skid_count + 2'(d_leave);
-        skid_wp    <= skid_wp ^ d_leave;
+        m_axi_wvalid_reg <= 1'b1;
+        w_count          <= w_count + 2'(d_leave);
       end
     end
   end
 
-  // W CHANNEL
-  logic         w_clock;
-  logic [511:0] m_axi_wdata_n;
-  logic [63:0]  m_axi_wstrb_n;
-  logic         m_axi_wlast_n;
-
-  assign m_axi_wdata = ~m_axi_wdata_n;
-  assign m_axi_wstrb = ~m_axi_wstrb_n;
-  assign m_axi_wlast = !m_axi_wlast_n;
-
-  // The gate opens for every beat on offer, and m_axi_wready selects a hold
-  // at the D pins.
-  awsb_clock_gate u_w_gate (
-    .clk         (clk),
-    .enable      (skid_count != 2'd0 || d_leave || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (w_clock)
-  );
-
-  always_ff @(posedge w_clock) begin
-    if (!rst_n) begin
-      m_axi_wstrb_n <= '1;
-      m_axi_wlast_n <= 1'b1;
-    end else if (w_free) begin
-      m_axi_wstrb_n <= ((skid_count != 2'd0) ? skid_fail[skid_rp] : d_fail) ? {64{1'b1}} : 64'd0;
-      m_axi_wlast_n <= !((skid_count != 2'd0) ? skid_last[skid_rp] : d_last);
-    end
-    if (w_free || !rst_n) begin
-      m_axi_wdata_n <= ~((skid_count != 2'd0) ? skid_data[skid_rp] : d_data);
-    end
-  end
-
+  // The next head is the entry after the read pointer while one is held
+  // behind the present head, and the beat leaving D otherwise. The flags are
+  // set in reset so that strobes and last read zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_wvalid_reg <= 1'b0;
-    end else if (w_load) begin
-      m_axi_wvalid_reg <= 1'b1;
-    end else if (m_axi_wready) begin
-      m_axi_wvalid_reg <= 1'b0;
+      w_head_fail   <= 1'b1;
+      w_head_last_n <= 1'b1;
+    end else if (w_free) begin
+      w_head_fail   <= (w_count >= 2'd2) ? w_fail[w_rp_step] : d_fail;
+      w_head_last_n <= !((w_count >= 2'd2) ? w_last[w_rp_step] : d_last);
     end
   end
+
+  // W CHANNEL
+  assign m_axi_wdata = ~(w_rp[1] ? w_data_n[2] : w_rp[0] ? w_data_n[1] : w_data_n[0]);
+  assign m_axi_wstrb = {64{!w_head_fail}};
+  assign m_axi_wlast = !w_head_last_n;
 
   // B CHANNEL
   logic       b_take;
   logic       b_seen;
+  logic       b_open;
   logic [1:0] b_resp;
   logic       bresp_clock;
   logic       m_axi_bready_reg;
@@ -1360,19 +1329,21 @@ module awsb_drain #(
     end
   end
 
-  // m_axi_bvalid alone opens the gate, and m_axi_bready selects a hold at the
-  // D pins, so that the input passes no logic on its way to the enable.
+  // The response and the head copy load in every cycle that a B can arrive,
+  // while bready is set and a burst waits for its B, so that m_axi_bvalid
+  // reaches only b_seen. They are read only at b_seen, which follows the load
+  // of the transfer.
+  assign b_open = m_axi_bready_reg && bq_count != 6'd0;
+
   awsb_clock_gate u_bresp_gate (
     .clk         (clk),
-    .enable      (m_axi_bvalid),
+    .enable      (b_open),
     .test_enable (scan_en),
     .gclk        (bresp_clock)
   );
 
   always_ff @(posedge bresp_clock) begin
-    if (m_axi_bready) begin
-      b_resp <= m_axi_bresp;
-    end
+    b_resp <= m_axi_bresp;
   end
 
   // Burst queue writes at AW, the re-check marks failures, B retires.
@@ -1465,7 +1436,7 @@ module awsb_drain #(
   logic       r_bad;
   logic       home_bad;
 
-  // The head entry is copied into registers at the B handshake, a cycle
+  // The head entry is copied into registers with the response, a cycle
   // ahead, so the B events decode registers and not the queue. A B never
   // returns in the cycle after its AW, so the copy is never older than the
   // entry.
@@ -1481,15 +1452,13 @@ module awsb_drain #(
   assign bq_ahead = b_seen ? bq_rp_next : bq_rp;
 
   always_ff @(posedge bresp_clock) begin
-    if (m_axi_bready) begin
-      head_kind   <= bq_kind[bq_ahead];
-      head_slot   <= bq_slot[bq_ahead];
-      head_qlow   <= bq_qlow[bq_ahead];
-      head_mark_n <= ~bq_mark[bq_ahead];
-      head_counts <= bq_counts[bq_ahead];
-      head_last   <= bq_last[bq_ahead];
-      head_failed <= bq_failed[bq_ahead];
-    end
+    head_kind   <= bq_kind[bq_ahead];
+    head_slot   <= bq_slot[bq_ahead];
+    head_qlow   <= bq_qlow[bq_ahead];
+    head_mark_n <= ~bq_mark[bq_ahead];
+    head_counts <= bq_counts[bq_ahead];
+    head_last   <= bq_last[bq_ahead];
+    head_failed <= bq_failed[bq_ahead];
   end
 
   assign r_kind  = kind_t'(head_kind);
@@ -1593,15 +1562,21 @@ module awsb_drain #(
 
   // FATAL
   // A failed home beat stops new bursts at once. Any B error stops them too.
+  logic b_error_seen;
+  logic b_home_seen;
+
+  assign b_error_seen = b_seen && r_error;
+  assign b_home_seen  = b_seen && r_kind == KIND_HOME;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fatal    <= 1'b0;
       home_bad <= 1'b0;
     end else begin
-      if ((d_leave && d_fail && d_home) || (b_seen && r_error)) begin
+      if ((d_leave && d_fail && d_home) || b_error_seen) begin
         fatal <= 1'b1;
       end
-      if (b_seen && r_kind == KIND_HOME) begin
+      if (b_home_seen) begin
         home_bad <= !head_last && (home_bad || r_bad);
       end
     end
@@ -1646,14 +1621,14 @@ module awsb_drain #(
   a_tail_loaded: assert property (@(posedge clk) disable iff (!rst_n) $rose(rt_valid) |-> $past(rt_load));
   a_c_loaded: assert property (@(posedge clk) disable iff (!rst_n) c_valid && $past(advance) |-> $past(b_valid));
   a_d_loaded: assert property (@(posedge clk) disable iff (!rst_n) d_valid && $past(advance) |-> $past(c_valid));
-  a_d_leaves_valid: assert property (@(posedge clk) disable iff (!rst_n) skid_write || w_from_d |-> d_valid);
+  a_d_leaves_valid: assert property (@(posedge clk) disable iff (!rst_n) |w_load |-> d_valid);
   a_b_decoded_at_b: assert property (@(posedge clk) disable iff (!rst_n) complete_set || rewrite_set |-> b_seen);
   a_b_events_after_b: assert property (@(posedge clk) disable iff (!rst_n)
     durable_valid || lognak_valid || hide_valid || fail_valid || end_done || header_durable |-> $past(b_seen));
   a_log_slot_range: assert property (@(posedge clk) disable iff (!rst_n) lc_valid |-> lc_slot < 6'(CT_DEPTH));
   a_home_slot_range: assert property (@(posedge clk) disable iff (!rst_n) hc_valid |-> hc_slot < 6'(CT_DEPTH));
   a_channel_room: assert property (@(posedge clk) disable iff (!rst_n) a_valid |-> !b_valid || advance);
-  a_skid_room: assert property (@(posedge clk) disable iff (!rst_n) skid_write |-> skid_count != 2'd2);
+  a_w_room: assert property (@(posedge clk) disable iff (!rst_n) |w_load |-> w_count != 2'd3);
   a_check_order: assert property (@(posedge clk) disable iff (!rst_n) d_valid && !d_header |-> recheck_valid);
   a_b_expected: assert property (@(posedge clk) disable iff (!rst_n) b_seen |-> bq_count != 6'd0);
   a_record_reuse: assert property (@(posedge clk) disable iff (!rst_n)
@@ -1665,5 +1640,41 @@ module awsb_drain #(
     && seq_next - durable_mark < 48'd200 && seq_next - watermark < 48'd200);
   a_durable_rises: assert property (@(posedge clk) disable iff (!rst_n)
     header_durable |-> watermark - 48'(mark_distance) >= durable_mark);
+
+  // Queue entries that hold a burst or a beat. They only feed the rules below.
+  logic [1:0] aw_held;
+  logic [2:0] w_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_held <= '0;
+      w_held  <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (aw_load[e]) begin
+          aw_held[e] <= 1'b1;
+        end else if (m_axi_awvalid && m_axi_awready && aw_rp == 1'(e)) begin
+          aw_held[e] <= 1'b0;
+        end
+      end
+      for (int e = 0; e < 3; e++) begin
+        if (w_load[e]) begin
+          w_held[e] <= 1'b1;
+        end else if (m_axi_wvalid && m_axi_wready && w_rp == 2'(e)) begin
+          w_held[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  a_aw_written_once: assert property (@(posedge clk) disable iff (!rst_n) transfer |-> !aw_held[aw_wp]);
+  a_aw_read_held: assert property (@(posedge clk) disable iff (!rst_n) m_axi_awvalid_reg |-> aw_held[aw_rp]);
+  a_w_written_once: assert property (@(posedge clk) disable iff (!rst_n) d_leave |-> !w_held[w_wp]);
+  a_w_read_held: assert property (@(posedge clk) disable iff (!rst_n) m_axi_wvalid_reg |-> w_held[w_rp]);
+  a_w_flags_head: assert property (@(posedge clk) disable iff (!rst_n)
+    m_axi_wvalid_reg |-> w_head_fail == w_fail[w_rp] && !w_head_last_n == w_last[w_rp]);
+  a_b_open: assert property (@(posedge clk) disable iff (!rst_n) b_take |-> b_open);
+  a_b_copy_read: assert property (@(posedge clk) disable iff (!rst_n)
+    complete_set || rewrite_set || b_error_seen || b_home_seen |-> b_seen);
 
 endmodule
