@@ -1291,15 +1291,24 @@ module awsb_drain #(
   end
 
   // The next head is the entry after the read pointer while one is held
-  // behind the present head, and the beat leaving D otherwise. The flags are
-  // set in reset so that strobes and last read zero.
+  // behind the present head, and the beat leaving D otherwise. With neither,
+  // the flags take their reset value, so that strobes and last read zero and
+  // never pick up D's unknown state after a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_head_fail   <= 1'b1;
       w_head_last_n <= 1'b1;
     end else if (w_free) begin
-      w_head_fail   <= (w_count >= 2'd2) ? w_fail[w_rp_step] : d_fail;
-      w_head_last_n <= !((w_count >= 2'd2) ? w_last[w_rp_step] : d_last);
+      if (w_count >= 2'd2) begin
+        w_head_fail   <= w_fail[w_rp_step];
+        w_head_last_n <= !w_last[w_rp_step];
+      end else if (d_leave) begin
+        w_head_fail   <= d_fail;
+        w_head_last_n <= !d_last;
+      end else begin
+        w_head_fail   <= 1'b1;
+        w_head_last_n <= 1'b1;
+      end
     end
   end
 
