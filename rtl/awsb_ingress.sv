@@ -116,33 +116,48 @@ module awsb_ingress #(
   // until the slot returns, so headers in the skid and in I1 are covered.
   // in_ready is cleared ahead of a header beat when every slot is held.
   logic [5:0] slots_held;
-  logic       header_taken;
+  logic [5:0] slots_next;
+  logic [5:0] slots_plus;        // a header taken at the port
+  logic [5:0] slots_same;
+  logic       port_header;
+  logic       replay_header;
   logic       header_due;        // the next beat at the port is a header
-  logic       header_due_next;
   logic       room_one;
   logic       room_two;
-  logic       room_next;
+  logic       room_plus;
+  logic       room_same;
+  logic       ready_beat;
+  logic       ready_idle;
+  logic       ready_next;
 
-  assign header_taken    = (accept && in_first) || (rp_take && rp_first && !rp_probe);
-  assign header_due_next = accept ? in_last : header_due;
-  assign room_one        = slots_held < 6'(CT_DEPTH);
-  assign room_two        = slots_held < 6'(CT_DEPTH - 1);
+  assign port_header   = accept && in_first;
+  assign replay_header = rp_take && rp_first && !rp_probe;
+  assign room_one      = slots_held < 6'(CT_DEPTH);
+  assign room_two      = slots_held < 6'(CT_DEPTH - 1);
 
-  always_comb begin
-    if (header_taken) begin
-      room_next = slot_return ? room_one : room_two;
-    end else begin
-      room_next = room_one || slot_return;
-    end
-  end
+  // The port's terms arrive late, so both outcomes are formed from registered
+  // state and the beat selects at the end.
+  assign slots_plus = slots_held + 6'd1 - 6'(slot_return);
+  assign slots_same = slots_held + 6'(replay_header) - 6'(slot_return);
+  assign slots_next = port_header ? slots_plus : slots_same;
+
+  assign room_plus = slot_return ? room_one : room_two;
+  assign room_same = replay_header ? room_plus : (room_one || slot_return);
+
+  // A beat at the port empties the skid only if I1 is free.
+  assign ready_beat = open && i1_free && (!in_last || (in_first ? room_plus : room_same));
+  assign ready_idle = open && !(skid_valid && !i1_free) && (room_same || !header_due);
+  assign ready_next = accept ? ready_beat : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slots_held <= '0;
       header_due <= 1'b1;
     end else begin
-      slots_held <= slots_held + 6'(header_taken) - 6'(slot_return);
-      header_due <= header_due_next;
+      slots_held <= slots_next;
+      if (accept) begin
+        header_due <= in_last;
+      end
     end
   end
 
@@ -156,19 +171,23 @@ module awsb_ingress #(
         i1_valid <= port_take || rp_take;
       end
       skid_valid   <= skid_valid_next;
-      in_ready_reg <= open && !skid_valid_next && (room_next || !header_due_next);
+      in_ready_reg <= ready_next;
     end
   end
 
   // Gated after the register so that the port is low from the first instant of a reset, before any edge.
   assign in_ready = in_ready_reg && rst_n;
 
-  // in_valid reaches this enable through one AND, as it does the I1 gate.
+  // The skid opens while the port is ready and I1 is held, beat or not. in_ready
+  // is low while the skid is full, so it never overwrites a held beat.
   logic skid_clock;
+  logic skid_load;
+
+  assign skid_load = in_ready && !i1_free;
 
   awsb_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (accept && !i1_free),
+    .enable      (skid_load),
     .test_enable (scan_en),
     .gclk        (skid_clock)
   );
@@ -188,15 +207,19 @@ module awsb_ingress #(
   // source is chosen by registers, so in_valid reaches only the clock gate,
   // and there only its last gate, since the gate's clock leads its registers.
   logic i1_clock;
+  logic i1_load;
   logic i1_load_held;
   logic i1_load_offered;
+  logic i1_from_skid;
 
-  assign i1_load_held    = i1_free && ((!replay_mode && skid_valid) || rp_take);
+  assign i1_from_skid    = !replay_mode && skid_valid;
+  assign i1_load_held    = i1_free && (i1_from_skid || rp_take);
   assign i1_load_offered = i1_free && !replay_mode && in_ready;
+  assign i1_load         = i1_load_held || (i1_load_offered && in_valid);
 
   awsb_clock_gate u_i1_gate (
     .clk         (clk),
-    .enable      (i1_load_held || (i1_load_offered && in_valid)),
+    .enable      (i1_load),
     .test_enable (scan_en),
     .gclk        (i1_clock)
   );
@@ -214,7 +237,7 @@ module awsb_ingress #(
       i1_count    <= rp_count;
       i1_tag      <= 8'd0;
       i1_crc      <= rp_crc;
-    end else if (skid_valid) begin
+    end else if (i1_from_skid) begin
       i1_first    <= skid_first;
       i1_last_n   <= !skid_last;
       i1_probe    <= 1'b0;
@@ -536,5 +559,8 @@ module awsb_ingress #(
     (alloc_need || probe_valid || (i3_move && !i3_probe)) |-> line_crc_valid);
   a_header_fields: assert property (@(posedge clk) disable iff (!rst_n) hdr_valid |-> i2_valid && !i2_first_n);
   a_pt_word_loaded: assert property (@(posedge clk) disable iff (!rst_n) pt_wen |-> $past(pointer_write));
+
+  // The skid also loads in cycles without a beat.
+  a_skid_read_valid: assert property (@(posedge clk) disable iff (!rst_n) (i1_load && i1_from_skid) |-> skid_valid);
 
 endmodule
