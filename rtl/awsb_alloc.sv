@@ -33,20 +33,22 @@ module awsb_alloc #(
 );
 
   // HELPERS
-  function automatic logic [255:0] lowest_one(logic [255:0] bits);
-    logic [255:0] below;
+  function automatic logic [31:0] lowest_one32(logic [31:0] bits);
+    logic [31:0] below;
     below = bits;
-    for (int span = 1; span < 256; span = span * 2) begin
+    for (int span = 1; span < 32; span = span * 2) begin
       below = below | (below << span);
     end
     return bits & ~(below << 1);
   endfunction
 
-  function automatic logic [255:0] decode256(logic [7:0] index);
-    logic [255:0] onehot;
-    onehot = '0;
-    onehot[index] = 1'b1;
-    return onehot;
+  function automatic logic [7:0] lowest_one8(logic [7:0] bits);
+    logic [7:0] below;
+    below = bits;
+    for (int span = 1; span < 8; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~(below << 1);
   endfunction
 
   function automatic logic [31:0] decode32(logic [4:0] index);
@@ -56,11 +58,20 @@ module awsb_alloc #(
     return onehot;
   endfunction
 
-  function automatic logic [7:0] encode256(logic [255:0] onehot);
-    logic [7:0] index;
+  function automatic logic [4:0] encode32(logic [31:0] onehot);
+    logic [4:0] index;
     index = '0;
-    for (int i = 0; i < 256; i++) begin
-      index = index | ({8{onehot[i]}} & 8'(i));
+    for (int i = 0; i < 32; i++) begin
+      index = index | ({5{onehot[i]}} & 5'(i));
+    end
+    return index;
+  endfunction
+
+  function automatic logic [2:0] encode8(logic [7:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) begin
+      index = index | ({3{onehot[i]}} & 3'(i));
     end
     return index;
   endfunction
@@ -68,9 +79,10 @@ module awsb_alloc #(
   logic ok;
 
   // FREE MAP
-  // Each bank keeps two free lines ready (cand and spare). The search for the
-  // next one runs on the map without both, so the bank choice of this cycle
-  // only selects among finished results.
+  // Each bank keeps two free lines ready (cand and spare). A line leaves the
+  // map when it becomes cand or spare, so the search for the next one reads
+  // the map directly and the bank choice of this cycle only selects among
+  // finished results.
   logic [3:0][255:0] free_map;
   logic [3:0][8:0]   free_count;
   logic [3:0]        cand_valid;
@@ -126,53 +138,61 @@ module awsb_alloc #(
   assign room = (banks_one >= 3'd3 && !need) || banks_one == 3'd4 || banks_two >= 3'd3;
 
   // NEXT FREE LINE
-  logic [3:0]        given;
-  logic [3:0][7:0]   found;
-  logic [3:0]        found_valid;
+  // The lowest free line of each 32-line word is found alongside the lowest
+  // word that has one.
+  logic [3:0]           given;
+  logic [3:0]           consume;
+  logic [3:0][7:0]      word_any;
+  logic [3:0][7:0]      word_first;
+  logic [3:0][7:0][4:0] word_index;
+  logic [3:0][7:0]      found;
+  logic [3:0]           found_valid;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [255:0] search;
-      logic [255:0] pick;
-      given[b] = line_free_valid && line_free_ptr[9:8] == 2'(b);
-      search   = free_map[b];
-      if (cand_valid[b]) begin
-        search = search & ~decode256(cand[b]);
+      given[b]       = line_free_valid && line_free_ptr[9:8] == 2'(b);
+      consume[b]     = bank_sel[b] || !cand_valid[b] || !spare_valid[b];
+      word_first[b]  = lowest_one8(word_any[b]);
+      found[b][7:5]  = encode8(word_first[b]);
+      found[b][4:0]  = '0;
+      for (int w = 0; w < 8; w++) begin
+        found[b][4:0] = found[b][4:0] | ({5{word_first[b][w]}} & word_index[b][w]);
       end
-      if (spare_valid[b]) begin
-        search = search & ~decode256(spare[b]);
-      end
-      pick           = lowest_one(search);
-      found[b]       = encode256(pick);
-      found_valid[b] = |pick;
+      found_valid[b] = |word_any[b];
     end
   end
 
   // MAP UPDATE
   // One gate for each 32-line word of a bank's map, since a cycle takes and
-  // gives at most one line.
+  // gives at most one line. The found line leaves the map in every cycle that
+  // moves it into cand or spare.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar w = 0; w < 8; w++) begin : g_word
-      logic        word_take;
+      logic        word_hold;
       logic        word_give;
       logic        word_clock;
       logic [31:0] word;
+      logic [31:0] word_low;
 
-      assign word_take = bank_sel[b] && cand[b][7:5] == 3'(w);
-      assign word_give = given[b] && line_free_ptr[7:5] == 3'(w);
+      assign word_low         = lowest_one32(word);
+      assign word_any[b][w]   = |word;
+      assign word_index[b][w] = encode32(word_low);
+      assign word_hold        = consume[b] && word_first[b][w];
+      assign word_give        = given[b] && line_free_ptr[7:5] == 3'(w);
 
       awsb_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (word_take || word_give || !rst_n),
+        .enable      (word_hold || word_give || !rst_n),
         .test_enable (scan_en),
         .gclk        (word_clock)
       );
 
+      // Lines 0 and 1 leave reset as cand and spare, so word 0 starts without them.
       always_ff @(posedge word_clock) begin
         if (!rst_n) begin
-          word <= '1;
+          word <= (w == 0) ? 32'hffff_fffc : 32'hffff_ffff;
         end else begin
-          word <= (word & ~({32{word_take}} & decode32(cand[b][4:0])))
+          word <= (word & ~({32{word_hold}} & word_low))
                   | ({32{word_give}} & decode32(line_free_ptr[4:0]));
         end
       end
@@ -429,7 +449,16 @@ module awsb_alloc #(
   a_one_bank: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_sel));
   a_line_found: assert property (@(posedge clk) disable iff (!rst_n) need |-> ok);
   a_free_is_taken: assert property (@(posedge clk) disable iff (!rst_n)
-    line_free_valid |-> !free_map[line_free_ptr[9:8]][line_free_ptr[7:0]]);
+    line_free_valid |-> !free_map[line_free_ptr[9:8]][line_free_ptr[7:0]]
+                        && !(cand_valid[line_free_ptr[9:8]] && cand[line_free_ptr[9:8]] == line_free_ptr[7:0])
+                        && !(spare_valid[line_free_ptr[9:8]] && spare[line_free_ptr[9:8]] == line_free_ptr[7:0]));
+
+  // The search relies on cand and spare being out of the map and apart.
+  for (genvar b = 0; b < 4; b++) begin : g_rule
+    a_cand_held: assert property (@(posedge clk) disable iff (!rst_n) cand_valid[b] |-> !free_map[b][cand[b]]);
+    a_spare_held: assert property (@(posedge clk) disable iff (!rst_n)
+      spare_valid[b] |-> !free_map[b][spare[b]] && !(cand_valid[b] && cand[b] == spare[b]));
+  end
 
   // Every granted pointer-table read is taken into rel_buffer in the next cycle, and nothing else loads it.
   a_release_read_taken: assert property (@(posedge clk) disable iff (!rst_n) fr_grant |=> rel_state == REL_WAIT);
