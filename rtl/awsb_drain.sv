@@ -1313,7 +1313,28 @@ module awsb_drain #(
   end
 
   // W CHANNEL
-  assign m_axi_wdata = ~(w_rp[1] ? w_data_n[2] : w_rp[0] ? w_data_n[1] : w_data_n[0]);
+  // Each 64-bit slice of W picks the head entry with its own one-hot copy of
+  // the read pointer, so that a select drives 64 multiplexers near their pins
+  // and not 512 along the edge. Synthesis keeps the copies apart.
+  logic [7:0][2:0] w_slice_head;
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 8; slice++) begin
+      if (!rst_n) begin
+        w_slice_head[slice] <= 3'b001;
+      end else if (w_free && m_axi_wvalid_reg) begin
+        w_slice_head[slice] <= {w_slice_head[slice][1:0], w_slice_head[slice][2]};
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_w_slice
+    assign m_axi_wdata[64*slice +: 64] = ~(({64{w_slice_head[slice][0]}} & w_data_n[0][64*slice +: 64])
+                                          | ({64{w_slice_head[slice][1]}} & w_data_n[1][64*slice +: 64])
+                                          | ({64{w_slice_head[slice][2]}} & w_data_n[2][64*slice +: 64]));
+
+    a_w_slice_head: assert property (@(posedge clk) disable iff (!rst_n) w_slice_head[slice] == 3'b001 << w_rp);
+  end
   assign m_axi_wstrb = {64{!w_head_fail}};
   assign m_axi_wlast = !w_head_last_n;
 
