@@ -4,6 +4,7 @@
     "rtl/awsb_sync.sv",
     "rtl/awsb_reset_sync.sv",
     "rtl/awsb_clock_gate.sv",
+    "rtl/awsb_late_select.sv",
     "rtl/awsb_sram_256x128.sv",
     "rtl/awsb_sram_256x32.sv",
     "rtl/awsb_rf_64x64.sv",

@@ -204,8 +204,7 @@ module awsb_ingress #(
 
   // A probe carries a header beat of the log for its CRC alone. Bits 511:480
   // are zeroed so that a valid header gives one fixed line remainder. The
-  // source is chosen by registers, so in_valid reaches only the clock gate,
-  // and there only its last gate, since the gate's clock leads its registers.
+  // source is chosen by registers, so in_valid reaches only the clock gate.
   logic i1_clock;
   logic i1_load;
   logic i1_load_held;
@@ -215,7 +214,15 @@ module awsb_ingress #(
   assign i1_from_skid    = !replay_mode && skid_valid;
   assign i1_load_held    = i1_free && (i1_from_skid || rp_take);
   assign i1_load_offered = i1_free && !replay_mode && in_ready;
-  assign i1_load         = i1_load_held || (i1_load_offered && in_valid);
+
+  // in_valid picks the enable in kit cells, one level before the gate,
+  // since the gate's clock leads its registers by its subtree.
+  awsb_late_select u_i1_load (
+    .select    (in_valid),
+    .when_high (i1_load_held || i1_load_offered),
+    .when_low  (i1_load_held),
+    .value     (i1_load)
+  );
 
   awsb_clock_gate u_i1_gate (
     .clk         (clk),
