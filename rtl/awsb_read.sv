@@ -42,7 +42,8 @@ module awsb_read (
   input  logic         rp_ar_valid,
   input  logic [39:0]  rp_ar_addr,
   input  logic [7:0]   rp_ar_len,
-  output logic         rp_ar_take,
+  output logic         rp_ar_take_ready,  // replay's read is taken if arready is high
+  output logic         rp_ar_take_wait,   // and if it is low
   output logic         rp_r_valid,
   output logic [511:0] rp_r_data,
   output logic [1:0]   rp_r_resp,
@@ -58,6 +59,10 @@ module awsb_read (
   // PORT HANDSHAKE GATING
   // Each valid and ready is gated after its register so that the port is low
   // from the first instant of a reset, before any edge.
+  // Inside the unit arvalid and rready are read at their registers, so that
+  // axi_rst_n drives only the two port ANDs. This is safe because the
+  // registers are low whenever axi_rst_n differs from rst_n, and every
+  // register that reads them takes its reset value while rst_n is low.
   logic rd_req_ready_reg;
   logic rd_rsp_valid_reg;
   logic m_axi_arvalid_reg;
@@ -271,50 +276,81 @@ module awsb_read (
   logic [3:0]                  tq_count;
   logic                        ar_request;
   logic                        ar_from_miss;
-  logic                        ar_transfer;
-  logic                        ar_take_ready;  // the request is taken if arready is high
-  logic                        ar_take_wait;   // and if it is low
-  logic                        ar_take;
-  logic                        miss_take_ready;
-  logic                        miss_take_wait;
+  logic                        miss_take_ready;  // a miss's read is taken if arready is high
+  logic                        miss_take_wait;   // and if it is low
   logic                        r_miss_take;
 
-  // The request is chosen on registered state, and m_axi_arready only picks
-  // one of the next values formed for both of its levels.
-  assign ar_from_miss    = !replay_mode && mq_count != 3'd0 && tq_count != 4'(TAG_DEPTH);
-  assign ar_request      = ar_from_miss || (replay_mode && rp_ar_valid);
-  assign ar_transfer     = m_axi_arvalid && m_axi_arready;
-  assign ar_take_ready   = ar_request;
-  assign ar_take_wait    = ar_request && !m_axi_arvalid;
-  assign ar_take         = m_axi_arready ? ar_take_ready : ar_take_wait;
-  assign miss_take_ready = ar_from_miss;
-  assign miss_take_wait  = ar_from_miss && !m_axi_arvalid;
-  assign rp_ar_take      = ar_take && replay_mode;
+  // Every register that m_axi_arready steers has its next value formed for
+  // both levels from registers alone, and arready picks one in kit cells
+  // just ahead of the flops.
+  assign ar_from_miss     = !replay_mode && mq_count != 3'd0 && tq_count != 4'(TAG_DEPTH);
+  assign ar_request       = ar_from_miss || (replay_mode && rp_ar_valid);
+  assign miss_take_ready  = ar_from_miss;
+  assign miss_take_wait   = ar_from_miss && !m_axi_arvalid_reg;
+  assign rp_ar_take_ready = ar_request && replay_mode;
+  assign rp_ar_take_wait  = ar_request && replay_mode && !m_axi_arvalid_reg;
 
+  logic       ar_rp;
+  logic       ar_rp_ready;
+  logic       ar_rp_next;
   logic       arvalid_ready;
   logic       arvalid_wait;
+  logic       arvalid_next;
   logic [1:0] mq_rp_ready;
   logic [1:0] mq_rp_wait;
-  logic [2:0] tq_wp_ready;
-  logic [2:0] tq_wp_wait;
+  logic [1:0] mq_rp_next;
   logic [2:0] mq_count_ready;
   logic [2:0] mq_count_wait;
+  logic [2:0] mq_count_next;
+  logic [2:0] tq_wp_ready;
+  logic [2:0] tq_wp_wait;
+  logic [2:0] tq_wp_next;
   logic [3:0] tq_count_ready;
   logic [3:0] tq_count_wait;
+  logic [3:0] tq_count_next;
 
+  assign ar_rp_ready    = ar_rp != (m_axi_arvalid_reg && ar_request);
   assign arvalid_ready  = ar_request;
-  assign arvalid_wait   = m_axi_arvalid || ar_request;
+  assign arvalid_wait   = m_axi_arvalid_reg || ar_request;
   assign mq_rp_ready    = mq_rp + 2'(miss_take_ready);
   assign mq_rp_wait     = mq_rp + 2'(miss_take_wait);
-  assign tq_wp_ready    = tq_wp + 3'(miss_take_ready);
-  assign tq_wp_wait     = tq_wp + 3'(miss_take_wait);
   assign mq_count_ready = mq_count + 3'(miss) - 3'(miss_take_ready);
   assign mq_count_wait  = mq_count + 3'(miss) - 3'(miss_take_wait);
+  assign tq_wp_ready    = tq_wp + 3'(miss_take_ready);
+  assign tq_wp_wait     = tq_wp + 3'(miss_take_wait);
   assign tq_count_ready = tq_count + 4'(miss_take_ready) - 4'(r_miss_take);
   assign tq_count_wait  = tq_count + 4'(miss_take_wait) - 4'(r_miss_take);
 
+  awsb_late_select #(
+    .WIDTH (2)
+  ) u_ar_next (
+    .select    (m_axi_arready),
+    .when_high ({ar_rp_ready, arvalid_ready}),
+    .when_low  ({ar_rp, arvalid_wait}),
+    .value     ({ar_rp_next, arvalid_next})
+  );
+
+  awsb_late_select #(
+    .WIDTH (5)
+  ) u_mq_next (
+    .select    (m_axi_arready),
+    .when_high ({mq_rp_ready, mq_count_ready}),
+    .when_low  ({mq_rp_wait, mq_count_wait}),
+    .value     ({mq_rp_next, mq_count_next})
+  );
+
+  awsb_late_select #(
+    .WIDTH (7)
+  ) u_tq_next (
+    .select    (m_axi_arready),
+    .when_high ({tq_wp_ready, tq_count_ready}),
+    .when_low  ({tq_wp_wait, tq_count_wait}),
+    .value     ({tq_wp_next, tq_count_next})
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ar_rp             <= 1'b0;
       m_axi_arvalid_reg <= 1'b0;
       mq_wp             <= '0;
       mq_rp             <= '0;
@@ -329,11 +365,12 @@ module awsb_read (
       if (r_miss_take) begin
         tq_rp <= tq_rp + 3'd1;
       end
-      m_axi_arvalid_reg <= m_axi_arready ? arvalid_ready : arvalid_wait;
-      mq_rp             <= m_axi_arready ? mq_rp_ready : mq_rp_wait;
-      tq_wp             <= m_axi_arready ? tq_wp_ready : tq_wp_wait;
-      mq_count          <= m_axi_arready ? mq_count_ready : mq_count_wait;
-      tq_count          <= m_axi_arready ? tq_count_ready : tq_count_wait;
+      ar_rp             <= ar_rp_next;
+      m_axi_arvalid_reg <= arvalid_next;
+      mq_rp             <= mq_rp_next;
+      mq_count          <= mq_count_next;
+      tq_wp             <= tq_wp_next;
+      tq_count          <= tq_count_next;
     end
   end
 
@@ -385,7 +422,6 @@ module awsb_read (
   // so that a transfer only has to flip ar_rp. An entry loaded while AR
   // stalls is overwritten before it reaches the port.
   // The entries hold the complement of the port, because the flops have only QN.
-  logic             ar_rp;
   logic [1:0][39:0] ar_addr_n;
   logic [1:0][7:0]  ar_len_n;
   logic [39:0]      ar_next_addr;
@@ -396,19 +432,11 @@ module awsb_read (
   assign m_axi_araddr = ~ar_addr_n[ar_rp];
   assign m_axi_arlen  = ~ar_len_n[ar_rp];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_rp <= 1'b0;
-    end else if (ar_transfer && ar_request) begin
-      ar_rp <= !ar_rp;
-    end
-  end
-
   for (genvar e = 0; e < 2; e++) begin : g_ar
     logic entry_clock;
     logic entry_load;
 
-    assign entry_load = ar_request && (m_axi_arvalid != (ar_rp == 1'(e)));
+    assign entry_load = ar_request && (m_axi_arvalid_reg != (ar_rp == 1'(e)));
 
     awsb_clock_gate u_gate (
       .clk         (clk),
@@ -434,7 +462,10 @@ module awsb_read (
   logic [1:0]   r_resp;
   logic         r_beat;
   logic         r_take;
+  logic         r_keep;
+  logic         r_valid_beat;   // next r_valid if rvalid is high
   logic         r_valid_next;
+  logic         rready_next;
   logic         r_stray;
   logic         r_open;
   logic         r_clock;
@@ -443,11 +474,21 @@ module awsb_read (
   // no tag, so they are dropped.
   assign r_stray      = !replay_mode && r_valid && tq_count == 4'd0;
   assign r_take       = replay_mode ? rp_r_take : (r_miss_take || r_stray);
-  assign r_beat       = m_axi_rvalid && m_axi_rready;
-  assign r_valid_next = (r_valid && !r_take) || r_beat;
+  assign r_beat       = m_axi_rvalid && m_axi_rready_reg;
+  assign r_keep       = r_valid && !r_take;
+  assign r_valid_beat = r_keep || m_axi_rready_reg;
   assign rp_r_valid   = replay_mode && r_valid;
   assign rp_r_data    = r_data;
   assign rp_r_resp    = r_resp;
+
+  awsb_late_select #(
+    .WIDTH (2)
+  ) u_r_next (
+    .select    (m_axi_rvalid),
+    .when_high ({r_valid_beat, !r_valid_beat}),
+    .when_low  ({r_keep, !r_keep}),
+    .value     ({r_valid_next, rready_next})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -455,7 +496,7 @@ module awsb_read (
       m_axi_rready_reg <= 1'b0;
     end else begin
       r_valid          <= r_valid_next;
-      m_axi_rready_reg <= !r_valid_next;
+      m_axi_rready_reg <= rready_next;
     end
   end
 
@@ -634,6 +675,10 @@ module awsb_read (
   // is set, and a beat that finds the gate shut is dropped as stray.
   a_r_read_valid: assert property (@(posedge clk) disable iff (!rst_n) (r_miss_take || (replay_mode && rp_r_take)) |-> r_valid);
   a_r_beat_kept: assert property (@(posedge clk) disable iff (!rst_n) (r_beat && !r_open) |=> r_stray);
+
+  // arvalid and rready as the port shows them, wherever the unit reads their registers.
+  a_arvalid_port: assert property (@(posedge clk) disable iff (!rst_n) m_axi_arvalid == m_axi_arvalid_reg);
+  a_rready_port: assert property (@(posedge clk) disable iff (!rst_n) m_axi_rready == m_axi_rready_reg);
 
   // Every pointer-table and bank read of a hit lands in the register that uses it.
   a_pt_read_used: assert property (@(posedge clk) disable iff (!rst_n) pt_ren |=> r3_load && !r2_err);

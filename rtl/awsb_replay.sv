@@ -12,7 +12,9 @@ module awsb_replay (
   output logic         ar_valid,
   output logic [39:0]  ar_addr,
   output logic [7:0]   ar_len,
-  input  logic         ar_take,
+  input  logic         ar_ready,        // m_axi_arready
+  input  logic         ar_take_ready,   // the read is taken if ar_ready is high
+  input  logic         ar_take_wait,    // and if it is low
   input  logic         r_valid,
   input  logic [511:0] r_data,
   input  logic [1:0]   r_resp,
@@ -146,16 +148,9 @@ module awsb_replay (
   // Slot addresses are kept in registers. The scan address steps by one slot
   // per request, and the address of want_q is formed in the cycle after
   // want_q moves, which NEXT waits for.
-  // The scan counts a request in the cycle after it is taken and issues at
-  // most every other cycle, which keeps arready off the counters' enables.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scan_taken <= 1'b0;
-    end else begin
-      scan_taken <= ar_take && (state == SCAN || state == SCAN_PROBE);
-    end
-  end
-
+  // The scan counts a request in the cycle after it is taken (scan_taken,
+  // which loads with the state) and issues at most every other cycle, which
+  // keeps arready off the counters' enables.
   assign scan_step = state == WAIT_ENABLE || scan_taken;
 
   awsb_clock_gate u_scan_addr_gate (
@@ -236,8 +231,9 @@ module awsb_replay (
   end
 
   // SEQUENCE
-  // The next state is formed for both levels of ar_take, which carries
-  // m_axi_arready, and ar_take picks one at the end.
+  // The next state and scan_taken are formed for both levels of ar_ready,
+  // from the take that each level implies, and ar_ready picks one in kit
+  // cells just ahead of the flops.
   function automatic state_t state_after(logic taken);
     state_t next;
     next = state;
@@ -333,22 +329,42 @@ module awsb_replay (
     return next;
   endfunction
 
-  state_t state_wait;
-  state_t state_take;
+  state_t     state_wait;
+  state_t     state_take;
+  state_t     state_ready;
+  state_t     state_not_ready;
+  logic [3:0] state_next;
+  logic       scanning;
+  logic       scan_taken_next;
 
   always_comb begin
-    state_wait = state_after(1'b0);
-    state_take = state_after(1'b1);
+    state_wait      = state_after(1'b0);
+    state_take      = state_after(1'b1);
+    state_ready     = ar_take_ready ? state_take : state_wait;
+    state_not_ready = ar_take_wait ? state_take : state_wait;
   end
+
+  assign scanning = state == SCAN || state == SCAN_PROBE;
+
+  awsb_late_select #(
+    .WIDTH (5)
+  ) u_state_next (
+    .select    (ar_ready),
+    .when_high ({ar_take_ready && scanning, state_ready}),
+    .when_low  ({ar_take_wait && scanning, state_not_ready}),
+    .value     ({scan_taken_next, state_next})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= WAIT_ENABLE;
+      scan_taken  <= 1'b0;
       outstanding <= '0;
     end else begin
       outstanding <= outstanding + 3'(scan_taken)
                      - 3'(feed_take && state == SCAN);
-      state       <= ar_take ? state_take : state_wait;
+      state       <= state_t'(state_next);
+      scan_taken  <= scan_taken_next;
     end
   end
 
