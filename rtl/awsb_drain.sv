@@ -729,12 +729,13 @@ module awsb_drain #(
   logic [1:0]       aw_load;
   logic [1:0][39:0] aw_addr_n;
   logic [1:0][7:0]  aw_len_n;
-  logic             aw_free;
   logic             m_axi_awvalid_reg;
 
   // Gated after the register so that the port is low from the first instant of a reset, before any edge.
+  // The unit itself reads the register, so that axi_rst_n drives only the port gates. The two are equal
+  // while rst_n is high, since the handshake registers are still low in the first cycle after either
+  // reset releases (a_axi_gates_open).
   assign m_axi_awvalid = m_axi_awvalid_reg && axi_rst_n;
-  assign aw_free       = !m_axi_awvalid || m_axi_awready;
 
   // CURRENT BURST
   logic [4:0]       cur_line;
@@ -759,8 +760,34 @@ module awsb_drain #(
   assign transfer = pl_state == PL_READY && !fatal_stop && aw_count != 2'd2 && bq_count != 6'(BQ_DEPTH)
                     && (!cur_left || (beat_load && cur_last_beat));
 
-  // m_axi_awready reaches only the valid, the count and the read pointer.
-  // Both of its outcomes are formed first, and it picks one.
+  // AW QUEUE STATE
+  // The next state is formed from registers for both values of m_axi_awready,
+  // and the port picks one in kept cells next to the flops. Left to synthesis,
+  // the pick was buried several levels deep behind the late input.
+  logic       aw_valid_ready;
+  logic       aw_valid_not_ready;
+  logic       aw_valid_next;
+  logic [1:0] aw_count_ready;
+  logic [1:0] aw_count_not_ready;
+  logic [1:0] aw_count_next;
+  logic       aw_rp_ready;
+  logic       aw_rp_next;
+
+  assign aw_valid_ready     = aw_count == 2'd2 || transfer;
+  assign aw_valid_not_ready = m_axi_awvalid_reg || aw_count == 2'd2 || transfer;
+  assign aw_count_ready     = aw_count - 2'(m_axi_awvalid_reg) + 2'(transfer);
+  assign aw_count_not_ready = aw_count + 2'(transfer);
+  assign aw_rp_ready        = aw_rp ^ m_axi_awvalid_reg;
+
+  awsb_late_select #(
+    .WIDTH (4)
+  ) u_aw_next (
+    .select    (m_axi_awready),
+    .when_high ({aw_valid_ready, aw_count_ready, aw_rp_ready}),
+    .when_low  ({aw_valid_not_ready, aw_count_not_ready, aw_rp}),
+    .value     ({aw_valid_next, aw_count_next, aw_rp_next})
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_awvalid_reg <= 1'b0;
@@ -768,15 +795,10 @@ module awsb_drain #(
       aw_wp             <= 1'b0;
       aw_rp             <= 1'b0;
     end else begin
-      aw_wp <= aw_wp ^ transfer;
-      if (aw_free) begin
-        m_axi_awvalid_reg <= aw_count == 2'd2 || transfer;
-        aw_count          <= aw_count - 2'(m_axi_awvalid_reg) + 2'(transfer);
-        aw_rp             <= aw_rp ^ m_axi_awvalid_reg;
-      end else begin
-        m_axi_awvalid_reg <= 1'b1;
-        aw_count          <= aw_count + 2'(transfer);
-      end
+      m_axi_awvalid_reg <= aw_valid_next;
+      aw_count          <= aw_count_next;
+      aw_wp             <= aw_wp ^ transfer;
+      aw_rp             <= aw_rp_next;
     end
   end
 
@@ -1232,13 +1254,11 @@ module awsb_drain #(
   logic [1:0]        w_wp;
   logic [1:0]        w_rp;
   logic [1:0]        w_rp_step;
-  logic              w_free;
   logic              w_head_fail;
   logic              w_head_last_n;
   logic              m_axi_wvalid_reg;
 
   assign m_axi_wvalid = m_axi_wvalid_reg && axi_rst_n;
-  assign w_free       = !m_axi_wvalid || m_axi_wready;
   assign w_rp_step    = (w_rp == 2'd2) ? 2'd0 : w_rp + 2'd1;
 
   for (genvar e = 0; e < 3; e++) begin : g_w_entry
@@ -1267,8 +1287,34 @@ module awsb_drain #(
     assign w_last[e]   = entry_last;
   end
 
-  // m_axi_wready reaches only the valid, the count, the read pointer and the
-  // head flags. Both of its outcomes are formed first, and it picks one.
+  // W QUEUE STATE
+  // As on AW, m_axi_wready picks between next states formed from registers,
+  // in kept cells next to the flops. The slices' head copies are picked the
+  // same way below.
+  logic       w_valid_ready;
+  logic       w_valid_not_ready;
+  logic       w_valid_next;
+  logic [1:0] w_count_ready;
+  logic [1:0] w_count_not_ready;
+  logic [1:0] w_count_next;
+  logic [1:0] w_rp_ready;
+  logic [1:0] w_rp_next;
+
+  assign w_valid_ready     = w_count >= 2'd2 || d_leave;
+  assign w_valid_not_ready = m_axi_wvalid_reg || w_count >= 2'd2 || d_leave;
+  assign w_count_ready     = w_count - 2'(m_axi_wvalid_reg) + 2'(d_leave);
+  assign w_count_not_ready = w_count + 2'(d_leave);
+  assign w_rp_ready        = m_axi_wvalid_reg ? w_rp_step : w_rp;
+
+  awsb_late_select #(
+    .WIDTH (5)
+  ) u_w_next (
+    .select    (m_axi_wready),
+    .when_high ({w_valid_ready, w_count_ready, w_rp_ready}),
+    .when_low  ({w_valid_not_ready, w_count_not_ready, w_rp}),
+    .value     ({w_valid_next, w_count_next, w_rp_next})
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_wvalid_reg <= 1'b0;
@@ -1279,36 +1325,41 @@ module awsb_drain #(
       if (d_leave) begin
         w_wp <= (w_wp == 2'd2) ? 2'd0 : w_wp + 2'd1;
       end
-      if (w_free) begin
-        m_axi_wvalid_reg <= w_count >= 2'd2 || d_leave;
-        w_count          <= w_count - 2'(m_axi_wvalid_reg) + 2'(d_leave);
-        w_rp             <= m_axi_wvalid_reg ? w_rp_step : w_rp;
-      end else begin
-        m_axi_wvalid_reg <= 1'b1;
-        w_count          <= w_count + 2'(d_leave);
-      end
+      m_axi_wvalid_reg <= w_valid_next;
+      w_count          <= w_count_next;
+      w_rp             <= w_rp_next;
     end
   end
 
   // The next head is the entry after the read pointer while one is held
   // behind the present head, and the beat leaving D otherwise. With neither,
   // the flags take their reset value, so that strobes and last read zero and
-  // never pick up D's unknown state after a reset.
+  // never pick up D's unknown state after a reset. A head that waits for
+  // m_axi_wready keeps its flags.
+  logic [1:0] w_head_fresh;
+  logic [1:0] w_head_not_ready;
+  logic [1:0] w_head_next;
+
+  assign w_head_fresh[1]  = (w_count >= 2'd2) ? w_fail[w_rp_step] : !d_leave || d_fail;
+  assign w_head_fresh[0]  = (w_count >= 2'd2) ? !w_last[w_rp_step] : !d_leave || !d_last;
+  assign w_head_not_ready = m_axi_wvalid_reg ? {w_head_fail, w_head_last_n} : w_head_fresh;
+
+  awsb_late_select #(
+    .WIDTH (2)
+  ) u_w_head_next (
+    .select    (m_axi_wready),
+    .when_high (w_head_fresh),
+    .when_low  (w_head_not_ready),
+    .value     (w_head_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_head_fail   <= 1'b1;
       w_head_last_n <= 1'b1;
-    end else if (w_free) begin
-      if (w_count >= 2'd2) begin
-        w_head_fail   <= w_fail[w_rp_step];
-        w_head_last_n <= !w_last[w_rp_step];
-      end else if (d_leave) begin
-        w_head_fail   <= d_fail;
-        w_head_last_n <= !d_last;
-      end else begin
-        w_head_fail   <= 1'b1;
-        w_head_last_n <= 1'b1;
-      end
+    end else begin
+      w_head_fail   <= w_head_next[1];
+      w_head_last_n <= w_head_next[0];
     end
   end
 
@@ -1317,18 +1368,26 @@ module awsb_drain #(
   // the read pointer, so that a select drives 64 multiplexers near their pins
   // and not 512 along the edge. Synthesis keeps the copies apart.
   logic [7:0][2:0] w_slice_head;
+  logic [7:0][2:0] w_slice_head_next;
 
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 8; slice++) begin
-      if (!rst_n) begin
-        w_slice_head[slice] <= 3'b001;
-      end else if (w_free && m_axi_wvalid_reg) begin
-        w_slice_head[slice] <= {w_slice_head[slice][1:0], w_slice_head[slice][2]};
-      end
+    if (!rst_n) begin
+      w_slice_head <= {8{3'b001}};
+    end else begin
+      w_slice_head <= w_slice_head_next;
     end
   end
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_w_slice
+    awsb_late_select #(
+      .WIDTH (3)
+    ) u_head_next (
+      .select    (m_axi_wready),
+      .when_high (m_axi_wvalid_reg ? {w_slice_head[slice][1:0], w_slice_head[slice][2]} : w_slice_head[slice]),
+      .when_low  (w_slice_head[slice]),
+      .value     (w_slice_head_next[slice])
+    );
+
     assign m_axi_wdata[64*slice +: 64] = ~(({64{w_slice_head[slice][0]}} & w_data_n[0][64*slice +: 64])
                                           | ({64{w_slice_head[slice][1]}} & w_data_n[1][64*slice +: 64])
                                           | ({64{w_slice_head[slice][2]}} & w_data_n[2][64*slice +: 64]));
@@ -1347,7 +1406,7 @@ module awsb_drain #(
   logic       m_axi_bready_reg;
 
   assign m_axi_bready = m_axi_bready_reg && axi_rst_n;
-  assign b_take       = m_axi_bvalid && m_axi_bready;
+  assign b_take       = m_axi_bvalid && m_axi_bready_reg;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1683,14 +1742,14 @@ module awsb_drain #(
       for (int e = 0; e < 2; e++) begin
         if (aw_load[e]) begin
           aw_held[e] <= 1'b1;
-        end else if (m_axi_awvalid && m_axi_awready && aw_rp == 1'(e)) begin
+        end else if (m_axi_awvalid_reg && m_axi_awready && aw_rp == 1'(e)) begin
           aw_held[e] <= 1'b0;
         end
       end
       for (int e = 0; e < 3; e++) begin
         if (w_load[e]) begin
           w_held[e] <= 1'b1;
-        end else if (m_axi_wvalid && m_axi_wready && w_rp == 2'(e)) begin
+        end else if (m_axi_wvalid_reg && m_axi_wready && w_rp == 2'(e)) begin
           w_held[e] <= 1'b0;
         end
       end
@@ -1704,6 +1763,8 @@ module awsb_drain #(
   a_w_flags_head: assert property (@(posedge clk) disable iff (!rst_n)
     m_axi_wvalid_reg |-> w_head_fail == w_fail[w_rp] && !w_head_last_n == w_last[w_rp]);
   a_b_open: assert property (@(posedge clk) disable iff (!rst_n) b_take |-> b_open);
+  a_axi_gates_open: assert property (@(posedge clk) disable iff (!rst_n)
+    m_axi_awvalid == m_axi_awvalid_reg && m_axi_wvalid == m_axi_wvalid_reg && m_axi_bready == m_axi_bready_reg);
   a_b_copy_read: assert property (@(posedge clk) disable iff (!rst_n)
     complete_set || rewrite_set || b_error_seen || b_home_seen |-> b_seen);
 
