@@ -838,8 +838,45 @@ module awsb_drain #(
     assign aw_len_n[e]  = entry_len_n;
   end
 
-  assign m_axi_awaddr = ~aw_addr_n[aw_rp];
-  assign m_axi_awlen  = ~aw_len_n[aw_rp];
+  // AW PORT
+  // Three one-hot copies of the read pointer pick the head entry, for address
+  // bits 15:0, address bits 31:16, and address bits 39:32 with the length.
+  // A copy drives 16 multiplexers, and since it is one-hot, each multiplexer
+  // is a single gate on the QN of the entry and of the copy. Synthesis keeps
+  // the copies apart.
+  logic [2:0][1:0]  aw_part_head;
+  logic [2:0][1:0]  aw_part_head_next;
+  logic [1:0][47:0] aw_entry_n;
+  logic [47:0]      aw_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_part_head <= {3{2'b01}};
+    end else begin
+      aw_part_head <= aw_part_head_next;
+    end
+  end
+
+  for (genvar part = 0; part < 3; part++) begin : g_aw_part
+    awsb_late_select #(
+      .WIDTH (2)
+    ) u_head_next (
+      .select    (m_axi_awready),
+      .when_high (m_axi_awvalid_reg ? {aw_part_head[part][0], aw_part_head[part][1]} : aw_part_head[part]),
+      .when_low  (aw_part_head[part]),
+      .value     (aw_part_head_next[part])
+    );
+
+    assign aw_port[16*part +: 16] = ~(({16{aw_part_head[part][0]}} & aw_entry_n[0][16*part +: 16])
+                                     | ({16{aw_part_head[part][1]}} & aw_entry_n[1][16*part +: 16]));
+
+    a_aw_part_head: assert property (@(posedge clk) disable iff (!rst_n) aw_part_head[part] == 2'b01 << aw_rp);
+  end
+
+  assign aw_entry_n[0] = {aw_len_n[0], aw_addr_n[0]};
+  assign aw_entry_n[1] = {aw_len_n[1], aw_addr_n[1]};
+  assign m_axi_awaddr  = aw_port[39:0];
+  assign m_axi_awlen   = aw_port[47:40];
 
   // Sequence numbers and the current burst.
   assign seq_step = transfer && (nx_kind == KIND_LOG || nx_kind == KIND_ZERO);
