@@ -10,6 +10,10 @@ LOCKSTEP_RANDOM ?= $(foreach seed,$(shell seq 1 100),24:$(seed)) \
                    $(foreach seed,$(shell seq 101 120),32:$(seed)) \
                    $(foreach seed,$(shell seq 121 140),40:$(seed))
 
+# Allocator runs beside release 1.3's allocator as depth:seed
+LOCKSTEP_ALLOC ?= 24:1 32:2 40:3 24:4 32:5
+LOCKSTEP_ALLOC_CYCLES ?= 50000
+
 LOCKSTEP_DESIGN := tests/lockstep/awsb_fault_pkg.sv \
                    $(filter-out tb/macros/awsb_fault_pkg.sv,$(wildcard tb/macros/*.sv)) \
                    $(wildcard tb/cells/*.sv) $(sort $(wildcard $(LOCKSTEP_RTL)/*.sv))
@@ -34,6 +38,9 @@ lockstep:
 	  printf '%s\n' tests/lockstep/awsb_lockstep.sv tb/awsb_tb_pkg.sv; } > $(LOCKSTEP_DIR)/design.f
 	{ cat $(LOCKSTEP_DIR)/design.f; printf '%s\n' tb/awsb_tb_host.sv $(LOCKSTEP_DIR)/awsb_tb.sv; } > $(LOCKSTEP_DIR)/bench.f
 	{ cat $(LOCKSTEP_DIR)/design.f; printf '%s\n' tests/lockstep/awsb_random_tb.sv; } > $(LOCKSTEP_DIR)/random.f
+	printf '%s\n' $(wildcard tb/cells/*.sv) $(LOCKSTEP_RTL)/awsb_clock_gate.sv $(LOCKSTEP_RTL)/awsb_alloc.sv \
+	    $(LOCKSTEP_DIR)/release/awsb_clock_gate.sv $(LOCKSTEP_DIR)/release/awsb_alloc.sv \
+	    tb/awsb_tb_pkg.sv tests/lockstep/awsb_alloc_lockstep_tb.sv > $(LOCKSTEP_DIR)/alloc.f
 
 	passed=0; failed=0; \
 	for run in $(TB_RUNS); do \
@@ -59,6 +66,14 @@ lockstep:
 	      +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) > $$log 2>&1 || code=$$?; \
 	  if $(LOCKSTEP_PASSED) && grep -q '^RANDOM ' $$log; then passed=$$((passed + 1)); \
 	  else echo "FAIL random seed $$seed at CT_DEPTH $$depth (exit $$code, $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	for run in $(LOCKSTEP_ALLOC); do \
+	  depth=$${run%:*}; seed=$${run#*:}; code=0; \
+	  log=$(LOCKSTEP_DIR)/alloc_$${depth}_$${seed}.log; \
+	  $(SIM_RUN) -f $(LOCKSTEP_DIR)/alloc.f --top awsb_alloc_lockstep_tb $(SIM_TOP_PARAM)CT_DEPTH=$$depth \
+	      +seed=$$seed +cycles=$(LOCKSTEP_ALLOC_CYCLES) > $$log 2>&1 || code=$$?; \
+	  if $(LOCKSTEP_PASSED); then echo "PASS allocator seed $$seed at CT_DEPTH $$depth"; passed=$$((passed + 1)); \
+	  else echo "FAIL allocator seed $$seed at CT_DEPTH $$depth (exit $$code, $$log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "lockstep: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
