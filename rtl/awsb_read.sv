@@ -321,12 +321,14 @@ module awsb_read (
   assign tq_count_ready = tq_count + 4'(miss_take_ready) - 4'(r_miss_take);
   assign tq_count_wait  = tq_count + 4'(miss_take_wait) - 4'(r_miss_take);
 
+  // These registers take their reset through both candidates, so that the
+  // select cells drive the D pins with no reset gate behind them.
   awsb_late_select #(
     .WIDTH (2)
   ) u_ar_next (
     .select    (m_axi_arready),
-    .when_high ({ar_rp_ready, arvalid_ready}),
-    .when_low  ({ar_rp, arvalid_wait}),
+    .when_high (rst_n ? {ar_rp_ready, arvalid_ready} : 2'b00),
+    .when_low  (rst_n ? {ar_rp, arvalid_wait} : 2'b00),
     .value     ({ar_rp_next, arvalid_next})
   );
 
@@ -334,8 +336,8 @@ module awsb_read (
     .WIDTH (5)
   ) u_mq_next (
     .select    (m_axi_arready),
-    .when_high ({mq_rp_ready, mq_count_ready}),
-    .when_low  ({mq_rp_wait, mq_count_wait}),
+    .when_high (rst_n ? {mq_rp_ready, mq_count_ready} : 5'd0),
+    .when_low  (rst_n ? {mq_rp_wait, mq_count_wait} : 5'd0),
     .value     ({mq_rp_next, mq_count_next})
   );
 
@@ -343,21 +345,24 @@ module awsb_read (
     .WIDTH (7)
   ) u_tq_next (
     .select    (m_axi_arready),
-    .when_high ({tq_wp_ready, tq_count_ready}),
-    .when_low  ({tq_wp_wait, tq_count_wait}),
+    .when_high (rst_n ? {tq_wp_ready, tq_count_ready} : 7'd0),
+    .when_low  (rst_n ? {tq_wp_wait, tq_count_wait} : 7'd0),
     .value     ({tq_wp_next, tq_count_next})
   );
 
   always_ff @(posedge clk) begin
+    ar_rp             <= ar_rp_next;
+    m_axi_arvalid_reg <= arvalid_next;
+    mq_rp             <= mq_rp_next;
+    mq_count          <= mq_count_next;
+    tq_wp             <= tq_wp_next;
+    tq_count          <= tq_count_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ar_rp             <= 1'b0;
-      m_axi_arvalid_reg <= 1'b0;
-      mq_wp             <= '0;
-      mq_rp             <= '0;
-      mq_count          <= '0;
-      tq_wp             <= '0;
-      tq_rp             <= '0;
-      tq_count          <= '0;
+      mq_wp <= '0;
+      tq_rp <= '0;
     end else begin
       if (miss) begin
         mq_wp <= mq_wp + 2'd1;
@@ -365,12 +370,6 @@ module awsb_read (
       if (r_miss_take) begin
         tq_rp <= tq_rp + 3'd1;
       end
-      ar_rp             <= ar_rp_next;
-      m_axi_arvalid_reg <= arvalid_next;
-      mq_rp             <= mq_rp_next;
-      mq_count          <= mq_count_next;
-      tq_wp             <= tq_wp_next;
-      tq_count          <= tq_count_next;
     end
   end
 
@@ -481,23 +480,19 @@ module awsb_read (
   assign rp_r_data    = r_data;
   assign rp_r_resp    = r_resp;
 
+  // Reset through the candidates, as for AR.
   awsb_late_select #(
     .WIDTH (2)
   ) u_r_next (
     .select    (m_axi_rvalid),
-    .when_high ({r_valid_beat, !r_valid_beat}),
-    .when_low  ({r_keep, !r_keep}),
+    .when_high (rst_n ? {r_valid_beat, !r_valid_beat} : 2'b00),
+    .when_low  (rst_n ? {r_keep, !r_keep} : 2'b00),
     .value     ({r_valid_next, rready_next})
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_valid          <= 1'b0;
-      m_axi_rready_reg <= 1'b0;
-    end else begin
-      r_valid          <= r_valid_next;
-      m_axi_rready_reg <= rready_next;
-    end
+    r_valid          <= r_valid_next;
+    m_axi_rready_reg <= rready_next;
   end
 
   // The register loads in every cycle that rready is high while a read is in

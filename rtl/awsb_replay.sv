@@ -346,25 +346,28 @@ module awsb_replay (
 
   assign scanning = state == SCAN || state == SCAN_PROBE;
 
+  // The reset goes in through both candidates, so that the select cell
+  // drives the D pins with no reset gate behind them.
   awsb_late_select #(
     .WIDTH (5)
   ) u_state_next (
     .select    (ar_ready),
-    .when_high ({ar_take_ready && scanning, state_ready}),
-    .when_low  ({ar_take_wait && scanning, state_not_ready}),
+    .when_high (rst_n ? {ar_take_ready && scanning, state_ready} : {1'b0, WAIT_ENABLE}),
+    .when_low  (rst_n ? {ar_take_wait && scanning, state_not_ready} : {1'b0, WAIT_ENABLE}),
     .value     ({scan_taken_next, state_next})
   );
 
   always_ff @(posedge clk) begin
+    state      <= state_t'(state_next);
+    scan_taken <= scan_taken_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= WAIT_ENABLE;
-      scan_taken  <= 1'b0;
       outstanding <= '0;
     end else begin
       outstanding <= outstanding + 3'(scan_taken)
                      - 3'(feed_take && state == SCAN);
-      state       <= state_t'(state_next);
-      scan_taken  <= scan_taken_next;
     end
   end
 
