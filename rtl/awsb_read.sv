@@ -546,13 +546,31 @@ module awsb_read (
   assign out_load     = !rd_rsp_valid || rd_rsp_ready;
   assign from_buffer  = buffer_count != 3'd0;
 
-  // Every put writes the entry at the write pointer, also one that goes
-  // straight to the output register, so that rd_rsp_ready stays off the
-  // enables. Only the pointer and the count record whether it was kept.
+  // A put is written into the entry at the write pointer only when it stays
+  // in the buffer. rd_rsp_ready picks the enables in kept cells one level
+  // before the gates, since the gates' clocks lead their registers.
+  logic [BUFFER_DEPTH-1:0] buffer_load;
+  logic [BUFFER_DEPTH-1:0] buffer_load_if_ready;
+  logic [BUFFER_DEPTH-1:0] buffer_load_if_stalled;
+
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer_load
+    assign buffer_load_if_ready[e]   = put && from_buffer && buffer_wp == 2'(e);
+    assign buffer_load_if_stalled[e] = put && (from_buffer || rd_rsp_valid_reg) && buffer_wp == 2'(e);
+  end
+
+  awsb_late_select #(
+    .WIDTH (BUFFER_DEPTH)
+  ) u_buffer_load (
+    .select    (rd_rsp_ready),
+    .when_high (buffer_load_if_ready),
+    .when_low  (buffer_load_if_stalled),
+    .value     (buffer_load)
+  );
+
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
     awsb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (put && buffer_wp == 2'(e)),
+      .enable      (buffer_load[e]),
       .test_enable (scan_en),
       .gclk        (buffer_clock[e])
     );
