@@ -759,7 +759,11 @@ at the ports.
   class. No clock gate's enable, and no select that fans out to more than a few bits, has an AXI input in its
   fan-in. Storage opens on registered state alone and takes its data without a multiplexer that the input
   steers. The input drives only a few one-bit or counter registers (a valid, a pointer, a count), whose next
-  values are formed for both of its values, so that it passes one or two levels.
+  values are formed for both of its values, so that it passes one or two levels. On the first layout of S-6
+  synthesis had folded the two values back into the logic before them, and m_axi_arready reached replay's state
+  through 12 levels (-32.2 ps at the tree). The final choice is therefore made in kit cells that synthesis keeps
+  (awsb_late_select, an inverter and one AO22 a bit), and the units read the AXI handshake registers where they
+  read the reset-gated ports before, so that the AXI reset copy drives the five port gates alone.
 
   .. list-table::
      :header-rows: 1
@@ -779,20 +783,34 @@ at the ports.
      * - AR register (2 x 48 bits)
        - the entry on the port while AR is idle and a request is ready, the other entry while AR is valid and a
          request is ready; the port shows the entry of a registered pointer
-       - the pointer, AR valid, the miss and tag queues' counts and pointers, replay's state (m_axi_arready)
+       - the pointer, AR valid, the miss and tag queues' counts and pointers, replay's state and its take flag
+         (m_axi_arready)
      * - AW register and AW skid (a queue of 2 x 48 bits)
-       - the entry at the write pointer when a burst is planned; the port shows the head entry
-       - AW valid, the queue's count and read pointer (m_axi_awready)
+       - the entry at the write pointer when a burst is planned; the port shows the head entry through three
+         one-hot copies of the read pointer, one for each 16 bits
+       - AW valid, the queue's count, read pointer and its copies (m_axi_awready)
      * - W register and W skids (a queue of 3 x 514 bits)
-       - the entry at the write pointer when a beat leaves D; the port shows the head entry, and strobes and
-         last come from a registered copy of the head's flags
-       - W valid, the queue's count and read pointer, the head flags (m_axi_wready)
+       - the entry at the write pointer when a beat leaves D; the port shows the head entry through a one-hot
+         copy of the read pointer for each 64-bit slice, and strobes and last come from a registered copy of
+         the head's flags
+       - W valid, the queue's count, read pointer and copies, the head flags (m_axi_wready)
      * - Response buffer entries (4 x 521 bits)
-       - the entry at the write pointer on every put, also one that goes straight to the output register
-       - the buffer's pointers and count, and the output register's hold multiplexer (rd_rsp_ready)
-     * - I1 and the ingress skid (600 bits each)
-       - registered terms only, with in_valid into i1_valid and the skid's valid
-       - the valids and the I1 hold multiplexer, within the 410 ps budget
+       - the entry at the write pointer when a put stays in the buffer, with rd_rsp_ready (410 ps) picking the
+         enables in kept cells one level before the gates
+       - the enables, the buffer's pointers and count, and the output register's hold multiplexer
+         (rd_rsp_ready)
+     * - Ingress skid (592 bits)
+       - in_ready's register while I1 holds a beat
+       - the skid's valid (in_valid)
+     * - I1 (594 bits)
+       - unchanged from S-1: a beat is taken, with in_valid picking the enable in kept cells one level before
+         the gate
+       - the gate enable (in_valid, 410 ps)
+
+  I1 keeps in_valid on its enable. Opened on registered terms it would clock in every cycle that in_ready is high
+  between writes, 50.9% of the workload's cycles against 15.5%, which costs about 0.4 mW. With the R hold
+  register's 0.5 mW that would spend more than the 0.84 mW in hand. in_valid has 90 ps more than an AXI input,
+  and through the kept select it reaches the enable in one level.
 
   Data taken in a cycle without a beat is never used. Each register that now loads without a beat has an
   assertion that it is read only while its valid is set, and each assertion is seen to fail once on a scratch
@@ -805,19 +823,22 @@ at the ports.
   multiplexer's data input costs about 25 ps, but its select must reach every bit of the port. For W that is 512
   selects spread along about 100 um of the east edge, which would take most of the 191 ps that an output has
   after clock-to-output, skew and OCV. Each 64-bit slice of W therefore gets its own copy of the read pointer,
-  kept apart in synthesis, so that a select drives 64 multiplexers near their pins. AW and AR, with 48 bits,
-  share one pointer each.
+  kept apart in synthesis, so that a select drives 64 multiplexers near their pins. AW has three copies of 16
+  bits, and AR, whose entries sit by their pins, shares one pointer.
 
   The price is power and area. A flop clock costs about 1.6 fJ, or 1.9 uW at 1.2 GHz, so the R hold register
   costs about 1.0 mW whenever it is open, more than the 0.84 mW in hand, and it is open in every cycle that a
-  read is in flight and none has arrived. The W queue writes each beat once where the W register and its skid
+  read is in flight and none has arrived. At the workload that is 54.8% of the cycles (half of them in the replay
+  after the reset, half with misses waiting for the host), about 0.5 mW more than release 1.3's 2.5%. The W queue writes each beat once where the W register and its skid
   wrote some beats twice, and S-1's hold multiplexers on AXI inputs go with S-6. make gate-share gives the open
   share of every gate class at the workload, with an estimate of its flops' clock power, and the sign-off's power
   at the workload judges the 17.85 mW bound. The placed cells are counted against 91,000 and the hold delay cells
   against 2,200 on the layout, since m_axi_rdata, m_axi_rresp and m_axi_bresp now reach their D pins with no
   multiplexer.
-- The allocator's search stays as it is. Its 20 levels are the block's longest logic, but they close with sizing
-  and SLVT.
+- The allocator's free-line search no longer masks the bank's candidate and spare lines out of the map with two
+  256-bit decodes. A line leaves the free map when it becomes the candidate or the spare, so the search reads
+  the map as it stands. The choices are the same in every cycle. make lockstep runs the allocator beside
+  release 1.3's with takes and frees that empty the banks' spare lines, which no bench run does.
 - The gates' lead over their registers is left to the tree. A gate drives its subtree from the leaf level of the
   main tree, and the tree pads even the small gate of the B response (28 flops) to the registers' arrival, so the lead is
   about 140 to 175 ps whatever the gate's size. Building these gates deeper in the tree would need a tree of our
