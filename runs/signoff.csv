@@ -4,19 +4,19 @@ awsb,bench_drain_payload_lines_per_cycle,0.4901
 awsb,bench_ingress_lines_per_cycle,1
 awsb,bench_ingress_short_lines_per_cycle,1
 awsb,bench_overlap_payload_lines_per_cycle,0.4248
-awsb,cell_area_um2,14920.7
+awsb,cell_area_um2,14435.5
 awsb,core_area_um2,83826.8
 awsb,die_area_um2,86383.6
-awsb,excepted_endpoints,9812
+awsb,excepted_endpoints,8768
 awsb,exceptions,16
-awsb,hold_slack_ns,0.00225
+awsb,hold_slack_ns,0.003233
 awsb,max_delays_ns,20.833
 awsb,period_ns,0.833
-awsb,power_mw,253.195
-awsb,setup_slack_ns,-0.00442
-awsb,synth_cells,75730
-awsb,timed_endpoints,91485
-awsb,wire_length_um,1.46773e+06
+awsb,power_mw,253.583
+awsb,setup_slack_ns,0.027231
+awsb,synth_cells,68738
+awsb,timed_endpoints,91579
+awsb,wire_length_um,1.40646e+06
 awsb_eco,bench_alloc_stall_cycles,0
 awsb_eco,bench_drain_payload_lines_per_cycle,0.4901
 awsb_eco,bench_ingress_lines_per_cycle,1
