@@ -120,19 +120,59 @@ Open shares and power
 ``make gate-share`` runs the workload with a probe on every clock gate (12,220 cycles out of reset). The classes
 that S-6 changed, with their flops and an estimate at 1.9 uW a clocked flop:
 
-================================== ============= ============= ======= ==================
-Gate                               1.3 (098f899) S-6 (4ab123d) Flops   Change (estimate)
-================================== ============= ============= ======= ==================
-R hold register                    2.45%         54.81%        514     +511 uW
-B response and head copy           2.27%         55.60%        28      +28 uW
-W register / W queue entries       30.13%        10.04% x 3    577/1542 -36 uW
-W skid entries                     0%            (removed)     1028    0
-AW register, AW skid / entries     2.29%, 0%     1.15% x 2     96      0
-AR register / entries              2.35%         1.18% x 2     48/96   0
-Response-buffer entries            0%            0%            2084    0
-I1                                 15.51%        15.51%        594     0
-Ingress skid                       0%            0%            592     0
-================================== ============= ============= ======= ==================
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - 1.3 (098f899)
+     - S-6 (4ab123d)
+     - Flops
+     - Change (estimate)
+   * - R hold register
+     - 2.45%
+     - 54.81%
+     - 514
+     - +511 uW
+   * - B response and head copy
+     - 2.27%
+     - 55.60%
+     - 28
+     - +28 uW
+   * - W register, then W queue entries
+     - 30.13%
+     - 10.04% each of 3
+     - 577, then 1,542
+     - -36 uW
+   * - W skid entries
+     - 0%
+     - removed
+     - 1,028
+     - 0
+   * - AW register and skid, then AW entries
+     - 2.29% and 0%
+     - 1.15% each of 2
+     - 96
+     - 0
+   * - AR register, then AR entries
+     - 2.35%
+     - 1.18% each of 2
+     - 48, then 96
+     - 0
+   * - Response-buffer entries
+     - 0%
+     - 0%
+     - 2,084
+     - 0
+   * - I1
+     - 15.51%
+     - 15.51%
+     - 594
+     - 0
+   * - Ingress skid
+     - 0%
+     - 0%
+     - 592
+     - 0
 
 The R hold register is open in every cycle that a read is in flight: half of its open cycles are the replay
 after the reset, which reads the log continuously, and half are misses waiting 100 cycles for the host. Opening
