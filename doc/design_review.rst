@@ -362,8 +362,10 @@ the unit or smoke testbench, the protocol model or the layout run that covers th
        draw (869 delay cells on m_axi_rdata in attempt 2 of runs/speed-02.rst), against about 1,400 cells in hand.
      - medium
      - S-1's hold multiplexers on AXI inputs go with S-6. Placed cells and hold delay cells are counted on the
-       layout against 91,000 and 2,200.
-     - make hold-check, runs/speed-03.rst
+       layout against 91,000 and 2,200. The release layout holds 84,383 placed cells, and 3,293 hold delay cells,
+       which misses the bound and stands in tb/pending; the new storage adds few of them, and the tree's skew at
+       FF most.
+     - make hold-check, runs/signoff-10.rst
    * - SG-22
      - Text errors: registers said to keep release 1.3's values, 30 against 28 B bits, two figures for the gate
        lead, and the payloads' reset not stated for the new entries.

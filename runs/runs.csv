@@ -43,3 +43,8 @@ speed-02e,2026-12-26,attempt 5: final (our timer),0.0003,0,0.0017,0,0,,
 speed-02f,2026-12-26,sign-off trial of commit 1a30a8a,0.0004,0,0.0022,0,0,14856,89982
 speed-02g,2026-12-26,attempt 6: final (OpenSTA),-0.0061,,,0,,,
 signoff-09,2026-12-26,sign-off,-0.0044,-0.0044,0.0022,0,0,14921,89582
+speed-03a,2026-12-26,S-6 first layout (7f314f4): after the tree (our timer),-0.0322,,,,,,
+speed-03b,2026-12-26,S-6 layout of 7e956e0: sign-off slack and power only,0.0200,0,0.0030,0,,,
+speed-03c,2026-12-26,kept late selects (5e643cf): after the tree (our timer),0.0156,,,,,,
+speed-03d,2026-12-26,kept late selects (5e643cf): final (our timer),0.0019,0,0.0011,0,0,,
+signoff-10,2026-12-26,sign-off,0.0272,0,0.0032,0,0,14435,84383
