@@ -3,13 +3,15 @@ Ersatz-AWSB integration notes
 =============================
 
 Ersatz-AWSB is hardened as one flat block, ``awsb``, with one instance for each 200GbE port of the NIC. It is a
-rectangle of 347.760 x 248.400 um (release 1.2; release 1.1 keeps release 1.0's 353.808 x 252.720 um). Its
-signals use M1 to M7 and its supplies M8 and M9. The chip keeps two
-resources over the block: every fourth M6 and M7 track for die-level routing, and a 30 x 30 um keep-out at the
-northeast corner for the process and thermal monitor.
+rectangle of 347.760 x 248.400 um, the outline of release 1.2, which releases 1.3 and 1.4 keep. Its signals use
+M1 to M7 and its supplies M8 and M9. The chip keeps two resources over the block: every fourth M6 and M7 track for
+die-level routing, and a 30 x 30 um keep-out at the northeast corner for the process and thermal monitor.
 
-The figures below come from the final layout and its hand-off views. Figures that rest on the SRAM macros, which
-have only a typical timing and power view, are estimates.
+The block to integrate is release 1.4, the 1.2 GHz grade with clk_core at 833 ps. Its release commit is 2496227.
+The layout was built by ``make signoff`` from a clean checkout of commit c4950cf, which gave SIGNOFF PASS (run
+signoff-10), and the commits between the two change only run records, tb/pending and documents. The figures below
+come from that final layout and its hand-off views unless a release is named. Figures that rest on the SRAM
+macros, which have only a typical timing and power view, are estimates.
 
 Pins
 ====
@@ -47,8 +49,9 @@ Pins
 - The pins of a side alternate between its two layers. Each is a minimum-width shape 0.24 um deep at the edge.
 - clk_core is at x = 193.232 um and cfg_clk at x = 4.944 um, both on M7. rst_core_n is at x = 195.084 um and
   rst_cfg_n at x = 3.084 um, both on M5.
-- Each edge holds the same ports in the same order as in releases 1.0 and 1.1; only their positions follow the
-  new die. The sign-off's frozen check holds ports and pin order to release 1.0.
+- Each edge holds the same ports in the same order as in releases 1.0 and 1.1. Release 1.2 placed them on its
+  smaller die, and releases 1.3 and 1.4 keep its pins as they are. The sign-off's frozen check holds the ports,
+  pin order, pins and outline to release 1.2's final DEF.
 - No pin sits on a reserved track or in the keep-out.
 - VDD and VSS are the M9 straps over the whole block (see Power).
 
@@ -62,7 +65,7 @@ Clocks
      - func
      - shift
    * - clk_core
-     - 909 ps (1.1 GHz)
+     - 833 ps (1.2 GHz)
      - 10 ns
    * - cfg_clk
      - 10 ns, asynchronous to clk_core
@@ -81,26 +84,28 @@ pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on t
      - cfg_clk arrival (ps)
      - cfg_clk skew (ps)
    * - SS
-     - 281.7 to 321.2
-     - 39.5
-     - 116.2 to 125.5
-     - 9.3
+     - 255.5 to 310.4
+     - 54.9
+     - 115.1 to 123.8
+     - 8.6
    * - TT
-     - 215.4 to 247.5
-     - 32.1
-     - 93.0 to 101.5
-     - 8.5
+     - 197.0 to 246.4
+     - 49.3
+     - 93.4 to 100.9
+     - 7.5
    * - FF
-     - 178.2 to 210.5
-     - 32.3
-     - 81.0 to 89.0
-     - 8.0
+     - 165.0 to 213.7
+     - 48.7
+     - 82.2 to 89.3
+     - 7.1
 
-These figures come from the final layout of release 1.3 (our clock report on the ECO's layout of commit 7518830,
-run signoff-08); figures that rest on the SRAM macros' typical-only views are estimates. The ECO left the trees as
-they were, and the arrivals moved by 0.2 ps at most against release 1.2's. Against release 1.1 in release 1.0's
-outline (255.5 to 311.5 ps at SS, 56.0 ps of skew) the latest clk_core arrival is 10 ps later at SS and 1 ps
-later at FF, and the skew is 16 ps smaller. The chip rebalances its trees to these figures.
+These figures are our clock report on the final layout of release 1.4 (commit c4950cf, run signoff-10), with the
+parasitics of the hand-off views, which come from the open extractor with the platform's cut resistances. Release
+1.3 read 281.7 to 321.2 ps at SS with 39.5 ps of skew, and 178.2 to 210.5 ps at FF with 32.3 ps. Against it the
+latest clk_core arrival is 10.8 ps earlier at SS and 3.2 ps later at FF, and the skew is 15.4 ps larger at SS and
+16.4 ps larger at FF. Release 1.3's figures were read on the router's extraction, which reads the clock wires
+short against the open extractor (runs/hold-01.rst), so the comparison holds that change as well as the new
+tree. The chip rebalances its trees to these figures.
 
 The 26 macro clock pins hang on the clk_core register tree, so the range covers them too. The timing views carry
 each tree as clock-tree-path arcs on its clock pin. With ideal clocks our timer took this insertion delay off the
@@ -130,25 +135,29 @@ Port timing
      - 5 ns
      - cfg_clk
    * - scan_in, scan_out (south)
-     - 454.5 ps
+     - 416.5 ps
      - 5 ns
      - clk_core
 
 - The budget is the input or output delay that the chip may use outside the block. It counts from the mean clock
   arrival at the block's own port registers, so insertion delay does not enter it. The AXI budget is the larger one
-  because the fabric is across the die.
+  because the fabric is across the die. The func budgets of the interfaces are the same in ps as in release 1.3,
+  and the scan ports' budget is half the clk_core period.
+- In the sign-off of release 1.4 the clock of each of the 4,119 clk_core port registers arrives within 19.3 ps of
+  their mean (257.6 ps at SS), against a limit of 41.65 ps.
 - Our constraints drive every input with a BUFx4_ASAP7_75t_L and load every output with 10 fF.
 - The only paths from a port to a port run from a reset pin through its synchronizer's asynchronous clear to the
-  valid and ready outputs of its domain. They are bounded by one period of the domain's clock plus the output
-  budget (1,319 ps on the west side, 1,409 ps on the east side, 15 ns to reg_ack).
+  valid and ready outputs of its domain. In func the timer does not trace the clear, and the rest of the path is
+  the synchronizer's register-to-output path, which the output budget covers. In shift, where scan_mode passes the
+  pin straight through, shift.sdc bounds these paths by 15 ns (one shift period plus the output budget).
 
 The timing views give the same ports relative to the clock edge at the block's pin, so their figures include the
 insertion delay. Each figure below is the largest over every port of the interface (the number of ports is in
 brackets), except the clock-to-output at FF, which is the smallest. They are taken at an ideal edge on the pin and
-10 fF of load, without clock uncertainty, in func. The table is written by `make port-table` (scripts/port_table.py)
-from the views of the final layout of release 1.3 (the ECO's layout of commit 7518830, run signoff-08), and it is
-the same as release 1.2's; make handoff writes it again to build/eco/reports/port_table.rst, and the comparison of
-the views with the block's own timing at three ports in and out of each side to build/eco/reports/view_timing.rpt.
+10 fF of load, without clock uncertainty, in func. The table is written by ``make port-table`` (scripts/port_table.py)
+from the views of release 1.4 (layout of commit c4950cf, run signoff-10). A negative setup means that the input
+may arrive after the clock edge at the pin, since its registers see the edge one insertion delay later. The
+AXI inputs now reach their registers through fewer levels than in release 1.3 (31.2 ps at SS then).
 
 .. list-table::
    :header-rows: 1
@@ -158,43 +167,43 @@ the views with the block's own timing at three ports in and out of each side to 
      - Hold at SS, FF (ps)
      - Clock to output, latest at SS, earliest at FF (ps)
    * - west inputs (638)
-     - 89.7, 42.3
-     - 217.2, 149.2
+     - 106.6, 58.3
+     - 193.8, 137.0
      -
    * - west outputs (534)
      -
      -
-     - 648.3, 238.9
+     - 556.1, 225.7
    * - east inputs (522)
-     - 31.2, 10.5
-     - 239.4, 158.1
+     - -13.9, -15.1
+     - 207.3, 141.3
      -
    * - east outputs (678)
      -
      -
-     - 567.4, 217.8
+     - 494.4, 192.3
    * - register port inputs (42)
-     - 103.1, 35.9
-     - 51.3, 50.9
+     - 143.7, 63.4
+     - 65.7, 59.2
      -
    * - register port outputs (33)
      -
      -
-     - 430.5, 173.7
+     - 539.4, 173.4
 
 The views hold the clock-to-output arcs without our derate, and the 5% derate of the chip applies to them as to
 its own cells. The clock-to-output figures above include it. Setup and hold at the inputs already include the
 derate inside the block. The views leave out the path exceptions that name -through or -to points, so in shift
 the chip applies the reset-to-output bounds of shift.sdc itself.
 
-In the sign-off of release 1.3 (run signoff-08) the smallest hold slack is +2.9 ps at FF, +11.6 ps at TT and
-+11.6 ps at SS, in both modes, as in release 1.2. Release 1.2's repair kept 4 ps of hold in hand inside the block
-and 12 ps on port paths in its own timer, because the sign-off read some ends worse (runs/outline-01.rst, the cause
-in runs/hold-01.rst); it no longer pads ends that already meet hold, so the margin inside the block is smaller than
-release 1.1's +6.7 ps. The views carry only
-the paths to and from the ports, so a chip timed with them does not see this margin. A flat analysis of the chip,
-with other parasitics or another extraction, has only those few picoseconds to lose before a hold miss inside
-the block.
+In the sign-off of release 1.4 (run signoff-10) the smallest hold slack is +3.2 ps at FF, +7.6 ps at TT and
++7.8 ps at SS, the same in both modes. Release 1.3 read +2.9, +11.6 and +11.6 ps. The worst end at FF lies inside
+the block, from an ingress register to a data SRAM's write data, and the worst at SS is m_axi_rdata into the R
+hold register. The repair after routing reads the open extractor's parasitics with the platform's cut resistances,
+as the sign-off does, and keeps 1 ps of hold in hand inside the block and none on the port paths (flow/eco.tcl,
+runs/hold-01.rst). The views carry only the paths to and from the ports, so a chip timed with them does not see
+the margin inside the block. A flat analysis of the chip, with other parasitics or another extraction, has about
+3 ps to lose before a hold miss there.
 
 Resets
 ======
@@ -255,8 +264,8 @@ port):
 Scan
 ====
 
-- The block has 12 chains, scan_in[i] to scan_out[i], of 1,729 or 1,730 flops (20,757 in all).
-- Chain 4 starts with the 75 cfg_clk flops, followed by a lockup latch and then clk_core flops.
+- The block has 12 chains, scan_in[i] to scan_out[i], of 1,736 flops each (20,832 in all).
+- Chain 3 starts with the 75 cfg_clk flops, followed by a lockup latch and then clk_core flops.
 - In shift, scan_en and scan_mode are high and both clocks run at 10 ns from the same tester edge. scan_mode also
   bypasses the reset synchronizers, so the reset pins reach their domains directly.
 - In func, scan_en and scan_mode must be tied low. scan_out is then low (since release 1.3), so the chip may leave
@@ -278,21 +287,36 @@ Power
   (j = 0 to 4), in the block's own coordinates (signoff/power_sources.toml, written by ``make power-sources``). The
   block's drop figures assume exactly this feed, about 14 mA at each point, and the chip's own drop up to the feed
   points is the chip's to budget within the 3% of the requirements.
-- The block holds its static drop to 3% per rail. Our estimate at placement, with the cells at three times the
-  workload's power, reads 2.26% on VDD and 2.18% on VSS on the layout of release 1.2. The sign-off figure of its
-  final layout is 2.10% on VDD (14.7 mV, at the upper pointer-table file) and 1.77% on VSS (12.4 mV, at a CRC SRAM
-  by the east edge, where the smaller die leaves one column of VSS points fewer; run signoff-07). Release 1.1 read
-  2.31% and 1.28%. With the 3% of the requirements shared between the levels, the chip's own drop up to the feed
-  points must stay within 0.9% on VDD and 1.2% on VSS.
+- The block holds its static drop to 3% per rail. The sign-off figure of release 1.4 is 2.22% on VDD (15.5 mV,
+  at the upper pointer-table file) and 1.85% on VSS (13 mV, at a CRC SRAM by the east edge, where the die leaves
+  one column of VSS points fewer), run signoff-10. Release 1.3 read 2.10% and 1.77%. The sign-off takes the
+  macros' fixed power figures as they stand at 1.2 GHz. Scaled from 1.1 to 1.2 GHz they would put the worst rail
+  at about 2.34% (our own linear estimate, not a sign-off figure). With the 3% of the requirements shared between
+  the levels, the chip's own drop up to the feed points must stay within 0.78% on VDD and 1.15% on VSS.
 - The sign-off's power check takes the macros at 8 mW for each fakeram_256x128 and 3 mW for each other macro
-  (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data SRAM,
-  6.1 mW for each CRC SRAM and 9.1 mW for each register file, about 229 mW) and 120 mW of cells, which is 0.5 A on
-  each rail at 0.7 V. The sign-off's power at the workload (TT) is 244.6 mW for release 1.2, 229.2 mW of it in
-  the macros and 15.4 mW in the cells (clock network 4.6, registers 6.0, logic 4.8; run signoff-07), against
-  244.4 mW and 15.2 mW for release 1.1. For release 1.3 it is 244.8 mW and 15.6 mW in the cells (4.6, 6.1, 4.9;
-  run signoff-08), on the longer workload run of its testbench; on release 1.2's workload the ECO's layout reads
-  the same 15.4 mW as release 1.2. All of these are estimates. The static drop of release 1.3 is 2.10% on VDD and
-  1.77% on VSS, as in release 1.2.
+  (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data
+  SRAM, 6.1 mW for each CRC SRAM and 9.1 mW for each register file, about 229 mW) and 120 mW of cells, which is
+  0.5 A on each rail at 0.7 V.
+- The sign-off reads the power below at the workload (TT). All of it is an estimate.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Release 1.3 (909 ps, run signoff-08)
+       - Release 1.4 (833 ps, run signoff-10)
+     * - Total
+       - 244.8 mW
+       - 253.6 mW
+     * - Macros
+       - 229.2 mW
+       - 236.2 mW
+     * - Standard cells
+       - 15.58 mW
+       - 17.37 mW
+     * - Clock network, registers, logic
+       - 4.64, 6.07, 4.86 mW
+       - 5.28, 6.92, 5.17 mW
 
 Reserved tracks
 ===============
@@ -325,18 +349,11 @@ abstract check reads 0 shapes there on the final layout.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout and runs the checks below. The views are written from
-the final layout, each corner's timing view and parasitics in a session of its own. In a checkout of release 1.3
-(commit c45c757) the final layout is release 1.2's routed database with the scan output ECO, so its views differ
-from release 1.2's only where the ECO changed the block; in this checkout ``make handoff`` builds the views of the
-1.2 GHz grade above:
-
-- LEF: the same file, byte for byte (our ECO check compares the two abstracts).
-- Netlist and GDS: 24 more cells (an AND2x2 on scan_mode and a port buffer for each chain) and the 37 nets that
-  they changed, at the south edge next to the scan_out pins.
-- Liberty: in the func views scan_out has no timing arc, since scan_mode holds it low, and the input capacitance
-  of scan_mode rises from 17.4 to 28.9 fF at SS with the twelve gate inputs and their wiring. The views are
-  written again from the new layout, and the checks below pass on them.
+``make handoff`` builds every view from a clean checkout and runs the checks below, and ``make signoff`` builds
+the same views and runs the same checks without the port-timing table. The views are written from the final
+layout, each corner's timing view in a session of its own. The figures below come from the views of the release
+build (commit c4950cf, run signoff-10). A checkout of the release commit 2496227 builds release 1.4's views, and
+release 1.3's are built from its own commit (c45c757).
 
 .. list-table::
    :header-rows: 1
@@ -348,8 +365,9 @@ from release 1.2's only where the ECO changed the block; in this checkout ``make
    * - GDS
      - awsb.gds
      - the merged layout. The kit has no layout for its SRAM macros, so they stand as empty cells of their own
-       names. The sign-off run checks its DRC (no class of marker beyond a stock block's) and LVS (run
-       signoff-07).
+       names. The sign-off run checks its DRC (no class of marker beyond a stock block's, on 175 of the die's 875
+       windows) and LVS (the kit has no LVS deck, so the metal and vias are traced to the cells' pins and no device
+       is extracted), run signoff-10.
    * - Netlist
      - awsb.v
      - the routed netlist with the scan chains stitched, without fill
@@ -359,71 +377,60 @@ from release 1.2's only where the ECO changed the block; in this checkout ``make
    * - LEF
      - awsb.lef
      - the abstract, made from every shape of the block. Our check finds 0 of the 971 M6 and 1,359 M7 reserved
-       tracks within spacing of an obstruction or pin, every pin on its side, and all 4,287,504 block shapes
-       under an obstruction or pin (final layout of release 1.2, commit 165c836; 4,287,749 on the ECO's layout of
-       release 1.3). Against release 1.1's abstract
-       (scripts/lef_diff.py) the size is 347.76 by 248.4 um instead of 353.808 by 252.72, the 2,479 pins are the
-       same by name, direction and use, their shapes sit at the new positions on each edge (5,564 shape
-       differences, the supply straps' edges included), and the obstructions follow the new outline and
-       keep-out (4,739 differences). The order of the ports on each edge is release 1.0's (frozen check). It
-       failed on an earlier layout whose supply stacks put 24 shapes in the keep-out, and an abstract with
-       whole-layer obstructions fails it on every reserved track and on the keep-out.
+       tracks within spacing of an obstruction or pin, no shape below M8 in the keep-out, every pin on its side
+       (1,172 west, 1,200 east, 105 south), and all 4,180,704 block shapes under an obstruction or pin. Against
+       release 1.2's pins (``make lef-pins``, signoff/release-1.2-pins.lef) the size and the 2,479 pins with their
+       shapes are the same. That file holds no obstructions, so the obstructions, which follow release 1.4's own
+       layout, are not compared. The check failed on an earlier layout whose supply stacks put 24 shapes in the
+       keep-out, and an abstract with whole-layer obstructions fails it on every reserved track and on the
+       keep-out.
    * - Liberty
      - awsb_SS.lib, awsb_TT.lib, awsb_FF.lib
-     - one timing view for each corner, written from our func constraints without the input driving cell. Each
-       holds all 2,477 signal ports, with clk_core and cfg_clk as clocks. At three inputs and three outputs of
-       each interface, setup and hold agree with the block's own timing at the same corner to 0.01 ps, and the
-       derated clock-to-output to 0.7 ps (commit 165c836).
+     - one timing view for each corner, written from our func constraints without the input driving cell, on the
+       parasitics of the SPEF row. Each holds all 2,477 signal ports, with clk_core and cfg_clk as clocks.
+       scan_out has no timing arc, since scan_mode holds it low in func, and scan_mode presents 3.34 fF at SS
+       (28.9 fF in release 1.3's views). At three inputs and three outputs of each side, setup and hold agree with
+       the block's own timing at the same corner to 0.01 ps, and the derated clock-to-output to 0.7 ps, at SS, TT
+       and FF.
    * - SPEF
      - awsb_SS.spef, awsb_TT.spef, awsb_FF.spef
-     - extracted parasitics. The kit's extraction rules hold a single, nominal model, so the three files carry
-       the same resistance and capacitance, and only the cells' Liberty sets the corner. There is no maximum or
-       minimum RC corner.
+     - the open extractor's parasitics with the platform's cut resistances, extracted once from the final DEF
+       (flow/extract.tcl). The repair after routing and the sign-off read the same parasitics. The kit's
+       extraction rules hold a single, nominal model, so the three files are the same, and only the cells'
+       Liberty sets the corner. There is no maximum or minimum RC corner.
    * - SDC
      - func.sdc, shift.sdc
      - stand-alone constraints for each mode, with every clock, port delay, reference pin and exception written
-       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +54.06 ps
-       setup and +12.29 ps hold in func, +4,154.26 ps setup and +12.29 ps hold in shift (commit 165c836); on the ECO's
-       layout +54.07 and +12.29 ps in func, +4,153.66 and +12.29 ps in shift (commit 7518830).
+       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +23.68 ps
+       setup and +6.72 ps hold in func, +4,124.06 ps setup and +6.72 ps hold in shift.
 
-The 1.2 GHz grade
-=================
+Changes from release 1.3
+========================
 
-The checkout's flow builds the 1.2 GHz grade of release 1.4, with clk_core at 833 ps. It is not signed off: its
-best layout (commit 098f899, run signoff-09) misses 833 ps at the R hold register's clock gate by 4.42 ps at SS, so
-release 1.3 stays the block to integrate, and its views are built from its own commit (c45c757). The grade keeps
-release 1.2's ports, pin order, pin shapes and outline, and its abstract has release 1.2's size and pins with other
-obstructions, so its views would swap in place of release 1.3's. Its clock arrivals on that layout (our clock
-report, the router's extraction):
+For the chip, release 1.4 differs from release 1.3 as follows:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - clk_core arrival (ps)
-     - clk_core skew (ps)
-     - cfg_clk arrival (ps)
-     - cfg_clk skew (ps)
-   * - SS
-     - 283.2 to 331.3
-     - 48.2
-     - 116.2 to 123.0
-     - 6.8
-   * - TT
-     - 221.2 to 260.7
-     - 39.6
-     - 93.9 to 99.5
-     - 5.6
-   * - FF
-     - 188.6 to 223.9
-     - 35.2
-     - 81.9 to 87.5
-     - 5.6
-
-The grade's views carry the router's parasitics, on which our timer reads the worst register end in func at SS at
--1.5 ps and the R gate's enable at -14.3 ps, where the sign-off, on the open extractor's, reads the 4.42 ps miss
-above (run signoff-09). A chip that times the grade flat should
-extract it with the open extractor and the platform's cut resistances (runs/hold-01.rst).
+- clk_core runs at 833 ps in func instead of 909 ps, and shift keeps 10 ns. The interface budgets keep their
+  values in ps, so each clk_core port has 76 ps less of the cycle. Only the scan ports' func budget, half the
+  period, falls to 416.5 ps.
+- The ports, pin order, pins and outline are release 1.2's, as in release 1.3. The sign-off's frozen check finds no
+  change against release 1.2's final DEF (run signoff-10). The abstract has release 1.2's size and pins and its own
+  obstructions, so release 1.4's views take the place of release 1.3's in the chip's floorplan.
+- The views' SPEF and Liberty are timed on the open extractor's parasitics with the platform's cut resistances,
+  as the repair after routing and the sign-off are. Release 1.3's views carried the router's extraction. A chip
+  that times the block flat should extract it the same way (runs/hold-01.rst).
+- Hold inside the block keeps +3.2 ps at FF in the sign-off, against +2.9 ps in release 1.3 (see Port timing).
+- The layout holds 3,293 hold delay cells, where our own bound is 2,200 and release 1.3 had 1,870. This is the
+  one own target that release 1.4 misses, and it is listed in tb/pending. Most of the cells pad
+  register-to-register copies and SRAM inputs, after the clock tree's skew at FF grew to 48.7 ps
+  (runs/signoff-10.rst). Their area and power are in the sign-off figures above.
+- The AXI payload outputs (m_axi_awaddr, m_axi_awlen, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_araddr and
+  m_axi_arlen) may now change while their valid is low. They come from queue entries behind registered pointers,
+  and m_axi_wstrb and m_axi_wlast are 0 while the W queue is empty. The interface allows this, since it holds a
+  payload stable only while its valid is high. The address, length, strobe and last outputs are still 0 from the
+  first clk_core edge of a core reset (interface specification, section Resets). Apart from this the ports equal
+  release 1.3's in each cycle, payloads included while their valid is high (``make lockstep``).
+- The scan chains are stitched on the new layout, 12 chains of 1,736 flops, with the cfg_clk segment on chain 3
+  (see Scan).
 
 Sign-off status
 ===============
