@@ -48,3 +48,4 @@ speed-03b,2026-12-26,S-6 layout of 7e956e0: sign-off slack and power only,0.0200
 speed-03c,2026-12-26,kept late selects (5e643cf): after the tree (our timer),0.0156,,,,,,
 speed-03d,2026-12-26,kept late selects (5e643cf): final (our timer),0.0019,0,0.0011,0,0,,
 signoff-10,2026-12-26,sign-off,0.0272,0,0.0032,0,0,14435,84383
+release-1.4,2026-12-27,release run (--release on signoff-10's build),0.0272,0,0.0032,0,0,14435,84383
