@@ -207,3 +207,61 @@ No AXI input is in the gate-enable group. Three ends fall below +15 ps, with the
   to layout (+17.6 ps on 5e643cf's) and the repair after routing closes.
 - ar_rp into the AR address, +14.4 ps. The one read pointer drives 48 output multiplexers through three buffer
   levels; AW has three copies of its pointer for this reason, AR none.
+
+Checks seen to fail
+-------------------
+
+Each new assertion, and each new check, failed once on a scratch copy of the RTL (outside the repository) that
+reads a register a cycle early or breaks the rule it states. The bench test and the first failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Scratch change
+     - First failure
+   * - a_r_read_valid
+     - the miss take, and in another copy replay's take, one cycle early
+     - 5,052,955 ps in reads; 446,773 ps in replay
+   * - a_r_beat_kept
+     - replay's term left out of the R gate's enable
+     - 447,607 ps in replay
+   * - a_buffer_room
+     - capacity two above the buffer's depth
+     - 4,289,845 ps in reads
+   * - a_arvalid_port
+     - m_axi_arvalid gated with one more term
+     - 429,259 ps in reads
+   * - a_rready_port
+     - m_axi_rready gated differently from its register
+     - fired in the workload (time not kept)
+   * - a_aw_read_held, a_w_read_held
+     - the AW or W entry written a cycle after its transfer
+     - 3,224,827 and 3,229,831 ps in the workload
+   * - a_w_flags_head
+     - the head flags read from the entry behind the head
+     - 3,444,169 ps in faults
+   * - a_b_copy_read, a_b_open
+     - the B copy decoded at the transfer, or the B gate narrowed
+     - 3,667,681 and 3,314,065 ps in the workload
+   * - a_aw_part_head, a_w_slice_head
+     - one pointer copy stepping on its own, or the W copies rotating the wrong way
+     - 78,979 and 3,230,665 ps in the workload
+   * - a_axi_gates_open
+     - the AXI ports gated with a reset two cycles late
+     - 78,979 ps in the workload
+   * - a_skid_read_valid
+     - I1 reading the ingress skid in the cycle that the beat is still at the port
+     - 3,416,647 ps in the workload
+   * - a_cand_held, a_spare_held
+     - the allocator's first map word leaving reset with every line free
+     - 77,311 ps in the workload
+   * - allocator lockstep (make lockstep)
+     - the refill's map clear left out
+     - five of five runs fail (97,739 differences in the first)
+   * - make axi-fanin
+     - the placement of 098f899
+     - 7 failures (above)
+   * - make gate-share
+     - a log without probe lines, and one with a short line
+     - exits with an error on both
