@@ -233,8 +233,8 @@ reads a register a cycle early or breaks the rule it states. The bench test and 
      - m_axi_arvalid gated with one more term
      - 429,259 ps in reads
    * - a_rready_port
-     - m_axi_rready gated differently from its register
-     - fired in the workload (time not kept)
+     - m_axi_rready gated with one more term
+     - 429,259 ps in reads
    * - a_aw_read_held, a_w_read_held
      - the AW or W entry written a cycle after its transfer
      - 3,224,827 and 3,229,831 ps in the workload
