@@ -479,7 +479,14 @@ module awsb_drain #(
   assign hc_part      = (7'(hc_lines) <= hc_room) ? hc_lines : 5'(hc_room);
   assign plan_free    = pl_state == PL_IDLE && !fatal_stop;
 
-  assign lc_consume = plan_free && !rewrite_wait && !(hc_valid && (hc_dead || hc_committed))
+  // While the next home entry is still being read from log staging it may
+  // belong to a committed write, so no newer log record or count-zero header
+  // is planned ahead of it.
+  logic home_unread;
+
+  assign home_unread = home_ptr != log_ptr && !hc_valid;
+
+  assign lc_consume = plan_free && !rewrite_wait && !home_unread && !(hc_valid && (hc_dead || hc_committed))
                       && lc_valid && lc_checked && (lc_skip || record_room);
   assign hc_consume = (plan_free && !rewrite_wait && hc_valid && hc_dead)
                       || (transfer && nx_kind == KIND_HOME && nx_last_part);
@@ -499,7 +506,8 @@ module awsb_drain #(
   assign idle_lead    = watermark[8:0] - idle_mark[8:0];
   assign sent_lead    = watermark[8:0] - sent_mark[8:0];
   assign record_waits = lc_valid && lc_checked && !lc_skip && !record_room;
-  assign zero_plan    = plan_free && !rewrite_wait && !(hc_valid && (hc_dead || hc_committed)) && !lc_consume
+  assign zero_plan    = plan_free && !rewrite_wait && !home_unread && !(hc_valid && (hc_dead || hc_committed))
+                        && !lc_consume
                         && !end_plan && !cur_header && zero_room
                         && ((idle_count[8] && idle_lead > 9'sd0) || (record_waits && sent_lead > 9'sd0));
 
