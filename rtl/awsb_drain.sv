@@ -493,9 +493,9 @@ module awsb_drain #(
   assign end_plan   = plan_free && end_req && !end_issued && !rewrite_wait && !hc_valid && !lc_valid;
 
   // COUNT-ZERO HEADERS
-  // One goes out after 256 cycles without a header once W has passed the last
-  // mark sent, and at once when a record waits for slot reuse while W is ahead
-  // of every watermark sent. A count-zero header that carries q - 1, the one
+  // One goes out once W has passed the last mark sent and 256 cycles have gone
+  // by with no header sent and no B awaited, and at once when a record waits
+  // for slot reuse while W is ahead of every watermark sent. A count-zero header that carries q - 1, the one
   // that ends replay included, counts its own q as sent, since its own B moves
   // W onto q. One that carries less does not, or a record completing behind it
   // would never be announced. The marks move when a header beat is formed, so
@@ -1093,7 +1093,7 @@ module awsb_drain #(
 
   awsb_clock_gate u_idle_gate (
     .clk         (clk),
-    .enable      (header_load || !idle_count[8] || !rst_n),
+    .enable      (header_load || !idle_count[8] || bq_count != 6'd0 || !rst_n),
     .test_enable (scan_en),
     .gclk        (idle_clock)
   );
@@ -1119,8 +1119,11 @@ module awsb_drain #(
     hd_check_n <= ~header_crc(hd_bytes);
   end
 
+  // The count runs only while no burst waits for its B. A header sent while
+  // an older B is out can carry no more than q - 2, and counting from its send
+  // would call for a further header each time that B moved W.
   always_ff @(posedge idle_clock) begin
-    if (!rst_n || header_load) begin
+    if (!rst_n || header_load || bq_count != 6'd0) begin
       idle_count <= '0;
     end else begin
       idle_count <= idle_count + 9'd1;
