@@ -109,11 +109,13 @@ module awsb #(
   logic         alloc_stall;
   logic         reads_open;
   logic         writes_open;
+  logic         writes_finish;
 
   assign reads_open  = enable && replay_done;
   // SEQ reads zero until replay has set the next q.
   assign seq_shown   = replay_done ? seq_next : 48'd0;
-  assign writes_open = reads_open && !fatal;
+  assign writes_open   = reads_open && !fatal;
+  assign writes_finish = replay_done && !fatal;
 
   awsb_reg_cdc u_reg_cdc (
     .cfg_clk   (cfg_clk),
@@ -260,6 +262,7 @@ module awsb #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .open         (writes_open),
+    .finish_open  (writes_finish),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_first     (in_first),

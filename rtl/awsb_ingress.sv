@@ -6,6 +6,7 @@ module awsb_ingress #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         open,
+  input  logic         finish_open,   // a write already begun may take its last beats
   input  logic         in_valid,
   output logic         in_ready,
   input  logic         in_first,
@@ -144,9 +145,10 @@ module awsb_ingress #(
   assign room_plus = slot_return ? room_one : room_two;
   assign room_same = replay_header ? room_plus : (room_one || slot_return);
 
-  // A beat at the port empties the skid only if I1 is free.
-  assign ready_beat = open && i1_free && (!in_last || (in_first ? room_plus : room_same));
-  assign ready_idle = open && !(skid_valid && !i1_free) && (room_same || !header_due);
+  // A beat at the port empties the skid only if I1 is free. Losing enable
+  // closes the port ahead of the next header, as lack of a slot does.
+  assign ready_beat = i1_free && (in_last ? open && (in_first ? room_plus : room_same) : finish_open);
+  assign ready_idle = !(skid_valid && !i1_free) && (header_due ? open && room_same : finish_open);
   assign ready_next = accept ? ready_beat : ready_idle;
 
   always_ff @(posedge clk) begin
