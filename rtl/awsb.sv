@@ -117,6 +117,12 @@ module awsb #(
   assign writes_open   = reads_open && !fatal;
   assign writes_finish = replay_done && !fatal;
 
+  // The ring registers are taken only before replay starts, since until the
+  // next replay the ring in use may hold records that it needs.
+  logic ring_locked;
+
+  assign ring_locked = enable || replay_running || replay_done || replay_err;
+
   awsb_reg_cdc u_reg_cdc (
     .cfg_clk   (cfg_clk),
     .cfg_rst_n (cfg_rst_n),
@@ -147,7 +153,7 @@ module awsb #(
     .enable            (enable),
     .log_base          (log_base),
     .log_k             (log_k),
-    .cfg_locked        (replay_running || enable),
+    .cfg_locked        (ring_locked),
     .st_open           (writes_open),
     .st_replay_running (replay_running),
     .st_replay_done    (replay_done),
