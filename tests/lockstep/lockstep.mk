@@ -1,6 +1,8 @@
 LOCKSTEP_DIR    ?= $(BUILD)/lockstep
 LOCKSTEP_RTL    ?= rtl
 LOCKSTEP_CYCLES ?= 20000
+# Release 1.3 with the port changes that the documents have made since, each named in the patch
+LOCKSTEP_PATCH  ?= tests/lockstep/release-1.3-repairs.patch
 
 # Seeds of the random start state, in the register test as in the bench's own random-start run
 LOCKSTEP_START_SEEDS ?= 7 8 9 10
@@ -29,7 +31,7 @@ lockstep:
 	@test -n "$(wildcard $(LOCKSTEP_RTL)/awsb.sv)" || { echo "lockstep: no awsb.sv in $(LOCKSTEP_RTL)"; exit 1; }
 	@test -n "$(call SIM_RANDOM_START_OF,awsb,1)" || { echo "lockstep: SIM_RANDOM_START_OF is not set (tools/tools.mk defines it)"; exit 1; }
 	mkdir -p $(LOCKSTEP_DIR)
-	python3 tests/lockstep/release_rtl.py --out $(LOCKSTEP_DIR)/release
+	python3 tests/lockstep/release_rtl.py --out $(LOCKSTEP_DIR)/release $(if $(LOCKSTEP_PATCH),--patch $(LOCKSTEP_PATCH))
 
 	sed 's/^  awsb dut (/  awsb_lockstep dut (/' tb/awsb_tb.sv > $(LOCKSTEP_DIR)/awsb_tb.sv
 	test $$(grep -c '^  awsb_lockstep dut (' $(LOCKSTEP_DIR)/awsb_tb.sv) -eq 1

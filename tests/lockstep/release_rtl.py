@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 
 RELEASE = "c45c757"
 SUFFIX = "_release"
@@ -29,6 +30,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder for the renamed files and files.f")
     parser.add_argument("--commit", default=RELEASE)
+    parser.add_argument("--patch", help="patch for patch -p1 applied to the release's RTL before renaming")
     args = parser.parse_args()
 
     # RELEASE SOURCES
@@ -41,6 +43,26 @@ def main():
         fail(f"commit {args.commit} is not in this repository")
     paths = json.loads(git_show(args.commit, "design.json"))["files"]
     sources = {path: git_show(args.commit, path) for path in paths}
+
+    # PATCH
+    # Every hunk must apply exactly, or the comparison would be with some other design.
+    if args.patch:
+        with tempfile.TemporaryDirectory() as folder:
+            for path, text in sources.items():
+                os.makedirs(os.path.join(folder, os.path.dirname(path)), exist_ok=True)
+                with open(os.path.join(folder, path), "w") as handle:
+                    handle.write(text)
+            try:
+                with open(args.patch) as handle:
+                    result = subprocess.run(["patch", "-p1", "--batch", "--fuzz=0", "--no-backup-if-mismatch", "-d", folder],
+                                            stdin=handle, capture_output=True, text=True)
+            except FileNotFoundError as error:
+                fail(f"cannot apply {args.patch}: {error}")
+            if result.returncode != 0:
+                fail(f"{args.patch} does not apply to {args.commit}: {result.stdout.strip()} {result.stderr.strip()}")
+            for path in sources:
+                with open(os.path.join(folder, path)) as handle:
+                    sources[path] = handle.read()
 
     # RENAME
     modules = set()
@@ -59,7 +81,8 @@ def main():
         written.append(target)
     with open(os.path.join(args.out, "files.f"), "w") as handle:
         handle.write("\n".join(written) + "\n")
-    print(f"{len(written)} files of {args.commit}, {len(modules)} modules renamed with {SUFFIX}, in {args.out}")
+    patched = f" with {args.patch}" if args.patch else ""
+    print(f"{len(written)} files of {args.commit}{patched}, {len(modules)} modules renamed with {SUFFIX}, in {args.out}")
 
 
 if __name__ == "__main__":
