@@ -1,0 +1,1 @@
+e0d17d7db4f32758f5ab942bf95094aff1cb284c142cb9e002ff622654be3a8e
