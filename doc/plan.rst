@@ -311,8 +311,9 @@ known weakness with no throughput target on it. An R beat that arrives with no r
 Drain
 -----
 
-The drain sends at most one W beat per cycle. It takes log staging entries in arrival order and, for each write,
-issues a log burst and, after commit, one or two home bursts.
+The drain sends at most one W beat per cycle. It reads log staging in two passes, each in arrival order. The log
+pass issues each write's log burst, and the home pass, which trails it, issues one or two home bursts for each write
+after its commit and skips the entries of NAKed writes.
 
 .. list-table::
    :header-rows: 1
@@ -348,8 +349,10 @@ request entries, and the beat, with its own CRC, is formed as it leaves the chan
 
 The events of a B (durable, lognak, hide, fail, end of replay) leave registers and take effect one cycle after the
 B, because a hide fans out to every dependence vector. Among the bursts ready to issue, the home burst of an older
-committed write goes ahead of the log record of a newer write. Newer log records keep going while older writes
-wait for a B. AW and W stay in one order with no interleaving, and one AXI ID keeps B in that order.
+committed write goes ahead of the log record of a newer write. The planner keeps this rule by planning no log
+record or count-zero header while the next home entry is still being read from log staging, since that entry may
+belong to a committed write. Newer log records keep going while older writes wait for a B. AW and W stay in one
+order with no interleaving, and one AXI ID keeps B in that order.
 
 When the drain has waited 16 cycles or more at D1 or D2, or the line release has waited 16 cycles for the
 pointer table's read port, rd_req_ready falls until the waiting unit has been served, which bounds its wait
@@ -452,13 +455,20 @@ needs.
 
 The drain writes a count-zero header with the next q to carry W in two cases:
 
-- it has sent no header for 256 cycles and W has moved past the last watermark sent,
+- W has moved past the last watermark sent, and 256 cycles have passed with no header sent and no burst waiting
+  for its B,
 - a log record waits for slot reuse and W is ahead of the last watermark sent, at once.
 
 A count-zero header is issued only while its q <= W + 64. Its one beat carries the watermark that retires the
 record it overwrites, so the block's own W is enough here. An idle header counts its own q as sent only when it
 carries W = q - 1, since its own B then moves W onto it. Without this rule every idle header would call for
 another one. The header that ends replay counts its own q as sent too.
+
+The idle count is held at zero while any burst waits for its B. A header formed while an older B is out carries
+at most W = q - 2, and that B would then call for a further header. When the count runs out every burst has its B,
+so an idle header carries W = q - 1 unless an older record is still incomplete. After the last write one
+count-zero header carries the watermark, and the AXI write channels then stay quiet. A completion reaches a header
+with the next log record, or with the count-zero header planned once 256 cycles have passed after the last B.
 
 Replay
 ------
@@ -1359,8 +1369,9 @@ These settle the places that the plan left open, and record the choices made in 
      - record q waits for q <= Wp + 64, with Wp the largest watermark in a durable header, kept as 8 low bits per
        burst queue entry. Count-zero headers use q <= W + 64.
    * - Count-zero headers
-     - sent at once when a record waits for reuse and W is ahead of the last watermark sent. An idle header counts
-       its own q as sent only when it carries W = q - 1, and the replay end header always does.
+     - sent at once when a record waits for reuse and W is ahead of the last watermark sent. The idle count runs
+       only while no burst waits for its B. An idle header counts its own q as sent only when it carries W = q - 1,
+       and the replay end header always does.
    * - Header watermark
      - taken when the header beat is formed, which can be some cycles before it is sent.
    * - Header layout
