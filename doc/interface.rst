@@ -99,7 +99,9 @@ in_crc is the CRC-32C (Castagnoli, polynomial 0x1EDC6F41, reflected, initial val
 string "123456789" is 0xE3069283.
 
 While the buffer has room the block takes one line per cycle with no bubble between writes, for writes of any
-length. in_ready is low while the block is closed (in reset, not enabled, replay running or failed, fatal set).
+length. in_ready is low in reset, until replay has finished without error, and while fatal is set, which closes
+it at any beat. Clearing enable closes in_ready after the last beat of a write in progress, so a write whose
+header beat was taken gets all its beats taken and its status while enable is clear.
 
 - A write holds one of the CT_DEPTH slots from the edge that takes its header. When every slot is held, in_ready
   may fall after the last beat of a write, ahead of the next header. It never falls ahead of a data beat for lack
@@ -478,11 +480,13 @@ cut short within four clk_core cycles, long before the cfg reset ends, so that a
 - Writes to LOG_BASE_LO, LOG_BASE_HI and LOG_K are ignored while replay runs or enable is set. A LOG_K write
   outside 6 to 20 is ignored.
 - The first write that sets enable after a core reset starts replay. The ingress and read ports open when replay
-  has finished without error. Clearing enable closes in_ready and rd_req_ready, and everything already taken
-  completes. Setting it again reopens them without replay.
+  has finished without error. Clearing enable closes rd_req_ready at once and in_ready after the last beat of a
+  write in progress, and everything already taken completes. Setting enable again reopens the ports without
+  replay.
 - STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall
-  for back-pressure. The read port stays open with fatal set, although open is 0. replay_running is 1 from the
-  start of replay to its end. replay_done, replay_err and fatal are sticky until a core reset. A fatal status
+  for back-pressure. When enable is cleared during a write, open falls at once and in_ready may stay high up to
+  that write's last beat. The read port stays open with fatal set, although open is 0. replay_running is 1 from
+  the start of replay to its end. replay_done, replay_err and fatal are sticky until a core reset. A fatal status
   during replay ends it with replay_err, so STATUS then shows both.
 - Only writes that get a status are counted. Each is counted in COMMITS (st_nak = 0) or NAKS (st_nak = 1) once,
   when its status is formed and no later than its status handshake. Replayed writes count in neither.

@@ -233,8 +233,8 @@ stage to the next at every clock edge while the pipeline runs.
 Every write gets a log staging entry, NAKed writes included, and the drain skips the entries of NAKed and replayed
 writes. A write holds a slot from the edge that takes its header at the port, so headers in the skid and in I1 are
 covered. When every slot is held, in_ready falls after the last beat of a write, ahead of the next header. Data
-beats are never held for a slot. A write NAKed at I2 still takes a slot until its status has been accepted, so
-that statuses never outnumber slots.
+beats are never held for a slot. Clearing enable closes in_ready at the same place, and fatal at any beat. A
+write NAKed at I2 still takes a slot until its status has been accepted, so that statuses never outnumber slots.
 
 Conflict lookup
 ---------------
