@@ -477,12 +477,18 @@ cut short within four clk_core cycles, long before the cfg reset ends, so that a
 
 - Any other address reads 0 and ignores writes, as do the bits that the table does not name and writes to RO
   registers.
-- Writes to LOG_BASE_LO, LOG_BASE_HI and LOG_K are ignored while replay runs or enable is set. A LOG_K write
-  outside 6 to 20 is ignored.
 - The first write that sets enable after a core reset starts replay. The ingress and read ports open when replay
   has finished without error. Clearing enable closes rd_req_ready at once and in_ready after the last beat of a
   write in progress, and everything already taken completes. Setting enable again reopens the ports without
   replay.
+- LOG_BASE_LO, LOG_BASE_HI and LOG_K take writes only between a core reset and the write that sets enable and
+  starts replay. At any other time, with replay running, done or failed and with enable set or clear, a write to
+  them is ignored. The ring given must be the one that holds the log, or one that holds no valid header.
+  A LOG_K write outside 6 to 20 is ignored.
+- To move or resize the ring, software clears enable and waits until every status has been taken and WMARK equals
+  SEQ - 1, which means that every record is complete. It then has the core reset, writes LOG_BASE and LOG_K for a
+  ring that holds no valid header, and sets enable. A resize in place needs the host to clear the ring's headers
+  first, because replay stops with REPLAY_ERR at a valid header of another LOG_K.
 - STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall
   for back-pressure. When enable is cleared during a write, open falls at once and in_ready may stay high up to
   that write's last beat. The read port stays open with fatal set, although open is 0. replay_running is 1 from
@@ -619,8 +625,8 @@ Register access against a cfg reset
 
 Enable written during replay
   Setting enable again during replay has no effect. Clearing it does not stop replay, and the ports then open at
-  the next setting of enable after replay has finished, without a second replay. LOG_BASE and LOG_K writes are
-  ignored throughout. After REPLAY_ERR the block stays closed until a core reset.
+  the next setting of enable after replay has finished, without a second replay. After REPLAY_ERR the block stays
+  closed until a core reset.
 
 Reads of two-word registers
   SEQ and WMARK are read as two accesses with no snapshot, so the halves may come from different cycles. Software

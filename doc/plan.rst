@@ -475,6 +475,9 @@ Replay
 
 After a core reset the block is closed. Software writes LOG_BASE and LOG_K and then sets CTRL.enable. The first
 enable after the reset starts replay, and ingress and reads open only when replay has finished without error.
+That enable locks LOG_BASE and LOG_K until the next core reset, because the ring in use holds the records that the
+next replay needs. The ring is therefore moved or resized only across a core reset, once every record is
+complete, and the new ring must hold no valid header.
 
 1. Pass 1 reads every slot's header with single-beat reads, up to four outstanding and one issued every other
    cycle. A valid header whose LOG_K differs from the register stops replay with REPLAY_ERR. W* is the largest
@@ -1381,8 +1384,8 @@ These settle the places that the plan left open, and record the choices made in 
      - slots of 2 KB, LOG_K 6 to 20 with 7 after reset, LOG_BASE 4 KB aligned. LOG_K writes outside 6 to 20 are
        ignored.
    * - Replay start
-     - at the first enable after a core reset, once software has written LOG_BASE and LOG_K. Those registers are
-       locked while replay runs or enable is set.
+     - at the first enable after a core reset, once software has written LOG_BASE and LOG_K. That enable locks
+       both registers until the next core reset.
    * - Replay header check
      - the header beat goes through the ingress line CRC as a probe with bits 511 to 480 zeroed, compared with
        the fixed remainder of a valid header.
