@@ -441,8 +441,8 @@ table does not name is zero.
      - 31:0
      - header CRC, the CRC-32C of bytes 0 to 55 (w0 to w6)
 
-A header is valid when its magic and header CRC match. Count-zero headers, rewritten headers and the header that
-ends replay carry a home address, N, tag and write CRC of zero.
+A header is valid when its magic and header CRC match and bits 511 to 480 are zero. Count-zero headers, rewritten
+headers and the header that ends replay carry a home address, N, tag and write CRC of zero.
 
 Watermark
 ---------
