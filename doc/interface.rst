@@ -483,8 +483,8 @@ cut short within four clk_core cycles, long before the cfg reset ends, so that a
   replay.
 - LOG_BASE_LO, LOG_BASE_HI and LOG_K take writes only between a core reset and the write that sets enable and
   starts replay. At any other time, with replay running, done or failed and with enable set or clear, a write to
-  them is ignored. The ring given must be the one that holds the log, or one that holds no valid header.
-  A LOG_K write outside 6 to 20 is ignored.
+  them is ignored. The ring given must be the one that holds the log, or one that holds no valid header. A LOG_K
+  write whose bits 4 to 0 lie outside 6 to 20 is ignored.
 - To move or resize the ring, software clears enable and waits until every status has been taken and WMARK equals
   SEQ - 1, which means that every record is complete. It then has the core reset, writes LOG_BASE and LOG_K for a
   ring that holds no valid header, and sets enable. A resize in place needs the host to clear the ring's headers

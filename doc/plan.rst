@@ -1381,8 +1381,8 @@ These settle the places that the plan left open, and record the choices made in 
      - as in the header beat table, magic 0xA75B, every unnamed bit zero, count-zero, rewrite and end headers
        with zero address, N, tag and write CRC.
    * - Log ring
-     - slots of 2 KB, LOG_K 6 to 20 with 7 after reset, LOG_BASE 4 KB aligned. LOG_K writes outside 6 to 20 are
-       ignored.
+     - slots of 2 KB, LOG_K 6 to 20 with 7 after reset, LOG_BASE 4 KB aligned. A LOG_K write whose bits 4 to 0
+       lie outside 6 to 20 is ignored.
    * - Replay start
      - at the first enable after a core reset, once software has written LOG_BASE and LOG_K. That enable locks
        both registers until the next core reset.
