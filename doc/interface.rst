@@ -601,9 +601,10 @@ Drain against polling reads
   rd_req_ready falls and stays low until that unit has been served. Requests are held, never dropped, and the reads already taken complete.
 
 Status backlog
-  A write keeps its slot from its header until its status has been taken, NAKed writes included. With st_ready
-  held low, at most CT_DEPTH writes wait between header and status, and in_ready then falls after the last beat of
-  a write, ahead of the next header. Commits, and so
+  A write keeps its slot from its header until its status has been taken, NAKed writes included. A committed
+  write keeps it also until its lines have been freed after the B of its last home burst, and a NAKed write until
+  the home bursts of every older write have been issued. in_ready shows this when every slot is held. With st_ready held low, at most CT_DEPTH writes wait between header and status, and in_ready then falls
+  after the last beat of a write, ahead of the next header. Commits, and so
   reads of committed writes, go on while the statuses wait.
 
 Register access against a core reset

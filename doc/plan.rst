@@ -234,7 +234,7 @@ Every write gets a log staging entry, NAKed writes included, and the drain skips
 writes. A write holds a slot from the edge that takes its header at the port, so headers in the skid and in I1 are
 covered. When every slot is held, in_ready falls after the last beat of a write, ahead of the next header. Data
 beats are never held for a slot. Clearing enable closes in_ready at the same place, and fatal at any beat. A
-write NAKed at I2 still takes a slot until its status has been accepted, so that statuses never outnumber slots.
+write NAKed at I2 still takes a slot, so that statuses never outnumber slots.
 
 Conflict lookup
 ---------------
@@ -362,7 +362,8 @@ Ordering rules
 ==============
 
 - A write owns conflict-table slot w from the acceptance of its header until it has been hidden (or NAKed), its
-  status has been accepted, its lines have been released and the drain has passed its log staging entry. Its lines are freed after its hide (at least five cycles later) or at once on a NAK.
+  status has been accepted, its lines have been released and the drain's home pass has passed its log staging
+  entry. Its lines are freed after its hide (at least five cycles later) or at once on a NAK.
 - The commit point is the B of the log record, so an acknowledged write is always in the log. The requirements tie
   the commit to the CRC match, and we read that as a condition. A write whose CRC matches commits at its log
   record's B, and one whose CRC differs never commits.
@@ -1332,8 +1333,8 @@ These settle the places that the plan left open, and record the choices made in 
      - I0 merged into I1, so the port register is stage I1, behind a clock gate.
    * - Slot lifetime
      - from the acceptance of the header at the port until the write is hidden or NAKed, its status has been
-       accepted, its lines have been released and the drain has passed its log staging entry. Writes NAKed at I2
-       take a slot too.
+       accepted, its lines have been released and the drain's home pass has passed its log staging entry. Writes
+       NAKed at I2 take a slot too.
    * - in_ready and slots
      - in_ready falls after a write's last beat when every slot is held. Data beats are never held for a slot.
    * - Allocation room
