@@ -603,9 +603,11 @@ Drain against polling reads
 Status backlog
   A write keeps its slot from its header until its status has been taken, NAKed writes included. A committed
   write keeps it also until its lines have been freed after the B of its last home burst, and a NAKed write until
-  the home bursts of every older write have been issued. in_ready shows this when every slot is held. With st_ready held low, at most CT_DEPTH writes wait between header and status, and in_ready then falls
-  after the last beat of a write, ahead of the next header. Commits, and so
-  reads of committed writes, go on while the statuses wait.
+  the home bursts of every older write have been issued. in_ready shows this when every slot is held.
+
+  With st_ready held low, two statuses wait, one on st\_ and one in the register behind it, and commits then pause.
+  Reads of writes committed before the pause go on. At most CT_DEPTH writes wait between header and status, and
+  in_ready then falls after the last beat of a write, ahead of the next header.
 
 Register access against a core reset
   A request that is pending while the core is in reset is acknowledged after the core leaves reset, without effect
