@@ -147,7 +147,8 @@ Status
      - 1
      - 1 when the write was not applied
 
-- Every write taken gets exactly one status, unless a core reset comes first.
+- Every write taken gets exactly one status, unless a core reset comes first or fatal is set (see Fatal status
+  against traffic).
 - Statuses come in the arrival order of the writes' first beats, NAKs included.
 - st_valid stays high until st_ready.
 - Replay produces no statuses.
@@ -642,5 +643,6 @@ Responses among reads
 Fatal status against traffic
   After fatal is set, the drain finishes the bursts whose AW was sent and stops. Ingress closes, and reads go on.
   No write commits once fatal is set, even one whose log B returns OKAY, because a failed burst may have left a gap
-  in the log that replay stops at. Such a write gets no status, and the next core reset discards it. Replay after
-  that reset repairs the home lines from the log.
+  in the log that replay stops at. NAK statuses still come in order up to the first write that is not NAKed, such
+  as one that would commit or one whose beats fatal cut short at the port. That write and every later one get no
+  status, and the next core reset discards them. Replay after that reset repairs the home lines from the log.
