@@ -253,8 +253,8 @@ port):
      - CTRL (0x00), enable = 1
      - starts replay, the first such write after a core reset only
    * - 4
-     - STATUS (0x04), read until replay_done = 1
-     - replay has finished. With replay_err = 0 the ingress and read ports open and STATUS.open reads 1.
+     - STATUS (0x04), read until replay_done or replay_err is 1
+     - replay has finished. With replay_done = 1 the ingress and read ports open and STATUS.open reads 1.
 
 - LOG_BASE and LOG_K take writes only between a core reset and step 3. Every later write to them is ignored,
   whatever enable and replay show, until the next core reset. The ring given must be the one that holds the log,
