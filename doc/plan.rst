@@ -488,8 +488,8 @@ complete, and the new ring must hold no valid header.
    every later record count as complete. A later write is never applied when an earlier one is lost.
 3. The lines of a record pass through ingress as a write marked replayed. It skips its log burst, commits at the
    I4 check and drains its home lines as usual, and replay waits for the I4 result before it reads the next
-   record. A replayed write whose data CRC differs from the header's write CRC is NAKed at I4 and killed, gets no
-   status, and replay stops there as above.
+   record. A replayed write whose data CRC differs from the header's write CRC, or whose lines pass 2^34 - 1 (a
+   record that the block never logs), is NAKed at I4 and killed, gets no status, and replay stops there as above.
 4. Once every slot is free, the drain writes a count-zero header with q = Q*+1 carrying W = Q*. Its B ends replay
    (STATUS.replay_done) and makes W = Q*+1, and new records continue at q = Q*+2.
 
