@@ -1420,8 +1420,9 @@ These settle the places that the plan left open, and record the choices made in 
      - SEQ reads 0 until replay is done. COMMITS and NAKS count only writes that get a status, so replayed writes
        count in neither. STATUS.open is enable, replay done and not fatal. Reads open without the fatal term.
    * - Register crossing
-     - a core reset that cuts an acknowledge short makes the core repeat the access after the reset. reg_rdata
-       has a cfg reset. A request still high at the end of a cfg reset is a new access.
+     - an access that a core reset cuts short before its acknowledge is acknowledged and not performed again, and
+       a request pending in a core reset is acknowledged without effect. reg_rdata has a cfg reset. A request still
+       high at the end of a cfg reset is a new access.
    * - Reset lengths
      - 4 cycles of its own clock for each reset.
    * - Macro models
