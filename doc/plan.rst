@@ -993,8 +993,7 @@ pins on one vertical edge (rd_out low, wd_in in the middle, address and control 
 faces the channel.
 
 Both rows stand MY west of the channel and R0 east of it, so rd_out sits at the band side of the north row and
-at the south edge of the south row. Earlier versions of this plan gave the south row as the mirror image (R180
-and MX); the layouts of every release placed it as written here.
+at the south edge of the south row.
 
 Channel s serves slice s of all four banks, so its two 4:1 muxes (read hit and drain) are local and only 128 bits
 of each bus enter or leave it. Facing wd_in pins share one net across the channel. At the band edge a channel half
@@ -1431,10 +1430,11 @@ These settle the places that the plan left open, and record the choices made in 
        and a fault hook flips one bit of the next read of a given word. A second hook flips one bit of the next
        read of a given 128-bit content in a data macro, wherever the line was placed, and the pointer table's
        model counts its reads.
-   * - South row orientation
-     - R180 and MX, the mirror of the north row, so that rd_out of every data macro faces the band.
+   * - Bank row orientation
+     - MY west of each channel and R0 east of it in both rows, as in Floorplan, Placement.
    * - Die
-     - sized from the netlist's cell area, the scan swap growth and a 15% margin, 353.808 x 252.720 um at the frozen netlist.
+     - sized from the netlist's cell area, the scan swap growth and a 15% margin at the netlist of release 1.1
+       (Floorplan, Die size). Releases 1.2 to 1.4 have that die.
    * - Feed pitch
      - 50 um along each M9 strap.
 
