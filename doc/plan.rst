@@ -1200,8 +1200,8 @@ Modes and scan
 The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, scan_mode = 1, both clocks at
 10 ns). Each has its own constraint file, arranged by clock and interface.
 
-- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. At CT_DEPTH 24 the 20,809 scan flops of the
-  1.2 GHz grade give chains of 1,734 or 1,735 flops (release 1.3: 20,761 and 1,730 or 1,731).
+- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. The integration notes, section Scan, give
+  the chains of the release.
 - Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement,
   each chain taking a strip of the die from west to east. scan_out is tied low in the RTL.
 - Each chain reaches its pin through an AND gate on scan_mode and a port buffer, so scan_out is low in func as in
@@ -1211,7 +1211,8 @@ The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, 
   first, visits the flops of one leaf together and cuts the walk into the 12 chains. Links between flops of
   different leaves fell from 11,401 to 396, and the hold buffers of the layout from 4,821 to 831, most of which had
   padded scan links.
-- The 75 cfg_clk flops form the first segment of chain 4, followed by a lockup latch and then clk_core flops.
+- The 75 cfg_clk flops form the first segment of the chain whose strip holds their centre, followed by a lockup
+  latch and then clk_core flops. The reorder keeps them on that chain.
 - No chain ends on a synchronizer's first stage, which would otherwise drive scan_out from a flop that may be
   metastable in func mode.
 - The reset synchronizer flops stay off the chains, since the kit has no scan flop with an asynchronous reset.
