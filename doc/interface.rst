@@ -351,8 +351,10 @@ format and replay".
 - W beats follow the order of the AWs, with no interleaving, and m_axi_wlast marks the last beat of each burst. W
   beats may lead or follow their AW, as AXI4 allows. The block can send a W beat in every cycle.
 - Among the bursts ready to issue, the home burst of an older committed write goes ahead of the log record of a
-  newer write, and newer log records keep going while older writes wait for their B. Home bursts of writes that
-  overlap go out in arrival order.
+  newer write, and newer log records keep going while older writes wait for their B. The next burst is chosen
+  while the one before it is still being sent, so at most one log record chosen before an older write's log B
+  returns can still go ahead of that write's home burst. Home bursts of writes that overlap go out in arrival
+  order.
 - m_axi_wstrb is all ones on every beat, with one exception. When a line fails its re-check, the strobes are zero
   from that beat to the end of a home burst, and may be zero or all ones to the end of a log burst.
 - A B with bresp other than OKAY sets the fatal status.

@@ -322,7 +322,8 @@ after its commit and skips the entries of NAKed writes.
    * - Stage
      - Work
    * - D0
-     - Next burst chosen by the issue rule below from registers, AW registered at the east edge.
+     - Next burst chosen by the issue rule below from registers while the burst before it is still being loaded,
+       and its AW registered at the east edge when that burst's last beat request is loaded.
    * - D1
      - Header fields read from log staging, or a pointer word read from the pointer table (one read serves six
        lines). The drain waits here while a read hit holds the pointer table's read port.
@@ -351,7 +352,9 @@ The events of a B (durable, lognak, hide, fail, end of replay) leave registers a
 B, because a hide fans out to every dependence vector. Among the bursts ready to issue, the home burst of an older
 committed write goes ahead of the log record of a newer write. The planner keeps this rule by planning no log
 record or count-zero header while the next home entry is still being read from log staging, since that entry may
-belong to a committed write. Newer log records keep going while older writes wait for a B. AW and W stay in one
+belong to a committed write. A log record chosen before an older write's log B returns still goes first, so at
+most one newer log record precedes a committed write's home burst. Newer log records keep going while older writes
+wait for a B. AW and W stay in one
 order with no interleaving, and one AXI ID keeps B in that order.
 
 When the drain has waited 16 cycles or more at D1 or D2, or the line release has waited 16 cycles for the
