@@ -293,6 +293,7 @@ module awsb_tb;
   logic [47:0] wmark_durable = '0;        // largest watermark in a header whose B has returned
   bit          last_header_zero = 1'b0;
   longint      last_header_cycle = 0;
+  longint      last_b_cycle = 0;           // last B of any burst
   bit          header_seen = 1'b0;
   int          rewrite_pending [logic [47:0]];
   int          rewrites = 0;
@@ -304,8 +305,10 @@ module awsb_tb;
     end
   endfunction
 
-  function automatic logic [47:0] wmark_before(int cycles);
-    return wmark_history[(cycle - longint'(cycles)) & 511];
+  // The idle count for a count-zero header restarts at every header and runs only while no burst waits for
+  // its B, so it starts from the later of the two.
+  function automatic longint idle_since();
+    return last_header_cycle > last_b_cycle ? last_header_cycle : last_b_cycle;
   endfunction
 
   function automatic void reset_wmark(logic [47:0] value);
@@ -1061,9 +1064,10 @@ module awsb_tb;
                        aw_bursts[index].aw_wmark));
       end
       // An early count-zero header is allowed when a record waits for its slot.
-      if (timing_checks && header_seen && w_valid_since - last_header_cycle < IDLE_HEADER - 8 &&
+      if (timing_checks && header_seen && w_valid_since - idle_since() < IDLE_HEADER - 8 &&
           !(log_expect.size() > 0 && header.q + 1 > wmark_durable + 48'(LOG_LEAD))) begin
-        fail($sformatf("count-zero header q %0d only %0d cycles after the last header", header.q, w_valid_since - last_header_cycle));
+        fail($sformatf("count-zero header q %0d only %0d cycles after the last header or B (header %0d, B %0d)", header.q,
+                       w_valid_since - idle_since(), w_valid_since - last_header_cycle, w_valid_since - last_b_cycle));
       end
       if (header_seen && header.wmark == last_header_wmark) fail($sformatf("count-zero header q %0d with an unchanged watermark", header.q));
       if (header.write_crc != 32'd0) fail($sformatf("count-zero header q %0d with write CRC %h", header.q, header.write_crc));
@@ -1299,7 +1303,10 @@ module awsb_tb;
         w_valid_since = -1;
       end
 
-      if (m_axi_bvalid && m_axi_bready) on_b(m_axi_bresp);
+      if (m_axi_bvalid && m_axi_bready) begin
+        last_b_cycle = cycle;
+        on_b(m_axi_bresp);
+      end
 
       if (m_axi_arvalid && m_axi_arready) begin
         read_burst_t request;
@@ -1338,13 +1345,14 @@ module awsb_tb;
   end
 
   // Periodic header when the drain has sent none for a while.
+  // W moves only at a B, so once every B is back the watermark to announce is the bench's own.
   always @(posedge clk_core) begin
     if (liveness_checks && rst_core_n && enabled && !replay_active && !fatal_expected && header_seen &&
-        u_host.ready_percent >= 100 && cycle - last_header_cycle > IDLE_HEADER + 300 &&
-        wmark_before(300) != last_header_wmark && aw_bursts.size() == 0 &&
-        !(last_header_zero && wmark_before(300) == last_header_q && last_header_wmark + 1 == last_header_q)) begin
-      fail($sformatf("no header for %0d cycles while the watermark moved from %0d to %0d", cycle - last_header_cycle,
-                     last_header_wmark, wmark_true));
+        u_host.ready_percent >= 100 && aw_bursts.size() == 0 && b_bursts.size() == 0 &&
+        cycle - idle_since() > IDLE_HEADER + 300 && wmark_true != last_header_wmark &&
+        !(last_header_zero && wmark_true == last_header_q && last_header_wmark + 1 == last_header_q)) begin
+      fail($sformatf("no header for %0d cycles after the last header or B while the watermark moved from %0d to %0d",
+                     cycle - idle_since(), last_header_wmark, wmark_true));
       last_header_cycle = cycle;
     end
   end
