@@ -187,6 +187,7 @@ module awsb_tb;
   longint      w_status_cycle [int];
   longint      w_hidden_cycle [int];
   longint      w_home_beat_cycle [int];
+  int          w_home_lead [int];          // log records on W ahead of its home lines, less the home bursts
   longint      w_rewrite_cycle [int];
   bit          w_arrived [int];
   bit          w_committed [int];
@@ -906,6 +907,8 @@ module awsb_tb;
   logic [39:0] aw_held_addr;
   logic [7:0]  aw_held_len;
   int          log_bursts = 0;
+  int          records_sent = 0;       // header beats of log records on W, count-zero headers left out
+  int          homes_begun = 0;        // first home beats of writes on W
   int          home_bursts = 0;
   int          ring_reads = 0;
   int          axi_events = 0;         // AW, W last and B handshakes since reset
@@ -1107,6 +1110,7 @@ module awsb_tb;
         KIND_LOG: begin
           if (beat == 0) begin
             check_header(index, data, strobe);
+            if (aw_bursts[index].role == ROLE_RECORD) records_sent++;
           end else if (aw_bursts[index].role == ROLE_RECORD) begin
             int id;
             id = aw_bursts[index].id;
@@ -1130,7 +1134,11 @@ module awsb_tb;
             offset = aw_bursts[index].offset + beat;
             good = data == w_line[id * 16 + offset] && strobe == '1;
             if (id == w_hold_write && offset == w_hold_line) u_host.w_hold = 40;
-            if (offset == 0) w_home_beat_cycle[id] = cycle;
+            if (offset == 0) begin
+              w_home_beat_cycle[id] = cycle;
+              w_home_lead[id] = records_sent - homes_begun;
+              homes_begun++;
+            end
             if (aw_bursts[index].failed) begin
               if (strobe != '0) fail($sformatf("home beat %0d of write %0d has strobes after a failed beat", offset, id));
             end else if (!good) begin
@@ -1958,13 +1966,38 @@ module awsb_tb;
     jobs--;
   endtask
 
-  task automatic drain_figure(int first, int last, string name);
+  // The drain sends log records and home bursts in runs, so home beats give a steady rate only between two
+  // writes whose home lines had the same lead of log records on W. Then the window holds as many records as
+  // home bursts. It ends at the write nearest to the one asked for that has the lead of the first.
+  localparam int FIGURE_REACH = 8;
+
+  task automatic drain_figure(int ids [$], int first_index, int last_index, string name);
+    int first;
+    int last;
+    int lines;
     real rate;
-    if (!w_home_beat_cycle.exists(first) || !w_home_beat_cycle.exists(last)) begin
-      fail($sformatf("no home beats to measure %s", name));
+    first = ids[first_index];
+    last = -1;
+    if (w_home_lead.exists(first)) begin
+      for (int distance = 0; distance <= FIGURE_REACH && last < 0; distance++) begin
+        foreach (ids[index]) begin
+          if (last < 0 && (index == last_index - distance || index == last_index + distance) &&
+              w_home_lead.exists(ids[index]) && w_home_lead[ids[index]] == w_home_lead[first]) begin
+            last = index;
+          end
+        end
+      end
+    end
+    if (last < 0) begin
+      fail($sformatf("no write within %0d of write %0d has the log lead of write %0d to measure %s", FIGURE_REACH,
+                     ids[last_index], first, name));
       return;
     end
-    rate = real'(16 * (last - first)) / real'(w_home_beat_cycle[last] - w_home_beat_cycle[first]);
+    lines = 0;
+    for (int index = first_index; index < last; index++) lines += w_count[ids[index]] + 1;
+    rate = real'(lines) / real'(w_home_beat_cycle[ids[last]] - w_home_beat_cycle[first]);
+    note($sformatf("%s from the home lines of write %0d to those of write %0d, each with %0d log records ahead", name,
+                   first, ids[last], w_home_lead[first]));
     $display("FIGURE %s %0.4f", name, rate);
   endtask
 
@@ -1996,7 +2029,7 @@ module awsb_tb;
     wait_sent();
     stop_traffic();
     quiesce();
-    drain_figure(ids[8], ids[56], "drain_payload_lines_per_cycle");
+    drain_figure(ids, 8, 56, "drain_payload_lines_per_cycle");
 
     reg_read_word(REG_STALLS, stalls);
     $display("FIGURE alloc_stall_cycles %0d", stalls);
@@ -2063,7 +2096,7 @@ module awsb_tb;
     wait_sent();
     stop_traffic();
     quiesce();
-    drain_figure(ids[8], ids[56], "overlap_payload_lines_per_cycle");
+    drain_figure(ids, 8, 56, "overlap_payload_lines_per_cycle");
     for (int index = 7; index < 64; index += 8) begin
       for (int line = 0; line < 16; line += 5) queue_read(34'(w_addr[ids[index]] + 34'(line)));
     end
