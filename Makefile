@@ -28,6 +28,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/lockstep/lockstep.mk
 -include tests/gates/gates.mk
+-include tests/throughput/throughput.mk
 
 .PHONY: synth vt-mix register-report equiv ci-flow check-floorplan clean-synth print-% FORCE
 
