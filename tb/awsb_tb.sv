@@ -187,6 +187,7 @@ module awsb_tb;
   longint      w_status_cycle [int];
   longint      w_hidden_cycle [int];
   longint      w_home_beat_cycle [int];
+  int          w_home_lead [int];          // log records on W ahead of its home lines, less the home bursts
   longint      w_rewrite_cycle [int];
   bit          w_arrived [int];
   bit          w_committed [int];
@@ -293,6 +294,7 @@ module awsb_tb;
   logic [47:0] wmark_durable = '0;        // largest watermark in a header whose B has returned
   bit          last_header_zero = 1'b0;
   longint      last_header_cycle = 0;
+  longint      last_b_cycle = 0;           // last B of any burst
   bit          header_seen = 1'b0;
   int          rewrite_pending [logic [47:0]];
   int          rewrites = 0;
@@ -304,8 +306,10 @@ module awsb_tb;
     end
   endfunction
 
-  function automatic logic [47:0] wmark_before(int cycles);
-    return wmark_history[(cycle - longint'(cycles)) & 511];
+  // The idle count for a count-zero header restarts at every header and runs only while no burst waits for
+  // its B, so it starts from the later of the two.
+  function automatic longint idle_since();
+    return last_header_cycle > last_b_cycle ? last_header_cycle : last_b_cycle;
   endfunction
 
   function automatic void reset_wmark(logic [47:0] value);
@@ -903,6 +907,8 @@ module awsb_tb;
   logic [39:0] aw_held_addr;
   logic [7:0]  aw_held_len;
   int          log_bursts = 0;
+  int          records_sent = 0;       // header beats of log records on W, count-zero headers left out
+  int          homes_begun = 0;        // first home beats of writes on W
   int          home_bursts = 0;
   int          ring_reads = 0;
   int          axi_events = 0;         // AW, W last and B handshakes since reset
@@ -1061,9 +1067,10 @@ module awsb_tb;
                        aw_bursts[index].aw_wmark));
       end
       // An early count-zero header is allowed when a record waits for its slot.
-      if (timing_checks && header_seen && w_valid_since - last_header_cycle < IDLE_HEADER - 8 &&
+      if (timing_checks && header_seen && w_valid_since - idle_since() < IDLE_HEADER - 8 &&
           !(log_expect.size() > 0 && header.q + 1 > wmark_durable + 48'(LOG_LEAD))) begin
-        fail($sformatf("count-zero header q %0d only %0d cycles after the last header", header.q, w_valid_since - last_header_cycle));
+        fail($sformatf("count-zero header q %0d only %0d cycles after the last header or B (header %0d, B %0d)", header.q,
+                       w_valid_since - idle_since(), w_valid_since - last_header_cycle, w_valid_since - last_b_cycle));
       end
       if (header_seen && header.wmark == last_header_wmark) fail($sformatf("count-zero header q %0d with an unchanged watermark", header.q));
       if (header.write_crc != 32'd0) fail($sformatf("count-zero header q %0d with write CRC %h", header.q, header.write_crc));
@@ -1103,6 +1110,7 @@ module awsb_tb;
         KIND_LOG: begin
           if (beat == 0) begin
             check_header(index, data, strobe);
+            if (aw_bursts[index].role == ROLE_RECORD) records_sent++;
           end else if (aw_bursts[index].role == ROLE_RECORD) begin
             int id;
             id = aw_bursts[index].id;
@@ -1126,7 +1134,11 @@ module awsb_tb;
             offset = aw_bursts[index].offset + beat;
             good = data == w_line[id * 16 + offset] && strobe == '1;
             if (id == w_hold_write && offset == w_hold_line) u_host.w_hold = 40;
-            if (offset == 0) w_home_beat_cycle[id] = cycle;
+            if (offset == 0) begin
+              w_home_beat_cycle[id] = cycle;
+              w_home_lead[id] = records_sent - homes_begun;
+              homes_begun++;
+            end
             if (aw_bursts[index].failed) begin
               if (strobe != '0) fail($sformatf("home beat %0d of write %0d has strobes after a failed beat", offset, id));
             end else if (!good) begin
@@ -1299,7 +1311,10 @@ module awsb_tb;
         w_valid_since = -1;
       end
 
-      if (m_axi_bvalid && m_axi_bready) on_b(m_axi_bresp);
+      if (m_axi_bvalid && m_axi_bready) begin
+        last_b_cycle = cycle;
+        on_b(m_axi_bresp);
+      end
 
       if (m_axi_arvalid && m_axi_arready) begin
         read_burst_t request;
@@ -1338,13 +1353,14 @@ module awsb_tb;
   end
 
   // Periodic header when the drain has sent none for a while.
+  // W moves only at a B, so once every B is back the watermark to announce is the bench's own.
   always @(posedge clk_core) begin
     if (liveness_checks && rst_core_n && enabled && !replay_active && !fatal_expected && header_seen &&
-        u_host.ready_percent >= 100 && cycle - last_header_cycle > IDLE_HEADER + 300 &&
-        wmark_before(300) != last_header_wmark && aw_bursts.size() == 0 &&
-        !(last_header_zero && wmark_before(300) == last_header_q && last_header_wmark + 1 == last_header_q)) begin
-      fail($sformatf("no header for %0d cycles while the watermark moved from %0d to %0d", cycle - last_header_cycle,
-                     last_header_wmark, wmark_true));
+        u_host.ready_percent >= 100 && aw_bursts.size() == 0 && b_bursts.size() == 0 &&
+        cycle - idle_since() > IDLE_HEADER + 300 && wmark_true != last_header_wmark &&
+        !(last_header_zero && wmark_true == last_header_q && last_header_wmark + 1 == last_header_q)) begin
+      fail($sformatf("no header for %0d cycles after the last header or B while the watermark moved from %0d to %0d",
+                     cycle - idle_since(), last_header_wmark, wmark_true));
       last_header_cycle = cycle;
     end
   end
@@ -1950,13 +1966,38 @@ module awsb_tb;
     jobs--;
   endtask
 
-  task automatic drain_figure(int first, int last, string name);
+  // The drain sends log records and home bursts in runs, so home beats give a steady rate only between two
+  // writes whose home lines had the same lead of log records on W. Then the window holds as many records as
+  // home bursts. It ends at the write nearest to the one asked for that has the lead of the first.
+  localparam int FIGURE_REACH = 8;
+
+  task automatic drain_figure(int ids [$], int first_index, int last_index, string name);
+    int first;
+    int last;
+    int lines;
     real rate;
-    if (!w_home_beat_cycle.exists(first) || !w_home_beat_cycle.exists(last)) begin
-      fail($sformatf("no home beats to measure %s", name));
+    first = ids[first_index];
+    last = -1;
+    if (w_home_lead.exists(first)) begin
+      for (int distance = 0; distance <= FIGURE_REACH && last < 0; distance++) begin
+        foreach (ids[index]) begin
+          if (last < 0 && (index == last_index - distance || index == last_index + distance) &&
+              w_home_lead.exists(ids[index]) && w_home_lead[ids[index]] == w_home_lead[first]) begin
+            last = index;
+          end
+        end
+      end
+    end
+    if (last < 0) begin
+      fail($sformatf("no write within %0d of write %0d has the log lead of write %0d to measure %s", FIGURE_REACH,
+                     ids[last_index], first, name));
       return;
     end
-    rate = real'(16 * (last - first)) / real'(w_home_beat_cycle[last] - w_home_beat_cycle[first]);
+    lines = 0;
+    for (int index = first_index; index < last; index++) lines += w_count[ids[index]] + 1;
+    rate = real'(lines) / real'(w_home_beat_cycle[ids[last]] - w_home_beat_cycle[first]);
+    note($sformatf("%s from the home lines of write %0d to those of write %0d, each with %0d log records ahead", name,
+                   first, ids[last], w_home_lead[first]));
     $display("FIGURE %s %0.4f", name, rate);
   endtask
 
@@ -1988,7 +2029,7 @@ module awsb_tb;
     wait_sent();
     stop_traffic();
     quiesce();
-    drain_figure(ids[8], ids[56], "drain_payload_lines_per_cycle");
+    drain_figure(ids, 8, 56, "drain_payload_lines_per_cycle");
 
     reg_read_word(REG_STALLS, stalls);
     $display("FIGURE alloc_stall_cycles %0d", stalls);
@@ -2055,7 +2096,7 @@ module awsb_tb;
     wait_sent();
     stop_traffic();
     quiesce();
-    drain_figure(ids[8], ids[56], "overlap_payload_lines_per_cycle");
+    drain_figure(ids, 8, 56, "overlap_payload_lines_per_cycle");
     for (int index = 7; index < 64; index += 8) begin
       for (int line = 0; line < 16; line += 5) queue_read(34'(w_addr[ids[index]] + 34'(line)));
     end
