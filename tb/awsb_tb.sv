@@ -106,6 +106,7 @@ module awsb_tb;
   longint cycle = 0;
   longint cfg_cycle = 0;
   int     errors = 0;
+  int     phase_errors = 0;
   longint watchdog_cycles = 200000;
   bit     verbose = 1'b0;
 
@@ -118,14 +119,17 @@ module awsb_tb;
     return low + int'(splitmix64(rng_state) % 64'(high - low + 1));
   endfunction
 
+  // Past the cap the first failure of each phase is still shown.
   function automatic void fail(string text);
     errors++;
-    if (errors <= 40) begin
+    phase_errors++;
+    if (errors <= 40 || phase_errors == 1) begin
       $display("ERROR cycle %0d test %s: %s", cycle, test_name, text);
     end
   endfunction
 
   function automatic void phase(string text);
+    phase_errors = 0;
     $display("PHASE cycle %0d: %s", cycle, text);
   endfunction
 
@@ -187,6 +191,8 @@ module awsb_tb;
   longint      w_status_cycle [int];
   longint      w_hidden_cycle [int];
   longint      w_home_beat_cycle [int];
+  longint      w_log_aw_cycle [int];
+  longint      w_home_aw_cycle [int];
   longint      w_rewrite_cycle [int];
   bit          w_arrived [int];
   bit          w_committed [int];
@@ -959,7 +965,10 @@ module awsb_tb;
       end
       burst.id = id;
       burst.offset = w_home_next[id];
-      if (burst.offset == 0) pointer_expect += pointer_words(w_count[id] + 1);
+      if (burst.offset == 0) begin
+        pointer_expect += pointer_words(w_count[id] + 1);
+        w_home_aw_cycle[id] = burst.aw_cycle;
+      end
       w_home_next[id] += burst.beats;
       burst.last_of_write = w_home_next[id] >= w_count[id] + 1;
       if (burst.last_of_write) home_pending.delete(chosen);
@@ -1046,6 +1055,7 @@ module awsb_tb;
         aw_bursts[index].id = id;
         aw_bursts[index].role = ROLE_RECORD;
         w_q[id] = header.q;
+        w_log_aw_cycle[id] = aw_bursts[index].aw_cycle;
         pointer_expect += pointer_words(int'(header.count));
         if (header.home != w_addr[id] || int'(header.count) != w_count[id] + 1 || header.tag != w_tag[id] || header.write_crc != w_crc[id]) begin
           fail($sformatf("record q %0d: home %h count %0d tag %02x crc %h, write %0d has %h %0d %02x %h", header.q, header.home,
