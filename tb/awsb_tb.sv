@@ -1359,6 +1359,20 @@ module awsb_tb;
     end
   end
 
+  // A ring named by software when the design must ignore it, watched until the next core reset.
+  bit          stray_ring_watch = 1'b0;
+  logic [39:0] stray_ring_base = '0;
+  int          stray_ring_k = 7;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) stray_ring_watch = 1'b0;
+    if (stray_ring_watch && rst_core_n && m_axi_awvalid && m_axi_awready && m_axi_awaddr >= stray_ring_base &&
+        m_axi_awaddr < stray_ring_base + (40'd1 << (stray_ring_k + 11))) begin
+      fail($sformatf("AW at %h lies in the ring at %h, whose LOG_BASE write came after replay and must be ignored; the ring in use is at %h",
+                     m_axi_awaddr, stray_ring_base, log_base));
+    end
+  end
+
   // REGISTER PORT
   localparam logic [7:0] REG_CTRL = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h04;
@@ -3362,6 +3376,336 @@ module awsb_tb;
     check_home();
   endtask
 
+  // REPAIRS
+  // Cycles from a B to the planner's next choice, in which a burst already chosen may still go first.
+  localparam int PLAN_LAG = 4;
+
+  task automatic read_ring(output logic [39:0] base, output int k);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] value;
+    reg_read_word(REG_BASE_LO, low);
+    reg_read_word(REG_BASE_HI, high);
+    reg_read_word(REG_LOG_K, value);
+    base = {high[7:0], low[31:12], 12'd0};
+    k = int'(value[4:0]);
+  endtask
+
+  // Writes first to first + count - 1 whose lines are not all durable in host memory.
+  function automatic int writes_not_home(int first, int count);
+    int missing;
+    missing = 0;
+    for (int id = first; id < first + count; id++) begin
+      for (int line = 0; line <= w_count[id]; line++) begin
+        if (u_host.read_durable({34'(w_addr[id] + 34'(line)), 6'd0}) != w_line[id * 16 + line]) begin
+          missing++;
+          break;
+        end
+      end
+    end
+    return missing;
+  endfunction
+
+  task automatic home_ahead_of_newer_logs();
+    int ids [$];
+    int violations;
+    int widest;
+    core_reset(4);
+    u_host.latency = 20;
+    bring_up(40'h54_0000_0000, 7);
+    u_host.latency = 100;
+    for (int index = 0; index < 30; index++) ids.push_back(send_write(34'h350_0000 + 34'(16 * index), 15));
+    wait_sent();
+    quiesce();
+
+    // Log AWs between a commit and its home AW
+    violations = 0;
+    widest = 0;
+    for (int older = 0; older < ids.size(); older++) begin
+      int id;
+      id = ids[older];
+      if (!w_committed[id] || !w_home_aw_cycle.exists(id)) begin
+        fail($sformatf("write %0d was not committed and sent home", id));
+        continue;
+      end
+      if (int'(w_home_aw_cycle[id] - w_commit_cycle[id]) > widest) widest = int'(w_home_aw_cycle[id] - w_commit_cycle[id]);
+      for (int newer = older + 1; newer < ids.size(); newer++) begin
+        longint issued;
+        if (!w_log_aw_cycle.exists(ids[newer])) continue;
+        issued = w_log_aw_cycle[ids[newer]];
+        if (issued > w_commit_cycle[id] + longint'(PLAN_LAG) && issued < w_home_aw_cycle[id]) begin
+          if (violations == 0) begin
+            fail($sformatf("log record of write %0d went out at cycle %0d, %0d cycles after write %0d committed and before its home AW at cycle %0d; the home burst of a committed write goes ahead of newer log records",
+                           ids[newer], issued, issued - w_commit_cycle[id], id, w_home_aw_cycle[id]));
+          end
+          violations++;
+        end
+      end
+    end
+    if (violations > 1) note($sformatf("%0d newer log records went ahead of a committed write's home burst", violations));
+    note($sformatf("largest gap from a log B to the home AW of its write: %0d cycles", widest));
+    check_home();
+    check_counters();
+  endtask
+
+  task automatic enable_cleared_in_write();
+    int id;
+    int next;
+    int taken;
+    int waited;
+    longint last_beat;
+    bit ready_seen;
+    bit header_seen_closed;
+    core_reset(4);
+    u_host.latency = 20;
+    bring_up(40'h55_0000_0000, 7);
+    u_host.latency = 100;
+
+    // Offer about every other beat, then hold the rest back until enable is clear.
+    in_gap_percent = 50;
+    id = send_write(34'h360_0000, 15);
+    waited = 0;
+    while (!(current_write == id && current_beat == 13 && in_valid) && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    in_gap_percent = 100;
+    @(posedge clk_core);
+    while (in_valid && !in_ready) @(posedge clk_core);
+    reg_write_word(REG_CTRL, 32'd0);
+    taken = current_write == id ? current_beat : 16;
+    note($sformatf("enable cleared with %0d of the 16 beats of write %0d taken", taken, id));
+    next = send_write(34'h360_0100, 0);
+    in_gap_percent = 50;
+
+    // Enable clear for 600 cycles
+    last_beat = -1;
+    ready_seen = 1'b0;
+    header_seen_closed = 1'b0;
+    for (waited = 0; waited < 600; waited++) begin
+      @(negedge clk_core);
+      if (current_write == id) continue;
+      if (last_beat < 0) last_beat = cycle;
+      if (in_ready && !ready_seen) begin
+        fail($sformatf("in_ready is high %0d cycles after the last beat of write %0d with enable clear; clearing enable closes in_ready from the beat after that write's last beat",
+                       cycle - last_beat, id));
+        ready_seen = 1'b1;
+      end
+      if (w_arrived[next] && !header_seen_closed) begin
+        fail($sformatf("header of write %0d taken with enable clear", next));
+        header_seen_closed = 1'b1;
+      end
+    end
+    if (current_write == id) begin
+      fail($sformatf("write %0d has %0d of its 16 beats taken %0d cycles after enable was cleared; every beat of a write whose header was taken must be taken",
+                     id, current_beat, waited));
+    end else if (!w_status_cycle.exists(id)) begin
+      fail($sformatf("write %0d got no status in the %0d cycles after its last beat with enable clear; every write taken gets exactly one status",
+                     id, cycle - last_beat));
+    end
+
+    reg_write_word(REG_CTRL, 32'd1);
+    wait_sent();
+    in_gap_percent = 0;
+    quiesce();
+    check_home();
+    check_counters();
+  endtask
+
+  task automatic idle_headers_stop();
+    int first;
+    int last;
+    int waited;
+    int logs;
+    int homes;
+    logic [47:0] peak;
+    core_reset(4);
+    u_host.latency = 20;
+    bring_up(40'h56_0000_0000, 7);
+    u_host.latency = 300;
+    first = send_write(34'h370_0000, 0);
+    waited = 0;
+    while (!w_arrived[first] && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(50);
+    last = send_write(34'h370_0010, 0);
+    waited = 0;
+    while (!(w_hidden[first] && w_hidden[last]) && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!(w_hidden[first] && w_hidden[last])) fail("the two one-line writes did not reach home");
+
+    // Idle stretch
+    logs = log_bursts;
+    homes = home_bursts;
+    wait_cycles(8000);
+    logs = log_bursts - logs;
+    homes = home_bursts - homes;
+    if (logs > 2 || homes > 0) begin
+      fail($sformatf("%0d log-ring and %0d home AWs in the 8000 idle cycles after the last home B; once the write channels are quiet at most two count-zero headers may follow",
+                     logs, homes));
+    end
+
+    // Watermark left in the ring
+    peak = '0;
+    for (int slot = 0; slot < (1 << log_k); slot++) begin
+      line_t line;
+      header_t header;
+      line = u_host.read_line(log_base + 40'(slot) * 40'(SLOT_BYTES));
+      if (!header_valid(line)) continue;
+      header = decode_header(line);
+      if (header.wmark > peak) peak = header.wmark;
+    end
+    if (peak < w_q[last]) begin
+      fail($sformatf("the largest watermark in the ring is %0d, below q %0d of the last record, 8000 cycles after it was home",
+                     peak, w_q[last]));
+    end
+    note($sformatf("%0d count-zero headers after the last home B, largest watermark in the ring %0d, last record q %0d", logs,
+                   peak, w_q[last]));
+    u_host.latency = 100;
+  endtask
+
+  task automatic ring_base_after_replay();
+    logic [39:0] base;
+    logic [39:0] moved;
+    logic [39:0] read_base;
+    int read_k;
+    int first;
+    int waited;
+    int missing;
+    longint written;
+    base = 40'h57_0000_0000;
+    moved = 40'h58_0000_0000;
+    core_reset(4);
+    u_host.latency = 20;
+    bring_up(base, 7);
+    u_host.latency = 900;
+    first = write_total;
+    for (int index = 0; index < 10; index++) void'(send_write(34'h300_0000 + 34'(32 * index), 7));
+    waited = 0;
+    while (!w_acked[first + 9] && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!w_acked[first + 9]) fail("the ten writes were not acknowledged");
+
+    // Ring moved with enable clear
+    stray_ring_base = moved;
+    stray_ring_k = 7;
+    stray_ring_watch = 1'b1;
+    reg_write_word(REG_CTRL, 32'd0);
+    reg_write_word(REG_BASE_LO, moved[31:0]);
+    reg_write_word(REG_BASE_HI, {24'd0, moved[39:32]});
+    written = cycle;
+    read_ring(read_base, read_k);
+    if (read_base != base || read_k != 7) begin
+      fail($sformatf("ring registers read base %h K %0d after LOG_BASE was written with enable clear after replay; such a write is ignored and the ring in use is at %h with K 7",
+                     read_base, read_k, base));
+    end
+    while (cycle < written + 50) @(posedge clk_core);
+    for (int id = first; id < first + 10; id++) begin
+      if (w_hidden[id]) fail($sformatf("write %0d was home before the core reset, so replay is not needed for it", id));
+    end
+
+    // Power loss and replay
+    // Every burst without its B is lost, so only replay can bring the writes home.
+    u_host.loss_mode = 2;
+    u_host.latency = 20;
+    power_loss_and_replay(4, read_base, read_k);
+    u_host.loss_mode = 0;
+    missing = writes_not_home(first, 10);
+    if (missing > 0) begin
+      fail($sformatf("%0d of the 10 acknowledged writes are not home after replay of the ring read back before the core reset (base %h, K %0d)",
+                     missing, read_base, read_k));
+    end
+    u_host.latency = 100;
+    quiesce();
+  endtask
+
+  task automatic ring_k_after_replay();
+    logic [39:0] base;
+    logic [39:0] read_base;
+    logic [31:0] value;
+    int read_k;
+    int first;
+    int waited;
+    int missing;
+    base = 40'h59_0000_0000;
+    core_reset(4);
+    u_host.latency = 20;
+    bring_up(base, 7);
+    u_host.latency = 100;
+    for (int index = 0; index < 8; index++) void'(send_write(34'h320_0000 + 34'(8 * index), 3));
+    wait_sent();
+    quiesce();
+    check_home();
+
+    // K changed with enable clear
+    reg_write_word(REG_CTRL, 32'd0);
+    reg_write_word(REG_LOG_K, 32'd8);
+    reg_read_word(REG_LOG_K, value);
+    if (value != 32'd7) begin
+      fail($sformatf("LOG_K reads %0d after it was written with enable clear after replay; such a write is ignored and the ring in use has K 7",
+                     value));
+    end
+    // The bench follows whatever K the design took.
+    log_k = int'(value[4:0]);
+    reg_write_word(REG_CTRL, 32'd1);
+
+    // Committed writes still on their way home
+    u_host.latency = 600;
+    first = write_total;
+    for (int index = 0; index < 8; index++) void'(send_write(34'h320_0100 + 34'(8 * index), 3));
+    waited = 0;
+    while (!w_committed[first + 7] && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!w_committed[first + 7]) fail("the eight later writes were not committed");
+    read_ring(read_base, read_k);
+    for (int id = first; id < first + 8; id++) begin
+      if (w_hidden[id]) fail($sformatf("write %0d was home before the core reset, so replay is not needed for it", id));
+    end
+
+    // Power loss and replay
+    u_host.loss_mode = 2;
+    u_host.latency = 20;
+    power_loss_and_replay(4, read_base, read_k);
+    u_host.loss_mode = 0;
+    reg_read_word(REG_STATUS, value);
+    if (value[4:0] != 5'h05) begin
+      fail($sformatf("STATUS reads %h after replay of the ring read back before the core reset (base %h, K %0d); replay must end with replay_done",
+                     value, read_base, read_k));
+    end
+    missing = writes_not_home(first, 8);
+    if (missing > 0) begin
+      fail($sformatf("%0d of the 8 committed writes are not home after replay of the ring read back before the core reset (base %h, K %0d)",
+                     missing, read_base, read_k));
+    end
+    u_host.latency = 100;
+    quiesce();
+  endtask
+
+  task automatic test_repairs();
+    phase("Home burst of a committed write ahead of newer log records");
+    home_ahead_of_newer_logs();
+
+    phase("Enable cleared inside a write: the write completes and gets its status");
+    enable_cleared_in_write();
+
+    phase("Count-zero headers stop once the write channels are quiet");
+    idle_headers_stop();
+
+    phase("LOG_BASE written with enable clear after replay is ignored");
+    ring_base_after_replay();
+
+    phase("LOG_K written with enable clear after replay is ignored");
+    ring_k_after_replay();
+  endtask
+
   // RANDOM MIX
   task automatic test_random();
     logic [39:0] base;
@@ -3430,6 +3774,7 @@ module awsb_tb;
   initial begin wait (test_start); if (test_name == "regs") begin test_regs(); test_done = 1'b1; end end
   initial begin wait (test_start); if (test_name == "random") begin test_random(); test_done = 1'b1; end end
   initial begin wait (test_start); if (test_name == "counterexamples") begin test_counterexamples(); test_done = 1'b1; end end
+  initial begin wait (test_start); if (test_name == "repairs") begin test_repairs(); test_done = 1'b1; end end
 
   initial begin
     int runtime;
@@ -3445,7 +3790,7 @@ module awsb_tb;
     start_epoch();
     repeat (4) @(posedge cfg_clk);
     check_crc_vectors();
-    if (!(test_name inside {"workload", "overlap", "reads", "naks", "replay", "faults", "resets", "regs", "random", "counterexamples"})) begin
+    if (!(test_name inside {"workload", "overlap", "reads", "naks", "replay", "faults", "resets", "regs", "random", "counterexamples", "repairs"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
