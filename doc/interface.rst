@@ -99,7 +99,9 @@ in_crc is the CRC-32C (Castagnoli, polynomial 0x1EDC6F41, reflected, initial val
 string "123456789" is 0xE3069283.
 
 While the buffer has room the block takes one line per cycle with no bubble between writes, for writes of any
-length. in_ready is low while the block is closed (in reset, not enabled, replay running or failed, fatal set).
+length. in_ready is low in reset, until replay has finished without error, and while fatal is set, which closes
+it at any beat. Clearing enable closes in_ready after the last beat of a write in progress, so a write whose
+header beat was taken gets all its beats taken and its status while enable is clear.
 
 - A write holds one of the CT_DEPTH slots from the edge that takes its header. When every slot is held, in_ready
   may fall after the last beat of a write, ahead of the next header. It never falls ahead of a data beat for lack
@@ -145,7 +147,8 @@ Status
      - 1
      - 1 when the write was not applied
 
-- Every write taken gets exactly one status, unless a core reset comes first.
+- Every write taken gets exactly one status, unless a core reset comes first or fatal is set (see Fatal status
+  against traffic).
 - Statuses come in the arrival order of the writes' first beats, NAKs included.
 - st_valid stays high until st_ready.
 - Replay produces no statuses.
@@ -475,14 +478,22 @@ cut short within four clk_core cycles, long before the cfg reset ends, so that a
 
 - Any other address reads 0 and ignores writes, as do the bits that the table does not name and writes to RO
   registers.
-- Writes to LOG_BASE_LO, LOG_BASE_HI and LOG_K are ignored while replay runs or enable is set. A LOG_K write
-  outside 6 to 20 is ignored.
 - The first write that sets enable after a core reset starts replay. The ingress and read ports open when replay
-  has finished without error. Clearing enable closes in_ready and rd_req_ready, and everything already taken
-  completes. Setting it again reopens them without replay.
+  has finished without error. Clearing enable closes rd_req_ready at once and in_ready after the last beat of a
+  write in progress, and everything already taken completes. Setting enable again reopens the ports without
+  replay.
+- LOG_BASE_LO, LOG_BASE_HI and LOG_K take writes only between a core reset and the write that sets enable and
+  starts replay. At any other time, with replay running, done or failed and with enable set or clear, a write to
+  them is ignored. The ring given must be the one that holds the log, or one that holds no valid header. A LOG_K
+  write whose bits 4 to 0 lie outside 6 to 20 is ignored.
+- To move or resize the ring, software clears enable and waits until every status has been taken and WMARK equals
+  SEQ - 1, which means that every record is complete. It then has the core reset, writes LOG_BASE and LOG_K for a
+  ring that holds no valid header, and sets enable. A resize in place needs the host to clear the ring's headers
+  first, because replay stops with REPLAY_ERR at a valid header of another LOG_K.
 - STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall
-  for back-pressure. The read port stays open with fatal set, although open is 0. replay_running is 1 from the
-  start of replay to its end. replay_done, replay_err and fatal are sticky until a core reset. A fatal status
+  for back-pressure. When enable is cleared during a write, open falls at once and in_ready may stay high up to
+  that write's last beat. The read port stays open with fatal set, although open is 0. replay_running is 1 from
+  the start of replay to its end. replay_done, replay_err and fatal are sticky until a core reset. A fatal status
   during replay ends it with replay_err, so STATUS then shows both.
 - Only writes that get a status are counted. Each is counted in COMMITS (st_nak = 0) or NAKS (st_nak = 1) once,
   when its status is formed and no later than its status handshake. Replayed writes count in neither.
@@ -591,10 +602,13 @@ Drain against polling reads
   rd_req_ready falls and stays low until that unit has been served. Requests are held, never dropped, and the reads already taken complete.
 
 Status backlog
-  A write keeps its slot from its header until its status has been taken, NAKed writes included. With st_ready
-  held low, at most CT_DEPTH writes wait between header and status, and in_ready then falls after the last beat of
-  a write, ahead of the next header. Commits, and so
-  reads of committed writes, go on while the statuses wait.
+  A write keeps its slot from its header until its status has been taken, NAKed writes included. A committed
+  write keeps it also until its lines have been freed after the B of its last home burst, and a NAKed write until
+  the home bursts of every older write have been issued. in_ready shows this when every slot is held.
+
+  With st_ready held low, two statuses wait, one on st\_ and one in the register behind it, and commits then pause.
+  Reads of writes committed before the pause go on. At most CT_DEPTH writes wait between header and status, and
+  in_ready then falls after the last beat of a write, ahead of the next header.
 
 Register access against a core reset
   A request that is pending while the core is in reset is acknowledged after the core leaves reset, without effect
@@ -615,8 +629,8 @@ Register access against a cfg reset
 
 Enable written during replay
   Setting enable again during replay has no effect. Clearing it does not stop replay, and the ports then open at
-  the next setting of enable after replay has finished, without a second replay. LOG_BASE and LOG_K writes are
-  ignored throughout. After REPLAY_ERR the block stays closed until a core reset.
+  the next setting of enable after replay has finished, without a second replay. After REPLAY_ERR the block stays
+  closed until a core reset.
 
 Reads of two-word registers
   SEQ and WMARK are read as two accesses with no snapshot, so the halves may come from different cycles. Software
@@ -629,5 +643,6 @@ Responses among reads
 Fatal status against traffic
   After fatal is set, the drain finishes the bursts whose AW was sent and stops. Ingress closes, and reads go on.
   No write commits once fatal is set, even one whose log B returns OKAY, because a failed burst may have left a gap
-  in the log that replay stops at. Such a write gets no status, and the next core reset discards it. Replay after
-  that reset repairs the home lines from the log.
+  in the log that replay stops at. NAK statuses still come in order up to the first write that is not NAKed, such
+  as one that would commit or one whose beats fatal cut short at the port. That write and every later one get no
+  status, and the next core reset discards them. Replay after that reset repairs the home lines from the log.

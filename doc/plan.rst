@@ -233,8 +233,8 @@ stage to the next at every clock edge while the pipeline runs.
 Every write gets a log staging entry, NAKed writes included, and the drain skips the entries of NAKed and replayed
 writes. A write holds a slot from the edge that takes its header at the port, so headers in the skid and in I1 are
 covered. When every slot is held, in_ready falls after the last beat of a write, ahead of the next header. Data
-beats are never held for a slot. A write NAKed at I2 still takes a slot until its status has been accepted, so
-that statuses never outnumber slots.
+beats are never held for a slot. Clearing enable closes in_ready at the same place, and fatal at any beat. A
+write NAKed at I2 still takes a slot, so that statuses never outnumber slots.
 
 Conflict lookup
 ---------------
@@ -311,8 +311,9 @@ known weakness with no throughput target on it. An R beat that arrives with no r
 Drain
 -----
 
-The drain sends at most one W beat per cycle. It takes log staging entries in arrival order and, for each write,
-issues a log burst and, after commit, one or two home bursts.
+The drain sends at most one W beat per cycle. It reads log staging in two passes, each in arrival order. The log
+pass issues each write's log burst, and the home pass, which trails it, issues one or two home bursts for each write
+after its commit and skips the entries of NAKed writes.
 
 .. list-table::
    :header-rows: 1
@@ -348,8 +349,10 @@ request entries, and the beat, with its own CRC, is formed as it leaves the chan
 
 The events of a B (durable, lognak, hide, fail, end of replay) leave registers and take effect one cycle after the
 B, because a hide fans out to every dependence vector. Among the bursts ready to issue, the home burst of an older
-committed write goes ahead of the log record of a newer write. Newer log records keep going while older writes
-wait for a B. AW and W stay in one order with no interleaving, and one AXI ID keeps B in that order.
+committed write goes ahead of the log record of a newer write. The planner keeps this rule by planning no log
+record or count-zero header while the next home entry is still being read from log staging, since that entry may
+belong to a committed write. Newer log records keep going while older writes wait for a B. AW and W stay in one
+order with no interleaving, and one AXI ID keeps B in that order.
 
 When the drain has waited 16 cycles or more at D1 or D2, or the line release has waited 16 cycles for the
 pointer table's read port, rd_req_ready falls until the waiting unit has been served, which bounds its wait
@@ -359,7 +362,8 @@ Ordering rules
 ==============
 
 - A write owns conflict-table slot w from the acceptance of its header until it has been hidden (or NAKed), its
-  status has been accepted, its lines have been released and the drain has passed its log staging entry. Its lines are freed after its hide (at least five cycles later) or at once on a NAK.
+  status has been accepted, its lines have been released and the drain's home pass has passed its log staging
+  entry. Its lines are freed after its hide (at least five cycles later) or at once on a NAK.
 - The commit point is the B of the log record, so an acknowledged write is always in the log. The requirements tie
   the commit to the CRC match, and we read that as a condition. A write whose CRC matches commits at its log
   record's B, and one whose CRC differs never commits.
@@ -438,8 +442,8 @@ table does not name is zero.
      - 31:0
      - header CRC, the CRC-32C of bytes 0 to 55 (w0 to w6)
 
-A header is valid when its magic and header CRC match. Count-zero headers, rewritten headers and the header that
-ends replay carry a home address, N, tag and write CRC of zero.
+A header is valid when its magic and header CRC match and bits 511 to 480 are zero. Count-zero headers, rewritten
+headers and the header that ends replay carry a home address, N, tag and write CRC of zero.
 
 Watermark
 ---------
@@ -452,7 +456,8 @@ needs.
 
 The drain writes a count-zero header with the next q to carry W in two cases:
 
-- it has sent no header for 256 cycles and W has moved past the last watermark sent,
+- W has moved past the last watermark sent, and 256 cycles have passed with no header sent and no burst waiting
+  for its B,
 - a log record waits for slot reuse and W is ahead of the last watermark sent, at once.
 
 A count-zero header is issued only while its q <= W + 64. Its one beat carries the watermark that retires the
@@ -460,11 +465,20 @@ record it overwrites, so the block's own W is enough here. An idle header counts
 carries W = q - 1, since its own B then moves W onto it. Without this rule every idle header would call for
 another one. The header that ends replay counts its own q as sent too.
 
+The idle count is held at zero while any burst waits for its B. A header formed while an older B is out carries
+at most W = q - 2, and that B would then call for a further header. When the count runs out every burst has its B,
+so an idle header carries W = q - 1 unless an older record is still incomplete. After the last write one
+count-zero header carries the watermark, and the AXI write channels then stay quiet. A completion reaches a header
+with the next log record, or with the count-zero header planned once 256 cycles have passed after the last B.
+
 Replay
 ------
 
 After a core reset the block is closed. Software writes LOG_BASE and LOG_K and then sets CTRL.enable. The first
 enable after the reset starts replay, and ingress and reads open only when replay has finished without error.
+That enable locks LOG_BASE and LOG_K until the next core reset, because the ring in use holds the records that the
+next replay needs. The ring is therefore moved or resized only across a core reset, once every record is
+complete, and the new ring must hold no valid header.
 
 1. Pass 1 reads every slot's header with single-beat reads, up to four outstanding and one issued every other
    cycle. A valid header whose LOG_K differs from the register stops replay with REPLAY_ERR. W* is the largest
@@ -474,8 +488,8 @@ enable after the reset starts replay, and ingress and reads open only when repla
    every later record count as complete. A later write is never applied when an earlier one is lost.
 3. The lines of a record pass through ingress as a write marked replayed. It skips its log burst, commits at the
    I4 check and drains its home lines as usual, and replay waits for the I4 result before it reads the next
-   record. A replayed write whose data CRC differs from the header's write CRC is NAKed at I4 and killed, gets no
-   status, and replay stops there as above.
+   record. A replayed write whose data CRC differs from the header's write CRC, or whose lines pass 2^34 - 1 (a
+   record that the block never logs), is NAKed at I4 and killed, gets no status, and replay stops there as above.
 4. Once every slot is free, the drain writes a count-zero header with q = Q*+1 carrying W = Q*. Its B ends replay
    (STATUS.replay_done) and makes W = Q*+1, and new records continue at q = Q*+2.
 
@@ -979,8 +993,7 @@ pins on one vertical edge (rd_out low, wd_in in the middle, address and control 
 faces the channel.
 
 Both rows stand MY west of the channel and R0 east of it, so rd_out sits at the band side of the north row and
-at the south edge of the south row. Earlier versions of this plan gave the south row as the mirror image (R180
-and MX); the layouts of every release placed it as written here.
+at the south edge of the south row.
 
 Channel s serves slice s of all four banks, so its two 4:1 muxes (read hit and drain) are local and only 128 bits
 of each bus enter or leave it. Facing wd_in pins share one net across the channel. At the band edge a channel half
@@ -1187,8 +1200,8 @@ Modes and scan
 The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, scan_mode = 1, both clocks at
 10 ns). Each has its own constraint file, arranged by clock and interface.
 
-- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. At CT_DEPTH 24 the 20,809 scan flops of the
-  1.2 GHz grade give chains of 1,734 or 1,735 flops (release 1.3: 20,761 and 1,730 or 1,731).
+- There are 12 chains, scan_in[i] to scan_out[i], balanced within 10%. The integration notes, section Scan, give
+  the chains of the release.
 - Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement,
   each chain taking a strip of the die from west to east. scan_out is tied low in the RTL.
 - Each chain reaches its pin through an AND gate on scan_mode and a port buffer, so scan_out is low in func as in
@@ -1198,7 +1211,8 @@ The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, 
   first, visits the flops of one leaf together and cuts the walk into the 12 chains. Links between flops of
   different leaves fell from 11,401 to 396, and the hold buffers of the layout from 4,821 to 831, most of which had
   padded scan links.
-- The 75 cfg_clk flops form the first segment of chain 4, followed by a lockup latch and then clk_core flops.
+- The 75 cfg_clk flops form the first segment of the chain whose strip holds their centre, followed by a lockup
+  latch and then clk_core flops. The reorder keeps them on that chain.
 - No chain ends on a synchronizer's first stage, which would otherwise drive scan_out from a flop that may be
   metastable in func mode.
 - The reset synchronizer flops stay off the chains, since the kit has no scan flop with an asynchronous reset.
@@ -1319,8 +1333,8 @@ These settle the places that the plan left open, and record the choices made in 
      - I0 merged into I1, so the port register is stage I1, behind a clock gate.
    * - Slot lifetime
      - from the acceptance of the header at the port until the write is hidden or NAKed, its status has been
-       accepted, its lines have been released and the drain has passed its log staging entry. Writes NAKed at I2
-       take a slot too.
+       accepted, its lines have been released and the drain's home pass has passed its log staging entry. Writes
+       NAKed at I2 take a slot too.
    * - in_ready and slots
      - in_ready falls after a write's last beat when every slot is held. Data beats are never held for a slot.
    * - Allocation room
@@ -1359,19 +1373,20 @@ These settle the places that the plan left open, and record the choices made in 
      - record q waits for q <= Wp + 64, with Wp the largest watermark in a durable header, kept as 8 low bits per
        burst queue entry. Count-zero headers use q <= W + 64.
    * - Count-zero headers
-     - sent at once when a record waits for reuse and W is ahead of the last watermark sent. An idle header counts
-       its own q as sent only when it carries W = q - 1, and the replay end header always does.
+     - sent at once when a record waits for reuse and W is ahead of the last watermark sent. The idle count runs
+       only while no burst waits for its B. An idle header counts its own q as sent only when it carries W = q - 1,
+       and the replay end header always does.
    * - Header watermark
      - taken when the header beat is formed, which can be some cycles before it is sent.
    * - Header layout
      - as in the header beat table, magic 0xA75B, every unnamed bit zero, count-zero, rewrite and end headers
        with zero address, N, tag and write CRC.
    * - Log ring
-     - slots of 2 KB, LOG_K 6 to 20 with 7 after reset, LOG_BASE 4 KB aligned. LOG_K writes outside 6 to 20 are
-       ignored.
+     - slots of 2 KB, LOG_K 6 to 20 with 7 after reset, LOG_BASE 4 KB aligned. A LOG_K write whose bits 4 to 0
+       lie outside 6 to 20 is ignored.
    * - Replay start
-     - at the first enable after a core reset, once software has written LOG_BASE and LOG_K. Those registers are
-       locked while replay runs or enable is set.
+     - at the first enable after a core reset, once software has written LOG_BASE and LOG_K. That enable locks
+       both registers until the next core reset.
    * - Replay header check
      - the header beat goes through the ingress line CRC as a probe with bits 511 to 480 zeroed, compared with
        the fixed remainder of a valid header.
@@ -1405,8 +1420,9 @@ These settle the places that the plan left open, and record the choices made in 
      - SEQ reads 0 until replay is done. COMMITS and NAKS count only writes that get a status, so replayed writes
        count in neither. STATUS.open is enable, replay done and not fatal. Reads open without the fatal term.
    * - Register crossing
-     - a core reset that cuts an acknowledge short makes the core repeat the access after the reset. reg_rdata
-       has a cfg reset. A request still high at the end of a cfg reset is a new access.
+     - an access that a core reset cuts short before its acknowledge is acknowledged and not performed again, and
+       a request pending in a core reset is acknowledged without effect. reg_rdata has a cfg reset. A request still
+       high at the end of a cfg reset is a new access.
    * - Reset lengths
      - 4 cycles of its own clock for each reset.
    * - Macro models
@@ -1415,10 +1431,11 @@ These settle the places that the plan left open, and record the choices made in 
        and a fault hook flips one bit of the next read of a given word. A second hook flips one bit of the next
        read of a given 128-bit content in a data macro, wherever the line was placed, and the pointer table's
        model counts its reads.
-   * - South row orientation
-     - R180 and MX, the mirror of the north row, so that rd_out of every data macro faces the band.
+   * - Bank row orientation
+     - MY west of each channel and R0 east of it in both rows, as in Floorplan, Placement.
    * - Die
-     - sized from the netlist's cell area, the scan swap growth and a 15% margin, 353.808 x 252.720 um at the frozen netlist.
+     - sized from the netlist's cell area, the scan swap growth and a 15% margin at the netlist of release 1.1
+       (Floorplan, Die size). Releases 1.2 to 1.4 have that die.
    * - Feed pitch
      - 50 um along each M9 strap.
 

@@ -109,11 +109,19 @@ module awsb #(
   logic         alloc_stall;
   logic         reads_open;
   logic         writes_open;
+  logic         writes_finish;
 
   assign reads_open  = enable && replay_done;
   // SEQ reads zero until replay has set the next q.
   assign seq_shown   = replay_done ? seq_next : 48'd0;
-  assign writes_open = reads_open && !fatal;
+  assign writes_open   = reads_open && !fatal;
+  assign writes_finish = replay_done && !fatal;
+
+  // The ring registers are taken only before replay starts, since until the
+  // next replay the ring in use may hold records that it needs.
+  logic ring_locked;
+
+  assign ring_locked = enable || replay_running || replay_done || replay_err;
 
   awsb_reg_cdc u_reg_cdc (
     .cfg_clk   (cfg_clk),
@@ -145,7 +153,7 @@ module awsb #(
     .enable            (enable),
     .log_base          (log_base),
     .log_k             (log_k),
-    .cfg_locked        (replay_running || enable),
+    .cfg_locked        (ring_locked),
     .st_open           (writes_open),
     .st_replay_running (replay_running),
     .st_replay_done    (replay_done),
@@ -260,6 +268,7 @@ module awsb #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .open         (writes_open),
+    .finish_open  (writes_finish),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_first     (in_first),
