@@ -299,6 +299,7 @@ module awsb_tb;
   logic [47:0] wmark_durable = '0;        // largest watermark in a header whose B has returned
   bit          last_header_zero = 1'b0;
   longint      last_header_cycle = 0;
+  longint      last_b_cycle = 0;
   bit          header_seen = 1'b0;
   int          rewrite_pending [logic [47:0]];
   int          rewrites = 0;
@@ -1192,6 +1193,7 @@ module awsb_tb;
     end
     burst = b_bursts.pop_front();
     axi_events++;
+    last_b_cycle = cycle;
     if (burst.kind == KIND_LOG && burst.role != ROLE_NONE && resp == 2'b00 && burst.wmark > wmark_durable) begin
       wmark_durable = burst.wmark;
     end
@@ -1347,14 +1349,17 @@ module awsb_tb;
     end
   end
 
-  // Periodic header when the drain has sent none for a while.
+  // Periodic header once the drain has sent no header and awaited no B for a while. The idle count is held
+  // while a burst waits for its B, so the wait is counted from the later of the last header and the last B.
   always @(posedge clk_core) begin
+    longint quiet;
+    quiet = last_header_cycle > last_b_cycle ? last_header_cycle : last_b_cycle;
     if (liveness_checks && rst_core_n && enabled && !replay_active && !fatal_expected && header_seen &&
-        u_host.ready_percent >= 100 && cycle - last_header_cycle > IDLE_HEADER + 300 &&
-        wmark_before(300) != last_header_wmark && aw_bursts.size() == 0 &&
+        u_host.ready_percent >= 100 && cycle - quiet > IDLE_HEADER + 300 &&
+        wmark_before(300) != last_header_wmark && aw_bursts.size() == 0 && b_bursts.size() == 0 &&
         !(last_header_zero && wmark_before(300) == last_header_q && last_header_wmark + 1 == last_header_q)) begin
-      fail($sformatf("no header for %0d cycles while the watermark moved from %0d to %0d", cycle - last_header_cycle,
-                     last_header_wmark, wmark_true));
+      fail($sformatf("no header for %0d cycles after the last header and the last B while the watermark moved from %0d to %0d",
+                     cycle - quiet, last_header_wmark, wmark_true));
       last_header_cycle = cycle;
     end
   end
