@@ -3417,9 +3417,6 @@ module awsb_tb;
   endtask
 
   // REPAIRS
-  // Cycles from a B to the planner's next choice, in which a burst already chosen may still go first.
-  localparam int PLAN_LAG = 4;
-
   task automatic read_ring(output logic [39:0] base, output int k);
     logic [31:0] low;
     logic [31:0] high;
@@ -3448,7 +3445,9 @@ module awsb_tb;
 
   task automatic home_ahead_of_newer_logs();
     int ids [$];
-    int violations;
+    int most;
+    int most_id;
+    int broken;
     int widest;
     core_reset(4);
     u_host.latency = 20;
@@ -3459,30 +3458,46 @@ module awsb_tb;
     quiesce();
 
     // Log AWs between a commit and its home AW
-    violations = 0;
+    // The planner chooses the next burst while the one before it is loaded, so one record chosen before
+    // the log B may still go first. A second one means the home burst lost the choice.
+    most = 0;
+    most_id = -1;
+    broken = 0;
     widest = 0;
     for (int older = 0; older < ids.size(); older++) begin
       int id;
+      int ahead;
+      string listed;
       id = ids[older];
       if (!w_committed[id] || !w_home_aw_cycle.exists(id)) begin
         fail($sformatf("write %0d was not committed and sent home", id));
         continue;
       end
       if (int'(w_home_aw_cycle[id] - w_commit_cycle[id]) > widest) widest = int'(w_home_aw_cycle[id] - w_commit_cycle[id]);
+      ahead = 0;
+      listed = "";
       for (int newer = older + 1; newer < ids.size(); newer++) begin
         longint issued;
         if (!w_log_aw_cycle.exists(ids[newer])) continue;
         issued = w_log_aw_cycle[ids[newer]];
-        if (issued > w_commit_cycle[id] + longint'(PLAN_LAG) && issued < w_home_aw_cycle[id]) begin
-          if (violations == 0) begin
-            fail($sformatf("log record of write %0d went out at cycle %0d, %0d cycles after write %0d committed and before its home AW at cycle %0d; the home burst of a committed write goes ahead of newer log records",
-                           ids[newer], issued, issued - w_commit_cycle[id], id, w_home_aw_cycle[id]));
-          end
-          violations++;
+        if (issued > w_commit_cycle[id] && issued < w_home_aw_cycle[id]) begin
+          ahead++;
+          if (ahead > 1) listed = {listed, ", "};
+          listed = {listed, $sformatf("write %0d at cycle %0d", ids[newer], issued)};
         end
       end
+      if (ahead > most) begin
+        most = ahead;
+        most_id = id;
+      end
+      if (ahead > 1) broken++;
+      if (ahead > 1 && broken == 1) begin
+        fail($sformatf("%0d log records went out after write %0d committed at cycle %0d and before its home AW at cycle %0d (%s); at most one record chosen before a write's log B may go ahead of its home burst",
+                       ahead, id, w_commit_cycle[id], w_home_aw_cycle[id], listed));
+      end
     end
-    if (violations > 1) note($sformatf("%0d newer log records went ahead of a committed write's home burst", violations));
+    if (broken > 1) note($sformatf("%0d writes had two or more newer log records ahead of their home burst", broken));
+    note($sformatf("most newer log records between a commit and its home AW: %0d (write %0d)", most, most_id));
     note($sformatf("largest gap from a log B to the home AW of its write: %0d cycles", widest));
     check_home();
     check_counters();
