@@ -3567,6 +3567,21 @@ module awsb_tb;
     check_counters();
   endtask
 
+  // Largest watermark in a valid header of the ring.
+  function automatic logic [47:0] ring_watermark();
+    logic [47:0] peak;
+    peak = '0;
+    for (int slot = 0; slot < (1 << log_k); slot++) begin
+      line_t line;
+      header_t header;
+      line = u_host.read_line(log_base + 40'(slot) * 40'(SLOT_BYTES));
+      if (!header_valid(line)) continue;
+      header = decode_header(line);
+      if (header.wmark > peak) peak = header.wmark;
+    end
+    return peak;
+  endfunction
+
   task automatic idle_headers_stop();
     int first;
     int last;
@@ -3605,15 +3620,7 @@ module awsb_tb;
     end
 
     // Watermark left in the ring
-    peak = '0;
-    for (int slot = 0; slot < (1 << log_k); slot++) begin
-      line_t line;
-      header_t header;
-      line = u_host.read_line(log_base + 40'(slot) * 40'(SLOT_BYTES));
-      if (!header_valid(line)) continue;
-      header = decode_header(line);
-      if (header.wmark > peak) peak = header.wmark;
-    end
+    peak = ring_watermark();
     if (peak < w_q[last]) begin
       fail($sformatf("the largest watermark in the ring is %0d, below q %0d of the last record, 8000 cycles after it was home",
                      peak, w_q[last]));
@@ -3621,6 +3628,75 @@ module awsb_tb;
     note($sformatf("%0d count-zero headers after the last home B, largest watermark in the ring %0d, last record q %0d", logs,
                    peak, w_q[last]));
     u_host.latency = 100;
+  endtask
+
+  task automatic idle_headers_held_commits();
+    int ids [$];
+    int last;
+    int waited;
+    int paused;
+    int homes;
+    logic [47:0] held_zeros;
+    logic [47:0] zeros;
+    logic [47:0] peak;
+    core_reset(4);
+    u_host.latency = 20;
+    bring_up(40'h5A_0000_0000, 7);
+    u_host.latency = 100;
+
+    // Writes taken with st_ready low
+    // Two statuses wait and commits then pause, so the later writes keep their log B without a commit
+    // while the channels go quiet.
+    st_hold_low = 1'b1;
+    ids.push_back(send_write(34'h380_0000, 0));
+    ids.push_back(send_write(34'h380_0020, 3));
+    ids.push_back(send_write(34'h380_0040, 7));
+    ids.push_back(send_write(34'h380_0060, 1));
+    ids.push_back(send_write(34'h380_0080, 15));
+    last = ids[ids.size() - 1];
+    wait_sent();
+    waited = 0;
+    while (!w_committed[last] && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!w_committed[last]) fail($sformatf("the log B of write %0d did not return with st_ready low", last));
+    waited = 0;
+    while (!(aw_bursts.size() == 0 && b_bursts.size() == 0 && cycle - last_b_cycle > 2 * IDLE_HEADER) && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    paused = 0;
+    foreach (ids[index]) begin
+      if (w_committed[ids[index]] && !w_home_aw_cycle.exists(ids[index])) paused++;
+    end
+    if (paused == 0) fail("no write waited for its commit with its log B back while st_ready was low");
+    held_zeros = next_q - 1 - w_q[last];
+    note($sformatf("%0d writes held with their log B back, %0d count-zero headers while st_ready was low", paused,
+                   held_zeros));
+    st_hold_low = 1'b0;
+    quiesce();
+
+    // Idle stretch
+    homes = home_bursts;
+    wait_cycles(8000);
+    homes = home_bursts - homes;
+    zeros = next_q - 1 - w_q[last];
+    if (zeros > 2 || homes > 0) begin
+      fail($sformatf("%0d count-zero headers after the last record q %0d and %0d home AWs in the 8000 idle cycles after the last home B; at most two count-zero headers follow the last write before the write channels go quiet",
+                     zeros, w_q[last], homes));
+    end
+
+    // Watermark left in the ring
+    peak = ring_watermark();
+    if (peak < w_q[last]) begin
+      fail($sformatf("the largest watermark in the ring is %0d, below q %0d of the last record, 8000 cycles after it was home; every completion must reach a header in the ring",
+                     peak, w_q[last]));
+    end
+    note($sformatf("%0d count-zero headers after the last record, largest watermark in the ring %0d, last record q %0d", zeros,
+                   peak, w_q[last]));
+    check_home();
+    check_counters();
   endtask
 
   task automatic ring_base_after_replay();
@@ -3753,6 +3829,9 @@ module awsb_tb;
 
     phase("Count-zero headers stop once the write channels are quiet");
     idle_headers_stop();
+
+    phase("Count-zero headers with commits held by st_ready low");
+    idle_headers_held_commits();
 
     phase("LOG_BASE written with enable clear after replay is ignored");
     ring_base_after_replay();
