@@ -269,6 +269,13 @@ module awsb_tb;
     return id;
   endfunction
 
+  // Keys that may be missing are tested with exists in a statement of its own. The sign-off's simulator can
+  // evaluate both arms of a conditional, and its read of a missing key adds a zero entry.
+  function automatic logic [47:0] record_q(int id);
+    if (w_q.exists(id)) return w_q[id];
+    return '0;
+  endfunction
+
   // FAULT INJECTION
   bit fault_log_armed = 1'b0;
   int flips_seen = 0;
@@ -347,7 +354,7 @@ module awsb_tb;
     for (int id = 0; id < write_total; id++) begin
       if (line >= w_addr[id] && 35'(line) <= 35'(w_addr[id]) + 35'(w_count[id]) && w_line[id * 16 + int'(line - w_addr[id])] == data) begin
         note($sformatf("line %h holds write %0d (epoch %0d, q %0d, acked %b, committed %b, hidden %b)", line, id, w_epoch[id],
-                       w_q.exists(id) ? w_q[id] : 48'd0, w_acked[id], w_committed[id], w_hidden[id]));
+                       record_q(id), w_acked[id], w_committed[id], w_hidden[id]));
       end
     end
   endfunction
@@ -455,7 +462,7 @@ module awsb_tb;
           return 1'b1;
         end
       end
-      if (floor < 0 && line_base.exists(address) && line_base[address] == data) return 1'b1;
+      if (floor < 0 && line_base.exists(address)) return line_base[address] == data;
       return 1'b0;
     end
     return u_host.read_line({address, 6'd0}) == data;
@@ -802,7 +809,8 @@ module awsb_tb;
       if (tag_busy[rd_req_tag]) fail($sformatf("read tag %02x accepted twice", rd_req_tag));
       entry.address = rd_req_addr;
       entry.request_cycle = cycle;
-      entry.floor = line_floor.exists(rd_req_addr) ? line_floor[rd_req_addr] : -1;
+      entry.floor = -1;
+      if (line_floor.exists(rd_req_addr)) entry.floor = line_floor[rd_req_addr];
       entry.others = reads_out.num();
       entry.ready_low = !rd_rsp_ready;
       entry.failed_line = line_failed.exists(rd_req_addr) && line_failed[rd_req_addr] + 8 < cycle;
@@ -1164,8 +1172,11 @@ module awsb_tb;
         end
         default: begin
           int position;
+          bit agrees;
           position = aw_bursts[index].offset + beat;
-          if (aw_bursts[index].id >= 0 && (!replay_data.exists(position) || data != replay_data[position] || strobe != '1)) begin
+          agrees = 1'b0;
+          if (replay_data.exists(position)) agrees = data == replay_data[position] && strobe == '1;
+          if (aw_bursts[index].id >= 0 && !agrees) begin
             fail($sformatf("replay home beat at %h differs from the record", aw_bursts[index].address + 40'(64 * beat)));
           end
         end
@@ -1353,7 +1364,8 @@ module awsb_tb;
           if (m_axi_rresp != 2'b00 && !replay_active) begin
             logic [33:0] line;
             line = 34'((ar_bursts[0].address >> 6) + 40'(ar_bursts[0].seen));
-            line_r_errors[line] = line_r_errors.exists(line) ? line_r_errors[line] + 1 : 1;
+            if (line_r_errors.exists(line)) line_r_errors[line]++;
+            else line_r_errors[line] = 1;
           end
           ar_bursts[0].seen++;
           if (ar_bursts[0].seen == ar_bursts[0].beats) void'(ar_bursts.pop_front());
@@ -1801,7 +1813,8 @@ module awsb_tb;
       int newest;
       line_t data;
       bit found;
-      data = replay_snapshot.exists(line) ? replay_snapshot[line] : u_host.read_line({line, 6'd0});
+      if (replay_snapshot.exists(line)) data = replay_snapshot[line];
+      else data = u_host.read_line({line, 6'd0});
       newest_acked = -1;
       newest = -1;
       found = 1'b0;
@@ -1819,11 +1832,13 @@ module awsb_tb;
       if (newest_acked >= 0 && !found) begin
         fail($sformatf("after replay line %h holds neither acknowledged write %0d nor a newer one", line, newest_acked));
         if (verbose) begin
+          longint hidden_at;
+          hidden_at = 0;
+          if (w_hidden_cycle.exists(newest_acked)) hidden_at = w_hidden_cycle[newest_acked];
           explain_line(line, data);
           note($sformatf("write %0d: q %0d, committed at %0d, acked at %0d, hidden %b at %0d", newest_acked,
-                         w_q.exists(newest_acked) ? w_q[newest_acked] : 48'd0, w_commit_cycle[newest_acked],
-                         w_status_cycle[newest_acked], w_hidden[newest_acked],
-                         w_hidden_cycle.exists(newest_acked) ? w_hidden_cycle[newest_acked] : 0));
+                         record_q(newest_acked), w_commit_cycle[newest_acked], w_status_cycle[newest_acked],
+                         w_hidden[newest_acked], hidden_at));
         end
       end
       if (newest >= 0 && !saved_acked[newest]) begin

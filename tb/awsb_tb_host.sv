@@ -84,16 +84,20 @@ module awsb_tb_host (
   int          losses = 0;
   int          beats_lost = 0;
 
+  // A line never written reads as its initial pattern. The exists test stays out of a conditional
+  // expression, where the sign-off's simulator can read first and add a zero entry.
   function automatic line_t read_line(logic [39:0] address);
     logic [33:0] line;
     line = address[39:6];
-    return mem.exists(line) ? mem[line] : initial_line(address);
+    if (mem.exists(line)) return mem[line];
+    return initial_line(address);
   endfunction
 
   function automatic line_t read_durable(logic [39:0] address);
     logic [33:0] line;
     line = address[39:6];
-    return durable.exists(line) ? durable[line] : initial_line(address);
+    if (durable.exists(line)) return durable[line];
+    return initial_line(address);
   endfunction
 
   // Preload of a line, taken as durable.
