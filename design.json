@@ -75,7 +75,6 @@
       "+test=resets",
       "+test=regs",
       "+test=counterexamples",
-      "+test=repairs",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

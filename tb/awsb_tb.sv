@@ -3429,6 +3429,9 @@ module awsb_tb;
     power_loss_and_replay(4);
     quiesce();
     check_home();
+
+    // The sign-off takes twelve bench runs, so the repairs run inside this one.
+    test_repairs();
   endtask
 
   // REPAIRS

@@ -11,7 +11,6 @@ TB_RUNS   ?= test=workload \
              test=resets \
              test=regs \
              test=counterexamples \
-             test=repairs \
              test=random,seed=1 \
              test=random,seed=2 \
              test=random,seed=3
