@@ -347,14 +347,15 @@ format and replay".
 - A header carries the watermark as it stood when its beat was formed, which can be some cycles before the header
   is sent while W is held back.
 - No burst crosses a 4 KB boundary. A write's home lines are split where they would cross one, that is at a
-  multiple of 64 lines, into two bursts.
+  multiple of 64 lines, into two bursts, and no other burst goes between the two.
 - W beats follow the order of the AWs, with no interleaving, and m_axi_wlast marks the last beat of each burst. W
   beats may lead or follow their AW, as AXI4 allows. The block can send a W beat in every cycle.
 - Among the bursts ready to issue, the home burst of an older committed write goes ahead of the log record of a
-  newer write, and newer log records keep going while older writes wait for their B. The next burst is chosen
-  while the one before it is still being sent, so at most one log record chosen before an older write's log B
-  returns can still go ahead of that write's home burst. Home bursts of writes that overlap go out in arrival
-  order.
+  newer write, and newer log records keep going while older writes wait for their B. The next burst is chosen while
+  the one before it is still being sent, and a write's commit reaches that choice a few cycles after its log B, so
+  newer log records chosen before then still go first. When nothing holds a write's commit (see Status backlog and
+  Write against overlapping write) and m_axi_awready stays high, at most two AWs of newer log records come between
+  the B of its log record and the AW of its home burst. Home bursts of writes that overlap go out in arrival order.
 - m_axi_wstrb is all ones on every beat, with one exception. When a line fails its re-check, the strobes are zero
   from that beat to the end of a home burst, and may be zero or all ones to the end of a log burst.
 - A B with bresp other than OKAY sets the fatal status.

@@ -230,10 +230,10 @@ stage to the next at every clock edge while the pipeline runs.
      - After the last line, the running CRC is compared with in_crc. A match marks the write checked. A mismatch
        or an address NAK marks it for a NAK in the commit unit, and its lines are released.
 
-Every write gets a log staging entry, NAKed writes included, and the drain skips the entries of NAKed and replayed
-writes. A write holds a slot from the edge that takes its header at the port, so headers in the skid and in I1 are
-covered. When every slot is held, in_ready falls after the last beat of a write, ahead of the next header. Data
-beats are never held for a slot. Clearing enable closes in_ready at the same place, and fatal at any beat. A
+Every write gets a log staging entry, NAKed and replayed writes included, and the drain's two passes skip some of
+them (see Drain). A write holds a slot from the edge that takes its header at the port, so headers in the skid and
+in I1 are covered. When every slot is held, in_ready falls after the last beat of a write, ahead of the next header.
+Data beats are never held for a slot. Clearing enable closes in_ready at the same place, and fatal at any beat. A
 write NAKed at I2 still takes a slot, so that statuses never outnumber slots.
 
 Conflict lookup
@@ -312,8 +312,9 @@ Drain
 -----
 
 The drain sends at most one W beat per cycle. It reads log staging in two passes, each in arrival order. The log
-pass issues each write's log burst, and the home pass, which trails it, issues one or two home bursts for each write
-after its commit and skips the entries of NAKed writes.
+pass issues the log burst of each write that ingress has checked, and skips NAKed and replayed writes. The home
+pass, which trails it, issues one or two home bursts for each write after its commit, replayed writes included, and
+skips NAKed writes, also those NAKed at read-out.
 
 .. list-table::
    :header-rows: 1
@@ -349,13 +350,17 @@ The header beat skips the bank read. Its fields and the watermark are taken when
 request entries, and the beat, with its own CRC, is formed as it leaves the channel stage.
 
 The events of a B (durable, lognak, hide, fail, end of replay) leave registers and take effect one cycle after the
-B, because a hide fans out to every dependence vector. Among the bursts ready to issue, the home burst of an older
-committed write goes ahead of the log record of a newer write. The planner keeps this rule by planning no log
-record or count-zero header while the next home entry is still being read from log staging, since that entry may
-belong to a committed write. A log record chosen before an older write's log B returns still goes first, so at
-most one newer log record precedes a committed write's home burst. Newer log records keep going while older writes
-wait for a B. AW and W stay in one
-order with no interleaving, and one AXI ID keeps B in that order.
+B, because a hide fans out to every dependence vector. A write that nothing holds is marked committed at the third
+clk_core edge after the edge that takes its log B. Among the bursts ready to issue, the home burst of an older
+committed write goes ahead of the log record of a newer write. The planner keeps this rule by planning no log record
+or count-zero header while the next home entry is being read from log staging, since that entry may belong to a
+committed write. The read takes two cycles, or three when a read for the next log entry goes first. With the entry
+in hand the planner waits for nothing more. It issues the home burst of a committed write, skips a NAKed one, and
+goes on with newer log records and count-zero headers while the write is unresolved. Up to the commit mark the
+planner may still issue a log record that it had chosen and choose one more, so at most two newer log records follow
+the log B ahead of the home burst. Newer log records keep going while older writes wait for a B. The two parts of a
+split home burst are issued one after the other, with no other burst between them. AW and W stay in one order with
+no interleaving, and one AXI ID keeps B in that order.
 
 When the drain has waited 16 cycles or more at D1 or D2, or the line release has waited 16 cycles for the
 pointer table's read port, rd_req_ready falls until the waiting unit has been served, which bounds its wait
@@ -1361,7 +1366,8 @@ These settle the places that the plan left open, and record the choices made in 
      - none, even on a good log B (protocol model counterexample 3).
    * - Log staging entry
      - one word per write (base, count, slot, replayed), with the write CRC and tag kept by slot. Every write
-       gets an entry as its header enters I3, and the drain skips NAKed and replayed entries.
+       gets an entry as its header enters I3. The log pass skips NAKed and replayed entries, the home pass only
+       NAKed ones.
    * - Drain staging
      - bank reads start only while the two-entry W skid is empty, beat requests wait in two entries, and the
        re-check stages stall with the pipeline.
