@@ -100,8 +100,11 @@ string "123456789" is 0xE3069283.
 
 While the buffer has room the block takes one line per cycle with no bubble between writes, for writes of any
 length. in_ready is low in reset, until replay has finished without error, and while fatal is set, which closes
-it at any beat. Clearing enable closes in_ready after the last beat of a write in progress, so a write whose
-header beat was taken gets all its beats taken and its status while enable is clear.
+it at any beat. No beat is taken after the second clk_core edge that follows the edge taking a B with an error,
+nor after the end of the first cycle in which a home burst shows a beat with zero strobes on W. Clearing enable
+closes in_ready after the last beat of a write in progress, so a write whose header beat was taken gets all its
+beats taken and its status while enable is clear. A header presented once reg_ack of the clearing write has risen
+is not taken while enable stays clear, and one presented before may be.
 
 - A write holds one of the CT_DEPTH slots from the edge that takes its header. When every slot is held, in_ready
   may fall after the last beat of a write, ahead of the next header. It never falls ahead of a data beat for lack
@@ -493,9 +496,9 @@ cut short within four clk_core cycles, long before the cfg reset ends, so that a
   SEQ - 1, which means that every record is complete. It then has the core reset, writes LOG_BASE and LOG_K for a
   ring that holds no valid header, and sets enable. A resize in place needs the host to clear the ring's headers
   first, because replay stops with REPLAY_ERR at a valid header of another LOG_K.
-- STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall
-  for back-pressure. When enable is cleared during a write, open falls at once and in_ready may stay high up to
-  that write's last beat. The read port stays open with fatal set, although open is 0. replay_running is 1 from
+- STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall for
+  back-pressure. It falls at once when enable is cleared, also in the middle of a write, whose remaining beats are
+  still taken (see Ingress). The read port stays open with fatal set, although open is 0. replay_running is 1 from
   the start of replay to its end. replay_done, replay_err and fatal are sticky until a core reset. A fatal status
   during replay ends it with replay_err, so STATUS then shows both.
 - Only writes that get a status are counted. Each is counted in COMMITS (st_nak = 0) or NAKS (st_nak = 1) once,
