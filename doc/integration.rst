@@ -250,27 +250,21 @@ port):
      - LOG_K (0x10)
      - log2 of the number of slots, 6 to 20
    * - 3
+     - LOG_BASE_LO, LOG_BASE_HI and LOG_K read back
+     - the values written. On a mismatch, or after a core reset since step 1, software starts again at step 1.
+   * - 4
      - CTRL (0x00), enable = 1
      - starts replay, the first such write after a core reset only
-   * - 4
+   * - 5
      - STATUS (0x04), read until replay_done or replay_err is 1
      - replay has finished. With replay_done = 1 the ingress and read ports open and STATUS.open reads 1.
 
-- LOG_BASE and LOG_K take writes only between a core reset and step 3. Every later write to them is ignored,
-  whatever enable and replay show, until the next core reset. The ring given must be the one that holds the log,
-  or one that holds no valid header.
+- LOG_BASE and LOG_K take writes only between a core reset and step 4. Every later write to them is ignored,
+  whatever enable and replay show, until the next core reset. Interface, Register port gives the rings that may be
+  given and the steps to move or resize the ring.
 - A register access pending while the core leaves reset is acknowledged without effect and reads 0, so software
   repeats it. An access sampled at least three clk_core periods after rst_core_n rises is performed as usual.
 - After replay_err the block stays closed until the next core reset.
-
-To move or resize the ring, software takes these steps:
-
-1. Clear CTRL.enable.
-2. Wait until every status has been taken and WMARK equals SEQ - 1, so that every record is complete.
-3. Have the core reset (rst_core_n).
-4. Write LOG_BASE and LOG_K for a ring that holds no valid header. A resize in place needs the host to clear the
-   ring's headers first, because replay stops with REPLAY_ERR at a valid header of another LOG_K.
-5. Set CTRL.enable and wait for replay as in steps 3 and 4 of the table above.
 
 Scan
 ====

@@ -490,12 +490,32 @@ cut short within four clk_core cycles, long before the cfg reset ends, so that a
   replay.
 - LOG_BASE_LO, LOG_BASE_HI and LOG_K take writes only between a core reset and the write that sets enable and
   starts replay. At any other time, with replay running, done or failed and with enable set or clear, a write to
-  them is ignored. The ring given must be the one that holds the log, or one that holds no valid header. A LOG_K
-  write whose bits 4 to 0 lie outside 6 to 20 is ignored.
-- To move or resize the ring, software clears enable and waits until every status has been taken and WMARK equals
-  SEQ - 1, which means that every record is complete. It then has the core reset, writes LOG_BASE and LOG_K for a
-  ring that holds no valid header, and sets enable. A resize in place needs the host to clear the ring's headers
-  first, because replay stops with REPLAY_ERR at a valid header of another LOG_K.
+  them is ignored. A LOG_K write whose bits 4 to 0 lie outside 6 to 20 is ignored.
+- After every core reset software writes LOG_BASE and LOG_K, reads them back and only then sets enable. A core
+  reset between those writes and the enable, or one that catches a write (see Register access against a core
+  reset), leaves the reset values, and the enable would then start replay on a ring of 128 slots at address 0.
+  Software must therefore learn of a core reset before it sets enable.
+- The ring given must be the ring in use before the core reset, which holds the log, or one that holds no valid
+  header. It must end at or below 2^40 (LOG_BASE + 2^LOG_K x 2 KB), because slot addresses wrap there unchecked. A
+  ring that another ring has followed is given again only once its headers have been cleared. Its last headers can
+  carry a watermark below its last record, and replay would then re-apply records over lines that later writes in
+  the other ring have changed.
+- To move or resize the ring, software takes these steps:
+
+  1. Clear enable and wait for the status of every write whose header beat was taken, a write in progress
+     included.
+  2. Read WMARK and then SEQ, until WMARK equals SEQ - 1, which means that every record is complete. Read in the
+     other order, the two can match while a count-zero header is in flight.
+  3. Have the core reset.
+  4. Clear the header of every slot of the new ring (2^LOG_K slots) and make the clears durable. Where the new ring
+     overlaps the old one, as in a resize in place, the clear follows the core reset, covers every slot of the old
+     ring too, and takes the old ring's records oldest q first. A power loss part-way then leaves the old ring's
+     newest records, and its replay re-applies nothing older than them.
+  5. Record the new ring durably. After a power loss software gives the ring that it recorded last.
+  6. Write LOG_BASE and LOG_K, read them back, and set enable.
+
+  A resize in place cannot skip the clear, because replay stops with REPLAY_ERR at a valid header of another
+  LOG_K.
 - STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall for
   back-pressure. It falls at once when enable is cleared, also in the middle of a write, whose remaining beats are
   still taken (see Ingress). The read port stays open with fatal set, although open is 0. replay_running is 1 from

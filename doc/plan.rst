@@ -489,7 +489,8 @@ After a core reset the block is closed. Software writes LOG_BASE and LOG_K and t
 enable after the reset starts replay, and ingress and reads open only when replay has finished without error.
 That enable locks LOG_BASE and LOG_K until the next core reset, because the ring in use holds the records that the
 next replay needs. The ring is therefore moved or resized only across a core reset, once every record is
-complete, and the new ring must hold no valid header.
+complete, and the new ring must hold no valid header. Interface, Register port gives the steps, with what software
+clears and records so that a power loss on the way loses nothing.
 
 1. Pass 1 reads every slot's header with single-beat reads, up to four outstanding and one issued every other
    cycle. A valid header whose LOG_K differs from the register stops replay with REPLAY_ERR. W* is the largest
