@@ -55,8 +55,9 @@ the unit or smoke testbench, the protocol model or the layout run that covers th
      - The budget left out the B round trips that a write holds its slot for. At CT_DEPTH 24 ingress stalls once
        the host latency passes about 107 cycles.
      - high
-     - Host model answers after 100 cycles, slot held about 57 + 2L cycles, budget stated for CT_DEPTH 24 to 40.
-     - workload
+     - Host model answers after 100 cycles. The slot hold (81 + 2L for a lone write) and the longest latency that
+       CT_DEPTH 24 and 40 sustain are measured.
+     - workload, runs/throughput-01.rst
    * - DR-6
      - An overlapping write's commit waited for the older write's completion, about three round trips, and held
        every later commit. The drain fell to about 0.22 line per cycle with a rewrite every eighth write.

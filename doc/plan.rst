@@ -531,28 +531,34 @@ in a later header as the watermark, so 16-line writes give 16/33 = 0.485 line pe
 which leaves 3% for bank conflicts and header bubbles. The README reports the measured figure against the nominal
 0.5.
 
-The testbench's host model answers B and R L = 100 cycles after the last beat or the address. A 16-line write holds
-its slot from its header to its hide for about 57 + 2L cycles: 20 cycles to pass I4, 17 log beats, 16 home beats
-and about four cycles of drain pipeline, plus two round trips. At L = 100 that is 257 cycles. Meeting 0.47 means one
-16-line write every 34 cycles, so about 257/34 = 7.6, or 8 slots are busy. CT_DEPTH slots sustain the goal while
-57 + 2L <= 34 x CT_DEPTH.
+The testbench's host model answers B and R L cycles after the last beat or the address, with L = 100 in the bench
+runs. A lone 16-line write holds its slot from its header to the B of its home burst for 81 + 2L cycles at every L
+from 100 to 651 (runs/throughput-01.rst), and the slot returns some cycles later, once its lines are released. In a
+sustained run of 16-line writes ingress fills every slot, so each write also waits behind the W beats of the writes
+ahead of it. While the slots last, W carries a beat in every cycle and the hold is about 30 cycles for each slot
+(720 cycles at CT_DEPTH 24 and 1,248 at 40, at L = 100). Meeting 0.47 means one 16-line write every 34 cycles, so
+each slot must come round within 34 x CT_DEPTH cycles. Once the slots bind, the hold at CT_DEPTH 24 is within 11
+cycles of the lone hold and a slot comes round 32 to 39 cycles after its hold ends, while at CT_DEPTH 40 the hold
+stays 160 to 234 cycles above the lone hold. No rule in L alone gives the limit, and we measured it at L = 100, 330,
+350, 379, 515, 550 and 651:
 
 .. list-table::
    :header-rows: 1
 
    * - CT_DEPTH
-     - Longest host latency at 0.47 line per cycle
+     - Longest host latency measured at 0.47 line per cycle
    * - 24
-     - 379 cycles
+     - 330 cycles (0.4841), while 350 gives 0.4647
    * - 32
-     - 515 cycles
+     - not measured
    * - 40
-     - 651 cycles
+     - 515 cycles (0.4735), while 550 gives 0.4452
 
-Every CT_DEPTH from 24 to 40 thus meets both figures up to a latency of about 380 cycles. A second sustained run
-rewrites the previous write's lines with every eighth write. Each such overlap holds later commits for one home
-round trip, and that run's throughput is measured and reported without a goal. The figures are printed as FIGURE
-lines by the testbench's workload and overlap runs.
+The ingress figure holds at any latency. The drain goal holds at CT_DEPTH 24 up to a host latency of 330 cycles and
+at CT_DEPTH 40 up to 515 (runs/throughput-01.rst). A second sustained run rewrites the previous write's lines with
+every eighth write. Each such overlap holds later commits for one home round trip, and that run's throughput is
+measured and reported without a goal. The figures are printed as FIGURE lines by the testbench's workload and
+overlap runs.
 
 .. list-table::
    :header-rows: 1
