@@ -558,7 +558,9 @@ The ingress figure holds at any latency. The drain goal holds at CT_DEPTH 24 up 
 at CT_DEPTH 40 up to 515 (runs/throughput-01.rst). A second sustained run rewrites the previous write's lines with
 every eighth write. Each such overlap holds later commits for one home round trip, and that run's throughput is
 measured and reported without a goal. The figures are printed as FIGURE lines by the testbench's workload and
-overlap runs.
+overlap runs. Each drain figure counts the home lines from the first home beat of write 8 of the run's 64 sustained
+writes to that of the write nearest to write 56, within eight writes, that has as many log records ahead of its home
+lines on W. That window holds as many log records as home bursts, so with 16-line writes it cannot read above 16/33.
 
 .. list-table::
    :header-rows: 1
@@ -573,11 +575,11 @@ overlap runs.
      - workload
    * - drain_payload_lines_per_cycle
      - 0.47
-     - 0.490
+     - 0.4848
      - workload
    * - overlap_payload_lines_per_cycle
      - none
-     - 0.425
+     - 0.4848
      - overlap
 
 Timing budget
