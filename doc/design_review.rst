@@ -12,8 +12,11 @@ synthesis showed (RTL-1, RTL-2), a fault found by reasoning about the register c
 interface's acknowledge bound that the testbench showed (RTL-4). The clock gating of release 1.1 was reviewed in the
 same way by a reviewer who had no part in it (CG-1 to CG-4), and so was the plan of the 1.2 GHz grade (section Speed
 grade at 1.2 GHz of the specification) before its first RTL change (SG-1 to SG-10), and its later changes S-4 and
-S-5 once more (SG-11 to SG-16), and S-6 (SG-17 to SG-22). Each row names the testbench run,
-the unit or smoke testbench, the protocol model or the layout run that covers the fix.
+S-5 once more (SG-11 to SG-16), and S-6 (SG-17 to SG-22). The four port changes made after release 1.4 (the
+drain's home priority, the idle count-zero header rule, enable cleared inside a write, and the ring registers taken
+only up to the enable that starts replay) were reviewed by a reviewer who had only the requirements, the plan and
+the interface (PC-1 to PC-14). PC-8 to PC-14 are statements that two readers would have built differently. Each row
+names the testbench run, the unit or smoke testbench, the protocol model or the layout run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +114,9 @@ the unit or smoke testbench, the protocol model or the layout run that covers th
      - Replay at the end of a core reset used the reset values of LOG_BASE and LOG_K, before software could set
        them, and read or repaired the wrong ring.
      - high
-     - Replay starts at the first enable after the reset, and LOG_BASE and LOG_K are locked while replay runs or
-       enable is set.
-     - replay, regs
+     - Replay starts at the first enable after the reset, and LOG_BASE and LOG_K take writes only between a core
+       reset and that enable. PC-1 gives the software rule that goes with it.
+     - replay, regs, repairs (LOG_BASE and LOG_K written after replay)
    * - R2-4
      - With st_ready held low and slots freed at the hide, more writes than slots wait for their status, and the
        status queue overflows.
@@ -373,6 +376,121 @@ the unit or smoke testbench, the protocol model or the layout run that covers th
      - low
      - Text corrected, and the reset of entries and pointers stated.
      - resets, make lockstep (payloads zero in reset)
+   * - PC-1
+     - A core reset falls between the writes of LOG_BASE and LOG_K and the enable that follows them, or catches one
+       of those writes, which is then acknowledged without effect. That enable is the first after the reset and
+       starts replay on the reset ring (base 0, K = 128), so the log is never read and the end header lands at
+       0x800 of host memory.
+     - high
+     - No design change. A flag that holds off enable until the ring registers are written would be new hardware,
+       and a software rule closes the case. After every core reset software writes LOG_BASE and LOG_K, reads them
+       back and only then sets enable, and it must learn of a core reset before that enable (interface, Register
+       port).
+     - no test; documents only
+   * - PC-2
+     - Power fails after the enable that starts logging in a moved ring, with new writes committed. Nothing told
+       software to record the new ring first, so it gives the old one, whose last headers can carry W* below Q*
+       because the core reset can cut the count-zero header that carries the final watermark. Replay re-applies
+       old records over newer lines, and the new ring's records are never repaired.
+     - medium
+     - The new ring is cleared and recorded durably before enable, the recorded ring is given after a power loss,
+       and a ring that another has followed is given again only once cleared (interface, Register port).
+     - no test; documents only
+   * - PC-3
+     - The clear of a ring resized in place had no time or order. Cleared with traffic running, a power loss leaves
+       committed writes without their headers. Cleared before the core reset, the idle header can land on the
+       cleared ring, and replay stops with REPLAY_ERR. Cleared in slot order and cut by a power loss, with the old
+       LOG_K given, replay re-applies an older record over lines that newer records changed.
+     - medium
+     - The clear follows the core reset, covers every slot of the new size and of the old ring, takes the old
+       ring's records oldest q first and is durable before the new ring is recorded. The old ring's slots beyond
+       a smaller new size are included, or a power loss after the new size is cleared leaves older records that
+       replay of the old ring re-applies.
+     - no test; documents only
+   * - PC-4
+     - A write whose header was taken just before enable fell, and whose record is not yet planned, has no q, so
+       WMARK = SEQ - 1 already holds and only its pending status shows it. Reading SEQ before WMARK can also match
+       while a count-zero header is in flight.
+     - medium
+     - No design change. A STATUS idle bit would be new hardware, and a software rule closes the case. Software
+       waits for the status of every write whose header was taken and reads WMARK before SEQ (interface, Register
+       port).
+     - repairs (enable cleared inside a write) for the status of the write in progress. The read order has no
+       test.
+   * - PC-5
+     - No boundary at the ports for an enable clear against ingress, since the crossing hides the core cycle of the
+       access, and no bound for fatal.
+     - low
+     - A header presented once reg_ack of the clearing write has risen is not taken, and one presented before may
+       be. No beat is taken after the second edge that follows a B with an error, or after the first cycle that
+       shows a home beat with zero strobes (interface, Ingress).
+     - repairs (enable cleared inside a write). The fatal bounds have no test.
+   * - PC-6
+     - The slot hold of 57 + 2L left out the drain pipeline, the line release and the hide event.
+     - low
+     - The plan gives the measured lone hold of 81 + 2L and the longest latencies that CT_DEPTH 24 (330 cycles)
+       and 40 (515) sustain at 0.47, below the estimated 379 and 651.
+     - runs/throughput-01.rst
+   * - PC-7
+     - With st_ready low, writes 1 and 2 commit and fill the status registers, and write 3 waits with its log B
+       back. The count runs out at W = 2, so header q = 4 carries W = 2 and does not count itself. Once st_ready
+       rises, write 3 completes and a second header follows, where the plan said one.
+     - low
+     - Plan, Watermark allows one more count-zero header for each time that the count runs out while a commit
+       waits for st_ready.
+     - repairs (count-zero headers once the channels are quiet, and with commits held by st_ready low)
+   * - PC-8
+     - "Ready to issue" and "committed" are not seen at the ports, and with st_ready low or an overlap holding a
+       commit a newer log record rightly follows an older write's log B. The rule also let only a record chosen
+       before the log B go first, while one chosen before the commit reaches the planner, three edges after the
+       B, does too, so two newer log-record AWs can come between a log B and its home AW.
+     - low
+     - The interface gives the rule in port terms. With no commit held and m_axi_awready high, at most two AWs of
+       newer log records come between a write's log B and its home AW. The plan gives the cycle of the commit
+       mark.
+     - repairs (drain order), which checks a tighter bound and fails on this RTL. No test checks the bound of
+       two.
+   * - PC-9
+     - "While the next home entry is still being read" could mean the read of log staging or the time until the
+       entry's write is resolved. The second reading deadlocks, since a record NAKed at read-out is resolved only
+       at the B of its rewrite, a header that the rule would hold back.
+     - medium
+     - The wait is the read of log staging, two cycles or three when the next log entry is read first. With the
+       entry in hand the planner goes on while the write is unresolved (plan, Drain).
+     - faults (log record NAKed at read-out), repairs (drain order)
+   * - PC-10
+     - "The drain skips the entries of NAKed and replayed writes" conflicts with replay step 3, where a replayed
+       write drains its home lines as usual.
+     - low
+     - The log pass skips NAKed and replayed entries, the home pass only NAKed ones (plan, Drain).
+     - replay, naks
+   * - PC-11
+     - Not said whether a newer log record may go out between the two parts of a split home burst.
+     - low
+     - No burst goes between the two parts (interface, AXI4 manager port).
+     - no test of the order. Every run checks the length of each part.
+   * - PC-12
+     - Not said which event starts "sent" and "waiting for its B" (plan, AW or last W beat), nor which watermark
+       counts as the last one sent.
+     - low
+     - A burst waits from the edge that queues its AW, at or before the AW transfer, to the edge after its B. The
+       count restarts when a header beat is formed, and that beat's watermark is the last one sent (plan,
+       Watermark).
+     - count-zero header checks in every run
+   * - PC-13
+     - STATUS said that in_ready may stay high up to a write's last beat after enable is cleared, while Ingress
+       says that the write gets all its beats taken.
+     - low
+     - One statement, in Ingress. STATUS says only that open falls at once.
+     - repairs (enable cleared inside a write)
+   * - PC-14
+     - "Clear the ring's headers" named neither the old nor the new size, nor whether the old ring, with every
+       record complete, is the ring that holds the log. A ring whose end passes 2^40 was not excluded.
+     - medium
+     - The clear covers every slot of the new size and of the old ring (PC-3). The ring that holds the log is the
+       one in use before the core reset. A ring must end at or below 2^40, since slot addresses wrap there
+       unchecked (interface, Register port).
+     - no test; documents only
 
 The budget review also recomputed, with no change needed, the utilization, the two macro rows and the 51 um band,
 the pin counts per edge, and the timing of R4, R5 and the port paths. The east side needs about 40 um, because its
