@@ -394,7 +394,7 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
        old records over newer lines, and the new ring's records are never repaired.
      - medium
      - The new ring is cleared and recorded durably before enable, the recorded ring is given after a power loss,
-       and a ring that another has followed is given again only once cleared (interface, Register port).
+       and a ring that has been replaced is given again only once cleared (interface, Register port).
      - no test; documents only
    * - PC-3
      - The clear of a ring resized in place had no time or order. Cleared with traffic running, a power loss leaves
@@ -473,7 +473,7 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
      - Not said which event starts "sent" and "waiting for its B" (plan, AW or last W beat), nor which watermark
        counts as the last one sent.
      - low
-     - A burst waits from the edge that queues its AW, at or before the AW transfer, to the edge after its B. The
+     - A burst waits from the edge that queues its AW, ahead of its AW transfer, to the edge after its B. The
        count restarts when a header beat is formed, and that beat's watermark is the last one sent (plan,
        Watermark).
      - count-zero header checks in every run

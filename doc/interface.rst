@@ -497,9 +497,9 @@ cut short within four clk_core cycles, long before the cfg reset ends, so that a
   Software must therefore learn of a core reset before it sets enable.
 - The ring given must be the ring in use before the core reset, which holds the log, or one that holds no valid
   header. It must end at or below 2^40 (LOG_BASE + 2^LOG_K x 2 KB), because slot addresses wrap there unchecked. A
-  ring that another ring has followed is given again only once its headers have been cleared. Its last headers can
-  carry a watermark below its last record, and replay would then re-apply records over lines that later writes in
-  the other ring have changed.
+  ring that has been replaced by another is given again only once its headers have been cleared. Its last headers
+  can carry a watermark below its last record, and replay would then re-apply records over lines that later writes
+  in the other ring have changed.
 - To move or resize the ring, software takes these steps:
 
   1. Clear enable and wait for the status of every write whose header beat was taken, a write in progress

@@ -473,11 +473,11 @@ record it overwrites, so the block's own W is enough here. An idle header counts
 carries W = q - 1, since its own B then moves W onto it. Without this rule every idle header would call for
 another one. The header that ends replay counts its own q as sent too.
 
-The idle count is held at zero while any burst waits for its B, that is from the edge that queues its AW, at or
-before the AW transfer, to the edge after its B. It restarts whenever a header beat is formed, and the watermark that
-beat carries is the last one sent. A header formed while an older B is out carries at most W = q - 2, and that B
-would then call for a further header. When the count runs out every burst has its B, so an idle header carries
-W = q - 1 unless an older record is still incomplete. After the last write one count-zero header carries the
+The idle count is held at zero while any burst waits for its B, that is from the edge that queues its AW, ahead of
+its AW transfer on the port, to the edge after its B. It restarts whenever a header beat is formed, and the
+watermark that beat carries is the last one sent. A header formed while an older B is out carries at most W = q - 2,
+and that B would then call for a further header. When the count runs out every burst has its B, so an idle header
+carries W = q - 1 unless an older record is still incomplete. After the last write one count-zero header carries the
 watermark, and the AXI write channels then stay quiet. Each time that the count ran out while a commit waited for
 st_ready can add one count-zero header before it, which carries less than q - 1. A completion reaches a header with
 the next log record, or with the count-zero header planned once 256 cycles have passed after the last B.
