@@ -531,8 +531,8 @@ in a later header as the watermark, so 16-line writes give 16/33 = 0.485 line pe
 which leaves 3% for bank conflicts and header bubbles. The README reports the measured figure against the nominal
 0.5.
 
-The testbench's host model answers B and R L cycles after the last beat or the address, with L = 100 in the bench
-runs. A lone 16-line write holds its slot from its header to the B of its home burst for 81 + 2L cycles at every L
+The testbench's host model answers B and R L cycles after the last beat or the address, with L = 100 unless a run
+sets it. A lone 16-line write holds its slot from its header to the B of its home burst for 81 + 2L cycles at every L
 from 100 to 651 (runs/throughput-01.rst), and the slot returns some cycles later, once its lines are released. In a
 sustained run of 16-line writes ingress fills every slot, so each write also waits behind the W beats of the writes
 ahead of it. While the slots last, W carries a beat in every cycle and the hold is about 30 cycles for each slot
