@@ -100,8 +100,11 @@ string "123456789" is 0xE3069283.
 
 While the buffer has room the block takes one line per cycle with no bubble between writes, for writes of any
 length. in_ready is low in reset, until replay has finished without error, and while fatal is set, which closes
-it at any beat. Clearing enable closes in_ready after the last beat of a write in progress, so a write whose
-header beat was taken gets all its beats taken and its status while enable is clear.
+it at any beat. No beat is taken after the second clk_core edge that follows the edge taking a B with an error,
+nor after the end of the first cycle in which a home burst shows a beat with zero strobes on W. Clearing enable
+closes in_ready after the last beat of a write in progress, so a write whose header beat was taken gets all its
+beats taken and its status while enable is clear. A header presented once reg_ack of the clearing write has risen
+is not taken while enable stays clear, and one presented before may be.
 
 - A write holds one of the CT_DEPTH slots from the edge that takes its header. When every slot is held, in_ready
   may fall after the last beat of a write, ahead of the next header. It never falls ahead of a data beat for lack
@@ -347,14 +350,15 @@ format and replay".
 - A header carries the watermark as it stood when its beat was formed, which can be some cycles before the header
   is sent while W is held back.
 - No burst crosses a 4 KB boundary. A write's home lines are split where they would cross one, that is at a
-  multiple of 64 lines, into two bursts.
+  multiple of 64 lines, into two bursts, and no other burst goes between the two.
 - W beats follow the order of the AWs, with no interleaving, and m_axi_wlast marks the last beat of each burst. W
   beats may lead or follow their AW, as AXI4 allows. The block can send a W beat in every cycle.
 - Among the bursts ready to issue, the home burst of an older committed write goes ahead of the log record of a
-  newer write, and newer log records keep going while older writes wait for their B. The next burst is chosen
-  while the one before it is still being sent, so at most one log record chosen before an older write's log B
-  returns can still go ahead of that write's home burst. Home bursts of writes that overlap go out in arrival
-  order.
+  newer write, and newer log records keep going while older writes wait for their B. The next burst is chosen while
+  the one before it is still being sent, and a write's commit reaches that choice a few cycles after its log B, so
+  newer log records chosen before then still go first. When nothing holds a write's commit (see Status backlog and
+  Write against overlapping write) and m_axi_awready stays high, at most two AWs of newer log records come between
+  the B of its log record and the AW of its home burst. Home bursts of writes that overlap go out in arrival order.
 - m_axi_wstrb is all ones on every beat, with one exception. When a line fails its re-check, the strobes are zero
   from that beat to the end of a home burst, and may be zero or all ones to the end of a log burst.
 - A B with bresp other than OKAY sets the fatal status.
@@ -486,15 +490,35 @@ cut short within four clk_core cycles, long before the cfg reset ends, so that a
   replay.
 - LOG_BASE_LO, LOG_BASE_HI and LOG_K take writes only between a core reset and the write that sets enable and
   starts replay. At any other time, with replay running, done or failed and with enable set or clear, a write to
-  them is ignored. The ring given must be the one that holds the log, or one that holds no valid header. A LOG_K
-  write whose bits 4 to 0 lie outside 6 to 20 is ignored.
-- To move or resize the ring, software clears enable and waits until every status has been taken and WMARK equals
-  SEQ - 1, which means that every record is complete. It then has the core reset, writes LOG_BASE and LOG_K for a
-  ring that holds no valid header, and sets enable. A resize in place needs the host to clear the ring's headers
-  first, because replay stops with REPLAY_ERR at a valid header of another LOG_K.
-- STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall
-  for back-pressure. When enable is cleared during a write, open falls at once and in_ready may stay high up to
-  that write's last beat. The read port stays open with fatal set, although open is 0. replay_running is 1 from
+  them is ignored. A LOG_K write whose bits 4 to 0 lie outside 6 to 20 is ignored.
+- After every core reset software writes LOG_BASE and LOG_K, reads them back and only then sets enable. A core
+  reset between those writes and the enable, or one that catches a write (see Register access against a core
+  reset), leaves the reset values, and the enable would then start replay on a ring of 128 slots at address 0.
+  Software must therefore learn of a core reset before it sets enable.
+- The ring given must be the ring in use before the core reset, which holds the log, or one that holds no valid
+  header. It must end at or below 2^40 (LOG_BASE + 2^LOG_K x 2 KB), because slot addresses wrap there unchecked. A
+  ring that has been replaced by another is given again only once its headers have been cleared. Its last headers
+  can carry a watermark below its last record, and replay would then re-apply records over lines that later writes
+  in the other ring have changed.
+- To move or resize the ring, software takes these steps:
+
+  1. Clear enable and wait for the status of every write whose header beat was taken, a write in progress
+     included.
+  2. Read WMARK and then SEQ, until WMARK equals SEQ - 1, which means that every record is complete. Read in the
+     other order, the two can match while a count-zero header is in flight.
+  3. Have the core reset.
+  4. Clear the header of every slot of the new ring (2^LOG_K slots) and make the clears durable. Where the new ring
+     overlaps the old one, as in a resize in place, the clear follows the core reset, covers every slot of the old
+     ring too, and takes the old ring's records oldest q first. A power loss part-way then leaves the old ring's
+     newest records, and its replay re-applies nothing older than them.
+  5. Record the new ring durably. After a power loss software gives the ring that it recorded last.
+  6. Write LOG_BASE and LOG_K, read them back, and set enable.
+
+  A resize in place cannot skip the clear, because replay stops with REPLAY_ERR at a valid header of another
+  LOG_K.
+- STATUS.open is 1 while enable is set, replay has finished without error and fatal is clear. It does not fall for
+  back-pressure. It falls at once when enable is cleared, also in the middle of a write, whose remaining beats are
+  still taken (see Ingress). The read port stays open with fatal set, although open is 0. replay_running is 1 from
   the start of replay to its end. replay_done, replay_err and fatal are sticky until a core reset. A fatal status
   during replay ends it with replay_err, so STATUS then shows both.
 - Only writes that get a status are counted. Each is counted in COMMITS (st_nak = 0) or NAKS (st_nak = 1) once,

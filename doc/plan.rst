@@ -230,10 +230,10 @@ stage to the next at every clock edge while the pipeline runs.
      - After the last line, the running CRC is compared with in_crc. A match marks the write checked. A mismatch
        or an address NAK marks it for a NAK in the commit unit, and its lines are released.
 
-Every write gets a log staging entry, NAKed writes included, and the drain skips the entries of NAKed and replayed
-writes. A write holds a slot from the edge that takes its header at the port, so headers in the skid and in I1 are
-covered. When every slot is held, in_ready falls after the last beat of a write, ahead of the next header. Data
-beats are never held for a slot. Clearing enable closes in_ready at the same place, and fatal at any beat. A
+Every write gets a log staging entry, NAKed and replayed writes included, and the drain's two passes skip some of
+them (see Drain). A write holds a slot from the edge that takes its header at the port, so headers in the skid and
+in I1 are covered. When every slot is held, in_ready falls after the last beat of a write, ahead of the next header.
+Data beats are never held for a slot. Clearing enable closes in_ready at the same place, and fatal at any beat. A
 write NAKed at I2 still takes a slot, so that statuses never outnumber slots.
 
 Conflict lookup
@@ -312,8 +312,9 @@ Drain
 -----
 
 The drain sends at most one W beat per cycle. It reads log staging in two passes, each in arrival order. The log
-pass issues each write's log burst, and the home pass, which trails it, issues one or two home bursts for each write
-after its commit and skips the entries of NAKed writes.
+pass issues the log burst of each write that ingress has checked, and skips NAKed and replayed writes. The home
+pass, which trails it, issues one or two home bursts for each write after its commit, replayed writes included, and
+skips NAKed writes, also those NAKed at read-out.
 
 .. list-table::
    :header-rows: 1
@@ -349,13 +350,17 @@ The header beat skips the bank read. Its fields and the watermark are taken when
 request entries, and the beat, with its own CRC, is formed as it leaves the channel stage.
 
 The events of a B (durable, lognak, hide, fail, end of replay) leave registers and take effect one cycle after the
-B, because a hide fans out to every dependence vector. Among the bursts ready to issue, the home burst of an older
-committed write goes ahead of the log record of a newer write. The planner keeps this rule by planning no log
-record or count-zero header while the next home entry is still being read from log staging, since that entry may
-belong to a committed write. A log record chosen before an older write's log B returns still goes first, so at
-most one newer log record precedes a committed write's home burst. Newer log records keep going while older writes
-wait for a B. AW and W stay in one
-order with no interleaving, and one AXI ID keeps B in that order.
+B, because a hide fans out to every dependence vector. A write that nothing holds is marked committed at the third
+clk_core edge after the edge that takes its log B. Among the bursts ready to issue, the home burst of an older
+committed write goes ahead of the log record of a newer write. The planner keeps this rule by planning no log record
+or count-zero header while the next home entry is being read from log staging, since that entry may belong to a
+committed write. The read takes two cycles, or three when a read for the next log entry goes first. With the entry
+in hand the planner waits for nothing more. It issues the home burst of a committed write, skips a NAKed one, and
+goes on with newer log records and count-zero headers while the write is unresolved. Up to the commit mark the
+planner may still issue a log record that it had chosen and choose one more, so at most two newer log records follow
+the log B ahead of the home burst. Newer log records keep going while older writes wait for a B. The two parts of a
+split home burst are issued one after the other, with no other burst between them. AW and W stay in one order with
+no interleaving, and one AXI ID keeps B in that order.
 
 When the drain has waited 16 cycles or more at D1 or D2, or the line release has waited 16 cycles for the
 pointer table's read port, rd_req_ready falls until the waiting unit has been served, which bounds its wait
@@ -468,11 +473,14 @@ record it overwrites, so the block's own W is enough here. An idle header counts
 carries W = q - 1, since its own B then moves W onto it. Without this rule every idle header would call for
 another one. The header that ends replay counts its own q as sent too.
 
-The idle count is held at zero while any burst waits for its B. A header formed while an older B is out carries
-at most W = q - 2, and that B would then call for a further header. When the count runs out every burst has its B,
-so an idle header carries W = q - 1 unless an older record is still incomplete. After the last write one
-count-zero header carries the watermark, and the AXI write channels then stay quiet. A completion reaches a header
-with the next log record, or with the count-zero header planned once 256 cycles have passed after the last B.
+The idle count is held at zero while any burst waits for its B, that is from the edge that queues its AW, ahead of
+its AW transfer on the port, to the edge after its B. It restarts whenever a header beat is formed, and the
+watermark that beat carries is the last one sent. A header formed while an older B is out carries at most W = q - 2,
+and that B would then call for a further header. When the count runs out every burst has its B, so an idle header
+carries W = q - 1 unless an older record is still incomplete. After the last write one count-zero header carries the
+watermark, and the AXI write channels then stay quiet. Each time that the count ran out while a commit waited for
+st_ready can add one count-zero header before it, which carries less than q - 1. A completion reaches a header with
+the next log record, or with the count-zero header planned once 256 cycles have passed after the last B.
 
 Replay
 ------
@@ -481,7 +489,8 @@ After a core reset the block is closed. Software writes LOG_BASE and LOG_K and t
 enable after the reset starts replay, and ingress and reads open only when replay has finished without error.
 That enable locks LOG_BASE and LOG_K until the next core reset, because the ring in use holds the records that the
 next replay needs. The ring is therefore moved or resized only across a core reset, once every record is
-complete, and the new ring must hold no valid header.
+complete, and the new ring must hold no valid header. Interface, Register port gives the steps, with what software
+clears and records so that a power loss on the way loses nothing.
 
 1. Pass 1 reads every slot's header with single-beat reads, up to four outstanding and one issued every other
    cycle. A valid header whose LOG_K differs from the register stops replay with REPLAY_ERR. W* is the largest
@@ -522,28 +531,36 @@ in a later header as the watermark, so 16-line writes give 16/33 = 0.485 line pe
 which leaves 3% for bank conflicts and header bubbles. The README reports the measured figure against the nominal
 0.5.
 
-The testbench's host model answers B and R L = 100 cycles after the last beat or the address. A 16-line write holds
-its slot from its header to its hide for about 57 + 2L cycles: 20 cycles to pass I4, 17 log beats, 16 home beats
-and about four cycles of drain pipeline, plus two round trips. At L = 100 that is 257 cycles. Meeting 0.47 means one
-16-line write every 34 cycles, so about 257/34 = 7.6, or 8 slots are busy. CT_DEPTH slots sustain the goal while
-57 + 2L <= 34 x CT_DEPTH.
+The testbench's host model answers B and R L cycles after the last beat or the address, with L = 100 unless a run
+sets it. A lone 16-line write holds its slot from its header to the B of its home burst for 81 + 2L cycles at every L
+from 100 to 651 (runs/throughput-01.rst), and the slot returns some cycles later, once its lines are released. In a
+sustained run of 16-line writes ingress fills every slot, so each write also waits behind the W beats of the writes
+ahead of it. While the slots last, W carries a beat in every cycle and the hold is about 30 cycles for each slot
+(720 cycles at CT_DEPTH 24 and 1,248 at 40, at L = 100). Meeting 0.47 means one 16-line write every 34 cycles, so
+each slot must come round within 34 x CT_DEPTH cycles. Once the slots bind, the hold at CT_DEPTH 24 is within 11
+cycles of the lone hold and a slot comes round 32 to 39 cycles after its hold ends, while at CT_DEPTH 40 the hold
+stays 160 to 234 cycles above the lone hold. No rule in L alone gives the limit, and we measured it at L = 100, 330,
+350, 379, 515, 550 and 651:
 
 .. list-table::
    :header-rows: 1
 
    * - CT_DEPTH
-     - Longest host latency at 0.47 line per cycle
+     - Longest host latency measured at 0.47 line per cycle
    * - 24
-     - 379 cycles
+     - 330 cycles (0.4841), while 350 gives 0.4647
    * - 32
-     - 515 cycles
+     - not measured
    * - 40
-     - 651 cycles
+     - 515 cycles (0.4735), while 550 gives 0.4452
 
-Every CT_DEPTH from 24 to 40 thus meets both figures up to a latency of about 380 cycles. A second sustained run
-rewrites the previous write's lines with every eighth write. Each such overlap holds later commits for one home
-round trip, and that run's throughput is measured and reported without a goal. The figures are printed as FIGURE
-lines by the testbench's workload and overlap runs.
+The ingress figure holds at any latency. The drain goal holds at CT_DEPTH 24 up to a host latency of 330 cycles and
+at CT_DEPTH 40 up to 515 (runs/throughput-01.rst). A second sustained run rewrites the previous write's lines with
+every eighth write. Each such overlap holds later commits for one home round trip, and that run's throughput is
+measured and reported without a goal. The figures are printed as FIGURE lines by the testbench's workload and
+overlap runs. Each drain figure counts the home lines from the first home beat of write 8 of the run's 64 sustained
+writes to that of the write nearest to write 56, within eight writes, that has as many log records ahead of its home
+lines on W. That window holds as many log records as home bursts, so with 16-line writes it cannot read above 16/33.
 
 .. list-table::
    :header-rows: 1
@@ -558,11 +575,11 @@ lines by the testbench's workload and overlap runs.
      - workload
    * - drain_payload_lines_per_cycle
      - 0.47
-     - 0.490
+     - 0.4848
      - workload
    * - overlap_payload_lines_per_cycle
      - none
-     - 0.425
+     - 0.4848
      - overlap
 
 Timing budget
@@ -1361,7 +1378,8 @@ These settle the places that the plan left open, and record the choices made in 
      - none, even on a good log B (protocol model counterexample 3).
    * - Log staging entry
      - one word per write (base, count, slot, replayed), with the write CRC and tag kept by slot. Every write
-       gets an entry as its header enters I3, and the drain skips NAKed and replayed entries.
+       gets an entry as its header enters I3. The log pass skips NAKed and replayed entries, the home pass only
+       NAKed ones.
    * - Drain staging
      - bank reads start only while the two-entry W skid is empty, beat requests wait in two entries, and the
        re-check stages stall with the pipeline.
