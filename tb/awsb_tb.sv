@@ -3476,8 +3476,8 @@ module awsb_tb;
     quiesce();
 
     // Log AWs between a commit and its home AW
-    // The planner chooses the next burst while the one before it is loaded, so one record chosen before
-    // the log B may still go first. A second one means the home burst lost the choice.
+    // The planner chooses the next burst while the one before it is loaded, and the commit reaches it a few
+    // cycles after the log B, so two records may still go first. A third means the home burst lost the choice.
     most = 0;
     most_id = -1;
     broken = 0;
@@ -3508,13 +3508,13 @@ module awsb_tb;
         most = ahead;
         most_id = id;
       end
-      if (ahead > 1) broken++;
-      if (ahead > 1 && broken == 1) begin
-        fail($sformatf("%0d log records went out after write %0d committed at cycle %0d and before its home AW at cycle %0d (%s); at most one record chosen before a write's log B may go ahead of its home burst",
+      if (ahead > 2) broken++;
+      if (ahead > 2 && broken == 1) begin
+        fail($sformatf("%0d log records went out after write %0d committed at cycle %0d and before its home AW at cycle %0d (%s); at most two newer log records may come between a write's log B and its home AW",
                        ahead, id, w_commit_cycle[id], w_home_aw_cycle[id], listed));
       end
     end
-    if (broken > 1) note($sformatf("%0d writes had two or more newer log records ahead of their home burst", broken));
+    if (broken > 1) note($sformatf("%0d writes had three or more newer log records ahead of their home burst", broken));
     note($sformatf("most newer log records between a commit and its home AW: %0d (write %0d)", most, most_id));
     note($sformatf("largest gap from a log B to the home AW of its write: %0d cycles", widest));
     check_home();
