@@ -116,7 +116,7 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
      - high
      - Replay starts at the first enable after the reset, and LOG_BASE and LOG_K take writes only between a core
        reset and that enable. PC-1 gives the software rule that goes with it.
-     - replay, regs, repairs (LOG_BASE and LOG_K written after replay)
+     - replay, regs, counterexamples (LOG_BASE and LOG_K written after replay)
    * - R2-4
      - With st_ready held low and slots freed at the hide, more writes than slots wait for their status, and the
        status queue overflows.
@@ -415,8 +415,8 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
      - No design change. A STATUS idle bit would be new hardware, and a software rule closes the case. Software
        waits for the status of every write whose header was taken and reads WMARK before SEQ (interface, Register
        port).
-     - repairs (enable cleared inside a write) for the status of the write in progress. The read order has no
-       test.
+     - counterexamples (enable cleared inside a write) for the status of the write in progress. The read order
+       has no test.
    * - PC-5
      - No boundary at the ports for an enable clear against ingress, since the crossing hides the core cycle of the
        access, and no bound for fatal.
@@ -424,7 +424,7 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
      - A header presented once reg_ack of the clearing write has risen is not taken, and one presented before may
        be. No beat is taken after the second edge that follows a B with an error, or after the first cycle that
        shows a home beat with zero strobes (interface, Ingress).
-     - repairs (enable cleared inside a write). The fatal bounds have no test.
+     - counterexamples (enable cleared inside a write). The fatal bounds have no test.
    * - PC-6
      - The slot hold of 57 + 2L left out the drain pipeline, the line release and the hide event.
      - low
@@ -438,7 +438,8 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
      - low
      - Plan, Watermark allows one more count-zero header for each time that the count runs out while a commit
        waits for st_ready.
-     - repairs (count-zero headers once the channels are quiet, and with commits held by st_ready low)
+     - counterexamples (count-zero headers once the channels are quiet, and with commits held by st_ready
+       low)
    * - PC-8
      - "Ready to issue" and "committed" are not seen at the ports, and with st_ready low or an overlap holding a
        commit a newer log record rightly follows an older write's log B. The rule also let only a record chosen
@@ -448,8 +449,8 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
      - The interface gives the rule in port terms. With no commit held and m_axi_awready high, at most two AWs of
        newer log records come between a write's log B and its home AW. The plan gives the cycle of the commit
        mark.
-     - repairs (drain order), which checks a tighter bound and fails on this RTL. No test checks the bound of
-       two.
+     - counterexamples (drain order, the bound of two at a host latency of 100 cycles with 16-line writes). Other
+       latencies and lengths are not run in the bench.
    * - PC-9
      - "While the next home entry is still being read" could mean the read of log staging or the time until the
        entry's write is resolved. The second reading deadlocks, since a record NAKed at read-out is resolved only
@@ -457,7 +458,7 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
      - medium
      - The wait is the read of log staging, two cycles or three when the next log entry is read first. With the
        entry in hand the planner goes on while the write is unresolved (plan, Drain).
-     - faults (log record NAKed at read-out), repairs (drain order)
+     - faults (log record NAKed at read-out), counterexamples (drain order)
    * - PC-10
      - "The drain skips the entries of NAKed and replayed writes" conflicts with replay step 3, where a replayed
        write drains its home lines as usual.
@@ -482,7 +483,7 @@ names the testbench run, the unit or smoke testbench, the protocol model or the 
        says that the write gets all its beats taken.
      - low
      - One statement, in Ingress. STATUS says only that open falls at once.
-     - repairs (enable cleared inside a write)
+     - counterexamples (enable cleared inside a write)
    * - PC-14
      - "Clear the ring's headers" named neither the old nor the new size, nor whether the old ring, with every
        record complete, is the ring that holds the log. A ring whose end passes 2^40 was not excluded.
