@@ -3,15 +3,14 @@ Ersatz-AWSB integration notes
 =============================
 
 Ersatz-AWSB is hardened as one flat block, ``awsb``, with one instance for each 200GbE port of the NIC. It is a
-rectangle of 347.760 x 248.400 um, the outline of release 1.2, which releases 1.3 and 1.4 keep. Its signals use
+rectangle of 347.760 x 248.400 um, the outline of release 1.2, which every later release keeps. Its signals use
 M1 to M7 and its supplies M8 and M9. The chip keeps two resources over the block: every fourth M6 and M7 track for
 die-level routing, and a 30 x 30 um keep-out at the northeast corner for the process and thermal monitor.
 
-The block to integrate is release 1.4, the 1.2 GHz grade with clk_core at 833 ps. Its release commit is 2496227.
-The layout was built by ``make signoff`` from a clean checkout of commit c4950cf, which gave SIGNOFF PASS (run
-signoff-10), and the commits between the two change only run records, tb/pending and documents. The figures below
-come from that final layout and its hand-off views unless a release is named. Figures that rest on the SRAM
-macros, which have only a typical timing and power view, are estimates.
+The block to integrate is release 1.5, the 1.2 GHz grade with clk_core at 833 ps. Its layout was built by
+``make signoff`` from a clean checkout of commit 966def0 (run signoff-11). The figures below come from that final
+layout and its hand-off views unless a release is named. Figures that rest on the SRAM macros, which have only a
+typical timing and power view, are estimates.
 
 Pins
 ====
@@ -50,7 +49,7 @@ Pins
 - clk_core is at x = 193.232 um and cfg_clk at x = 4.944 um, both on M7. rst_core_n is at x = 195.084 um and
   rst_cfg_n at x = 3.084 um, both on M5.
 - Each edge holds the same ports in the same order as in releases 1.0 and 1.1. Release 1.2 placed them on its
-  smaller die, and releases 1.3 and 1.4 keep its pins as they are. The sign-off's frozen check holds the ports,
+  smaller die, and releases 1.3 to 1.5 keep its pins as they are. The sign-off's frozen check holds the ports,
   pin order, pins and outline to release 1.2's final DEF.
 - No pin sits on a reserved track or in the keep-out.
 - VDD and VSS are the M9 straps over the whole block (see Power).
