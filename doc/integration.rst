@@ -83,28 +83,26 @@ pin, with our 5% on-chip variation and a BUFx4_ASAP7_75t_L driving the pin, on t
      - cfg_clk arrival (ps)
      - cfg_clk skew (ps)
    * - SS
-     - 255.5 to 310.4
-     - 54.9
-     - 115.1 to 123.8
-     - 8.6
+     - 269.2 to 315.1
+     - 45.9
+     - 112.2 to 121.2
+     - 9.0
    * - TT
-     - 197.0 to 246.4
-     - 49.3
-     - 93.4 to 100.9
+     - 209.0 to 243.7
+     - 34.6
+     - 90.5 to 98.0
      - 7.5
    * - FF
-     - 165.0 to 213.7
-     - 48.7
-     - 82.2 to 89.3
-     - 7.1
+     - 176.3 to 207.8
+     - 31.5
+     - 78.8 to 85.8
+     - 7.0
 
-These figures are our clock report on the final layout of release 1.4 (commit c4950cf, run signoff-10), with the
-parasitics of the hand-off views, which come from the open extractor with the platform's cut resistances. Release
-1.3 read 281.7 to 321.2 ps at SS with 39.5 ps of skew, and 178.2 to 210.5 ps at FF with 32.3 ps. Against it the
-latest clk_core arrival is 10.8 ps earlier at SS and 3.2 ps later at FF, and the skew is 15.4 ps larger at SS and
-16.4 ps larger at FF. Release 1.3's figures were read on the router's extraction, which reads the clock wires
-short against the open extractor (runs/hold-01.rst), so the comparison holds that change as well as the new
-tree. The chip rebalances its trees to these figures.
+These figures are our clock report (``make clock-report``) on the final layout of commit 966def0 (run
+signoff-11), with the parasitics of the hand-off views. They come from the open extractor with the platform's cut
+resistances, as release 1.4's did, so the two compare directly. Against release 1.4 (run signoff-10) the
+latest clk_core arrival is 4.7 ps later at SS and 5.9 ps earlier at FF, and the skew is 9.0 ps smaller at SS and
+17.2 ps smaller at FF. The chip rebalances its trees to these figures.
 
 The 26 macro clock pins hang on the clk_core register tree, so the range covers them too. The timing views carry
 each tree as clock-tree-path arcs on its clock pin. With ideal clocks our timer took this insertion delay off the
