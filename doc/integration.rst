@@ -152,9 +152,8 @@ The timing views give the same ports relative to the clock edge at the block's p
 insertion delay. Each figure below is the largest over every port of the interface (the number of ports is in
 brackets), except the clock-to-output at FF, which is the smallest. They are taken at an ideal edge on the pin and
 10 fF of load, without clock uncertainty, in func. The table is written by ``make port-table`` (scripts/port_table.py)
-from the views of release 1.4 (layout of commit c4950cf, run signoff-10). A negative setup means that the input
-may arrive after the clock edge at the pin, since its registers see the edge one insertion delay later. The
-AXI inputs now reach their registers through fewer levels than in release 1.3 (31.2 ps at SS then).
+from the views of the layout of commit 966def0 (run signoff-11). A negative setup means that the input may arrive
+after the clock edge at the pin, since its registers see the edge one insertion delay later.
 
 .. list-table::
    :header-rows: 1
@@ -164,29 +163,29 @@ AXI inputs now reach their registers through fewer levels than in release 1.3 (3
      - Hold at SS, FF (ps)
      - Clock to output, latest at SS, earliest at FF (ps)
    * - west inputs (638)
-     - 106.6, 58.3
-     - 193.8, 137.0
+     - 88.9, 47.5
+     - 220.1, 146.5
      -
    * - west outputs (534)
      -
      -
-     - 556.1, 225.7
+     - 564.8, 224.9
    * - east inputs (522)
-     - -13.9, -15.1
-     - 207.3, 141.3
+     - -1.3, -16.9
+     - 218.3, 146.4
      -
    * - east outputs (678)
      -
      -
-     - 494.4, 192.3
+     - 512.3, 204.5
    * - register port inputs (42)
-     - 143.7, 63.4
-     - 65.7, 59.2
+     - 119.6, 51.1
+     - 63.4, 58.1
      -
    * - register port outputs (33)
      -
      -
-     - 539.4, 173.4
+     - 411.3, 174.6
 
 The views hold the clock-to-output arcs without our derate, and the 5% derate of the chip applies to them as to
 its own cells. The clock-to-output figures above include it. Setup and hold at the inputs already include the
