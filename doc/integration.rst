@@ -352,9 +352,9 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and runs the checks below, and ``make signoff`` builds
 the same views and runs the same checks without the port-timing table. The views are written from the final
-layout, each corner's timing view in a session of its own. The figures below come from the views of the release
-build (commit c4950cf, run signoff-10). A checkout of the release commit 2496227 builds release 1.4's views, and
-release 1.3's are built from its own commit (c45c757).
+layout, each corner's timing view in a session of its own. The figures below come from the views that run
+signoff-11 built from commit 966def0. Release 1.4's views are built from its release commit 2496227, and release
+1.3's from its own commit (c45c757).
 
 .. list-table::
    :header-rows: 1
@@ -379,9 +379,9 @@ release 1.3's are built from its own commit (c45c757).
      - awsb.lef
      - the abstract, made from every shape of the block. Our check finds 0 of the 971 M6 and 1,359 M7 reserved
        tracks within spacing of an obstruction or pin, no shape below M8 in the keep-out, every pin on its side
-       (1,172 west, 1,200 east, 105 south), and all 4,180,704 block shapes under an obstruction or pin. Against
+       (1,172 west, 1,200 east, 105 south), and all 4,241,116 block shapes under an obstruction or pin. Against
        release 1.2's pins (``make lef-pins``, signoff/release-1.2-pins.lef) the size and the 2,479 pins with their
-       shapes are the same. That file holds no obstructions, so the obstructions, which follow release 1.4's own
+       shapes are the same. That file holds no obstructions, so the obstructions, which follow the block's own
        layout, are not compared. The check failed on an earlier layout whose supply stacks put 24 shapes in the
        keep-out, and an abstract with whole-layer obstructions fails it on every reserved track and on the
        keep-out.
@@ -389,10 +389,10 @@ release 1.3's are built from its own commit (c45c757).
      - awsb_SS.lib, awsb_TT.lib, awsb_FF.lib
      - one timing view for each corner, written from our func constraints without the input driving cell, on the
        parasitics of the SPEF row. Each holds all 2,477 signal ports, with clk_core and cfg_clk as clocks.
-       scan_out has no timing arc, since scan_mode holds it low in func, and scan_mode presents 3.34 fF at SS
-       (28.9 fF in release 1.3's views). At three inputs and three outputs of each side, setup and hold agree with
-       the block's own timing at the same corner to 0.01 ps, and the derated clock-to-output to 0.7 ps, at SS, TT
-       and FF.
+       scan_out has no timing arc, since scan_mode holds it low in func, and scan_mode presents 4.75 fF at SS
+       (3.34 fF in release 1.4's views and 28.9 fF in release 1.3's). At three inputs and three outputs of each
+       side, setup and hold agree with the block's own timing at the same corner to 0.01 ps, and the derated
+       clock-to-output to 0.7 ps, at SS, TT and FF.
    * - SPEF
      - awsb_SS.spef, awsb_TT.spef, awsb_FF.spef
      - the open extractor's parasitics with the platform's cut resistances, extracted once from the final DEF
@@ -402,8 +402,8 @@ release 1.3's are built from its own commit (c45c757).
    * - SDC
      - func.sdc, shift.sdc
      - stand-alone constraints for each mode, with every clock, port delay, reference pin and exception written
-       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +23.68 ps
-       setup and +6.72 ps hold in func, +4,124.06 ps setup and +6.72 ps hold in shift.
+       out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +28.13 ps
+       setup and +7.36 ps hold in func, +4,095.64 ps setup and +7.36 ps hold in shift.
 
 Changes from release 1.3
 ========================
