@@ -267,6 +267,8 @@ Scan
 
 - The block has 12 chains, scan_in[i] to scan_out[i], of 1,736 flops each (20,832 in all).
 - Chain 3 starts with the 75 cfg_clk flops, followed by a lockup latch and then clk_core flops.
+- The chains and the cfg_clk segment are as in release 1.4. On the layout of commit 966def0 the flow's chain report
+  gives these figures, and our scan check shifted all 20,832 flops through their pins (run signoff-11).
 - In shift, scan_en and scan_mode are high and both clocks run at 10 ns from the same tester edge. scan_mode also
   bypasses the reset synchronizers, so the reset pins reach their domains directly.
 - In func, scan_en and scan_mode must be tied low. scan_out is then low (since release 1.3), so the chip may leave
