@@ -407,33 +407,65 @@ signoff-11 built from commit 966def0. Release 1.4's views are built from its rel
        out and nothing sourced. At SS they give the same worst slack as our own constraints in our timer, +28.13 ps
        setup and +7.36 ps hold in func, +4,095.64 ps setup and +7.36 ps hold in shift.
 
+Changes from release 1.4
+========================
+
+Release 1.5 changes four rules at the ports, which the interface specification and the design specification state.
+The chip sees them as follows:
+
+- Ring registers (Interface, Register port). LOG_BASE_LO, LOG_BASE_HI and LOG_K take writes only between a core
+  reset and the write that sets enable and starts replay, and ignore every later write until the next core reset.
+  Release 1.4 took them whenever replay was not running and enable was clear, so software could move the ring while
+  the old one still held records. A move or a resize now always crosses a core reset. Software clears enable, waits
+  for the status of every write whose header beat was taken, reads WMARK and then SEQ until WMARK equals SEQ - 1,
+  has the core reset, clears and records the new ring, and programs it as in Register programming. Interface,
+  Register port gives the steps in full, including the clear of a ring resized in place and the ring to give after a
+  power loss.
+- Enable (Interface, Ingress). Clearing enable closes in_ready after the last beat of a write in progress, where
+  release 1.4 could close it at any beat and leave the write half taken, holding its slot without a status until
+  enable was set again. A write whose header beat was taken now gets all its beats taken and its status while enable
+  is clear, so the source must keep presenting them. A header presented once reg_ack of the clearing write has risen
+  is not taken while enable stays clear. fatal still closes in_ready at any beat.
+- Drain order (Interface, AXI4 manager port). The home burst of an older committed write goes ahead of the log
+  record of a newer write. When nothing holds a write's commit and m_axi_awready stays high, at most two AWs of
+  newer log records come between the B of its log record and the AW of its home burst. Release 1.4 could let a
+  committed write's home burst wait behind many newer log records, so that under sustained writes each write held
+  its slot longer. Home bursts of overlapping writes still go out in arrival order.
+- Idle headers (Design specification, Watermark). The 256-cycle idle count runs only while no burst waits for its B.
+  After the last write one count-zero header carries the watermark, and the AXI write channels then stay quiet.
+  Each time the count runs out while st_ready holds a commit back, one more header can go out before it. Release 1.4
+  restarted the count when a header was sent, so with the host answering B later than the count it sent a
+  count-zero header about every 256 cycles for as long as it stayed idle. A completion still reaches the log with
+  the next log record, or with the count-zero header planned once 256 cycles have passed after the last B.
+
+Apart from these four rules the ports equal release 1.3's RTL in each cycle, payloads included while their valid is
+high. ``make lockstep`` runs the block beside release 1.3's RTL with the four changes applied, and 161 of 161 runs
+were equal on commit 966def0 (run signoff-11).
+
+The floorplan, pins and flow are those of release 1.4, and the frozen check again finds no change against release
+1.2's final DEF (run signoff-11). The layout is a new one, so every figure in these notes and every hand-off view
+replace release 1.4's. That includes the netlist, whose scan chain order the chip's test patterns must follow. The
+layout holds 3,008 hold delay cells (``make hold-report``, run signoff-11), against our own bound of 2,200 and 3,293
+in release 1.4. The bound is still missed and stays listed in tb/pending.
+
 Changes from release 1.3
 ========================
 
-For the chip, release 1.4 differs from release 1.3 as follows:
+A chip that moves from release 1.3 also takes the changes that release 1.4 made:
 
 - clk_core runs at 833 ps in func instead of 909 ps, and shift keeps 10 ns. The interface budgets keep their
   values in ps, so each clk_core port has 76 ps less of the cycle. Only the scan ports' func budget, half the
   period, falls to 416.5 ps.
-- The ports, pin order, pins and outline are release 1.2's, as in release 1.3. The sign-off's frozen check finds no
-  change against release 1.2's final DEF (run signoff-10). The abstract has release 1.2's size and pins and its own
-  obstructions, so release 1.4's views take the place of release 1.3's in the chip's floorplan.
+- The ports, pin order, pins and outline stay release 1.2's. The abstract has release 1.2's size and pins and its
+  own obstructions, so the new views take the place of release 1.3's in the chip's floorplan.
 - The views' SPEF and Liberty are timed on the open extractor's parasitics with the platform's cut resistances,
   as the repair after routing and the sign-off are. Release 1.3's views carried the router's extraction. A chip
   that times the block flat should extract it the same way (runs/hold-01.rst).
-- Hold inside the block keeps +3.2 ps at FF in the sign-off, against +2.9 ps in release 1.3 (see Port timing).
-- The layout holds 3,293 hold delay cells, where our own bound is 2,200 and release 1.3 had 1,870. This is the
-  one own target that release 1.4 misses, and it is listed in tb/pending. Most of the cells pad
-  register-to-register copies and SRAM inputs, after the clock tree's skew at FF grew to 48.7 ps
-  (runs/signoff-10.rst). Their area and power are in the sign-off figures above.
 - The AXI payload outputs (m_axi_awaddr, m_axi_awlen, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_araddr and
-  m_axi_arlen) may now change while their valid is low. They come from queue entries behind registered pointers,
+  m_axi_arlen) may change while their valid is low. They come from queue entries behind registered pointers,
   and m_axi_wstrb and m_axi_wlast are 0 while the W queue is empty. The interface allows this, since it holds a
   payload stable only while its valid is high. The address, length, strobe and last outputs are still 0 from the
-  first clk_core edge of a core reset (interface specification, section Resets). Apart from this the ports equal
-  release 1.3's in each cycle, payloads included while their valid is high (``make lockstep``).
-- The scan chains are stitched on the new layout, 12 chains of 1,736 flops, with the cfg_clk segment on chain 3
-  (see Scan).
+  first clk_core edge of a core reset (interface specification, section Resets).
 
 Sign-off status
 ===============
