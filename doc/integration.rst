@@ -140,8 +140,8 @@ Port timing
   arrival at the block's own port registers, so insertion delay does not enter it. The AXI budget is the larger one
   because the fabric is across the die. The func budgets of the interfaces are the same in ps as in release 1.3,
   and the scan ports' budget is half the clk_core period.
-- In the sign-off of release 1.4 the clock of each of the 4,119 clk_core port registers arrives within 19.3 ps of
-  their mean (257.6 ps at SS), against a limit of 41.65 ps.
+- In the sign-off of the layout of commit 966def0 (run signoff-11) the clock of each of the 4,120 clk_core port
+  registers arrives within 21.6 ps of their mean (275.4 ps at SS), against a limit of 41.65 ps.
 - Our constraints drive every input with a BUFx4_ASAP7_75t_L and load every output with 10 fF.
 - The only paths from a port to a port run from a reset pin through its synchronizer's asynchronous clear to the
   valid and ready outputs of its domain. In func the timer does not trace the clear, and the rest of the path is
@@ -192,14 +192,14 @@ its own cells. The clock-to-output figures above include it. Setup and hold at t
 derate inside the block. The views leave out the path exceptions that name -through or -to points, so in shift
 the chip applies the reset-to-output bounds of shift.sdc itself.
 
-In the sign-off of release 1.4 (run signoff-10) the smallest hold slack is +3.2 ps at FF, +7.6 ps at TT and
-+7.8 ps at SS, the same in both modes. Release 1.3 read +2.9, +11.6 and +11.6 ps. The worst end at FF lies inside
-the block, from an ingress register to a data SRAM's write data, and the worst at SS is m_axi_rdata into the R
-hold register. The repair after routing reads the open extractor's parasitics with the platform's cut resistances,
-as the sign-off does, and keeps 1 ps of hold in hand inside the block and none on the port paths (flow/eco.tcl,
-runs/hold-01.rst). The views carry only the paths to and from the ports, so a chip timed with them does not see
-the margin inside the block. A flat analysis of the chip, with other parasitics or another extraction, has about
-3 ps to lose before a hold miss there.
+In the sign-off of the layout of commit 966def0 (run signoff-11) the smallest hold slack is +4.5 ps at FF, +8.0 ps
+at TT and +7.2 ps at SS, the same in both modes. Release 1.4 read +3.2, +7.6 and +7.8 ps (run signoff-10). The worst
+end at FF lies inside the block, between two ingress stage registers (I2 to I3 data), and the worst at SS and TT is
+m_axi_rdata into the R hold register. The repair after routing reads the open extractor's parasitics with the
+platform's cut resistances, as the sign-off does, and keeps 1 ps of hold in hand inside the block and none on the
+port paths (flow/eco.tcl, runs/hold-01.rst). The views carry only the paths to and from the ports, so a chip timed
+with them does not see the margin inside the block. A flat analysis of the chip, with other parasitics or another
+extraction, has about 4.5 ps to lose before a hold miss there.
 
 Resets
 ======
