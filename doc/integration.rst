@@ -290,17 +290,18 @@ Power
   (j = 0 to 4), in the block's own coordinates (signoff/power_sources.toml, written by ``make power-sources``). The
   block's drop figures assume exactly this feed, about 14 mA at each point, and the chip's own drop up to the feed
   points is the chip's to budget within the 3% of the requirements.
-- The block holds its static drop to 3% per rail. The sign-off figure of release 1.4 is 2.22% on VDD (15.5 mV,
-  at the upper pointer-table file) and 1.85% on VSS (13 mV, at a CRC SRAM by the east edge, where the die leaves
-  one column of VSS points fewer), run signoff-10. Release 1.3 read 2.10% and 1.77%. The sign-off takes the
-  macros' fixed power figures as they stand at 1.2 GHz. Scaled from 1.1 to 1.2 GHz they would put the worst rail
-  at about 2.34% (our own linear estimate, not a sign-off figure). With the 3% of the requirements shared between
-  the levels, the chip's own drop up to the feed points must stay within 0.78% on VDD and 1.15% on VSS.
+- The block holds its static drop to 3% per rail. The sign-off of the layout of commit 966def0 reads 2.22% on VDD
+  (15.5 mV, at the upper pointer-table file) and 1.86% on VSS (13 mV, at a CRC SRAM by the east edge, where the die
+  leaves one column of VSS points fewer), run signoff-11. Release 1.4 read 2.22% and 1.85% (run signoff-10). The
+  sign-off takes the macros' fixed power figures as they stand at 1.2 GHz. With the 3% of the requirements shared
+  between the levels, the chip's own drop up to the feed points must stay within 0.78% on VDD and 1.14% on VSS.
 - The sign-off's power check takes the macros at 8 mW for each fakeram_256x128 and 3 mW for each other macro
   (149 mW). The grid is sized for the macros' Liberty power at the workload's rate (11.1 mW for each data
   SRAM, 6.1 mW for each CRC SRAM and 9.1 mW for each register file, about 229 mW) and 120 mW of cells, which is
   0.5 A on each rail at 0.7 V.
-- The sign-off reads the power below at the workload (TT). All of it is an estimate.
+- The sign-off reads the power below at the workload (TT). All of it is an estimate. The standard cells of the
+  layout of commit 966def0 draw 17.90 mW, which misses our own bound of 17.85 mW at 1.2 GHz by 0.05 mW (own
+  check cell_power, run signoff-11).
 
   .. list-table::
      :header-rows: 1
@@ -308,18 +309,23 @@ Power
      * - Figure
        - Release 1.3 (909 ps, run signoff-08)
        - Release 1.4 (833 ps, run signoff-10)
+       - Release 1.5 (833 ps, run signoff-11)
      * - Total
        - 244.8 mW
        - 253.6 mW
+       - 254.1 mW
      * - Macros
        - 229.2 mW
+       - 236.2 mW
        - 236.2 mW
      * - Standard cells
        - 15.58 mW
        - 17.37 mW
+       - 17.90 mW
      * - Clock network, registers, logic
        - 4.64, 6.07, 4.86 mW
        - 5.28, 6.92, 5.17 mW
+       - 5.34, 6.96, 5.60 mW
 
 Reserved tracks
 ===============
