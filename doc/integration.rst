@@ -8,8 +8,9 @@ M1 to M7 and its supplies M8 and M9. The chip keeps two resources over the block
 die-level routing, and a 30 x 30 um keep-out at the northeast corner for the process and thermal monitor.
 
 The block to integrate is release 1.5, the 1.2 GHz grade with clk_core at 833 ps. Its layout was built by
-``make signoff`` from a clean checkout of commit 966def0 (run signoff-11). The figures below come from that final
-layout and its hand-off views unless a release is named. Figures that rest on the SRAM macros, which have only a
+``make signoff`` from a clean checkout of commit 966def0 (run signoff-11), on which the sign-off gave SIGNOFF PASS
+and two of our own bounds are missed (see Changes from release 1.4). The figures below come from that final layout
+and its hand-off views unless a release is named. Figures that rest on the SRAM macros, which have only a
 typical timing and power view, are estimates.
 
 Pins
@@ -376,7 +377,7 @@ signoff-11 built from commit 966def0. Release 1.4's views are built from its rel
      - the merged layout. The kit has no layout for its SRAM macros, so they stand as empty cells of their own
        names. The sign-off run checks its DRC (no class of marker beyond a stock block's, on 175 of the die's 875
        windows) and LVS (the kit has no LVS deck, so the metal and vias are traced to the cells' pins and no device
-       is extracted), run signoff-10.
+       is extracted), run signoff-11.
    * - Netlist
      - awsb.v
      - the routed netlist with the scan chains stitched, without fill
@@ -452,7 +453,8 @@ The floorplan, pins and flow are those of release 1.4, and the frozen check agai
 1.2's final DEF (run signoff-11). The layout is a new one, so every figure in these notes and every hand-off view
 replace release 1.4's. That includes the netlist, whose scan chain order the chip's test patterns must follow. The
 layout holds 3,008 hold delay cells (``make hold-report``, run signoff-11), against our own bound of 2,200 and 3,293
-in release 1.4. The bound is still missed and stays listed in tb/pending.
+in release 1.4. The bound is still missed and stays listed in tb/pending. The standard cells draw 17.90 mW at the
+workload, against 17.37 mW in release 1.4, and now miss our own bound of 17.85 mW by 0.05 mW (see Power).
 
 Changes from release 1.3
 ========================
