@@ -268,14 +268,15 @@ Scan
 
 - The block has 12 chains, scan_in[i] to scan_out[i], of 1,736 flops each (20,832 in all).
 - Chain 3 starts with the 75 cfg_clk flops, followed by a lockup latch and then clk_core flops.
-- The chains and the cfg_clk segment are as in release 1.4. On the layout of commit 966def0 the flow's chain report
-  gives these figures, and our scan check shifted all 20,832 flops through their pins (run signoff-11).
+- The chain lengths and the place of the cfg_clk segment are those of release 1.4 (chain report of the layout of
+  commit 966def0, run signoff-11). The order of the flops along each chain is the new layout's own.
 - In shift, scan_en and scan_mode are high and both clocks run at 10 ns from the same tester edge. scan_mode also
   bypasses the reset synchronizers, so the reset pins reach their domains directly.
 - In func, scan_en and scan_mode must be tied low. scan_out is then low (since release 1.3), so the chip may leave
   the pins unconnected or route them to its test logic without an unknown value in functional mode.
 - Shift data is inverted at every flop with only an inverted output and at every inverter along a chain, so each
-  chain's polarity follows the netlist. Our scan check flushes every chain of the routed netlist.
+  chain's polarity follows the netlist. Our scan check flushes every chain of the routed netlist, and it passed on
+  all 12 chains in run signoff-11.
 - scan_en drives a buffer tree of its own.
 
 Power
