@@ -453,9 +453,11 @@ were equal on commit 966def0 (run signoff-11).
 The floorplan, pins and flow are those of release 1.4, and the frozen check again finds no change against release
 1.2's final DEF (run signoff-11). The layout is a new one, so every figure in these notes and every hand-off view
 replace release 1.4's. That includes the netlist, whose scan chain order the chip's test patterns must follow. The
-layout holds 3,008 hold delay cells (``make hold-report``, run signoff-11), against our own bound of 2,200 and 3,293
-in release 1.4. The bound is still missed and stays listed in tb/pending. The standard cells draw 17.90 mW at the
-workload, against 17.37 mW in release 1.4, and now miss our own bound of 17.85 mW by 0.05 mW (see Power).
+largest moves in the port-timing table against release 1.4's views are at SS. The west inputs need 26.3 ps more
+hold, the east outputs' latest clock-to-output is 17.9 ps later, and the register port outputs' is 128.1 ps earlier.
+The layout holds 3,008 hold delay cells (``make hold-report``, run signoff-11), against our own bound of 2,200 and
+3,293 in release 1.4. The bound is still missed and stays listed in tb/pending. The standard cells draw 17.90 mW at
+the workload, against 17.37 mW in release 1.4, and now miss our own bound of 17.85 mW by 0.05 mW (see Power).
 
 Changes from release 1.3
 ========================
