@@ -49,3 +49,6 @@ speed-03c,2026-12-26,kept late selects (5e643cf): after the tree (our timer),0.0
 speed-03d,2026-12-26,kept late selects (5e643cf): final (our timer),0.0019,0,0.0011,0,0,,
 signoff-10,2026-12-26,sign-off,0.0272,0,0.0032,0,0,14435,84383
 release-1.4,2026-12-27,release run (--release on signoff-10's build),0.0272,0,0.0032,0,0,14435,84383
+repairs-01a,2026-12-27,port repairs (95d36da): detailed route (our timer),0.0288,0,0.0005,0,0,,
+repairs-01b,2026-12-27,port repairs (95d36da): sign-off without record (same final DEF as signoff-11),0.0280,0,0.0045,0,0,14461,84669
+signoff-11,2026-12-27,sign-off (clean checkout of 966def0),0.0280,0,0.0045,0,0,14461,84669
