@@ -7,11 +7,12 @@ rectangle of 347.760 x 248.400 um, the outline of release 1.2, which every later
 M1 to M7 and its supplies M8 and M9. The chip keeps two resources over the block: every fourth M6 and M7 track for
 die-level routing, and a 30 x 30 um keep-out at the northeast corner for the process and thermal monitor.
 
-The block to integrate is release 1.5, the 1.2 GHz grade with clk_core at 833 ps. Its layout was built by
-``make signoff`` from a clean checkout of commit 966def0 (run signoff-11), on which the sign-off gave SIGNOFF PASS
-and two of our own bounds are missed (see Changes from release 1.4). The figures below come from that final layout
-and its hand-off views unless a release is named. Figures that rest on the SRAM macros, which have only a
-typical timing and power view, are estimates.
+The block to integrate is release 1.5, the 1.2 GHz grade with clk_core at 833 ps. Its release commit is e44ff43.
+Its layout was built by ``make signoff`` from a clean checkout of commit 966def0 (run signoff-11), and the commits
+between the two change only run records, tb/pending and documents. The sign-off gave SIGNOFF PASS, and two of our
+own bounds are missed (see Changes from release 1.4). The figures below come from that final layout and its
+hand-off views unless a release is named. Figures that rest on the SRAM macros, which have only a typical timing and
+power view, are estimates.
 
 Pins
 ====

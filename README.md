@@ -22,13 +22,14 @@ sides and the northeast keep-out. doc/floorplan.png shows the floorplan alone.
 
 ## Status
 
-**The layout of commit 966def0 gives SIGNOFF PASS at 833 ps. Two of the project's own bounds are missed and stand
-in tb/pending: 3,008 hold delay cells against 2,200, and 17.90 mW of standard-cell power at the workload against
-17.85 mW.** `make signoff` from a clean checkout of commit 966def0 rebuilt the block from the RTL to GDS and its
-views, ran every own check and `signoff run signoff/awsb.toml --record`, and gave SIGNOFF PASS with 28 checks
-passed (run signoff-11, runs/repairs-01.rst, runs/signoff.csv). The commits after 966def0 change only run records,
-tb/pending and documents. Release 1.5 is cut at the commit that records this run, and `signoff run
-signoff/awsb.toml --release` on that build at the release commit is recorded in runs/release-1.5.rst.
+**Release 1.5, the layout of commit 966def0, gives SIGNOFF PASS at 833 ps. Two of the project's own bounds are
+missed and stand in tb/pending: 3,008 hold delay cells against 2,200, and 17.90 mW of standard-cell power at the
+workload against 17.85 mW.** `make signoff` from a clean checkout of commit 966def0 rebuilt the block from the RTL
+to GDS and its views, ran every own check and `signoff run signoff/awsb.toml --record`, and gave SIGNOFF PASS with
+28 checks passed (run signoff-11, runs/repairs-01.rst, runs/signoff.csv). The commits after 966def0 change only
+run records, tb/pending and documents. Release 1.5 (release commit e44ff43) is released on that build: `signoff run
+signoff/awsb.toml --release` at the release commit passed 29 checks, the record among them
+(runs/release-1.5.rst). The commits after e44ff43 change only documents and run records.
 
 - Release 1.5 repairs four rules that release 1.4 broke at its ports (runs/repairs-01.rst): the home burst of a
   committed write now goes ahead of newer log records, idle count-zero headers stop once the write channels are
@@ -106,8 +107,9 @@ These are written down so that they are not lost. tb/pending lists the two own t
   skew at FF on the S-6 layouts; this layout's skew at FF is 31.5 ps, and the cells still pad register-to-register
   copies and SRAM inputs (runs/signoff-10.rst). A tighter skew target and smaller hold margins before routing were
   tried on release 1.4 and not taken.
-- Standard-cell power is 17.90 mW at the workload, 0.05 mW over the bound. The workload's standard-cell energy rose 1.7% with
-  6% more wire on this layout, and the same work runs in 1.3% fewer cycles. No attempt to recover it has been made.
+- Standard-cell power is 17.90 mW at the workload, 0.05 mW over the bound. The workload's standard-cell energy
+  rose 1.7% with 6% more wire on this layout, and the same work runs in 1.3% fewer cycles. No attempt to recover
+  it has been made.
 - The R hold register is open in every cycle that a read is in flight (54.8% of release 1.4's workload cycles,
   about 0.5 mW), because m_axi_rvalid may no longer reach its gate.
 - The ring move and resize procedure of the interface, and the rule that software writes LOG_BASE and LOG_K again
